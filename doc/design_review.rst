@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it by hand and ran nothing. Findings R1 to R16 come from that review and S1 to
+S5 from a second reading of the plan. Every fix below is part of the chapter
+Specification. Bench runs are named ``tracker_tb +test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An issued delta was subtracted from ACC and then measured again. A step
+       of +3 with threshold 2 made the tone swing ±3 every period.
+     - serious
+     - The delta is not subtracted. The tone is outstanding until the delta
+       has left the port and a whole period has followed, and those period
+       ends store nothing.
+     - tracking (one step gives one delta, drift), backpressure
+       (retune_ready low for several periods)
+   * - R2
+     - Both lanes met the shared normalizer in one cycle and one request was
+       lost.
+     - serious
+     - Lane 1 runs one cycle behind lane 0, and each lane writes back in its
+       own write cycle.
+     - assertion on the normalizer input, tracking (both lanes end periods
+       together)
+   * - R3
+     - At N = 8 all 2,048 tones passed the threshold in one frame, and the
+       same tones lost the port every period.
+     - serious
+     - A tone that finds its queue full retries in its slot every frame, so
+       tones are served in slot order and none starves. A queue entry is freed
+       when its request leaves the lane, and the sent record waits in a sent
+       map for the tone's next slot, so the retune port stays busy and all
+       2,048 deltas leave within 4 frames.
+     - tracking (common-mode shift at N = 8), backpressure
+   * - R4
+     - The gradient average restarted from zero, so the loop gain was 2^k for
+       the first periods after reset, an N change or a Δf write.
+     - serious
+     - A tone starts unseeded and its first whole period loads D̄ with D
+       without projecting.
+     - modes (first delta after reset, N change and DF write equals the
+       model's)
+   * - R5
+     - The third multiply took a fixed 16-bit slice of the 33-bit dot product
+       and wrapped.
+     - serious
+     - The dot product is normalized and K carries an exponent.
+     - tracking (tones 20 dB apart), reference model
+   * - R6
+     - The sequencer had no link to the synthesizer's modulation phase, so
+       rst_n alone could flip the sign of D.
+     - serious
+     - The sequencer commands every step on ``mod_`` and restarts the
+       schedule with the synthesizer.
+     - resets (rst_n alone in mid-traffic), modes (N changed in mid-run)
+   * - R7
+     - The frame buffer was never cleared and streamed random data after
+       power-up.
+     - serious
+     - The reset sweep clears it and ``pkt_valid`` stays low until the sweep
+       ends.
+     - resets (pkt_data from the first beat), netlist runs from random and
+       all-ones starts
+   * - R8
+     - Clock gates closed at the frame end on tones still in the pipeline.
+     - serious
+     - Gate enables come from the valid bits of the stages behind them.
+     - latency (tone 255 of a lane), assertion on the clock gates
+   * - R9
+     - Write-backs were scheduled before their data existed.
+     - serious
+     - Each SRAM has its own fixed odd write delay, and fields are carried
+       until then.
+     - workload and tracking against the model over many periods
+   * - R10
+     - With 4,700 reset flops per partition the outline did not hold two lanes
+       at 62%.
+     - serious
+     - The outline of 7 mm² is binding. Flops are reduced first, and LANES or
+       a listed utilization miss is chosen at RTL freeze from measured area.
+     - first synthesis, floorplan run (utilization and outline)
+   * - R11
+     - The 60 µm bus channel had fewer tracks than nets over
+       ``u_feedline_3``.
+     - serious
+     - Retune requests cross in two beats, shift updates at 16 bits, scan
+       chains between neighbours, and the channel height comes from a track
+       table at 70% or less.
+     - track table in Physical design, global-route overflow at the top's
+       placement
+   * - R12
+     - Horizontal TopMetal2 could not reach the top's Metal1 rails.
+     - serious
+     - The top's channels and east end get Metal4 and TopMetal1 straps under
+       TopMetal2.
+     - power grid check of the top's sign-off, supply check in CI
+   * - R13
+     - The cell ceilings were stated unclearly.
+     - minor
+     - The budget states the setting and the factor of 1.5.
+     - size check of the sign-off at each level
+   * - R14
+     - The host port accepted requests while the core was in reset.
+     - minor
+     - A busy flag refuses requests during the core reset and the sweep.
+     - resets, ring
+   * - R15
+     - Rounded sample scaling overflowed a half sum at N = 64.
+     - minor
+     - Scaled samples are truncated.
+     - tracking (full-scale IQ at N = 64)
+   * - R16
+     - A tiny gradient gave a huge shift on an empty tone.
+     - minor
+     - K is zero below a floor on \|D̄\|², and no delta is issued while K is
+       zero.
+     - tracking (zero-amplitude tone)
+   * - S1
+     - K fell to zero at the period end that issued a delta. The accepted
+       period added nothing, stored the new mean, and the same delta was sent
+       again and again.
+     - serious
+     - While the stored K is zero the history word is kept and the acceptance
+       moves to the next period, and a delta is issued only with K nonzero.
+     - review
+   * - S2
+     - A clamp on the measured shift cut the return step of a retune, and the
+       lost part was issued again later.
+     - serious
+     - The clamp applies to the issued delta, and ACC takes the full return
+       step.
+     - review
+   * - S3
+     - An N change or a DF write after a retune reseeded the tone, lost the
+       mean needed for the return step, and issued the delta a second time.
+     - serious
+     - A reseed takes the unmeasured delta off ACC once, recorded by the CAN
+       bit.
+     - review, modes
+   * - S4
+     - A period accepted after a retune could still hold samples from before
+       it, because the synthesizer and channelizer take several frames.
+     - serious
+     - The acceptance epoch counts from the handshake edge plus LATENCY.
+     - review
+   * - S5
+     - After a retune the streamed value showed the return step as a shift
+       of the opposite sign.
+     - serious
+     - The streamed value is the resonance's shift over the period, and the
+       delta is added back at the accepted period.
+     - review

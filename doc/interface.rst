@@ -1,0 +1,613 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of both levels. The
+arithmetic and the timing of the schedule are in the chapter Specification.
+Every port is sampled or driven on the rising edge of its clock, and every
+valid/ready pair follows the usual rule. A transfer happens at an edge where
+valid and ready are both high, and the sender holds valid and data until then.
+
+Ports of tracker
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk
+     - in
+     - 1
+     -
+     - Core clock, 155 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ring_clk
+     - in
+     - 1
+     -
+     - Ring host clock, 20 MHz, asynchronous to clk
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - Ring host reset, active low
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 in scan modes, holds every reset synchronizer released
+   * - scan_en
+     - in
+     - 1
+     - clk
+     - Scan shift enable, test enable of every clock gate
+   * - scan_in
+     - in
+     - 46
+     - clk
+     - Chains 0 to 39 through the partitions, 40 to 45 the top's flops
+   * - scan_out
+     - out
+     - 46
+     - clk
+     - Chain outputs, low in the RTL and stitched by the flow
+   * - iq_valid
+     - in
+     - 8
+     - clk
+     - Sample valid of lane k, high on alternate cycles on all lanes together
+   * - iq_sync
+     - in
+     - 8
+     - clk
+     - High with the sample of tone 0 of lane k
+   * - iq_i
+     - in
+     - 128
+     - clk
+     - I of lane k in bits [16k+15:16k], signed
+   * - iq_q
+     - in
+     - 128
+     - clk
+     - Q of lane k in bits [16k+15:16k], signed
+   * - retune_valid
+     - out
+     - 1
+     - clk
+     - A retune delta is offered
+   * - retune_ready
+     - in
+     - 1
+     - clk
+     - The synthesizer takes the delta
+   * - retune_data
+     - out
+     - 40
+     - clk
+     - Retune word (see `Retune word`_)
+   * - mod_valid
+     - out
+     - 1
+     - clk
+     - One-cycle pulse, step the modulation of every tone
+   * - mod_half
+     - out
+     - 1
+     - clk
+     - With mod_valid, 0 for the +Δf half and 1 for the -Δf half
+   * - pkt_valid
+     - out
+     - 1
+     - clk
+     - A stream beat is offered
+   * - pkt_ready
+     - in
+     - 1
+     - clk
+     - The packetizer takes the beat
+   * - pkt_data
+     - out
+     - 64
+     - clk
+     - Four streamed values (see `Packetizer stream`_)
+   * - pkt_sof
+     - out
+     - 1
+     - clk
+     - High with beat 0 of a frame
+   * - ring_req_valid
+     - in
+     - 1
+     - ring_clk
+     - Host request valid
+   * - ring_req_ready
+     - out
+     - 1
+     - ring_clk
+     - The ring master takes the request
+   * - ring_req_write
+     - in
+     - 1
+     - ring_clk
+     - 1 for a write, 0 for a read
+   * - ring_req_addr
+     - in
+     - 15
+     - ring_clk
+     - ``{node[2:0], offset[11:0]}``
+   * - ring_req_wdata
+     - in
+     - 32
+     - ring_clk
+     - Write data
+   * - ring_rsp_valid
+     - out
+     - 1
+     - ring_clk
+     - Response valid
+   * - ring_rsp_ready
+     - in
+     - 1
+     - ring_clk
+     - The host takes the response
+   * - ring_rsp_rdata
+     - out
+     - 32
+     - ring_clk
+     - Read data
+   * - ring_rsp_error
+     - out
+     - 1
+     - ring_clk
+     - The request failed
+
+Ports of feedline
+-----------------
+
+Every input is registered at the partition boundary and every output comes
+from a register at the boundary. All ports are on clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk
+     - in
+     - 1
+     - Core clock
+   * - rst_n
+     - in
+     - 1
+     - Core reset from the top's synchronizer, asserted asynchronously and
+       released on a clk edge
+   * - test_mode
+     - in
+     - 1
+     - As at the top
+   * - scan_en
+     - in
+     - 1
+     - As at the top
+   * - scan_in, scan_out
+     - in, out
+     - 40, 40
+     - Chains 0 to 39
+   * - iq_valid, iq_sync
+     - in
+     - 2, 2
+     - As at the top, lane l in bit l
+   * - iq_i, iq_q
+     - in
+     - 32, 32
+     - Lane l in bits [16l+15:16l]
+   * - seq_active, seq_half, seq_first, seq_last, seq_blank, seq_fresh
+     - in
+     - 1 each
+     - Flags of the samples captured at the same edge
+   * - seq_epoch, seq_scale
+     - in
+     - 3, 3
+     - Epoch j mod 8 and scale s of those samples
+   * - seq_rt_epoch
+     - in
+     - 3
+     - Epoch of the first period that starts at least LATENCY after the
+       capture edge of these samples
+   * - rt_valid
+     - out
+     - 1
+     - A retune beat is on rt_data
+   * - rt_data
+     - out
+     - 18
+     - Retune beat (see `Partition links`_)
+   * - rt_credit
+     - in
+     - 1
+     - One pulse per beat freed in the top's receive FIFO
+   * - rt_sent
+     - in
+     - 1
+     - One pulse per request of this partition that left the retune port
+   * - fb_valid
+     - out
+     - 1
+     - A shift update is on the other ``fb_`` ports
+   * - fb_lane, fb_tone
+     - out
+     - 1, 8
+     - Tone of the update
+   * - fb_shift
+     - out
+     - 16
+     - Streamed value, signed
+   * - rn_in_valid, rn_in_data
+     - in
+     - 1, 16
+     - Ring beat from the previous node
+   * - rn_out_valid, rn_out_data
+     - out
+     - 1, 16
+     - Ring beat to the next node
+
+The ``seq_`` flags captured at edge c describe the samples of both lanes
+captured at the same edge. Lane 1 delays its sample and flags by one cycle
+inside the partition. The top registers ``rt_sent`` at the handshake edge h at
+the retune port, so that it is captured at the partition input at edge h + 1.
+
+Sample input
+------------
+
+``iq_valid`` is high on alternate cycles, in step on all eight lanes, and
+``iq_sync`` is high with the sample of tone 0. A lane counts tones from sync,
+one tone per slot of two cycles. A slot whose valid is low is taken as a
+blanked sample of its tone. Samples are ignored while the core is in reset and
+during the reset sweep.
+
+Modulation port
+---------------
+
+``mod_valid`` is a one-cycle pulse and has no ready, so the synthesizer must
+take every step. Step k is sampled at edge m(k), with ``mod_half = k mod 2``.
+The synthesizer sets every tone to its centre frequency plus Δf for half 0 and
+minus Δf for half 1, and the step reaches the samples captured at the partition
+inputs from edge m(k) + LATENCY on. The first step after reset or after a
+restart is half 0. The host must program the synthesizer with the same Δf per
+tone as the DF registers and the same latency as LATENCY.
+
+Retune word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [39:38]
+     - Partition p
+   * - [37]
+     - Lane l
+   * - [36:29]
+     - Tone
+   * - [28:0]
+     - Delta, signed, sign-extended from 26 bits, in synthesizer frequency
+       steps, at most CLAMP in magnitude
+
+The synthesizer adds the delta to the tone's centre frequency at the handshake
+edge h, and the samples captured from edge h + LATENCY on see it.
+
+Packetizer stream
+-----------------
+
+After the reset sweep ``pkt_valid`` is high in every cycle. A frame is 512
+beats, and ``pkt_sof`` is high with beat 0. A new frame follows beat 511 with
+no gap, so one frame leaves every 512 cycles (302.7 kHz) while ``pkt_ready``
+stays high. Beat b carries four 16-bit values. The value in
+``pkt_data[16m+15:16m]`` (m = 0 to 3) belongs to the tone below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - Value
+     - Source
+   * - partition p
+     - 2·b[0] + m[1]
+     - FB0, FB1 in even beats, FB2, FB3 in odd beats
+   * - lane
+     - b[8]
+     -
+   * - tone
+     - {b[7:1], m[0]}
+     - word w = b[8:1]
+
+The first frame after the sweep starts at beat 0. Every value reads 0 until its
+tone's first period end.
+
+Partition links
+---------------
+
+A retune request crosses on ``rt_`` as a 36-bit record
+``{1'b0, lane, tone[7:0], delta[25:0]}`` in two beats, bits [35:18] first and
+bits [17:0] second. ``rt_valid`` is high with each beat. The partition starts
+with eight credits after reset, spends one per beat and gains one per
+``rt_credit`` pulse. It never sends a beat without a credit.
+
+A shift update is one beat on ``fb_``: ``fb_valid``, ``fb_lane``, ``fb_tone``
+and ``fb_shift``. The top accepts an update in every cycle.
+
+Register ring
+-------------
+
+Host protocol
+~~~~~~~~~~~~~
+
+The host port is a valid/ready request channel and a valid/ready response
+channel, both on ring_clk. One request is outstanding at a time.
+``ring_req_ready`` is low from the acceptance of a request until its response
+has been taken, while ``ring_rst_n`` is asserted and the crossing is not idle,
+and while the core is in reset or in its reset sweep. Every request gets one
+response. The response arrives a few ring_clk cycles after the request for a
+register, and within 1,024 clk cycles more for a DF access, which waits for
+the tone's slot or for a free write cycle of the gradient SRAM.
+
+``ring_rsp_error`` is 1, and nothing is written, for an address with node 5 to
+7, an offset that is not mapped, a write to a read-only register, a DF access
+to lane 1 when LANES is 1, and a write of an invalid value to MOD_N. A request
+cut off by a core reset is also answered with an error (see `Resets`_).
+``ring_rsp_rdata`` is zero for a write and for an error. Registers narrower
+than 32 bits read zero above their width and ignore the upper write bits.
+
+Top registers, node 0
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 8 10 50
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - MOD_N
+     - RW
+     - 7
+     - 16
+     - Modulation period N, even, 8 to 64. A write schedules a restart.
+   * - 0x001
+     - LATENCY
+     - RW
+     - 12
+     - 64
+     - Cycles from a command at the north edge to the samples it affects at
+       the partition inputs. Takes effect at the next restart.
+   * - 0x002
+     - BLANK
+     - RW
+     - 12
+     - 4
+     - Cycles blanked after each half boundary. Takes effect at the next
+       restart.
+   * - 0x003
+     - STATUS
+     - RO
+     - 1
+     - 0
+     - Bit 0 core_ready, set when the reset sweep has ended
+   * - 0x004
+     - FRAMES
+     - RO
+     - 32
+     - 0
+     - Frames streamed, counted when beat 511 is taken, wrapping
+   * - 0x005
+     - RETUNES
+     - RO
+     - 32
+     - 0
+     - Deltas that left the retune port, wrapping
+
+Partition registers, nodes 1 to 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Node 1 is ``u_feedline_0`` and node 4 is ``u_feedline_3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 8 8 10 42
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - THRESHOLD
+     - RW
+     - 16
+     - 0x0100
+     - \|ACC\| at which a delta is issued
+   * - 0x001
+     - CLAMP
+     - RW
+     - 16
+     - 0x7FFF
+     - Largest magnitude of one delta
+   * - 0x002
+     - AVG_SHIFT
+     - RW
+     - 3
+     - 4
+     - k of the gradient average
+   * - 0x003
+     - K_FLOOR
+     - RW
+     - 16
+     - 0x0001
+     - K is zero while \|D̄\|² < K_FLOOR · 256
+   * - 0x004
+     - RETUNES_L0
+     - RO
+     - 32
+     - 0
+     - Requests taken into lane 0's queue, wrapping
+   * - 0x005
+     - RETUNES_L1
+     - RO
+     - 32
+     - 0
+     - Requests taken into lane 1's queue, wrapping
+   * - 0x006
+     - LANES
+     - RO
+     - 2
+     - LANES
+     - Lanes built in the partition
+   * - 0x800 + 0x100·l + t
+     - DF
+     - RW
+     - 16
+     - 0x0100
+     - Δf of tone t of lane l, unsigned. A write reseeds the tone.
+
+THRESHOLD, CLAMP, AVG_SHIFT and K_FLOOR take effect from the next slot that
+reads them. Which value a period end in flight at the time of the write uses is
+free.
+
+Ring messages
+~~~~~~~~~~~~~
+
+The ring runs master, ``u_feedline_0`` to ``u_feedline_3``, back to the
+master. A message is three 16-bit beats on ``rn_`` in consecutive cycles, and
+one message is on the ring at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - [15]
+     - resp: 0 request, 1 response
+   * - 0
+     - [14]
+     - In a request 1 for a write, in a response 1 for an error
+   * - 0
+     - [13:12]
+     - hop: nodes still to pass before the target
+   * - 0
+     - [11:0]
+     - offset
+   * - 1
+     - [15:0]
+     - data[31:16], write data or read data
+   * - 2
+     - [15:0]
+     - data[15:0]
+
+The master answers node 0 itself and node 5 to 7 with an error, and sends a
+request for node n (1 to 4) with hop = n - 1. A node that receives a request
+with hop 0 executes it and sends the response onward. Any other node
+decrements hop and forwards the request, and passes responses unchanged.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer. ``rst_n`` must be held low for at least 4 clk cycles and
+``ring_rst_n`` for at least 4 ring_clk cycles, with the clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - The clk domain, the partitions included, is reset at once.
+       ``retune_valid``, ``mod_valid``, ``pkt_valid`` and ``pkt_sof`` fall, so
+       an offered delta or beat is withdrawn, and queued deltas are lost.
+       ``ring_req_ready`` falls in the same cycle, because the host side's
+       busy flag is set asynchronously by the core reset. Registers return to
+       their reset values and the SRAMs are swept after the release. A host
+       request already taken is answered with an error, or normally if it
+       completed before the reset. It is never executed after the reset.
+       After the sweep, the stream restarts at beat 0, the sequencer starts a
+       fresh schedule with a half-0 step, and ``ring_req_ready`` rises a few
+       ring_clk cycles later.
+   * - ring_rst_n alone
+     - The host side is reset. ``ring_req_ready`` and ``ring_rsp_valid``
+       fall, and a pending response is lost. The core side completes a request
+       it has taken, so a write in flight may or may not take effect.
+       ``ring_req_ready`` rises at the earliest two ring_clk edges after
+       ``ring_rst_n`` rises, once the crossing is idle. Tracking, the stream
+       and every register are unaffected.
+   * - both
+     - As for ``rst_n``, and the host side starts idle.
+
+A request presented in the first cycle after either reset ends waits until
+``ring_req_ready`` rises, and samples presented before the sweep ends are
+ignored.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Ring DF write and the datapath's write-back of the same gradient word
+     - The DF write uses a write cycle that the datapath leaves free and
+       writes DF and SEEDED = 0 through the mask. A write-back of a period end
+       whose read came before the DF write keeps the ring's DF and writes
+       SEEDED = 0. In either order DF holds the ring's value and the tone
+       reseeds at its next period end, so no projection uses a K computed from
+       the old DF after that period end.
+   * - Ring DF read and the datapath
+     - The read takes the tone's slot and returns DF as it stands then.
+   * - Two lanes at the normalizer
+     - Never in one cycle, because lane 1 runs one cycle behind lane 0. An
+       assertion checks this.
+   * - Four partitions at the retune arbiter
+     - Complete requests are served in round robin, so a waiting partition
+       passes after at most three other deltas. Requests of one partition
+       keep their order, and sent pulses return in that order. The order
+       between partitions is otherwise free.
+   * - Two lanes at the link
+     - Served in round robin. The order between the lanes is free.
+   * - Frame buffer read and write of the same word
+     - A read and a write never share a cycle. A beat carries each tone's last
+       value written before its read. An update reaches the SRAM within one
+       frame, so a beat read less than 512 cycles after an update left the
+       partition may carry the old or the new value. The order in that window
+       is free.
+   * - Two shift updates of one frame buffer word
+     - The two tones of a word are written through the bit mask or merged into
+       one write. Neither update overwrites the other.
+   * - Ring host during a core reset
+     - Refused, as in `Resets`_.
+   * - Configuration write and a period end in flight
+     - The order is free, as stated under the partition registers.

@@ -1,0 +1,685 @@
+Specification
+=============
+
+The tracker closes the tone-tracking loop of a four-feedline kinetic-inductance
+camera readout. It sits between the channelizer, which delivers one IQ sample
+per tone per frame, and the tone synthesizer. Each feedline carries 512 tones
+in two lanes of 256. On the tracker's command the synthesizer steps every tone
+between +Δf and -Δf once per modulation period of N samples (N even, 8 to 64).
+From the IQ response to that modulation the tracker estimates how far each
+resonance has moved, accumulates the shift, and sends the synthesizer a retune
+delta once the accumulated shift passes a threshold. It also streams the latest
+shift of all 2,048 tones to the packetizer.
+
+A frame is one round of 256 samples on a lane, one sample every two cycles, so
+a frame lasts 512 cycles. At 155 MHz every tone is sampled and its shift
+streamed at 155 MHz / 512 = 302.7 kHz, with no idle cycle on the lanes or on
+the packetizer stream.
+
+Levels and units
+----------------
+
+The block has two levels. The top level ``tracker`` contains four instances of
+the hardened partition ``feedline``, ``u_feedline_0`` (west) to
+``u_feedline_3`` (east), and the shared logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Level
+     - Unit
+     - Function
+   * - feedline
+     - lane (two)
+     - Demodulator, gradient estimator, projector and tracker for 256 tones,
+       with three 256x64 SRAMs and a retune queue.
+   * - feedline
+     - normalizer
+     - Computes the projector's factor K for both lanes.
+   * - feedline
+     - link
+     - Merges the two lanes' retune requests and shift updates onto the
+       partition's ports and routes the sent pulses back.
+   * - feedline
+     - ring node
+     - Configuration and status registers of the partition.
+   * - tracker
+     - sequencer
+     - Modulation master. Commands the synthesizer's steps on ``mod_`` and
+       broadcasts the period timing to every partition on ``seq_``.
+   * - tracker
+     - retune arbiter
+     - Round robin over the four partitions onto the 40-bit retune port.
+   * - tracker
+     - frame buffer
+     - Four 256x32 SRAMs holding the latest shift of every tone, streamed
+       64 bits wide to the packetizer.
+   * - tracker
+     - ring master
+     - Host port in the ``ring_clk`` domain, the crossing to ``clk``, node 0
+       registers and the register ring.
+
+The parameter ``LANES`` (default 2, range 1 to 2) sets the lanes per
+partition. The partition's ports are always those of two lanes, and with one
+lane the chip tracks 1,024 tones. The top instantiates the partition without a
+parameter override.
+
+At the top a lane is numbered k = 2p + l, with p the partition (0 west to 3
+east) and l the lane within it. A tone is addressed by 11 bits
+``{p[1:0], l, tone[7:0]}``.
+
+Lane datapath
+-------------
+
+Samples arrive round robin with ``iq_sync`` on tone 0, so the lane knows which
+tone comes next and reads its SRAM words one slot ahead. Each slot of two
+cycles gives every SRAM one read (even cycle) and one write (odd cycle). Each
+SRAM has a fixed, odd write delay set by when its new word is complete: three
+cycles for the sums, after the accumulator for the history word, and after the
+normalizer for the gradient word. The fields are carried in the pipeline until
+then. A word is read again at the earliest one frame later, so the schedule has
+no read-after-write hazard. Lane 1 runs one cycle behind lane 0, so the two
+lanes never present the normalizer with requests in the same cycle.
+
+Lane SRAM words
+~~~~~~~~~~~~~~~
+
+Every field is two's complement unless it is marked unsigned. The sweep value
+is written into every word after ``rst_n`` (see `Resets`_).
+
+.. list-table:: Sums word, read and written in every slot
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - SIP
+     - Sum of scaled I over the +Δf half
+   * - [31:16]
+     - SQP
+     - Sum of scaled Q over the +Δf half
+   * - [47:32]
+     - SIM
+     - Sum of scaled I over the -Δf half
+   * - [63:48]
+     - SQM
+     - Sum of scaled Q over the -Δf half
+
+The sweep value of the sums word is zero.
+
+.. list-table:: Gradient word, read in every slot, written at period ends and by the ring
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - DB_I
+     - Averaged half difference D̄, I
+   * - [31:16]
+     - DB_Q
+     - Averaged half difference D̄, Q
+   * - [47:32]
+     - DF
+     - Δf of the tone, unsigned, in synthesizer frequency steps
+   * - [56:48]
+     - KM
+     - Mantissa of K, unsigned, 0 or 128 to 511
+   * - [62:57]
+     - KE
+     - Exponent of K, unsigned
+   * - [63]
+     - SEEDED
+     - D̄ and the mean are valid
+
+The sweep value of the gradient word is DF = 0x0100 and zero in every other
+field. A ring write of DF writes bits [47:32] and clears bit 63 through the bit
+mask and leaves the other fields alone.
+
+.. list-table:: History word, read in every slot, written at period ends, issues and records
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - MI
+     - Previous mean, I
+   * - [31:16]
+     - MQ
+     - Previous mean, Q
+   * - [57:32]
+     - ACC
+     - Shift accumulator, 26 bits
+   * - [59:58]
+     - ST
+     - Retune state: 0 IDLE, 1 WAIT (delta queued or in flight), 2 SENT.
+       Code 3 is not used.
+   * - [62:60]
+     - EP
+     - Acceptance epoch of the sent delta
+   * - [63]
+     - CAN
+     - The outstanding delta has been taken off ACC by a reseed
+
+The sweep value of the history word is zero.
+
+Formats
+~~~~~~~
+
+Frequencies (DF, the shift, ACC, the retune delta and the streamed value) are
+all counted in the synthesizer's frequency step. Every other quantity is an
+integer in ADC units after scaling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Note
+   * - I, Q at the port
+     - signed 16
+     -
+   * - scaled sample x, y
+     - signed 16
+     - I and Q shifted right by s
+   * - half sums, M, D, D̄
+     - signed 16
+     - cannot overflow by the scaling
+   * - DF, THRESHOLD, CLAMP, K_FLOOR
+     - unsigned 16
+     -
+   * - Q = \|D̄\|²
+     - unsigned 32
+     -
+   * - KM, KE
+     - unsigned 9, unsigned 6
+     - K = KM · 2^(KE - 41)
+   * - dot product P
+     - signed 33
+     -
+   * - PM
+     - signed 16
+     - P normalized
+   * - R = PM · KM
+     - signed 25
+     -
+   * - shift, ACC
+     - signed 26
+     - saturating
+   * - retune delta
+     - signed 26
+     - limited to ±CLAMP, sign-extended to 29 bits at the port
+   * - streamed value
+     - signed 16
+     - saturating
+
+Sample scaling and half sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample is scaled by s = ceil(log2(N/2)) of its period's N (s = 2 for
+N = 8, 3 for 10 to 16, 4 for 18 to 32, 5 for 34 to 64) as
+``x = I >>> s`` and ``y = Q >>> s``. The shift is arithmetic, so the result is
+truncated toward minus infinity. Rounding to nearest would let a half of 32
+full-scale samples reach 32,768 and wrap. The scale is common to the mean and
+to D̄, so it cancels in the projector.
+
+A blanked sample, and a slot whose ``iq_valid`` is low, contributes zero. The
+first sample of a tone's period clears all four sums and is then added to its
+half. Every other sample is added to the sums of its half (half 0 to SIP and
+SQP, half 1 to SIM and SQM). The new sums word is written in every slot.
+
+Demodulator and gradient average
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the tone's last sample of the period, after that sample has been added, the
+demodulator forms the mean and the half difference from 17-bit sums:
+
+* ``M_I = (SIP + SIM) >>> 1`` and ``M_Q = (SQP + SQM) >>> 1``
+* ``D_I = (SIP - SIM) >>> 1`` and ``D_Q = (SQP - SQM) >>> 1``
+
+At a seeded period end the gradient estimator averages D into D̄ with the
+coefficient 2^-k, where k is the AVG_SHIFT register (0 to 7):
+``DB := DB + ((D - DB) >>> k)``, with a 17-bit difference and an arithmetic
+shift. The result lies between DB and D and fits 16 bits. At an unseeded period
+end ``DB := D``.
+
+Normalizer
+~~~~~~~~~~
+
+The normalizer computes K = DF / \|D̄\|² from the new D̄ and the tone's DF,
+because the projector's result must equal ΔM·G / \|G\|² with G the gradient of
+IQ over frequency. Folding 2Δf into K leaves the lane without a divider.
+
+* ``Q = DB_I² + DB_Q²``, unsigned 32 bits.
+* K is zero (KM = 0, KE = 0) when DF = 0, when Q = 0, or when
+  ``Q < K_FLOOR · 256``.
+* Otherwise, with lzQ the leading zeros of Q in 32 bits and lzF those of DF in
+  16 bits, ``Qm = (Q << lzQ)[31:23]`` and ``Fm = (DF << lzF)[15:7]`` (both 256
+  to 511), ``KM = floor(Fm · 256 / Qm)`` (128 to 511) and
+  ``KE = lzQ - lzF + 17`` (2 to 48).
+
+The normalizer takes one request per cycle. At a period boundary both lanes end
+one tone every two cycles, one cycle apart, so requests come at one per cycle
+at most. It writes D̄ and K back into the gradient word through the bit mask,
+in the lane's write cycle, and leaves DF to the ring. The normalizer is off the
+latency path because the projector uses the D̄ and K stored at the previous
+period end.
+
+Projector
+~~~~~~~~~
+
+At a period end that projects, the projector uses DB_I, DB_Q, KM and KE as read
+from the gradient word:
+
+#. ``dM_I = sat16(M_I - MI)`` and ``dM_Q = sat16(M_Q - MQ)``, 17-bit
+   differences saturated to 16 bits.
+#. ``P = dM_I · DB_I + dM_Q · DB_Q``, 33 bits signed.
+#. eP is the number of redundant sign bits of P in 33 bits, and 32 for P = 0.
+   ``PM = (P << eP)[32:17]``.
+#. ``R = PM · KM``, signed 16 by unsigned 9.
+#. ``sh = KE - eP - 24``. For sh ≥ 0 the magnitude is ``R << sh``, for sh < 0
+   it is ``R >>> -sh`` (floor).
+#. ``shift`` is the negated result, saturated to 26 bits.
+
+The sign is negative because a resonance that moves up lowers the mean along
+the gradient. The dot product has 33 bits and is normalized before the third
+multiply, since no fixed 16-bit slice serves tones whose amplitudes differ by
+20 dB. Each multiply has three pipeline stages, because one 16 by 16 multiply
+does not fit the period at the slow corner.
+
+Tracker
+~~~~~~~
+
+The tracker adds each projected shift to ACC. When \|ACC\| reaches THRESHOLD it
+issues ``clampd(ACC)`` as a retune delta, where clampd limits a value to
+[-CLAMP, +CLAMP], and it does not subtract the delta. After the retune has
+taken effect, the next ΔM is taken against the mean from before the retune, so
+it contains the retune's own IQ step and brings ACC back by the delta. A single
+resonance step therefore gives one delta, and a step larger than the clamp is
+issued in several deltas.
+
+A tone is *outstanding* while ST = WAIT, or while ST = SENT and EP differs from
+the epoch of the period that is ending. Its period ends store nothing, because
+their samples straddle the retune. The period end with ST = SENT and EP equal to
+its epoch is the *accepted* period, the first whose samples all follow the
+retune. A tone is *unseeded* at a period end when the period is fresh or the
+gradient word's SEEDED bit is 0. K is *zero* when KM of the stored gradient
+word is 0.
+
+At each period end the tracker applies exactly one of the following cases,
+using ST and EP as updated by a sent record in the same slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 38 22 18
+
+   * - No.
+     - Condition
+     - History word
+     - Gradient word
+     - Streamed value
+   * - 1
+     - unseeded, not outstanding
+     - MI, MQ := M. If accepted and CAN = 0, ACC := ACC - clampd(ACC).
+       ST := IDLE, CAN := 0.
+     - DB := D, new K, SEEDED := 1
+     - 0
+   * - 2
+     - unseeded, outstanding
+     - If CAN = 0, ACC := ACC - clampd(ACC) and CAN := 1. Nothing else.
+     - SEEDED := 0 if the period is fresh, otherwise unchanged
+     - 0
+   * - 3
+     - seeded, outstanding
+     - unchanged
+     - unchanged
+     - 0
+   * - 4
+     - seeded, not outstanding, K zero
+     - Unchanged. If accepted, ST stays SENT and EP := epoch + 1 (mod 8).
+     - D̄ averaged, new K
+     - 0
+   * - 5
+     - seeded, not outstanding, K nonzero
+     - ACC := sat26(ACC + shift), MI, MQ := M. If accepted, ST := IDLE.
+     - D̄ averaged, new K
+     - sat16(shift), or sat16(shift + clampd(ACC_old)) if accepted
+
+Cases 1 and 2 cancel an issued delta whose return step can no longer be
+measured, because a reseed stores the mean from after the retune. CAN records
+that this has been done, so the delta is taken off once. Case 4 defers the
+acceptance to the next period when the stored K is zero. The mean from before
+the retune is kept, and ST = SENT blocks a second issue of the same delta until
+a period with a nonzero K measures the return step.
+
+**Issue.** A tone offers a request ``{tone, clampd(ACC)}`` to its lane's retune
+queue when ST = IDLE, SEEDED = 1, KM ≠ 0, \|ACC\| ≥ THRESHOLD and ACC ≠ 0
+(\|ACC\| is a 26-bit magnitude). The check is made at a period end only after
+case 5, and in every other slot of the tone with the history and gradient words
+read in that slot. If the queue takes the request, ST := WAIT. If the queue is
+full, nothing changes and the tone tries again in its next slot, one frame
+later.
+
+**Streamed value.** Every period end of every tone sends one shift update to
+the frame buffer. Its value is the resonance's shift over that period. At the
+accepted period, ΔM contains the retune's step, so the issued delta
+(``clampd(ACC_old)``, ACC before this period end) is added back. A tone on
+resonance after a retune streams 0, not the negated delta.
+
+Retune queue and sent record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a retune queue of two entries ``{tone, delta}``, a FIFO of eight
+in-flight tones (requests taken by the queue and not yet sent) and a sent map of
+256 bits. The queue takes a request only when both the queue and the in-flight
+FIFO have room. Otherwise it is full, and the tone tries again in its next slot.
+
+Requests leave the queue in order. The arbiter returns a sent pulse to the
+partition for every request that has left the retune port, in request order,
+and the link routes it to the lane that made the request. On a sent pulse the
+lane takes the oldest tone t from the in-flight FIFO and sets bit t of the sent
+map.
+
+The sent delta is recorded in the first slot of tone t whose capture edge c
+satisfies c ≥ h + D_REC, where h is the handshake edge at the retune port and
+D_REC is the lane's fixed record delay (see `Latency`_). The record sets
+ST := SENT and EP := the ``seq_rt_epoch`` flag captured with that slot's sample,
+and clears the bit. It is applied to the history word read in that slot before
+the cases above, and written with that slot's history write. Every tone has its
+own write cycle in its slot, so records never compete with write-backs.
+
+An entry leaves the queue within a few cycles when the port is free, and the
+in-flight FIFO covers the requests held in the link, the top's receive FIFO and
+the output register. A common-mode shift of every tone at N = 8 therefore keeps
+the retune port busy in every cycle until all 2,048 deltas have left, which
+takes four frames.
+
+Seeding
+~~~~~~~
+
+Every tone starts unseeded after ``rst_n``, after a restart of the sequencer
+(an N change) and after a ring write of its DF. Its first whole period end stores
+its mean, loads D̄ with D and computes K, and neither projects nor issues. The
+next period end projects with that D̄ and K. This keeps the loop gain at one
+from the first delta, where a zero-seeded average would give a gain of 2^k for
+the first periods.
+
+A DF write that meets the write-back of a period end of the same tone is
+described in the chapter Interface. In every order the ring's DF is kept and
+the tone reseeds.
+
+Retune path
+-----------
+
+A lane's request crosses to the top in two 18-bit beats on ``rt_``, with
+credits instead of a combinational ready. The top keeps a receive FIFO of eight
+beats for each partition and returns one credit per freed beat. The retune
+arbiter serves complete requests of the four partitions in round robin and
+holds the selected delta in the output register at the north edge until the
+synthesizer takes it. Requests of one partition leave in their order.
+
+The synthesizer adds the delta to the tone's centre frequency. A command that
+the synthesizer samples at edge e reaches the samples captured at the partition
+input at edges c ≥ e + LATENCY. The ``seq_rt_epoch`` flag of the sample captured
+at edge c is the epoch of the first period j whose start b(2j) is at or after
+c + LATENCY (see `Sequencer`_). Because the record slot comes after the
+handshake, the accepted period always starts after the retune has reached the
+samples, and a restart only delays period starts. The top registers ``rt_sent``
+at the handshake edge h, so that the partition captures it at edge h + 1.
+
+Frame buffer
+------------
+
+The frame buffer holds one 256x32 SRAM per feedline (FB0 to FB3). Word w of a
+feedline is ``{lane, tone[7:1]}`` and holds two consecutive tones of one lane.
+
+.. list-table:: Frame buffer word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - streamed value of the even tone ``{tone[7:1], 0}``
+   * - [31:16]
+     - streamed value of the odd tone ``{tone[7:1], 1}``
+
+The link sends one shift update per cycle on ``fb_`` without backpressure.
+Writes use the bit mask, so an update writes only its own half. Two updates of
+one word that arrive back to back from the same lane are merged into one write.
+A partition packs two tones into each word and writes at most one word every
+two cycles, so the write schedule is full at a period boundary and needs only a
+short queue for each feedline.
+
+The stream runs one 64-bit beat per cycle while ``pkt_ready`` is high, 512
+beats per frame. Beat 2w carries word w of FB0 and FB1, beat 2w+1 that of FB2
+and FB3 (beat order in the chapter Interface). FB0 and FB1 are read in even
+cycles and written in odd cycles, FB2 and FB3 the other way round. When
+``pkt_ready`` is low the reads pause and the writes go on. A tone's value reads
+0 until its first streamed period end.
+
+Sequencer
+---------
+
+The sequencer is the modulation master. It commands each step of the
+synthesizer on ``mod_`` and, from the LATENCY register, knows when the step
+reaches the samples at the partition inputs. All times below are clk edges. A
+sample is *captured at edge c* when the partition's input register takes it at
+edge c. The top has no register between the IQ pins and the partitions.
+
+LATENCY is the delay of the synthesizer, the channelizer and the wiring. A
+command sampled by the synthesizer at edge e (``mod_valid`` or the retune
+handshake in the cycle before e) affects the samples captured at edges
+c ≥ e + LATENCY.
+
+Schedule
+~~~~~~~~
+
+The sequencer starts its first schedule 300 cycles after the core reset is
+released, after the reset sweep has ended. A schedule latches N, LATENCY and
+BLANK. Step k of the schedule is sampled by the synthesizer at edge m(k), with
+m(k + 1) = m(k) + H and H = (N/2) · 512 cycles. ``mod_valid`` is high for one
+cycle before m(k), with ``mod_half = k mod 2`` (0 the +Δf half, 1 the -Δf
+half). Half k begins at the
+partition inputs at b(k) = m(k) + LATENCY, and period j consists of halves 2j
+and 2j + 1.
+
+.. list-table:: Flags of the sample captured at edge c
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Flag
+     - Value
+   * - active
+     - The sample belongs to a period of a schedule.
+   * - half
+     - k mod 2 for b(k) ≤ c < b(k + 1).
+   * - blank
+     - c < b(k) + BLANK. The sample contributes zero.
+   * - first
+     - b(2j) ≤ c < b(2j) + 512, the tone's first sample of period j.
+   * - last
+     - b(2j + 2) - 512 ≤ c < b(2j + 2), the tone's last sample of period j.
+   * - fresh
+     - The sample belongs to the first period of a schedule.
+   * - epoch
+     - j mod 8, counted on across restarts.
+   * - scale
+     - s of the schedule's N.
+
+Samples captured before b(0) of the first schedule belong to no period.
+Blanking removes the samples that the synthesizer's settling after a step
+would spoil. A tone is blanked at the same position in both halves, so the
+blanking does not bias D.
+
+Restart
+~~~~~~~
+
+A valid write to MOD_N, of any value including the current one, schedules a
+restart at the next period start m(2j) of the running schedule. The new
+schedule's step 0 is sampled at m(2j) + max(0, LATENCY_old - LATENCY_new), so
+its b(0) is never before the end of the old period. Samples between the end of
+the old period and the new b(0) belong to no period. The first period of the
+new schedule is fresh, so every tone discards its partial period and reseeds.
+A write to LATENCY or BLANK alone takes effect at the next restart.
+
+Latency
+-------
+
+The requirement is 20 cycles at most, without contention, from the last sample
+of a period at the partition port to the retune delta at the north edge. Cycle
+0 is the edge that captures that sample in the partition's input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 0
+     - Input register at the partition port
+   * - 1 to 2
+     - Half sum, then M and D
+   * - 3
+     - ΔM
+   * - 4 to 6
+     - Two products
+   * - 7
+     - Sum of products
+   * - 8
+     - Normalize the sum
+   * - 9 to 11
+     - Product with K
+   * - 12
+     - Accumulate and compare, request to the queue
+   * - 13 to 14
+     - Two beats out of the partition port
+   * - 15
+     - Top input register after the channel, request complete
+   * - 16
+     - Arbiter and output register at the north edge
+
+``retune_valid`` is high after edge 16 for lane 0 and after edge 17 for lane 1,
+which runs one cycle behind. Four cycles remain for deeper multipliers or SRAM
+timing. Clock gates are enabled from the valid bits of the stages behind them,
+so a tone that ends its period in the last slot of a frame still runs to the
+end.
+
+Memories and their timing
+-------------------------
+
+Each lane has three ``RM_IHPSG13_1P_256x64_c2_bm_bist``, so each partition has
+six and the block 24. The frame buffer has four
+``RM_IHPSG13_1P_256x32_c2_bm_bist``. Every SRAM stands behind a wrapper that
+ties the BIST pins off and A_DLY to 1.
+
+At the slow corner the clock-to-output time of these SRAMs is 5.15 ns of the
+6.45 ns period. Read data is therefore registered in flops placed at the
+macro's pins with no logic in between, and the macros' clock is taken about
+1 ns ahead of the registers' clock. Their address and data inputs have over
+5 ns of slack to give for this advance.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 6.451 ns (155 MHz)
+     - All logic except the host side of the ring master
+   * - ring_clk
+     - 50 ns (20 MHz), asynchronous to clk
+     - Host side of the ring master
+
+The partitions have clk alone. The only crossing is in the ring master, a
+four-phase handshake that survives a reset of either side alone.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns
+(25 MHz), ``test_mode`` is 1 and ``scan_en`` is 1. Every flop is a scan flop.
+A chain holds one clock domain and stays under 600 flops. Clock gates stop the
+pipeline stages of the projector, the gradient estimator and the normalizer
+that hold no valid data, and the stream while it is stalled. Their test enable
+is ``scan_en``.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Each is
+asserted asynchronously and released through a two-flop synchronizer at the
+top. The top hands the partitions its synchronized core reset. With
+``test_mode`` at 1 every synchronizer output is held inactive. The minimum
+lengths, and what a reset of one domain alone does at the ports, are given in
+the chapter Interface.
+
+After the core reset is released, every lane writes the sweep values into its
+three SRAMs and the frame buffer clears its four SRAMs, in 256 cycles. Until
+the sweep ends the lanes ignore samples, ``pkt_valid`` and ``retune_valid``
+stay low, STATUS.core_ready is 0 and the host port refuses requests. The
+sequencer then starts its first schedule, so every tone begins unseeded with
+ACC at zero.
+
+Sizes
+-----
+
+The outline of 7 mm² is binding. A 5:1 strip of that area is at most
+5,916 by 1,183 µm. The partition's core is sized for a utilization of 62%,
+counted as standard cells of the synthesized netlist and macros over the core,
+before scan, clock tree and repair.
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Budget
+     - Value
+   * - Cells, synthesized
+     - feedline 26,000 and the tracker's own 20,000 (estimates). The locked
+       setting is 52,000 and 40,000, and sign-off allows 1.5 times the
+       setting.
+   * - Static IR drop
+     - feedline 2.0% and tracker 1.0% of the supply, 3% in sum
+   * - Setup uncertainty, hold uncertainty, OCV
+     - 0.2 ns, 0.05 ns, 5%
+   * - Channel path from u_feedline_0 to the east end
+     - one cycle, about 4.8 mm of repeated Metal3 and Metal5
+
+The outline is derived as follows from estimates, which the first synthesis
+replaces. Six 256x64 macros of 784.5 by 118.8 µm take 0.56 mm². At 12.5 µm² per
+cell, 26,000 cells take 0.33 mm², so a partition core at 62% is 1.43 mm²
+(about 1,300 by 1,100 µm). Four cores, three 20 µm channels, the 60 µm bus
+channel, the 15 µm south margin and an east end of about 650 µm for the top's
+logic and the four 256x32 macros come to about 6.97 mm². Every flop of the library
+has a reset and takes 49 µm², and a partition needs about 4,700 flops, so the
+average cell is nearer 16.6 µm². That gives a core of 1.60 mm² and a block of
+7.4 mm², over the outline. Flop count and carried fields are the first to be
+reduced. If two lanes still cannot meet 62% inside 7 mm², the choice between
+LANES = 1 and a listed utilization miss is made at RTL freeze from the measured
+figures, and the outline is fixed then.
+
+Floorplan and clocking
+----------------------
+
+The block is a 5:1 strip with the channelizer to the south and the synthesizer
+to the north. The four partitions stand in a row from the west edge, and the
+top's own logic, the frame buffer SRAMs and the arbiter fill the east end. A
+bus channel along the north edge carries the partitions' retune and shift
+traffic east and the sequencer's broadcast west, registered at both ends. IQ
+pins enter each partition's south edge, the retune and ``mod_`` pins leave the
+north edge at the east end, and the packetizer, ring, clock, reset and scan
+pins use the east edge. The partitions route Metal1 to Metal5 with their supply
+on Metal5 and TopMetal1, and the top routes to TopMetal1 with TopMetal2 for
+power. The clock enters at the east edge and runs west along the bus channel.
+The chapter Physical design gives the floorplan, the power grid, the clock
+tree, the track table of the bus channel and the pin order.

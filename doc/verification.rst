@@ -1,0 +1,187 @@
+Verification plan
+=================
+
+The block is verified at the top level by the self-checking testbench
+``tracker_tb``, which tests all four partitions where they stand. The bench is
+written from the chapters Specification and Interface, not from the RTL, by an
+engineer who did not write the RTL. It compares every output transfer with a
+bit-exact reference model and ends each run with ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog fails a run that stops making progress. The bench
+has at most twelve runs, which together take under 40 s in the sign-off
+command's simulator, because netlist runs and mutants repeat them many times.
+The partition's sign-off uses the same bench with ``dut.u_feedline_0`` as its
+instance.
+
+Reference model
+---------------
+
+The model (``tb/tracker_model.sv``) is written from the specification and comes
+before the RTL. It holds the three words of every tone, the retune queues, the
+registers of every node and the frame buffer, and applies the arithmetic and
+the period-end cases of the specification exactly. It predicts the ``mod_``
+steps, the retune deltas of every tone, every stream beat and every ring
+response. Because the order between partitions at the arbiter is free, the
+model takes the handshake edges observed at the retune port as input and
+checks each tone's sequence of deltas and the fairness bound, not the order
+across partitions.
+
+Environment model
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Behaviour
+   * - Synthesizer
+     - Keeps a centre frequency and a Δf per tone. It applies each ``mod_``
+       step and each retune handshake to the samples captured LATENCY cycles
+       later, as the chapter Interface states, and takes ``retune_`` with a
+       ready pattern set by the run.
+   * - Channelizer
+     - Gives every tone a resonance frequency, an amplitude, a gradient
+       direction in IQ and an offset. A sample is the offset plus the
+       gradient times the detuning (tone frequency minus resonance), with
+       optional noise from the run's seed, saturated to 16 bits. It drives
+       all eight lanes at full rate with sync on tone 0. Resonances can step,
+       drift or hold per tone.
+   * - Packetizer
+     - Takes ``pkt_`` with a ready pattern set by the run.
+   * - Host
+     - Issues ring requests on ring_clk, which runs at 50 ns with a phase and
+       small period changes that the seed sets against clk.
+
+Checks in every run
+-------------------
+
+* Each ``mod_valid`` pulse and ``mod_half`` against the schedule.
+* Each retune word against the model's next delta for that tone, with
+  ``retune_data`` held while ``retune_ready`` is low.
+* Each stream beat against the model. A value may be the old or the new one
+  for an update that left the partition less than 512 cycles before the beat,
+  and ``pkt_sof`` must mark beat 0.
+* Each ring response, its data and its error bit, and that one request is
+  outstanding at a time.
+* No port accepts a transfer while the logic behind it is in reset or in the
+  reset sweep.
+* The RTL's assertions: the normalizer never gets two requests in one cycle, no
+  valid pipeline stage sits behind a closed clock gate, the frame buffer queue
+  never overflows and no credit counter goes negative.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 14 14
+
+   * - Run
+     - Stimulus and checks
+     - Findings
+     - Figure
+   * - workload
+     - Full-rate IQ on all eight lanes, resonances that drift and step on
+       many tones, ``pkt_ready`` high. Measures the rate at which complete
+       frames of 2,048 values leave the packetizer port. Its activity is the
+       one used for power.
+     - R9
+     - tone_refresh_khz
+   * - latency
+     - Single steps without contention on both lanes of every partition,
+       tone 255 of a lane among them. Counts the edges from the capture of the
+       last sample of the period to the edge after which ``retune_valid`` is
+       high, and prints the largest count.
+     - R8
+     - retune_latency_cycles
+   * - backpressure
+     - ``pkt_ready`` and ``retune_ready`` random, and each held low for several
+       periods. No tone gets a second delta for one step, and the stream
+       resumes in order.
+     - R1, R3
+     -
+   * - ring
+     - Every register of every node, reset values, read-only and unmapped
+       offsets, nodes 5 to 7, invalid MOD_N values, DF reads, and a DF write
+       timed to meet the write-back of the same tone's period end.
+     - R14
+     -
+   * - resets
+     - ``rst_n`` alone and ``ring_rst_n`` alone in mid-traffic, and both
+       together, at the minimum lengths. The assertion is stepped over each
+       cycle of a host transfer across the crossing. An access is made in the
+       first cycle after each reset ends, and tracking resumes with the right
+       sign.
+     - R6, R7, R14
+     -
+   * - modes
+     - N changed in mid-run (to a new value, to the same value and to invalid
+       values), LATENCY and BLANK changed before a restart, and DF written in
+       mid-run. The first delta after reset, after an N change and after a DF
+       write equals the model's, with no overshoot.
+     - R4, R6, S3
+     -
+   * - tracking
+     - One resonance step gives one delta. Steady drift is followed within the
+       threshold plus two periods of drift. A common-mode shift of every tone
+       at N = 8 gives each tone its delta within 4 frames of the first one. Tones 20 dB apart
+       in amplitude, a zero-amplitude tone, full-scale IQ at N = 64, and both
+       lanes ending periods in the same frame.
+     - R1, R2, R3, R5, R15, R16
+     -
+   * - review
+     - The five cases of the second review. A weak tone whose K falls to zero
+       at the period that issues (S1). Threshold 100 and clamp 60 with two
+       periods of +60 (S2). An N change and a DF write after a sent delta
+       (S3). N = 8 with a LATENCY of three frames and a handshake just before
+       a period boundary (S4). The streamed value after a retune of a tone
+       that stays on resonance is 0 (S5).
+     - S1 to S5
+     -
+
+The figures are printed as ``FIGURE tone_refresh_khz F`` and
+``FIGURE retune_latency_cycles N``. The specification's limits are a refresh
+rate of at least 302.5 kHz and a latency of at most 20 cycles.
+
+Netlist and four-state runs
+---------------------------
+
+The sign-off command repeats every run on the synthesized netlist and on the
+final netlist of each level, from three random start states and from all ones,
+with the SRAMs filled the same way. This shows that the reset sweep, and not
+the start state, sets what the ports show (R7).
+
+A short run of the simulator in four states starts the RTL and the synthesized
+netlist of each level from unknown values, applies the resets and checks that
+no control output is unknown once the resets have acted. The control outputs
+are ``retune_valid``, ``mod_valid``, ``mod_half``, ``pkt_valid``, ``pkt_sof``,
+``ring_req_ready``, ``ring_rsp_valid`` and ``ring_rsp_error`` at the top, and
+``rt_valid``, ``fb_valid`` and ``rn_out_valid`` at the partition.
+
+Scan shift simulation
+---------------------
+
+A simulation of the stitched netlist of each level in the ``shift`` mode, with
+both clocks at 40 ns, shifts a pattern through every chain from ``scan_in`` to
+``scan_out`` and compares it after the chain's length. It also checks that a
+chain holds one clock domain and fewer than 600 flops, and that the top's
+chains 0 to 39 pass through the four partitions in order.
+
+Coverage and mutants
+--------------------
+
+Coverage and mutants are measured by the sign-off command over all runs. All
+runs together must reach 90% of the RTL's lines and branches. The mutant check
+draws single-bit faults in operators, conditions, constants, registers and
+resets, and the bench must catch 26 of 30 drawn over all modules and 14 of 20
+in control logic. A surviving mutant is answered with a better test, not an
+exclusion. CI runs the bench and the mutants on every landing, and coverage
+from RTL freeze on.
+
+What the bench leaves out
+-------------------------
+
+The bench runs the RTL at one clock ratio per seed, so the crossing's behaviour
+over metastability is left to the sign-off command's clock-domain check.
+Timing and the SRAMs' own timing are outside the bench. LATENCY values above a few frames are covered by the review run
+alone.
