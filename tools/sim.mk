@@ -1,0 +1,64 @@
+# simulator and equivalence checker command lines, pulled in by scripts/checks.mk
+
+SIM_THREADS ?= 4
+SIMULATE = poppy sim --threads $(SIM_THREADS)
+SIMULATE_NETLIST = $(SIMULATE) -nospecify
+
+# equivalence of a level's last flow netlist against its RTL
+EQ_THREADS ?= 4
+EQ_WALL_S ?= 1200
+EQ_CLOCKS_feedline = ['clk']
+EQ_CLOCKS_tracker = ['clk', 'ring_clk']
+EQ_BOXES_tracker = --blackbox feedline
+EQ_LIBS = $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+EQ_LIB_LIST = $(subst $(eval) ,$(comma) ,$(strip $(EQ_LIBS)))
+
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with inputs in in/
+equivalence-%:
+	rm -rf $(CHECKS_OUT)/eq/$* && mkdir -p $(CHECKS_OUT)/eq/$*/in
+	python3 scripts/design_files.py $(DESIGN_JSON_$*) > $(CHECKS_OUT)/eq/$*/in/rtl.f
+	gatesyn ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(EQ_BOXES_$*) --remove-port scan_out \
+	  -o $(CHECKS_OUT)/eq/$*/in/ref.v --findings $(CHECKS_OUT)/eq/$*/in/findings.txt $$(cat $(CHECKS_OUT)/eq/$*/in/rtl.f)
+	python3 scripts/strip_ports.py --top $* --port scan_out $(LAST_NETLIST_$*) > $(CHECKS_OUT)/eq/$*/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$*'" \
+	  "verilog_design2_top: '$*'" \
+	  "liberty_files: [$(EQ_LIB_LIST)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(EQ_CLOCKS_$*)" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eq.log" > $(CHECKS_OUT)/eq/$*/job.yaml
+	if [ -d build/$*/stages ]; then cp -r build/$*/stages $(CHECKS_OUT)/eq/$*/in/stages; echo "hints: ['in/stages']" >> $(CHECKS_OUT)/eq/$*/job.yaml; fi
+	cd $$(realpath $(CHECKS_OUT)/eq/$*) && eqcheck --config job.yaml
+
+# four-state reset run, on the RTL or on a netlist
+reset-xcheck-rtl-%:
+	mkdir -p $(CHECKS_OUT)/xcheck
+	python3 scripts/design_files.py $(DESIGN_JSON_$*) > $(CHECKS_OUT)/xcheck/$*_rtl.f
+	$(SIMULATE) $(SIM_MODELS) -f $(CHECKS_OUT)/xcheck/$*_rtl.f tb/reset_xcheck_tb.sv \
+	  $(XCHECK_DEFINE_$*) --top reset_xcheck_tb --seed 1
+
+reset-xcheck-netlist-%:
+	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(LAST_NETLIST_$*) tb/reset_xcheck_tb.sv \
+	  $(XCHECK_DEFINE_$*) --top reset_xcheck_tb --seed 1
+
+# scan shift through every chain of a stitched netlist
+scan-shift-%:
+	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(SCAN_NETLIST_$*) tb/scan_shift_tb.sv \
+	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) --top scan_shift_tb --seed 1
+
+scan-shift-swapped-%:
+	mkdir -p $(CHECKS_OUT)/scan
+	python3 scripts/swap_chains.py --top $* --first 0 --second 1 $(SCAN_NETLIST_$*) > $(CHECKS_OUT)/scan/$*_swapped.v
+	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(CHECKS_OUT)/scan/$*_swapped.v tb/scan_shift_tb.sv \
+	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) --top scan_shift_tb --seed 1
