@@ -27,3 +27,47 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass, and the port is kept so that every level has the same test interface"
+
+# port budgets of the partition, derived from the top's timing across the bus channel
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "iq_*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "seq_*"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "rt_*"
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "fb_*"
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "rn_*"
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]

@@ -35,13 +35,18 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # ring handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_master*req_level", "u_ring_master*ack_level", "u_ring_master*core_busy"]
-reason = "four-phase handshake levels and the core busy flag, each through a two-flop synchronizer"
+from = ["u_ring_host.host_request", "u_ring_master.core_acknowledge", "u_sequencer.core_ready"]
+reason = "four-phase handshake levels and the core ready flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_master*req_hold_*", "u_ring_master*rsp_hold_*"]
-reason = "request fields held in ring_clk while req is high, response fields held in clk while ack is high"
+from = ["u_ring_host.host_write", "u_ring_host.host_address", "u_ring_host.host_wdata"]
+reason = "request fields held in ring_clk while the request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.core_rdata", "u_ring_master.core_error"]
+reason = "response fields held in clk while the acknowledge level is high"
 
 # resets
 [[crossing]]
@@ -55,3 +60,44 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+
+# scan ports, and the functional ports in shift mode, which the specification's limits leave out
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.3]
+output_ns = [0.0, 1.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "iq_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "retune_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "mod_*"
+modes = ["shift"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
