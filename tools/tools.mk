@@ -1,0 +1,21 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SYNTH_SCRIPT = tools/synth.tcl
+
+# part of every stage digest, so that a new tool version redoes the stages
+TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version) $(shell $(PNR_EXE) -version)
+
+define run_synthesis
+$(SYNTH_EXE) --run-record $(BUILD_DIR)/1_synth.record.json $(SYNTH_SCRIPT) \
+  2>&1 | tee $(LOG_DIR)/1_synth.log
+endef
+
+# $(1) stage script, $(2) database name
+define run_stage
+STAGE=$(2) $(PNR_EXE) -exit flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
+endef
+
+# $(1) view script, $(2) corner
+define run_view
+CORNER=$(2) $(PNR_EXE) -exit flow/common/views_$(1).tcl 2>&1 | tee $(LOG_DIR)/views_$(1)$(2).log
+endef
