@@ -1,0 +1,135 @@
+LEVEL ?= feedline
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD_DIR = build/$(LEVEL)
+LOG_DIR = $(BUILD_DIR)/logs
+REPORT_DIR = $(BUILD_DIR)/reports
+
+# kit views
+# The SRAM views come from the kit's memory library, because the flow
+# platform lacks the 256x32 and gives the 256x64 outputs a load limit of
+# 6.4e-14 pF where the kit's own view gives 0.064 pF.
+MACRO_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
+MACRO_GDS = $(foreach macro,$(MACROS),$(MACRO_DIR)/gds/$(macro).gds)
+SC_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+BASE_SETTINGS = LEVEL THREADS PLATFORM_DIR MACRO_DIR DESIGN_NAME MACROS
+
+include flow/$(LEVEL)/config.mk
+include tools/tools.mk
+-include tools/sim.mk
+-include scripts/checks.mk
+
+export LEVEL THREADS PLATFORM_DIR MACRO_DIR BUILD_DIR REPORT_DIR DESIGN_NAME
+export TECH_LEF SC_LEF MACRO_LEFS MACROS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES
+export RCX_RULES SET_RC_TCL SDC_FILE VERILOG_FILES
+export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)
+export $(ROUTE_SETTINGS) $(FINISH_SETTINGS)
+
+KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SET_RC_TCL)
+COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl
+
+.PHONY: all synth floorplan place cts route finish views clean-level FORCE
+FORCE:
+
+all:
+	$(MAKE) LEVEL=feedline finish views
+	$(MAKE) LEVEL=tracker finish views
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_finish.odb
+
+$(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR) $(BUILD_DIR)/views:
+	mkdir -p $@
+
+# A stage runs again only when the digest of its inputs changes. The
+# digest file is rewritten only then, so make sees a new date only then.
+# $(1) stage, $(2) input files, $(3) settings
+define stage_inputs
+$(BUILD_DIR)/$(1).inputs: $(2) FORCE | $(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR)
+	$$(file >$$@.new,$$(foreach setting,$(BASE_SETTINGS) $(3),$$(setting)=$$($$(setting))$$(newline))$$(TOOL_VERSIONS))
+	@sha256sum $(2) >>$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+define newline
+
+
+endef
+
+$(eval $(call stage_inputs,1_synth,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_SETTINGS)))
+$(eval $(call stage_inputs,2_floorplan,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_SCRIPTS) $(COMMON_SCRIPTS) $(KIT_FILES),$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_inputs,3_place,$(BUILD_DIR)/2_floorplan.odb flow/$(LEVEL)/place.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(PLACE_SETTINGS)))
+$(eval $(call stage_inputs,4_cts,$(BUILD_DIR)/3_place.odb flow/$(LEVEL)/cts.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(CTS_SETTINGS)))
+$(eval $(call stage_inputs,5_route,$(BUILD_DIR)/4_cts.odb flow/$(LEVEL)/route.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call stage_inputs,6_finish,$(BUILD_DIR)/5_route.odb flow/$(LEVEL)/finish.tcl $(COMMON_SCRIPTS) $(KIT_FILES) $(SC_GDS) $(MACRO_GDS),$(FINISH_SETTINGS)))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
+	$(call run_synthesis)
+	cp $(SDC_FILE) $(BUILD_DIR)/1_synth.sdc
+
+$(BUILD_DIR)/1_synth.sdc: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
+	$(call run_stage,floorplan,2_floorplan)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
+	$(call run_stage,place,3_place)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
+	$(call run_stage,cts,4_cts)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
+	$(call run_stage,route,5_route)
+
+$(BUILD_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.inputs
+	$(call run_stage,finish,6_finish)
+
+# pictures of the layout, drawn by OpenROAD from the DEF of a stage
+PICTURE_EXE ?= openroad
+
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb
+	PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(LOG_DIR)/$*_picture.log 2>&1
+
+# hand-off views, one timing view per corner and session
+CORNERS = slow typ fast
+VIEWS = $(BUILD_DIR)/views/$(DESIGN_NAME).lef $(BUILD_DIR)/views/$(DESIGN_NAME).v \
+        $(BUILD_DIR)/views/$(DESIGN_NAME).sdc $(BUILD_DIR)/views/$(DESIGN_NAME).gds \
+        $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib) \
+        $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).spef)
+
+views: $(VIEWS)
+
+$(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_finish.odb | $(BUILD_DIR)/views
+	cp $(BUILD_DIR)/6_finish.gds $@
+
+$(BUILD_DIR)/views/$(DESIGN_NAME).lef $(BUILD_DIR)/views/$(DESIGN_NAME).v $(BUILD_DIR)/views/$(DESIGN_NAME).sdc &: $(BUILD_DIR)/6_finish.odb | $(BUILD_DIR)/views
+	$(call run_view,abstract,)
+
+$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib $(BUILD_DIR)/views/$(DESIGN_NAME)_%.spef &: $(BUILD_DIR)/6_finish.odb | $(BUILD_DIR)/views
+	$(call run_view,timing,$*)
+
+clean-level:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,69 @@
+DESIGN_NAME = feedline
+VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(wildcard rtl/feedline/*_pkg.sv) \
+                 $(sort $(filter-out %_pkg.sv,$(wildcard rtl/feedline/*.sv)))
+SDC_FILE ?= constraints/feedline_func.sdc
+MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOORPLAN_SCRIPTS = flow/feedline/pins.tcl flow/feedline/grid.tcl
+
+# every stage
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = Metal5
+LAYOUT_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 \
+                  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+                  sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+BASE_SETTINGS += MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE
+
+# synthesis maps every register to the one flop that has a scan twin
+SYNTH_EFFORT = medium
+SYNTH_RESET_INPUTS = rst_n
+DONT_USE_CELLS = $(LAYOUT_DONT_USE) sg13g2_sdfrbpq_1 sg13g2_dlygate4sd*
+SYNTH_SETTINGS = SYNTH_EFFORT SYNTH_RESET_INPUTS DONT_USE_CELLS
+
+# floorplan
+# The die height is the strip's 1,183 um less the 60 um bus channel and the
+# 15 um south margin, rounded down to whole rows (293 x 3.78 um).
+CORE_UTILIZATION = 62
+DIE_HEIGHT = 1107.54
+CORE_MARGIN_X = 3.84
+CORE_MARGIN_Y = 3.78
+SRAM_PIN_CHANNEL = 50
+SRAM_REGISTER_BAND = 15
+MACRO_HALO = 1.0
+PIN_LAYER = Metal4
+PIN_PITCH = 1.92
+SCAN_FLOP = sg13g2_sdfrbpq_1
+GRID_STRAP_WIDTH = 2.2
+GRID_STRAP_PITCH = 75.6
+MACRO_STRAP_WIDTH = 2.0
+MACRO_STRAP_PITCH = 12.0
+FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y SRAM_PIN_CHANNEL SRAM_REGISTER_BAND \
+                     MACRO_HALO PIN_LAYER PIN_PITCH SCAN_FLOP GRID_STRAP_WIDTH GRID_STRAP_PITCH \
+                     MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+
+# placement
+PLACE_DENSITY = 0.70
+PLACE_SEED = 1
+SCAN_CHAINS = 40
+SCAN_CHAIN_LIMIT = 150
+PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_CHAIN_LIMIT
+
+# clock tree
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_MAX_SKEW = 0.15
+SRAM_CLOCK_BUFFER = sg13g2_buf_8
+SRAM_CLOCK_ADVANCE = 1.0
+HOLD_SLACK_MARGIN = 0.1
+SETUP_SLACK_MARGIN = 0.0
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+
+# routing
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.1
+ANTENNA_ITERATIONS = 5
+ANTENNA_MARGIN = 30
+ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS ANTENNA_ITERATIONS ANTENNA_MARGIN HOLD_SLACK_MARGIN
+
+# finish
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+FINISH_SETTINGS = FILL_CELLS

@@ -1,0 +1,98 @@
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_verilog $build_dir/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set block [ord::get_db_block]
+set sram_master [lindex $::env(MACROS) 0]
+
+# core size from the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[$master getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+set die_height $::env(DIE_HEIGHT)
+set core_height [expr {$die_height - 2 * $margin_y}]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set core_width [expr {ceil($core_area / $core_height / 0.48) * 0.48}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# SRAM column along the west edge
+# Lane 0's memories take the three southern slots. Each stands at the top
+# of its slot, so that its pin edge faces the channel below it.
+set srams [lsort -dictionary $srams]
+set slot [expr {$core_height / [llength $srams]}]
+set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getHeight]]
+set index 0
+foreach name $srams {
+  set top [expr {$margin_y + ($index + 1) * $slot}]
+  set rows [expr {floor(($top - $margin_y - $sram_height) / 3.78)}]
+  set y [expr {$margin_y + $rows * 3.78}]
+  set channel [expr {$y - $margin_y - $index * $slot}]
+  if {$channel < $::env(SRAM_PIN_CHANNEL)} {
+    error "floorplan: channel under $name is $channel um"
+  }
+  place_macro -macro_name $name -location [list $margin_x $y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "floorplan: %s at y %.2f, channel %.2f um" $name $y $channel]
+  incr index
+}
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Each channel can only be left at its east mouth, which carries little
+# more than the SRAM's own nets. The placer keeps other logic out, so the
+# channel holds only a band of read registers and ties under the pins.
+set um [ord::microns_to_dbu 1]
+set column_east [expr {$margin_x + [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]}]
+set channel_floor $margin_y
+foreach name $srams {
+  set sram_box [[$block findInst $name] getBBox]
+  set band_floor [expr {[ord::dbu_to_microns [$sram_box yMin]] - $::env(SRAM_REGISTER_BAND)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($margin_x * $um)}] [expr {round($channel_floor * $um)}] \
+    [expr {round($column_east * $um)}] [expr {round($band_floor * $um)}]]
+  $blockage setSoft
+  set channel_floor [ord::dbu_to_microns [$sram_box yMax]]
+}
+
+source flow/feedline/pins.tcl
+
+swap_scan_flops $::env(SCAN_FLOP) scan_en
+
+source flow/feedline/grid.tcl
+
+report_stage
+write_stage
