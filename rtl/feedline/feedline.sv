@@ -1,0 +1,311 @@
+module feedline #(
+  parameter int LANES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [79:0] scan_in,
+  output logic [79:0] scan_out,
+
+  input  logic [1:0]  iq_valid,
+  input  logic [1:0]  iq_sync,
+  input  logic [31:0] iq_i,
+  input  logic [31:0] iq_q,
+
+  input  logic        seq_active,
+  input  logic        seq_half,
+  input  logic        seq_first,
+  input  logic        seq_last,
+  input  logic        seq_blank,
+  input  logic        seq_fresh,
+  input  logic [2:0]  seq_epoch,
+  input  logic [2:0]  seq_scale,
+  input  logic [2:0]  seq_rt_epoch,
+
+  output logic        rt_valid,
+  output logic [11:0] rt_data,
+  input  logic        rt_credit,
+  input  logic        rt_sent,
+
+  output logic        fb_valid,
+  output logic        fb_lane,
+  output logic [7:0]  fb_tone,
+  output logic [15:0] fb_shift,
+
+  input  logic        rn_in_valid,
+  input  logic [15:0] rn_in_data,
+  output logic        rn_out_valid,
+  output logic [15:0] rn_out_data
+);
+
+  // a zero-size array stops elaboration for an unsupported LANES
+  if (LANES < 1 || LANES > 2) begin : g_lanes_unsupported
+    logic lanes_must_be_1_or_2 [0];
+  end
+
+  typedef struct packed {
+    logic        valid;
+    logic        sync;
+    logic [15:0] i;
+    logic [15:0] q;
+  } sample_t;
+
+  typedef struct packed {
+    logic       active;
+    logic       half;
+    logic       first;
+    logic       last;
+    logic       blank;
+    logic       fresh;
+    logic [2:0] epoch;
+    logic [2:0] scale;
+    logic [2:0] rt_epoch;
+  } flags_t;
+
+  localparam int NORM_LATENCY = feedline_pkg::NORM_LATENCY;
+
+  // the flow stitches the scan chains
+  assign scan_out = '0;
+
+  // input registers
+  sample_t     port_sample [LANES];
+  flags_t      port_flags;
+  logic        credit_return;
+  logic        sent_return;
+  logic        ring_valid;
+  logic [15:0] ring_data;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_port_sample
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_sample[l] <= '0;
+      end else begin
+        port_sample[l].valid <= iq_valid[l];
+        port_sample[l].sync <= iq_sync[l];
+        port_sample[l].i <= iq_i[16*l +: 16];
+        port_sample[l].q <= iq_q[16*l +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_flags <= '0;
+      credit_return <= 1'b0;
+      sent_return <= 1'b0;
+      ring_valid <= 1'b0;
+      ring_data <= '0;
+    end else begin
+      port_flags.active <= seq_active;
+      port_flags.half <= seq_half;
+      port_flags.first <= seq_first;
+      port_flags.last <= seq_last;
+      port_flags.blank <= seq_blank;
+      port_flags.fresh <= seq_fresh;
+      port_flags.epoch <= seq_epoch;
+      port_flags.scale <= seq_scale;
+      port_flags.rt_epoch <= seq_rt_epoch;
+      credit_return <= rt_credit;
+      sent_return <= rt_sent;
+      ring_valid <= rn_in_valid;
+      ring_data <= rn_in_data;
+    end
+  end
+
+  // lane 1 runs one cycle behind lane 0 so that the lanes never ask the normalizer in the same cycle
+  sample_t lane_sample [LANES];
+  flags_t  lane_flags [LANES];
+
+  assign lane_sample[0] = port_sample[0];
+  assign lane_flags[0] = port_flags;
+
+  if (LANES == 2) begin : g_lane_1_delay
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_sample[1] <= '0;
+        lane_flags[1] <= '0;
+      end else begin
+        lane_sample[1] <= port_sample[1];
+        lane_flags[1] <= port_flags;
+      end
+    end
+  end
+
+  // lanes
+  logic [1:0]       sent;
+  logic             sent_late;
+  logic [15:0]      cfg_threshold;
+  logic [15:0]      cfg_clamp;
+  logic [2:0]       cfg_avg_shift;
+  logic [15:0]      cfg_k_floor;
+  logic [8:0]       norm_km;
+  logic [5:0]       norm_ke;
+
+  logic [1:0]       norm_req_valid;
+  logic [1:0][15:0] norm_req_db_i;
+  logic [1:0][15:0] norm_req_db_q;
+  logic [1:0][15:0] norm_req_df;
+  logic [1:0]       rq_valid;
+  logic [1:0]       rq_ready;
+  logic [1:0][7:0]  rq_tone;
+  logic [1:0][25:0] rq_delta;
+  logic [1:0]       rq_accepted;
+  logic [1:0]       up_valid;
+  logic [1:0][7:0]  up_tone;
+  logic [1:0][15:0] up_shift;
+  logic [1:0]       df_valid;
+  logic             df_write;
+  logic [7:0]       df_tone;
+  logic [15:0]      df_wdata;
+  logic [1:0]       df_done;
+  logic [1:0][15:0] df_rdata;
+
+  // lane 1 runs a cycle late, so its sent pulse follows one cycle later too
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_late <= 1'b0;
+    end else begin
+      sent_late <= sent[1];
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    if (l < LANES) begin : g_active
+      lane #(
+        .NORM_LATENCY (NORM_LATENCY)
+      ) u_lane (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .in_valid       (lane_sample[l].valid),
+        .in_sync        (lane_sample[l].sync),
+        .in_i           (lane_sample[l].i),
+        .in_q           (lane_sample[l].q),
+        .seq_active     (lane_flags[l].active),
+        .seq_half       (lane_flags[l].half),
+        .seq_first      (lane_flags[l].first),
+        .seq_last       (lane_flags[l].last),
+        .seq_blank      (lane_flags[l].blank),
+        .seq_fresh      (lane_flags[l].fresh),
+        .seq_epoch      (lane_flags[l].epoch),
+        .seq_scale      (lane_flags[l].scale),
+        .seq_rt_epoch   (lane_flags[l].rt_epoch),
+        .sent           ((l == 0) ? sent[0] : sent_late),
+        .cfg_threshold  (cfg_threshold),
+        .cfg_clamp      (cfg_clamp),
+        .cfg_avg_shift  (cfg_avg_shift),
+        .norm_req_valid (norm_req_valid[l]),
+        .norm_req_db_i  (norm_req_db_i[l]),
+        .norm_req_db_q  (norm_req_db_q[l]),
+        .norm_req_df    (norm_req_df[l]),
+        .norm_km        (norm_km),
+        .norm_ke        (norm_ke),
+        .rq_valid       (rq_valid[l]),
+        .rq_ready       (rq_ready[l]),
+        .rq_tone        (rq_tone[l]),
+        .rq_delta       (rq_delta[l]),
+        .rq_accepted    (rq_accepted[l]),
+        .up_valid       (up_valid[l]),
+        .up_tone        (up_tone[l]),
+        .up_shift       (up_shift[l]),
+        .df_valid       (df_valid[l]),
+        .df_write       (df_write),
+        .df_tone        (df_tone),
+        .df_wdata       (df_wdata),
+        .df_done        (df_done[l]),
+        .df_rdata       (df_rdata[l])
+      );
+    end else begin : g_idle
+      assign norm_req_valid[l] = 1'b0;
+      assign norm_req_db_i[l] = '0;
+      assign norm_req_db_q[l] = '0;
+      assign norm_req_df[l] = '0;
+      assign rq_valid[l] = 1'b0;
+      assign rq_tone[l] = '0;
+      assign rq_delta[l] = '0;
+      assign rq_accepted[l] = 1'b0;
+      assign up_valid[l] = 1'b0;
+      assign up_tone[l] = '0;
+      assign up_shift[l] = '0;
+      assign df_done[l] = 1'b0;
+      assign df_rdata[l] = '0;
+    end
+  end
+
+  // shared normalizer
+  logic        norm_valid;
+  logic [15:0] norm_db_i;
+  logic [15:0] norm_db_q;
+  logic [15:0] norm_df;
+
+  assign norm_valid = |norm_req_valid;
+  assign norm_db_i = norm_req_db_i[norm_req_valid[1]];
+  assign norm_db_q = norm_req_db_q[norm_req_valid[1]];
+  assign norm_df = norm_req_df[norm_req_valid[1]];
+
+  normalizer_one_request: assert property (@(posedge clk) disable iff (!rst_n) !(norm_req_valid[0] && norm_req_valid[1]));
+
+  normalizer #(
+    .NORM_LATENCY (NORM_LATENCY)
+  ) u_normalizer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .req_valid   (norm_valid),
+    .req_db_i    (norm_db_i),
+    .req_db_q    (norm_db_q),
+    .req_df      (norm_df),
+    .cfg_k_floor (cfg_k_floor),
+    .km          (norm_km),
+    .ke          (norm_ke)
+  );
+
+  // retune requests and shift updates
+  link #(
+    .LANES (LANES)
+  ) u_link (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rq_valid  (rq_valid),
+    .rq_ready  (rq_ready),
+    .rq_tone   (rq_tone),
+    .rq_delta  (rq_delta),
+    .rt_valid  (rt_valid),
+    .rt_data   (rt_data),
+    .rt_credit (credit_return),
+    .rt_sent   (sent_return),
+    .sent      (sent),
+    .up_valid  (up_valid),
+    .up_tone   (up_tone),
+    .up_shift  (up_shift),
+    .fb_valid  (fb_valid),
+    .fb_lane   (fb_lane),
+    .fb_tone   (fb_tone),
+    .fb_shift  (fb_shift)
+  );
+
+  // register ring
+  ring_node #(
+    .LANES (LANES)
+  ) u_ring_node (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (ring_valid),
+    .in_data       (ring_data),
+    .out_valid     (rn_out_valid),
+    .out_data      (rn_out_data),
+    .rq_accepted   (rq_accepted),
+    .df_valid      (df_valid),
+    .df_write      (df_write),
+    .df_tone       (df_tone),
+    .df_wdata      (df_wdata),
+    .df_done       (df_done),
+    .df_rdata      (df_rdata),
+    .cfg_threshold (cfg_threshold),
+    .cfg_clamp     (cfg_clamp),
+    .cfg_avg_shift (cfg_avg_shift),
+    .cfg_k_floor   (cfg_k_floor)
+  );
+
+endmodule
