@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it by hand and ran nothing. Findings R1 to R16 come from that review and S1 to
-S5 from a second reading of the plan. Every fix below is part of the chapter
-Specification. Bench runs are named ``tracker_tb +test=NAME``.
+S5 from a second reading of the plan. S6 to S10 are faults found in later work
+and the changes to the plan that fixed them. Every fix below is part of the
+chapter Specification. Bench runs are named ``tracker_tb +test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +41,8 @@ Specification. Bench runs are named ``tracker_tb +test=NAME``.
      - A tone that finds its queue full retries in its slot every frame, so
        tones are served in slot order and none starves. A queue entry is freed
        when its request leaves the lane, and the sent record waits in a sent
-       map for the tone's next slot, so the retune port stays busy and all
-       2,048 deltas leave within 4 frames.
+       map for the tone's next slot (S10), so the retune port stays busy and
+       all 2,048 deltas leave within 4 frames.
      - tracking (common-mode shift at N = 8), backpressure
    * - R4
      - The gradient average restarted from zero, so the loop gain was 2^k for
@@ -94,9 +95,8 @@ Specification. Bench runs are named ``tracker_tb +test=NAME``.
      - The 60 µm bus channel had fewer tracks than nets over
        ``u_feedline_3``.
      - serious
-     - Retune requests cross in two beats, shift updates at 16 bits, scan
-       chains between neighbours, and the channel height comes from a track
-       table at 70% or less.
+     - Retune requests cross in narrow beats, shift updates at 16 bits, and
+       the channel height comes from a track table at 70% or less (see S6).
      - track table in Physical design, global-route overflow at the top's
        placement
    * - R12
@@ -152,7 +152,9 @@ Specification. Bench runs are named ``tracker_tb +test=NAME``.
      - A period accepted after a retune could still hold samples from before
        it, because the synthesizer and channelizer take several frames.
      - serious
-     - The acceptance epoch counts from the handshake edge plus LATENCY.
+     - The sent delta is recorded in the tone's first slot after the handshake,
+       and the accepted period is the first that starts at least LATENCY after
+       that slot's sample, so it never holds a sample from before the retune.
      - review
    * - S5
      - After a retune the streamed value showed the return step as a shift
@@ -161,3 +163,38 @@ Specification. Bench runs are named ``tracker_tb +test=NAME``.
      - The streamed value is the resonance's shift over the period, and the
        delta is added back at the accepted period.
      - review
+   * - S6
+     - The first track table of the bus channel counted 321 nets over
+       ``u_feedline_3`` against 286 Metal3 and Metal5 tracks of a 60 µm
+       channel (112%).
+     - serious
+     - Retune requests cross in three 12-bit beats, the scan chains run
+       through the plain channels between the partitions, and the bus channel
+       is 70 µm high.
+     - track table in Physical design, global-route overflow of the first
+       top placement
+   * - S7
+     - The normalizer's exponent was one short, so K was half of
+       DF / \|D̄\|² and the loop gain was one half.
+     - serious
+     - ``KE = lzQ - lzF + 17``.
+     - tracking against the model
+   * - S8
+     - With K_FLOOR = 0 a zero gradient was divided by zero.
+     - serious
+     - K is zero when \|D̄\|² is 0.
+     - tracking (zero-amplitude tone)
+   * - S9
+     - An accepted period with K zero set the tone IDLE, and a retry could
+       send the same delta again.
+     - serious
+     - The tone stays SENT and the acceptance moves to the next epoch.
+     - review
+   * - S10
+     - A queue of four entries, each held until the tone's next slot, let a
+       lane issue only four deltas a frame, so a common-mode shift at N = 8
+       took 64 frames.
+     - serious
+     - A request queue of two entries, an in-flight FIFO of eight tones and a
+       sent map per lane.
+     - tracking (common-mode shift at N = 8 within 4 frames)

@@ -10,8 +10,8 @@ no separate instantiation.
 Instantiation
 -------------
 
-The top has no parameters. LANES is a parameter of the partition and is fixed
-at RTL freeze.
+The top has no parameters. LANES is a parameter of the partition, 1 or 2, and
+is fixed at RTL freeze.
 
 .. code-block:: systemverilog
 
@@ -139,10 +139,11 @@ Modes
 
 ``test_mode`` holds every reset synchronizer released, so the chip's scan
 controller owns every flop. ``scan_en`` is the test enable of every clock gate.
-The top has 46 chains. Chains 0 to 39 enter at ``scan_in[i]``, pass through
-``u_feedline_0`` to ``u_feedline_3`` in that order and leave at
-``scan_out[i]``. Chains 40 to 45 hold the top's own flops. A chain holds one
-clock domain and has fewer than 600 flops.
+The top has 46 chains, all on the east edge. Chains 0 to 39 run west through
+the four partitions and back east, and chains 40 to 45 hold the top's own
+flops. Every chain holds one clock domain and has fewer than 600 flops. The
+order of the segments is given under Scan chains in the chapter
+Specification.
 
 Supplies
 --------

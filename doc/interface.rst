@@ -203,8 +203,8 @@ from a register at the boundary. All ports are on clk.
      - As at the top
    * - scan_in, scan_out
      - in, out
-     - 40, 40
-     - Chains 0 to 39
+     - 80, 80
+     - Chain segments 0 to 79, low in the RTL and stitched by the flow
    * - iq_valid, iq_sync
      - in
      - 2, 2
@@ -232,7 +232,7 @@ from a register at the boundary. All ports are on clk.
      - A retune beat is on rt_data
    * - rt_data
      - out
-     - 18
+     - 12
      - Retune beat (see `Partition links`_)
    * - rt_credit
      - in
@@ -342,11 +342,35 @@ tone's first period end.
 Partition links
 ---------------
 
-A retune request crosses on ``rt_`` as a 36-bit record
-``{1'b0, lane, tone[7:0], delta[25:0]}`` in two beats, bits [35:18] first and
-bits [17:0] second. ``rt_valid`` is high with each beat. The partition starts
-with eight credits after reset, spends one per beat and gains one per
-``rt_credit`` pulse. It never sends a beat without a credit.
+A retune request crosses on ``rt_`` as a 36-bit record in three beats on
+consecutive cycles, with ``rt_valid`` high on each.
+
+.. list-table:: Retune record
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Beat
+     - Field
+   * - [35]
+     - 0, bit 11
+     - Start marker, always 1
+   * - [34]
+     - 0, bit 10
+     - Lane
+   * - [33:26]
+     - 0, bits [9:2]
+     - Tone
+   * - [25:0]
+     - 0, bits [1:0], then beats 1 and 2
+     - Delta, signed, sign-extended from 17 bits
+
+Beat 0 carries record[35:24], beat 1 record[23:12] and beat 2 record[11:0].
+The partition starts with 12 credits after reset and gains one per
+``rt_credit`` pulse. It starts a request only when it holds at least three
+credits, spends all three with that request and never sends a beat without a
+credit. The top holds up to four requests (12 beats) for each partition and
+sends one ``rt_credit`` pulse for every beat it frees.
 
 A shift update is one beat on ``fb_``: ``fb_valid``, ``fb_lane``, ``fb_tone``
 and ``fb_shift``. The top accepts an update in every cycle.
@@ -366,12 +390,17 @@ response. The response arrives a few ring_clk cycles after the request for a
 register, and within 1,024 clk cycles more for a DF access, which waits for
 the tone's slot or for a free write cycle of the gradient SRAM.
 
+The crossing adds three ring_clk and three clk cycles in each direction, on top
+of the time a request takes in the core.
+
 ``ring_rsp_error`` is 1, and nothing is written, for an address with node 5 to
-7, an offset that is not mapped, a write to a read-only register, a DF access
-to lane 1 when LANES is 1, and a write of an invalid value to MOD_N. A request
-cut off by a core reset is also answered with an error (see `Resets`_).
-``ring_rsp_rdata`` is zero for a write and for an error. Registers narrower
-than 32 bits read zero above their width and ignore the upper write bits.
+7, an offset that is not mapped, a write to a read-only register, and a write
+of an invalid value to MOD_N. When LANES is 1, offsets 0x900 to 0x9FF of a
+partition are not mapped. A request cut off by a core reset is also answered
+with an error (see `Resets`_). ``ring_rsp_rdata`` is zero for a write and for
+an error. Registers narrower than 32 bits read zero above their width and
+ignore the upper write bits, except MOD_N, whose whole 32-bit write value must
+be valid.
 
 Top registers, node 0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +420,8 @@ Top registers, node 0
      - RW
      - 7
      - 16
-     - Modulation period N, even, 8 to 64. A write schedules a restart.
+     - Modulation period N, even, 8 to 64. A valid write schedules a
+       restart.
    * - 0x001
      - LATENCY
      - RW
@@ -411,19 +441,22 @@ Top registers, node 0
      - RO
      - 1
      - 0
-     - Bit 0 core_ready, set when the reset sweep has ended
+     - Bit 0 core_ready, set when the reset sweep has ended (see `Resets`_)
    * - 0x004
      - FRAMES
      - RO
      - 32
      - 0
-     - Frames streamed, counted when beat 511 is taken, wrapping
+     - Frames streamed, counted at each handshake of beat 511, wrapping
    * - 0x005
      - RETUNES
      - RO
      - 32
      - 0
-     - Deltas that left the retune port, wrapping
+     - Deltas sent, counted at each ``rt_sent`` pulse to a partition,
+       wrapping
+
+Offsets 0x006 and above of node 0 are not mapped.
 
 Partition registers, nodes 1 to 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,7 +508,8 @@ Node 1 is ``u_feedline_0`` and node 4 is ``u_feedline_3``.
      - RO
      - 32
      - 0
-     - Requests taken into lane 1's queue, wrapping
+     - Requests taken into lane 1's queue, wrapping. Reads 0 when LANES
+       is 1.
    * - 0x006
      - LANES
      - RO
@@ -538,6 +572,10 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer. ``rst_n`` must be held low for at least 4 clk cycles and
 ``ring_rst_n`` for at least 4 ring_clk cycles, with the clock running.
 
+STATUS.core_ready rises 300 clk cycles after ``rst_n`` is released, when the
+reset sweep has ended. The first ``mod_`` step of the fresh schedule is sampled
+at the port 301 edges after the release.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -548,11 +586,12 @@ synchronizer. ``rst_n`` must be held low for at least 4 clk cycles and
      - The clk domain, the partitions included, is reset at once.
        ``retune_valid``, ``mod_valid``, ``pkt_valid`` and ``pkt_sof`` fall, so
        an offered delta or beat is withdrawn, and queued deltas are lost.
-       ``ring_req_ready`` falls in the same cycle, because the host side's
-       busy flag is set asynchronously by the core reset. Registers return to
-       their reset values and the SRAMs are swept after the release. A host
-       request already taken is answered with an error, or normally if it
-       completed before the reset. It is never executed after the reset.
+       The host side sees the core's busy flag through a two-flop
+       synchronizer, so ``ring_req_ready`` falls two or three ring_clk cycles
+       later. A host request taken in that window or earlier is answered with
+       an error, or normally if it completed before the reset. It is never
+       executed after the reset. Registers return to their reset values and
+       the SRAMs are swept after the release.
        After the sweep, the stream restarts at beat 0, the sequencer starts a
        fresh schedule with a half-0 step, and ``ring_req_ready`` rises a few
        ring_clk cycles later.

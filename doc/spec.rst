@@ -62,8 +62,8 @@ the hardened partition ``feedline``, ``u_feedline_0`` (west) to
 
 The parameter ``LANES`` (default 2, range 1 to 2) sets the lanes per
 partition. The partition's ports are always those of two lanes, and with one
-lane the chip tracks 1,024 tones. The top instantiates the partition without a
-parameter override.
+lane the chip tracks 1,024 tones. Any other value stops elaboration. The top
+instantiates the partition without a parameter override.
 
 At the top a lane is numbered k = 2p + l, with p the partition (0 west to 3
 east) and l the lane within it. A tone is addressed by 11 bits
@@ -75,10 +75,10 @@ Lane datapath
 Samples arrive round robin with ``iq_sync`` on tone 0, so the lane knows which
 tone comes next and reads its SRAM words one slot ahead. Each slot of two
 cycles gives every SRAM one read (even cycle) and one write (odd cycle). Each
-SRAM has a fixed, odd write delay set by when its new word is complete: three
-cycles for the sums, after the accumulator for the history word, and after the
-normalizer for the gradient word. The fields are carried in the pipeline until
-then. A word is read again at the earliest one frame later, so the schedule has
+SRAM has a fixed, odd write delay from its read, set by when its new word is
+complete. It is 3 cycles for the sums, 11 for the gradient word, which waits
+for the normalizer, and 13 for the history word, which waits for the issue
+compare. The fields are carried in the pipeline until then (see `Latency`_). A word is read again at the earliest one frame later, so the schedule has
 no read-after-write hazard. Lane 1 runs one cycle behind lane 0, so the two
 lanes never present the normalizer with requests in the same cycle.
 
@@ -284,8 +284,8 @@ from the gradient word:
 #. eP is the number of redundant sign bits of P in 33 bits, and 32 for P = 0.
    ``PM = (P << eP)[32:17]``.
 #. ``R = PM · KM``, signed 16 by unsigned 9.
-#. ``sh = KE - eP - 24``. For sh ≥ 0 the magnitude is ``R << sh``, for sh < 0
-   it is ``R >>> -sh`` (floor).
+#. ``sh = KE - eP - 24``, which ranges from -54 to +24. For sh ≥ 0 the
+   magnitude is ``R << sh``, for sh < 0 it is ``R >>> -sh`` (floor).
 #. ``shift`` is the negated result, saturated to 26 bits.
 
 The sign is negative because a resonance that moves up lowers the mean along
@@ -380,16 +380,22 @@ Each lane has a retune queue of two entries ``{tone, delta}``, a FIFO of eight
 in-flight tones (requests taken by the queue and not yet sent) and a sent map of
 256 bits. The queue takes a request only when both the queue and the in-flight
 FIFO have room. Otherwise it is full, and the tone tries again in its next slot.
+A queued delta is clampd(ACC) and fits 17 bits, because CLAMP has 16. The link
+sign-extends it to 26 bits on ``rt_``.
 
-Requests leave the queue in order. The arbiter returns a sent pulse to the
-partition for every request that has left the retune port, in request order,
-and the link routes it to the lane that made the request. On a sent pulse the
+Requests leave the queue in order. A request that finds the queue empty passes
+to the link in the same cycle. The link's ready to the lanes comes from a
+register, and the link serves the two lanes in round robin. The arbiter returns
+a sent pulse to the partition for every request that has left the retune port,
+in request order, and the link routes it to the lane that made the request. On a sent pulse the
 lane takes the oldest tone t from the in-flight FIFO and sets bit t of the sent
 map.
 
 The sent delta is recorded in the first slot of tone t whose capture edge c
-satisfies c ≥ h + D_REC, where h is the handshake edge at the retune port and
-D_REC is the lane's fixed record delay (see `Latency`_). The record sets
+satisfies c ≥ h + D_REC, where h is the handshake edge at the retune port.
+The record delay D_REC is 1 for both lanes, because the partition captures
+``rt_sent`` at edge h + 1 (see the chapter Interface) and lane 1 takes it one
+cycle later together with its samples. The record sets
 ST := SENT and EP := the ``seq_rt_epoch`` flag captured with that slot's sample,
 and clears the bit. It is applied to the history word read in that slot before
 the cases above, and written with that slot's history write. Every tone has its
@@ -418,12 +424,13 @@ the tone reseeds.
 Retune path
 -----------
 
-A lane's request crosses to the top in two 18-bit beats on ``rt_``, with
-credits instead of a combinational ready. The top keeps a receive FIFO of eight
-beats for each partition and returns one credit per freed beat. The retune
-arbiter serves complete requests of the four partitions in round robin and
-holds the selected delta in the output register at the north edge until the
-synthesizer takes it. Requests of one partition leave in their order.
+A lane's request crosses to the top in three 12-bit beats on ``rt_``, sent
+back to back, with credits instead of a combinational ready. The beat format
+and the credit rule are given under Partition links in the chapter Interface.
+The retune arbiter serves complete requests of the
+four partitions in round robin and holds the selected delta in the output
+register at the north edge until the synthesizer takes it. Requests of one
+partition leave in their order.
 
 The synthesizer adds the delta to the tone's centre frequency. A command that
 the synthesizer samples at edge e reaches the samples captured at the partition
@@ -431,8 +438,7 @@ input at edges c ≥ e + LATENCY. The ``seq_rt_epoch`` flag of the sample captur
 at edge c is the epoch of the first period j whose start b(2j) is at or after
 c + LATENCY (see `Sequencer`_). Because the record slot comes after the
 handshake, the accepted period always starts after the retune has reached the
-samples, and a restart only delays period starts. The top registers ``rt_sent``
-at the handshake edge h, so that the partition captures it at edge h + 1.
+samples, and a restart only delays period starts.
 
 Frame buffer
 ------------
@@ -482,8 +488,8 @@ c ≥ e + LATENCY.
 Schedule
 ~~~~~~~~
 
-The sequencer starts its first schedule 300 cycles after the core reset is
-released, after the reset sweep has ended. A schedule latches N, LATENCY and
+The sequencer starts its first schedule when the reset sweep has ended and
+STATUS.core_ready is set (timing under Resets in the chapter Interface). A schedule latches N, LATENCY and
 BLANK. Step k of the schedule is sampled by the synthesizer at edge m(k), with
 m(k + 1) = m(k) + H and H = (N/2) · 512 cycles. ``mod_valid`` is high for one
 cycle before m(k), with ``mod_half = k mod 2`` (0 the +Δf half, 1 the -Δf
@@ -534,43 +540,56 @@ Latency
 -------
 
 The requirement is 20 cycles at most, without contention, from the last sample
-of a period at the partition port to the retune delta at the north edge. Cycle
-0 is the edge that captures that sample in the partition's input register.
+of a period at the partition port to the retune delta at the north edge. Edge 0
+is the edge that captures that sample in the partition's input register, and
+cycle n is the cycle that follows edge n. An SRAM access made in cycle n takes
+effect at edge n + 1. Reads fall in even cycles and writes in odd cycles. The
+table follows lane 0, and lane 1 runs one cycle later.
 
-.. list-table::
+.. list-table:: Lane pipeline
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 88
 
-   * - Edge
+   * - Cycle
      - Stage
+   * - -2
+     - Sums read, one slot ahead
    * - 0
-     - Input register at the partition port
-   * - 1 to 2
-     - Half sum, then M and D
+     - Scale the sample and add it to its half, or clear the sums on the first
+       sample. History and gradient read.
+   * - 1
+     - M and D from the new sums. Sums write.
+   * - 2
+     - Sent record, period-end cases, D̄ average or seed, ΔM
    * - 3
-     - ΔM
-   * - 4 to 6
-     - Two products
+     - Normalizer request, multiplier stage 1
+   * - 4 to 5
+     - Multiplier stages 2 and 3
+   * - 6
+     - Dot product P
    * - 7
-     - Sum of products
+     - Normalize P (eP and PM)
    * - 8
-     - Normalize the sum
-   * - 9 to 11
-     - Product with K
+     - PM · KM
+   * - 9
+     - Shift by sh, with floor
+   * - 10
+     - Negate and saturate, clampd(ACC)
+   * - 11
+     - ACC update and streamed value. Gradient write-back, with K from the
+       normalizer (NORM_LATENCY = 8).
    * - 12
-     - Accumulate and compare, request to the queue
-   * - 13 to 14
-     - Two beats out of the partition port
-   * - 15
-     - Top input register after the channel, request complete
-   * - 16
-     - Arbiter and output register at the north edge
+     - Issue compare in the accumulate-and-compare register loaded at edge 12.
+       The request reaches the link through the empty-queue bypass.
+   * - 13
+     - History write
 
-``retune_valid`` is high after edge 16 for lane 0 and after edge 17 for lane 1,
-which runs one cycle behind. Four cycles remain for deeper multipliers or SRAM
-timing. Clock gates are enabled from the valid bits of the stages behind them,
-so a tone that ends its period in the last slot of a frame still runs to the
-end.
+The link registers the three beats of the request on ``rt_`` at edges 13, 14
+and 15. The top's input register completes the request at edge 16, and the
+arbiter's output register raises ``retune_valid`` after edge 17 for lane 0 and
+after edge 18 for lane 1. That leaves two cycles of the budget in the worst
+case. Clock gates are enabled from the valid bits of the stages behind them, so
+a tone that ends its period in the last slot of a frame still runs to the end.
 
 Memories and their timing
 -------------------------
@@ -612,6 +631,27 @@ A chain holds one clock domain and stays under 600 flops. Clock gates stop the
 pipeline stages of the projector, the gradient estimator and the normalizer
 that hold no valid data, and the stream while it is stalled. Their test enable
 is ``scan_en``.
+
+Scan chains
+~~~~~~~~~~~
+
+The top has 46 chains. Chains 40 to 45 hold the top's own flops, and chains 0
+to 39 run through all four partitions. The partition has 80 chain segments
+(``scan_in[79:0]``, ``scan_out[79:0]``) of at most 70 flops each, so a top
+chain of eight segments holds at most 560 flops.
+Top chain i (0 to 39) enters at ``scan_in[i]`` and runs west through segment i
+of ``u_feedline_3``, ``u_feedline_2``, ``u_feedline_1`` and ``u_feedline_0``,
+turns at ``u_feedline_0`` into its segment 40 + i, and runs back east through
+segment 40 + i of ``u_feedline_1``, ``u_feedline_2`` and ``u_feedline_3`` to
+``scan_out[i]``.
+
+The partition's scan pins stand on its east edge (``scan_in[39:0]`` and
+``scan_out[79:40]``) and on its west edge (``scan_out[39:0]`` and
+``scan_in[79:40]``), each facing the neighbour's pin at the same height. The
+chains therefore cross the 20 µm plain channels between the partitions and
+stay out of the bus channel. The scan pins were first planned on the north
+edge and were moved to relieve the bus channel (finding S6 in the chapter
+Design review).
 
 Resets
 ~~~~~~
@@ -657,13 +697,16 @@ before scan, clock tree and repair.
 
 The outline is derived as follows from estimates, which the first synthesis
 replaces. Six 256x64 macros of 784.5 by 118.8 µm take 0.56 mm². At 12.5 µm² per
-cell, 26,000 cells take 0.33 mm², so a partition core at 62% is 1.43 mm²
-(about 1,300 by 1,100 µm). Four cores, three 20 µm channels, the 60 µm bus
-channel, the 15 µm south margin and an east end of about 650 µm for the top's
-logic and the four 256x32 macros come to about 6.97 mm². Every flop of the library
+cell, 26,000 cells take 0.33 mm², so a partition core at 62% is 1.43 mm². The
+strip's height of 1,183 µm, less the 70 µm bus channel and the 15 µm south
+margin, leaves partitions 1,098 µm high and about 1,300 µm wide. Four cores,
+three 20 µm channels and an east end of about 650 µm for the top's logic and
+the four 256x32 macros come to about 5,870 µm, so the block is about 6.94 mm².
+Every flop of the library
 has a reset and takes 49 µm², and a partition needs about 4,700 flops, so the
-average cell is nearer 16.6 µm². That gives a core of 1.60 mm² and a block of
-7.4 mm², over the outline. Flop count and carried fields are the first to be
+average cell is nearer 16.6 µm². That gives a core of 1.60 mm², about 1,460 µm
+wide at the same height, and a strip of about 6,540 µm and 7.7 mm², over the
+outline. Flop count and carried fields are the first to be
 reduced. If two lanes still cannot meet 62% inside 7 mm², the choice between
 LANES = 1 and a listed utilization miss is made at RTL freeze from the measured
 figures, and the outline is fixed then.
@@ -674,7 +717,7 @@ Floorplan and clocking
 The block is a 5:1 strip with the channelizer to the south and the synthesizer
 to the north. The four partitions stand in a row from the west edge, and the
 top's own logic, the frame buffer SRAMs and the arbiter fill the east end. A
-bus channel along the north edge carries the partitions' retune and shift
+bus channel 70 µm high along the north edge carries the partitions' retune and shift
 traffic east and the sequencer's broadcast west, registered at both ends. IQ
 pins enter each partition's south edge, the retune and ``mod_`` pins leave the
 north edge at the east end, and the packetizer, ring, clock, reset and scan

@@ -127,21 +127,23 @@ Runs
        at N = 8 gives each tone its delta within 4 frames of the first one. Tones 20 dB apart
        in amplitude, a zero-amplitude tone, full-scale IQ at N = 64, and both
        lanes ending periods in the same frame.
-     - R1, R2, R3, R5, R15, R16
+     - R1, R2, R3, R5, R15, R16, S7, S8, S10
      -
    * - review
-     - The five cases of the second review. A weak tone whose K falls to zero
-       at the period that issues (S1). Threshold 100 and clamp 60 with two
+     - The cases of the second review. A weak tone whose K falls to zero
+       at the period that issues, and is not sent a second delta by a retry
+       (S1, S9). Threshold 100 and clamp 60 with two
        periods of +60 (S2). An N change and a DF write after a sent delta
        (S3). N = 8 with a LATENCY of three frames and a handshake just before
        a period boundary (S4). The streamed value after a retune of a tone
        that stays on resonance is 0 (S5).
-     - S1 to S5
+     - S1 to S5, S9
      -
 
 The figures are printed as ``FIGURE tone_refresh_khz F`` and
 ``FIGURE retune_latency_cycles N``. The specification's limits are a refresh
-rate of at least 302.5 kHz and a latency of at most 20 cycles.
+rate of at least 302.5 kHz and a latency of at most 20 cycles. The RTL is
+expected to give 18, the figure of lane 1.
 
 Netlist and four-state runs
 ---------------------------
@@ -164,8 +166,9 @@ Scan shift simulation
 A simulation of the stitched netlist of each level in the ``shift`` mode, with
 both clocks at 40 ns, shifts a pattern through every chain from ``scan_in`` to
 ``scan_out`` and compares it after the chain's length. It also checks that a
-chain holds one clock domain and fewer than 600 flops, and that the top's
-chains 0 to 39 pass through the four partitions in order.
+chain holds one clock domain and fewer than 600 flops, that a partition's
+segment holds at most 70, and that each of the top's chains 0 to 39 passes
+through its eight segments in the order of the chapter Specification.
 
 Coverage and mutants
 --------------------
@@ -183,5 +186,6 @@ What the bench leaves out
 
 The bench runs the RTL at one clock ratio per seed, so the crossing's behaviour
 over metastability is left to the sign-off command's clock-domain check.
-Timing and the SRAMs' own timing are outside the bench. LATENCY values above a few frames are covered by the review run
+Timing and the SRAMs' own timing are outside the bench. The top builds its
+partitions with LANES = 2, so the register map at LANES = 1 is not simulated. LATENCY values above a few frames are covered by the review run
 alone.

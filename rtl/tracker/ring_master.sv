@@ -155,7 +155,7 @@ module ring_master (
         end
         EXECUTE: begin
           if (node == 3'd0) begin
-            core_rdata <= local_rdata;
+            core_rdata <= (write || local_error) ? 32'd0 : local_rdata;
             core_error <= local_error;
             core_acknowledge <= 1'b1;
             state <= DONE;
