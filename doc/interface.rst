@@ -572,9 +572,11 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer. ``rst_n`` must be held low for at least 4 clk cycles and
 ``ring_rst_n`` for at least 4 ring_clk cycles, with the clock running.
 
-STATUS.core_ready rises 300 clk cycles after ``rst_n`` is released, when the
-reset sweep has ended. The first ``mod_`` step of the fresh schedule is sampled
-at the port 301 edges after the release.
+STATUS.core_ready rises 800 clk cycles after ``rst_n`` is released. By then
+every lane has ended its 256-cycle sweep and seen a frame sync, which can take
+up to one more frame because the channelizer's frame phase runs on through the
+reset. The first ``mod_`` step of the fresh schedule is sampled at the port 801
+edges after the release.
 
 .. list-table::
    :header-rows: 1

@@ -666,9 +666,10 @@ the chapter Interface.
 After the core reset is released, every lane writes the sweep values into its
 three SRAMs and the frame buffer clears its four SRAMs, in 256 cycles. Until
 the sweep ends the lanes ignore samples, ``pkt_valid`` and ``retune_valid``
-stay low, STATUS.core_ready is 0 and the host port refuses requests. The
-sequencer then starts its first schedule, so every tone begins unseeded with
-ACC at zero.
+stay low. A lane counts tones from the first frame sync after its sweep, which
+comes within one more frame. STATUS.core_ready stays 0 and the host port
+refuses requests for 800 cycles, which covers both. The sequencer then starts
+its first schedule, so every tone begins unseeded with ACC at zero.
 
 Sizes
 -----

@@ -4,12 +4,12 @@ package tracker_model;
   localparam int TONES = 2048;
   localparam int MAX_CANDIDATES = 8;
 
-  // The lane records a sent delta in the first slot of its tone at least D_REC edges after the
-  // handshake. The bench accepts any D_REC in this range and follows both outcomes where it matters.
+  // the lane records a sent delta in the first slot of its tone at least D_REC edges after the
+  // handshake; any D_REC in this range is accepted, and both outcomes are followed where they differ
   localparam int RECORD_EARLY = 1;
   localparam int RECORD_LATE = 12;
 
-  // IDLE, WAIT and SENT are the history word's states. PEND is the bench's own: the tone
+  // idle, wait and sent are the history word's states. pend is the model's own: the tone
   // offered a delta and the queue may or may not have taken it yet.
   typedef enum int {IDLE = 0, WAIT = 1, SENT = 2, PEND = 3} state_t;
 
@@ -239,6 +239,7 @@ package tracker_model;
     int offers;
     int sent_count;
     int branches;
+    int df_meetings;
     int max_candidates;
     longint max_wait;
     int period_ends;
@@ -410,7 +411,7 @@ package tracker_model;
       return f;
     endfunction
 
-    // acceptance epoch for a delta whose handshake edge is h
+    // acceptance epoch seen at edge h: the first period that starts at or after h + LATENCY
     function int stamp(longint h);
       schedule s;
       longint target;
@@ -478,9 +479,6 @@ package tracker_model;
       merge(address);
     endfunction
 
-    function int df_of(int address);
-      return cand[address][0].df;
-    endfunction
 
     // lane datapath
 
@@ -667,6 +665,7 @@ package tracker_model;
           g = forks[k];
           if (df_pending[address] && !g.df_done) begin
             tone_state early;
+            df_meetings++;
             early = g.copy();
             early.df = df_value[address];
             early.seeded = 0;
@@ -725,12 +724,12 @@ package tracker_model;
       return 1;
     endfunction
 
-    // possible streamed values of a tone at a beat first presented at edge p
-    function bit stream_allows(int address, int value, longint p, output string seen);
+    // possible streamed values of a tone at a beat read at or after edge read and presented at edge p
+    function bit stream_allows(int address, int value, longint read, longint p, output string seen);
       longint limit;
       longint base;
       bit ok;
-      limit = p - stream_window;
+      limit = read - stream_window;
       base = -1;
       foreach (update_t[address][i]) if (update_t[address][i] <= limit) base = update_t[address][i];
       while (update_t[address].size() > 0 && update_t[address][0] < base) begin
@@ -748,10 +747,6 @@ package tracker_model;
       return ok;
     endfunction
 
-    function int last_streamed(int address);
-      if (update_v[address].size() == 0) return 0;
-      return update_v[address][update_v[address].size() - 1];
-    endfunction
 
     // tones still owing a delta that every possible state agrees on
     function int owing(longint t, longint older_than, bit report);
@@ -771,17 +766,8 @@ package tracker_model;
       return count;
     endfunction
 
-    function int accumulator(int address);
-      return cand[address][0].acc;
-    endfunction
 
-    function bit single(int address);
-      return cand[address].size() == 1;
-    endfunction
 
-    function state_t state_of(int address);
-      return cand[address][0].st;
-    endfunction
 
     function int k_mantissa(int address);
       return cand[address][0].km;

@@ -22,20 +22,22 @@ module sequencer (
   output logic [2:0]  seq_rt_epoch
 );
 
-  localparam int SWEEP_WAIT = 300;
+  // the lanes sweep for 256 cycles and then need up to a frame to see a sync,
+  // so the first boundary must come after both
+  localparam int SWEEP_WAIT = 800;
 
   // sweep wait
-  logic [8:0] wait_count;
+  logic [9:0] wait_count;
   logic       wait_done;
 
-  assign wait_done = (wait_count == 9'(SWEEP_WAIT - 1));
+  assign wait_done = (wait_count == 10'(SWEEP_WAIT - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_count <= '0;
       core_ready <= 1'b0;
     end else if (!core_ready) begin
-      wait_count <= wait_count + 9'd1;
+      wait_count <= wait_count + 10'd1;
       core_ready <= wait_done;
     end
   end

@@ -1,0 +1,62 @@
+{
+  "top": "feedline",
+  "files": [
+    "rtl/feedline/feedline_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/feedline/mult_pipe.sv",
+    "rtl/feedline/lane_projector.sv",
+    "rtl/feedline/lane_queue.sv",
+    "rtl/feedline/lane.sv",
+    "rtl/feedline/normalizer.sv",
+    "rtl/feedline/link.sv",
+    "rtl/feedline/ring_node.sv",
+    "rtl/feedline/feedline.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 6.451, "target_ns": 6.451}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "tracker_tb",
+    "instance": "dut.u_feedline_0",
+    "files": [
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/sram_256x32.sv",
+      "rtl/tracker/reset_sync.sv",
+      "rtl/tracker/sequencer.sv",
+      "rtl/tracker/retune_arbiter.sv",
+      "rtl/tracker/frame_buffer.sv",
+      "rtl/tracker/ring_host.sv",
+      "rtl/tracker/ring_master.sv",
+      "rtl/tracker/tracker.sv",
+      "tb/tracker_model.sv",
+      "tb/tracker_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/tones.hex"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure +seed=1",
+      "+test=ring",
+      "+test=resets",
+      "+test=modes",
+      "+test=tracking",
+      "+test=commonmode",
+      "+test=fullscale",
+      "+test=review",
+      "+test=epoch"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/tracker_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/feedline/config.mk", "sdc": ["constraints/feedline_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,1270 @@
+`timescale 1ns / 1ps
+
+module tracker_tb;
+
+  import tracker_model::*;
+
+  localparam int RING_HALF_NS = 25;
+  localparam int SYNC_AFTER_RELEASE = 280;
+  localparam int LATENCY_LANE0 = 17;
+
+  // clocks and resets
+
+  real period_ns = 6.451;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #(RING_HALF_NS) ring_clk = ~ring_clk;
+
+  // ports
+
+  logic [7:0]   iq_valid = '0;
+  logic [7:0]   iq_sync = '0;
+  logic [127:0] iq_i = '0;
+  logic [127:0] iq_q = '0;
+  logic         retune_valid;
+  logic         retune_ready = 1'b1;
+  logic [39:0]  retune_data;
+  logic         mod_valid;
+  logic         mod_half;
+  logic         pkt_valid;
+  logic         pkt_ready = 1'b1;
+  logic [63:0]  pkt_data;
+  logic         pkt_sof;
+  logic         ring_req_valid = 1'b0;
+  logic         ring_req_ready;
+  logic         ring_req_write = 1'b0;
+  logic [14:0]  ring_req_addr = '0;
+  logic [31:0]  ring_req_wdata = '0;
+  logic         ring_rsp_valid;
+  logic         ring_rsp_ready = 1'b1;
+  logic [31:0]  ring_rsp_rdata;
+  logic         ring_rsp_error;
+  logic [45:0]  scan_out;
+
+  tracker dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (46'd0),
+    .scan_out       (scan_out),
+    .iq_valid       (iq_valid),
+    .iq_sync        (iq_sync),
+    .iq_i           (iq_i),
+    .iq_q           (iq_q),
+    .retune_valid   (retune_valid),
+    .retune_ready   (retune_ready),
+    .retune_data    (retune_data),
+    .mod_valid      (mod_valid),
+    .mod_half       (mod_half),
+    .pkt_valid      (pkt_valid),
+    .pkt_ready      (pkt_ready),
+    .pkt_data       (pkt_data),
+    .pkt_sof        (pkt_sof),
+    .ring_req_valid (ring_req_valid),
+    .ring_req_ready (ring_req_ready),
+    .ring_req_write (ring_req_write),
+    .ring_req_addr  (ring_req_addr),
+    .ring_req_wdata (ring_req_wdata),
+    .ring_rsp_valid (ring_rsp_valid),
+    .ring_rsp_ready (ring_rsp_ready),
+    .ring_rsp_rdata (ring_rsp_rdata),
+    .ring_rsp_error (ring_rsp_error)
+  );
+
+  // results by check group
+
+  model m;
+  string test;
+  int failures[string];
+  int passes[string];
+  int printed = 0;
+
+  function automatic void check(string group, bit condition, string text);
+    if (!failures.exists(group)) failures[group] = 0;
+    if (!passes.exists(group)) passes[group] = 0;
+    if (condition) begin
+      passes[group]++;
+    end else begin
+      failures[group]++;
+      if (printed < 60) $display("MISMATCH [%s] t=%0d %s", group, edges, text);
+      printed++;
+    end
+  endfunction
+
+  // tone table: A_I, A_Q, G_I, G_Q, noise amplitude
+
+  logic [79:0] tone_table [0:TONES-1];
+  int amp_i [TONES];
+  int amp_q [TONES];
+  int grad_i [TONES];
+  int grad_q [TONES];
+  int noise_amp [TONES];
+
+  // environment: synthesizer and channelizer
+
+  longint edges = 0;
+  longint origin = 0;
+  longint f_res [TONES];
+  longint f_tone [TONES];
+  int env_df [TONES];
+  int env_df_next [TONES];
+  longint env_df_at [TONES];
+  int drift_rate [TONES];
+  longint drift_start = 0;
+  bit env_half = 1'b0;
+  bit full_scale = 1'b0;
+  int env_latency = 64;
+
+  longint mod_at [$];
+  bit mod_value [$];
+  longint retune_at [$];
+  int retune_tone [$];
+  int retune_delta [$];
+  longint step_at [$];
+  int step_tone [$];
+  int step_size [$];
+
+  // bench state
+
+  bit core_in_reset = 1'b1;
+  longint reset_asserted_at = 0;
+  longint reset_released_at = -1;
+  longint ring_reset_cycles = 0;
+  longint core_reset_ring_cycles = 0;
+  longint ring_edges = 0;
+  int retune_mode = 0;
+  int pkt_mode = 0;
+  int retune_percent = 50;
+  int pkt_percent = 50;
+
+  int deltas_seen [TONES];
+  int lane_deltas [8];
+  int deltas_total = 0;
+  int deltas_since_reset = 0;
+  longint retune_presented = -1;
+  bit retune_prev_valid = 1'b0;
+  bit retune_prev_ready = 1'b0;
+  logic [39:0] retune_prev_data;
+  int latency_lane0 = -1;
+  int latency_lane1 = -1;
+  int latency_count = 0;
+  bit latency_watch [TONES];
+
+  bit pkt_prev_valid = 1'b0;
+  bit pkt_prev_ready = 1'b0;
+  logic [63:0] pkt_prev_data;
+  bit pkt_prev_sof = 1'b0;
+  bit pkt_started = 1'b0;
+  int beat = 0;
+  int beats_checked = 0;
+  int frames_done = 0;
+  longint frame_first = -1;
+  longint frame_last = -1;
+  int frames_in_window = 0;
+  int stream_seen [TONES];
+  longint accepted_at [8];
+  int accepted_count = 0;
+  int mod_steps_seen = 0;
+
+  // arithmetic of the environment
+
+  function automatic int clip16(longint v);
+    if (v > 32767) return 32767;
+    if (v < -32768) return -32768;
+    return int'(v);
+  endfunction
+
+  function automatic int noise(int address, longint t, int amplitude, int salt);
+    longint unsigned h;
+    if (amplitude == 0) return 0;
+    h = longint'(t) * 64'd6364136223846793005 + longint'(address) * 64'd1442695040888963407 + longint'(salt) * 64'd40503;
+    h = h ^ (h >> 29);
+    h = h * 64'd2654435761;
+    h = h ^ (h >> 31);
+    return int'((h >> 11) % longint'(2 * amplitude + 1)) - amplitude;
+  endfunction
+
+  function automatic longint resonance(int address, longint t);
+    return f_res[address] + (longint'(drift_rate[address]) * (t - drift_start)) / 4096;
+  endfunction
+
+  function automatic longint offset(int address, longint t);
+    return f_tone[address] - resonance(address, t);
+  endfunction
+
+  function automatic void make_sample(int address, longint t, output int i, output int q);
+    longint x;
+    x = offset(address, t) + (env_half ? -env_df[address] : env_df[address]);
+    i = clip16(longint'(amp_i[address]) + longint'(grad_i[address]) * x + noise(address, t, noise_amp[address], 1));
+    q = clip16(longint'(amp_q[address]) + longint'(grad_q[address]) * x + noise(address, t, noise_amp[address], 2));
+    if (full_scale) i = env_half ? -32768 : 32767;
+  endfunction
+
+  // clk side: ports observed and driven at the falling edge
+
+  always @(posedge clk) edges <= edges + 1;
+
+  always @(negedge clk) begin
+    longint t;
+    t = edges + 1;
+    drive_ready();
+    if (core_in_reset) begin
+      quiet_in_reset(t);
+    end else if (t > reset_released_at) begin
+      observe_mod(t);
+      observe_retune(t);
+      observe_stream(t);
+    end
+    drive_samples(t);
+  end
+
+  // own generator, so that a run repeats whatever the simulator seeds
+  int unsigned random_state = 32'h2545f491;
+
+  function automatic int percent();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % 100);
+  endfunction
+
+  task automatic drive_ready();
+    case (retune_mode)
+      0: retune_ready = 1'b1;
+      1: retune_ready = 1'b0;
+      default: retune_ready = (percent() < retune_percent);
+    endcase
+    case (pkt_mode)
+      0: pkt_ready = 1'b1;
+      1: pkt_ready = 1'b0;
+      default: pkt_ready = (percent() < pkt_percent);
+    endcase
+  endtask
+
+  task automatic quiet_in_reset(longint t);
+    if (t - reset_asserted_at < 3) return;
+    check("reset", retune_valid === 1'b0, "retune_valid high in reset");
+    check("reset", pkt_valid === 1'b0, "pkt_valid high in reset");
+    check("reset", mod_valid === 1'b0, "mod_valid high in reset");
+  endtask
+
+  task automatic observe_mod(longint t);
+    bit step;
+    step = (mod_valid === 1'b1);
+    check("sequencer", mod_valid !== 1'bx && (!step || mod_half !== 1'bx), "mod_ port unknown");
+    m.group = "sequencer";
+    m.tick(t, step, mod_half);
+    if (step) begin
+      mod_steps_seen++;
+      env_latency = m.current().latency;
+      mod_at.push_back(t + env_latency);
+      mod_value.push_back(mod_half);
+    end
+  endtask
+
+  task automatic observe_retune(longint t);
+    int address;
+    int delta;
+    longint wait_cycles;
+    bit fresh;
+    check("retune", retune_valid !== 1'bx, "retune_valid unknown");
+    if (t - reset_released_at < 256) check("reset", retune_valid !== 1'b1, "retune_valid high during the sweep");
+    if (retune_prev_valid && !retune_prev_ready)
+      check("retune", retune_valid === 1'b1 && retune_data === retune_prev_data, "retune_ port changed while stalled");
+    fresh = retune_valid && (!retune_prev_valid || retune_prev_ready);
+    if (fresh) retune_presented = edges;
+    if (retune_valid === 1'b1 && retune_ready) begin
+      address = int'(retune_data[39:29]);
+      delta = int'($signed(retune_data[28:0]));
+      check("retune", !$isunknown(retune_data), "retune_data unknown");
+      check("retune", delta >= -33554432 && delta < 33554432, $sformatf("delta %0d is not a 26-bit value", delta));
+      m.group = "retune";
+      if (m.sent(address, delta, t, wait_cycles)) begin
+        longint offered;
+        int lane;
+        offered = t - wait_cycles;
+        lane = (address / 256) % 2;
+        if (latency_watch[address]) begin
+          int cycles;
+          cycles = int'(retune_presented - offered);
+          $display("NOTE latency p%0d lane %0d tone %0d: %0d cycles", address / 512, lane, address % 256, cycles);
+          check("latency", cycles <= 20, $sformatf("tone %0d latency %0d over 20", address, cycles));
+          check("latency", cycles == LATENCY_LANE0 + lane, $sformatf("tone %0d lane %0d latency %0d, expected %0d", address, lane, cycles, LATENCY_LANE0 + lane));
+          if (lane == 0 && cycles > latency_lane0) latency_lane0 = cycles;
+          if (lane == 1 && cycles > latency_lane1) latency_lane1 = cycles;
+          latency_count++;
+          latency_watch[address] = 0;
+        end
+      end
+      deltas_seen[address]++;
+      lane_deltas[address / 256]++;
+      deltas_total++;
+      deltas_since_reset++;
+      retune_at.push_back(t + env_latency);
+      retune_tone.push_back(address);
+      retune_delta.push_back(delta);
+    end
+    retune_prev_valid = (retune_valid === 1'b1);
+    retune_prev_ready = retune_ready;
+    retune_prev_data = retune_data;
+  endtask
+
+  task automatic observe_stream(longint t);
+    bit fresh;
+    check("stream", pkt_valid !== 1'bx, "pkt_valid unknown");
+    if (t - reset_released_at < 256) check("reset", pkt_valid !== 1'b1, "pkt_valid high during the sweep");
+    if (pkt_prev_valid && !pkt_prev_ready)
+      check("stream", pkt_valid === 1'b1 && pkt_data === pkt_prev_data && pkt_sof === pkt_prev_sof, "pkt_ port changed while stalled");
+    fresh = (pkt_valid === 1'b1) && (!pkt_prev_valid || pkt_prev_ready);
+    if (fresh) check_beat(edges);
+    if (pkt_valid === 1'b1 && pkt_ready) begin
+      accepted_at[accepted_count % 8] = t;
+      accepted_count++;
+      beat++;
+      if (beat == 512) begin
+        beat = 0;
+        frames_done++;
+        if (frame_first >= 0 && pkt_mode == 0) begin
+          frame_last = t;
+          frames_in_window++;
+        end
+      end
+      if (beat == 0 && pkt_mode == 0 && frame_first < 0) frame_first = t;
+      if (pkt_mode != 0) begin
+        frame_first = -1;
+        frames_in_window = 0;
+      end
+    end
+    pkt_prev_valid = (pkt_valid === 1'b1);
+    pkt_prev_ready = pkt_ready;
+    pkt_prev_data = pkt_data;
+    pkt_prev_sof = pkt_sof;
+  endtask
+
+  task automatic check_beat(longint presented);
+    int word;
+    int pair;
+    longint read;
+    check("stream", !$isunknown(pkt_data) && pkt_sof !== 1'bx, "pkt_data unknown");
+    if (!pkt_started) begin
+      check("stream", pkt_sof === 1'b1, "first beat after reset has no pkt_sof");
+      pkt_started = 1;
+      beat = 0;
+    end else begin
+      check("stream", pkt_sof === (beat == 0), $sformatf("pkt_sof %0b on beat %0d", pkt_sof, beat));
+    end
+    // the stream may hold a few beats read before a stall of pkt_ready
+    read = (accepted_count >= 8) ? accepted_at[accepted_count % 8] : presented;
+    if (read > presented) read = presented;
+    word = beat / 2;
+    pair = beat % 2;
+    for (int half_word = 0; half_word < 4; half_word++) begin
+      int feedline;
+      int address;
+      int value;
+      string seen;
+      feedline = 2 * pair + half_word / 2;
+      address = feedline * 512 + (word / 128) * 256 + (word % 128) * 2 + (half_word % 2);
+      value = int'($signed(pkt_data[16 * half_word +: 16]));
+      m.group = "stream";
+      if (!m.stream_allows(address, value, read, presented, seen))
+        check("stream", 0, $sformatf("beat %0d tone %0d (p%0d lane %0d tone %0d) streamed %0d, model %s",
+                                     beat, address, feedline, (word / 128), (word % 128) * 2 + (half_word % 2), value, seen));
+      else
+        check("stream", 1, "");
+      stream_seen[address] = value;
+    end
+    beats_checked++;
+  endtask
+
+  task automatic drive_samples(longint t);
+    bit slot;
+    int tone;
+    flags_t f;
+
+    while (mod_at.size() > 0 && mod_at[0] <= t) begin
+      env_half = mod_value.pop_front();
+      void'(mod_at.pop_front());
+    end
+    while (retune_at.size() > 0 && retune_at[0] <= t) begin
+      int address;
+      address = retune_tone.pop_front();
+      f_tone[address] += retune_delta.pop_front();
+      void'(retune_at.pop_front());
+    end
+    while (step_at.size() > 0 && step_at[0] <= t) begin
+      int address;
+      address = step_tone.pop_front();
+      f_res[address] += step_size.pop_front();
+      void'(step_at.pop_front());
+    end
+
+    slot = ((t - origin) % 2) == 0;
+    tone = int'(((t - origin) / 2) % 256);
+    iq_valid = slot ? 8'hff : 8'h00;
+    iq_sync = (slot && tone == 0) ? 8'hff : 8'h00;
+    if (!slot) return;
+    if (!core_in_reset) f = m.classify(t);
+    for (int lane = 0; lane < 8; lane++) begin
+      int address;
+      int i;
+      int q;
+      address = lane * 256 + tone;
+      if (env_df_at[address] >= 0 && t >= env_df_at[address]) begin
+        env_df[address] = env_df_next[address];
+        env_df_at[address] = -1;
+      end
+      make_sample(address, t, i, q);
+      iq_i[16 * lane +: 16] = i[15:0];
+      iq_q[16 * lane +: 16] = q[15:0];
+      if (!core_in_reset && t > reset_released_at) begin
+        m.group = "model";
+        m.sample(t, lane, tone, i, q, f);
+      end
+    end
+  endtask
+
+  // ring side
+
+  always @(posedge ring_clk) begin
+    ring_edges <= ring_edges + 1;
+    ring_reset_cycles <= ring_rst_n ? 0 : ring_reset_cycles + 1;
+    core_reset_ring_cycles <= core_in_reset ? core_reset_ring_cycles + 1 : 0;
+  end
+
+  // the busy flag reaches the host side through two ring_clk flops, so a core reset
+  // shorter than that is seen by the host only after it has ended
+  longint core_busy_from = 0;
+  longint core_busy_until = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_reset_cycles >= 1) begin
+      check("reset", ring_req_ready === 1'b0, "ring_req_ready high in ring reset");
+      check("reset", ring_rsp_valid === 1'b0, "ring_rsp_valid high in ring reset");
+    end
+    if (ring_edges >= core_busy_from && (core_in_reset || ring_edges < core_busy_until))
+      check("reset", ring_req_ready !== 1'b1, "ring_req_ready high while the core is in reset or sweeping");
+  end
+
+  task automatic ring_access(input bit write, input int node, input int offset, input int wdata,
+                             output int rdata, output bit error, output bit answered,
+                             output longint t_request, output longint t_response, input int patience = 4000);
+    int waited;
+    answered = 0;
+    error = 0;
+    rdata = 0;
+    t_request = -1;
+    t_response = -1;
+    @(negedge ring_clk);
+    ring_req_valid = 1'b1;
+    ring_req_write = write;
+    ring_req_addr = {node[2:0], offset[11:0]};
+    ring_req_wdata = wdata;
+    waited = 0;
+    forever begin
+      #1;
+      if (ring_req_ready === 1'b1 && ring_rst_n) break;
+      @(negedge ring_clk);
+      waited++;
+      if (waited > patience || !ring_rst_n) begin
+        ring_req_valid = 1'b0;
+        return;
+      end
+    end
+    t_request = edges;
+    @(negedge ring_clk);
+    ring_req_valid = 1'b0;
+    ring_req_write = 1'b0;
+    waited = 0;
+    forever begin
+      if (!ring_rst_n) return;
+      if (ring_rsp_valid === 1'b1) break;
+      @(negedge ring_clk);
+      waited++;
+      if (waited > patience) return;
+    end
+    t_response = edges;
+    answered = 1;
+    rdata = ring_rsp_rdata;
+    error = ring_rsp_error;
+    check("ring", !$isunknown(ring_rsp_error) && (!write ? !$isunknown(ring_rsp_rdata) : 1'b1), "ring response unknown");
+    @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(int node, int offset, int value, bit expect_error = 0);
+    int rdata;
+    bit error;
+    bit answered;
+    longint t_request;
+    longint t_response;
+    ring_access(1, node, offset, value, rdata, error, answered, t_request, t_response);
+    check("ring", answered, $sformatf("write node %0d offset 0x%0h not answered", node, offset));
+    check("ring", !answered || error == expect_error, $sformatf("write node %0d offset 0x%0h error %0b", node, offset, error));
+    if (answered && !error) begin
+      m.group = "ring";
+      m.register_written(node, offset, value, t_request, t_response);
+    end
+  endtask
+
+  task automatic ring_read(int node, int offset, output int value, input bit expect_error = 0);
+    bit error;
+    bit answered;
+    longint t_request;
+    longint t_response;
+    ring_access(0, node, offset, 0, value, error, answered, t_request, t_response);
+    check("ring", answered, $sformatf("read node %0d offset 0x%0h not answered", node, offset));
+    check("ring", !answered || error == expect_error, $sformatf("read node %0d offset 0x%0h error %0b", node, offset, error));
+  endtask
+
+  task automatic ring_expect(int node, int offset, int expected);
+    int value;
+    ring_read(node, offset, value);
+    check("ring", value == expected, $sformatf("node %0d offset 0x%0h read 0x%0h, expected 0x%0h", node, offset, value, expected));
+  endtask
+
+  task automatic df_write(int address, int value);
+    int rdata;
+    bit error;
+    bit answered;
+    longint t_request;
+    longint t_response;
+    int node;
+    int offset;
+    node = address / 512 + 1;
+    offset = 12'h800 + (address % 512);
+    m.df_begin(address, value);
+    ring_access(1, node, offset, value, rdata, error, answered, t_request, t_response);
+    check("ring", answered && !error, $sformatf("DF write tone %0d failed", address));
+    m.df_end(address);
+  endtask
+
+  // the synthesizer takes a new DF at a period start, and the tracker's write follows it
+  task automatic df_prepare(int address, int value);
+    env_df_next[address] = value;
+    env_df_at[address] = m.next_boundary(edges + 1);
+  endtask
+
+  // test steps
+
+  task automatic wait_edges(longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(longint t);
+    while (edges + 1 < t) @(negedge clk);
+  endtask
+
+  task automatic wait_started();
+    int guard;
+    guard = 0;
+    while (!m.started && guard < 2000) begin
+      @(negedge clk);
+      guard++;
+    end
+    check("sequencer", m.started, "no mod step after reset");
+    check("sequencer", m.first_step_delay >= 798 && m.first_step_delay <= 812,
+          $sformatf("first mod step %0d cycles after rst_n release_at", m.first_step_delay));
+  endtask
+
+  function automatic longint period_start(int j);
+    schedule s;
+    s = m.current();
+    return s.b0() + longint'(j) * 2 * s.h;
+  endfunction
+
+  function automatic longint period_cycles();
+    return 2 * m.current().h;
+  endfunction
+
+  // write MOD_N just after a period start at the port, then wait for the new schedule
+  task automatic set_n(int n);
+    longint start;
+    start = m.next_period_start(edges + 1);
+    wait_until(start + 2);
+    ring_write(0, 0, n);
+    wait_until(m.restart_e + 2);
+    check("sequencer", m.current().n == n, $sformatf("restart to N = %0d not seen", n));
+    while (m.next_k == 0) @(negedge clk);
+  endtask
+
+  task automatic step_tone_at(longint t, int address, int size);
+    step_at.push_back(t);
+    step_tone.push_back(address);
+    step_size.push_back(size);
+  endtask
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_asserted_at = edges + 1;
+    core_busy_from = ring_edges + 3;
+    m.reset(edges + 1);
+    accepted_count = 0;
+    pkt_started = 0;
+    retune_prev_valid = 0;
+    pkt_prev_valid = 0;
+    deltas_since_reset = 0;
+    for (int a = 0; a < TONES; a++) begin
+      env_df[a] = 16'h0100;
+      env_df_at[a] = -1;
+    end
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    reset_released_at = edges + 1;
+    core_busy_until = ring_edges + 20;
+    m.released(edges + 1);
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    core_reset_assert();
+    repeat (cycles) @(negedge clk);
+    core_reset_release();
+  endtask
+
+  // both resets asserted in the same instant, each held for its own minimum
+  task automatic both_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    core_reset_assert();
+    repeat (4) @(negedge clk);
+    core_reset_release();
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    longint release_edge;
+    release_edge = 40;
+    origin = release_edge + SYNC_AFTER_RELEASE - 512;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    m.reset(0);
+    wait_until(release_edge - 1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    reset_released_at = edges + 1;
+    core_busy_until = ring_edges + 20;
+    m.released(edges + 1);
+    core_in_reset = 1'b0;
+    wait_started();
+  endtask
+
+  function automatic int tone_address(int lane, int tone);
+    return lane * 256 + tone;
+  endfunction
+
+  // tracking is judged on the environment: offset of the tone from its resonance
+  task automatic expect_on_resonance(string group, int address, longint limit);
+    longint off;
+    off = offset(address, edges + 1);
+    check(group, off <= limit && off >= -limit,
+          $sformatf("tone %0d is %0d off resonance after %0d deltas (limit %0d)", address, off, deltas_seen[address], limit));
+  endtask
+
+  task automatic drain(int frames);
+    retune_mode = 0;
+    pkt_mode = 0;
+    wait_edges(frames * 512);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    power_on();
+    drift_start = period_start(0);
+    for (int a = 0; a < TONES; a++) drift_rate[a] = ((a * 37) % 9 - 4) * 30;
+    wait_until(period_start(4) + 600);
+    drift_rate = '{default: 0};
+    if (frames_in_window > 0) begin
+      real khz;
+      khz = real'(frames_in_window) / (real'(frame_last - frame_first) * period_ns) * 1.0e6;
+      $display("FIGURE tone_refresh_khz %0.1f", khz);
+      check("throughput", khz > 300.0, $sformatf("refresh %0.1f kHz below 303 kHz", khz));
+    end else begin
+      check("throughput", 0, "no complete frame streamed");
+    end
+    $display("NOTE workload: %0d deltas, %0d beats checked", deltas_total, beats_checked);
+  endtask
+
+  task automatic run_latency();
+    int first_set [$];
+    int second_set [$];
+    power_on();
+    first_set.push_back(tone_address(0, 255));
+    first_set.push_back(tone_address(3, 40));
+    first_set.push_back(tone_address(5, 128));
+    second_set.push_back(tone_address(6, 255));
+    second_set.push_back(tone_address(1, 90));
+    second_set.push_back(tone_address(2, 7));
+    foreach (first_set[n]) begin
+      latency_watch[first_set[n]] = 1;
+      step_tone_at(period_start(1), first_set[n], 600);
+    end
+    foreach (second_set[n]) begin
+      latency_watch[second_set[n]] = 1;
+      step_tone_at(period_start(2), second_set[n], -600);
+    end
+    wait_until(period_start(3) + 1024);
+    check("latency", latency_count == 6, $sformatf("%0d of 6 latencies measured", latency_count));
+    if (latency_lane0 >= 0) $display("FIGURE retune_latency_cycles %0d", latency_lane0);
+    $display("NOTE latency: lane 1 tones %0d cycles", latency_lane1);
+  endtask
+
+  task automatic run_backpressure();
+    longint t0;
+    int stepped [$];
+    power_on();
+    set_n(8);
+    for (int lane = 0; lane < 8; lane++)
+      for (int tone = 7; tone < 256; tone += 51) stepped.push_back(tone_address(lane, tone));
+    foreach (stepped[n]) step_tone_at(period_start(1), stepped[n], (n % 2) ? 450 : -450);
+    wait_until(period_start(2) - 1200);
+    retune_mode = 1;
+    pkt_mode = 2;
+    pkt_percent = 70;
+    wait_until(period_start(4) + 700);
+    retune_mode = 2;
+    retune_percent = 40;
+    pkt_mode = 1;
+    wait_until(period_start(6));
+    pkt_mode = 2;
+    pkt_percent = 30;
+    wait_until(period_start(7));
+    drain(16);
+    foreach (stepped[n]) begin
+      check("backpressure", deltas_seen[stepped[n]] == 1, $sformatf("tone %0d got %0d deltas", stepped[n], deltas_seen[stepped[n]]));
+      expect_on_resonance("backpressure", stepped[n], 128);
+    end
+    void'(m.owing(edges + 1, 2048, 1));
+  endtask
+
+  task automatic run_ring();
+    int value;
+    int target;
+    power_on();
+
+    ring_expect(0, 0, 16);
+    ring_expect(0, 1, 64);
+    ring_expect(0, 2, 4);
+    ring_expect(0, 3, 1);
+    for (int node = 1; node <= 4; node++) begin
+      ring_expect(node, 0, 16'h0100);
+      ring_expect(node, 1, 16'h7fff);
+      ring_expect(node, 2, 4);
+      ring_expect(node, 3, 1);
+      ring_expect(node, 6, 2);
+    end
+
+    // configuration round trip
+    for (int node = 1; node <= 4; node++) begin
+      ring_write(node, 0, 16'h0180 + node);
+      ring_write(node, 1, 16'h4000 + node);
+      ring_write(node, 2, node);
+      ring_write(node, 3, 2 + node);
+    end
+    for (int node = 1; node <= 4; node++) begin
+      ring_expect(node, 0, 16'h0180 + node);
+      ring_expect(node, 1, 16'h4000 + node);
+      ring_expect(node, 2, node);
+      ring_expect(node, 3, 2 + node);
+    end
+    ring_write(0, 2, 6);
+    ring_expect(0, 2, 6);
+    ring_write(0, 2, 4);
+    ring_write(0, 1, 64);
+
+    // per-tone DF
+    for (int node = 1; node <= 4; node++) begin
+      df_write((node - 1) * 512 + 77, 16'h0140);
+      df_write((node - 1) * 512 + 256 + 200, 16'h00c0);
+    end
+    for (int node = 1; node <= 4; node++) begin
+      ring_expect(node, 12'h800 + 77, 16'h0140);
+      ring_expect(node, 12'h800 + 256 + 200, 16'h00c0);
+      ring_expect(node, 12'h800 + 78, 16'h0100);
+    end
+
+    // errors
+    for (int node = 5; node <= 7; node++) ring_read(node, 0, value, 1);
+    ring_read(0, 6, value, 1);
+    ring_read(0, 12'h100, value, 1);
+    ring_read(1, 7, value, 1);
+    ring_read(2, 12'h7ff, value, 1);
+    ring_read(3, 12'ha00, value, 1);
+    ring_write(4, 12'hb05, 1, 1);
+    ring_write(6, 0, 1, 1);
+
+    // a DF write that lands on the period end of its own tone
+    target = tone_address(4, 60);
+    step_tone_at(period_start(1), target, 500);
+    begin
+      longint end_slot;
+      end_slot = period_start(2) - 512 + ((60 * 2 - (period_start(2) - origin)) % 512 + 512) % 512;
+      for (int a = 0; a < 2; a++) begin
+        int address;
+        address = target + a * 256;
+        wait_until(end_slot - 40 - a * 20);
+        df_write(address, 16'h0100);
+      end
+    end
+
+    $display("NOTE ring: %0d DF writes met their tone's period end", m.df_meetings);
+    check("ring", m.df_meetings > 0, "no DF write met its tone's period end");
+
+    // counters and status
+    wait_until(period_start(3) + 2048);
+    ring_expect(0, 3, 1);
+    ring_read(0, 5, value);
+    check("ring", value == deltas_since_reset, $sformatf("RETUNES %0d, port saw %0d", value, deltas_since_reset));
+    for (int node = 1; node <= 4; node++) begin
+      ring_read(node, 4, value);
+      check("ring", value == lane_deltas[2 * (node - 1)], $sformatf("node %0d RETUNES_L0 %0d, port saw %0d", node, value, lane_deltas[2 * (node - 1)]));
+      ring_read(node, 5, value);
+      check("ring", value == lane_deltas[2 * (node - 1) + 1], $sformatf("node %0d RETUNES_L1 %0d, port saw %0d", node, value, lane_deltas[2 * (node - 1) + 1]));
+    end
+    begin
+      int frames_before;
+      frames_before = frames_done;
+      ring_read(0, 4, value);
+      check("ring", value >= frames_before - 1 && value <= frames_done + 1, $sformatf("FRAMES %0d, stream gave %0d..%0d", value, frames_before, frames_done));
+    end
+
+    // invalid N is refused and leaves the schedule alone
+    wait_until(m.next_period_start(edges + 1) + 4);
+    ring_write(0, 0, 7, 1);
+    ring_write(0, 0, 66, 1);
+    ring_write(0, 0, 6, 1);
+    ring_expect(0, 0, 16);
+  endtask
+
+  // reset injection beside a ring read, at a chosen cycle of it
+  bit inject_core = 1'b0;
+  int inject_delay = 0;
+  bit inject_done = 1'b0;
+  event inject_go;
+
+  initial begin
+    forever begin
+      @(inject_go);
+      wait (ring_req_valid === 1'b1);
+      @(negedge ring_clk);
+      if (inject_core) begin
+        repeat (inject_delay) @(negedge clk);
+        core_reset(4);
+      end else begin
+        repeat (inject_delay) @(negedge ring_clk);
+        ring_reset(4);
+      end
+      inject_done = 1'b1;
+    end
+  end
+
+  task automatic interrupted_read(bit core_side, int delay, output bit answered, output bit error, output int value);
+    longint t_request;
+    longint t_response;
+    inject_core = core_side;
+    inject_delay = delay;
+    inject_done = 1'b0;
+    -> inject_go;
+    ring_access(0, 1, 0, 0, value, error, answered, t_request, t_response, 200);
+    wait (inject_done);
+  endtask
+
+  task automatic after_reset_access(bit core_side);
+    int value;
+    bit error;
+    bit answered;
+    longint t_request;
+    longint t_response;
+    ring_access(0, 1, 0, 0, value, error, answered, t_request, t_response, 400);
+    check("reset", answered, $sformatf("access after %s reset not answered", core_side ? "core" : "ring"));
+    if (core_side && answered && t_request - reset_released_at < 256) begin
+      check("reset", error, $sformatf("request accepted %0d cycles after core reset was served", t_request - reset_released_at));
+      check("reset", ring_edges < core_busy_from + 2, "host accepted a request after it saw the core busy");
+      ring_access(0, 1, 0, 0, value, error, answered, t_request, t_response, 400);
+      check("reset", answered && t_request - reset_released_at >= 256, "second access after core reset not held off by the sweep");
+    end
+    check("reset", answered && !error, $sformatf("access after %s reset: error %0b", core_side ? "core" : "ring", error));
+    check("reset", value == 16'h0100 || !core_side, $sformatf("THRESHOLD 0x%0h after core reset", value));
+  endtask
+
+  task automatic run_resets();
+    int value;
+    bit error;
+    bit answered;
+    int stepped [$];
+    int transfer;
+    longint t_request;
+    longint t_response;
+    power_on();
+    stepped.push_back(tone_address(0, 30));
+    stepped.push_back(tone_address(3, 31));
+    stepped.push_back(tone_address(5, 200));
+    stepped.push_back(tone_address(7, 250));
+
+    // ring reset alone in mid-traffic, core keeps tracking
+    ring_write(1, 0, 16'h0180);
+    foreach (stepped[n]) step_tone_at(period_start(1), stepped[n], 500);
+    wait_until(period_start(1) + 1000);
+    ring_reset(4);
+    after_reset_access(0);
+    ring_expect(1, 0, 16'h0180);
+    wait_until(period_start(2) + 3000);
+    foreach (stepped[n]) check("reset", deltas_seen[stepped[n]] == 1, $sformatf("tone %0d got %0d deltas across a ring reset", stepped[n], deltas_seen[stepped[n]]));
+
+    // core reset alone in mid-traffic
+    wait_until(period_start(2) + 5000);
+    core_reset(4);
+    after_reset_access(1);
+    wait_started();
+    foreach (stepped[n]) step_tone_at(period_start(1), stepped[n], -500);
+    wait_until(period_start(2) + 3000);
+    foreach (stepped[n]) begin
+      check("reset", deltas_seen[stepped[n]] == 2, $sformatf("tone %0d got %0d deltas after a core reset", stepped[n], deltas_seen[stepped[n]]));
+      expect_on_resonance("reset", stepped[n], 128);
+    end
+
+    // both together
+    both_reset();
+    after_reset_access(1);
+    wait_started();
+
+    // measure one transfer, then reset each side at each of its cycles
+    ring_access(0, 1, 0, 0, value, error, answered, t_request, t_response);
+    transfer = int'(t_response - t_request) + 4;
+    $display("NOTE ring read takes %0d clk cycles", transfer - 4);
+    for (int delay = 0; delay <= transfer / 8 + 2; delay++) begin
+      interrupted_read(0, delay, answered, error, value);
+      check("reset", !answered || (!error && value == 16'h0100), $sformatf("ring reset at %0d: answered %0b error %0b value 0x%0h", delay, answered, error, value));
+      after_reset_access(0);
+    end
+    for (int delay = 0; delay <= transfer; delay++) begin
+      interrupted_read(1, delay, answered, error, value);
+      check("reset", answered, $sformatf("core reset at %0d: request never answered", delay));
+      check("reset", !answered || error || value == 16'h0100, $sformatf("core reset at %0d: read 0x%0h", delay, value));
+      after_reset_access(1);
+    end
+    wait_started();
+    wait_until(period_start(0) + 2000);
+  endtask
+
+  task automatic run_modes();
+    int first [$];
+    int second [$];
+    int third [$];
+    int fourth [$];
+    longint t_sent;
+    power_on();
+    first.push_back(tone_address(0, 10));
+    first.push_back(tone_address(2, 120));
+    first.push_back(tone_address(5, 201));
+    first.push_back(tone_address(7, 254));
+    second.push_back(tone_address(1, 11));
+    second.push_back(tone_address(3, 121));
+    second.push_back(tone_address(4, 202));
+    second.push_back(tone_address(6, 253));
+    third.push_back(tone_address(0, 12));
+    third.push_back(tone_address(3, 122));
+    third.push_back(tone_address(4, 33));
+    third.push_back(tone_address(7, 44));
+    fourth.push_back(tone_address(1, 50));
+    fourth.push_back(tone_address(2, 60));
+    fourth.push_back(tone_address(5, 70));
+    fourth.push_back(tone_address(6, 80));
+
+    // N = 8, then a retune that meets a change of N
+    set_n(8);
+    foreach (first[n]) step_tone_at(period_start(1), first[n], 500);
+    foreach (second[n]) step_tone_at(period_start(2), second[n], -500);
+    wait_until(period_start(2) + 800);
+    retune_mode = 1;
+    wait_until(m.next_period_start(edges + 1) + 2);
+    ring_write(0, 0, 10);
+    wait_until(m.restart_e + 2);
+    while (m.next_k == 0) @(negedge clk);
+    wait_until(period_start(1) + 200);
+    retune_mode = 0;
+
+    // DF writes: one on tones that were just retuned, one on quiet tones
+    foreach (third[n]) step_tone_at(period_start(2), third[n], 400);
+    foreach (fourth[n]) df_prepare(fourth[n], 16'h0180);
+    wait_until(period_start(2) + 8);
+    foreach (fourth[n]) df_write(fourth[n], 16'h0180);
+    wait_until(period_start(2) + 1000);
+    foreach (third[n]) df_prepare(third[n], 16'h00e0);
+    wait_until(period_start(3) + 8);
+    foreach (third[n]) df_write(third[n], 16'h00e0);
+    foreach (fourth[n]) step_tone_at(period_start(4), fourth[n], -400);
+    wait_until(period_start(6) + 1000);
+
+    foreach (first[n]) begin
+      check("modes", deltas_seen[first[n]] == 1, $sformatf("tone %0d got %0d deltas around a change of N", first[n], deltas_seen[first[n]]));
+      expect_on_resonance("modes", first[n], 128);
+    end
+    foreach (second[n]) begin
+      check("modes", deltas_seen[second[n]] == 1, $sformatf("tone %0d got %0d deltas around a change of N", second[n], deltas_seen[second[n]]));
+      expect_on_resonance("modes", second[n], 128);
+    end
+    foreach (third[n]) begin
+      check("modes", deltas_seen[third[n]] == 1, $sformatf("tone %0d got %0d deltas around a DF write", third[n], deltas_seen[third[n]]));
+      expect_on_resonance("modes", third[n], 128);
+    end
+    foreach (fourth[n]) begin
+      check("modes", deltas_seen[fourth[n]] == 1, $sformatf("tone %0d got %0d deltas after a DF write", fourth[n], deltas_seen[fourth[n]]));
+      expect_on_resonance("modes", fourth[n], 128);
+    end
+  endtask
+
+  task automatic run_tracking();
+    int single [$];
+    int drifting [$];
+    int weak_tones [$];
+    int strong_tones [$];
+    int empty [8];
+    longint worst;
+    power_on();
+    set_n(8);
+    single.push_back(tone_address(0, 90));
+    single.push_back(tone_address(1, 90));
+    single.push_back(tone_address(2, 91));
+    single.push_back(tone_address(3, 91));
+    single.push_back(tone_address(6, 17));
+    single.push_back(tone_address(7, 17));
+    drifting.push_back(tone_address(0, 140));
+    drifting.push_back(tone_address(3, 141));
+    drifting.push_back(tone_address(4, 142));
+    drifting.push_back(tone_address(7, 143));
+    weak_tones.push_back(tone_address(0, 200));
+    weak_tones.push_back(tone_address(3, 200));
+    weak_tones.push_back(tone_address(4, 200));
+    weak_tones.push_back(tone_address(7, 200));
+    strong_tones.push_back(tone_address(0, 201));
+    strong_tones.push_back(tone_address(3, 201));
+    strong_tones.push_back(tone_address(4, 201));
+    strong_tones.push_back(tone_address(7, 201));
+    for (int lane = 0; lane < 8; lane++) empty[lane] = tone_address(lane, 13);
+
+    foreach (single[n]) step_tone_at(period_start(1), single[n], (n % 2) ? -520 : 520);
+    foreach (weak_tones[n]) step_tone_at(period_start(1), weak_tones[n], 520);
+    foreach (strong_tones[n]) step_tone_at(period_start(1), strong_tones[n], 520);
+    foreach (empty[n]) step_tone_at(period_start(1), empty[n], 520);
+    drift_start = period_start(1);
+    foreach (drifting[n]) drift_rate[drifting[n]] = (n % 2) ? -70 : 70;
+
+    worst = 0;
+    for (int j = 2; j < 10; j++) begin
+      wait_until(period_start(j));
+      foreach (drifting[n]) begin
+        longint off;
+        off = offset(drifting[n], edges + 1);
+        if (off < 0) off = -off;
+        if (off > worst) worst = off;
+      end
+    end
+    $display("NOTE tracking: worst drift error %0d", worst);
+    check("tracking", worst <= 256 + 4 * 140, $sformatf("drift followed with error %0d", worst));
+    foreach (drifting[n]) check("tracking", deltas_seen[drifting[n]] >= 2, $sformatf("drifting tone %0d got %0d deltas", drifting[n], deltas_seen[drifting[n]]));
+    foreach (single[n]) begin
+      check("tracking", deltas_seen[single[n]] == 1, $sformatf("tone %0d got %0d deltas for one step", single[n], deltas_seen[single[n]]));
+      expect_on_resonance("tracking", single[n], 128);
+      check("tracking", stream_seen[single[n]] >= -8 && stream_seen[single[n]] <= 8, $sformatf("tone %0d streams %0d after its retune", single[n], stream_seen[single[n]]));
+    end
+    foreach (weak_tones[n]) begin
+      check("tracking", deltas_seen[weak_tones[n]] == 1, $sformatf("weak_tones tone %0d got %0d deltas", weak_tones[n], deltas_seen[weak_tones[n]]));
+      expect_on_resonance("tracking", weak_tones[n], 128);
+      check("tracking", deltas_seen[strong_tones[n]] == 1, $sformatf("strong_tones tone %0d got %0d deltas", strong_tones[n], deltas_seen[strong_tones[n]]));
+      expect_on_resonance("tracking", strong_tones[n], 128);
+    end
+    foreach (empty[n]) check("tracking", deltas_seen[empty[n]] == 0, $sformatf("empty tone %0d got %0d deltas", empty[n], deltas_seen[empty[n]]));
+  endtask
+
+  task automatic run_commonmode();
+    int missing;
+    power_on();
+    set_n(8);
+    for (int a = 0; a < TONES; a++) step_tone_at(period_start(1), a, 480);
+    wait_until(period_start(4));
+    $display("NOTE commonmode: %0d deltas, longest wait %0d cycles", deltas_total, m.max_wait);
+    check("commonmode", m.max_wait <= 4 * 512, $sformatf("a delta waited %0d cycles", m.max_wait));
+    missing = 0;
+    for (int a = 0; a < TONES; a++) begin
+      if (a % 256 == 100) continue;
+      if (a % 256 == 13) begin
+        check("commonmode", deltas_seen[a] == 0, $sformatf("empty tone %0d got a delta", a));
+      end else begin
+        if (deltas_seen[a] != 1) missing++;
+        if (deltas_seen[a] != 1 && missing < 10) check("commonmode", 0, $sformatf("tone %0d got %0d deltas", a, deltas_seen[a]));
+      end
+    end
+    check("commonmode", missing == 0, $sformatf("%0d tones without exactly one delta", missing));
+  endtask
+
+  task automatic run_fullscale();
+    power_on();
+    full_scale = 1;
+    for (int a = 0; a < TONES; a++) begin
+      amp_q[a] = (a % 2) ? 28000 : -28000;
+      grad_q[a] = (a % 2) ? -6 : 6;
+    end
+    set_n(64);
+    for (int a = 0; a < TONES; a += 3) step_tone_at(period_start(1), a, 300);
+    wait_until(period_start(2) + 2048);
+    check("fullscale", m.projections > 0, "no period was projected");
+  endtask
+
+  task automatic run_review();
+    int weak_tones [$];
+    int clamped [$];
+    int returned [$];
+    power_on();
+    set_n(8);
+    weak_tones.push_back(tone_address(2, 200));
+    weak_tones.push_back(tone_address(3, 200));
+    clamped.push_back(tone_address(4, 70));
+    clamped.push_back(tone_address(5, 71));
+    clamped.push_back(tone_address(4, 72));
+    clamped.push_back(tone_address(5, 73));
+    returned.push_back(tone_address(0, 5));
+    returned.push_back(tone_address(1, 6));
+    returned.push_back(tone_address(6, 250));
+    returned.push_back(tone_address(7, 251));
+    for (int node = 1; node <= 4; node++) ring_write(node, 0, 100);
+    ring_write(3, 1, 60);
+
+    foreach (weak_tones[n]) step_tone_at(period_start(1), weak_tones[n], 400);
+    foreach (clamped[n]) step_tone_at(period_start(1), clamped[n], 170);
+    foreach (returned[n]) step_tone_at(period_start(1), returned[n], (n % 2) ? 300 : -300);
+    wait_until(period_start(1) + 1000);
+    ring_write(2, 3, 2000);
+    wait_until(period_start(7) + 1000);
+
+    foreach (weak_tones[n]) begin
+      check("review", deltas_seen[weak_tones[n]] == 1, $sformatf("tone %0d with K gone to zero got %0d deltas", weak_tones[n], deltas_seen[weak_tones[n]]));
+      check("scenario", m.k_mantissa(weak_tones[n]) == 0, $sformatf("tone %0d still has K in the model", weak_tones[n]));
+    end
+    foreach (clamped[n]) begin
+      check("review", deltas_seen[clamped[n]] == 2, $sformatf("clamped tone %0d got %0d deltas", clamped[n], deltas_seen[clamped[n]]));
+      expect_on_resonance("review", clamped[n], 100);
+    end
+    foreach (returned[n]) begin
+      check("review", deltas_seen[returned[n]] == 1, $sformatf("tone %0d got %0d deltas", returned[n], deltas_seen[returned[n]]));
+      check("review", stream_seen[returned[n]] >= -8 && stream_seen[returned[n]] <= 8, $sformatf("tone %0d streams %0d after its retune", returned[n], stream_seen[returned[n]]));
+      expect_on_resonance("review", returned[n], 100);
+    end
+  endtask
+
+  task automatic run_epoch();
+    int late [8];
+    longint release_at;
+    power_on();
+    ring_write(0, 1, 1536);
+    set_n(8);
+    for (int lane = 0; lane < 8; lane++) late[lane] = tone_address(lane, 20 + 29 * lane);
+    foreach (late[n]) step_tone_at(period_start(1), late[n], (n % 2) ? 450 : -450);
+    wait_until(period_start(2) - 1100);
+    retune_mode = 1;
+    release_at = period_start(2) - 12;
+    wait_until(release_at);
+    retune_mode = 0;
+    wait_until(period_start(5) + 1000);
+    foreach (late[n]) begin
+      check("epoch", deltas_seen[late[n]] == 1, $sformatf("tone %0d got %0d deltas", late[n], deltas_seen[late[n]]));
+      expect_on_resonance("epoch", late[n], 128);
+    end
+  endtask
+
+  // bench start
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    random_state = 32'h2545f491;
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ seed;
+    m = new();
+    $readmemh("tests/cases/tones.hex", tone_table);
+    for (int a = 0; a < TONES; a++) begin
+      amp_i[a] = int'($signed(tone_table[a][79:64]));
+      amp_q[a] = int'($signed(tone_table[a][63:48]));
+      grad_i[a] = int'($signed(tone_table[a][47:32]));
+      grad_q[a] = int'($signed(tone_table[a][31:16]));
+      noise_amp[a] = int'(tone_table[a][15:0]);
+      f_res[a] = 0;
+      f_tone[a] = 0;
+      env_df[a] = 16'h0100;
+      env_df_next[a] = 16'h0100;
+      env_df_at[a] = -1;
+      drift_rate[a] = 0;
+      deltas_seen[a] = 0;
+      stream_seen[a] = 0;
+      latency_watch[a] = 0;
+    end
+    foreach (lane_deltas[k]) lane_deltas[k] = 0;
+
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "backpressure": run_backpressure();
+      "ring": run_ring();
+      "resets": run_resets();
+      "modes": run_modes();
+      "tracking": run_tracking();
+      "commonmode": run_commonmode();
+      "fullscale": run_fullscale();
+      "review": run_review();
+      "epoch": run_epoch();
+      default: check("bench", 0, {"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(2.0e6);
+    check("bench", 0, "watchdog: the run did not finish");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    total = 0;
+    if (m.errors > 0) begin
+      failures["model"] = m.errors;
+    end
+    $display("CHECK sequencer: %0d mod steps", mod_steps_seen);
+    $display("CHECK retune: %0d deltas, longest wait %0d cycles, %0d tones branched", deltas_total, m.max_wait, m.branches);
+    $display("CHECK stream: %0d beats", beats_checked);
+    $display("CHECK model: %0d period ends, %0d projections, %0d mismatches", m.period_ends, m.projections, m.errors);
+    foreach (passes[group]) begin
+      $display("CHECK %s: %0d passed, %0d failed", group, passes[group], failures[group]);
+      total += failures[group];
+    end
+    if (failures.exists("model")) total += failures["model"];
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d)", total);
+    $finish;
+  endtask
+
+endmodule
