@@ -24,16 +24,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.451, "target_ns": 6.451},
-    {"port": "ring_clk", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "clk",
+      "period_ns": 6.451,
+      "target_ns": 6.451
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tracker_tb",
-    "files": ["tb/tracker_model.sv", "tb/tracker_tb.sv"],
+    "files": [
+      "tb/tracker_model.sv",
+      "tb/tracker_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/tones.hex"],
+    "data": [
+      "tests/cases/tones.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,9 +75,21 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/tracker_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "feedline"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tracker/config.mk", "sdc": ["constraints/tracker_func.sdc"]},
+  "flow": {
+    "config": "flow/tracker/config.mk",
+    "sdc": [
+      "constraints/tracker_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

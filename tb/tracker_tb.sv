@@ -730,8 +730,9 @@ module tracker_tb;
     end
     wait_until(period_start(3) + 1024);
     check("latency", latency_count == 6, $sformatf("%0d of 6 latencies measured", latency_count));
-    if (latency_lane0 >= 0) $display("FIGURE retune_latency_cycles %0d", latency_lane0);
-    $display("NOTE latency: lane 1 tones %0d cycles", latency_lane1);
+    // the figure is the worse lane, since lane 1 runs a cycle behind lane 0
+    $display("NOTE latency: lane 0 tones %0d cycles, lane 1 tones %0d cycles", latency_lane0, latency_lane1);
+    if (latency_lane0 >= 0 || latency_lane1 >= 0) $display("FIGURE retune_latency_cycles %0d", (latency_lane1 > latency_lane0) ? latency_lane1 : latency_lane0);
   endtask
 
   task automatic run_backpressure();
