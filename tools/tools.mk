@@ -17,5 +17,5 @@ endef
 
 # $(1) view script, $(2) corner
 define run_view
-CORNER=$(2) $(PNR_EXE) -exit flow/common/views_$(1).tcl 2>&1 | tee $(LOG_DIR)/views_$(1)$(2).log
+CORNER=$(2) RC_SCALE=$(RC_SCALE_$(2)) $(PNR_EXE) -exit flow/common/views_$(1).tcl 2>&1 | tee $(LOG_DIR)/views_$(1)$(2).log
 endef
