@@ -16,11 +16,12 @@ REPORT_DIR = $(BUILD_DIR)/reports
 # platform lacks the 256x32 and gives the 256x64 outputs a load limit of
 # 6.4e-14 pF where the kit's own view gives 0.064 pF.
 MACRO_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+FLOW_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
 MACRO_GDS = $(foreach macro,$(MACROS),$(MACRO_DIR)/gds/$(macro).gds)
 SC_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -43,8 +44,14 @@ export RCX_RULES SET_RC_TCL SDC_FILE VERILOG_FILES
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)
 export $(ROUTE_SETTINGS) $(FINISH_SETTINGS)
 
-KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SET_RC_TCL)
-COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl
+KIT_FILES = $(FLOW_TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SET_RC_TCL)
+COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl flow/common/tree.tcl
+
+# The layout is read against the platform's technology LEF at sign-off,
+# which lacks some via rules of the kit's own. An included check file
+# sets TECH_LEF to the kit's, so every target of the flow gets the
+# platform's by a pattern-specific value.
+$(BUILD_DIR)/%: TECH_LEF = $(FLOW_TECH_LEF)
 
 .PHONY: all synth floorplan place cts route finish views clean-level FORCE
 FORCE:
@@ -58,7 +65,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
-finish: $(BUILD_DIR)/6_finish.odb
+finish: $(BUILD_DIR)/6_finish.gds
 
 $(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR) $(BUILD_DIR)/views:
 	mkdir -p $@
@@ -106,6 +113,15 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 $(BUILD_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.inputs
 	$(call run_stage,finish,6_finish)
 
+# The GDS is streamed by KLayout from the finished DEF, with the layouts of
+# the cells and macros put into their placeholders.
+KLAYOUT_EXE ?= klayout
+
+$(BUILD_DIR)/6_finish.gds: $(BUILD_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_GDS) $(MACRO_GDS) $(GDS_LAYER_MAP)
+	$(KLAYOUT_EXE) -b -r flow/common/merge_gds.py -rd def_file=$(BUILD_DIR)/6_finish.def -rd out_file=$@ \
+	  -rd top_name=$(DESIGN_NAME) -rd map_file=$(GDS_LAYER_MAP) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  -rd gds_files="$(SC_GDS) $(MACRO_GDS)" 2>&1 | tee $(LOG_DIR)/6_finish_gds.log
+
 # pictures of the layout, drawn by OpenROAD from the DEF of a stage
 PICTURE_EXE ?= openroad
 
@@ -114,16 +130,25 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb
 	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(LOG_DIR)/$*_picture.log 2>&1
 
 # hand-off views, one timing view per corner and session
+# The extraction rules are nominal. The RC corners scale the capacitance
+# by the spread of the kit's interconnect corners.
 CORNERS = slow typ fast
+RC_SCALE_slow = 1.12
+RC_SCALE_typ = 1.0
+RC_SCALE_fast = 0.88
 VIEWS = $(BUILD_DIR)/views/$(DESIGN_NAME).lef $(BUILD_DIR)/views/$(DESIGN_NAME).v \
         $(BUILD_DIR)/views/$(DESIGN_NAME).sdc $(BUILD_DIR)/views/$(DESIGN_NAME).gds \
         $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib) \
-        $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).spef)
+        $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).spef) \
+        $(if $(PIN_ORDER),$(BUILD_DIR)/views/$(DESIGN_NAME)_pin_order.txt)
 
 views: $(VIEWS)
 
-$(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_finish.odb | $(BUILD_DIR)/views
+$(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_finish.gds | $(BUILD_DIR)/views
 	cp $(BUILD_DIR)/6_finish.gds $@
+
+$(BUILD_DIR)/views/$(DESIGN_NAME)_pin_order.txt: $(PIN_ORDER) | $(BUILD_DIR)/views
+	cp $(PIN_ORDER) $@
 
 $(BUILD_DIR)/views/$(DESIGN_NAME).lef $(BUILD_DIR)/views/$(DESIGN_NAME).v $(BUILD_DIR)/views/$(DESIGN_NAME).sdc &: $(BUILD_DIR)/6_finish.odb | $(BUILD_DIR)/views
 	$(call run_view,abstract,)

@@ -97,37 +97,70 @@ proc drive_port {block name net} {
   $bterm connect $net
 }
 
-# Chains take equal shares of the flops in vertical strips, west to east.
-# Each chain runs south through the western half of its strip and back
-# north through the eastern half, so that both ends lie near the scan
-# pins on the north edge.
-proc stitch_scan_chains {scan_master_name in_port out_port chains limit} {
+proc port_location {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# Chain k runs from scan_in[k] to scan_out[k], wherever these stand. The
+# flops of each zone between the given x edges (um) are cut into bands of
+# equal count from south to north, and the bands go to the chains in the
+# order of their pins' height, so that every chain takes a share of each
+# zone near its own height. Each chain then runs in x from its input pin
+# towards its output pin.
+proc stitch_scan_chains {scan_master_name in_port out_port chains limit {zone_edges {}}} {
   set block [ord::get_db_block]
-  set flops {}
+  set edges [lmap edge $zone_edges {ord::microns_to_dbu $edge}]
+  set zones [lrepeat [expr {[llength $edges] + 1}] {}]
+  set count 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_master_name} {
-      set box [$inst getBBox]
-      lappend flops [list $inst [$box xCenter] [$box yCenter]]
+    if {[[$inst getMaster] getName] ne $scan_master_name} {
+      continue
+    }
+    set box [$inst getBBox]
+    set zone 0
+    foreach edge $edges {
+      if {[$box xCenter] >= $edge} {
+        incr zone
+      }
+    }
+    lset zones $zone [concat [lindex $zones $zone] [list [list $inst [$box xCenter] [$box yCenter]]]]
+    incr count
+  }
+
+  set ends {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [port_location $block "$in_port\[$chain\]"] in_x in_y
+    lassign [port_location $block "$out_port\[$chain\]"] out_x out_y
+    lappend ends [list $chain [expr {($in_y + $out_y) / 2}] [expr {$out_x >= $in_x}]]
+  }
+  set ends [lsort -integer -index 1 $ends]
+
+  set members [lrepeat $chains {}]
+  foreach zone $zones {
+    set zone [lsort -integer -index 2 $zone]
+    set size [llength $zone]
+    set band 0
+    foreach end $ends {
+      set chain [lindex $end 0]
+      set first [expr {$band * $size / $chains}]
+      set last [expr {($band + 1) * $size / $chains - 1}]
+      lset members $chain [concat [lindex $members $chain] [lrange $zone $first $last]]
+      incr band
     }
   }
-  set count [llength $flops]
-  set per_chain [expr {($count + $chains - 1) / $chains}]
-  if {$per_chain > $limit} {
-    error "scan: $count flops need $per_chain a chain, over the limit of $limit"
-  }
 
-  set flops [lsort -integer -index 1 $flops]
   set longest 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+  foreach end $ends {
+    lassign $end chain height eastward
+    set order [expr {$eastward ? "-increasing" : "-decreasing"}]
+    set strip [lsort -integer $order -index 1 [lindex $members $chain]]
+    if {[llength $strip] > $limit} {
+      error "scan: chain $chain holds [llength $strip] flops, over the limit of $limit"
+    }
 
     set net [port_net $block "$in_port\[$chain\]"]
-    foreach flop [concat $down $up] {
+    foreach flop $strip {
       set inst [lindex $flop 0]
       [$inst findITerm SCD] connect $net
       set net [output_net $block $inst Q]

@@ -46,3 +46,37 @@ proc report_stage {} {
   report_checks -path_delay min -digits 3 >> $report
   puts [exec cat $report]
 }
+
+# clock arrival at the slow corner
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+proc read_register_arrival {sram} {
+  set arrivals {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set clock_pin [[$load getInst] findITerm CLK]
+      if {[$load isInputSignal] && $clock_pin ne "NULL"} {
+        lappend arrivals [clock_arrival $clock_pin]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc report_sram_clocks {clock_pins file} {
+  set report [open $file w]
+  puts $report [format "%-60s %9s %9s %9s" sram registers sram advance]
+  foreach iterm $clock_pins {
+    set registers [read_register_arrival [$iterm getInst]]
+    set sram_arrival [clock_arrival $iterm]
+    puts $report [format "%-60s %9.3f %9.3f %9.3f" [[$iterm getInst] getName] $registers $sram_arrival \
+      [expr {$registers - $sram_arrival}]]
+  }
+  close $report
+  puts [exec cat $file]
+}

@@ -26,7 +26,23 @@ read_sdc $build_dir/views/${design}_$corner.sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
+# The rules are nominal, so the corner's RC comes from scaling every
+# capacitance of the extracted file, and the timer reads it back.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/views/${design}_$corner.spef
+set spef $build_dir/views/${design}_$corner.spef
+write_spef $spef.nominal
+set nominal [open $spef.nominal]
+set scaled [open $spef w]
+while {[gets $nominal line] >= 0} {
+  if {[string match {\*C_UNIT *} $line]} {
+    lassign $line keyword value unit
+    set line "*C_UNIT [expr {$value * $::env(RC_SCALE)}] $unit"
+  }
+  puts $scaled $line
+}
+close $nominal
+close $scaled
+file delete $spef.nominal
+read_spef $spef
 write_timing_model -corner default $build_dir/views/${design}_$corner.lib
 file delete $build_dir/views/${design}_$corner.sdc

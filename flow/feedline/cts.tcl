@@ -9,7 +9,7 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     set iterm [$inst findITerm A_CLK]
-    lappend sram_clocks $iterm [$iterm getNet]
+    lappend sram_clocks $iterm
     $iterm disconnect
   }
 }
@@ -18,21 +18,107 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW)
 
-# SRAM clock pins, fed from the root, each through a buffer in its channel
-foreach {iterm net} $sram_clocks {
-  $iterm connect $net
-  set pin [get_pins [$iterm getName]]
-  set location [$iterm getAvgXY]
-  set x [ord::dbu_to_microns [lindex $location 1]]
-  set y [expr {[ord::dbu_to_microns [lindex $location 2]] - 5.0}]
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pin -location [list $x $y] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
-}
-
 # constraints again with the tree in place
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock taps
+# Each SRAM's clock pin is fed through a buffer beside it from the net of
+# the tree whose arrival lies SRAM_CLOCK_ADVANCE ahead of the SRAM's read
+# registers. A tap in the tree itself keeps the advance alike at every
+# corner, where a delay from the root would not.
+proc tree_taps {block} {
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend taps [list $net [clock_arrival $driver] $x $y]
+  }
+  return $taps
+}
+
+# nearest tap within the tolerance, else the one nearest in time, and
+# never one at the library's fanout limit of 8
+proc choose_tap {taps target x y} {
+  set best {}
+  set best_cost inf
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
+    set distance [expr {hypot($tap_x - $x, $tap_y - $y) / [ord::microns_to_dbu 1]}]
+    set error [expr {abs($arrival - $target)}]
+    set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) ? 1e6 + $error : $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# The wire to the buffer and the buffer itself add delay, so the aim
+# moves by the error of each try, and the best try stays.
+proc tune_tap {iterm buffer_input taps} {
+  set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_ADVANCE)}]
+  lassign [$iterm getAvgXY] found x y
+  set aim $target
+  set best_error inf
+  for {set try 0} {$try < 4} {incr try} {
+    estimate_parasitics -placement
+    set error [expr {[clock_arrival $iterm] - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best_tap [$buffer_input getNet]
+    }
+    if {abs($error) <= $::env(SRAM_CLOCK_TOLERANCE)} {
+      break
+    }
+    set aim [expr {$aim - $error}]
+    $buffer_input disconnect
+    $buffer_input connect [choose_tap $taps $aim $x $y]
+  }
+  if {[$buffer_input getNet] ne $best_tap} {
+    $buffer_input disconnect
+    $buffer_input connect $best_tap
+  }
+}
+
+set taps [tree_taps $block]
+set buffer_inputs {}
+foreach iterm $sram_clocks {
+  set name [[$iterm getInst] getName]
+  set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_ADVANCE)}]
+  lassign [$iterm getAvgXY] found x y
+  $iterm connect [choose_tap $taps $target $x $y]
+  regsub -all {[^A-Za-z0-9_]+} "${name}_clock" _ buffer_name
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$iterm getName]] \
+    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 5.0}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  lappend buffer_inputs [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+}
+
+# Each tap loads the tree that the others measure against, so a second
+# round settles them.
+foreach round {1 2} {
+  foreach iterm $sram_clocks buffer_input $buffer_inputs {
+    tune_tap $iterm $buffer_input $taps
+  }
+}
+estimate_parasitics -placement
+
+# The taps load the tree, so the advance is read once all are in.
+report_sram_clocks $sram_clocks $report_dir/4_cts_sram_clock.txt
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $report_dir/4_cts_latency.txt
 

@@ -13,7 +13,7 @@ read_constraints
 set block [ord::get_db_block]
 set sram_master [lindex $::env(MACROS) 0]
 
-# core size from the synthesized netlist
+# core from the fixed die, utilization as the floorplan counts it
 set cell_area 0.0
 set macro_area 0.0
 set srams {}
@@ -29,15 +29,16 @@ foreach inst [$block getInsts] {
     lappend srams [$inst getName]
   }
 }
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
-set die_height $::env(DIE_HEIGHT)
-set core_height [expr {$die_height - 2 * $margin_y}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {ceil($core_area / $core_height / 0.48) * 0.48}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / 0.48 + 1e-6) * 0.48}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / 3.78 + 1e-6) * 3.78}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% against %s%%" \
+  $cell_area $macro_area $utilization $::env(UTILIZATION_TARGET)]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -91,6 +92,62 @@ foreach name $srams {
 source flow/feedline/pins.tcl
 
 swap_scan_flops $::env(SCAN_FLOP) scan_en
+
+# read registers
+# Each SRAM output is registered with no logic in between, so its register
+# is fixed in the two rows under the SRAM, as near its pin as the rows
+# allow. Left to the placer, some were drawn hundreds of um away.
+proc band_rows {block sram_box} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [$sram_box yMin] && [$box xMin] <= [$sram_box xMin]
+        && [$box yMin] >= [$sram_box yMin] - [ord::microns_to_dbu $::env(SRAM_REGISTER_BAND)]} {
+      lappend rows [list $row [$box yMin]]
+    }
+  }
+  return [lrange [lsort -integer -decreasing -index 1 $rows] 0 1]
+}
+
+set site [ord::microns_to_dbu 0.48]
+set origin [ord::microns_to_dbu $margin_x]
+foreach name $srams {
+  set sram [$block findInst $name]
+  set rows [band_rows $block [$sram getBBox]]
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+        lappend registers [list [$load getInst] $pin_x]
+      }
+    }
+  }
+  set free [lrepeat [llength $rows] 0]
+  foreach register [lsort -integer -index 1 $registers] {
+    lassign $register inst pin_x
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$origin + round(($pin_x - $width / 2 - $origin) / double($site)) * $site}]
+    set best 0
+    for {set index 1} {$index < [llength $rows]} {incr index} {
+      if {max($x, [lindex $free $index]) < max($x, [lindex $free $best])} {
+        set best $index
+      }
+    }
+    set x [expr {max($x, [lindex $free $best])}]
+    lassign [lindex $rows $best] row row_y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lset free $best [expr {$x + $width}]
+  }
+  puts "floorplan: [llength $registers] read registers fixed under $name"
+}
+
+source flow/feedline/regions.tcl
 
 source flow/feedline/grid.tcl
 

@@ -1,55 +1,85 @@
-proc place_pin_row {names edge x_low x_high} {
-  set spacing [expr {($x_high - $x_low) / [llength $names]}]
-  if {$spacing < $::env(PIN_PITCH)} {
-    error "pins: [llength $names] pins do not fit on the $edge edge"
-  }
-  set y [expr {$edge eq "north" ? $::die_height : 0.0}]
-  set index 0
+proc expand_pins {names} {
+  set pins {}
   foreach name $names {
-    set x [expr {round(($x_low + ($index + 0.5) * $spacing) / 0.48) * 0.48}]
-    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list $x $y] -force_to_die_boundary
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend pins "$base\[$bit\]"
+      }
+    } else {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set pin_edge [dict create]
+set pin_position [dict create]
+set order [open $::env(PIN_ORDER)]
+foreach line [split [read $order] \n] {
+  if {[string trim $line] eq "" || [string match #* [string trim $line]]} {
+    continue
+  }
+  set names [lassign $line edge layer first pitch]
+  set index 0
+  foreach name [expand_pins $names] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $name in the pin order is no port"
+    }
+    if {[dict exists $pin_edge $name]} {
+      error "pins: $name placed twice"
+    }
+    set offset [expr {$first + $index * $pitch}]
+    switch $edge {
+      south { set location [list $offset 0.0] }
+      north { set location [list $offset $die_height] }
+      west { set location [list 0.0 $offset] }
+      east { set location [list $die_width $offset] }
+      default { error "pins: unknown edge $edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    dict set pin_edge $name $edge
+    dict set pin_position $name $offset
     incr index
   }
 }
+close $order
 
-proc ports_like {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend group [$bterm getName]
-      }
+set ports [llength [$block getBTerms]]
+if {[dict size $pin_edge] != $ports} {
+  error "pins: [dict size $pin_edge] of $ports ports placed"
+}
+
+# A hop to the east neighbour must cross the plain channel straight, so
+# every east pin needs its partner at the same height on the west edge.
+set chains [expr {[llength [get_ports scan_in*]] / 2}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set back [expr {$chain + $chains}]
+  foreach {east west} [list "scan_in\[$chain\]" "scan_out\[$chain\]" "scan_out\[$back\]" "scan_in\[$back\]"] {
+    if {[dict get $pin_edge $east] ne "east" || [dict get $pin_edge $west] ne "west"} {
+      error "pins: $east must be on the east edge and $west on the west edge"
     }
-    lappend names {*}[lsort -dictionary $group]
-  }
-  return $names
-}
-
-# pins only east of the SRAM column, over the lanes
-set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
-set pins_west [expr {$margin_x + $sram_width + 10.0}]
-set pins_east [expr {$die_width - 10.0}]
-
-# samples from the channelizer, lane by lane
-set south {}
-foreach lane {0 1} {
-  lappend south "iq_valid\[$lane\]" "iq_sync\[$lane\]"
-  for {set bit [expr {16 * $lane}]} {$bit < 16 * ($lane + 1)} {incr bit} {
-    lappend south "iq_i\[$bit\]"
-  }
-  for {set bit [expr {16 * $lane}]} {$bit < 16 * ($lane + 1)} {incr bit} {
-    lappend south "iq_q\[$bit\]"
+    if {abs([dict get $pin_position $east] - [dict get $pin_position $west]) > 0.001} {
+      error "pins: $east and $west do not face each other"
+    }
   }
 }
-place_pin_row $south south $pins_west $pins_east
 
-# bus channel, inputs to the west and outputs to the east
-set north [ports_like {scan_in* seq_* rn_in_* clk rst_n test_mode scan_en rt_credit rt_sent rt_valid rt_data* fb_* rn_out_* scan_out*}]
-place_pin_row $north north $pins_west $pins_east
-
-set placed [llength [concat $south $north]]
-set ports [llength [[ord::get_db_block] getBTerms]]
-if {$placed != $ports} {
-  error "pins: $placed of $ports ports placed"
+# West pins can only be reached through the SRAM channels, below the
+# register band.
+foreach name [dict keys $pin_edge] {
+  if {[dict get $pin_edge $name] ne "west"} {
+    continue
+  }
+  set y [dict get $pin_position $name]
+  foreach sram $srams {
+    set box [[$block findInst $sram] getBBox]
+    set low [expr {[ord::dbu_to_microns [$box yMin]] - $::env(SRAM_REGISTER_BAND)}]
+    set high [ord::dbu_to_microns [$box yMax]]
+    if {$y > $low - 1.0 && $y < $high + 1.0} {
+      error "pins: $name at y $y lies beside $sram"
+    }
+  }
 }
+puts "pins: $ports placed from $::env(PIN_ORDER)"

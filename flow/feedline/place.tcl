@@ -1,13 +1,40 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/tree.tcl
 read_stage 2_floorplan
 
 # rough placement to order the scan chains by location
+# The SRAM column and the lanes east of it are stitched as two zones,
+# so that every chain also takes flops of the channel at its pins' height
+# on the west edge.
 global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
-stitch_scan_chains $::env(SCAN_FLOP) scan_in scan_out $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_LIMIT)
+set block [ord::get_db_block]
+set column_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_east [expr {max($column_east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+  }
+}
+stitch_scan_chains $::env(SCAN_FLOP) scan_in scan_out $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_LIMIT) $column_east
+
+# The regions guide only the rough placement. The placer would keep the
+# buffers of the tree and of repairs out of them, so they go before the
+# timing-driven pass, which starts from the rough places.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
+
+# A buffer at every port, and the reset tree, whose root takes the place
+# of the buffer at its port.
+buffer_ports
+buffer_port_tree $::env(RESET_PORT) reset
+set_dont_touch [get_nets reset_*]
 
 estimate_parasitics -placement
 repair_design -case_ports

@@ -10,6 +10,7 @@ global_route -congestion_report_file $report_dir/5_route_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -20,4 +21,17 @@ check_antennas
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_stage
+
+# SRAM clocks and pins, extracted
+set sram_master [lindex $::env(MACROS) 0]
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend sram_clocks [$inst findITerm A_CLK]
+  }
+}
+report_sram_clocks $sram_clocks $report_dir/5_route_sram_clock.txt
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"]
+report_checks -path_delay min -to $sram_inputs -digits 3 >> $report_dir/5_route_sram_clock.txt
+report_checks -path_delay max -to $sram_inputs -digits 3 >> $report_dir/5_route_sram_clock.txt
 write_stage

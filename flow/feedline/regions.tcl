@@ -1,0 +1,112 @@
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# boxes in um, each {x0 y0 x1 y1}
+proc make_region {block name insts boxes} {
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set boxes [lmap box $boxes {lmap value $box {format %.2f $value}}]
+  puts [format "regions: %s holds %d cells, %.0f um2, in %s" $name [llength $insts] [area_of $insts] $boxes]
+}
+
+# Synthesis flattens the design, and only registers, clock gates and
+# macros keep the path of their module in their names. Logic gates join
+# the module of the named cells nearest to them by connection, and gates
+# that sit between two modules stay free.
+proc module_of {name} {
+  foreach {module prefixes} {lane_0 {g_lane[0].} lane_1 {g_lane[1].} normalizer {u_normalizer.}
+                             north {u_link. u_ring_node.}} {
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        return $module
+      }
+    }
+  }
+  return top
+}
+
+set owner [dict create]
+set free {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string index $name 0] eq "_"} {
+    lappend free $inst
+  } else {
+    dict set owner $inst [module_of $name]
+  }
+}
+for {set round 0} {$round < 30 && [llength $free] > 0} {incr round} {
+  set found [dict create]
+  set left {}
+  foreach inst $free {
+    set near {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[dict exists $owner $other_inst]} {
+          dict set near [dict get $owner $other_inst] 1
+        }
+      }
+    }
+    if {[dict size $near] == 1} {
+      dict set found $inst [lindex [dict keys $near] 0]
+    } elseif {[dict size $near] == 0} {
+      lappend left $inst
+    }
+  }
+  set owner [dict merge $owner $found]
+  set free $left
+}
+set members [dict create lane_0 {} lane_1 {} normalizer {} north {} top {}]
+dict for {inst module} $owner {
+  dict lappend members $module $inst
+}
+
+# The placer keeps every cell that belongs to no region out of all
+# regions, so only the normalizer and the link with the ring node get
+# one. The lanes follow their SRAMs. The regions are removed after the
+# rough placement, before buffers of the tree and of repairs are added.
+set core_east [expr {$margin_x + $core_width}]
+set core_south $margin_y
+set core_north [expr {$margin_y + $core_height}]
+set lane_west $column_east
+set strip_width [expr {$core_east - $lane_west}]
+proc band_height {insts} {
+  return [expr {ceil([area_of $insts] / $::strip_width / $::env(REGION_DENSITY) / 3.78) * 3.78}]
+}
+set normalizer [dict get $members normalizer]
+set north [dict get $members north]
+set normalizer_height [band_height $normalizer]
+set north_height [band_height $north]
+
+# normalizer midway between the lanes, link and ring node under the north pins
+set middle [expr {$core_south + round($core_height / 2 / 3.78) * 3.78}]
+set normalizer_south [expr {$middle - round($normalizer_height / 2 / 3.78) * 3.78}]
+make_region $block normalizer $normalizer [list \
+  [list $lane_west $normalizer_south $core_east [expr {$normalizer_south + $normalizer_height}]]]
+make_region $block north $north [list \
+  [list $lane_west [expr {$core_north - $north_height}] $core_east $core_north]]
+foreach module {lane_0 lane_1 top} {
+  puts [format "regions: %s has %d cells, %.0f um2, and no region" $module \
+    [llength [dict get $members $module]] [area_of [dict get $members $module]]]
+}
