@@ -5,108 +5,98 @@ The tracker is a strip of 5:1 between the channelizer to the south and the
 synthesizer to the north. The four ``feedline`` partitions stand in a row from
 the west edge, ``u_feedline_0`` to ``u_feedline_3``, and the top's own logic
 fills the east end. A bus channel along the north edge carries the links
-between the partitions and the east end, and a narrow margin along the south
-edge takes the IQ pins up to the partitions. Figures marked as estimates rest
-on the scratch abstract of the partition (1,300 x 1,107.54 um) and will be
-replaced by those of its first layout.
+between the partitions and the east end. Scan chains pass between neighbouring
+partitions across the plain channels. Figures marked as estimates rest on a
+provisional abstract of the partition at its planned outline and will be
+replaced by those of its own layout.
 
 Floorplan
 ---------
 
-The outline may not exceed 7.0 mm², and a strip of 5:1 then measures at most
-5,916 x 1,183 um. The height is fixed at 1,183 um and divides as follows:
+The outline may not exceed 7.0 mm², so a strip of 5:1 measures at most
+5,916 x 1,183 um, and the die is exactly that. Its height divides into the
+south margin of 15.12 um (four rows, the 15 um of the plan rounded up to a
+row and a Metal3 track), the partition of 1,098.09 um and the bus channel,
+which takes the remaining 69.79 um.
 
-* a south margin of 15.12 um (four rows of 3.78 um, the 15 um of the plan
-  rounded up to whole rows), which holds the IQ port buffers;
-* the partition, 1,107.54 um high (293 of its own rows and two margins of
-  3.78 um);
-* the bus channel, which takes the remaining 60.34 um.
+Along the width, a west channel of 10.08 um keeps ``u_feedline_0`` off the
+die edge, because each of its scan chains turns there from its westbound
+segment to its eastbound one. The partitions are placed on a step of the
+partition width plus the 20 um plain channel, rounded up to the 0.48 um grid
+of the vertical tracks, so that their pins line up with the top's tracks.
+The plain channels and the south margin hold no rows and no logic.
 
-The partition's width follows from its utilization of 62%, measured by its
-own floorplan on the synthesized netlist. At the planned 12.5 um² per cell it
-is about 1,300 um (estimate). The partitions are placed on a step of the
-partition width plus the plain channel, rounded up to the 0.48 um grid of the
-vertical tracks so that the partition pins line up with the top's tracks. The
-plain channels are 20 um wide, within the 40 um that the requirements allow.
-They hold no rows and no logic, because nothing in the design runs between
-neighbours below the bus channel.
-
-The east end is 560 um wide (estimate). It holds the four 256x32 frame
-buffer SRAMs (416.64 x 118.78 um each, 0.198 mm² together) and about
-20,000 cells of the top's own logic (0.26 mm² at 13 um² a cell), over
-0.66 mm² of area. The SRAMs stand in a column along the east edge, R0, each
-above a 40 um channel that faces its pin edge and holds its read registers.
-A strip of 40 um between the column and the east edge is kept for the
-packetizer's port registers. The column rises to 648 um, and the arbiter and
-the retune output register take the north-east corner above it, under the
-retune and modulation pins.
-
-.. table:: Outline with the scratch abstract (estimate)
+.. table:: Outline
 
    =================================  ===========================
    item                               size
    =================================  ===========================
-   partition                          1,300.00 x 1,107.54 um
-   partition step                     1,320.00 um
-   east end                           560.00 um
-   die                                5,820.00 x 1,183.00 um
-   area                               6.885 mm² (limit 7.0 mm²)
+   die                                5,916.00 x 1,183.00 um
+   area                               6.999 mm² (limit 7.0 mm²)
+   partition                          1,354.08 x 1,098.09 um
+   partition step                     1,374.24 um
+   partitions at x                    10.08 + p x 1,374.24, y 15.12
+   east end                           429.12 um, from x 5,486.88
+   bus channel                        69.79 um, from y 1,113.21
    =================================  ===========================
 
-Every term of the width is a multiple of the 0.48 um site, and the floorplan
-script stops if the die exceeds 5,916 um or the bus channel falls below
-60 um. A partition wider than 1,324 um leaves less than 560 um for the east
-end, and the choice between a narrower east end and a listed utilization
-miss is then made from the measured figures.
+The floorplan script stops if the bus channel falls below 65 um or the east
+end cannot hold the frame buffer.
+
+East end
+--------
+
+The east end is only 12.5 um wider than a 256x32 SRAM (416.64 x 118.78 um).
+A single column of upright SRAMs would leave the logic below each one no
+path north except over TopMetal1, and the first global route of that
+arrangement needed 746 nets across an edge with 170 tracks. The four SRAMs
+therefore lie on their side in two columns, each 833 um tall. The west
+column (R90) stands half a plain channel from ``u_feedline_3``, the east
+column (R270) the 2 um macro halo from the die edge, and both face their pin
+edges towards a channel of 179.3 um between them, which holds the frame
+buffer's logic. The packetizer pins lie on the east edge beside the east
+column and reach the channel over it on Metal5. The sequencer, the ring
+master and the arbiter stand above the columns, the arbiter in the
+north-east corner under the retune and modulation pins.
+
+The synthesized top has 9,299 cells (2,265 registers) and 171,934 um² of
+standard cells, 173,458 um² after the scan flops are swapped in. Global
+placement is kept out of the bus channel over the partitions by a soft
+blockage, so that it holds only the repeaters that are legalized into it.
+The top's logic then fills the east end's rows to about 67%, against a
+placement density of 75%.
 
 Bus channel
 -----------
 
 The bus channel runs over all four partitions and joins the east end at its
-north edge. It holds the top's repeaters, the credit and broadcast registers
-and the clock spine. Signals run east and west on Metal3 and Metal5, which
-both have a pitch of 0.42 um, and drop to the partition pins on Metal2 and
-Metal4. The busiest cut lies over ``u_feedline_3``, east of its pins, where
-every link between a partition and the east end passes.
+north edge. Signals run east and west on Metal3 and Metal5, both at a pitch
+of 0.42 um, and drop to the partition pins on Metal2 and Metal4. The
+69.79 um channel holds 332 tracks on the two layers, of which at most 70%
+may be used.
 
-.. table:: Nets across the busiest cut of the bus channel
+The placement script counts, at the east edge of each partition, every net
+with pins on both sides of the edge and one at or above the channel, and it
+stops if any count exceeds 70% of the tracks. Long links are counted once
+for each repeater segment that crosses the edge. With the synthesized
+netlist and repeaters every 600 um at most, the first placement gives:
 
-   ====================================================  ===========  ======
-   group                                                 per copy     nets
-   ====================================================  ===========  ======
-   retune requests (rt_valid, rt_data), two beats        19           76
-   credits and sent pulses (rt_credit, rt_sent)          2            8
-   shift updates (fb_valid, fb_lane, fb_tone, fb_shift)  26           104
-   sequencer broadcast (seq\_), one bus for all four     15           15
-   core reset, scan_en, test_mode                                     3
-   ring, master to u_feedline_0 and u_feedline_3 back    17 + 17      34
-   scan chains 0 to 39, in to u_feedline_0 and out                    80
-   clock spine                                                        1
-   total                                                              321
-   ====================================================  ===========  ======
+.. table:: Nets across the bus channel (estimate)
 
-.. table:: Track table of the bus channel
+   =========================  ======  ===========
+   cut at the east edge of    nets    track use
+   =========================  ======  ===========
+   ``u_feedline_0``           137     41.3%
+   ``u_feedline_1``           178     53.6%
+   ``u_feedline_2``           229     69.0%
+   ``u_feedline_3``           229     69.0%
+   =========================  ======  ===========
 
-   ============================  =========  ===========
-   channel height                60.34 um   96.6 um
-   ============================  =========  ===========
-   Metal3 tracks                 143        230
-   Metal5 tracks                 143        230
-   tracks at 70%                 200        322
-   use by 321 nets               112%       70%
-   ============================  =========  ===========
-
-The 60 um channel does not meet the 70% rule with the interface as it
-stands. Even with all tracks in use it is 35 nets short, and global routing of
-the first placement is expected to overflow over ``u_feedline_3``. A channel
-of 96.6 um would meet the rule, but it leaves a partition of 1,071 um height,
-about 1,345 um wide at the same area, and the strip then needs 6,000 um
-against the 5,916 um available. The scan chains (80 nets) and the two long
-ring links (34 nets) are the only traffic that does not need the channel's
-timing, so moving them into the south margin or across the plain channels
-would bring the count to 207 (72%). Either change moves partition pins off
-the north edge and needs the plan to be reviewed again. The first placement
-reports the global-route overflow of the channel, and that figure decides.
+The retune requests cross in three beats of 12 bits, the shift updates carry
+16 bits a cycle, and the scan chains leave the bus channel entirely. The
+margin left over ``u_feedline_2`` and ``u_feedline_3`` is small, so a new
+link bit or an extra register stage in the channel must be checked against
+this table.
 
 Supply grid
 -----------
@@ -115,42 +105,58 @@ The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
 TopMetal2 straps run the whole length of the strip and are the block's supply
 pins. They are 10 um wide, in VDD and VSS pairs 5 um apart (TM2.bR, which
 applies to lines wider than 5 um running side by side for over 50 um), with
-one pair every 120 um. The pitch is offset so that one pair lies in the middle
-of the bus channel, and the other nine pass over the partitions, where they
-join the partitions' TopMetal1 supply straps at every crossing.
+one pair every 120 um, so neighbouring pairs stand 95 um apart. The pitch is
+offset so that one pair lies in the middle of the bus channel, and the others
+pass over the partitions, where they are joined to the partitions' TopMetal1
+supply pins at every crossing.
 
-Horizontal TopMetal2 alone cannot reach cell rails 3.78 um apart, so the
-channel and the east end get vertical Metal4 straps (2 um, a pair every
-60 um), joined to the rails below and to TopMetal2 where they cross it.
-Vertical TopMetal1 straps (4 um, a pair every 60 um) tie the TopMetal2
-straps together in the east end and the channel. The two kinds never
+In the bus channel and the east end, Metal1 rails are joined to vertical
+Metal4 straps (2 um, a pair every 60 um), which rise to TopMetal2 where they
+cross it. Vertical TopMetal1 straps (4 um, a pair every 60 um) stand between
+the Metal4 straps and tie the TopMetal2 straps together. The two kinds never
 overlap, because a joint from Metal4 to TopMetal1 along a strap would fill
-Metal5 with vias and close every horizontal Metal5 track of the channel. The
-south margin is too narrow for a wide pair, so it gets a pair of 4.5 um
-straps 2 um apart, which TM2.bR does not cover. The frame buffer SRAMs have
-their supply pins upright on Metal4, and Metal5 straps (2 um every 12 um)
-cross them and rise to TopMetal2.
+Metal5 with vias and close the horizontal Metal5 tracks of the channel. The
+SRAMs lie on their side, so their Metal4 supply pins run east to west.
+TopMetal1 straps of their own (2 um every 12 um) cross the pins and rise to
+TopMetal2. The south margin has no rows and gets no grid.
 
-In the bus channel each Metal4 strap takes a few Metal3 and Metal5 tracks
-where it meets a rail or a TopMetal2 strap, which costs capacity only in the
-routing cells at the strap's position. The static drop of 3% is shared out as
-2.0% in the partition and 1.0% in the top.
+The static drop of 3% is shared out as 2.0% in the partition and 1.0% in the
+top.
 
 Clock structure
 ---------------
 
-clk enters at the east edge, just below the test and scan pins. Its root buffer sits in the
-east end, and a spine runs west along the bus channel to the clock pins in
-the middle of each partition's north edge, with a branch south to the east
-end's own registers and SRAMs. Each partition's view gives the insertion
-delay from its clock pin to its registers. The top balances against it, so
-that the spine reaches every partition pin that much earlier than it reaches
-the top's own registers, and every register of the block sees one mean
-arrival. Because ``u_feedline_0`` is about 5 mm from the root, the taps of the
-nearer partitions are delayed to match it. The SRAMs of the frame buffer are
-taken off the register tree and clocked about 1 ns ahead of their read
-registers. ring_clk serves only the ring host at the east end and has a small
-tree of its own.
+clk enters at the east edge above the frame buffer. The tree builder takes
+each partition's clock pin as a sink with the insertion delay of the
+partition's timing view (``max_clock_tree_path``, 1.41 to 1.98 ns at the slow
+corner), so the tree runs as a spine along the bus channel and reaches each
+partition that much earlier than the top's own registers. The frame buffer
+SRAMs stay on the register tree. ring_clk serves only the ring host at the
+east end and has a small tree of its own.
+
+.. table:: Clock trees after the tree is built (estimate)
+
+   ==========  =======  ===================  ==========================  =====
+   clock       buffers  latency at sinks     at the partition clock pin  skew
+   ==========  =======  ===================  ==========================  =====
+   clk         439      1.11 to 2.65 ns      1.16 to 1.20 ns             72 ps
+   ring_clk    14       0.27 to 0.28 ns                                  8 ps
+   ==========  =======  ===================  ==========================  =====
+
+The spread of latency at the clk sinks is the partitions' insertion delay,
+which the tree balances. The skew is that of the tree itself, with the
+partitions' internal delay counted in.
+
+Antenna diodes
+--------------
+
+The partition's abstract carries no antenna figures, so the router cannot see
+the gates behind the partition's inputs. Before global routing, an
+``sg13g2_antennanp`` is placed beside every partition input that a top cell
+drives and beside every top gate that a partition output drives. Nets that
+run from pin to pin (the IQ inputs and the scan hops) get none, because a
+partition drives them or they are a few microns long. The IQ nets are also
+kept from timing repair, because a buffer on them could only stand far away.
 
 Port budgets
 ------------
@@ -200,11 +206,13 @@ The IQ path has no top register. The partition's IQ budget is the top's
 then has 3.25 ns from the pin to its input register, and the top's 2.6 ns
 stays valid as long as the partition meets its own budget.
 
-The scan ports of the top follow from the partition's: in func the channel to
-``u_feedline_0`` takes 2.5 ns of the partition's 3.8 ns, which leaves 1.3 ns,
-20% of the period. The same 20% in shift gives 8.0 ns, and the partition's
-scan ports in shift carry 12.0 ns (8.0 ns, the channel and the buffer,
-rounded up).
+The scan ports of the top follow from the partition's. Chains 0 to 39 enter
+and leave ``u_feedline_3`` at its east edge, across the 429 um of the east
+end, and hop between partitions across the plain channels. The scan budgets
+of the top are kept at the 1.3 ns in func and 8.0 ns in shift that the
+earlier route through the bus channel gave, which leaves the crossing of the
+east end about 2 ns more than it needs. The partition's scan ports in shift
+carry 12.0 ns.
 
 .. table:: Feedline port budgets
 
@@ -215,7 +223,7 @@ rounded up).
    seq\_, rt_credit, rt_sent, rn_in\_    3.8 ns            3.8 ns    north
    rst_n                                 3.8 ns            3.8 ns    north
    rt_valid, rt_data, fb\_, rn_out\_              3.8 ns   3.8 ns    north
-   scan_in, scan_out                     3.8 ns   3.8 ns   12.0 ns   north
+   scan_in, scan_out                     3.8 ns   3.8 ns   12.0 ns   east, west
    ====================================  =======  =======  ========  =======
 
 The partition's rst_n is the top's synchronized reset, a registered output,
@@ -233,21 +241,25 @@ The top's pins are placed by script from the netlist.
    edge         pins, in order                                        layer
    ===========  ====================================================  ========
    south        iq\_ of each lane, each directly under the partition  Metal4
-                pin that it drives (lane 0, then lane 1 of each
-                partition: valid, sync, I[15:0], Q[15:0])
+                pin that it drives
    north        mod_valid, mod_half, retune_ready, retune_valid,      Metal4
                 retune_data[39:0], west to east over the east end
    east         pkt_ready, pkt_valid, pkt_sof, pkt_data[63:0], south  Metal3
-                to north beside the SRAM column
+                to north beside the east SRAM column
+   east         scan_in[39:0] and scan_out[39:0], each at the height  Metal3
+                of the ``u_feedline_3`` pin that it joins
    east         ring_req\_, ring_rsp\_, ring_clk, ring_rst_n, clk,    Metal3
-                rst_n, test_mode, scan_en, scan_out[45:0],
-                scan_in[45:0], south to north above the SRAM column
+                rst_n, test_mode, scan_en, scan_out[45:40],
+                scan_in[45:40], south to north above the SRAM
+                columns, around the band of the scan pins
    ===========  ====================================================  ========
 
-The scan pins lie at the north end of the east edge, nearest the bus channel
-that takes chains 0 to 39 west to ``u_feedline_0`` and back from
-``u_feedline_3``. The partition's pins lie on its north and south edges east
-of its SRAM column. On the north edge they run west to east as scan_in,
-seq\_, rn_in\_, clk, rst_n, test_mode, scan_en, rt_credit, rt_sent, rt_valid,
-rt_data, fb\_ and rn_out\_, then scan_out, so that inputs from the west
-neighbour come first and the eastbound links last.
+The partition's IQ pins lie on its south edge and its links on its north
+edge, both east of its SRAM column. Its scan pins lie on its east edge
+(scan_in[39:0], scan_out[79:40]) and its west edge (scan_out[39:0],
+scan_in[79:40]), each pair of neighbours at the same height, so that every
+hop is a straight wire across a plain channel. Top chain i runs west through
+segment i of ``u_feedline_3`` to ``u_feedline_0``, turns in the west channel
+and returns east through segment 40 + i. Chains 40 to 45 hold the top's own
+flops, one of them the ring_clk domain, stitched by location after a first
+global placement.

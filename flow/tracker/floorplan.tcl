@@ -41,25 +41,30 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # outline
-# Partitions stand on the 0.48 um grid of the vertical tracks, so that their
-# pins line up with the top's own tracks.
+# Partitions stand on the 0.48 um grid of the vertical tracks and their
+# bottom on a row and a Metal3 track, so that their pins line up with the
+# top's own tracks. A west channel as wide as half a plain channel keeps
+# u_feedline_0's west scan pins off the die edge, because its scan chains
+# turn there from one half of its segments to the other.
 set row_height 3.78
 set south_margin [snap $::env(SOUTH_MARGIN) $row_height]
+set west_channel [snap $::env(WEST_CHANNEL) 0.48]
 set partition_step [snap [expr {$partition_width + $::env(PLAIN_CHANNEL)}] 0.48]
-set east_end_x [expr {3 * $partition_step + $partition_width}]
-set die_width [snap [expr {$east_end_x + $::env(EAST_END_WIDTH)}] 0.48]
+set east_end_x [expr {$west_channel + 3 * $partition_step + $partition_width}]
+set die_width $::env(DIE_WIDTH)
 set die_height $::env(DIE_HEIGHT)
 set bus_channel [expr {$die_height - $south_margin - $partition_height}]
+set east_end [expr {$die_width - $east_end_x}]
 puts [format "floorplan: partition %.2f x %.2f um, step %.2f um, die %.2f x %.2f um (%.3f mm2)" \
   $partition_width $partition_height $partition_step $die_width $die_height \
   [expr {$die_width * $die_height * 1e-6}]]
-puts [format "floorplan: south margin %.2f um, bus channel %.2f um, east end %.2f um" \
-  $south_margin $bus_channel [expr {$die_width - $east_end_x}]]
-if {$die_width > $::env(DIE_WIDTH_LIMIT)} {
-  error "floorplan: die width $die_width um is over $::env(DIE_WIDTH_LIMIT) um"
-}
+puts [format "floorplan: south margin %.2f um, west channel %.2f um, bus channel %.2f um, east end %.2f um" \
+  $south_margin $west_channel $bus_channel $east_end]
 if {$bus_channel < $::env(BUS_CHANNEL_MIN)} {
   error "floorplan: bus channel $bus_channel um is under $::env(BUS_CHANNEL_MIN) um"
+}
+if {$east_end < $sram_width + $::env(MACRO_HALO) + $::env(PLAIN_CHANNEL) / 2.0} {
+  error "floorplan: east end $east_end um does not hold the frame buffer column"
 }
 
 initialize_floorplan -site CoreSite \
@@ -77,30 +82,66 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # partitions in a row from the west edge
 set index 0
 foreach name $partitions {
-  set x [expr {$index * $partition_step}]
+  set x [expr {$west_channel + $index * $partition_step}]
   place_macro -macro_name $name -location [list $x $south_margin] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "floorplan: %s at x %.2f y %.2f" $name $x $south_margin]
   incr index
 }
 
-# frame buffer column along the east edge
-# Each SRAM stands above a channel for its read registers, and a strip along
-# the east edge is left for the packetizer's port registers.
-set sram_x [expr {floor(($die_width - $::env(SRAM_PIN_CHANNEL) - $sram_width) / 0.48) * 0.48}]
-set y 0.0
-foreach name $srams {
-  set y [snap [expr {$y + $::env(SRAM_PIN_CHANNEL)}] $row_height]
-  place_macro -macro_name $name -location [list $sram_x $y] -orientation R0 -exact
-  [$block findInst $name] setPlacementStatus FIRM
-  puts [format "floorplan: %s at x %.2f y %.2f" $name $sram_x $y]
-  set y [expr {$y + $sram_height}]
+# frame buffer columns in the east end
+# The east end is barely wider than an SRAM, and a column of four upright
+# SRAMs would leave the logic under them no way north. The SRAMs therefore
+# lie on their side in two columns with their pin edges facing a channel
+# between them, where the frame buffer logic stands. The west column keeps
+# half a plain channel from u_feedline_3, the east one the macro halo from
+# the die edge.
+set sram_x_west [snap [expr {$east_end_x + $::env(PLAIN_CHANNEL) / 2.0}] 0.48]
+set sram_x_east [expr {floor(($die_width - $::env(MACRO_HALO) - $sram_height) / 0.48) * 0.48}]
+set sram_channel [expr {$sram_x_east - $sram_x_west - $sram_height}]
+if {$sram_channel < $::env(SRAM_PIN_CHANNEL)} {
+  error "floorplan: channel between the frame buffer columns is $sram_channel um"
 }
+set index 0
+foreach name $srams {
+  if {$index % 2 == 0} {
+    set location [list $sram_x_west]
+    set orientation R90
+  } else {
+    set location [list $sram_x_east]
+    set orientation R270
+  }
+  set y [snap [expr {$row_height + ($index / 2) * ($sram_width + 2 * $::env(MACRO_HALO))}] $row_height]
+  lappend location $y
+  place_macro -macro_name $name -location $location -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "floorplan: %s at x %.2f y %.2f %s" $name {*}$location $orientation]
+  incr index
+}
+puts [format "floorplan: frame buffer channel %.2f um" $sram_channel]
+
 # Rows stop short of the partitions by half a plain channel, so the plain
 # channels keep no rows and carry no logic.
 cut_rows -halo_width_x [expr {$::env(PLAIN_CHANNEL) / 2.0}] -halo_width_y $::env(MACRO_HALO)
 
-# utilization of the top's own area
+# The south margin keeps no rows either. The IQ pins feed the partitions
+# with no logic between them, and rows four deep there cannot be reached
+# by the grid.
+foreach row [$block getRows] {
+  if {[ord::dbu_to_microns [[$row getBBox] yMax]] <= $south_margin + 1e-3} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# The bus channel over the partitions is kept for repeaters, which are
+# legalized after global placement. Logic that global placement spread
+# there would take tracks that the links need.
+set um [ord::microns_to_dbu 1]
+set blockage [odb::dbBlockage_create $block 0 [expr {round(($south_margin + $partition_height) * $um)}] \
+  [expr {round($east_end_x * $um)}] [expr {round($die_height * $um)}]]
+$blockage setSoft
+
+# utilization of the top's own rows
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -108,10 +149,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-set own_area [expr {$die_width * $die_height - 4 * $partition_width * $partition_height \
-  - 4 * $sram_width * $sram_height - 3 * ($partition_step - $partition_width) * $partition_height}]
-puts [format "floorplan: top cells %.0f um2 over %.0f um2 of own rows, %.1f%%" \
-  $cell_area $own_area [expr {100.0 * $cell_area / $own_area}]]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+puts [format "floorplan: top cells %.0f um2 over %.0f um2 of rows, %.1f%%" \
+  $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
 
 source flow/tracker/pins.tcl
 

@@ -18,17 +18,13 @@ add_pdn_stripe -grid top -layer Metal4 -width $::env(M4_STRAP_WIDTH) \
   -pitch $::env(M4_STRAP_PITCH) -offset [expr {$::env(M4_STRAP_PITCH) / 4.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) \
   -pitch $::env(TM1_STRAP_PITCH) -offset [expr {$::env(TM1_STRAP_PITCH) / 2.0}]
-# One wide pair runs in the bus channel and the others over the partitions.
-# A narrow pair under 5 um wide feeds the south margin, where TM2.bR would
-# not leave room for wide ones.
+# One pair runs in the bus channel and the others over the partitions.
 set pair [expr {2 * $::env(TM2_STRAP_WIDTH) + $::env(TM2_STRAP_SPACING)}]
 set bus_pair [expr {$south_margin + $partition_height + ($bus_channel - $pair) / 2.0}]
 set pitch $::env(TM2_STRAP_PITCH)
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TM2_STRAP_WIDTH) \
   -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch \
   -offset [expr {$bus_pair - floor($bus_pair / $pitch) * $pitch}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 4.5 -spacing 2.0 -pitch $pitch \
-  -offset 1.5 -number_of_straps 2
 add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
@@ -38,13 +34,13 @@ define_pdn_grid -name partition -macro -cells $::env(PARTITION) -voltage_domains
   -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them
-# and reach up to TopMetal2.
+# The SRAMs lie on their side, so their Metal4 supply pins run east to
+# west, and TopMetal1 straps of their own cross them and reach TopMetal2.
 define_pdn_grid -name sram -macro -cells [lindex $::env(MACROS) 0] -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $::env(SRAM_STRAP_WIDTH) \
+add_pdn_stripe -grid sram -layer TopMetal1 -width $::env(SRAM_STRAP_WIDTH) \
   -pitch $::env(SRAM_STRAP_PITCH) -offset 4.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal2}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen -failed_via_report $::report_dir/2_floorplan_vias.rpt

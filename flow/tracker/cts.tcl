@@ -1,0 +1,35 @@
+source flow/common/stage.tcl
+read_stage 3_place
+
+# The tree builder takes each partition's clock pin as a sink with the
+# insertion delay of the partition's timing view, so the spine along the bus
+# channel reaches each partition that much earlier than the top's own
+# registers.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# constraints again with the tree in place
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set report [open $report_dir/4_cts_latency.txt w]
+foreach pin [get_pins -quiet u_feedline_*/clk] {
+  puts $report [format "%s arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $report
+report_clock_latency -include_internal_latency >> $report_dir/4_cts_latency.txt
+
+# The IQ nets run from pin to pin across the south margin, which has no
+# rows, so a repair buffer on them would stand far away.
+set_dont_touch [get_nets iq_*]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage
+write_stage

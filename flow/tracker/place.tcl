@@ -1,0 +1,191 @@
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+read_stage 2_floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+# rough placement to order the scan chains by location
+global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# the port that clocks a flop, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# top chains 40 to 45
+# A chain holds one clock domain, so the domains share the chains in
+# proportion to their flops. Within a domain the chains take vertical
+# strips from west to east and run down and back up each strip.
+set domains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP)} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend domains [clock_port [$inst findITerm CLK]] [list $inst [$box xCenter] [$box yCenter]]
+}
+set total 0
+dict for {clock flops} $domains {
+  if {$clock eq ""} {
+    error "scan: [llength $flops] flops such as [[lindex $flops 0 0] getName] have no clock port"
+  }
+  incr total [llength $flops]
+}
+
+set chain $::env(SCAN_FIRST_CHAIN)
+set last_chain [expr {$chain + $::env(SCAN_CHAINS) - 1}]
+set clocks [lsort -command {apply {{a b} {expr {[llength [dict get $::domains $a]] - [llength [dict get $::domains $b]]}}}} [dict keys $domains]]
+set chains_left $::env(SCAN_CHAINS)
+foreach clock $clocks {
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  set count [llength $flops]
+  if {$clock eq [lindex $clocks end]} {
+    set share $chains_left
+  } else {
+    set share [expr {max(1, round(double($::env(SCAN_CHAINS)) * $count / $total))}]
+  }
+  set chains_left [expr {$chains_left - $share}]
+  if {($count + $share - 1) / $share > $::env(SCAN_CHAIN_LIMIT)} {
+    error "scan: $count flops of $clock in $share chains, over the limit of $::env(SCAN_CHAIN_LIMIT)"
+  }
+
+  for {set strip 0} {$strip < $share} {incr strip} {
+    set flops_of_strip [lrange $flops [expr {$strip * $count / $share}] [expr {($strip + 1) * $count / $share - 1}]]
+    set half [expr {[llength $flops_of_strip] / 2}]
+    set order [concat \
+      [lsort -integer -decreasing -index 2 [lrange $flops_of_strip 0 [expr {$half - 1}]]] \
+      [lsort -integer -increasing -index 2 [lrange $flops_of_strip $half end]]]
+
+    # The chain must not end on the first stage of a synchronizer, or
+    # scan_out would follow a possibly metastable flop.
+    set last [lindex $order end 0]
+    if {[string match {*.meta$*} [$last getName]] || [string match {*reset.stage?0?*} [$last getName]]} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    set net [port_net $block "scan_in\[$chain\]"]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SCD] connect $net
+      set net [output_net $block $inst Q]
+    }
+    drive_port $block "scan_out\[$chain\]" $net
+    puts "scan: chain $chain on $clock, [llength $order] flops"
+    incr chain
+  }
+}
+if {$chain != $last_chain + 1} {
+  error "scan: chains end at [expr {$chain - 1}], not $last_chain"
+}
+
+global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)
+
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -case_ports
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# bus channel track check
+# Every net that crosses the east edge of a partition above its north edge
+# takes one Metal3 or Metal5 track of the bus channel there.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+    lappend partitions $inst
+  }
+}
+set channel_floor 0
+foreach inst $partitions {
+  set channel_floor [expr {max($channel_floor, [[$inst getBBox] yMax])}]
+}
+set tracks 0
+foreach layer {Metal3 Metal5} {
+  foreach y [[$block findTrackGrid [[$db getTech] findLayer $layer]] getGridY] {
+    if {$y > $channel_floor} {
+      incr tracks
+    }
+  }
+}
+
+proc pin_x {term} {
+  set box [$term getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set report [open $report_dir/3_place_tracks.txt w]
+set worst 0.0
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions] {
+  set cut [[$inst getBBox] xMax]
+  set nets 0
+  set links 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set west 0
+    set east 0
+    set high 0
+    set link 0
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      if {[string match *dbITerm* $term] && [[[$term getInst] getMaster] getName] eq $::env(PARTITION)} {
+        set link 1
+      }
+      set x [pin_x $term]
+      set box [$term getBBox]
+      if {$x < $cut} {
+        set west 1
+      } else {
+        set east 1
+      }
+      if {[$box yMax] >= $channel_floor} {
+        set high 1
+      }
+    }
+    if {$west && $east && $high} {
+      incr nets
+      incr links $link
+    }
+  }
+  set use [expr {100.0 * $nets / $tracks}]
+  set worst [expr {max($worst, $use)}]
+  set line [format "tracks: %s east edge at x %.2f, %d nets (%d at partition pins) on %d Metal3 and Metal5 tracks, %.1f%%" \
+    [$inst getName] [ord::dbu_to_microns $cut] $nets $links $tracks $use]
+  puts $line
+  puts $report $line
+}
+close $report
+if {$worst > 100.0 * $::env(TRACK_LIMIT)} {
+  error [format "tracks: bus channel at %.1f%%, over %.0f%%" $worst [expr {100.0 * $::env(TRACK_LIMIT)}]]
+}
+
+estimate_parasitics -placement
+report_stage
+write_stage

@@ -1,0 +1,78 @@
+source flow/common/stage.tcl
+set ::clock_tree_built 1
+read_stage 4_cts
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+
+# antenna diodes at the partitions
+# The partition's abstract carries no antenna figures, so the router cannot
+# see the gates behind its inputs or the long wires from its outputs. A
+# diode stands beside each input that a top cell drives and beside each
+# top gate that a partition output drives. Nets from pin to pin are left
+# out, because a partition drives them or they are a few microns long.
+proc add_diode {net x y} {
+  set name "antenna_diode_$::diodes"
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] ne $::env(PARTITION)} {
+          set box [$iterm getBBox]
+          add_diode $net [$box xMin] [$box yMax]
+          break
+        }
+      }
+    } else {
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::env(PARTITION)} {
+          set box [[$term getInst] getBBox]
+          add_diode $net [$box xMax] [$box yMin]
+        }
+      }
+    }
+  }
+}
+puts "antenna: $diodes diodes at the partitions"
+global_connect
+detailed_placement
+check_placement -verbose
+
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/5_route_congestion.rpt
+
+# The IQ nets run from pin to pin across the south margin, which has no
+# rows, so a repair buffer on them would stand far away.
+set_dont_touch [get_nets iq_*]
+estimate_parasitics -global_routing
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route
+
+detailed_route -output_drc $report_dir/5_route_drc.rpt
+check_antennas
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage
+write_stage
