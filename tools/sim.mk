@@ -4,12 +4,21 @@ SIM_THREADS ?= 4
 SIMULATE = poppy sim --threads $(SIM_THREADS)
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
 
+# scripts on a layout database, and the static timer for flat timing across the hierarchy
+DATABASE_SCRIPT = laypnr -exit
+TIMING_THREADS ?= 4
+STATIC_TIMING = laypnr -threads $(TIMING_THREADS) -exit
+
 # equivalence of a level's last flow netlist against its RTL
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 1200
 EQ_CLOCKS_feedline = ['clk']
 EQ_CLOCKS_tracker = ['clk', 'ring_clk']
 EQ_BOXES_tracker = --blackbox feedline
+# The frame buffer's addresses follow its sweep counter, which only the
+# resets bring into step, so the top is compared from the end of a reset.
+EQ_RESET_tracker = {rst_n: 0, ring_rst_n: 0}
+EQ_RESET_CYCLES = 4
 EQ_LIBS = $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 EQ_LIB_LIST = $(subst $(eval) ,$(comma) ,$(strip $(EQ_LIBS)))
 
@@ -34,11 +43,13 @@ equivalence-%:
 	  "clock: $(EQ_CLOCKS_$*)" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
+	  $(if $(EQ_RESET_$*),"reset: $(EQ_RESET_$*)" "reset_cycles: $(EQ_RESET_CYCLES)") \
 	  "threads: $(EQ_THREADS)" \
 	  "budget_wall_s: $(EQ_WALL_S)" \
 	  "report_json: report.json" \
 	  "log_file: eq.log" > $(CHECKS_OUT)/eq/$*/job.yaml
-	if [ -d build/$*/stages ]; then cp -r build/$*/stages $(CHECKS_OUT)/eq/$*/in/stages; echo "hints: ['in/stages']" >> $(CHECKS_OUT)/eq/$*/job.yaml; fi
+	if [ -d $(dir $(LAST_NETLIST_$*))1_synth_stages ]; then cp -r $(dir $(LAST_NETLIST_$*))1_synth_stages $(CHECKS_OUT)/eq/$*/in/stages; \
+	  echo "hints: ['in/stages']" >> $(CHECKS_OUT)/eq/$*/job.yaml; fi
 	cd $$(realpath $(CHECKS_OUT)/eq/$*) && eqcheck --config job.yaml
 
 # four-state reset run, on the RTL or on a netlist
@@ -49,16 +60,19 @@ reset-xcheck-rtl-%:
 	  $(XCHECK_DEFINE_$*) --top reset_xcheck_tb --seed 1
 
 reset-xcheck-netlist-%:
-	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(LAST_NETLIST_$*) tb/reset_xcheck_tb.sv \
+	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(SCAN_NETLIST_$*) tb/reset_xcheck_tb.sv \
 	  $(XCHECK_DEFINE_$*) --top reset_xcheck_tb --seed 1
+
+reset-xcheck-case:
+	$(SIMULATE) tests/cases/xcheck_unreset_feedline.sv tb/reset_xcheck_tb.sv --top reset_xcheck_tb --seed 1
 
 # scan shift through every chain of a stitched netlist
 scan-shift-%:
 	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(SCAN_NETLIST_$*) tb/scan_shift_tb.sv \
-	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) --top scan_shift_tb --seed 1
+	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) -DMAX_FLOPS=$(SCAN_LIMIT_$*) --top scan_shift_tb --seed 1
 
 scan-shift-swapped-%:
 	mkdir -p $(CHECKS_OUT)/scan
 	python3 scripts/swap_chains.py --top $* --first 0 --second 1 $(SCAN_NETLIST_$*) > $(CHECKS_OUT)/scan/$*_swapped.v
 	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(CHECKS_OUT)/scan/$*_swapped.v tb/scan_shift_tb.sv \
-	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) --top scan_shift_tb --seed 1
+	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) -DMAX_FLOPS=$(SCAN_LIMIT_$*) --top scan_shift_tb --seed 1
