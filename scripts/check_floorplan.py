@@ -1,5 +1,4 @@
-"""Holds a placed level to the floorplan and scan targets: utilization, SRAM keep-outs and orientation,
-pin sides, outline, routing layers and scan chains. Run as: openroad -python scripts/check_floorplan.py ..."""
+"""Floorplan and scan targets of a placed level, run by openroad -python."""
 
 import argparse
 import os
@@ -14,10 +13,11 @@ parser.add_argument("--lef", action="append", required=True, help="technology LE
 parser.add_argument("--def", dest="def_file", required=True, help="the placed layout")
 parser.add_argument("--floorplan", help="the floorplan DEF, for its core; default the placed one")
 parser.add_argument("--synth", help="the synthesized netlist, for utilization")
-parser.add_argument("--min-layer", default="Metal1")
+parser.add_argument("--routed", help="a routed layout of the level, for the layers its wires use")
+parser.add_argument("--min-layer", required=True, help="the flow's lowest routing layer")
 parser.add_argument("--max-layer", required=True, help="the flow's top routing layer")
-parser.add_argument("--halo-um", type=float, default=2.0)
-parser.add_argument("--max-flops", type=int, default=600)
+parser.add_argument("--halo-um", type=float, required=True, help="the flow's macro keep-out")
+parser.add_argument("--max-flops", type=int, required=True, help="flops a chain may hold at this level")
 args = parser.parse_args()
 
 failures = []
@@ -69,37 +69,69 @@ if args.level == "feedline":
     else:
         check(False, "partition utilization needs the synthesized netlist")
 
-# SRAMs: R0, keep-outs, and their column or row
+# which edge of a macro its signal pins stand on
+def pin_edge(inst):
+    box = inst.getBBox()
+    counts = {"west": 0, "east": 0, "south": 0, "north": 0}
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or not iterm.getMTerm().getMPins():
+            continue
+        pin = iterm.getBBox()
+        distances = {"west": pin.xMin() - box.xMin(), "east": box.xMax() - pin.xMax(),
+                     "south": pin.yMin() - box.yMin(), "north": box.yMax() - pin.yMax()}
+        counts[min(distances, key=distances.get)] += 1
+    return max(counts, key=counts.get)
+
+
+# macros fixed, keep-outs clear
 for inst in sram + partitions:
-    check(inst.getOrient() == "R0", f"{inst.getName()} orientation {inst.getOrient()} is R0")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{inst.getName()} is fixed ({inst.getPlacementStatus()})")
+for inst in partitions:
+    check(inst.getOrient() == "R0", f"{inst.getName()} orientation {inst.getOrient()} is R0")
+
+# DEF carries no halo, so the keep-out is the flow's setting and no cell may stand in it
+margin = int(args.halo_um * micron)
+cells = [(other.getName(), other.getBBox()) for other in block.getInsts()
+         if other.getMaster().getType() == "CORE" and other.isPlaced()]
 for inst in sram:
     box = inst.getBBox()
-    halo = inst.getHalo()
-    sides = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()] if halo else [0, 0, 0, 0]
-    check(halo is not None and min(um(side) for side in sides) >= args.halo_um,
-          f"{inst.getName()} has a keep-out of at least {args.halo_um} um on every side")
-    margin = int(args.halo_um * micron)
     keep_out = odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-    inside = [other.getName() for other in block.getInsts()
-              if other.getMaster().getType() == "CORE" and other.isPlaced()
-              and other.getBBox().xMin() < keep_out.xMax() and other.getBBox().xMax() > keep_out.xMin()
-              and other.getBBox().yMin() < keep_out.yMax() and other.getBBox().yMax() > keep_out.yMin()]
-    check(not inside, f"{inst.getName()} keep-out holds no standard cell ({len(inside)} found)")
+    inside = [name for name, other in cells
+              if other.xMin() < keep_out.xMax() and other.xMax() > keep_out.xMin()
+              and other.yMin() < keep_out.yMax() and other.yMax() > keep_out.yMin()]
+    check(not inside, f"{inst.getName()} keep-out of {args.halo_um} um holds no standard cell ({len(inside)} found)")
 
+# the partition's SRAMs stand R0 in a west column with their pins facing south
 if args.level == "feedline":
     column = [inst for inst in sram if inst.getMaster().getName() == "RM_IHPSG13_1P_256x64_c2_bm_bist"]
     check(len(column) == 6, f"{len(column)} SRAMs of 256x64, six planned")
+    for inst in column:
+        check(inst.getOrient() == "R0", f"{inst.getName()} orientation {inst.getOrient()} is R0")
+        check(pin_edge(inst) == "south", f"{inst.getName()} pins face {pin_edge(inst)}, planned south")
     if column:
         west = max(um(inst.getBBox().xMin() - core.xMin()) for inst in column)
         spread = um(max(inst.getBBox().xMin() for inst in column) - min(inst.getBBox().xMin() for inst in column))
         check(west <= 20.0 and spread <= 1.0, f"SRAM column on the west edge ({west:.1f} um from the core, spread {spread:.1f} um)")
+
+# the frame buffer stands in two columns at the east end, R90 west of a logic channel and R270 east of it
 else:
-    frames = [inst for inst in sram if inst.getMaster().getName() == "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+    frames = sorted((inst for inst in sram if inst.getMaster().getName() == "RM_IHPSG13_1P_256x32_c2_bm_bist"),
+                    key=lambda inst: inst.getBBox().xMin())
     check(len(frames) == 4, f"{len(frames)} frame buffer SRAMs, four planned")
-    if frames:
-        east = max(um(core.xMax() - inst.getBBox().xMax()) for inst in frames)
-        check(east <= 20.0, f"frame buffer SRAMs on the east edge ({east:.1f} um from the core)")
+    if len(frames) == 4:
+        west_column, east_column = frames[:2], frames[2:]
+        for inst in west_column:
+            check(inst.getOrient() == "R90", f"{inst.getName()} in the west column is {inst.getOrient()}, planned R90")
+            check(pin_edge(inst) == "east", f"{inst.getName()} pins face {pin_edge(inst)}, planned east")
+        for inst in east_column:
+            check(inst.getOrient() == "R270", f"{inst.getName()} in the east column is {inst.getOrient()}, planned R270")
+            check(pin_edge(inst) == "west", f"{inst.getName()} pins face {pin_edge(inst)}, planned west")
+        channel = um(min(inst.getBBox().xMin() for inst in east_column) - max(inst.getBBox().xMax() for inst in west_column))
+        east = um(core.xMax() - max(inst.getBBox().xMax() for inst in east_column))
+        east_end = partitions[-1].getBBox().xMax() if partitions else core.xMin()
+        check(channel > 0 and all(inst.getBBox().xMin() >= east_end for inst in frames),
+              f"frame buffer columns east of the partitions, {channel:.1f} um logic channel between them")
+        check(east <= 20.0, f"east column {east:.1f} um from the core edge")
     check(len(partitions) == 4, f"{len(partitions)} partitions, four planned")
     boxes = [inst.getBBox() for inst in partitions]
     check(all(boxes[i].xMax() <= boxes[i + 1].xMin() for i in range(len(boxes) - 1)), "partitions in a row from west to east")
@@ -120,54 +152,74 @@ if args.level == "tracker":
               ("scan_", "east"), ("test_mode", "east")]
 else:
     groups = [("iq_", "south"), ("seq_", "north"), ("rt_", "north"), ("fb_", "north"), ("rn_", "north"),
-              ("clk", "north"), ("rst_n", "north"), ("scan_", "north"), ("test_mode", "north")]
+              ("clk", "north"), ("rst_n", "north"), ("scan_en", "north"), ("test_mode", "north")]
+
+
+# The partition's chains hop across the plain channels: inputs 0..39 and outputs 40..79 on the
+# east edge, outputs 0..39 and inputs 40..79 on the west edge.
+def scan_side(name):
+    bit = int(re.search(r"\[(\d+)\]", name).group(1))
+    eastward = name.startswith("scan_in") == (bit < 40)
+    return ("scan_in" if name.startswith("scan_in") else "scan_out") + ("[0:39]" if bit < 40 else "[40:79]"), \
+        "east" if eastward else "west"
+
 wrong = {}
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
     name = bterm.getName()
+    group = name.split("[")[0]
     wanted = next((edge for prefix, edge in groups if name == prefix or name.startswith(prefix)), None)
+    if args.level == "feedline" and name.startswith(("scan_in[", "scan_out[")):
+        group, wanted = scan_side(name)
     box = bterm.getBBox()
     found = side(box)
     if wanted is None or found != wanted:
-        wrong.setdefault(name.split("[")[0], (wanted, found))
+        wrong.setdefault(group, (wanted, found))
     if args.level == "tracker" and name.startswith(("retune_", "mod_")) and box.xMin() < die.xMin() + 0.8 * die.dx():
         wrong.setdefault(name.split("[")[0], ("north at the east end", "west of it"))
     if args.level == "tracker" and name.startswith("iq_") and len(partitions) == 4:
         bit = int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0
         lane = bit // 16 if name.startswith(("iq_i", "iq_q")) else bit
         under = partitions[lane // 2].getBBox()
-        if not under.xMin() <= box.xMin() and box.xMax() <= under.xMax():
+        if not (under.xMin() <= box.xMin() and box.xMax() <= under.xMax()):
             wrong.setdefault(name.split("[")[0], (f"under u_feedline_{lane // 2}", "outside it"))
 for group, (wanted, found) in sorted(wrong.items()):
     print(f"  {group}: wanted {wanted}, found {found}")
 check(not wrong, f"pin sides per port group ({len(wrong)} groups off)")
 
-# routing layers
+# routing layers of the flow, and of the wires where a routed layout is given
 tech = db.getTech()
-lowest, highest = tech.findLayer(args.min_layer), tech.findLayer(args.max_layer)
-planned = {"feedline": ("Metal1", "Metal5"), "tracker": ("Metal1", "TopMetal1")}[args.level]
-check((args.min_layer, args.max_layer) == planned, f"routing layers {args.min_layer} to {args.max_layer}, planned {planned[0]} to {planned[1]}")
-above = set()
-for net in block.getNets():
-    if net.isSpecial() or net.getWire() is None:
-        continue
-    decoder = odb.dbWireDecoder()
-    decoder.begin(net.getWire())
-    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
-        layer = decoder.getLayer()
-        if layer is not None and layer.getRoutingLevel() > highest.getRoutingLevel():
-            above.add(net.getName())
-check(not above, f"no signal wire above {args.max_layer} ({len(above)} nets)")
+highest = tech.findLayer(args.max_layer)
+planned = {"feedline": "Metal5", "tracker": "TopMetal1"}[args.level]
+check(args.max_layer == planned, f"flow routes {args.min_layer} to {args.max_layer}, planned up to {planned}")
+check(tech.findLayer(args.min_layer).getRoutingLevel() <= tech.findLayer("Metal2").getRoutingLevel(),
+      f"flow's lowest routing layer {args.min_layer} at Metal2 or below")
+if args.routed:
+    routed_db, routed_block = read(args.routed)
+    routed_top = routed_db.getTech().findLayer(args.max_layer).getRoutingLevel()
+    above, wired = set(), 0
+    for net in routed_block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        wired += 1
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while decoder.next() != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > routed_top:
+                above.add(net.getName())
+    check(wired > 0, f"{wired} routed signal nets in {os.path.basename(args.routed)}")
+    check(not above, f"no signal wire above {args.max_layer} ({len(above)} nets)")
 
 # scan chains
 flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdfrbpq")}
 plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_dfr|sg13g2_dfrbp|sg13g2_sdfbb", inst.getMaster().getName())]
 check(not plain, f"every flop is a scan flop ({len(plain)} plain flops)")
+repeater = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
 
-def clock_root(inst):
-    pin = inst.findITerm("CLK")
+def clock_root(pin):
     for depth in range(64):
         net = pin.getNet() if pin else None
         if net is None:
@@ -182,50 +234,74 @@ def clock_root(inst):
     return None
 
 
-def next_hop(net):
-    sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    scan = [iterm for iterm in sinks if iterm.getMTerm().getName() == "SCD"]
-    if scan:
-        return scan[0].getInst(), "flop"
-    for iterm in sinks:
-        master = iterm.getInst().getMaster().getName()
-        if master == "feedline" and iterm.getMTerm().getName().startswith("scan_in"):
-            return iterm, "partition"
-        if re.match(r"sg13g2_(buf|dlygate)", master):
-            return iterm.getInst(), "buffer"
-    return None, None
+def output(inst):
+    return next((iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
 
 
-chains = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")),
-                key=lambda bterm: int(re.search(r"(\d+)", bterm.getName()).group(1)) if "[" in bterm.getName() else 0)
-check(bool(chains), f"{len(chains)} scan inputs")
+# Repair may hang the next scan input behind buffers or inverters of the functional
+# net, so the next hop is searched through every repeater tree of the net.
+def next_hops(net, index):
+    hops, inverted, frontier, seen = [], {}, [(net, 0)], set()
+    while frontier:
+        current, inversions = frontier.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        if any(bterm.getName() == f"scan_out[{index}]" for bterm in current.getBTerms()):
+            hops.append(("end", None, inversions))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if pin == "SCD":
+                hops.append(("flop", inst, inversions))
+            elif master == "feedline" and pin.startswith("scan_in"):
+                hops.append(("partition", iterm, inversions))
+            elif repeater.match(master):
+                frontier.append((output(inst), inversions + master.startswith("sg13g2_inv")))
+    return hops
+
+
+chains = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")),
+                key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)))
+planned_chains = {"feedline": 80, "tracker": 46}[args.level]
+check(len(chains) == planned_chains, f"{len(chains)} scan inputs, {planned_chains} planned")
+order = {inst.getName(): position for position, inst in enumerate(partitions)}
 stitched = set()
 for bterm in chains:
-    index = bterm.getName()[len("scan_in"):]
-    net, count, roots, ended = bterm.getNet(), 0, set(), None
-    for hop in range(100000):
-        if net is None:
+    index = int(re.search(r"\[(\d+)\]", bterm.getName()).group(1))
+    net, count, roots, ended, inversions, visits = bterm.getNet(), 0, set(), False, 0, []
+    while net is not None and count <= len(flops):
+        hops = next_hops(net, index)
+        if len(hops) != 1:
+            print(f"  chain {index}: {len(hops)} next hops from net {net.getName()}")
             break
-        if any(other.getName() == "scan_out" + index for other in net.getBTerms()):
+        kind, target, hop_inversions = hops[0]
+        inversions += hop_inversions
+        if kind == "end":
             ended = True
             break
-        inst, kind = next_hop(net)
         if kind == "flop":
-            stitched.add(inst.getName())
+            stitched.add(target.getName())
             count += 1
-            roots.add(clock_root(inst))
-            net = inst.findITerm("Q").getNet()
-        elif kind == "buffer":
-            net = inst.findITerm("X").getNet() if inst.findITerm("X") else None
-        elif kind == "partition":
-            roots.add("clk")
-            out = inst.getInst().findITerm("scan_out" + inst.getMTerm().getName()[len("scan_in"):])
-            net = out.getNet() if out else None
+            roots.add(clock_root(target.findITerm("CLK")))
+            net = target.findITerm("Q").getNet()
         else:
-            break
-    check(bool(ended), f"chain{index} reaches scan_out{index}")
-    check(count <= args.max_flops, f"chain{index} holds {count} flops at this level, at most {args.max_flops}")
-    check(len(roots) == 1 and None not in roots, f"chain{index} in one clock domain ({', '.join(sorted(map(str, roots)))})")
+            segment = int(re.search(r"\[(\d+)\]", target.getMTerm().getName()).group(1))
+            visits.append((order[target.getInst().getName()], segment))
+            roots.add(clock_root(target.getInst().findITerm("clk")))
+            out = target.getInst().findITerm(f"scan_out[{segment}]")
+            net = out.getNet() if out else None
+    check(ended, f"chain {index} reaches scan_out[{index}] ({inversions} inversions)")
+    check(count <= args.max_flops, f"chain {index} holds {count} flops at this level, at most {args.max_flops}")
+    check(len(roots) == 1 and None not in roots, f"chain {index} in one clock domain ({', '.join(sorted(map(str, roots)))})")
+    if args.level == "tracker":
+        # chains 0..39 run west through segment i of each partition and back east through segment 40 + i
+        wanted = [(3, index), (2, index), (1, index), (0, index), (0, 40 + index), (1, 40 + index),
+                  (2, 40 + index), (3, 40 + index)] if index < 40 else []
+        route = " ".join(f"fl{position}.{segment}" for position, segment in visits) or "no partition"
+        check(visits == wanted, f"chain {index} runs through {route}")
 loose = sorted(set(flops) - stitched)
 check(not loose, f"every scan flop is on a chain ({len(loose)} left off)")
 

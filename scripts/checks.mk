@@ -1,7 +1,7 @@
 # project checks and the CI sequence, pulled in by the Makefile
 
 SELF := $(firstword $(MAKEFILE_LIST))
-CHECKS_OUT := build/checks
+CHECKS_OUT ?= build/checks
 comma := ,
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -11,57 +11,158 @@ STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 SIM_MODELS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # levels
 DESIGN_JSON_feedline := designs/feedline.json
 DESIGN_JSON_tracker := design.json
 XCHECK_DEFINE_tracker := -DLEVEL_TRACKER
-SCAN_CHAINS_feedline := 40
+SCAN_CHAINS_feedline := 80
 SCAN_CHAINS_tracker := 46
+SCAN_LIMIT_feedline := 70
+SCAN_LIMIT_tracker := 600
 PARTITION_VIEWS := $(addprefix build/feedline/views/feedline,.lef .gds _slow.lib _typ.lib _fast.lib)
 LEFS_feedline := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 LEFS_tracker := $(LEFS_feedline) build/feedline/views/feedline.lef
 LIBS_feedline := $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 LIBS_tracker := $(LIBS_feedline) build/feedline/views/feedline_slow.lib
-MAX_LAYER_feedline ?= Metal5
-MAX_LAYER_tracker ?= TopMetal1
 
 # the newest netlist and layout that the flow has written
 newest = $(firstword $(wildcard $(addprefix build/$1/,$2)))
 LAST_NETLIST_feedline = $(call newest,feedline,6_finish.v 5_route.v 4_cts.v 3_place.v 1_synth.v)
 LAST_NETLIST_tracker = $(call newest,tracker,6_finish.v 5_route.v 4_cts.v 3_place.v 1_synth.v)
 SCAN_NETLIST_feedline = $(call newest,feedline,6_finish.v 5_route.v 4_cts.v 3_place.v)
-SCAN_NETLIST_tracker = $(call newest,tracker,6_finish.v 5_route.v 4_cts.v 3_place.v)
-NETLIST_MODELS_tracker = $(LAST_NETLIST_feedline)
+TOP_NETLIST_tracker = $(call newest,tracker,6_finish.v 5_route.v 4_cts.v 3_place.v)
+NETLIST_MODELS_tracker =
+
+# The top's netlist runs with the partition's netlist in every copy, as one
+# flat netlist, so that its chains are shifted through all four partitions.
+FLAT_NETLIST_tracker := $(CHECKS_OUT)/flat/tracker.v
+SCAN_NETLIST_tracker = $(FLAT_NETLIST_tracker)
+
+$(FLAT_NETLIST_tracker): FORCE
+	mkdir -p $(dir $@)
+	test -n "$(SCAN_NETLIST_feedline)" && test -n "$(TOP_NETLIST_tracker)"
+	cat $(SCAN_NETLIST_feedline) $(TOP_NETLIST_tracker) > $@.new
+	grep -c '^ *feedline ' $(TOP_NETLIST_tracker) | grep -qx 4
+	mv $@.new $@
 
 # the Makefile may have pulled it in already
 ifndef SIMULATE
 include tools/sim.mk
 endif
 
-# floorplan and scan targets on the placed layout
+# A layout is read with the technology LEF that its stages used, as their
+# input digest records it, because the platform's and the kit's differ in
+# their via rules.
+FLOW_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+layout_tech_lef = $(or $(shell sed -n 's|^[0-9a-f]*  \(/.*_tech\.lef\)$$|\1|p' build/$1/$2.inputs 2>/dev/null | head -n 1),$(FLOW_TECH_LEF))
+flow_setting = $(shell sed -n 's/^$2 *= *//p' flow/$1/config.mk)
+LAYOUT_LEFS_feedline := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+LAYOUT_LEFS_tracker := $(LAYOUT_LEFS_feedline) build/feedline/views/feedline.lef
+ROUTED_DEF_feedline = $(call newest,feedline,6_finish.def 5_route.def)
+ROUTED_DEF_tracker = $(call newest,tracker,6_finish.def 5_route.def)
+
+# floorplan and scan targets on the placed layout, wire layers on the routed one
 check-floorplan-%:
-	openroad -python scripts/check_floorplan.py --level $* $(addprefix --lef ,$(LEFS_$*)) \
+	openroad -python scripts/check_floorplan.py --level $* \
+	  --lef $(call layout_tech_lef,$*,3_place) $(addprefix --lef ,$(LAYOUT_LEFS_$*)) \
 	  --def build/$*/3_place.def --floorplan build/$*/2_floorplan.def --synth build/$*/1_synth.v \
-	  --max-layer $(MAX_LAYER_$*) </dev/null
+	  $(addprefix --routed ,$(ROUTED_DEF_$*)) \
+	  --min-layer $(call flow_setting,$*,MIN_ROUTING_LAYER) --max-layer $(call flow_setting,$*,MAX_ROUTING_LAYER) \
+	  --halo-um $(call flow_setting,$*,MACRO_HALO) --max-flops $(call flow_setting,$*,SCAN_CHAIN_LIMIT) </dev/null
 
 check-tm2-spacing:
-	openroad -python scripts/check_tm2_spacing.py $(addprefix --lef ,$(LEFS_tracker)) --def build/tracker/6_finish.def </dev/null
+	test -e build/tracker/6_finish.def
+	openroad -python scripts/check_tm2_spacing.py --lef $(call layout_tech_lef,tracker,6_finish) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS_tracker)) --def build/tracker/6_finish.def </dev/null
 
 # bad inputs that each check must refuse, for the reason planted in them
 check-floorplan-bad:
 	mkdir -p $(CHECKS_OUT)/cases
-	! openroad -python scripts/check_floorplan.py --level feedline $(addprefix --lef ,$(LEFS_feedline)) \
-	  --def tests/cases/floorplan_bad_feedline.def --max-layer Metal5 </dev/null > $(CHECKS_OUT)/cases/floorplan.log 2>&1
-	grep 'FAIL u_lane_0/u_sram_2/u_macro orientation MX' $(CHECKS_OUT)/cases/floorplan.log
+	! openroad -python scripts/check_floorplan.py --level feedline --lef $(FLOW_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS_feedline)) \
+	  --def tests/cases/floorplan_bad_feedline.def --min-layer Metal2 --max-layer Metal5 --halo-um 1.0 --max-flops 70 \
+	  </dev/null > $(CHECKS_OUT)/cases/floorplan.log 2>&1
+	grep 'FAIL u_lane_0/u_sram_2/u_macro orientation MX is R0' $(CHECKS_OUT)/cases/floorplan.log
 	grep 'iq_valid: wanted south, found north' $(CHECKS_OUT)/cases/floorplan.log
+	grep 'scan_in\[0:39\]: wanted east, found west' $(CHECKS_OUT)/cases/floorplan.log
 
 check-tm2-spacing-bad:
 	mkdir -p $(CHECKS_OUT)/cases
 	! openroad -python scripts/check_tm2_spacing.py --lef $(TECH_LEF) --def tests/cases/tm2_spacing_bad.def \
 	  </dev/null > $(CHECKS_OUT)/cases/tm2.log 2>&1
 	grep 'VDD at (0.00, 45.00) and VSS at (100.00, 58.00): 3.00 um apart' $(CHECKS_OUT)/cases/tm2.log
+
+# flat timing of the top with its four partitions, next to the top timed through the partition's views
+TIMING_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,256x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+TIMING_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach size,256x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
+TIMING_LEFS_flat = $(call layout_tech_lef,tracker,6_finish) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+TIMING_LEFS_views = $(TIMING_LEFS_flat) build/feedline/views/feedline.lef
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,flat views,$(mode)_$(corner)_$(view))))
+TIMING_TOP_NETLIST ?= build/tracker/6_finish.v
+TIMING_TOP_VIEWS ?= build/tracker/views
+run_word = $(word $2,$(subst _, ,$1))
+
+$(CHECKS_OUT)/timing/%.log: FORCE
+	mkdir -p $(dir $@)
+	MODE=$(call run_word,$*,1) CORNER=$(call run_word,$*,2) VIEW=$(call run_word,$*,3) \
+	  LEF_FILES="$(TIMING_LEFS_$(call run_word,$*,3))" LIB_FILES="$(TIMING_LIBS_$(call run_word,$*,2))" \
+	  SDC=$(or $(FLAT_SDC),constraints/tracker_$(call run_word,$*,1).sdc) \
+	  TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(TIMING_TOP_VIEWS)/tracker_$(call run_word,$*,2).spef \
+	  PARTITION_NETLIST=build/feedline/6_finish.v PARTITION_SPEF=build/feedline/views/feedline_$(call run_word,$*,2).spef \
+	  PARTITION_LIB=build/feedline/views/feedline_$(call run_word,$*,2).lib \
+	  $(STATIC_TIMING) scripts/flat_timing.tcl > $@ 2>&1 || { grep -E 'FAIL|Error' $@; exit 1; }
+
+# A run counts only with every driver annotated, and the flat runs must
+# meet setup and hold.
+flat-timing: $(addprefix $(CHECKS_OUT)/timing/,$(addsuffix .log,$(TIMING_RUNS)))
+	@printf '%-6s %-5s %-6s %10s %10s %10s %10s\n' mode corner view setup_wns setup_tns hold_wns hold_tns
+	@grep -h '^FIGURE' $^ | awk '{printf "%-6s %-5s %-6s %10s %10s %10s %10s\n", $$2, $$3, $$4, $$6, $$8, $$10, $$12}'
+	@for log in $^; do grep -q '^Found 0 unannotated drivers' $$log || { echo "FAIL $$log: drivers without parasitics"; exit 1; }; done
+	@grep -h '^FIGURE [a-z]* [a-z]* flat' $^ | awk '$$6 < 0 || $$10 < 0 {print "FAIL " $$2 " " $$3 ": negative slack"; bad = 1} END {exit bad}'
+
+# the slow functional run against a clock of 3 ns, which the design cannot meet
+flat-timing-refuses-fast-clock:
+	mkdir -p $(CHECKS_OUT)/timing_case
+	! $(MAKE) -f $(SELF) CHECKS_OUT=$(CHECKS_OUT)/timing_case FLAT_SDC=tests/cases/flat_timing_fast_clock.sdc \
+	  TIMING_RUNS=func_slow_flat flat-timing > $(CHECKS_OUT)/timing_case/flat.log 2>&1
+	grep 'FAIL func slow: negative slack' $(CHECKS_OUT)/timing_case/flat.log
+
+# kit update for the ECO: a copy of the platform with the new capacitances, and the banned cells
+KIT_ECO_DIR ?= build/kit_eco
+BANNED_LIST ?= $(KIT_ECO_DIR)/banned_cells.txt
+
+kit-update:
+	python3 scripts/kit_update.py write --out $(KIT_ECO_DIR)
+	python3 scripts/kit_update.py check --out $(KIT_ECO_DIR)
+
+kit-update-refuses-bad-copy:
+	rm -rf $(CHECKS_OUT)/kit_bad
+	python3 scripts/kit_update.py write --out $(CHECKS_OUT)/kit_bad
+	sed -i -f tests/cases/kit_update_bad.sed $(CHECKS_OUT)/kit_bad/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(CHECKS_OUT)/kit_bad/ihp-sg13g2/IHP_rcx_patterns.rules
+	! python3 scripts/kit_update.py check --out $(CHECKS_OUT)/kit_bad > $(CHECKS_OUT)/kit_bad/check.log 2>&1
+	grep 'FAIL lef/sg13g2_tech.lef:263: 4.37E-05 is 1.00000 times 4.37E-05' $(CHECKS_OUT)/kit_bad/check.log
+	grep 'FAIL lef/sg13g2_tech.lef:296: 5.64E-06 changed to 6.3168E-06' $(CHECKS_OUT)/kit_bad/check.log
+	grep 'FAIL IHP_rcx_patterns.rules:77: 0.000167236 is 1.25440 times 0.00013332' $(CHECKS_OUT)/kit_bad/check.log
+
+# banned instances in each level's routed database, the partition's counted into each copy at the top
+BANNED_DB_feedline ?= build/feedline/5_route.odb
+BANNED_DB_tracker ?= build/tracker/5_route.odb
+
+count-banned:
+	mkdir -p $(CHECKS_OUT)/banned
+	DATABASE=$(BANNED_DB_feedline) BANNED_LIST=$(BANNED_LIST) COUNTS_OUT=$(CHECKS_OUT)/banned/feedline.txt \
+	  $(DATABASE_SCRIPT) scripts/count_banned.tcl > $(CHECKS_OUT)/banned/feedline.log 2>&1 \
+	  || { cat $(CHECKS_OUT)/banned/feedline.log; exit 1; }
+	DATABASE=$(BANNED_DB_tracker) BANNED_LIST=$(BANNED_LIST) COUNTS_OUT=$(CHECKS_OUT)/banned/tracker.txt \
+	  PARTITION_MASTER=feedline PARTITION_COUNTS=$(CHECKS_OUT)/banned/feedline.txt \
+	  $(DATABASE_SCRIPT) scripts/count_banned.tcl > $(CHECKS_OUT)/banned/tracker.log 2>&1 \
+	  || { cat $(CHECKS_OUT)/banned/tracker.log; exit 1; }
+	sed -n '/^banned instances/,$$p' $(CHECKS_OUT)/banned/feedline.log $(CHECKS_OUT)/banned/tracker.log
 
 # flow gate on the newest placed or routed layout
 GATE_STAGE_feedline = $(if $(wildcard build/feedline/5_route.def),route,place)
@@ -111,6 +212,8 @@ ci:
 	$(STEP) reset-xcheck-tracker $(MAKE) -f $(SELF) reset-xcheck-rtl-tracker
 	$(STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
 	$(STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
+	$(STEP) reset-xcheck-refuses-unreset $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset
+	$(STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	$(STEP) flow $(MAKE) -f $(SELF) ci-flow
 	$(STEP) flow-gate-feedline $(MAKE) -f $(SELF) flow-gate-feedline
 	$(STEP) flow-gate-tracker $(MAKE) -f $(SELF) flow-gate-tracker
@@ -125,10 +228,45 @@ ci:
 	$(STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
 	scripts/ci_tally $(CI_OUT)
 
+reset-xcheck-refuses-unreset:
+	mkdir -p $(CHECKS_OUT)/xcheck
+	! $(MAKE) -f $(SELF) reset-xcheck-case > $(CHECKS_OUT)/xcheck/unreset.log 2>&1
+	grep 'unknown control output at cycle' $(CHECKS_OUT)/xcheck/unreset.log
+	grep 'cycles with an unknown control output after reset' $(CHECKS_OUT)/xcheck/unreset.log
+
+scan-shift-tracker scan-shift-swapped-tracker reset-xcheck-netlist-tracker: $(FLAT_NETLIST_tracker)
+
 scan-shift-refuses-swapped-%:
 	mkdir -p $(CHECKS_OUT)/scan
 	! $(MAKE) -f $(SELF) scan-shift-swapped-$* > $(CHECKS_OUT)/scan/$*_swapped.log 2>&1
 	grep 'chain 0: scan_out\[0\] does not repeat scan_in\[0\]' $(CHECKS_OUT)/scan/$*_swapped.log
 	grep 'chain 1: scan_out\[1\] does not repeat scan_in\[1\]' $(CHECKS_OUT)/scan/$*_swapped.log
 
-.PHONY: ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad
+# the project's own checks on the finished layouts of both levels, run with sign-off
+LAYOUT_OUT := $(CHECKS_OUT)/layout
+LAYOUT_STEP = scripts/ci_step $(LAYOUT_OUT)
+
+layout-checks:
+	rm -rf $(LAYOUT_OUT) && mkdir -p $(LAYOUT_OUT)
+	$(LAYOUT_STEP) floorplan-feedline $(MAKE) -f $(SELF) check-floorplan-feedline
+	$(LAYOUT_STEP) floorplan-tracker $(MAKE) -f $(SELF) check-floorplan-tracker
+	$(LAYOUT_STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
+	$(LAYOUT_STEP) tm2-spacing $(MAKE) -f $(SELF) check-tm2-spacing
+	$(LAYOUT_STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
+	$(LAYOUT_STEP) scan-shift-feedline $(MAKE) -f $(SELF) scan-shift-feedline
+	$(LAYOUT_STEP) scan-shift-tracker $(MAKE) -f $(SELF) scan-shift-tracker
+	$(LAYOUT_STEP) scan-shift-refuses-swapped-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline
+	$(LAYOUT_STEP) reset-xcheck-rtl-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
+	$(LAYOUT_STEP) reset-xcheck-rtl-tracker $(MAKE) -f $(SELF) reset-xcheck-rtl-tracker
+	$(LAYOUT_STEP) reset-xcheck-netlist-feedline $(MAKE) -f $(SELF) reset-xcheck-netlist-feedline
+	$(LAYOUT_STEP) reset-xcheck-netlist-tracker $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker
+	$(LAYOUT_STEP) reset-xcheck-refuses-unreset $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset
+	$(LAYOUT_STEP) flat-timing $(MAKE) -f $(SELF) flat-timing
+	$(LAYOUT_STEP) flat-timing-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-refuses-fast-clock
+	$(LAYOUT_STEP) equivalence-feedline $(MAKE) -f $(SELF) equivalence-feedline
+	$(LAYOUT_STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
+	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
+	scripts/ci_tally $(LAYOUT_OUT)
+
+.PHONY: layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
+  reset-xcheck-refuses-unreset kit-update kit-update-refuses-bad-copy count-banned

@@ -69,21 +69,21 @@ module reset_xcheck_tb;
   localparam string NAMES = "retune_valid mod_valid pkt_valid pkt_sof ring_req_ready ring_rsp_valid";
 `else
   logic        rt_valid;
-  logic [17:0] rt_data;
+  logic [11:0] rt_data;
   logic        fb_valid;
   logic        fb_lane;
   logic [7:0]  fb_tone;
   logic [15:0] fb_shift;
   logic        rn_out_valid;
   logic [15:0] rn_out_data;
-  logic [39:0] scan_out;
+  logic [79:0] scan_out;
 
   feedline dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (1'b0),
     .scan_en      (1'b0),
-    .scan_in      (40'd0),
+    .scan_in      (80'd0),
     .scan_out     (scan_out),
     .iq_valid     (2'd0),
     .iq_sync      (2'd0),

@@ -3,12 +3,15 @@
 module scan_shift_tb;
 
 `ifndef CHAINS
-  `define CHAINS 40
+  `define CHAINS 80
+`endif
+`ifndef MAX_FLOPS
+  `define MAX_FLOPS 600
 `endif
 
   localparam int CHAINS = `CHAINS;
   localparam real SHIFT_PERIOD = 40.0;
-  localparam int MAX_FLOPS = 600;
+  localparam int MAX_FLOPS = `MAX_FLOPS;
   localparam int SEARCH = 2 * MAX_FLOPS;
   localparam int CYCLES = 2 * SEARCH;
 

@@ -12,7 +12,7 @@ COMPONENTS 6 ;
     - u_lane_1/u_sram_1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10000 740000 ) N ;
     - u_lane_1/u_sram_2/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10000 920000 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 4 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -300 ) ( 100 300 )
@@ -25,10 +25,15 @@ PINS 3 ;
       + PORT
         + LAYER Metal2 ( -100 -300 ) ( 100 300 )
         + PLACED ( 600000 1099700 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -300 -100 ) ( 300 100 )
+        + PLACED ( 300 500000 ) N ;
 END PINS
-NETS 3 ;
+NETS 4 ;
     - clk ( PIN clk ) + USE SIGNAL ;
     - iq_valid[0] ( PIN iq_valid[0] ) + USE SIGNAL ;
     - seq_active ( PIN seq_active ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN
