@@ -16,7 +16,10 @@ REPORT_DIR = $(BUILD_DIR)/reports
 # platform lacks the 256x32 and gives the 256x64 outputs a load limit of
 # 6.4e-14 pF where the kit's own view gives 0.064 pF.
 MACRO_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# Sign-off reads the layout against the platform's technology LEF, whose
+# via rules differ from the kit's own, so the flow uses the platform's too.
 FLOW_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+TECH_LEF = $(FLOW_TECH_LEF)
 SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
 MACRO_GDS = $(foreach macro,$(MACROS),$(MACRO_DIR)/gds/$(macro).gds)
@@ -47,11 +50,6 @@ export $(ROUTE_SETTINGS) $(FINISH_SETTINGS)
 KIT_FILES = $(FLOW_TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SET_RC_TCL)
 COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl flow/common/tree.tcl
 
-# The layout is read against the platform's technology LEF at sign-off,
-# which lacks some via rules of the kit's own. An included check file
-# sets TECH_LEF to the kit's, so every target of the flow gets the
-# platform's by a pattern-specific value.
-$(BUILD_DIR)/%: TECH_LEF = $(FLOW_TECH_LEF)
 
 .PHONY: all synth floorplan place cts route finish views clean-level FORCE
 FORCE:
@@ -128,6 +126,11 @@ PICTURE_EXE ?= openroad
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb
 	PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(LOG_DIR)/$*_picture.log 2>&1
+
+# small picture of the finished layout for the run records
+runs/$(DESIGN_NAME).png: $(BUILD_DIR)/6_finish.odb
+	PICTURE_DEF=$(BUILD_DIR)/6_finish.def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(LOG_DIR)/runs_picture.log 2>&1
 
 # hand-off views, one timing view per corner and session
 # The extraction rules are nominal. The RC corners scale the capacitance

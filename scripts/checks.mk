@@ -4,7 +4,7 @@ SELF := $(firstword $(MAKEFILE_LIST))
 CHECKS_OUT ?= build/checks
 comma := ,
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -23,7 +23,7 @@ SCAN_CHAINS_tracker := 46
 SCAN_LIMIT_feedline := 70
 SCAN_LIMIT_tracker := 600
 PARTITION_VIEWS := $(addprefix build/feedline/views/feedline,.lef .gds _slow.lib _typ.lib _fast.lib)
-LEFS_feedline := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+LEFS_feedline := $(KIT_TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 LEFS_tracker := $(LEFS_feedline) build/feedline/views/feedline.lef
 LIBS_feedline := $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 LIBS_tracker := $(LIBS_feedline) build/feedline/views/feedline_slow.lib
@@ -90,7 +90,7 @@ check-floorplan-bad:
 
 check-tm2-spacing-bad:
 	mkdir -p $(CHECKS_OUT)/cases
-	! openroad -python scripts/check_tm2_spacing.py --lef $(TECH_LEF) --def tests/cases/tm2_spacing_bad.def \
+	! openroad -python scripts/check_tm2_spacing.py --lef $(KIT_TECH_LEF) --def tests/cases/tm2_spacing_bad.def \
 	  </dev/null > $(CHECKS_OUT)/cases/tm2.log 2>&1
 	grep 'VDD at (0.00, 45.00) and VSS at (100.00, 58.00): 3.00 um apart' $(CHECKS_OUT)/cases/tm2.log
 
@@ -177,29 +177,25 @@ flow-gate-%:
 	  ! grep -q 'not found' $(CHECKS_OUT)/gate/$*.log && [ $$status -eq 0 ]
 
 # CI
-MUTANTS ?= 0
+MUTANTS ?= 1
 COVERAGE ?= 0
 CI_ONLY := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)$(if $(filter 1,$(COVERAGE)),$(comma)coverage)
-CI_STAGE_feedline ?= place
-CI_STAGE_tracker ?= place
-CI_CORES_feedline ?= 0-6
-CI_CORES_tracker ?= 7-14
+CI_STAGE_feedline ?= route
+CI_STAGE_tracker ?= finish
+CI_THREADS ?= 8
 CI_VIEWS_TARGET ?= views
 CI_OUT := $(CHECKS_OUT)/ci
 STEP = scripts/ci_step $(CI_OUT)
 
-# the partition writes its views for the top, then both levels run on their own cores
+# The top needs the partition's views, so the levels run one after the other,
+# with the thread count of every other run so that the layouts repeat.
 ci-flow:
 	mkdir -p $(CI_OUT)
-	( taskset -c $(CI_CORES_feedline) $(MAKE) -f $(SELF) LEVEL=feedline THREADS=7 $(CI_VIEWS_TARGET) \
-	    && touch $(CI_OUT)/views.done \
-	    && taskset -c $(CI_CORES_feedline) $(MAKE) -f $(SELF) LEVEL=feedline THREADS=7 $(CI_STAGE_feedline); \
-	  echo $$? > $(CI_OUT)/feedline.rc; touch $(CI_OUT)/views.done ) > $(CI_OUT)/flow-feedline.log 2>&1 &
-	( taskset -c $(CI_CORES_tracker) $(MAKE) -f $(SELF) LEVEL=tracker THREADS=8 synth \
-	    && while [ ! -e $(CI_OUT)/views.done ]; do sleep 10; done \
-	    && taskset -c $(CI_CORES_tracker) $(MAKE) -f $(SELF) LEVEL=tracker THREADS=8 $(addprefix -o ,$(PARTITION_VIEWS)) $(CI_STAGE_tracker); \
-	  echo $$? > $(CI_OUT)/tracker.rc ) > $(CI_OUT)/flow-tracker.log 2>&1 &
-	wait
+	( $(MAKE) -f $(SELF) LEVEL=feedline THREADS=$(CI_THREADS) $(CI_VIEWS_TARGET) $(CI_STAGE_feedline); \
+	  echo $$? > $(CI_OUT)/feedline.rc ) > $(CI_OUT)/flow-feedline.log 2>&1
+	( [ "$$(cat $(CI_OUT)/feedline.rc)" = 0 ] \
+	    && $(MAKE) -f $(SELF) LEVEL=tracker THREADS=$(CI_THREADS) $(CI_STAGE_tracker); \
+	  echo $$? > $(CI_OUT)/tracker.rc ) > $(CI_OUT)/flow-tracker.log 2>&1
 	tail -n 20 $(CI_OUT)/flow-feedline.log $(CI_OUT)/flow-tracker.log
 	[ "$$(cat $(CI_OUT)/feedline.rc)" = 0 ] && [ "$$(cat $(CI_OUT)/tracker.rc)" = 0 ]
 
