@@ -1,0 +1,129 @@
+Runs
+====
+
+Every layout run that decided something, in order. Slack is in ns at the slow
+corner for setup and the fast corner for hold, from the flow's own extraction
+unless the row says sign-off. Overflow is global routing's, in gcell edges
+over capacity. DRC is the router's violation count after detailed routing.
+Area is the die, with the starting utilization of the partition as
+initialize_floorplan counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - fl-1
+     - feedline, first RTL
+     - routed, views without GDS
+     - +0.380
+     - 0
+     - +0.035
+     - 401 nets over 202 tracks at a channel mouth, then 0
+     - 0
+     - 1,385.3 x 1,107.5 µm, 62%
+     - `fl-1`_
+   * - fl-2
+     - feedline, 7da4718
+     - finished, views, sign-off without gatesim and decks
+     - +0.269 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 1,353.6 x 1,096.2 µm, 67.1%
+     - `fl-2`_
+   * - top-1
+     - tracker, fa00d48, stand-in partition abstract
+     - routed
+     - +0.311
+     - 0
+     - +0.011
+     - 745 edges, 1,519 tracks
+     - 0
+     - 5,916 x 1,183 µm
+     - `top-1`_
+   * - top-2
+     - tracker, 239e030, partition views of fl-2
+     - finished, views
+     - +0.197
+     - 0
+     - +0.032
+     - 0
+     - 124, all on VDD at one grid via stack
+     - 5,916 x 1,183 µm
+     - `top-2`_
+
+fl-1
+----
+
+The first partition layout at 62% on the first RTL. Global routing failed
+at first: 401 nets had to leave an SRAM pin channel through its east mouth,
+which had 202 tracks, because the placer had filled the channels with logic.
+Soft blockages over each channel, except a 15 µm band under the SRAM pins for
+the read registers and ties, and layer adjustments of 0.3 on Metal2 and 0.1
+on Metal3 to Metal5 cleared it, and the partition routed with no violation.
+
+Two faults were found on the way. The scan swap dropped the CLK connection of
+every flop whose clock pin the library marks as a clock, which left 634
+registers unclocked, and one buffer drove all six SRAM clock pins with a slew
+of 0.51 ns against a limit of 0.38 ns. The swap now skips only supply pins,
+and each SRAM has its own clock buffer in its channel.
+
+fl-2
+----
+
+The outline fixed from the strip (see the record First synthesis and the
+outline), scan pins on the
+east and west edges, and the RTL with the three-beat retune link. Timing repair
+had strung 31 buffers on ``rst_n`` and left a recovery slack of -1.13 ns. A
+balanced reset tree of 718 buffers with at most 8 loads each, kept out of
+repair, took it to positive slack. The read registers were fixed in the two
+rows under their SRAM's outputs, since the placer had moved some hundreds of
+µm away.
+
+Lines from the sign-off run (``--only`` without gatesim, coverage, mutants and
+the decks)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  rtl          7 of 7 items passed
+
+Not checked in this run: coverage and mutants (run apart), DRC. Gate-level
+simulation failed in every run on an assertion of the top's arbiter at the
+first clock edge, because the bench released the resets without an edge and
+the flops kept their random start state until that edge. The bench now gives
+both resets a falling edge before the first clock edge.
+
+top-1
+-----
+
+The top placed and routed against a stand-in abstract of the partition with
+the planned size and pins. The frame buffer SRAMs first stood upright in one
+column, and global routing needed 746 nets across an edge of 170 tracks,
+since the logic below each SRAM had no way north. They now lie on their side
+in two columns with their pin edges facing a 179 µm logic channel. Hold
+buffers on the IQ nets, placed far from the pins, caused the rest of the
+congestion, so the IQ nets are kept out of timing repair.
+
+top-2
+-----
+
+The top on the partition views of fl-2. The bus channel carries 221 nets
+over u_feedline_3, 65% of its 340 Metal3 and Metal5 tracks (limit 70%), and
+the clock tree reaches the partitions' clock pins within the spine's skew.
+Detailed routing left 124 violations, all on VDD at one point of the east end
+(5,504, 425 µm), where grid vias of Metal4, TopMetal1 and TopMetal2 meet::
+
+   [WARNING DRT-9910] 124 violations are left after 4 rounds; this layout does not close.
+   Violations left: 64 Cut Short on Via4, 48 Cut Spacing on Via4, 4 Cut Short on TopVia1, ...
