@@ -70,7 +70,8 @@
       "+test=commonmode",
       "+test=fullscale",
       "+test=review",
-      "+test=epoch"
+      "+test=epoch",
+      "+test=ranges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -103,7 +103,9 @@ Runs
    * - ring
      - Every register of every node, reset values, read-only and unmapped
        offsets, nodes 5 to 7, invalid MOD_N values, DF reads, and a DF write
-       timed to meet the write-back of the same tone's period end.
+       timed to meet the write-back of the same tone's period end. The host
+       holds ``ring_rsp_ready`` low for three cycles on some responses, which
+       must stay valid and unchanged.
      - R14
      -
    * - resets
@@ -116,28 +118,54 @@ Runs
      -
    * - modes
      - N changed in mid-run (to a new value, to the same value and to invalid
-       values), LATENCY and BLANK changed before a restart, and DF written in
-       mid-run. The first delta after reset, after an N change and after a DF
-       write equals the model's, with no overshoot.
+       values) and DF written in mid-run. LATENCY lowered from 64 to 20 and
+       BLANK raised to 7 before a restart to N = 18, then LATENCY 0 with a
+       restart to N = 8. The first delta after reset, after an N change and
+       after a DF write equals the model's, with no overshoot.
      - R4, R6, S3
      -
    * - tracking
      - One resonance step gives one delta. Steady drift is followed within the
-       threshold plus two periods of drift. A common-mode shift of every tone
-       at N = 8 gives each tone its delta within 4 frames of the first one. Tones 20 dB apart
-       in amplitude, a zero-amplitude tone, full-scale IQ at N = 64, and both
-       lanes ending periods in the same frame.
-     - R1, R2, R3, R5, R15, R16, S7, S8, S10
+       threshold plus two periods of drift. Tones 20 dB apart in amplitude, a
+       zero-amplitude tone, and both lanes ending periods in the same frame.
+     - R1, R2, R5, R16, S7, S8, S10
+     -
+   * - commonmode
+     - A common-mode shift of every tone at N = 8 gives each tone its delta
+       within 4 frames of the first one. A second shift of every tone, after
+       every delta has been accepted, with ``retune_ready`` random, gives each
+       tone exactly one more delta. Every tone carries a little noise, so a
+       tone that never leaves WAIT streams values that the model does not.
+     - R1, R3
+     -
+   * - fullscale
+     - Full-scale IQ at N = 64, so that a half of 32 samples reaches the
+       largest half sum.
+     - R15
      -
    * - review
      - The cases of the second review. A weak tone whose K falls to zero
        at the period that issues, and is not sent a second delta by a retry
-       (S1, S9). Threshold 100 and clamp 60 with two
-       periods of +60 (S2). An N change and a DF write after a sent delta
-       (S3). N = 8 with a LATENCY of three frames and a handshake just before
-       a period boundary (S4). The streamed value after a retune of a tone
-       that stays on resonance is 0 (S5).
-     - S1 to S5, S9
+       (S1, S9). Threshold 100 and clamp 60 with two periods of +60 (S2). The
+       streamed value after a retune of a tone that stays on resonance is 0
+       (S5).
+     - S1, S2, S5, S9
+     -
+   * - epoch
+     - N = 8 with a LATENCY of three frames and a handshake just before a
+       period boundary.
+     - S4
+     -
+   * - ranges
+     - The arithmetic over its range at N = 8. In each partition one tone for
+       every leading bit of DF, gradients of 1 to 8 LSB per frequency step,
+       a synthesizer Δf of 1 to 1,024 steps and resonance steps of 1 to 4,096,
+       and a swing of the mean across full scale. The partitions
+       use K_FLOOR 0 and 0x40, AVG_SHIFT 0 and 7, THRESHOLD from 1 to 0x9000
+       and CLAMP from 300 to 0xFFFF, and deltas are held back for two periods
+       so that full queues leave ACC to grow. Every delta and streamed value
+       is compared with the model.
+     - R5, R16
      -
 
 The figures are printed as ``FIGURE tone_refresh_khz F`` and
@@ -181,11 +209,80 @@ in control logic. A surviving mutant is answered with a better test, not an
 exclusion. CI runs the bench and the mutants on every landing, and coverage
 from RTL freeze on.
 
+The figures below come from ``signoff run --only coverage,mutants`` over the
+twelve runs, with the results in ``build/verif/cov_mut_tracker2`` and
+``build/verif/cov_mut_feedline2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - tracker
+     - 99.3%
+     - 99.2%
+     - 26 of 30
+     - 19 of 20
+   * - feedline
+     - 99.2%
+     - 99.0%
+     - 26 of 30
+     - 19 of 20
+
+Two points are excluded from coverage, each with its reason in the sign-off
+configuration: the default item of the ring node's register write, which
+only a writable offset reaches, and the frame buffer's case of an even tone's
+update that meets another even tone of its lane still waiting for its
+partner. Period ends pass through a lane's tones in order, so that case
+cannot arise.
+
+The lines still not reached are the lane's handling of a frame sync out of
+step, which the specification does not describe, and the negative saturation
+of ACC in the sum of ACC and the shift. At the top, a ring reset that ends
+the host's request while the core is still checking its level is not reached
+either, because the bench asserts ``ring_rst_n`` on ring_clk edges only.
+
+The mutants that survive are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no run catches it
+   * - Clock pin of a multiplier stage's clock gate inverted
+     - The stage captures the same data half a cycle early, since the stage
+       before it never loads in the cycles between. Only timing differs.
+   * - A dot-product bit below 8 taken as significant
+     - A dot product below 8 in magnitude keeps all its bits at either
+       normalizing shift, so the projected shift is the same.
+   * - KM bit 2 ignored in the test for K zero
+     - KM is 0 or 128 to 511, so no value differs from zero only in bit 2.
+   * - Sync out of step at tone 2 taken as aligned
+     - What a lane does with a frame sync out of step is not specified.
+   * - DF write hits tracked through the write-back pipeline
+     - The bench cannot time a DF write to land within the few cycles after
+       its tone's period-end slot, so the hit is only reached by chance.
+   * - Partition draw: sent-map set condition inverted, CLAMP bit 15 lost in
+       the clamp comparison, bit 0 of the DF mantissa lost in the K division
+     - No run aims at them yet. The first needs a tone's handshake in a
+       given cycle parity, the second ACC between 0x8000 and CLAMP at an
+       issue in partition 0, and the third a DF and gradient pair whose
+       quotient turns on that bit.
+   * - ``fb_lane`` of the partition not reset
+     - The top reads ``fb_lane`` only with ``fb_valid``, so the value after
+       reset is never seen at a port.
+
 What the bench leaves out
 -------------------------
 
 The bench runs the RTL at one clock ratio per seed, so the crossing's behaviour
 over metastability is left to the sign-off command's clock-domain check.
 Timing and the SRAMs' own timing are outside the bench. The top builds its
-partitions with LANES = 2, so the register map at LANES = 1 is not simulated. LATENCY values above a few frames are covered by the review run
-alone.
+partitions with LANES = 2, so the register map at LANES = 1 is not simulated.
+LATENCY values above a few frames are covered by the epoch run alone. A frame
+sync out of step is not driven, because its outcome is not specified.

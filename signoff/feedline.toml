@@ -81,3 +81,9 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
+
+# coverage
+[[coverage.exclude]]
+module = "ring_node"
+text = ["default: ;"]
+reason = "a register write needs a writable offset, and each of the four writable offsets has its own case item"

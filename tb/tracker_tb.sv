@@ -457,6 +457,8 @@ module tracker_tb;
       check("reset", ring_req_ready !== 1'b1, "ring_req_ready high while the core is in reset or sweeping");
   end
 
+  int response_stall = 0;
+
   task automatic ring_access(input bit write, input int node, input int offset, input int wdata,
                              output int rdata, output bit error, output bit answered,
                              output longint t_request, output longint t_response, input int patience = 4000);
@@ -486,13 +488,34 @@ module tracker_tb;
     @(negedge ring_clk);
     ring_req_valid = 1'b0;
     ring_req_write = 1'b0;
+    if (response_stall > 0) ring_rsp_ready = 1'b0;
     waited = 0;
     forever begin
-      if (!ring_rst_n) return;
+      if (!ring_rst_n) begin
+        ring_rsp_ready = 1'b1;
+        return;
+      end
       if (ring_rsp_valid === 1'b1) break;
       @(negedge ring_clk);
       waited++;
-      if (waited > patience) return;
+      if (waited > patience) begin
+        ring_rsp_ready = 1'b1;
+        return;
+      end
+    end
+
+    // the response must hold while the host is not ready for it
+    if (response_stall > 0) begin
+      logic [31:0] held_rdata;
+      logic held_error;
+      held_rdata = ring_rsp_rdata;
+      held_error = ring_rsp_error;
+      repeat (response_stall) begin
+        @(negedge ring_clk);
+        check("ring", ring_rsp_valid === 1'b1 && ring_rsp_rdata === held_rdata && ring_rsp_error === held_error,
+              "ring response changed while ring_rsp_ready was low");
+      end
+      ring_rsp_ready = 1'b1;
     end
     t_response = edges;
     answered = 1;
@@ -658,6 +681,10 @@ module tracker_tb;
     longint release_edge;
     release_edge = 40;
     origin = release_edge + SYNC_AFTER_RELEASE - 512;
+    // a falling edge on both resets clears every flop at once, whatever the start state
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_in_reset = 1'b1;
@@ -780,7 +807,8 @@ module tracker_tb;
       ring_expect(node, 6, 2);
     end
 
-    // configuration round trip
+    // configuration round trip, with the host slow to take the responses
+    response_stall = 3;
     for (int node = 1; node <= 4; node++) begin
       ring_write(node, 0, 16'h0180 + node);
       ring_write(node, 1, 16'h4000 + node);
@@ -793,6 +821,7 @@ module tracker_tb;
       ring_expect(node, 2, node);
       ring_expect(node, 3, 2 + node);
     end
+    response_stall = 0;
     ring_write(0, 2, 6);
     ring_expect(0, 2, 6);
     ring_write(0, 2, 4);
@@ -978,6 +1007,7 @@ module tracker_tb;
     int second [$];
     int third [$];
     int fourth [$];
+    int fifth [$];
     longint t_sent;
     power_on();
     first.push_back(tone_address(0, 10));
@@ -996,6 +1026,10 @@ module tracker_tb;
     fourth.push_back(tone_address(2, 60));
     fourth.push_back(tone_address(5, 70));
     fourth.push_back(tone_address(6, 80));
+    fifth.push_back(tone_address(0, 150));
+    fifth.push_back(tone_address(2, 151));
+    fifth.push_back(tone_address(5, 152));
+    fifth.push_back(tone_address(7, 153));
 
     // N = 8, then a retune that meets a change of N
     set_n(8);
@@ -1037,6 +1071,29 @@ module tracker_tb;
     foreach (fourth[n]) begin
       check("modes", deltas_seen[fourth[n]] == 1, $sformatf("tone %0d got %0d deltas after a DF write", fourth[n], deltas_seen[fourth[n]]));
       expect_on_resonance("modes", fourth[n], 128);
+    end
+
+    // a shorter LATENCY delays the first step of the new schedule by the difference
+    ring_write(0, 1, 20);
+    ring_write(0, 2, 7);
+    ring_expect(0, 1, 20);
+    ring_expect(0, 2, 7);
+    set_n(18);
+    foreach (fifth[n]) step_tone_at(period_start(1), fifth[n], (n % 2) ? 450 : -450);
+    wait_until(period_start(3) + 1000);
+    foreach (fifth[n]) begin
+      check("modes", deltas_seen[fifth[n]] == 1, $sformatf("tone %0d got %0d deltas after a shorter LATENCY", fifth[n], deltas_seen[fifth[n]]));
+      expect_on_resonance("modes", fifth[n], 128);
+    end
+
+    // LATENCY 0 starts the samples' schedule with its first step
+    ring_write(0, 1, 0);
+    set_n(8);
+    foreach (fifth[n]) step_tone_at(period_start(1), fifth[n], (n % 2) ? -450 : 450);
+    wait_until(period_start(4) + 1000);
+    foreach (fifth[n]) begin
+      check("modes", deltas_seen[fifth[n]] == 2, $sformatf("tone %0d got %0d deltas at LATENCY 0", fifth[n], deltas_seen[fifth[n]]));
+      expect_on_resonance("modes", fifth[n], 128);
     end
   endtask
 
@@ -1105,6 +1162,8 @@ module tracker_tb;
 
   task automatic run_commonmode();
     int missing;
+    // noise on every tone, so that a tone that never leaves WAIT streams zeros where the model streams noise
+    for (int a = 0; a < TONES; a++) if (noise_amp[a] == 0) noise_amp[a] = 2;
     power_on();
     set_n(8);
     for (int a = 0; a < TONES; a++) step_tone_at(period_start(1), a, 480);
@@ -1122,6 +1181,24 @@ module tracker_tb;
       end
     end
     check("commonmode", missing == 0, $sformatf("%0d tones without exactly one delta", missing));
+
+    // a second shift after every delta has been accepted, so that every tone's sent record is needed,
+    // with a random retune_ready that moves each tone's handshake to another cycle
+    for (int a = 0; a < TONES; a++) step_tone_at(period_start(5), a, -480);
+    wait_until(period_start(6) - 256);
+    retune_mode = 2;
+    retune_percent = 50;
+    wait_until(period_start(9));
+    retune_mode = 0;
+    wait_until(period_start(10));
+    missing = 0;
+    for (int a = 0; a < TONES; a++) begin
+      if (a % 256 == 100 || a % 256 == 13) continue;
+      if (deltas_seen[a] != 2) missing++;
+      if (deltas_seen[a] != 2 && missing < 10) check("commonmode", 0, $sformatf("tone %0d got %0d deltas for two shifts", a, deltas_seen[a]));
+      expect_on_resonance("commonmode", a, 128);
+    end
+    check("commonmode", missing == 0, $sformatf("%0d tones without a second delta", missing));
   endtask
 
   task automatic run_fullscale();
@@ -1198,6 +1275,86 @@ module tracker_tb;
     end
   endtask
 
+  // arithmetic over its whole range: K from every leading bit of DF, gradients and mean steps from
+  // one LSB to full scale, with the saturations of the mean change, the shift, ACC and the stream
+  task automatic run_ranges();
+    int chosen [$];
+    int saturated;
+    power_on();
+    ring_write(1, 3, 0);
+    ring_write(1, 2, 0);
+    ring_write(1, 0, 16'h9000);
+    ring_write(1, 1, 16'hffff);
+    ring_write(2, 0, 200);
+    ring_write(2, 1, 300);
+    ring_write(2, 2, 7);
+    ring_write(3, 3, 16'h0040);
+    ring_write(4, 0, 1);
+    ring_write(4, 1, 16'hffff);
+    set_n(8);
+
+    for (int lane = 0; lane < 8; lane++)
+      for (int tone = 32; tone < 64; tone++) chosen.push_back(tone_address(lane, tone));
+    foreach (chosen[n]) begin
+      int address;
+      int size;
+      address = chosen[n];
+      size = 1 << (percent() % 4);
+      grad_i[address] = (percent() < 50) ? size : -size;
+      grad_q[address] = (percent() < 30) ? 0 : ((percent() < 50) ? size : -size);
+      env_df[address] = 1 << (percent() % 11);
+      amp_i[address] = percent() * 160 - 8000;
+      amp_q[address] = percent() * 160 - 8000;
+      noise_amp[address] = percent() % 4;
+    end
+
+    // one tone of every partition and lane for each leading bit of DF, with a small gradient and a
+    // step sized so that the shift shows every bit of K
+    for (int part = 0; part < 4; part++)
+      for (int b = 0; b < 16; b++) begin
+        int address;
+        address = part * 512 + (b % 2) * 256 + 32 + b;
+        grad_i[address] = 2;
+        grad_q[address] = 1;
+        env_df[address] = 4;
+        noise_amp[address] = 0;
+        df_write(address, (1 << b) | (percent() * 331) % (1 << b));
+        step_tone_at(period_start(2) + 64, address, 1 << ((b < 12) ? 12 - b : 0));
+        step_tone_at(period_start(3) + 64, address, -(1 << ((b < 12) ? 12 - b : 0)));
+      end
+
+    // steps of every size, and a swing of the mean across full scale
+    for (int j = 2; j < 7; j++)
+      foreach (chosen[n]) begin
+        int size;
+        if (percent() < 40) continue;
+        size = 1 << (percent() % 12);
+        step_tone_at(period_start(j) + 64, chosen[n], (percent() < 50) ? size : -size);
+      end
+    for (int lane = 0; lane < 8; lane++) begin
+      int address;
+      address = tone_address(lane, 60 + lane % 2);
+      grad_i[address] = 1;
+      grad_q[address] = 1;
+      env_df[address] = 1;
+      amp_i[address] = 0;
+      amp_q[address] = 0;
+      f_res[address] = (lane % 2) ? 20000 : -20000;
+      step_tone_at(period_start(4), address, (lane % 2) ? -40000 : 40000);
+    end
+
+    // deltas held back for two periods, so that full queues leave ACC to grow
+    wait_until(period_start(5));
+    retune_mode = 1;
+    wait_until(period_start(7));
+    drain(8);
+
+    saturated = 0;
+    foreach (chosen[n]) if (stream_seen[chosen[n]] == 32767 || stream_seen[chosen[n]] == -32768) saturated++;
+    $display("NOTE ranges: %0d projections, %0d deltas, %0d tones streaming a saturated value", m.projections, deltas_total, saturated);
+    check("ranges", m.projections > 0 && deltas_total > 0, "nothing projected or sent");
+  endtask
+
   // bench start
 
   initial begin
@@ -1237,6 +1394,7 @@ module tracker_tb;
       "fullscale": run_fullscale();
       "review": run_review();
       "epoch": run_epoch();
+      "ranges": run_ranges();
       default: check("bench", 0, {"unknown test ", test});
     endcase
     finish_run();
