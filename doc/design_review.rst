@@ -90,7 +90,10 @@ chapter Specification. Bench runs are named ``tracker_tb +test=NAME``.
      - serious
      - The outline of 7 mm² is binding. Flops are reduced first, and LANES or
        a listed utilization miss is chosen at RTL freeze from measured area.
-     - first synthesis, floorplan run (utilization and outline)
+       At RTL freeze two lanes were kept: the partition starts at 67.1%
+       against 62%, listed as open.
+     - first synthesis record, run fl-2, floorplan check (utilization and
+       outline)
    * - R11
      - The 60 µm bus channel had fewer tracks than nets over
        ``u_feedline_3``.

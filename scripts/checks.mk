@@ -178,7 +178,7 @@ flow-gate-%:
 
 # CI
 MUTANTS ?= 1
-COVERAGE ?= 0
+COVERAGE ?= 1
 CI_ONLY := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)$(if $(filter 1,$(COVERAGE)),$(comma)coverage)
 CI_STAGE_feedline ?= route
 CI_STAGE_tracker ?= finish
