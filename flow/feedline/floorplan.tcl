@@ -72,7 +72,7 @@ foreach name $srams {
   puts [format "floorplan: %s at y %.2f, channel %.2f um" $name $y $channel]
   incr index
 }
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO)
 
 # Each channel can only be left at its east mouth, which carries little
 # more than the SRAM's own nets. The placer keeps other logic out, so the
