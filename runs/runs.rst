@@ -41,6 +41,16 @@ initialize_floorplan counts it.
      - 0
      - 1,353.6 x 1,096.2 µm, 67.1%
      - `fl-2`_
+   * - fl-3
+     - feedline, 1e515bc (rows 4 µm from the SRAMs)
+     - finished, views, whole sign-off: SIGNOFF PASS
+     - +0.431 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0
+     - 1,353.6 x 1,096.2 µm, 67.1%
+     - `fl-3`_
    * - top-1
      - tracker, fa00d48, stand-in partition abstract
      - routed
@@ -104,6 +114,32 @@ simulation failed in every run on an assertion of the top's arbiter at the
 first clock edge, because the bench released the resets without an edge and
 the flops kept their random start state until that edge. The bench now gives
 both resets a falling edge before the first clock edge.
+
+fl-3
+----
+
+The first whole DRC of fl-2 found 216 markers along the east edge of the SRAM
+column, where the rows came within 1 µm of the macros' buried n-layer::
+
+   fail rule/NBL.c: 24 of '5.3.NBL.c : Min. PWell width between nBuLay regions (different net) is 3.2 um'
+   fail rule/NBL.d: 96 of '5.3.NBL.d : Min. PWell width between nBuLay and NWell (different net) is 2.2 um'
+   fail rule/NW.b1: 96 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+
+The rows now stop 4 µm short of the SRAMs' sides. The same flow, in a copy of
+the repository with six threads, gave a clean DRC, and the rebuilt partition
+then passed its whole sign-off run with eight threads (``build/signoff/feedline``)::
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  coverage     4 of 4 items passed
+   figures: ... power_mw=61.995 ... setup_slack_ns=0.43084 hold_slack_ns=0.084584
+   SIGNOFF PASS feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its static IR drop is 0.13% against the partition's 2.0%. The starting
+utilization stays 67.1% (listed), and the sign-off placement check counts
+75.3% once the tree, repair and scan have been added.
 
 top-1
 -----
