@@ -137,9 +137,9 @@ then passed its whole sign-off run with eight threads (``build/signoff/feedline`
    figures: ... power_mw=61.995 ... setup_slack_ns=0.43084 hold_slack_ns=0.084584
    SIGNOFF PASS feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-Its static IR drop is 0.13% against the partition's 2.0%. The starting
+Its static IR drop is 0.10% against the partition's 2.0%. The starting
 utilization stays 67.1% (listed), and the sign-off placement check counts
-75.3% once the tree, repair and scan have been added.
+75.0% once the tree, repair and scan have been added.
 
 top-1
 -----
