@@ -1,7 +1,7 @@
 DESIGN_NAME = feedline
-VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(wildcard rtl/feedline/*_pkg.sv) \
+VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(wildcard rtl/feedline/*_pkg.sv) \
                  $(sort $(filter-out %_pkg.sv,$(wildcard rtl/feedline/*.sv)))
-SDC_FILE ?= constraints/feedline_func.sdc
+SDC_FILE = constraints/feedline_func.sdc
 MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 FLOORPLAN_SCRIPTS = flow/feedline/pins.tcl flow/feedline/pin_order.txt flow/feedline/regions.tcl flow/feedline/grid.tcl
 
