@@ -45,10 +45,23 @@ set_output_delay {*}$ring -max 22.0 [get_ports {ring_req_ready ring_rsp_valid ri
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata* ring_rsp_error}]
 
 # scan chains
-set_input_delay {*}$core -max 1.3 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 1.3 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# chain 40 holds the ring_clk flops, every other chain clk's
+set core_chains {}
+for {set chain 0} {$chain < 46} {incr chain} {
+  if {$chain != 40} {
+    lappend core_chains $chain
+  }
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+set_input_delay {*}$core -max 1.3 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 1.3 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 1.3 [get_ports {scan_in[40]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[40]}]
+set_output_delay {*}$ring -max 1.3 [get_ports {scan_out[40]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[40]}]
 
 # resets, asserted asynchronously and released through synchronizers
 set_input_delay 0.0 {*}$core [get_ports rst_n]

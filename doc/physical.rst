@@ -6,9 +6,9 @@ synthesizer to the north. The four ``feedline`` partitions stand in a row from
 the west edge, ``u_feedline_0`` to ``u_feedline_3``, and the top's own logic
 fills the east end. A bus channel along the north edge carries the links
 between the partitions and the east end. Scan chains pass between neighbouring
-partitions across the plain channels. Figures marked as estimates rest on a
-provisional abstract of the partition at its planned outline and will be
-replaced by those of its own layout.
+partitions across the plain channels. The figures below come from the top's
+layout on the partition's own views. Figures marked as estimates rest on the
+partition's power as its own layout run gives it.
 
 Floorplan
 ---------
@@ -72,31 +72,30 @@ Bus channel
 The bus channel runs over all four partitions and joins the east end at its
 north edge. Signals run east and west on Metal3 and Metal5, both at a pitch
 of 0.42 um, and drop to the partition pins on Metal2 and Metal4. The
-69.79 um channel holds 332 tracks on the two layers, of which at most 70%
+69.79 um channel holds 340 tracks on the two layers, of which at most 70%
 may be used.
 
 The placement script counts, at the east edge of each partition, every net
 with pins on both sides of the edge and one at or above the channel, and it
 stops if any count exceeds 70% of the tracks. Long links are counted once
 for each repeater segment that crosses the edge. With the synthesized
-netlist and repeaters every 600 um at most, the first placement gives:
+netlist and repeaters every 600 um at most, the placement gives:
 
-.. table:: Nets across the bus channel (estimate)
+.. table:: Nets across the bus channel
 
    =========================  ======  ===========
    cut at the east edge of    nets    track use
    =========================  ======  ===========
-   ``u_feedline_0``           137     41.3%
-   ``u_feedline_1``           178     53.6%
-   ``u_feedline_2``           229     69.0%
-   ``u_feedline_3``           229     69.0%
+   ``u_feedline_0``           94      27.6%
+   ``u_feedline_1``           134     39.4%
+   ``u_feedline_2``           177     52.1%
+   ``u_feedline_3``           226     66.5%
    =========================  ======  ===========
 
 The retune requests cross in three beats of 12 bits, the shift updates carry
 16 bits a cycle, and the scan chains leave the bus channel entirely. The
-margin left over ``u_feedline_2`` and ``u_feedline_3`` is small, so a new
-link bit or an extra register stage in the channel must be checked against
-this table.
+margin left over ``u_feedline_3`` is small, so a new link bit or an extra
+register stage in the channel must be checked against this table.
 
 Supply grid
 -----------
@@ -105,7 +104,7 @@ The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
 TopMetal2 straps run the whole length of the strip and are the block's supply
 pins. They are 10 um wide, in VDD and VSS pairs 5 um apart (TM2.bR, which
 applies to lines wider than 5 um running side by side for over 50 um), with
-one pair every 120 um, so neighbouring pairs stand 95 um apart. The pitch is
+one pair every 60 um, so neighbouring pairs stand 35 um apart. The pitch is
 offset so that one pair lies in the middle of the bus channel, and the others
 pass over the partitions, where they are joined to the partitions' TopMetal1
 supply pins at every crossing.
@@ -120,32 +119,67 @@ SRAMs lie on their side, so their Metal4 supply pins run east to west.
 TopMetal1 straps of their own (2 um every 12 um) cross the pins and rise to
 TopMetal2. The south margin has no rows and gets no grid.
 
+Metal4 is blocked in the gap of 6.72 um between the two SRAMs of each frame
+buffer column. The gap holds no rows, but without the blockage a short piece
+of a top Metal4 strap stayed there under the TopMetal2 VDD strap that
+crosses it, with its own via stack up to TopMetal2. The SRAM grid is laid out
+from the SRAM's origin and the top grid from the die's, so every fifth
+TopMetal1 strap of the SRAM grid lay 0.04 um beside such a piece and was
+joined to it by a second via stack. The router reported 124 cut short and
+cut spacing violations on Via4, TopVia1 and TopVia2 at x 5504, 5564, 5804
+and 5864 um, y 425 um, and none once the gap was blocked. A TopMetal2 strap
+that overlaps the top edge of a column causes the same conflict there (it
+was seen with 12 um straps at the 60 um pitch), so the strap width and pitch
+must be checked against the column edges whenever either changes.
+
+Static IR drop
+--------------
+
 The static drop of 3% is shared out as 2.0% in the partition and 1.0% in the
-top.
+top. The chip's grid joins the TopMetal2 straps where they leave the strip,
+so the top's drop is taken with every strap fed at its two ends, at the west
+and east edges of the die. Feeding the straps over their whole length would
+assume a supply all along the strip and under-state the drop. Each
+partition is counted at 62.7 mW, the power of its own layout run, and the
+top's own logic adds 24 mW.
+
+.. table:: Static drop in the top (estimate)
+
+   ================================  =========  =========
+   TopMetal2 pairs                   VDD        VSS
+   ================================  =========  =========
+   every 120 um                      1.58%      1.64%
+   every 60 um                       0.95%      0.97%
+   ================================  =========  =========
+
+The worst point is at ``u_feedline_2``, in the middle of the strip, where the
+current from both ends meets. Most of the drop is along the straps, so it
+scales with their pitch. The margin under the 1.0% budget is small, and any
+rise in the partition's power must be checked against it.
 
 Clock structure
 ---------------
 
 clk enters at the east edge above the frame buffer. The tree builder takes
 each partition's clock pin as a sink with the insertion delay of the
-partition's timing view (``max_clock_tree_path``, 1.41 to 1.98 ns at the slow
+partition's timing view (``max_clock_tree_path``, 1.39 to 1.94 ns at the slow
 corner), so the tree runs as a spine along the bus channel and reaches each
 partition that much earlier than the top's own registers. The frame buffer
 SRAMs stay on the register tree. ring_clk serves only the ring host at the
 east end and has a small tree of its own.
 
-.. table:: Clock trees after the tree is built (estimate)
+.. table:: Clock trees after the tree is built, slow corner
 
-   ==========  =======  ===================  ==========================  =====
-   clock       buffers  latency at sinks     at the partition clock pin  skew
-   ==========  =======  ===================  ==========================  =====
-   clk         439      1.11 to 2.65 ns      1.16 to 1.20 ns             72 ps
-   ring_clk    14       0.27 to 0.28 ns                                  8 ps
-   ==========  =======  ===================  ==========================  =====
+   ==========  ===================  ==========================
+   clock       latency at sinks     at the partition clock pin
+   ==========  ===================  ==========================
+   clk         0.68 to 2.61 ns      0.98 to 1.06 ns
+   ring_clk    0.11 to 0.30 ns
+   ==========  ===================  ==========================
 
 The spread of latency at the clk sinks is the partitions' insertion delay,
-which the tree balances. The skew is that of the tree itself, with the
-partitions' internal delay counted in.
+which the tree balances. Sign-off reads a skew of 107 ps among the top's own
+registers and a clock slew of at most 55 ps.
 
 Antenna diodes
 --------------
@@ -157,6 +191,30 @@ drives and beside every top gate that a partition output drives. Nets that
 run from pin to pin (the IQ inputs and the scan hops) get none, because a
 partition drives them or they are a few microns long. The IQ nets are also
 kept from timing repair, because a buffer on them could only stand far away.
+
+The antenna rule at the partition boundary is checked on the top's GDS with
+a stricter copy of the kit's antenna deck, in which a diode counts only from
+the metal layer that joins it to the gate. It finds no violation. The
+highest cumulative metal ratio is 199.96 against the limit of 200, and the
+highest at a gate within 15 um of a partition edge is 170.9.
+
+Port buffers
+------------
+
+Every port but the IQ inputs gets a buffer beside its pin after the
+timing-driven placement. The IQ nets run from pin to pin across the south
+margin, which has no rows, so they keep no buffer, and sign-off's check for
+a buffer at each port fails on these 272 ports. A buffer for them needs
+rows in the south margin and a grid that reaches them.
+
+Timing repair
+-------------
+
+The flow extracts the routed top at nominal RC, while sign-off's slow corner
+scales the capacitance by 1.12. On the long channel paths this costs about
+0.45 ns, so the flow repairs setup to a margin of 0.4 ns. Without it the
+flow read +0.39 ns and sign-off -0.08 ns, on the path from
+``u_feedline_1/fb_valid`` to the frame buffer's update register.
 
 Port budgets
 ------------
@@ -179,14 +237,15 @@ that they constrain (``at_mean_arrival``). Every port is driven by an
    scan_in, scan_out in shift            clk         8.0 ns   8.0 ns   derived
    ====================================  ==========  =======  =======  =======
 
-In shift both clocks run at 40 ns, and the other ports keep their functional
-budgets. scan_en and test_mode are held by case analysis (0 in func, 1 in
-shift). rst_n and ring_rst_n are asynchronous: their arrival at the
-synchronizers is bounded to 6.0 ns with ``set_max_delay
--ignore_clock_latency`` and their hold check is removed. The ring crossing
-is bounded alike, 6.0 ns in each direction between clk and ring_clk, because
-each request or response word stays still while its level is high and must
-settle before the synchronized level selects it.
+Chain 40 holds the ring_clk flops, so scan_in[40] and scan_out[40] are timed
+against ring_clk in both modes. In shift both clocks run at 40 ns, and the
+other ports keep their functional budgets. scan_en and test_mode are held by
+case analysis (0 in func, 1 in shift). rst_n and ring_rst_n are
+asynchronous: their arrival at the synchronizers is bounded to 6.0 ns with
+``set_max_delay -ignore_clock_latency`` and their hold check is removed. The
+ring crossing is bounded alike, 6.0 ns in each direction between clk and
+ring_clk, because each request or response word stays still while its level
+is high and must settle before the synchronized level selects it.
 
 The channel path from ``u_feedline_0`` to the east end covers about 4.8 mm.
 Repeated at the slow corner, Metal3 (1.5 ohm/um, 0.18 fF/um) gives about
@@ -263,3 +322,25 @@ segment i of ``u_feedline_3`` to ``u_feedline_0``, turns in the west channel
 and returns east through segment 40 + i. Chains 40 to 45 hold the top's own
 flops, one of them the ring_clk domain, stitched by location after a first
 global placement.
+
+Layout figures
+--------------
+
+.. table:: Top level after routing, from sign-off
+
+   ====================================  ==================================
+   item                                  result
+   ====================================  ==================================
+   router violations                     0
+   setup slack, func, slow corner        +0.165 ns
+   hold slack, fast corner               +0.047 ns
+   setup slack, shift, slow corner       +2.994 ns
+   clock skew, top registers             107 ps
+   static IR drop (estimate)             0.95% VDD, 0.97% VSS (limit 1.0%)
+   antenna ratio, stricter deck          199.96 (limit 200), no violation
+   ports without a buffer                272, the IQ inputs
+   DRC, well and buried layer rules      no marker, the other rules not
+                                         yet run to the end
+   LVS                                   11 of 12 items, the partition's
+                                         inside waits for its own run
+   ====================================  ==================================

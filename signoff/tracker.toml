@@ -24,6 +24,58 @@ lef = "build/feedline/views/feedline.lef"
 gds = "build/feedline/views/feedline.gds"
 lib = { slow = "build/feedline/views/feedline_slow.lib", typical = "build/feedline/views/feedline_typ.lib", fast = "build/feedline/views/feedline_fast.lib" }
 
+# The chip's grid joins the TopMetal2 straps where they leave the strip, so
+# every strap is fed at its west and east ends. Each partition counts with
+# the power of its own whole sign-off run.
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.0, 69.66], ["TopMetal2", 5915.0, 69.66],
+  ["TopMetal2", 1.0, 129.66], ["TopMetal2", 5915.0, 129.66],
+  ["TopMetal2", 1.0, 189.66], ["TopMetal2", 5915.0, 189.66],
+  ["TopMetal2", 1.0, 249.66], ["TopMetal2", 5915.0, 249.66],
+  ["TopMetal2", 1.0, 309.66], ["TopMetal2", 5915.0, 309.66],
+  ["TopMetal2", 1.0, 369.66], ["TopMetal2", 5915.0, 369.66],
+  ["TopMetal2", 1.0, 429.66], ["TopMetal2", 5915.0, 429.66],
+  ["TopMetal2", 1.0, 489.66], ["TopMetal2", 5915.0, 489.66],
+  ["TopMetal2", 1.0, 549.66], ["TopMetal2", 5915.0, 549.66],
+  ["TopMetal2", 1.0, 609.66], ["TopMetal2", 5915.0, 609.66],
+  ["TopMetal2", 1.0, 669.66], ["TopMetal2", 5915.0, 669.66],
+  ["TopMetal2", 1.0, 729.66], ["TopMetal2", 5915.0, 729.66],
+  ["TopMetal2", 1.0, 789.66], ["TopMetal2", 5915.0, 789.66],
+  ["TopMetal2", 1.0, 849.66], ["TopMetal2", 5915.0, 849.66],
+  ["TopMetal2", 1.0, 909.66], ["TopMetal2", 5915.0, 909.66],
+  ["TopMetal2", 1.0, 969.66], ["TopMetal2", 5915.0, 969.66],
+  ["TopMetal2", 1.0, 1029.66], ["TopMetal2", 5915.0, 1029.66],
+  ["TopMetal2", 1.0, 1089.66], ["TopMetal2", 5915.0, 1089.66],
+  ["TopMetal2", 1.0, 1149.66], ["TopMetal2", 5915.0, 1149.66],
+]
+sources.VSS = [
+  ["TopMetal2", 1.0, 54.66], ["TopMetal2", 5915.0, 54.66],
+  ["TopMetal2", 1.0, 114.66], ["TopMetal2", 5915.0, 114.66],
+  ["TopMetal2", 1.0, 174.66], ["TopMetal2", 5915.0, 174.66],
+  ["TopMetal2", 1.0, 234.66], ["TopMetal2", 5915.0, 234.66],
+  ["TopMetal2", 1.0, 294.66], ["TopMetal2", 5915.0, 294.66],
+  ["TopMetal2", 1.0, 354.66], ["TopMetal2", 5915.0, 354.66],
+  ["TopMetal2", 1.0, 414.66], ["TopMetal2", 5915.0, 414.66],
+  ["TopMetal2", 1.0, 474.66], ["TopMetal2", 5915.0, 474.66],
+  ["TopMetal2", 1.0, 534.66], ["TopMetal2", 5915.0, 534.66],
+  ["TopMetal2", 1.0, 594.66], ["TopMetal2", 5915.0, 594.66],
+  ["TopMetal2", 1.0, 654.66], ["TopMetal2", 5915.0, 654.66],
+  ["TopMetal2", 1.0, 714.66], ["TopMetal2", 5915.0, 714.66],
+  ["TopMetal2", 1.0, 774.66], ["TopMetal2", 5915.0, 774.66],
+  ["TopMetal2", 1.0, 834.66], ["TopMetal2", 5915.0, 834.66],
+  ["TopMetal2", 1.0, 894.66], ["TopMetal2", 5915.0, 894.66],
+  ["TopMetal2", 1.0, 954.66], ["TopMetal2", 5915.0, 954.66],
+  ["TopMetal2", 1.0, 1014.66], ["TopMetal2", 5915.0, 1014.66],
+  ["TopMetal2", 1.0, 1074.66], ["TopMetal2", 5915.0, 1074.66],
+  ["TopMetal2", 1.0, 1134.66], ["TopMetal2", 5915.0, 1134.66],
+]
+
+# The top holds over 10,000 cells, so its DRC runs the main rules only, as a
+# release run does.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tracker_func.sdc"]
@@ -55,12 +107,6 @@ from = ["u_ring_master.core_rdata", "u_ring_master.core_error"]
 reason = "response fields held in clk while the acknowledge level is high"
 
 # resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every reset synchronizer released, so scan controls the flops"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -107,3 +153,14 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
+
+# coverage
+[[coverage.exclude]]
+module = "ring_node"
+text = ["default: ;"]
+reason = "a register write needs a writable offset, and each of the four writable offsets has its own case item"
+
+[[coverage.exclude]]
+module = "frame_buffer"
+text = ["if (held_valid[update_lane]) begin"]
+reason = "period ends pass through a lane's tones in tone order, so an even tone's update is followed by its odd partner's or by none, and another even update of that lane comes only after the held one has been written"

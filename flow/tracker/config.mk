@@ -1,7 +1,7 @@
 DESIGN_NAME = tracker
-VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/feedline/*.sv)) \
+VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/feedline/*.sv)) \
                  $(sort $(wildcard rtl/tracker/*.sv))
-SDC_FILE ?= constraints/tracker_func.sdc
+SDC_FILE = constraints/tracker_func.sdc
 MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist
 PARTITION = feedline
 FLOORPLAN_SCRIPTS = flow/tracker/pins.tcl flow/tracker/grid.tcl
@@ -52,7 +52,7 @@ PIN_PITCH = 1.92
 SCAN_FLOP = sg13g2_sdfrbpq_1
 TM2_STRAP_WIDTH = 10.0
 TM2_STRAP_SPACING = 5.0
-TM2_STRAP_PITCH = 120.0
+TM2_STRAP_PITCH = 60.0
 TM1_STRAP_WIDTH = 4.0
 TM1_STRAP_PITCH = 60.0
 M4_STRAP_WIDTH = 2.0
@@ -81,7 +81,9 @@ CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
 HOLD_SLACK_MARGIN = 0.1
-SETUP_SLACK_MARGIN = 0.0
+# The flow extracts at nominal RC, and sign-off's slow corner adds 12% of
+# capacitance, which costs the channel paths about 0.45 ns.
+SETUP_SLACK_MARGIN = 0.4
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 # routing

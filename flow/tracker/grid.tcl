@@ -29,6 +29,24 @@ add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
+# gaps in the frame buffer columns
+# Metal4 is blocked between the SRAMs of a column, where no rows stand. A
+# piece of a top strap left there under a TopMetal2 strap got a via stack
+# 0.04 um off that of an SRAM TopMetal1 strap, and the cuts collided.
+set metal4 [[$db getTech] findLayer Metal4]
+set columns {}
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  dict lappend columns [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+}
+dict for {span boxes} $columns {
+  lassign $span x_min x_max
+  set boxes [lsort -integer -index 0 $boxes]
+  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+    odb::dbObstruction_create $block $metal4 $x_min [lindex $lower 1] $x_max [lindex $upper 0]
+  }
+}
+
 # partitions, joined at their TopMetal1 supply pins
 define_pdn_grid -name partition -macro -cells $::env(PARTITION) -voltage_domains CORE \
   -grid_over_boundary

@@ -107,6 +107,11 @@ if {$chain != $last_chain + 1} {
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# A buffer at every port but the IQ samples, which run from pin to pin
+# across the south margin, where no row could hold one.
+set_dont_touch [get_nets iq_*]
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -case_ports
 detailed_placement
