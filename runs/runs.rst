@@ -71,6 +71,16 @@ initialize_floorplan counts it.
      - 124, all on VDD at one grid via stack
      - 5,916 x 1,183 µm
      - `top-2`_
+   * - top-3
+     - tracker, cdaf538, partition views of fl-3
+     - finished, views, sign-off layout and timing checks
+     - +0.165 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0
+     - 5,916 x 1,183 µm
+     - `top-3`_
 
 fl-1
 ----
@@ -163,3 +173,41 @@ Detailed routing left 124 violations, all on VDD at one point of the east end
 
    [WARNING DRT-9910] 124 violations are left after 4 rounds; this layout does not close.
    Violations left: 64 Cut Short on Via4, 48 Cut Spacing on Via4, 4 Cut Short on TopVia1, ...
+
+top-3
+-----
+
+The grid left a short piece of a Metal4 strap in the 6.72 µm gap between the
+two SRAMs of each frame buffer column, with its own via stack up to TopMetal2.
+The SRAM grid lays out its TopMetal1 straps from the SRAM's corner and the top
+grid from the die's, so every fifth SRAM strap landed 0.04 µm beside such a
+piece. The grid now keeps Metal4 out of those gaps, found by query, and
+routing ends with no violation.
+
+The first sign-off of the layout read a static drop of 1.58% and 1.64% against
+the top's 1.0% once the TopMetal2 straps were fed at the strip's ends only, as
+the chip's grid feeds them, instead of along their whole length (0.14%). The
+pairs now stand every 60 µm instead of 120 µm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal2 pairs
+     - VDD drop
+     - VSS drop
+   * - every 120 µm
+     - 1.58%
+     - 1.64%
+   * - every 60 µm
+     - 0.95%
+     - 0.97%
+
+Sign-off also read -0.078 ns from ``u_feedline_1/fb_valid`` into the frame
+buffer where the flow read +0.39 ns, because sign-off's slow corner carries
+12% more wire capacitance than the flow's nominal extraction. A setup margin of
+0.4 ns in the flow's repair gave +0.165 ns at sign-off, with hold at +0.047 ns.
+
+Still open after this run: the 272 IQ ports have no buffer, since the south
+margin has no rows, and the top's DRC did not finish in the time given to it.
+The stricter antenna deck of the closing notes found no marker on the top's
+GDS; the highest ratio is 199.96 against the limit of 200.
