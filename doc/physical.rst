@@ -16,15 +16,17 @@ Floorplan
 The outline may not exceed 7.0 mm², so a strip of 5:1 measures at most
 5,916 x 1,183 um, and the die is exactly that. Its height divides into the
 south margin of 15.12 um (four rows, the 15 um of the plan rounded up to a
-row and a Metal3 track), the partition of 1,098.09 um and the bus channel,
-which takes the remaining 69.79 um.
+row and a Metal3 track), the partition of 1,096.20 um and the bus channel,
+which takes the remaining 71.68 um.
 
 Along the width, a west channel of 10.08 um keeps ``u_feedline_0`` off the
 die edge, because each of its scan chains turns there from its westbound
 segment to its eastbound one. The partitions are placed on a step of the
 partition width plus the 20 um plain channel, rounded up to the 0.48 um grid
 of the vertical tracks, so that their pins line up with the top's tracks.
-The plain channels and the south margin hold no rows and no logic.
+The plain channels hold no rows and no logic. The south margin holds three
+rows under each partition for the IQ port buffers and nothing else. Its
+fourth row is left out to keep the 2 um macro halo.
 
 .. table:: Outline
 
@@ -33,11 +35,12 @@ The plain channels and the south margin hold no rows and no logic.
    =================================  ===========================
    die                                5,916.00 x 1,183.00 um
    area                               6.999 mm² (limit 7.0 mm²)
-   partition                          1,354.08 x 1,098.09 um
-   partition step                     1,374.24 um
-   partitions at x                    10.08 + p x 1,374.24, y 15.12
-   east end                           429.12 um, from x 5,486.88
-   bus channel                        69.79 um, from y 1,113.21
+   partition                          1,353.60 x 1,096.20 um
+   partition step                     1,373.76 um
+   partitions at x                    10.08 + p x 1,373.76, y 15.12
+   east end                           431.04 um, from x 5,484.96
+   bus channel                        71.68 um, from y 1,111.32
+   south margin rows                  y 0 to 11.34 um, under each partition
    =================================  ===========================
 
 The floorplan script stops if the bus channel falls below 65 um or the east
@@ -46,14 +49,14 @@ end cannot hold the frame buffer.
 East end
 --------
 
-The east end is only 12.5 um wider than a 256x32 SRAM (416.64 x 118.78 um).
+The east end is only 14.4 um wider than a 256x32 SRAM (416.64 x 118.78 um).
 A single column of upright SRAMs would leave the logic below each one no
 path north except over TopMetal1, and the first global route of that
 arrangement needed 746 nets across an edge with 170 tracks. The four SRAMs
 therefore lie on their side in two columns, each 833 um tall. The west
 column (R90) stands half a plain channel from ``u_feedline_3``, the east
 column (R270) the 2 um macro halo from the die edge, and both face their pin
-edges towards a channel of 179.3 um between them, which holds the frame
+edges towards a channel of 181.2 um between them, which holds the frame
 buffer's logic. The packetizer pins lie on the east edge beside the east
 column and reach the channel over it on Metal5. The sequencer, the ring
 master and the arbiter stand above the columns, the arbiter in the
@@ -72,7 +75,7 @@ Bus channel
 The bus channel runs over all four partitions and joins the east end at its
 north edge. Signals run east and west on Metal3 and Metal5, both at a pitch
 of 0.42 um, and drop to the partition pins on Metal2 and Metal4. The
-69.79 um channel holds 340 tracks on the two layers, of which at most 70%
+71.68 um channel holds 340 tracks on the two layers, of which at most 70%
 may be used.
 
 The placement script counts, at the east edge of each partition, every net
@@ -87,9 +90,9 @@ netlist and repeaters every 600 um at most, the placement gives:
    cut at the east edge of    nets    track use
    =========================  ======  ===========
    ``u_feedline_0``           94      27.6%
-   ``u_feedline_1``           134     39.4%
+   ``u_feedline_1``           135     39.7%
    ``u_feedline_2``           177     52.1%
-   ``u_feedline_3``           226     66.5%
+   ``u_feedline_3``           222     65.3%
    =========================  ======  ===========
 
 The retune requests cross in three beats of 12 bits, the shift updates carry
@@ -117,12 +120,23 @@ overlap, because a joint from Metal4 to TopMetal1 along a strap would fill
 Metal5 with vias and close the horizontal Metal5 tracks of the channel. The
 SRAMs lie on their side, so their Metal4 supply pins run east to west.
 TopMetal1 straps of their own (2 um every 12 um) cross the pins and rise to
-TopMetal2. The south margin has no rows and gets no grid.
+TopMetal2.
+
+The rows of the south margin get a TopMetal2 pair of their own, which runs
+the whole length of the strip like the others and is fed at the same two
+ends. Its straps are 4 um wide and 2.5 um apart, so TM2.bR does not apply,
+and the pair is centered on the three rows (VSS at y 0.42 to 4.42 um, VDD
+at y 6.92 to 10.92 um), so that the rows' Metal4 straps cross both straps
+in full. The Metal4 straps cross the band of IQ pins as well. Every IQ pin
+that would lie within 0.5 um of a strap is moved to the nearest clear
+Metal4 track, at most 1.92 um away, and the wire from its buffer to the
+partition pin takes the jog. In the layout, 27 of the 272 pins moved.
 
 Metal4 is blocked in the gap of 6.72 um between the two SRAMs of each frame
-buffer column. The gap holds no rows, but without the blockage a short piece
-of a top Metal4 strap stayed there under the TopMetal2 VDD strap that
-crosses it, with its own via stack up to TopMetal2. The SRAM grid is laid out
+buffer column, and under the lower SRAM of each column. The gap holds no
+rows, but without the blockage a short piece of a top Metal4 strap stayed
+there under the TopMetal2 VDD strap that crosses it, with its own via stack
+up to TopMetal2. The SRAM grid is laid out
 from the SRAM's origin and the top grid from the die's, so every fifth
 TopMetal1 strap of the SRAM grid lay 0.04 um beside such a piece and was
 joined to it by a second via stack. The router reported 124 cut short and
@@ -130,7 +144,11 @@ cut spacing violations on Via4, TopVia1 and TopVia2 at x 5504, 5564, 5804
 and 5864 um, y 425 um, and none once the gap was blocked. A TopMetal2 strap
 that overlaps the top edge of a column causes the same conflict there (it
 was seen with 12 um straps at the 60 um pitch), so the strap width and pitch
-must be checked against the column edges whenever either changes.
+must be checked against the column edges whenever either changes. The
+south margin pair crosses the lower edge of both columns, which stand one
+row up, and without the blockage under them the same pieces of Metal4
+strap were left there, 0.04 um beside the SRAM straps at x 5535, 5595,
+5835 and 5895 um.
 
 Static IR drop
 --------------
@@ -139,9 +157,9 @@ The static drop of 3% is shared out as 2.0% in the partition and 1.0% in the
 top. The chip's grid joins the TopMetal2 straps where they leave the strip,
 so the top's drop is taken with every strap fed at its two ends, at the west
 and east edges of the die. Feeding the straps over their whole length would
-assume a supply all along the strip and under-state the drop. Each
-partition is counted at 62.7 mW, the power of its own layout run, and the
-top's own logic adds 24 mW.
+assume a supply all along the strip and under-state the drop. The south
+margin pair is fed the same way. Each partition is counted at 62.0 mW, the
+power of its own layout run, and the top's own logic adds 24 mW.
 
 .. table:: Static drop in the top (estimate)
 
@@ -149,7 +167,8 @@ top's own logic adds 24 mW.
    TopMetal2 pairs                   VDD        VSS
    ================================  =========  =========
    every 120 um                      1.58%      1.64%
-   every 60 um                       0.95%      0.97%
+   every 60 um                       0.94%      0.95%
+   south margin pair, margin rows    0.27%      0.17%
    ================================  =========  =========
 
 The worst point is at ``u_feedline_2``, in the middle of the strip, where the
@@ -178,8 +197,8 @@ east end and has a small tree of its own.
    ==========  ===================  ==========================
 
 The spread of latency at the clk sinks is the partitions' insertion delay,
-which the tree balances. Sign-off reads a skew of 107 ps among the top's own
-registers and a clock slew of at most 55 ps.
+which the tree balances. Sign-off reads a skew of 86 ps among the top's own
+registers and a clock slew of at most 66 ps.
 
 Antenna diodes
 --------------
@@ -187,25 +206,30 @@ Antenna diodes
 The partition's abstract carries no antenna figures, so the router cannot see
 the gates behind the partition's inputs. Before global routing, an
 ``sg13g2_antennanp`` is placed beside every partition input that a top cell
-drives and beside every top gate that a partition output drives. Nets that
-run from pin to pin (the IQ inputs and the scan hops) get none, because a
-partition drives them or they are a few microns long. The IQ nets are also
-kept from timing repair, because a buffer on them could only stand far away.
+drives and beside every top gate that a partition output drives. The scan
+hops and the nets from the IQ buffers get none, because a partition drives
+them or they are a few microns long. The layout holds 456 such diodes.
 
 The antenna rule at the partition boundary is checked on the top's GDS with
 a stricter copy of the kit's antenna deck, in which a diode counts only from
-the metal layer that joins it to the gate. It finds no violation. The
-highest cumulative metal ratio is 199.96 against the limit of 200, and the
-highest at a gate within 15 um of a partition edge is 170.9.
+the metal layer that joins it to the gate. On the layout before the IQ
+buffers it found no violation. The highest cumulative metal ratio was 199.96
+against the limit of 200, and the highest at a gate within 15 um of a
+partition edge was 170.9.
 
 Port buffers
 ------------
 
-Every port but the IQ inputs gets a buffer beside its pin after the
-timing-driven placement. The IQ nets run from pin to pin across the south
-margin, which has no rows, so they keep no buffer, and sign-off's check for
-a buffer at each port fails on these 272 ports. A buffer for them needs
-rows in the south margin and a grid that reaches them.
+Every port gets a buffer beside its pin after the timing-driven placement.
+The IQ inputs get an ``sg13g2_buf_2`` each, inserted right above the pin and
+legalized into the rows of the south margin. Global placement is kept out of
+the margin by a soft blockage, so the rows hold these 272 buffers and fill
+only. In the layout every IQ buffer stands within 9.8 um of its pin, and
+its output crosses the rest of the margin to the partition pin.
+
+The IQ nets on both sides of the buffers are kept from timing repair,
+because a repair buffer on them could only stand far away in the east end.
+The buffer adds 0.11 ns at the slow corner and 0.05 ns at the fast corner.
 
 Timing repair
 -------------
@@ -263,7 +287,9 @@ The IQ path has no top register. The partition's IQ budget is the top's
 2.6 ns plus the top's port buffer and the short wire across the south margin
 (0.3 ns) and the clock imbalance (0.1 ns), which gives 3.0 ns. The partition
 then has 3.25 ns from the pin to its input register, and the top's 2.6 ns
-stays valid as long as the partition meets its own budget.
+stays valid as long as the partition meets its own budget. On the
+routed top, the worst IQ path into a partition has 1.81 ns of setup slack at
+the slow corner and 0.18 ns of hold slack at the fast corner.
 
 The scan ports of the top follow from the partition's. Chains 0 to 39 enter
 and leave ``u_feedline_3`` at its east edge, across the 429 um of the east
@@ -299,8 +325,8 @@ The top's pins are placed by script from the netlist.
    ===========  ====================================================  ========
    edge         pins, in order                                        layer
    ===========  ====================================================  ========
-   south        iq\_ of each lane, each directly under the partition  Metal4
-                pin that it drives
+   south        iq\_ of each lane, each under the partition pin that  Metal4
+                its buffer drives, or up to 1.92 um beside it
    north        mod_valid, mod_half, retune_ready, retune_valid,      Metal4
                 retune_data[39:0], west to east over the east end
    east         pkt_ready, pkt_valid, pkt_sof, pkt_data[63:0], south  Metal3
@@ -332,15 +358,19 @@ Layout figures
    item                                  result
    ====================================  ==================================
    router violations                     0
-   setup slack, func, slow corner        +0.165 ns
-   hold slack, fast corner               +0.047 ns
-   setup slack, shift, slow corner       +2.994 ns
-   clock skew, top registers             107 ps
-   static IR drop (estimate)             0.95% VDD, 0.97% VSS (limit 1.0%)
-   antenna ratio, stricter deck          199.96 (limit 200), no violation
-   ports without a buffer                272, the IQ inputs
-   DRC, well and buried layer rules      no marker, the other rules not
-                                         yet run to the end
-   LVS                                   11 of 12 items, the partition's
-                                         inside waits for its own run
+   setup slack, func, slow corner        +0.079 ns
+   hold slack, fast corner               +0.051 ns
+   setup slack, shift, slow corner       +2.656 ns
+   IQ paths, setup and hold              +1.81 ns slow, +0.18 ns fast
+   clock skew, top registers             86 ps
+   static IR drop (estimate)             0.94% VDD, 0.95% VSS (limit 1.0%)
+   ports without a buffer                none
+   antenna ratio, stricter deck          199.96 (limit 200), no violation,
+                                         before the IQ buffers
+   DRC, well and buried layer rules      no marker before the IQ buffers,
+                                         the other rules not yet run to
+                                         the end
+   LVS                                   11 of 12 items before the IQ
+                                         buffers, the partition's inside
+                                         waits for its own run
    ====================================  ==================================

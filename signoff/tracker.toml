@@ -29,6 +29,8 @@ lib = { slow = "build/feedline/views/feedline_slow.lib", typical = "build/feedli
 # the power of its own whole sign-off run.
 [power]
 sources.VDD = [
+  ["TopMetal2", 1.0, 8.92], ["TopMetal2", 5915.0, 8.92],
+  ["TopMetal2", 1.0, 8.92], ["TopMetal2", 5915.0, 8.92],
   ["TopMetal2", 1.0, 69.66], ["TopMetal2", 5915.0, 69.66],
   ["TopMetal2", 1.0, 129.66], ["TopMetal2", 5915.0, 129.66],
   ["TopMetal2", 1.0, 189.66], ["TopMetal2", 5915.0, 189.66],
@@ -50,6 +52,8 @@ sources.VDD = [
   ["TopMetal2", 1.0, 1149.66], ["TopMetal2", 5915.0, 1149.66],
 ]
 sources.VSS = [
+  ["TopMetal2", 1.0, 2.42], ["TopMetal2", 5915.0, 2.42],
+  ["TopMetal2", 1.0, 2.42], ["TopMetal2", 5915.0, 2.42],
   ["TopMetal2", 1.0, 54.66], ["TopMetal2", 5915.0, 54.66],
   ["TopMetal2", 1.0, 114.66], ["TopMetal2", 5915.0, 114.66],
   ["TopMetal2", 1.0, 174.66], ["TopMetal2", 5915.0, 174.66],

@@ -22,8 +22,8 @@ foreach pin [get_pins -quiet u_feedline_*/clk] {
 close $report
 report_clock_latency -include_internal_latency >> $report_dir/4_cts_latency.txt
 
-# The IQ nets run from pin to pin across the south margin, which has no
-# rows, so a repair buffer on them would stand far away.
+# The IQ nets stay as placed, because a repair buffer on them could only
+# stand far away in the east end.
 set_dont_touch [get_nets iq_*]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

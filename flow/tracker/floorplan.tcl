@@ -124,12 +124,24 @@ puts [format "floorplan: frame buffer channel %.2f um" $sram_channel]
 # channels keep no rows and carry no logic.
 cut_rows -halo_width_x [expr {$::env(PLAIN_CHANNEL) / 2.0}] -halo_width_y $::env(MACRO_HALO)
 
-# The south margin keeps no rows either. The IQ pins feed the partitions
-# with no logic between them, and rows four deep there cannot be reached
-# by the grid.
+# south margin rows
+# The IQ port buffers stand in the south margin right above their pins, on
+# rows under each partition only. The top row is left out to keep the macro
+# halo.
+set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   if {[ord::dbu_to_microns [[$row getBBox] yMax]] <= $south_margin + 1e-3} {
     odb::dbRow_destroy $row
+  }
+}
+set margin_rows [expr {int(($south_margin - $::env(MACRO_HALO)) / $row_height)}]
+set site_width [$site getWidth]
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  for {set index 0} {$index < $margin_rows} {incr index} {
+    odb::dbRow_create $block "margin_${name}_$index" $site [$box xMin] \
+      [ord::microns_to_dbu [expr {$index * $row_height}]] [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL \
+      [expr {[$box dx] / $site_width}] $site_width
   }
 }
 
@@ -139,6 +151,12 @@ foreach row [$block getRows] {
 set um [ord::microns_to_dbu 1]
 set blockage [odb::dbBlockage_create $block 0 [expr {round(($south_margin + $partition_height) * $um)}] \
   [expr {round($east_end_x * $um)}] [expr {round($die_height * $um)}]]
+$blockage setSoft
+
+# Global placement is kept out of the south margin as well, so its rows hold
+# only the IQ buffers that are legalized into them.
+set blockage [odb::dbBlockage_create $block 0 0 [expr {round($east_end_x * $um)}] \
+  [expr {round($south_margin * $um)}]]
 $blockage setSoft
 
 # utilization of the top's own rows

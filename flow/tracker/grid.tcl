@@ -25,14 +25,22 @@ set pitch $::env(TM2_STRAP_PITCH)
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TM2_STRAP_WIDTH) \
   -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch \
   -offset [expr {$bus_pair - floor($bus_pair / $pitch) * $pitch}]
+# A pair of its own feeds the IQ buffers' rows in the south margin. It is
+# centered on those rows, so that both straps cross their Metal4 straps in
+# full, and its straps stay at most 5 um wide, so TM2.bR does not apply.
+set margin_pair [expr {2 * $::env(MARGIN_STRAP_WIDTH) + $::env(MARGIN_STRAP_SPACING)}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $::env(MARGIN_STRAP_WIDTH) \
+  -spacing $::env(MARGIN_STRAP_SPACING) -pitch $die_height -number_of_straps 1 \
+  -offset [expr {($margin_rows * $row_height - $margin_pair + $::env(MARGIN_STRAP_WIDTH)) / 2.0}]
 add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # gaps in the frame buffer columns
-# Metal4 is blocked between the SRAMs of a column, where no rows stand. A
-# piece of a top strap left there under a TopMetal2 strap got a via stack
-# 0.04 um off that of an SRAM TopMetal1 strap, and the cuts collided.
+# Metal4 is blocked between the SRAMs of a column and under its lowest
+# SRAM, where no rows stand. A piece of a top strap left there under a
+# TopMetal2 strap got a via stack 0.04 um off that of an SRAM TopMetal1
+# strap, and the cuts collided.
 set metal4 [[$db getTech] findLayer Metal4]
 set columns {}
 foreach name $srams {
@@ -42,6 +50,7 @@ foreach name $srams {
 dict for {span boxes} $columns {
   lassign $span x_min x_max
   set boxes [lsort -integer -index 0 $boxes]
+  odb::dbObstruction_create $block $metal4 $x_min 0 $x_max [lindex $boxes 0 0]
   foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
     odb::dbObstruction_create $block $metal4 $x_min [lindex $lower 1] $x_max [lindex $upper 0]
   }
@@ -62,3 +71,52 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen -failed_via_report $::report_dir/2_floorplan_vias.rpt
+
+# IQ pins off the margin straps
+# The Metal4 straps of the margin rows cross the band of IQ pins. A pin
+# that a strap would touch moves to the nearest clear track, and the wire
+# from its buffer to the partition takes the jog.
+set clearance [ord::microns_to_dbu 0.5]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal4"
+          && [$box yMin] < [ord::microns_to_dbu $south_margin]} {
+        lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      }
+    }
+  }
+}
+
+proc clear_of_straps {x_min x_max} {
+  foreach strap $::straps {
+    if {$x_max > [lindex $strap 0] && $x_min < [lindex $strap 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set track [ord::microns_to_dbu 0.48]
+set moved 0
+foreach name [ports_like {iq_*}] {
+  set box [[$block findBTerm $name] getBBox]
+  if {[clear_of_straps [$box xMin] [$box xMax]]} {
+    continue
+  }
+  set x ""
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set shift [expr {$step * $track}]
+    if {[clear_of_straps [expr {[$box xMin] + $shift}] [expr {[$box xMax] + $shift}]]} {
+      set x [ord::dbu_to_microns [expr {[$box xCenter] + $shift}]]
+      break
+    }
+  }
+  if {$x eq ""} {
+    error "pins: no clear track near $name"
+  }
+  place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list $x 0] -force_to_die_boundary
+  incr moved
+}
+puts "pins: $moved IQ pins moved off the margin straps"

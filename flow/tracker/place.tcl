@@ -107,16 +107,51 @@ if {$chain != $last_chain + 1} {
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
-# A buffer at every port but the IQ samples, which run from pin to pin
-# across the south margin, where no row could hold one.
+# port buffers
+# The IQ ports are left to the next step, which puts their buffers in the
+# south margin.
 set_dont_touch [get_nets iq_*]
 buffer_ports -inputs -outputs
+unset_dont_touch [get_nets iq_*]
+
+# IQ buffers right above their pins
+set iq_buffer_cell sg13g2_buf_2
+set half_width [expr {[ord::dbu_to_microns [[$db findMaster $iq_buffer_cell] getWidth]] / 2.0}]
+foreach bterm [$block getBTerms] {
+  if {![string match iq_* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {[ord::dbu_to_microns [$box xCenter]] - $half_width}]
+  insert_buffer -buffer_cell $iq_buffer_cell -net [[$bterm getNet] getName] -location [list $x 0.0] \
+    -buffer_name iq_buffer -net_name iq_buffered
+}
+
+# Repair must leave the IQ nets on both sides of the buffers alone, because
+# a repair buffer on them could only stand far away in the east end.
+set_dont_touch [get_nets iq_*]
+set_dont_touch [get_cells iq_buffer*]
 
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -case_ports
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# distance of the IQ buffers from their pins
+set farthest 0
+set buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match iq_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set distance [expr {abs([[$iterm getBBox] xCenter] - [[$bterm getBBox] xCenter]) + [[$iterm getBBox] yCenter]}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr buffers
+  }
+}
+puts [format "iq: %d port buffers, the farthest %.2f um from its pin" $buffers [ord::dbu_to_microns $farthest]]
 
 # bus channel track check
 # Every net that crosses the east edge of a partition above its north edge

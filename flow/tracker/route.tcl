@@ -10,8 +10,9 @@ set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 # The partition's abstract carries no antenna figures, so the router cannot
 # see the gates behind its inputs or the long wires from its outputs. A
 # diode stands beside each input that a top cell drives and beside each
-# top gate that a partition output drives. Nets from pin to pin are left
-# out, because a partition drives them or they are a few microns long.
+# top gate that a partition output drives. The scan hops and the IQ
+# buffers' nets are left out, because a partition drives them or they are a
+# few microns long.
 proc add_diode {net x y} {
   set name "antenna_diode_$::diodes"
   set diode [odb::dbInst_create $::block $::diode_master $name]
@@ -34,6 +35,9 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       foreach term [$net getITerms] {
         if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] ne $::env(PARTITION)} {
+          if {[[[$term getInst] getBBox] yMax] <= [[$inst getBBox] yMin]} {
+            break
+          }
           set box [$iterm getBBox]
           add_diode $net [$box xMin] [$box yMax]
           break
@@ -59,8 +63,8 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $report_dir/5_route_congestion.rpt
 
-# The IQ nets run from pin to pin across the south margin, which has no
-# rows, so a repair buffer on them would stand far away.
+# The IQ nets stay as placed, because a repair buffer on them could only
+# stand far away in the east end.
 set_dont_touch [get_nets iq_*]
 estimate_parasitics -global_routing
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
