@@ -23,8 +23,9 @@ SCAN_CHAINS_tracker := 46
 SCAN_LIMIT_feedline := 70
 SCAN_LIMIT_tracker := 600
 PARTITION_VIEWS := $(addprefix build/feedline/views/feedline,.lef .gds _slow.lib _typ.lib _fast.lib)
-LEFS_feedline := $(KIT_TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
-LEFS_tracker := $(LEFS_feedline) build/feedline/views/feedline.lef
+# layouts are read with the flow's technology LEF, whose via rules they use
+LEFS_feedline = $(FLOW_TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+LEFS_tracker = $(LEFS_feedline) build/feedline/views/feedline.lef
 LIBS_feedline := $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 LIBS_tracker := $(LIBS_feedline) build/feedline/views/feedline_slow.lib
 
@@ -167,14 +168,25 @@ count-banned:
 # flow gate on the newest placed or routed layout
 GATE_STAGE_feedline = $(if $(wildcard build/feedline/5_route.def),route,place)
 GATE_STAGE_tracker = $(if $(wildcard build/tracker/5_route.def),route,place)
+GATE_DEF = $(call newest,$1,6_finish.def 5_route.def 3_place.def)
+GATE_REPORT = $(call newest,$1,reports/5_route.txt reports/3_place.txt)
 flow-gate-%:
 	mkdir -p $(CHECKS_OUT)/gate
 	LEVEL=$* LEFS="$(LEFS_$*)" LIBS="$(LIBS_$*)" SDC=constraints/$*_func.sdc PENDING=signoff/pending \
-	  STAGE=$(GATE_STAGE_$*) DEF=build/$*/$(if $(filter route,$(GATE_STAGE_$*)),5_route,3_place).def \
-	  ROUTER_REPORT=build/$*/5_route_drc.rpt \
+	  STAGE=$(GATE_STAGE_$*) DEF=$(call GATE_DEF,$*) TIMING_REPORT=$(call GATE_REPORT,$*) \
+	  ROUTER_REPORT=build/$*/reports/5_route_drc.rpt \
 	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/$*.log 2>&1; \
 	  status=$$?; grep -E '^(pass|open|FAIL)|not found' $(CHECKS_OUT)/gate/$*.log; \
 	  ! grep -q 'not found' $(CHECKS_OUT)/gate/$*.log && [ $$status -eq 0 ]
+
+# the gate is seen to fail on a timing report with negative setup slack
+flow-gate-refuses-negative-slack:
+	mkdir -p $(CHECKS_OUT)/gate
+	! LEVEL=feedline LEFS="$(LEFS_feedline)" LIBS="$(LIBS_feedline)" SDC=constraints/feedline_func.sdc PENDING=signoff/pending \
+	  STAGE=$(GATE_STAGE_feedline) DEF=$(call GATE_DEF,feedline) TIMING_REPORT=tests/cases/flow_gate_negative_slack.txt \
+	  ROUTER_REPORT=build/feedline/reports/5_route_drc.rpt \
+	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/negative.log 2>&1
+	grep '^FAIL setup slack -0.250 ns' $(CHECKS_OUT)/gate/negative.log
 
 # CI
 MUTANTS ?= 1
@@ -213,6 +225,7 @@ ci:
 	$(STEP) flow $(MAKE) -f $(SELF) ci-flow
 	$(STEP) flow-gate-feedline $(MAKE) -f $(SELF) flow-gate-feedline
 	$(STEP) flow-gate-tracker $(MAKE) -f $(SELF) flow-gate-tracker
+	$(STEP) flow-gate-refuses-negative-slack $(MAKE) -f $(SELF) flow-gate-refuses-negative-slack
 	$(STEP) early-feedline signoff run signoff/feedline.toml --early build/feedline/3_place.def --out $(CI_OUT)/early-feedline
 	$(STEP) early-tracker signoff run signoff/tracker.toml --early build/tracker/3_place.def --out $(CI_OUT)/early-tracker
 	$(STEP) floorplan-feedline $(MAKE) -f $(SELF) check-floorplan-feedline
@@ -264,5 +277,5 @@ layout-checks:
 	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	scripts/ci_tally $(LAYOUT_OUT)
 
-.PHONY: layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
+.PHONY: flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
   reset-xcheck-refuses-unreset kit-update kit-update-refuses-bad-copy count-banned

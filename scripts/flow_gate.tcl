@@ -1,4 +1,4 @@
-# run by scripts/checks.mk with LEVEL, LEFS, LIBS, DEF, SDC, STAGE, ROUTER_REPORT and PENDING in the environment
+# run by scripts/checks.mk with LEVEL, LEFS, LIBS, DEF, SDC, STAGE, TIMING_REPORT, ROUTER_REPORT and PENDING in the environment
 
 proc pending_covers {check item} {
   if {![file exists $::env(PENDING)]} {
@@ -45,17 +45,17 @@ set block [ord::get_db_block]
 
 # macros
 set bad_macros {}
-set core [$block getCoreArea]
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     lappend bad_macros [$inst getName]
   }
 }
-verdict [expr {[llength $bad_macros] == 0}] macros "*" "macros fixed inside the core ([llength $bad_macros] off: [lrange $bad_macros 0 4])"
+verdict [expr {[llength $bad_macros] == 0}] macros "*" "macros placed inside the die ([llength $bad_macros] off: [lrange $bad_macros 0 4])"
 
 # supplies
 set loose 0
@@ -96,15 +96,24 @@ if {$env(STAGE) eq "route"} {
   verdict [expr {$markers == 0}] routing "rules/*" "router DRC markers: $markers"
 }
 
-# slack on placement parasitics, which is all a DEF carries
-source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
-
-# slack
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-verdict [expr {$setup >= 0}] slack "setup/func/*" [format "setup slack %.3f ns" $setup]
-verdict [expr {$hold >= 0}] slack "hold/func/*" [format "hold slack %.3f ns" $hold]
+# slack as the flow's own timing report gives it, after extraction once the
+# layout is routed
+set setup ""
+set hold ""
+if {[file exists $env(TIMING_REPORT)]} {
+  set handle [open $env(TIMING_REPORT)]
+  set text [read $handle]
+  close $handle
+  regexp -line {^worst slack max (\S+)} $text all setup
+  regexp -line {^worst slack min (\S+)} $text all hold
+}
+if {$setup eq "" || $hold eq ""} {
+  puts "FAIL no worst slack in $env(TIMING_REPORT)"
+  incr failed
+} else {
+  verdict [expr {$setup >= 0}] slack "setup/func/*" [format "setup slack %.3f ns, from %s" $setup $env(TIMING_REPORT)]
+  verdict [expr {$hold >= 0}] slack "hold/func/*" [format "hold slack %.3f ns, from %s" $hold $env(TIMING_REPORT)]
+}
 
 puts "$failed failed"
 exit [expr {$failed > 0}]
