@@ -13,3 +13,18 @@ feedline,setup_slack_ns,0.430842
 feedline,synth_cells,25449
 feedline,timed_endpoints,28982
 feedline,wire_length_um,1.81038e+06
+tracker,bench_retune_latency_cycles,18
+tracker,bench_tone_refresh_khz,302.8
+tracker,cell_area_um2,237688
+tracker,core_area_um2,6.97709e+06
+tracker,die_area_um2,6.99863e+06
+tracker,excepted_endpoints,348
+tracker,exceptions,16
+tracker,hold_slack_ns,0.051035
+tracker,max_delays_ns,6
+tracker,period_ns,6.451
+tracker,power_mw,272.32
+tracker,setup_slack_ns,0.078775
+tracker,synth_cells,9317
+tracker,timed_endpoints,13774
+tracker,wire_length_um,1.30977e+06
