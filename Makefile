@@ -51,12 +51,21 @@ KIT_FILES = $(FLOW_TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LI
 COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl flow/common/tree.tcl
 
 
-.PHONY: all synth floorplan place cts route finish views clean-level FORCE
+.PHONY: signoff all synth floorplan place cts route finish views clean-level FORCE
 FORCE:
 
 all:
 	$(MAKE) LEVEL=feedline finish views
 	$(MAKE) LEVEL=tracker finish views
+
+# every level from its sources to GDS, then the sign-off command at every
+# level, partition first, and the project's own checks on the layouts
+signoff:
+	$(MAKE) LEVEL=feedline finish views
+	$(MAKE) LEVEL=tracker finish views
+	signoff run signoff/feedline.toml
+	signoff run signoff/tracker.toml
+	$(MAKE) layout-checks
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
