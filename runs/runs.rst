@@ -81,6 +81,16 @@ initialize_floorplan counts it.
      - 0
      - 5,916 x 1,183 µm
      - `top-3`_
+   * - top-4
+     - tracker, 33c4779, partition views of fl-3
+     - finished, views, whole sign-off: SIGNOFF PASS
+     - +0.079 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 5,916 x 1,183 µm
+     - `top-4`_
 
 fl-1
 ----
@@ -211,3 +221,49 @@ Still open after this run: the 272 IQ ports have no buffer, since the south
 margin has no rows, and the top's DRC did not finish in the time given to it.
 The stricter antenna deck of the closing notes found no marker on the top's
 GDS; the highest ratio is 199.96 against the limit of 200.
+
+top-4
+-----
+
+Sign-off's electrical check wanted a buffer at each of the 272 IQ ports,
+which ran pin to pin across the south margin into the partitions. The margin
+now holds three rows under each partition, fed by a TopMetal2 pair of its own
+(4 µm straps, so TM2.bR does not apply) that runs the whole strip and is fed at
+both ends like the other straps. One buffer per port sits at most 9.75 µm
+above its pin, and the IQ nets stay out of timing repair. The worst IQ path
+into a partition keeps +1.81 ns of setup and +0.178 ns of hold.
+
+The whole sign-off run then passed every check, with the partition's whole run
+of fl-3 on the same GDS and RTL (``build/signoff/tracker``)::
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... setup_slack_ns=0.078775 hold_slack_ns=0.051035 ir_drop_pct=0.9536 power_mw=272.3
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-3
+     - top-4
+   * - ports without a buffer
+     - 272
+     - 0
+   * - setup, func, slow corner
+     - +0.165 ns
+     - +0.079 ns
+   * - hold, fast corner
+     - +0.047 ns
+     - +0.051 ns
+   * - static drop, VDD and VSS
+     - 0.95%, 0.97%
+     - 0.94%, 0.95%
+
+The DRC of this run used the kit's main rules only (``[decks] extra_rules =
+false``), since the top holds over 10,000 cells and a release run leaves the
+extra rules out too. The worst setup path moved to ``u_feedline_1/fb_shift[9]``
+into the frame buffer, a bus-channel path, which leaves a thin margin for the
+kit update's 12% of added wire capacitance.
