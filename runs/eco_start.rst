@@ -89,3 +89,50 @@ The drive-1 AND-OR-invert and OR-AND-invert cells make up over 99% of the
 partition's banned instances, so the ECO is mostly a remapping of
 logic rather than a resizing of buffers. Every one of these instances
 must be gone from both databases before the ECO can sign off.
+
+Signed-off databases
+--------------------
+
+The databases that later passed their whole sign-off runs (fl-3 and top-4,
+commit 33c4779) count 7,658 banned instances in the partition and 2,881 of the
+top's own, 33,513 with the four partition copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - feedline
+     - tracker own
+     - tracker with four partitions
+   * - sg13g2_a21oi_1
+     - 1,314
+     - 118
+     - 5,374
+   * - sg13g2_a221oi_1
+     - 193
+     - 88
+     - 860
+   * - sg13g2_a22oi_1
+     - 2,705
+     - 2,043
+     - 12,863
+   * - sg13g2_buf_16
+     - 36
+     - 6
+     - 150
+   * - sg13g2_inv_16
+     - 6
+     - 9
+     - 33
+   * - sg13g2_mux4_1
+     - 3
+     - 0
+     - 12
+   * - sg13g2_o21ai_1
+     - 3,401
+     - 617
+     - 14,221
+   * - all seven
+     - 7,658
+     - 2,881
+     - 33,513
