@@ -40,6 +40,7 @@ include flow/$(LEVEL)/config.mk
 include tools/tools.mk
 -include tools/sim.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 export LEVEL THREADS PLATFORM_DIR MACRO_DIR BUILD_DIR REPORT_DIR DESIGN_NAME
 export TECH_LEF SC_LEF MACRO_LEFS MACROS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES

@@ -1,0 +1,73 @@
+# kit-update ECO on each level's routed database, partition first
+
+ECO_DIR = build/$(LEVEL)_eco
+ECO_KIT_DIR = $(KIT_ECO_DIR)/ihp-sg13g2
+ECO_TECH_LEF = $(ECO_KIT_DIR)/lef/sg13g2_tech.lef
+ECO_RCX_RULES = $(ECO_KIT_DIR)/IHP_rcx_patterns.rules
+ECO_CAP_SCALE = $(shell sed -n 's/^FACTOR = //p' scripts/kit_update.py)
+ECO_TARGETS = eco eco-views eco-count-banned eco-equivalence $(ECO_DIR)/6_finish.odb $(ECO_DIR)/6_finish.gds
+
+# The top is rebuilt on the ECO partition's views.
+$(ECO_TARGETS): PARTITION_DIR = build/$(PARTITION)_eco/views
+ECO_PARTITION_VIEWS = $(if $(PARTITION),$(addprefix build/$(PARTITION)_eco/views/$(PARTITION),.lef .gds _slow.lib _fast.lib _typ.lib))
+
+ANTENNA_CELL ?= sg13g2_antennanp
+ECO_REPAIR_ROUNDS = 4
+ECO_DONT_TOUCH_tracker = iq_*
+
+ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports TECH_LEF=$(ECO_TECH_LEF) RCX_RULES=$(ECO_RCX_RULES) \
+  SET_RC_TCL=$(SET_RC_TCL) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+  TYP_LIB_FILES="$(TYP_LIB_FILES)" RC_SCALE_SLOW=$(RC_SCALE_slow) RC_SCALE_FAST=$(RC_SCALE_fast)
+
+.PHONY: eco eco-views eco-count-banned eco-equivalence
+
+eco: $(ECO_DIR)/6_finish.gds eco-views eco-count-banned
+
+$(ECO_TECH_LEF) $(ECO_RCX_RULES) $(BANNED_LIST) &:
+	python3 scripts/kit_update.py write --out $(KIT_ECO_DIR)
+	python3 scripts/kit_update.py check --out $(KIT_ECO_DIR)
+
+# The frozen database is copied, never written, and never rebuilt from here.
+# Its DEF is read again on the updated technology LEF, because the database
+# holds the old one.
+$(ECO_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.def eco/eco.tcl $(COMMON_SCRIPTS) $(ECO_PARTITION_VIEWS) \
+  | $(ECO_TECH_LEF) $(ECO_RCX_RULES) $(BANNED_LIST)
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	cp $(BUILD_DIR)/6_finish.odb $(ECO_DIR)/start.odb
+	cp $(BUILD_DIR)/6_finish.def $(ECO_DIR)/start.def
+	cp $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc $(ECO_DIR)/
+	rm -rf $(ECO_DIR)/1_synth_stages
+	if [ -d $(BUILD_DIR)/1_synth_stages ]; then cp -r $(BUILD_DIR)/1_synth_stages $(ECO_DIR)/; fi
+	$(ECO_ENV) STAGE=6_finish BANNED_LIST=$(BANNED_LIST) ECO_CAP_SCALE=$(ECO_CAP_SCALE) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ANTENNA_CELL=$(ANTENNA_CELL) \
+	  $(if $(ECO_DONT_TOUCH_$(LEVEL)),ECO_DONT_TOUCH_NETS="$(ECO_DONT_TOUCH_$(LEVEL))") \
+	  $(PNR_EXE) -exit eco/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_finish.log
+
+# KLayout takes relative LEF paths from the DEF's folder and drops the vias
+# and wires that it cannot resolve, so every path is made absolute.
+$(ECO_DIR)/6_finish.gds: $(ECO_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_GDS) $(GDS_LAYER_MAP)
+	$(KLAYOUT_EXE) -b -r flow/common/merge_gds.py -rd def_file=$(ECO_DIR)/6_finish.def -rd out_file=$@ \
+	  -rd top_name=$(DESIGN_NAME) -rd map_file=$(GDS_LAYER_MAP) -rd lef_files="$(abspath $(ECO_TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
+	  -rd gds_files="$(abspath $(SC_GDS) $(MACRO_GDS))" 2>&1 | tee $(ECO_DIR)/logs/6_finish_gds.log
+
+# hand-off views, one timing view per corner and session
+eco-views: $(ECO_DIR)/6_finish.gds
+	mkdir -p $(ECO_DIR)/views
+	$(ECO_ENV) $(PNR_EXE) -exit flow/common/views_abstract.tcl 2>&1 | tee $(ECO_DIR)/logs/views_abstract.log
+	for corner in $(CORNERS); do \
+	  case $$corner in slow) scale=$(RC_SCALE_slow);; typ) scale=$(RC_SCALE_typ);; fast) scale=$(RC_SCALE_fast);; esac; \
+	  $(ECO_ENV) CORNER=$$corner RC_SCALE=$$scale $(PNR_EXE) -exit flow/common/views_timing.tcl \
+	    > $(ECO_DIR)/logs/views_timing$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(ECO_DIR)/6_finish.gds $(ECO_DIR)/views/$(DESIGN_NAME).gds
+	$(if $(PIN_ORDER),cp $(PIN_ORDER) $(ECO_DIR)/views/$(DESIGN_NAME)_pin_order.txt)
+
+# No banned instance may remain, at the top counting the four partition copies.
+eco-count-banned:
+	DATABASE=$(ECO_DIR)/6_finish.odb BANNED_LIST=$(BANNED_LIST) COUNTS_OUT=$(ECO_DIR)/reports/banned.txt \
+	  $(if $(PARTITION),PARTITION_MASTER=$(PARTITION) PARTITION_COUNTS=build/$(PARTITION)_eco/reports/banned.txt) \
+	  $(DATABASE_SCRIPT) scripts/count_banned.tcl > $(ECO_DIR)/logs/banned.log 2>&1 || { cat $(ECO_DIR)/logs/banned.log; exit 1; }
+	sed -n '/^banned instances/,$$p' $(ECO_DIR)/logs/banned.log
+	grep -qx 'BANNED $(DESIGN_NAME) 0' $(ECO_DIR)/logs/banned.log
+
+eco-equivalence:
+	$(MAKE) -f $(SELF) LEVEL=$(LEVEL) equivalence-$(LEVEL) LAST_NETLIST_$(LEVEL)=$(ECO_DIR)/6_finish.v CHECKS_OUT=$(ECO_DIR)/checks
