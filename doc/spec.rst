@@ -82,6 +82,12 @@ compare. The fields are carried in the pipeline until then (see `Latency`_). A w
 no read-after-write hazard. Lane 1 runs one cycle behind lane 0, so the two
 lanes never present the normalizer with requests in the same cycle.
 
+The channelizer must keep the frame cadence. If a frame sync comes out of
+step, the lane takes its tone count from it and ignores the next eight sample
+slots, so that no SRAM write still in flight meets a read of the new count.
+The tones of those slots then miss a sample in their current period, and
+their results are not defined until their next whole period.
+
 Lane SRAM words
 ~~~~~~~~~~~~~~~
 
