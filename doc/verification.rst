@@ -263,7 +263,8 @@ The mutants that survive are listed below.
    * - KM bit 2 ignored in the test for K zero
      - KM is 0 or 128 to 511, so no value differs from zero only in bit 2.
    * - Sync out of step at tone 2 taken as aligned
-     - What a lane does with a frame sync out of step is not specified.
+     - The specification leaves a tone's results undefined for the period in
+       which a sync comes out of step, so no bench checks the recovery.
    * - DF write hits tracked through the write-back pipeline
      - The bench cannot time a DF write to land within the few cycles after
        its tone's period-end slot, so the hit is only reached by chance.
@@ -285,4 +286,5 @@ over metastability is left to the sign-off command's clock-domain check.
 Timing and the SRAMs' own timing are outside the bench. The top builds its
 partitions with LANES = 2, so the register map at LANES = 1 is not simulated.
 LATENCY values above a few frames are covered by the epoch run alone. A frame
-sync out of step is not driven, because its outcome is not specified.
+sync out of step is not driven, since the specification leaves the results of
+that period undefined, so the lane's realignment is not tested.
