@@ -5,8 +5,10 @@ The plan was reviewed before any design work by readers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it by hand and ran nothing. Findings R1 to R16 come from that review and S1 to
 S5 from a second reading of the plan. S6 to S10 are faults found in later work
-and the changes to the plan that fixed them. Every fix below is part of the
-chapter Specification. Bench runs are named ``tracker_tb +test=NAME``.
+and the changes to the plan that fixed them. S11 to S16 come from a review of
+those changes by a reader who had no part in them and had only the
+requirements and the documents. Every fix below is part of the chapter
+Specification. Bench runs are named ``tracker_tb +test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,53 @@ chapter Specification. Bench runs are named ``tracker_tb +test=NAME``.
      - A request queue of two entries, an in-flight FIFO of eight tones and a
        sent map per lane.
      - tracking (common-mode shift at N = 8 within 4 frames)
+   * - S11
+     - A DF read waits up to two frames for its slot. ring_rst_n alone during
+       that wait let the host send a write, and the core answered the write
+       with the old read's data and never executed the write.
+     - serious
+     - The core finishes an access whose request level fell during it but
+       does not answer it, so the next request gets its own response.
+     - resets (ring_rst_n during a DF access, then a write and its readback)
+   * - S12
+     - The channel's track table counted 340 Metal3 and Metal5 tracks over
+       u_feedline_3, but the via stacks of the TopMetal2 pair over the channel
+       block about 47 of them, which puts 222 nets at 76% of the free tracks.
+     - minor
+     - Not fixed. Global routing of the channel has no overflow and detailed
+       routing no violation, so the layout holds. The track check should
+       subtract blocked tracks.
+     - top-4 (routing), track check (open)
+   * - S13
+     - When both lanes end a period on their last slot of a frame, lane 1's
+       request waits for lane 0's three beats and reaches the port after 20
+       cycles, the whole budget.
+     - minor
+     - The latency limit holds without contention, and the sibling lane's
+       request is contention. The worst case with it is stated in the
+       specification and is at the limit.
+     - latency (single tones only; the sibling case is not measured)
+   * - S14
+     - The record delay D_REC = 1 did not follow from the pipeline as the
+       documents state it. Recording one slot later would change the
+       acceptance epoch when a period starts within that slot's latency.
+     - minor
+     - The bench checks the RTL's stamp against its model of the rule. The
+       exact edge is not yet tested by a directed case.
+     - review (open)
+   * - S15
+     - A CLAMP write while a delta was outstanding made the accepted period
+       and a cancellation recompute the delta with the new clamp, so ACC and
+       the streamed value were off by the difference.
+     - minor
+     - A usage rule in the chapter Interface: CLAMP is written only while no
+       delta is outstanding.
+     - none (usage rule)
+   * - S16
+     - The documents stated the host port's ready after rst_n, the third
+       multiply's pipeline and the outline arithmetic in ways that disagreed
+       with each other.
+     - minor
+     - Corrected: 800 cycles after the release, a one-cycle 16 by 9 multiply,
+       5,910 µm for the estimated strip.
+     - documents

@@ -385,8 +385,8 @@ The host port is a valid/ready request channel and a valid/ready response
 channel, both on ring_clk. One request is outstanding at a time.
 ``ring_req_ready`` is low from the acceptance of a request until its response
 has been taken, while ``ring_rst_n`` is asserted and the crossing is not idle,
-and while the core is in reset or in its reset sweep. Every request gets one
-response. The response arrives a few ring_clk cycles after the request for a
+and while the core is in reset and for 800 clk cycles after ``rst_n`` is
+released (STATUS.core_ready low). Every request gets one response. The response arrives a few ring_clk cycles after the request for a
 register, and within 1,024 clk cycles more for a DF access, which waits for
 the tone's slot or for a free write cycle of the gradient SRAM.
 
@@ -525,7 +525,11 @@ Node 1 is ``u_feedline_0`` and node 4 is ``u_feedline_3``.
 
 THRESHOLD, CLAMP, AVG_SHIFT and K_FLOOR take effect from the next slot that
 reads them. Which value a period end in flight at the time of the write uses is
-free.
+free. The accepted period end of a retune and a cancellation both recompute the
+sent delta as clampd(ACC) with the CLAMP of that moment, so CLAMP must be
+written only while no delta is outstanding, for example with THRESHOLD at its
+maximum for two periods beforehand. Otherwise the tone's ACC and its streamed
+value are off by the difference of the two clamps.
 
 Ring messages
 ~~~~~~~~~~~~~
@@ -594,13 +598,15 @@ edges after the release.
        an error, or normally if it completed before the reset. It is never
        executed after the reset. Registers return to their reset values and
        the SRAMs are swept after the release.
-       After the sweep, the stream restarts at beat 0, the sequencer starts a
-       fresh schedule with a half-0 step, and ``ring_req_ready`` rises a few
+       After the sweep, the stream restarts at beat 0. 800 clk cycles after
+       the release the sequencer starts a fresh schedule with a half-0 step
+       and STATUS.core_ready rises, and ``ring_req_ready`` rises a few
        ring_clk cycles later.
    * - ring_rst_n alone
      - The host side is reset. ``ring_req_ready`` and ``ring_rsp_valid``
        fall, and a pending response is lost. The core side completes a request
-       it has taken, so a write in flight may or may not take effect.
+       it has taken, so a write in flight may or may not take effect, but it
+       does not answer it: the next request gets its own response.
        ``ring_req_ready`` rises at the earliest two ring_clk edges after
        ``ring_rst_n`` rises, once the crossing is idle. Tracking, the stream
        and every register are unaffected.

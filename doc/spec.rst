@@ -297,8 +297,9 @@ from the gradient word:
 The sign is negative because a resonance that moves up lowers the mean along
 the gradient. The dot product has 33 bits and is normalized before the third
 multiply, since no fixed 16-bit slice serves tones whose amplitudes differ by
-20 dB. Each multiply has three pipeline stages, because one 16 by 16 multiply
-does not fit the period at the slow corner.
+20 dB. The two 16 by 16 multiplies have three pipeline stages each, because one
+does not fit the period at the slow corner. The third multiply is 16 by 9 bits
+and takes one cycle, which the partition's sign-off timing confirms.
 
 Tracker
 ~~~~~~~
@@ -593,8 +594,10 @@ table follows lane 0, and lane 1 runs one cycle later.
 The link registers the three beats of the request on ``rt_`` at edges 13, 14
 and 15. The top's input register completes the request at edge 16, and the
 arbiter's output register raises ``retune_valid`` after edge 17 for lane 0 and
-after edge 18 for lane 1. That leaves two cycles of the budget in the worst
-case. Clock gates are enabled from the valid bits of the stages behind them, so
+after edge 18 for lane 1, two cycles inside the budget without contention.
+The other lane of the partition contends for the link when both lanes end a
+period in the same slot: lane 1's request then waits for lane 0's three beats
+and reaches the port after edge 20, at the limit. Clock gates are enabled from the valid bits of the stages behind them, so
 a tone that ends its period in the last slot of a frame still runs to the end.
 
 Memories and their timing
@@ -708,7 +711,7 @@ cell, 26,000 cells take 0.33 mm², so a partition core at 62% is 1.43 mm². The
 strip's height of 1,183 µm, less the 70 µm bus channel and the 15 µm south
 margin, leaves partitions 1,098 µm high and about 1,300 µm wide. Four cores,
 three 20 µm channels and an east end of about 650 µm for the top's logic and
-the four 256x32 macros come to about 5,870 µm, so the block is about 6.94 mm².
+the four 256x32 macros come to about 5,910 µm, so the block is about 6.99 mm².
 Every flop of the library
 has a reset and takes 49 µm², and a partition needs about 4,700 flops, so the
 average cell is nearer 16.6 µm². That gives a core of 1.60 mm², about 1,460 µm
