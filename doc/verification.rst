@@ -113,8 +113,10 @@ Runs
        together, at the minimum lengths. The assertion is stepped over each
        cycle of a host transfer across the crossing. An access is made in the
        first cycle after each reset ends, and tracking resumes with the right
-       sign.
-     - R6, R7, R14
+       sign. ``ring_rst_n`` alone at five points of a DF read's wait, each
+       followed by a write and its readback, and ``rst_n`` alone at 17 points
+       around the core's answer to a register read.
+     - R6, R7, R14, S11
      -
    * - modes
      - N changed in mid-run (to a new value, to the same value and to invalid

@@ -891,6 +891,9 @@ module tracker_tb;
     ring_expect(0, 0, 16);
   endtask
 
+  localparam int DF_TONE = 100;
+  localparam int ANSWER_WINDOW = 16;
+
   // reset injection beside a ring read, at a chosen cycle of it
   bit inject_core = 1'b0;
   int inject_delay = 0;
@@ -913,15 +916,21 @@ module tracker_tb;
     end
   end
 
-  task automatic interrupted_read(bit core_side, int delay, output bit answered, output bit error, output int value);
+  task automatic interrupted_read(bit core_side, int delay, int node, int offset,
+                                  output bit answered, output bit error, output int value);
     longint t_request;
     longint t_response;
     inject_core = core_side;
     inject_delay = delay;
     inject_done = 1'b0;
     -> inject_go;
-    ring_access(0, 1, 0, 0, value, error, answered, t_request, t_response, 200);
+    ring_access(0, node, offset, 0, value, error, answered, t_request, t_response, 200);
     wait (inject_done);
+  endtask
+
+  // the lanes count tones from the sync that the bench drives
+  task automatic wait_tone(int tone);
+    while (((edges + 1 - origin) / 2) % 256 != tone % 256) @(negedge clk);
   endtask
 
   task automatic after_reset_access(bit core_side);
@@ -950,6 +959,7 @@ module tracker_tb;
     int transfer;
     longint t_request;
     longint t_response;
+    int slot_wait;
     power_on();
     stepped.push_back(tone_address(0, 30));
     stepped.push_back(tone_address(3, 31));
@@ -988,15 +998,55 @@ module tracker_tb;
     transfer = int'(t_response - t_request) + 4;
     $display("NOTE ring read takes %0d clk cycles", transfer - 4);
     for (int delay = 0; delay <= transfer / 8 + 2; delay++) begin
-      interrupted_read(0, delay, answered, error, value);
+      interrupted_read(0, delay, 1, 0, answered, error, value);
       check("reset", !answered || (!error && value == 16'h0100), $sformatf("ring reset at %0d: answered %0b error %0b value 0x%0h", delay, answered, error, value));
       after_reset_access(0);
     end
     for (int delay = 0; delay <= transfer; delay++) begin
-      interrupted_read(1, delay, answered, error, value);
+      interrupted_read(1, delay, 1, 0, answered, error, value);
       check("reset", answered, $sformatf("core reset at %0d: request never answered", delay));
       check("reset", !answered || error || value == 16'h0100, $sformatf("core reset at %0d: read 0x%0h", delay, value));
       after_reset_access(1);
+    end
+    wait_started();
+
+    // ring reset while a DF read waits for its slot
+    wait_tone(DF_TONE + 1);
+    ring_access(0, 1, 12'h800 + DF_TONE, 0, value, error, answered, t_request, t_response);
+    check("reset", answered && !error && value == 16'h0100, $sformatf("DF read of tone %0d: error %0b value 0x%0h", DF_TONE, error, value));
+    slot_wait = int'(real'(t_response - t_request) * period_ns / (2 * RING_HALF_NS));
+    $display("NOTE DF read of tone %0d takes %0d ring_clk cycles", DF_TONE, slot_wait);
+    for (int point = 0; point < 5; point++) begin
+      int delay;
+      int threshold;
+      delay = 2 + point * (slot_wait - 16) / 4;
+      threshold = 16'h0140 + 16'h0010 * point;
+      wait_tone(DF_TONE + 1);
+      interrupted_read(0, delay, 1, 12'h800 + DF_TONE, answered, error, value);
+      check("reset", !answered || (!error && value == 16'h0100),
+            $sformatf("ring reset %0d cycles into a DF read: answered %0b error %0b value 0x%0h", delay, answered, error, value));
+
+      // the abandoned read still finishes in the core, and its data must not answer this write
+      ring_access(1, 1, 0, threshold, value, error, answered, t_request, t_response);
+      check("reset", answered && !error && value == 0,
+            $sformatf("write after a ring reset %0d cycles into a DF read: answered %0b error %0b rdata 0x%0h", delay, answered, error, value));
+      if (answered && !error) begin
+        m.group = "ring";
+        m.register_written(1, 0, threshold, t_request, t_response);
+      end
+      ring_expect(1, 0, threshold);
+    end
+    ring_write(1, 0, 16'h0100);
+
+    // core reset around the core's answer to a node 0 read
+    for (int delay = 0; delay <= ANSWER_WINDOW; delay++) begin
+      ring_write(0, 1, 60);
+      interrupted_read(1, delay, 0, 1, answered, error, value);
+      check("reset", answered, $sformatf("core reset %0d cycles into a LATENCY read: never answered", delay));
+      check("reset", !answered || (error ? value == 0 : value == 60),
+            $sformatf("core reset %0d cycles into a LATENCY read: error %0b value %0d", delay, error, value));
+      after_reset_access(1);
+      ring_expect(0, 1, 64);
     end
     wait_started();
     wait_until(period_start(0) + 2000);

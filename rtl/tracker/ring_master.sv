@@ -35,6 +35,7 @@ module ring_master (
 
   state_t state;
   logic   request_seen;
+  logic   abandoned;
 
   sync_2ff u_sync_request (
     .clk   (clk),
@@ -115,6 +116,7 @@ module ring_master (
     if (!rst_n) begin
       state <= IDLE;
       beat <= '0;
+      abandoned <= 1'b0;
       write <= 1'b0;
       node <= '0;
       offset <= '0;
@@ -134,6 +136,7 @@ module ring_master (
       case (state)
         IDLE: begin
           if (request_seen && core_ready) begin
+            abandoned <= 1'b0;
             write <= host_write;
             node <= host_address[14:12];
             offset <= host_address[11:0];
@@ -181,7 +184,12 @@ module ring_master (
             state <= SEND;
           end
         end
+        // A ring reset drops the request level while the ring runs the access. The access is
+        // finished but not answered, or a new request would take its response for its own.
         SEND: begin
+          if (!request_seen) begin
+            abandoned <= 1'b1;
+          end
           rn_out_valid <= 1'b1;
           rn_out_data <= (beat == 2'd1) ? wdata[31:16] : wdata[15:0];
           beat <= beat + 2'd1;
@@ -191,6 +199,9 @@ module ring_master (
           end
         end
         RECEIVE: begin
+          if (!request_seen) begin
+            abandoned <= 1'b1;
+          end
           if (ring_valid) begin
             beat <= beat + 2'd1;
             case (beat)
@@ -198,9 +209,13 @@ module ring_master (
               2'd1: core_rdata[31:16] <= ring_data;
               default: begin
                 core_rdata[15:0] <= ring_data;
-                core_acknowledge <= 1'b1;
                 beat <= '0;
-                state <= DONE;
+                if (abandoned || !request_seen) begin
+                  state <= IDLE;
+                end else begin
+                  core_acknowledge <= 1'b1;
+                  state <= DONE;
+                end
               end
             endcase
           end
