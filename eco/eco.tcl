@@ -106,6 +106,10 @@ set recipes {
     {sg13g2_or2_1 {A A1 B A2 X either}}
     {sg13g2_nand2_1 {A either B B1 Y Y}}
   }
+  sg13g2_o21ai_1/A1 {
+    {sg13g2_and2_1 {A A2 B B1 X other}}
+    {sg13g2_a21oi_2 {A1 A1 A2 B1 B1 other Y Y}}
+  }
   sg13g2_mux4_1 {
     {sg13g2_mux2_1 {A0 A0 A1 A1 S S0 X low}}
     {sg13g2_mux2_1 {A0 A2 A1 A3 S S0 X high}}
@@ -116,7 +120,15 @@ set recipes {
 # The later pair of inputs, by setup slack under the updated rules, goes
 # straight into the output cell, so that the recipe's extra stage falls on
 # the earlier pair. Carry chains of a221oi run through C1 and get a recipe
-# of their own.
+# of their own. An o21ai whose A input is the later one, on a path with
+# little slack, is rebuilt as a sum of products, so that this input passes
+# a single stage. Elsewhere its larger cells cost more than they gain. That
+# form loads B1 twice, so it is used only while the net of B1 stays within
+# the library's fanout limit of 8.
+set late_slack 1.0
+set fanout_limit 8
+set added_loads [dict create]
+
 proc input_slack {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] slack_max]
 }
@@ -132,6 +144,20 @@ proc choose_recipe {inst} {
         return [list $master_name/C1 {}]
       }
       return [list $master_name [expr {$slack_b < $slack_a ? $exchange_pairs : {}}]]
+    }
+    sg13g2_o21ai_1 {
+      set slack_a1 [input_slack $inst A1]
+      set slack_a2 [input_slack $inst A2]
+      set slack_a [expr {min($slack_a1, $slack_a2)}]
+      set net [[$inst findITerm B1] getNet]
+      set loads [expr {[$net getITermCount] + [$net getBTermCount] - 1}]
+      if {[dict exists $::added_loads $net]} {
+        incr loads [dict get $::added_loads $net]
+      }
+      if {$slack_a < [input_slack $inst B1] && $slack_a < $::late_slack && $loads < $::fanout_limit} {
+        dict incr ::added_loads $net
+        return [list $master_name/A1 [expr {$slack_a2 < $slack_a1 ? {A1 A2 A2 A1} : {}}]]
+      }
     }
   }
   return [list $master_name {}]
@@ -185,7 +211,6 @@ proc rebuild {inst recipe {exchange {}}} {
 global_route -start_incremental
 
 set touched_nets [dict create]
-set moved_cells {}
 set eco_counts [dict create]
 set rebuilds {}
 set choices [dict create]
@@ -198,7 +223,6 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[dict exists $swaps $master_name]} {
     $inst swapMaster [$db findMaster [dict get $swaps $master_name]]
-    lappend moved_cells $inst
     dict incr eco_counts "$master_name resized"
   } elseif {[dict exists $recipes $master_name]} {
     lappend rebuilds $inst
@@ -214,57 +238,35 @@ foreach inst $rebuilds {
     }
   }
   set created [rebuild $inst [dict get $recipes $recipe] $exchange]
-  lappend moved_cells {*}$created
   dict incr eco_counts "$master_name replaced"
   dict incr eco_counts "$master_name added" [llength $created]
 }
 
-# Only the new and resized cells move, into the nearest free sites.
-proc legalize {movable} {
+# Unchanged logic gives way and is placed again for wire length, so that
+# the new cells stand beside their fan-in and fan-out. The clock tree and
+# the registers on it stay locked, to keep the skew as signed off. Macros
+# and taps are fixed.
+proc legalize {args} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        break
+      }
     }
   }
-  foreach inst $movable {
-    $inst setPlacementStatus PLACED
-  }
   detailed_placement
+  improve_placement {*}$args
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-legalize $moved_cells
-
-proc destroy_wires {block names} {
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-foreach inst $moved_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] 1
-    }
-  }
-}
-destroy_wires $block [dict keys $touched_nets]
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-set rebuilt_cells [snapshot $block]
-puts "eco: [llength $rebuilds] cells rebuilt, [llength $moved_cells] cells placed, [dict size $touched_nets] nets to route"
-
-# timing repair under the updated rules
-if {[info exists ::env(ECO_DONT_TOUCH_NETS)]} {
-  set_dont_touch [get_nets $::env(ECO_DONT_TOUCH_NETS)]
-}
-repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 
 proc changed_cells {block before} {
   set changed {}
@@ -291,17 +293,45 @@ proc signal_nets {insts} {
   return [dict keys $nets]
 }
 
+legalize
+
+proc destroy_wires {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set placed_cells [changed_cells $block $start_cells]
+foreach name [signal_nets $placed_cells] {
+  dict set touched_nets $name 1
+}
+destroy_wires $block [dict keys $touched_nets]
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+set rebuilt_cells [snapshot $block]
+puts "eco: [llength $rebuilds] cells rebuilt, [llength $placed_cells] cells placed, [dict size $touched_nets] nets to route"
+
+# timing repair under the updated rules
+if {[info exists ::env(ECO_DONT_TOUCH_NETS)]} {
+  set_dont_touch [get_nets $::env(ECO_DONT_TOUCH_NETS)]
+}
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+
 # Each round repairs on the extracted wires of the last route, with
 # estimates only on the nets that it changes, and routes those again. The
 # layout is written before extraction, which drops the router's patches.
+# Cells move at most two rows in a round, because a free placement there
+# undoes part of the repair and the rounds do not settle.
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set before [snapshot $block]
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
   global_route -start_incremental
+  legalize -max_displacement 2
   set repaired [changed_cells $block $before]
-  legalize $repaired
   destroy_wires $block [signal_nets $repaired]
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_route_drc.rpt
