@@ -84,8 +84,9 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
 HOLD_SLACK_MARGIN = 0.1
 # The flow extracts at nominal RC, and sign-off's slow corner adds 12% of
-# capacitance, which costs the channel paths about 0.45 ns.
-SETUP_SLACK_MARGIN = 0.4
+# capacitance, which costs the channel paths about 0.45 ns, so the margin
+# covers that and 0.1 ns more.
+SETUP_SLACK_MARGIN = 0.55
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 # routing
