@@ -59,13 +59,18 @@ all:
 	$(MAKE) LEVEL=feedline finish views
 	$(MAKE) LEVEL=tracker finish views
 
-# every level from its sources to GDS, then the sign-off command at every
-# level, partition first, and the project's own checks on the layouts
+# every level from its sources to GDS, the kit update's ECO on each, then the
+# sign-off command at every level, partition first, and the project's own
+# checks on the layouts
 signoff:
 	$(MAKE) LEVEL=feedline finish views
 	$(MAKE) LEVEL=tracker finish views
+	$(MAKE) LEVEL=feedline eco
+	$(MAKE) LEVEL=tracker eco
 	signoff run signoff/feedline.toml
 	signoff run signoff/tracker.toml
+	signoff run signoff/feedline_eco.toml
+	signoff run signoff/tracker_eco.toml
 	$(MAKE) layout-checks
 
 synth: $(BUILD_DIR)/1_synth.v

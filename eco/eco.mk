@@ -14,6 +14,11 @@ ECO_PARTITION_VIEWS = $(if $(PARTITION),$(addprefix build/$(PARTITION)_eco/views
 ANTENNA_CELL ?= sg13g2_antennanp
 ECO_REPAIR_ROUNDS = 4
 ECO_DONT_TOUCH_tracker = iq_*
+# The top's channel paths read about 0.07 ns worse at sign-off than in the
+# ECO's own extraction, so its rounds go on until that much is left, and they
+# also repair capacitance, which the timing repair's new buffers can exceed.
+ECO_SETUP_TARGET_tracker = 0.1
+ECO_DESIGN_REPAIR_tracker = 1
 
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports TECH_LEF=$(ECO_TECH_LEF) RCX_RULES=$(ECO_RCX_RULES) \
   SET_RC_TCL=$(SET_RC_TCL) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
@@ -40,6 +45,7 @@ $(ECO_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.def eco/eco.tcl $(COMMON_SCRIPTS)
 	if [ -d $(BUILD_DIR)/1_synth_stages ]; then cp -r $(BUILD_DIR)/1_synth_stages $(ECO_DIR)/; fi
 	$(ECO_ENV) STAGE=6_finish BANNED_LIST=$(BANNED_LIST) ECO_CAP_SCALE=$(ECO_CAP_SCALE) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ANTENNA_CELL=$(ANTENNA_CELL) \
 	  $(if $(ECO_DONT_TOUCH_$(LEVEL)),ECO_DONT_TOUCH_NETS="$(ECO_DONT_TOUCH_$(LEVEL))") \
+	  ECO_SETUP_TARGET=$(or $(ECO_SETUP_TARGET_$(LEVEL)),0) ECO_DESIGN_REPAIR=$(or $(ECO_DESIGN_REPAIR_$(LEVEL)),0) \
 	  $(PNR_EXE) -exit eco/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_finish.log
 
 # KLayout takes relative LEF paths from the DEF's folder and drops the vias

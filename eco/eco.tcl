@@ -326,6 +326,9 @@ repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 # undoes part of the repair and the rounds do not settle.
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set before [snapshot $block]
+  if {$::env(ECO_DESIGN_REPAIR)} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -349,7 +352,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
   puts [format "eco: round %d changed %d cells, setup %.3f ns, hold %.3f ns" $round [llength $repaired] $setup_slack $hold_slack]
-  if {$setup_slack >= 0 && $hold_slack >= 0} {
+  if {$setup_slack >= $::env(ECO_SETUP_TARGET) && $hold_slack >= 0} {
     break
   }
   remove_fillers
