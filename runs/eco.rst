@@ -85,7 +85,8 @@ before the ECO are those that the ECO replaced in the frozen
 Instances changed
 -----------------
 
-A changed instance is counted against the frozen database, fill left out.
+A changed instance is counted against the frozen database, fill left out,
+as the frozen check of each whole sign-off run counts it.
 Resized cells keep their name and take another cell, which includes the
 cells resized for the ban. Removed cells are the rebuilt banned cells and
 the buffers that the repair took out. Added cells are the cells of the
@@ -98,8 +99,8 @@ cells.
    ==========  =========  ========  ========  ========
    level       resized    removed   added     moved
    ==========  =========  ========  ========  ========
-   feedline    1,377      6,302     13,318    15,829
-   tracker     351        2,709     5,642     6,844
+   feedline    1,377      6,302     13,318    17,530
+   tracker     394        2,709     5,634     6,912
    ==========  =========  ========  ========  ========
 
 In the partition, 1,276 of the 2,705 a22oi and 50 of the 193 a221oi have
@@ -175,22 +176,42 @@ locked limits of their level, read the layout on the updated technology
 LEF, extract every corner with the updated rules, and compare the layout
 with the frozen DEF for ports, pins, pin order and outline.
 
-Only slack, frozen, equiv, routing and electrical were run on the
-partition, and slack, frozen, routing and electrical on the top. Every
-item passed except one in slack at each level, which fails because the
-miss that ``signoff/pending`` lists for that configuration is gone::
+Whole runs of both configurations followed (``build/signoff/feedline_eco``
+and ``build/signoff/tracker_eco``). The partition passed::
 
-   PASS  equiv        6 of 6 items passed
-   FAIL  slack        42 of 43 items passed
-         fail pending/*: nothing fails under the pending row feedline_eco:slack: remove the row
    PASS  frozen       4 of 4 items passed
+   PASS  slack        43 of 43 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   figures: ... power_mw=62.968 ... setup_slack_ns=0.044325 hold_slack_ns=0.10796
+   SIGNOFF PASS feedline_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+
+The top was then rebuilt with the ring master fix of finding S11 and a
+setup margin of 0.55 ns (run top-5), and the ECO ran again on it. Its first
+whole run missed setup by 0.048 ns on ``u_feedline_1/rt_data[6]`` into the
+arbiter, and two of the repair's buffers drove 338.7 and 328.3 fF against
+their limit of 300 fF::
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer467/Y 338.7 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -0.047822 ns (at least 0), u_feedline_1/rt_data[6] to u_retune_arbiter.beat_data[1][6]$_DFF_PP0_/D
+
+The ECO's own extraction reads the top's channel paths about 0.07 ns better
+than sign-off, so the top's rounds now go on until 0.1 ns of setup is left,
+and each round also repairs capacitance. After three rounds the top's slack,
+electrical and frozen checks passed, and its whole run gave:
+
+::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        42 of 42 items passed
    PASS  electrical   19 of 19 items passed
-   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: ... power_mw=276.83 ... setup_slack_ns=0.36011 hold_slack_ns=0.10303
+   SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, faults, record
 
-The top gives the same lines (``tracker_eco:slack``), with frozen,
-electrical and routing passing.
-
-No whole run was made at either level after this change, so lock, design,
-bench, coverage, mutants, gatesim, DRC, LVS, antenna, power, IR, levels and
-the other checks are unchecked on these layouts, and neither level is
-signed off yet.
+Sign-off counted, against the frozen top of run top-5, 5,634 cells added,
+2,709 removed, 394 resized and 6,912 moved, with 16,043 nets routed again.
+The static drop at the top is 0.97% against 1.0% and the power 276.8 mW,
+4.1 mW over the frozen top. The top's DRC ran the kit's main rules only, as
+for the frozen top.

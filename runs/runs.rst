@@ -91,6 +91,46 @@ initialize_floorplan counts it.
      - 0
      - 5,916 x 1,183 µm
      - `top-4`_
+   * - fl-4
+     - feedline, 1e515bc layout, bench of c7e7fae
+     - whole sign-off again after the bench's new reset cases: SIGNOFF PASS
+     - +0.431 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0
+     - 1,353.6 x 1,096.2 µm, 67.1%
+     - `fl-4`_
+   * - top-5
+     - tracker, e0794e2 (ring master fix, setup margin 0.55 ns)
+     - finished, views, whole sign-off: SIGNOFF PASS
+     - +0.092 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0
+     - 5,916 x 1,183 µm
+     - `top-5`_
+   * - eco-1
+     - feedline_eco, kit update
+     - ECO on fl-3's database, whole sign-off under the updated kit: SIGNOFF PASS
+     - +0.044 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0
+     - 1,353.6 x 1,096.2 µm, frozen outline
+     - ``runs/eco.rst``
+   * - eco-2
+     - tracker_eco, kit update
+     - ECO on top-5's database, whole sign-off under the updated kit: SIGNOFF PASS
+     - +0.360 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0
+     - 5,916 x 1,183 µm, frozen outline
+     - ``runs/eco.rst``
 
 fl-1
 ----
@@ -267,3 +307,33 @@ false``), since the top holds over 10,000 cells and a release run leaves the
 extra rules out too. The worst setup path moved to ``u_feedline_1/fb_shift[9]``
 into the frame buffer, a bus-channel path, which leaves a thin margin for the
 kit update's 12% of added wire capacitance.
+
+fl-4
+----
+
+The bench gained two reset cases for finding S11, so the partition's whole
+run was repeated on the same layout: SIGNOFF PASS, with the same figures as
+fl-3.
+
+top-5
+-----
+
+The ring master now leaves an access abandoned by a ring reset unanswered
+(finding S11). The top rebuilt with that RTL missed setup at sign-off by
+0.072 ns on one channel path::
+
+   fail setup/func/slow_1p08V_125C: -0.072077 ns (at least 0), u_feedline_1/rt_data[1] to u_retune_arbiter.beat_data[1][1]$_DFF_PP0_/D; 1 of 5567 endpoints miss
+
+The flow extracts at nominal RC, while sign-off's slow corner carries 12%
+more capacitance, which costs the channel paths about 0.45 ns. The flow's
+setup margin of 0.4 ns was below that. With 0.55 ns the same build passed
+sign-off's slack check in a copy of the repository, and the top was rebuilt
+with it.
+
+The rebuilt top then passed its whole sign-off run (``build/signoff/tracker``)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: ... setup_slack_ns=0.091826 hold_slack_ns=0.057439 ... ir_drop_pct=0.9538
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
