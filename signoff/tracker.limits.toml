@@ -89,3 +89,8 @@ min = 302.5
 [[goal]]
 figure = "bench_retune_latency_cycles"
 max = 20
+
+# the whole outline stays within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
