@@ -52,7 +52,7 @@ KIT_FILES = $(FLOW_TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LI
 COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl flow/common/tree.tcl
 
 
-.PHONY: signoff all synth floorplan place cts route finish views clean-level FORCE
+.PHONY: signoff signoff-release all synth floorplan place cts route finish views clean-level FORCE
 FORCE:
 
 all:
@@ -67,11 +67,26 @@ signoff:
 	$(MAKE) LEVEL=tracker finish views
 	$(MAKE) LEVEL=feedline eco
 	$(MAKE) LEVEL=tracker eco
-	signoff run signoff/feedline.toml
-	signoff run signoff/tracker.toml
-	signoff run signoff/feedline_eco.toml
-	signoff run signoff/tracker_eco.toml
+	signoff run signoff/feedline.toml $(SIGNOFF_RECORD)
+	signoff run signoff/tracker.toml $(SIGNOFF_RECORD)
+	signoff run signoff/feedline_eco.toml $(SIGNOFF_RECORD)
+	signoff run signoff/tracker_eco.toml $(SIGNOFF_RECORD)
 	$(MAKE) layout-checks
+
+# The figures of every whole run are written to runs/signoff.csv, for the
+# record check of later runs to compare against.
+SIGNOFF_RECORD ?= --record
+
+# the release bars at every configuration, each in a folder of its own, on
+# the layouts that make signoff has built
+RELEASE_CONFIGS = feedline tracker feedline_eco tracker_eco
+
+signoff-release:
+	mkdir -p build/release
+	status=0; for config in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out build/release/$$config > build/release/$$config.log 2>&1 || status=1; \
+	  echo "$$config: $$(tail -n 1 build/release/$$config.log)"; \
+	done; exit $$status
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
