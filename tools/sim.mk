@@ -73,6 +73,6 @@ scan-shift-%:
 
 scan-shift-swapped-%:
 	mkdir -p $(CHECKS_OUT)/scan
-	python3 scripts/swap_chains.py --top $* --first 0 --second 1 $(SCAN_NETLIST_$*) > $(CHECKS_OUT)/scan/$*_swapped.v
+	python3 scripts/swap_chains.py --top $(call level_of,$*) --first 0 --second 1 $(SCAN_NETLIST_$*) > $(CHECKS_OUT)/scan/$*_swapped.v
 	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(CHECKS_OUT)/scan/$*_swapped.v tb/scan_shift_tb.sv \
 	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) -DMAX_FLOPS=$(SCAN_LIMIT_$*) --top scan_shift_tb --seed 1

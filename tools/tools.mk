@@ -15,7 +15,8 @@ define run_stage
 STAGE=$(2) $(PNR_EXE) -exit flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
-# $(1) view script, $(2) corner
+# $(1) view script, $(2) corner, $(3) database folder, $(4) environment of its kit
 define run_view
-CORNER=$(2) RC_SCALE=$(RC_SCALE_$(2)) $(PNR_EXE) -exit flow/common/views_$(1).tcl 2>&1 | tee $(LOG_DIR)/views_$(1)$(2).log
+$(4) BUILD_DIR=$(3) CORNER=$(2) RC_SCALE=$(RC_SCALE_$(2)) $(PNR_EXE) -exit flow/common/views_$(1).tcl 2>&1 \
+  | tee $(3)/logs/views_$(1)$(2).log
 endef
