@@ -36,6 +36,35 @@ SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
 BASE_SETTINGS = LEVEL THREADS PLATFORM_DIR MACRO_DIR DESIGN_NAME MACROS
 
+# hand-off views of a database folder: layout, abstract, netlist, Liberty and
+# parasitics per corner, constraints per mode, and the pin order
+CORNERS = slow typ fast
+MODES = func shift
+views_in = $(addprefix $1/views/$(DESIGN_NAME),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(MODES),_$(mode).sdc) $(if $(PIN_ORDER),_pin_order.txt))
+
+# $(1) database folder, $(2) name of the variable that holds its kit's
+# environment, empty for the flow's own
+define view_rules
+$(1)/views:
+	mkdir -p $$@ $(1)/logs
+
+$(1)/views/$(DESIGN_NAME).gds: $(1)/6_finish.gds | $(1)/views
+	cp $$< $$@
+
+$(1)/views/$(DESIGN_NAME)_pin_order.txt: $(PIN_ORDER) | $(1)/views
+	cp $$< $$@
+
+$(1)/views/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc | $(1)/views
+	cp $$< $$@
+
+$(1)/views/$(DESIGN_NAME).lef $(1)/views/$(DESIGN_NAME).v &: $(1)/6_finish.odb | $(1)/views
+	$$(call run_view,abstract,,$(1),$$($(2)))
+
+$(1)/views/$(DESIGN_NAME)_%.lib $(1)/views/$(DESIGN_NAME)_%.spef &: $(1)/6_finish.odb | $(1)/views
+	$$(call run_view,timing,$$*,$(1),$$($(2)))
+endef
+
 include flow/$(LEVEL)/config.mk
 include tools/tools.mk
 -include tools/sim.mk
@@ -80,7 +109,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/6_finish.gds
 
-$(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR) $(BUILD_DIR)/views:
+$(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR):
 	mkdir -p $@
 
 # A stage runs again only when the digest of its inputs changes. The
@@ -150,29 +179,13 @@ runs/$(DESIGN_NAME).png: $(BUILD_DIR)/6_finish.odb
 # hand-off views, one timing view per corner and session
 # The extraction rules are nominal. The RC corners scale the capacitance
 # by the spread of the kit's interconnect corners.
-CORNERS = slow typ fast
 RC_SCALE_slow = 1.12
 RC_SCALE_typ = 1.0
 RC_SCALE_fast = 0.88
-VIEWS = $(BUILD_DIR)/views/$(DESIGN_NAME).lef $(BUILD_DIR)/views/$(DESIGN_NAME).v \
-        $(BUILD_DIR)/views/$(DESIGN_NAME).sdc $(BUILD_DIR)/views/$(DESIGN_NAME).gds \
-        $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib) \
-        $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).spef) \
-        $(if $(PIN_ORDER),$(BUILD_DIR)/views/$(DESIGN_NAME)_pin_order.txt)
 
-views: $(VIEWS)
+$(eval $(call view_rules,$(BUILD_DIR),))
 
-$(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_finish.gds | $(BUILD_DIR)/views
-	cp $(BUILD_DIR)/6_finish.gds $@
-
-$(BUILD_DIR)/views/$(DESIGN_NAME)_pin_order.txt: $(PIN_ORDER) | $(BUILD_DIR)/views
-	cp $(PIN_ORDER) $@
-
-$(BUILD_DIR)/views/$(DESIGN_NAME).lef $(BUILD_DIR)/views/$(DESIGN_NAME).v $(BUILD_DIR)/views/$(DESIGN_NAME).sdc &: $(BUILD_DIR)/6_finish.odb | $(BUILD_DIR)/views
-	$(call run_view,abstract,)
-
-$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib $(BUILD_DIR)/views/$(DESIGN_NAME)_%.spef &: $(BUILD_DIR)/6_finish.odb | $(BUILD_DIR)/views
-	$(call run_view,timing,$*)
+views: $(call views_in,$(BUILD_DIR))
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -102,6 +102,17 @@ the fast corner.
      - 22 ns
      - 22 ns
      - ring_clk
+   * - ``scan_in``, ``scan_out``
+     - 1.3 ns
+     - 1.3 ns
+     - clk, chain 40 ring_clk
+
+In shift mode the functional ports keep these budgets, and the scan ports
+have 8 ns on both clocks. ``rst_n`` and ``ring_rst_n`` arrive at 0 ns with a
+bound of 6 ns to their synchronizers. The port delays count from the mean
+clock arrival at the registers, so each SDC sources ``at_mean_arrival`` from
+the sign-off installation (``/opt/signoff/sdc.tcl``), and the chip's timing
+run needs that file or its own equivalent.
 
 Every port is characterized with an ``sg13g2_buf_4`` driver and a 20 fF load.
 The IQ pins lead straight to the partitions' input registers, with no register
@@ -139,21 +150,50 @@ Modes
 
 ``test_mode`` holds every reset synchronizer released, so the chip's scan
 controller owns every flop. ``scan_en`` is the test enable of every clock gate.
-The top has 46 chains, all on the east edge. Chains 0 to 39 run west through
-the four partitions and back east, and chains 40 to 45 hold the top's own
-flops. Every chain holds one clock domain and has fewer than 600 flops. The
-order of the segments is given under Scan chains in the chapter
-Specification.
+
+Scan chains
+-----------
+
+The top has 46 chains, all on the east edge, shifted on the rising edge of
+their clock with ``scan_en`` and ``test_mode`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Route
+   * - 0 to 39
+     - clk
+     - west through segment i of each partition from ``u_feedline_3`` to
+       ``u_feedline_0``, then back east through segment 40 + i
+   * - 40
+     - ring_clk
+     - the top's ring_clk flops
+   * - 41 to 45
+     - clk
+     - the top's own flops
+
+Every chain holds one clock domain and has fewer than 600 flops (the
+longest 460). The order of the segments is given under Scan chains in the
+chapter Specification.
 
 Supplies
 --------
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal. The block's
-supply pins are TopMetal2 straps, which the chip's grid must reach. The top
-drops these straps onto the partitions' supply pins on TopMetal1 and builds its
-own grid of Metal1 rails, Metal4 and TopMetal1 straps in the channels and the
-east end. The static IR drop is shared out as 1.0% of the supply in the top and
-2.0% in each partition, 3% in sum, measured from the block's pins.
+supply pins are TopMetal2 straps, which run the whole length of the strip.
+The top drops these straps onto the partitions' supply pins on TopMetal1 and
+builds its own grid of Metal1 rails, Metal4 and TopMetal1 straps in the
+channels and the east end. The static IR drop is shared out as 1.0% of the
+supply in the top and 2.0% in each partition, 3% in sum, measured from the
+block's pins.
+
+The chip's grid must feed every TopMetal2 strap at both ends of the strip, at
+its west edge (x = 0) and its east edge (x = 5,916 um). The top's sign-off
+drop (0.97% of the supply after the ECO) is computed with every strap fed at
+both ends, and a strap fed at one end only does not hold the top's share.
 
 Routing layers
 --------------
@@ -204,30 +244,81 @@ Pins
      - east
      -
 
-The exact order and coordinates are in the chapter Physical design.
+The exact order and coordinates of the top's pins are in
+``flow/tracker/pin_order.txt``, which the top's floorplan reads and chip
+integration places against. Each line gives an edge, a layer, the first pin's
+offset along that edge from the south-west corner (um), the pitch (um) and the
+pins in order. ``make layout-checks`` holds the frozen and the ECO layout of
+each level to its pin order file.
 
 Hand-off views
 --------------
 
-The Makefile builds each view for both levels, for the frozen database and for
-the database after the kit-update ECO. The partition's views serve the top's
-own flow. The chip needs those of ``tracker``.
+``make LEVEL=tracker views`` builds the views of the frozen database and
+``make LEVEL=tracker eco-views`` those of the database after the kit-update
+ECO, and the same with ``LEVEL=feedline`` for the partition, whose views
+serve the top's own flow. The chip needs those of ``tracker``. Each timing view
+is written in a session of its own, one corner at a time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 40 40
 
    * - View
+     - File in ``build/tracker/views/`` (ECO: ``build/tracker_eco/views/``)
      - Content
    * - GDS
+     - ``tracker.gds``
      - Layout, the partitions and SRAMs merged in
    * - LEF
+     - ``tracker.lef``
      - Abstract with pins, supply pins and obstructions
    * - Liberty
-     - Timing model at the slow and fast corners
+     - ``tracker_slow.lib``, ``tracker_typ.lib``, ``tracker_fast.lib``
+     - Timing model per corner
    * - Netlist
+     - ``tracker.v``
      - Verilog netlist after routing, with scan stitched
    * - SPEF
-     - Extracted parasitics at the slow and fast corners
+     - ``tracker_slow.spef``, ``tracker_typ.spef``, ``tracker_fast.spef``
+     - Extracted parasitics per corner
    * - SDC
-     - Constraints for the func and shift modes
+     - ``tracker_func.sdc``, ``tracker_shift.sdc``
+     - Constraints of the func and shift modes, copies of
+       ``constraints/tracker_*.sdc``
+   * - Pin order
+     - ``tracker_pin_order.txt``
+     - Copy of ``flow/tracker/pin_order.txt``
+
+The ECO's views are read with the updated technology LEF, and their SPEF
+comes from the updated extraction rules. The corners scale the nominal
+extraction by 1.12 (slow) and 0.88 (fast).
+
+Kit-update ECO
+--------------
+
+The ECO database is rebuilt from the frozen one by make, partition first,
+because the top's ECO is placed on the ECO partition's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result
+   * - ``make kit-update``
+     - The updated technology LEF and extraction rules, and the list of
+       banned cells, under ``build/kit_eco/``
+   * - ``make LEVEL=feedline eco``
+     - ``build/feedline_eco/``: ``eco/eco.tcl`` on a copy of the frozen
+       ``6_finish``, then its GDS, views and banned-cell count
+   * - ``make LEVEL=tracker eco``
+     - ``build/tracker_eco/``, the same for the top
+   * - ``make LEVEL=... eco-equivalence``
+     - The ECO netlist proved equal to the RTL
+   * - ``make layout-checks``
+     - The project's own checks of both databases, among them the macro
+       placement and pin order against the frozen layout
+
+The frozen database is never written by these targets. The ECO keeps the
+frozen outline, pins and macro placement.

@@ -127,10 +127,11 @@ the whole length of the strip like the others and is fed at the same two
 ends. Its straps are 4 um wide and 2.5 um apart, so TM2.bR does not apply,
 and the pair is centered on the three rows (VSS at y 0.42 to 4.42 um, VDD
 at y 6.92 to 10.92 um), so that the rows' Metal4 straps cross both straps
-in full. The Metal4 straps cross the band of IQ pins as well. Every IQ pin
-that would lie within 0.5 um of a strap is moved to the nearest clear
-Metal4 track, at most 1.92 um away, and the wire from its buffer to the
-partition pin takes the jog. In the layout, 27 of the 272 pins moved.
+in full. The Metal4 straps cross the band of IQ pins as well. The pin order
+puts every IQ pin that would lie within 0.5 um of a strap on the nearest
+clear Metal4 track, at most 1.92 um away, and the wire from its buffer to the
+partition pin takes the jog. 27 of the 272 pins lie beside their partition
+pin for this reason. The floorplan stops if an IQ pin lies on a strap.
 
 Metal4 is blocked in the gap of 6.72 um between the two SRAMs of each frame
 buffer column, and under the lower SRAM of each column. The gap holds no
@@ -318,7 +319,16 @@ budget leaves 2.45 ns for the reset tree inside the partition.
 Pin order
 ---------
 
-The top's pins are placed by script from the netlist.
+The top's pins are placed from the pin order file ``flow/tracker/pin_order.txt``,
+as the partition's are from ``flow/feedline/pin_order.txt``. Each line gives
+an edge, a layer, the first pin's offset from the south-west corner along that
+edge (um), the pitch (um) and the pins in order. The floorplan checks that
+every port is placed once, that each IQ pin lies within four tracks of the
+partition pin that it feeds, that each scan pin of chains 0 to 39 faces its
+``u_feedline_3`` pin or lies one track beside it where a packetizer pin holds
+that track, and that the retune and modulation pins lie over the east end.
+``python3 scripts/pin_order.py write --def DEF --order FILE`` writes a layout's
+pins in this form, and ``check`` compares a layout with the file.
 
 .. table:: Tracker pins
 
@@ -327,15 +337,15 @@ The top's pins are placed by script from the netlist.
    ===========  ====================================================  ========
    south        iq\_ of each lane, each under the partition pin that  Metal4
                 its buffer drives, or up to 1.92 um beside it
-   north        mod_valid, mod_half, retune_ready, retune_valid,      Metal4
-                retune_data[39:0], west to east over the east end
-   east         pkt_ready, pkt_valid, pkt_sof, pkt_data[63:0], south  Metal3
+   north        mod_half, mod_valid, retune_ready, retune_valid,      Metal4
+                retune_data[0:39], west to east over the east end
+   east         pkt_ready, pkt_valid, pkt_sof, pkt_data[0:63], south  Metal3
                 to north beside the east SRAM column
    east         scan_in[39:0] and scan_out[39:0], each at the height  Metal3
                 of the ``u_feedline_3`` pin that it joins
    east         ring_req\_, ring_rsp\_, ring_clk, ring_rst_n, clk,    Metal3
-                rst_n, test_mode, scan_en, scan_out[45:40],
-                scan_in[45:40], south to north above the SRAM
+                rst_n, test_mode, scan_en, scan_out[40:45],
+                scan_in[40:45], south to north above the SRAM
                 columns, around the band of the scan pins
    ===========  ====================================================  ========
 

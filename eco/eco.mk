@@ -5,7 +5,8 @@ ECO_KIT_DIR = $(KIT_ECO_DIR)/ihp-sg13g2
 ECO_TECH_LEF = $(ECO_KIT_DIR)/lef/sg13g2_tech.lef
 ECO_RCX_RULES = $(ECO_KIT_DIR)/IHP_rcx_patterns.rules
 ECO_CAP_SCALE = $(shell sed -n 's/^FACTOR = //p' scripts/kit_update.py)
-ECO_TARGETS = eco eco-views eco-count-banned eco-equivalence $(ECO_DIR)/6_finish.odb $(ECO_DIR)/6_finish.gds
+ECO_TARGETS = eco eco-views eco-count-banned eco-equivalence $(ECO_DIR)/6_finish.odb $(ECO_DIR)/6_finish.gds \
+  $(call views_in,$(ECO_DIR))
 
 # The top is rebuilt on the ECO partition's views.
 $(ECO_TARGETS): PARTITION_DIR = build/$(PARTITION)_eco/views
@@ -24,7 +25,7 @@ ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports TECH_LEF=$(ECO_TECH
   SET_RC_TCL=$(SET_RC_TCL) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   TYP_LIB_FILES="$(TYP_LIB_FILES)" RC_SCALE_SLOW=$(RC_SCALE_slow) RC_SCALE_FAST=$(RC_SCALE_fast)
 
-.PHONY: eco eco-views eco-count-banned eco-equivalence
+.PHONY: eco eco-views eco-count-banned eco-count-banned-refuses-frozen eco-equivalence
 
 eco: $(ECO_DIR)/6_finish.gds eco-views eco-count-banned
 
@@ -55,25 +56,29 @@ $(ECO_DIR)/6_finish.gds: $(ECO_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_G
 	  -rd top_name=$(DESIGN_NAME) -rd map_file=$(GDS_LAYER_MAP) -rd lef_files="$(abspath $(ECO_TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
 	  -rd gds_files="$(abspath $(SC_GDS) $(MACRO_GDS))" 2>&1 | tee $(ECO_DIR)/logs/6_finish_gds.log
 
-# hand-off views, one timing view per corner and session
-eco-views: $(ECO_DIR)/6_finish.gds
-	mkdir -p $(ECO_DIR)/views
-	$(ECO_ENV) $(PNR_EXE) -exit flow/common/views_abstract.tcl 2>&1 | tee $(ECO_DIR)/logs/views_abstract.log
-	for corner in $(CORNERS); do \
-	  case $$corner in slow) scale=$(RC_SCALE_slow);; typ) scale=$(RC_SCALE_typ);; fast) scale=$(RC_SCALE_fast);; esac; \
-	  $(ECO_ENV) CORNER=$$corner RC_SCALE=$$scale $(PNR_EXE) -exit flow/common/views_timing.tcl \
-	    > $(ECO_DIR)/logs/views_timing$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(ECO_DIR)/6_finish.gds $(ECO_DIR)/views/$(DESIGN_NAME).gds
-	$(if $(PIN_ORDER),cp $(PIN_ORDER) $(ECO_DIR)/views/$(DESIGN_NAME)_pin_order.txt)
+# hand-off views, made by the same rules as the frozen database's
+$(eval $(call view_rules,$(ECO_DIR),ECO_ENV))
+
+eco-views: $(call views_in,$(ECO_DIR))
 
 # No banned instance may remain, at the top counting the four partition copies.
+BANNED_DATABASE ?= $(ECO_DIR)/6_finish.odb
+BANNED_OUT ?= $(ECO_DIR)/reports
+
 eco-count-banned:
-	DATABASE=$(ECO_DIR)/6_finish.odb BANNED_LIST=$(BANNED_LIST) COUNTS_OUT=$(ECO_DIR)/reports/banned.txt \
+	mkdir -p $(BANNED_OUT)
+	DATABASE=$(BANNED_DATABASE) BANNED_LIST=$(BANNED_LIST) COUNTS_OUT=$(BANNED_OUT)/banned.txt \
 	  $(if $(PARTITION),PARTITION_MASTER=$(PARTITION) PARTITION_COUNTS=build/$(PARTITION)_eco/reports/banned.txt) \
-	  $(DATABASE_SCRIPT) scripts/count_banned.tcl > $(ECO_DIR)/logs/banned.log 2>&1 || { cat $(ECO_DIR)/logs/banned.log; exit 1; }
-	sed -n '/^banned instances/,$$p' $(ECO_DIR)/logs/banned.log
-	grep -qx 'BANNED $(DESIGN_NAME) 0' $(ECO_DIR)/logs/banned.log
+	  $(DATABASE_SCRIPT) scripts/count_banned.tcl > $(BANNED_OUT)/banned.log 2>&1 || { cat $(BANNED_OUT)/banned.log; exit 1; }
+	sed -n '/^banned instances/,$$p' $(BANNED_OUT)/banned.log
+	grep -qx 'BANNED $(DESIGN_NAME) 0' $(BANNED_OUT)/banned.log
+
+# the frozen partition, which holds every banned cell that the ECO replaces
+eco-count-banned-refuses-frozen:
+	mkdir -p $(CHECKS_OUT)/banned_frozen
+	! $(MAKE) -f $(SELF) LEVEL=feedline BANNED_DATABASE=build/feedline/6_finish.odb BANNED_OUT=$(CHECKS_OUT)/banned_frozen \
+	  eco-count-banned > $(CHECKS_OUT)/banned_frozen/make.log 2>&1
+	grep -x 'BANNED feedline 7658' $(CHECKS_OUT)/banned_frozen/banned.log
 
 eco-equivalence:
 	$(MAKE) -f $(SELF) LEVEL=$(LEVEL) equivalence-$(LEVEL) LAST_NETLIST_$(LEVEL)=$(ECO_DIR)/6_finish.v CHECKS_OUT=$(ECO_DIR)/checks

@@ -108,6 +108,100 @@ their pairs exchanged, 105 a221oi take the C1 recipe, and 637 o21ai take
 the second form (466 with A1 and A2 exchanged). At the top, 28 o21ai take
 the second form.
 
+Moved cells
+-----------
+
+``scripts/moved_cells.py`` reads the frozen DEF (``start.def`` in the ECO's
+folder) and the ECO's ``6_finish.def`` and takes every cell that keeps its
+name and its cell but stands elsewhere, fill left out. It finds the same
+counts as the ECO's own report. The distance is ``|dx| + |dy|``::
+
+   python3 scripts/moved_cells.py --frozen build/feedline_eco/start.def --eco build/feedline_eco/6_finish.def
+
+.. table:: Distance moved by the cells that the ECO kept
+
+   ==========  =======  ========  ===============  =========================  ================
+   level       moved    median    95th percentile  largest                    over two rows
+   ==========  =======  ========  ===============  =========================  ================
+   feedline    15,829   6.18 um   23.88 um         234.06 um (``_42053_``)    1,213
+   tracker     6,828    7.62 um   34.14 um         340.62 um                  885
+                                                   (``load_slew4161``)
+   ==========  =======  ========  ===============  =========================  ================
+
+The count is large because ``eco/eco.tcl`` lets the whole placement give
+way. The cells of a recipe start abutted at the old cell's origin, on top of
+its neighbours. The first legalization then leaves every logic cell off the
+clock nets free, and the neighbours give way along their rows (7,686 of the
+partition's moved cells moved only in x). It goes on with
+``improve_placement`` over the whole block and without a bound, which moves
+cells for wire length wherever it gains. That pass takes tie cells and
+buffers far along their rows, so the largest moves are pure x moves of
+repeaters and ties (the top's repeaters on the channel rows went up to
+341 um), and 2,868 of the partition's moved cells stand more than 20 um from
+any rebuilt cell. Each of the three repair rounds legalizes again with moves
+of at most two rows around the resized cells and the new hold buffers. After
+the first legalization 29,681 partition cells had changed, new cells
+included.
+
+Sign-off's frozen check counts 17,530 moved cells in the partition and 6,912
+at the top against the same frozen DEF. Of the partition's 17,530, the
+script's 15,829 keep their cell at a new location and 367 are mirrored in
+place. The remaining 1,334 were not traced.
+
+Own checks on the ECO databases
+-------------------------------
+
+``make layout-checks`` runs each own check on the ECO databases next to the
+frozen ones, each with its expected failure on a bad input:
+
+.. table:: Own checks of the ECO databases
+
+   ====================================  ==========================================================
+   target                                checks
+   ====================================  ==========================================================
+   ``check-eco-macros-LEVEL``            location, orientation and status of every macro as in
+                                         the frozen DEF (6 SRAMs, and at the top 4 partitions
+                                         and 4 SRAMs)
+   ``check-pin-order-DATABASE``          every pin on the edge, layer and offset of the level's
+                                         pin order file, frozen and ECO
+   ``check-tm2-spacing-tracker_eco``     TM2.bR on the ECO top, read on the updated LEF
+   ``flat-timing-eco``                   both modes at the slow and fast corners, the ECO top
+                                         with the ECO partition's netlist and parasitics
+   ``scan-shift-feedline_eco``,          a pattern through every chain
+   ``scan-shift-tracker_eco``
+   ``reset-xcheck-netlist-*_eco``        no unknown control output after reset
+   ``LEVEL=... eco-count-banned``        no banned instance, the top counting four copies
+   ====================================  ==========================================================
+
+The bad inputs are a copy of the ECO partition's DEF with one SRAM moved one
+row, one mirrored and one left PLACED (``tests/cases/macro_moved.sed``), a
+copy of the ECO top's DEF with one pin a track off and one on Metal5
+(``tests/cases/pin_moved.sed``), the 3 ns clock of the frozen flat timing
+case, swapped scan chains, the ECO partition's netlist with every flop's
+reset tied off (``tests/cases/xcheck_unreset_netlist.sed``), and the frozen
+partition, which still holds its 7,658 banned instances.
+
+Flat timing of the ECO hierarchy, slack in ns:
+
+.. table:: Flat timing, ECO top with four ECO partitions, updated kit
+
+   ============  ============  =============  ===========  ============
+   mode, corner  setup, flat   setup, views   hold, flat   hold, views
+   ============  ============  =============  ===========  ============
+   func, slow    +0.005        +0.347         +0.090       +0.096
+   func, fast    +2.161        +2.163         +0.088       +0.093
+   shift, slow   +2.662        +2.950         +0.090       +0.096
+   shift, fast   +4.777        +4.779         +0.088       +0.093
+   ============  ============  =============  ===========  ============
+
+The worst flat setup path lies inside the partitions, from
+``u_projector.u_product_i.b_high_stage1[3]`` to ``high_stage2[22]`` of lane 1
+in ``u_feedline_0`` to ``u_feedline_2``. It meets timing with 0.039 ns less
+than in the partition's own sign-off (+0.044 ns), where its clock starts at
+the partition's pin, and the cause of that difference was not traced. The
+views hold no path inside a partition, so their worst path is a top path.
+The frozen hierarchy gives +0.117 ns flat at the same corner.
+
 Timing
 ------
 

@@ -37,16 +37,31 @@ SCAN_NETLIST_feedline = $(call newest,feedline,6_finish.v 5_route.v 4_cts.v 3_pl
 TOP_NETLIST_tracker = $(call newest,tracker,6_finish.v 5_route.v 4_cts.v 3_place.v)
 NETLIST_MODELS_tracker =
 
+# The ECO databases are checked as levels of their own, and the top's ECO
+# runs on the ECO partition.
+level_of = $(patsubst %_eco,%,$1)
+SCAN_NETLIST_feedline_eco = build/feedline_eco/6_finish.v
+TOP_NETLIST_tracker_eco = build/tracker_eco/6_finish.v
+PARTITION_NETLIST_tracker = $(SCAN_NETLIST_feedline)
+PARTITION_NETLIST_tracker_eco = $(SCAN_NETLIST_feedline_eco)
+SCAN_CHAINS_feedline_eco := $(SCAN_CHAINS_feedline)
+SCAN_CHAINS_tracker_eco := $(SCAN_CHAINS_tracker)
+SCAN_LIMIT_feedline_eco := $(SCAN_LIMIT_feedline)
+SCAN_LIMIT_tracker_eco := $(SCAN_LIMIT_tracker)
+XCHECK_DEFINE_tracker_eco := $(XCHECK_DEFINE_tracker)
+
 # The top's netlist runs with the partition's netlist in every copy, as one
 # flat netlist, so that its chains are shifted through all four partitions.
 FLAT_NETLIST_tracker := $(CHECKS_OUT)/flat/tracker.v
+FLAT_NETLIST_tracker_eco := $(CHECKS_OUT)/flat/tracker_eco.v
 SCAN_NETLIST_tracker = $(FLAT_NETLIST_tracker)
+SCAN_NETLIST_tracker_eco = $(FLAT_NETLIST_tracker_eco)
 
-$(FLAT_NETLIST_tracker): FORCE
+$(CHECKS_OUT)/flat/%.v: FORCE
 	mkdir -p $(dir $@)
-	test -n "$(SCAN_NETLIST_feedline)" && test -n "$(TOP_NETLIST_tracker)"
-	cat $(SCAN_NETLIST_feedline) $(TOP_NETLIST_tracker) > $@.new
-	grep -c '^ *feedline ' $(TOP_NETLIST_tracker) | grep -qx 4
+	test -n "$(PARTITION_NETLIST_$*)" && test -n "$(TOP_NETLIST_$*)"
+	cat $(PARTITION_NETLIST_$*) $(TOP_NETLIST_$*) > $@.new
+	grep -c '^ *feedline ' $(TOP_NETLIST_$*) | grep -qx 4
 	mv $@.new $@
 
 # the Makefile may have pulled it in already
@@ -74,10 +89,34 @@ check-floorplan-%:
 	  --min-layer $(call flow_setting,$*,MIN_ROUTING_LAYER) --max-layer $(call flow_setting,$*,MAX_ROUTING_LAYER) \
 	  --halo-um $(call flow_setting,$*,MACRO_HALO) --max-flops $(call flow_setting,$*,SCAN_CHAIN_LIMIT) </dev/null
 
-check-tm2-spacing:
-	test -e build/tracker/6_finish.def
-	openroad -python scripts/check_tm2_spacing.py --lef $(call layout_tech_lef,tracker,6_finish) \
-	  $(addprefix --lef ,$(LAYOUT_LEFS_tracker)) --def build/tracker/6_finish.def </dev/null
+# A database is read with its own kit: the ECO's with the updated
+# technology LEF and the ECO partition's abstract.
+database_tech_lef = $(if $(filter %_eco,$1),$(ECO_TECH_LEF),$(call layout_tech_lef,$1,6_finish))
+LAYOUT_LEFS_tracker_eco := $(LAYOUT_LEFS_feedline) build/feedline_eco/views/feedline.lef
+
+check-tm2-spacing: check-tm2-spacing-tracker
+
+check-tm2-spacing-%:
+	test -e build/$*/6_finish.def
+	openroad -python scripts/check_tm2_spacing.py --lef $(call database_tech_lef,$*) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS_$*)) --def build/$*/6_finish.def </dev/null
+
+# macros of the ECO database where the frozen one has them
+MACRO_COUNT_feedline := 6
+MACRO_COUNT_tracker := 8
+MACRO_VIEWS_feedline := $(word 1,$(SRAM_LEFS))
+MACRO_VIEWS_tracker := $(word 2,$(SRAM_LEFS)) build/feedline/views/feedline.lef
+ECO_DEF ?= build/$*_eco/6_finish.def
+
+check-eco-macros-%:
+	python3 scripts/check_macros.py --frozen build/$*/6_finish.def --eco $(ECO_DEF) \
+	  $(addprefix --lef ,$(MACRO_VIEWS_$*)) --count $(MACRO_COUNT_$*)
+
+# pins of a database against its level's pin order
+PIN_DEF ?= build/$*/6_finish.def
+
+check-pin-order-%:
+	python3 scripts/pin_order.py check --def $(PIN_DEF) --order $(call flow_setting,$(call level_of,$*),PIN_ORDER)
 
 # bad inputs that each check must refuse, for the reason planted in them
 check-floorplan-bad:
@@ -89,48 +128,73 @@ check-floorplan-bad:
 	grep 'iq_valid: wanted south, found north' $(CHECKS_OUT)/cases/floorplan.log
 	grep 'scan_in\[0:39\]: wanted east, found west' $(CHECKS_OUT)/cases/floorplan.log
 
+check-eco-macros-refuses-moved:
+	mkdir -p $(CHECKS_OUT)/cases
+	sed -f tests/cases/macro_moved.sed build/feedline_eco/6_finish.def > $(CHECKS_OUT)/cases/macro_moved.def
+	! $(MAKE) -f $(SELF) ECO_DEF=$(CHECKS_OUT)/cases/macro_moved.def check-eco-macros-feedline \
+	  > $(CHECKS_OUT)/cases/macros.log 2>&1
+	grep -F 'u_hist_ram.u_macro: location (3.840, 249.480), frozen (3.840, 245.700)' $(CHECKS_OUT)/cases/macros.log
+	grep -F 'u_grad_ram.u_macro: orientation FS, frozen N' $(CHECKS_OUT)/cases/macros.log
+	grep -F 'u_sums_ram.u_macro: status PLACED, frozen FIXED' $(CHECKS_OUT)/cases/macros.log
+
+check-pin-order-refuses-moved:
+	mkdir -p $(CHECKS_OUT)/cases
+	sed -f tests/cases/pin_moved.sed build/tracker_eco/6_finish.def > $(CHECKS_OUT)/cases/pin_moved.def
+	! $(MAKE) -f $(SELF) PIN_DEF=$(CHECKS_OUT)/cases/pin_moved.def check-pin-order-tracker_eco \
+	  > $(CHECKS_OUT)/cases/pin_order.log 2>&1
+	grep -F 'FAIL retune_data[7]: north Metal4 5607.84, wanted north Metal4 5607.36' $(CHECKS_OUT)/cases/pin_order.log
+	grep -F 'FAIL pkt_valid: east Metal5 28.56, wanted east Metal3 28.56' $(CHECKS_OUT)/cases/pin_order.log
+
 check-tm2-spacing-bad:
 	mkdir -p $(CHECKS_OUT)/cases
 	! openroad -python scripts/check_tm2_spacing.py --lef $(KIT_TECH_LEF) --def tests/cases/tm2_spacing_bad.def \
 	  </dev/null > $(CHECKS_OUT)/cases/tm2.log 2>&1
 	grep 'VDD at (0.00, 45.00) and VSS at (100.00, 58.00): 3.00 um apart' $(CHECKS_OUT)/cases/tm2.log
 
-# flat timing of the top with its four partitions, next to the top timed through the partition's views
+# flat timing of the top with its four partitions, next to the top timed through the partition's views,
+# for the frozen hierarchy and for the ECO's under the updated kit
 TIMING_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,256x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 TIMING_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach size,256x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
-TIMING_LEFS_flat = $(call layout_tech_lef,tracker,6_finish) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
-TIMING_LEFS_views = $(TIMING_LEFS_flat) build/feedline/views/feedline.lef
 TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,flat views,$(mode)_$(corner)_$(view))))
-TIMING_TOP_NETLIST ?= build/tracker/6_finish.v
-TIMING_TOP_VIEWS ?= build/tracker/views
+TIMING_PARTITION_tracker := feedline
+TIMING_PARTITION_tracker_eco := feedline_eco
 run_word = $(word $2,$(subst _, ,$1))
+timing_lefs = $(call database_tech_lef,$1) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
+  $(if $(filter views,$2),build/$(TIMING_PARTITION_$1)/views/feedline.lef)
 
+# $(CHECKS_OUT)/timing/TOP/MODE_CORNER_VIEW.log, where TOP is the top's database
 $(CHECKS_OUT)/timing/%.log: FORCE
 	mkdir -p $(dir $@)
-	MODE=$(call run_word,$*,1) CORNER=$(call run_word,$*,2) VIEW=$(call run_word,$*,3) \
-	  LEF_FILES="$(TIMING_LEFS_$(call run_word,$*,3))" LIB_FILES="$(TIMING_LIBS_$(call run_word,$*,2))" \
-	  SDC=$(or $(FLAT_SDC),constraints/tracker_$(call run_word,$*,1).sdc) \
-	  TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(TIMING_TOP_VIEWS)/tracker_$(call run_word,$*,2).spef \
-	  PARTITION_NETLIST=build/feedline/6_finish.v PARTITION_SPEF=build/feedline/views/feedline_$(call run_word,$*,2).spef \
-	  PARTITION_LIB=build/feedline/views/feedline_$(call run_word,$*,2).lib \
+	MODE=$(call run_word,$(*F),1) CORNER=$(call run_word,$(*F),2) VIEW=$(call run_word,$(*F),3) \
+	  LEF_FILES="$(call timing_lefs,$(*D),$(call run_word,$(*F),3))" LIB_FILES="$(TIMING_LIBS_$(call run_word,$(*F),2))" \
+	  SDC=$(or $(FLAT_SDC),constraints/tracker_$(call run_word,$(*F),1).sdc) \
+	  TOP_NETLIST=build/$(*D)/6_finish.v TOP_SPEF=build/$(*D)/views/tracker_$(call run_word,$(*F),2).spef \
+	  PARTITION_NETLIST=build/$(TIMING_PARTITION_$(*D))/6_finish.v \
+	  PARTITION_SPEF=build/$(TIMING_PARTITION_$(*D))/views/feedline_$(call run_word,$(*F),2).spef \
+	  PARTITION_LIB=build/$(TIMING_PARTITION_$(*D))/views/feedline_$(call run_word,$(*F),2).lib \
 	  $(STATIC_TIMING) scripts/flat_timing.tcl > $@ 2>&1 || { grep -E 'FAIL|Error' $@; exit 1; }
 
 # A run counts only with every driver annotated, and the flat runs must
-# meet setup and hold.
-flat-timing: $(addprefix $(CHECKS_OUT)/timing/,$(addsuffix .log,$(TIMING_RUNS)))
+# meet setup and hold. $(1) target, $(2) the top's database
+define flat_timing_rules
+$(1): $$(foreach run,$$(TIMING_RUNS),$$(CHECKS_OUT)/timing/$(2)/$$(run).log)
 	@printf '%-6s %-5s %-6s %10s %10s %10s %10s\n' mode corner view setup_wns setup_tns hold_wns hold_tns
-	@grep -h '^FIGURE' $^ | awk '{printf "%-6s %-5s %-6s %10s %10s %10s %10s\n", $$2, $$3, $$4, $$6, $$8, $$10, $$12}'
-	@for log in $^; do grep -q '^Found 0 unannotated drivers' $$log || { echo "FAIL $$log: drivers without parasitics"; exit 1; }; done
-	@grep -h '^FIGURE [a-z]* [a-z]* flat' $^ | awk '$$6 < 0 || $$10 < 0 {print "FAIL " $$2 " " $$3 ": negative slack"; bad = 1} END {exit bad}'
+	@grep -h '^FIGURE' $$^ | awk '{printf "%-6s %-5s %-6s %10s %10s %10s %10s\n", $$$$2, $$$$3, $$$$4, $$$$6, $$$$8, $$$$10, $$$$12}'
+	@for log in $$^; do grep -q '^Found 0 unannotated drivers' $$$$log || { echo "FAIL $$$$log: drivers without parasitics"; exit 1; }; done
+	@grep -h '^FIGURE [a-z]* [a-z]* flat' $$^ | awk '$$$$6 < 0 || $$$$10 < 0 {print "FAIL " $$$$2 " " $$$$3 ": negative slack"; bad = 1} END {exit bad}'
 
 # the slow functional run against a clock of 3 ns, which the design cannot meet
-flat-timing-refuses-fast-clock:
-	mkdir -p $(CHECKS_OUT)/timing_case
-	! $(MAKE) -f $(SELF) CHECKS_OUT=$(CHECKS_OUT)/timing_case FLAT_SDC=tests/cases/flat_timing_fast_clock.sdc \
-	  TIMING_RUNS=func_slow_flat flat-timing > $(CHECKS_OUT)/timing_case/flat.log 2>&1
-	grep 'FAIL func slow: negative slack' $(CHECKS_OUT)/timing_case/flat.log
+$(1)-refuses-fast-clock:
+	mkdir -p $$(CHECKS_OUT)/timing_case
+	! $$(MAKE) -f $$(SELF) CHECKS_OUT=$$(CHECKS_OUT)/timing_case FLAT_SDC=tests/cases/flat_timing_fast_clock.sdc \
+	  TIMING_RUNS=func_slow_flat $(1) > $$(CHECKS_OUT)/timing_case/$(2).log 2>&1
+	grep 'FAIL func slow: negative slack' $$(CHECKS_OUT)/timing_case/$(2).log
+endef
+
+$(eval $(call flat_timing_rules,flat-timing,tracker))
+$(eval $(call flat_timing_rules,flat-timing-eco,tracker_eco))
 
 # kit update for the ECO: a copy of the platform with the new capacitances, and the banned cells
 KIT_ECO_DIR ?= build/kit_eco
@@ -243,7 +307,17 @@ reset-xcheck-refuses-unreset:
 	grep 'unknown control output at cycle' $(CHECKS_OUT)/xcheck/unreset.log
 	grep 'cycles with an unknown control output after reset' $(CHECKS_OUT)/xcheck/unreset.log
 
+# the ECO partition's netlist with the reset of every flop tied off
+reset-xcheck-refuses-unreset-netlist:
+	mkdir -p $(CHECKS_OUT)/xcheck
+	sed -f tests/cases/xcheck_unreset_netlist.sed build/feedline_eco/6_finish.v > $(CHECKS_OUT)/xcheck/unreset_feedline_eco.v
+	! $(MAKE) -f $(SELF) SCAN_NETLIST_feedline_eco=$(CHECKS_OUT)/xcheck/unreset_feedline_eco.v \
+	  reset-xcheck-netlist-feedline_eco > $(CHECKS_OUT)/xcheck/unreset_netlist.log 2>&1
+	grep 'unknown control output at cycle' $(CHECKS_OUT)/xcheck/unreset_netlist.log
+	grep 'cycles with an unknown control output after reset' $(CHECKS_OUT)/xcheck/unreset_netlist.log
+
 scan-shift-tracker scan-shift-swapped-tracker reset-xcheck-netlist-tracker: $(FLAT_NETLIST_tracker)
+scan-shift-tracker_eco scan-shift-swapped-tracker_eco reset-xcheck-netlist-tracker_eco: $(FLAT_NETLIST_tracker_eco)
 
 scan-shift-refuses-swapped-%:
 	mkdir -p $(CHECKS_OUT)/scan
@@ -260,22 +334,43 @@ layout-checks:
 	$(LAYOUT_STEP) floorplan-feedline $(MAKE) -f $(SELF) check-floorplan-feedline
 	$(LAYOUT_STEP) floorplan-tracker $(MAKE) -f $(SELF) check-floorplan-tracker
 	$(LAYOUT_STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
-	$(LAYOUT_STEP) tm2-spacing $(MAKE) -f $(SELF) check-tm2-spacing
+	$(LAYOUT_STEP) eco-macros-feedline $(MAKE) -f $(SELF) check-eco-macros-feedline
+	$(LAYOUT_STEP) eco-macros-tracker $(MAKE) -f $(SELF) check-eco-macros-tracker
+	$(LAYOUT_STEP) eco-macros-refuses-moved $(MAKE) -f $(SELF) check-eco-macros-refuses-moved
+	$(LAYOUT_STEP) pin-order-feedline $(MAKE) -f $(SELF) check-pin-order-feedline
+	$(LAYOUT_STEP) pin-order-feedline_eco $(MAKE) -f $(SELF) check-pin-order-feedline_eco
+	$(LAYOUT_STEP) pin-order-tracker $(MAKE) -f $(SELF) check-pin-order-tracker
+	$(LAYOUT_STEP) pin-order-tracker_eco $(MAKE) -f $(SELF) check-pin-order-tracker_eco
+	$(LAYOUT_STEP) pin-order-refuses-moved $(MAKE) -f $(SELF) check-pin-order-refuses-moved
+	$(LAYOUT_STEP) tm2-spacing $(MAKE) -f $(SELF) check-tm2-spacing-tracker
+	$(LAYOUT_STEP) tm2-spacing-tracker_eco $(MAKE) -f $(SELF) check-tm2-spacing-tracker_eco
 	$(LAYOUT_STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
 	$(LAYOUT_STEP) scan-shift-feedline $(MAKE) -f $(SELF) scan-shift-feedline
 	$(LAYOUT_STEP) scan-shift-tracker $(MAKE) -f $(SELF) scan-shift-tracker
+	$(LAYOUT_STEP) scan-shift-feedline_eco $(MAKE) -f $(SELF) scan-shift-feedline_eco
+	$(LAYOUT_STEP) scan-shift-tracker_eco $(MAKE) -f $(SELF) scan-shift-tracker_eco
 	$(LAYOUT_STEP) scan-shift-refuses-swapped-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline
+	$(LAYOUT_STEP) scan-shift-refuses-swapped-eco-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline_eco
 	$(LAYOUT_STEP) reset-xcheck-rtl-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
 	$(LAYOUT_STEP) reset-xcheck-rtl-tracker $(MAKE) -f $(SELF) reset-xcheck-rtl-tracker
 	$(LAYOUT_STEP) reset-xcheck-netlist-feedline $(MAKE) -f $(SELF) reset-xcheck-netlist-feedline
 	$(LAYOUT_STEP) reset-xcheck-netlist-tracker $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker
+	$(LAYOUT_STEP) reset-xcheck-netlist-feedline_eco $(MAKE) -f $(SELF) reset-xcheck-netlist-feedline_eco
+	$(LAYOUT_STEP) reset-xcheck-netlist-tracker_eco $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker_eco
 	$(LAYOUT_STEP) reset-xcheck-refuses-unreset $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset
+	$(LAYOUT_STEP) reset-xcheck-refuses-unreset-netlist $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset-netlist
 	$(LAYOUT_STEP) flat-timing $(MAKE) -f $(SELF) flat-timing
+	$(LAYOUT_STEP) flat-timing-eco $(MAKE) -f $(SELF) flat-timing-eco
 	$(LAYOUT_STEP) flat-timing-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-refuses-fast-clock
+	$(LAYOUT_STEP) flat-timing-eco-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-eco-refuses-fast-clock
+	$(LAYOUT_STEP) eco-banned-feedline $(MAKE) -f $(SELF) LEVEL=feedline eco-count-banned
+	$(LAYOUT_STEP) eco-banned-tracker $(MAKE) -f $(SELF) LEVEL=tracker eco-count-banned
+	$(LAYOUT_STEP) eco-banned-refuses-frozen $(MAKE) -f $(SELF) eco-count-banned-refuses-frozen
 	$(LAYOUT_STEP) equivalence-feedline $(MAKE) -f $(SELF) equivalence-feedline
 	$(LAYOUT_STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
 	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	scripts/ci_tally $(LAYOUT_OUT)
 
 .PHONY: flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
-  reset-xcheck-refuses-unreset kit-update kit-update-refuses-bad-copy count-banned
+  flat-timing-eco flat-timing-eco-refuses-fast-clock check-eco-macros-refuses-moved check-pin-order-refuses-moved \
+  reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned

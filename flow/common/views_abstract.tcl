@@ -5,4 +5,3 @@ read_db $build_dir/6_finish.odb
 
 write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 write_verilog $build_dir/views/$design.v
-file copy -force $build_dir/1_synth.sdc $build_dir/views/$design.sdc

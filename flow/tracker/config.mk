@@ -4,7 +4,7 @@ VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/feedli
 SDC_FILE = constraints/tracker_func.sdc
 MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist
 PARTITION = feedline
-FLOORPLAN_SCRIPTS = flow/tracker/pins.tcl flow/tracker/grid.tcl
+FLOORPLAN_SCRIPTS = flow/tracker/pins.tcl flow/tracker/pin_order.txt flow/tracker/grid.tcl
 
 # The frame buffer SRAM is not among the platform's views, so its views come
 # from the kit, and the partition's from its own build.
@@ -46,9 +46,7 @@ PLAIN_CHANNEL = 20.0
 BUS_CHANNEL_MIN = 65.0
 SRAM_PIN_CHANNEL = 40.0
 MACRO_HALO = 2.0
-PIN_LAYER_VERTICAL = Metal4
-PIN_LAYER_HORIZONTAL = Metal3
-PIN_PITCH = 1.92
+PIN_ORDER = flow/tracker/pin_order.txt
 SCAN_FLOP = sg13g2_sdfrbpq_1
 TM2_STRAP_WIDTH = 10.0
 TM2_STRAP_SPACING = 5.0
@@ -62,8 +60,7 @@ MARGIN_STRAP_SPACING = 2.5
 SRAM_STRAP_WIDTH = 2.0
 SRAM_STRAP_PITCH = 12.0
 FLOORPLAN_SETTINGS = DIE_WIDTH DIE_HEIGHT SOUTH_MARGIN WEST_CHANNEL PLAIN_CHANNEL BUS_CHANNEL_MIN \
-                     SRAM_PIN_CHANNEL MACRO_HALO PIN_LAYER_VERTICAL \
-                     PIN_LAYER_HORIZONTAL PIN_PITCH SCAN_FLOP TM2_STRAP_WIDTH TM2_STRAP_SPACING \
+                     SRAM_PIN_CHANNEL MACRO_HALO PIN_ORDER SCAN_FLOP TM2_STRAP_WIDTH TM2_STRAP_SPACING \
                      TM2_STRAP_PITCH TM1_STRAP_WIDTH TM1_STRAP_PITCH M4_STRAP_WIDTH M4_STRAP_PITCH \
                      MARGIN_STRAP_WIDTH MARGIN_STRAP_SPACING SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
 

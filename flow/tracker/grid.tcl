@@ -72,51 +72,24 @@ add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen -failed_via_report $::report_dir/2_floorplan_vias.rpt
 
-# IQ pins off the margin straps
-# The Metal4 straps of the margin rows cross the band of IQ pins. A pin
-# that a strap would touch moves to the nearest clear track, and the wire
-# from its buffer to the partition takes the jog.
+# IQ pins clear of the margin straps
+# The Metal4 straps of the margin rows cross the band of IQ pins. The pin
+# order keeps every pin half a micron off them, and the wire from its
+# buffer to the partition takes the jog.
 set clearance [ord::microns_to_dbu 0.5]
-set straps {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal4"
-          && [$box yMin] < [ord::microns_to_dbu $south_margin]} {
-        lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal4"
+          || [$box yMin] >= [ord::microns_to_dbu $south_margin]} {
+        continue
+      }
+      foreach name [ports_like {iq_*}] {
+        set pin [[$block findBTerm $name] getBBox]
+        if {[$pin xMax] > [$box xMin] - $clearance && [$pin xMin] < [$box xMax] + $clearance} {
+          error "pins: $name lies on a margin strap at x [ord::dbu_to_microns [$box xMin]]"
+        }
       }
     }
   }
 }
-
-proc clear_of_straps {x_min x_max} {
-  foreach strap $::straps {
-    if {$x_max > [lindex $strap 0] && $x_min < [lindex $strap 1]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set track [ord::microns_to_dbu 0.48]
-set moved 0
-foreach name [ports_like {iq_*}] {
-  set box [[$block findBTerm $name] getBBox]
-  if {[clear_of_straps [$box xMin] [$box xMax]]} {
-    continue
-  }
-  set x ""
-  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    set shift [expr {$step * $track}]
-    if {[clear_of_straps [expr {[$box xMin] + $shift}] [expr {[$box xMax] + $shift}]]} {
-      set x [ord::dbu_to_microns [expr {[$box xCenter] + $shift}]]
-      break
-    }
-  }
-  if {$x eq ""} {
-    error "pins: no clear track near $name"
-  }
-  place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list $x 0] -force_to_die_boundary
-  incr moved
-}
-puts "pins: $moved IQ pins moved off the margin straps"

@@ -12,39 +12,6 @@ proc ports_like {patterns} {
   return $names
 }
 
-# $edge is north or east, and a row runs west to east or south to north
-# over one or more spans {low high} of that edge
-proc place_pin_row {names edge spans} {
-  set length 0.0
-  foreach span $spans {
-    set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
-  }
-  set spacing [expr {$length / [llength $names]}]
-  if {$spacing < $::env(PIN_PITCH)} {
-    error "pins: [llength $names] pins do not fit on the $edge edge"
-  }
-  set index 0
-  foreach name $names {
-    set offset [expr {($index + 0.5) * $spacing}]
-    foreach span $spans {
-      set along [expr {[lindex $span 0] + $offset}]
-      set offset [expr {$offset - ([lindex $span 1] - [lindex $span 0])}]
-      if {$offset < 0.0} {
-        break
-      }
-    }
-    if {$edge eq "north"} {
-      set location [list [expr {round($along / 0.48) * 0.48}] $::die_height]
-      set layer $::env(PIN_LAYER_VERTICAL)
-    } else {
-      set location [list $::die_width [expr {round($along / 0.42) * 0.42}]]
-      set layer $::env(PIN_LAYER_HORIZONTAL)
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    incr index
-  }
-}
-
 # the partition pin on the net of a top port, or nothing
 proc partition_pin {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
@@ -59,73 +26,89 @@ proc partition_pin {name} {
   return ""
 }
 
-# iq samples, each right under the partition pin that it feeds
-set placed 0
+proc expand_pins {names} {
+  set pins {}
+  foreach name $names {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend pins "$base\[$bit\]"
+      }
+    } else {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# pins as the pin order gives them
+set pin_edge [dict create]
+set pin_position [dict create]
+set order [open $::env(PIN_ORDER)]
+foreach line [split [read $order] \n] {
+  if {[string trim $line] eq "" || [string match #* [string trim $line]]} {
+    continue
+  }
+  set names [lassign $line edge layer first pitch]
+  set index 0
+  foreach name [expand_pins $names] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $name in the pin order is no port"
+    }
+    if {[dict exists $pin_edge $name]} {
+      error "pins: $name placed twice"
+    }
+    set offset [expr {$first + $index * $pitch}]
+    switch $edge {
+      south { set location [list $offset 0.0] }
+      north { set location [list $offset $die_height] }
+      east { set location [list $die_width $offset] }
+      default { error "pins: no pins planned on the $edge edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    dict set pin_edge $name $edge
+    dict set pin_position $name $offset
+    incr index
+  }
+}
+close $order
+
+set ports [llength [$block getBTerms]]
+if {[dict size $pin_edge] != $ports} {
+  error "pins: [dict size $pin_edge] of $ports ports placed"
+}
+
+# Each IQ pin lies under the partition pin that it feeds, or at most four
+# tracks beside it where a margin strap is in the way.
 foreach name [ports_like {iq_*}] {
   set target [partition_pin $name]
-  if {$target eq ""} {
-    error "pins: $name reaches no partition"
+  if {$target eq "" || [dict get $pin_edge $name] ne "south"} {
+    error "pins: $name reaches no partition from the south edge"
   }
-  set box [$target getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list $x 0] -force_to_die_boundary
-  incr placed
+  set x [ord::dbu_to_microns [[$target getBBox] xCenter]]
+  if {abs([dict get $pin_position $name] - $x) > 1.921} {
+    error "pins: $name at x [dict get $pin_position $name] is not under its partition pin at x $x"
+  }
 }
-
-# retune and modulation ports over the arbiter at the north-east corner
-set north [ports_like {mod_* retune_ready retune_valid retune_data*}]
-place_pin_row $north north [list [list [expr {$east_end_x + 20.0}] [expr {$die_width - 20.0}]]]
-
-# packetizer stream beside the east column of the frame buffer
-set sram_top 0.0
-foreach name $srams {
-  set sram_top [expr {max($sram_top, [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMax]])}]
-}
-set stream [ports_like {pkt_ready pkt_valid pkt_sof pkt_data*}]
-place_pin_row $stream east [list [list 10.0 [expr {$sram_top - 10.0}]]]
 
 # Chains 0 to 39 enter and leave u_feedline_3 at its east edge, so their
-# pins face the partition's own pins across the east end.
-set scan_low $die_height
-set scan_high 0.0
+# pins face the partition's own pins across the east end, or lie one track
+# beside them where a packetizer pin holds that track.
 foreach name [ports_like {scan_in* scan_out*}] {
   set target [partition_pin $name]
   if {$target eq ""} {
     continue
   }
-  set box [$target getBBox]
-  set y [expr {round([ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] / 0.42) * 0.42}]
-  place_pin -pin_name $name -layer $::env(PIN_LAYER_HORIZONTAL) -location [list $die_width $y] \
-    -force_to_die_boundary
-  set scan_low [expr {min($scan_low, $y)}]
-  set scan_high [expr {max($scan_high, $y)}]
-  incr placed
-}
-
-# ring host, clocks, resets, test pins and the top's own chains above the
-# column, around the band of the partition's scan pins
-set spans {}
-set low [expr {$sram_top + 20.0}]
-set high [expr {$die_height - 10.0}]
-if {$scan_high > $scan_low} {
-  foreach span [list [list $low [expr {$scan_low - 5.0}]] [list [expr {$scan_high + 5.0}] $high]] {
-    if {[lindex $span 1] - [lindex $span 0] > 10.0} {
-      lappend spans $span
-    }
-  }
-} else {
-  lappend spans [list $low $high]
-}
-set control [ports_like {ring_req_* ring_rsp_* ring_clk ring_rst_n clk rst_n test_mode scan_en}]
-foreach name [ports_like {scan_out* scan_in*}] {
-  if {[partition_pin $name] eq ""} {
-    lappend control $name
+  set y [expr {round([ord::dbu_to_microns [[$target getBBox] yCenter]] / 0.42) * 0.42}]
+  if {[dict get $pin_edge $name] ne "east" || abs([dict get $pin_position $name] - $y) > 0.421} {
+    error "pins: $name does not face its partition pin at y $y"
   }
 }
-place_pin_row $control east $spans
 
-set placed [expr {$placed + [llength [concat $north $stream $control]]}]
-set ports [llength [$block getBTerms]]
-if {$placed != $ports} {
-  error "pins: $placed of $ports ports placed"
+# retune and modulation ports over the arbiter at the north-east corner
+foreach name [ports_like {mod_* retune_*}] {
+  if {[dict get $pin_edge $name] ne "north" || [dict get $pin_position $name] < $east_end_x} {
+    error "pins: $name lies outside the north edge of the east end"
+  }
 }
+puts "pins: $ports placed from $::env(PIN_ORDER)"
