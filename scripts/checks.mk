@@ -375,19 +375,6 @@ layout-checks:
   flat-timing-eco flat-timing-eco-refuses-fast-clock check-eco-macros-refuses-moved check-pin-order-refuses-moved \
   reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned
 
-# The top's DRC with the kit's extra rules, which its sign-off runs leave
-# out above 10,000 cells. It takes a configuration that differs from the
-# top's in that one setting, and runs only drc.
-DRC_EXTRA_OUT := build/drc_extra
-
-drc-extra-tracker:
-	mkdir -p $(DRC_EXTRA_OUT)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tracker.toml > $(DRC_EXTRA_OUT)/tracker.toml
-	grep -qx 'extra_rules = true' $(DRC_EXTRA_OUT)/tracker.toml
-	signoff run $(DRC_EXTRA_OUT)/tracker.toml --only drc --out $(DRC_EXTRA_OUT)/run
-
-.PHONY: drc-extra-tracker
-
 # synthesized cell area of the partition by unit
 area-by-unit: build/feedline/1_synth.v
 	python3 scripts/area_by_unit.py --parts --macros "$(MACROS)" $< $(firstword $(SLOW_LIB_FILES)) \

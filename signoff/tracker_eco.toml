@@ -105,10 +105,10 @@ sources.VSS = [
   ["TopMetal2", 1.0, 1134.66], ["TopMetal2", 5915.0, 1134.66],
 ]
 
-# The top holds over 10,000 cells, so its DRC runs the main rules only, as a
-# release run does.
+# The extra rules take about twelve minutes at the top, so every whole run
+# includes them, although a release run leaves them out above 10,000 cells.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"
