@@ -6,6 +6,7 @@
     "rtl/common/sram_256x64.sv",
     "rtl/feedline/mult_pipe.sv",
     "rtl/feedline/lane_projector.sv",
+    "rtl/feedline/projector_datapath.sv",
     "rtl/feedline/lane_queue.sv",
     "rtl/feedline/lane.sv",
     "rtl/feedline/normalizer.sv",
@@ -50,7 +51,8 @@
       "+test=fullscale",
       "+test=review",
       "+test=epoch",
-      "+test=ranges"
+      "+test=ranges",
+      "+test=cadence"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,8 +7,10 @@ it by hand and ran nothing. Findings R1 to R16 come from that review and S1 to
 S5 from a second reading of the plan. S6 to S10 are faults found in later work
 and the changes to the plan that fixed them. S11 to S16 come from a review of
 those changes by a reader who had no part in them and had only the
-requirements and the documents. Every fix below is part of the chapter
-Specification. Bench runs are named ``tracker_tb +test=NAME``.
+requirements and the documents. S17 to S20 come from an independent review of
+the projector datapath that the two lanes of a partition share. Every fix
+below is part of the chapter Specification. Bench runs are named
+``tracker_tb +test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +255,45 @@ Specification. Bench runs are named ``tracker_tb +test=NAME``.
      - Corrected: 800 cycles after the release, a one-cycle 16 by 9 multiply,
        5,910 µm for the estimated strip.
      - documents
+   * - S17
+     - Each lane took its slot phase from its own sync. One valid and sync
+       off the cadence on lane 1 moved lane 1's slots onto lane 0's cycles
+       until its next regular sync. In a period-end window both lanes then
+       used the shared projector stages in the same cycles, and lane 0's
+       accumulator took lane 1's shift.
+     - serious
+     - One slot phase per partition, set by the first lane to align (lane 0
+       if both align in one cycle), with lane 1 one cycle after lane 0. After
+       that a sample off the lane's slots is ignored with its sync, so only
+       that lane's results suffer and the other lane is unaffected. A change
+       of cadence needs a core reset.
+     - cadence (a fault on each lane of every partition, in turn as the lane
+       that set the phase and as the lane that follows it, and lane 1
+       setting the phase while lane 0 is silent)
+   * - S18
+     - The lane select and up to 500 µm of route sat in front of the stage-1
+       multiplier, whose partial product already uses most of the period.
+     - serious
+     - ΔM is computed in the shared unit. Its register and the D̄ operand
+       register are loaded through one select from the lanes' mean, previous
+       mean and D̄, so both multiplier inputs come from local registers.
+     - trial layout (the path into ΔM is the new worst path at placement,
+       before repair)
+   * - S19
+     - The proposed port check required iq_valid to be equal on both lanes
+       and failed on a blanked sample, which the interface allows. It did not
+       check the phase of the lanes' slots, on which the sharing depends.
+     - minor
+     - Once both lanes are aligned, an assertion checks that lane 1 samples
+       exactly one cycle after lane 0. At the ports only the alternation of
+       each lane's iq_valid is asserted.
+     - assertions in the partition, cadence (blank slots beside each fault),
+       and the slot assertion seen to fail on a copy of the RTL with a slot
+       phase per lane
+   * - S20
+     - The area estimate counted six multiplier clock gates twice.
+     - minor
+     - Corrected to a net saving of about 53,900 µm² before and 55,900 µm²
+       after S18. Synthesis gives 56,900 µm², and the starting utilization
+       is 63.2%, still above 62%.
+     - trial synthesis and floorplan

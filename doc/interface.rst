@@ -277,6 +277,16 @@ one tone per slot of two cycles. A slot whose valid is low is taken as a
 blanked sample of its tone. Samples are ignored while the core is in reset and
 during the reset sweep.
 
+The cadence of both lanes of a partition is fixed by the first sync that
+either lane takes after the reset sweep, and it holds until the next core
+reset. The two lanes share the projector's arithmetic in alternate cycles, so
+their slots must never fall in the same cycle. For that reason a valid (and a
+sync with it) that arrives off the cadence is ignored by its lane, and the
+results of that lane's tones are not defined until their next whole period
+(see Lane datapath in the chapter Specification). The other lane is not
+affected. An assertion checks that each lane's ``iq_valid`` is never high in
+two consecutive cycles.
+
 Modulation port
 ---------------
 
@@ -638,6 +648,12 @@ Where requests meet
    * - Two lanes at the normalizer
      - Never in one cycle, because lane 1 runs one cycle behind lane 0. An
        assertion checks this.
+   * - Two lanes at the projector datapath
+     - Never in one stage in one cycle, because the partition has one slot
+       phase and lane 1 samples one cycle after lane 0. A sample off the
+       cadence is ignored by its lane. Assertions check that no stage holds
+       both lanes' period ends and that, once both lanes are aligned, lane 1
+       samples exactly one cycle after lane 0.
    * - Four partitions at the retune arbiter
      - Complete requests are served in round robin, so a waiting partition
        passes after at most three other deltas. Requests of one partition

@@ -38,6 +38,11 @@ the hardened partition ``feedline``, ``u_feedline_0`` (west) to
      - normalizer
      - Computes the projector's factor K for both lanes.
    * - feedline
+     - projector datapath
+     - The projector's arithmetic, from ΔM to the negated shift, time-shared
+       by the two lanes in alternate cycles. Each lane keeps its carry of K
+       and its result.
+   * - feedline
      - link
      - Merges the two lanes' retune requests and shift updates onto the
        partition's ports and routes the sent pulses back.
@@ -80,13 +85,27 @@ complete. It is 3 cycles for the sums, 11 for the gradient word, which waits
 for the normalizer, and 13 for the history word, which waits for the issue
 compare. The fields are carried in the pipeline until then (see `Latency`_). A word is read again at the earliest one frame later, so the schedule has
 no read-after-write hazard. Lane 1 runs one cycle behind lane 0, so the two
-lanes never present the normalizer with requests in the same cycle.
+lanes never present the normalizer with requests in the same cycle, and they
+take the stages of the shared projector datapath in alternate cycles.
+
+The partition has one slot phase. It is set by the first sync that a lane
+takes after the reset sweep, and lane 0's sync wins if both lanes take one in
+the same cycle. Lane 0 samples in every other cycle from then on, and lane 1
+in the cycles between, one cycle after lane 0, which matches the register that
+delays lane 1's samples. The phase holds until the next core reset. A lane that has not aligned yet takes its first sync only
+in one of its own slots.
 
 The channelizer must keep the frame cadence. If a frame sync comes out of
-step, the lane takes its tone count from it and ignores the next eight sample
-slots, so that no SRAM write still in flight meets a read of the new count.
-The tones of those slots then miss a sample in their current period, and
-their results are not defined until their next whole period.
+step in one of the lane's slots, the lane takes its tone count from it and
+ignores the next eight sample slots, so that no SRAM write still in flight
+meets a read of the new count. The tones of those slots then miss a sample in
+their current period, and their results are not defined until their next
+whole period. A sample that arrives off the lane's slots is ignored together
+with its sync, and the slot beside it is a blanked sample if its valid is low.
+The results of that lane's tones are then not defined until their next whole
+period. The other lane of the partition is not affected, because no input can
+move the slot phase of a lane once the partition has one. A channelizer that
+changes its cadence therefore needs a core reset.
 
 Lane SRAM words
 ~~~~~~~~~~~~~~~
@@ -293,6 +312,15 @@ from the gradient word:
 #. ``sh = KE - eP - 24``, which ranges from -54 to +24. For sh ≥ 0 the
    magnitude is ``R << sh``, for sh < 0 it is ``R >>> -sh`` (floor).
 #. ``shift`` is the negated result, saturated to 26 bits.
+
+The arithmetic is one pipeline of the partition, shared by its two lanes.
+Every stage register is read only in the cycle after it is loaded, and a lane
+loads it at most every other cycle, so lane 1, one cycle behind lane 0, uses
+the stages in the cycles between. The stages are loaded with the lane's data
+when that lane's period-end valid bit for the stage is set, and the selects in
+front of ΔM, D̄ and K follow lane 1's valid bits. Each lane keeps the values
+that are read two cycles after loading, which are KM and KE carried to cycle 7,
+and its own result register for ``shift``.
 
 The sign is negative because a resonance that moves up lowers the mean along
 the gradient. The dot product has 33 bits and is normalized before the third
@@ -551,7 +579,9 @@ of a period at the partition port to the retune delta at the north edge. Edge 0
 is the edge that captures that sample in the partition's input register, and
 cycle n is the cycle that follows edge n. An SRAM access made in cycle n takes
 effect at edge n + 1. Reads fall in even cycles and writes in odd cycles. The
-table follows lane 0, and lane 1 runs one cycle later.
+table follows lane 0, and lane 1 runs one cycle later. Cycles 2 to 10 of a
+period end run in the shared projector datapath, lane 1 a cycle after lane 0,
+so sharing adds no cycle.
 
 .. list-table:: Lane pipeline
    :header-rows: 1

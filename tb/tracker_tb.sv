@@ -150,6 +150,10 @@ module tracker_tb;
 
   int deltas_seen [TONES];
   int lane_deltas [8];
+
+  // cadence faults: a quiet channelizer lane, and an off-cadence sample after which the lane is not compared
+  logic [7:0] lane_quiet = '0;
+  longint off_cadence_at [8] = '{default: -1};
   int deltas_total = 0;
   int deltas_since_reset = 0;
   longint retune_presented = -1;
@@ -284,7 +288,10 @@ module tracker_tb;
       check("retune", retune_valid === 1'b1 && retune_data === retune_prev_data, "retune_ port changed while stalled");
     fresh = retune_valid && (!retune_prev_valid || retune_prev_ready);
     if (fresh) retune_presented = edges;
-    if (retune_valid === 1'b1 && retune_ready) begin
+    if (retune_valid === 1'b1 && retune_ready && !$isunknown(retune_data) && uncompared(int'(retune_data[39:29]) / 256, t)) begin
+      deltas_seen[int'(retune_data[39:29])]++;
+      deltas_total++;
+    end else if (retune_valid === 1'b1 && retune_ready) begin
       address = int'(retune_data[39:29]);
       delta = int'($signed(retune_data[28:0]));
       check("retune", !$isunknown(retune_data), "retune_data unknown");
@@ -378,7 +385,9 @@ module tracker_tb;
       address = feedline * 512 + (word / 128) * 256 + (word % 128) * 2 + (half_word % 2);
       value = int'($signed(pkt_data[16 * half_word +: 16]));
       m.group = "stream";
-      if (!m.stream_allows(address, value, read, presented, seen))
+      if (uncompared(address / 256, presented))
+        check("stream", 1, "");
+      else if (!m.stream_allows(address, value, read, presented, seen))
         check("stream", 0, $sformatf("beat %0d tone %0d (p%0d lane %0d tone %0d) streamed %0d, model %s",
                                      beat, address, feedline, (word / 128), (word % 128) * 2 + (half_word % 2), value, seen));
       else
@@ -412,8 +421,13 @@ module tracker_tb;
 
     slot = ((t - origin) % 2) == 0;
     tone = int'(((t - origin) / 2) % 256);
-    iq_valid = slot ? 8'hff : 8'h00;
-    iq_sync = (slot && tone == 0) ? 8'hff : 8'h00;
+    iq_valid = slot ? ~lane_quiet : 8'h00;
+    iq_sync = (slot && tone == 0) ? ~lane_quiet : 8'h00;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (off_cadence_at[lane] < 0) continue;
+      if (t == off_cadence_at[lane] - 1 || t == off_cadence_at[lane] + 1) iq_valid[lane] = 1'b0;
+      if (t == off_cadence_at[lane]) {iq_valid[lane], iq_sync[lane]} = 2'b11;
+    end
     if (!slot) return;
     if (!core_in_reset) f = m.classify(t);
     for (int lane = 0; lane < 8; lane++) begin
@@ -428,12 +442,16 @@ module tracker_tb;
       make_sample(address, t, i, q);
       iq_i[16 * lane +: 16] = i[15:0];
       iq_q[16 * lane +: 16] = q[15:0];
-      if (!core_in_reset && t > reset_released_at) begin
+      if (!core_in_reset && t > reset_released_at && !uncompared(lane, t)) begin
         m.group = "model";
         m.sample(t, lane, tone, i, q, f);
       end
     end
   endtask
+
+  function automatic bit uncompared(int lane, longint t);
+    return off_cadence_at[lane] >= 0 && t >= off_cadence_at[lane] - 1;
+  endfunction
 
   // ring side
 
@@ -1405,6 +1423,56 @@ module tracker_tb;
     check("ranges", m.projections > 0 && deltas_total > 0, "nothing projected or sent");
   endtask
 
+  // An off-cadence valid and sync on one lane, with the slots beside it blank, shortly before the
+  // period-end window. The other lane of the partition must match the model throughout.
+  task automatic off_cadence(int lane);
+    longint window;
+    longint sync_at;
+    window = period_start(2) - 512;
+    sync_at = origin + ((window + 256 - origin) / 512) * 512;
+    off_cadence_at[lane] = sync_at + 21;
+  endtask
+
+  task automatic cadence_steps();
+    for (int lane = 0; lane < 8; lane++)
+      for (int tone = 3; tone < 256; tone += 23) step_tone_at(period_start(1) + 64, tone_address(lane, tone), (tone % 2) ? 350 : -350);
+  endtask
+
+  task automatic run_cadence();
+    int healthy [$];
+    // lane 0 of partitions 1 and 3 starts one frame late, so that lane 1 sets their slot phase
+    lane_quiet = 8'b0000_0100 | 8'b0100_0000;
+    fork
+      begin
+        wait_until(40 + SYNC_AFTER_RELEASE + 64);
+        lane_quiet = '0;
+      end
+    join_none
+    power_on();
+    cadence_steps();
+    off_cadence(1);
+    off_cadence(3);
+    off_cadence(4);
+    off_cadence(6);
+    wait_until(period_start(2) + 2048);
+    foreach (lane_deltas[k]) if (off_cadence_at[k] < 0) healthy.push_back(k);
+    foreach (healthy[n]) check("cadence", lane_deltas[healthy[n]] > 0, $sformatf("lane %0d sent no delta", healthy[n]));
+
+    // again after a core reset, with lane 0 setting the phase in every partition
+    core_reset(4);
+    off_cadence_at = '{default: -1};
+    foreach (lane_deltas[k]) lane_deltas[k] = 0;
+    wait_started();
+    cadence_steps();
+    off_cadence(0);
+    off_cadence(2);
+    off_cadence(5);
+    off_cadence(7);
+    wait_until(period_start(2) + 2048);
+    foreach (lane_deltas[k]) if (off_cadence_at[k] < 0) check("cadence", lane_deltas[k] > 0, $sformatf("lane %0d sent no delta after the reset", k));
+    $display("NOTE cadence: %0d deltas, %0d period ends in the model", deltas_total, m.period_ends);
+  endtask
+
   // bench start
 
   initial begin
@@ -1445,6 +1513,7 @@ module tracker_tb;
       "review": run_review();
       "epoch": run_epoch();
       "ranges": run_ranges();
+      "cadence": run_cadence();
       default: check("bench", 0, {"unknown test ", test});
     endcase
     finish_run();

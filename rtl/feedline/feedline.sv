@@ -161,6 +161,49 @@ module feedline #(
   logic [1:0]       df_done;
   logic [1:0][15:0] df_rdata;
 
+  logic [1:0]       phase_slot;
+  logic [1:0]       phase_claim;
+  logic [1:0]       phase_taken;
+  logic [1:0]       slot_sample;
+  logic [1:0]       slot_aligned;
+
+  logic [1:0][10:2] proj_valid;
+  logic [1:0][15:0] proj_mean_i;
+  logic [1:0][15:0] proj_mean_q;
+  logic [1:0][15:0] proj_last_mean_i;
+  logic [1:0][15:0] proj_last_mean_q;
+  logic [1:0][15:0] proj_db_i;
+  logic [1:0][15:0] proj_db_q;
+  logic [1:0][8:0]  proj_km;
+  logic [1:0][5:0]  proj_ke;
+  logic [25:0]      proj_result;
+
+  // slot phase of the partition: lane 0 samples when phase_lane_0 is high, lane 1 in the
+  // cycle after. The first lane to take a sync sets it, lane 0 if both come in one cycle.
+  logic phase_set;
+  logic phase_lane_0;
+
+  assign phase_slot[0] = phase_lane_0;
+  assign phase_slot[1] = !phase_lane_0;
+  assign phase_claim[0] = !phase_set;
+  assign phase_claim[1] = !phase_set && !phase_taken[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_set <= 1'b0;
+      phase_lane_0 <= 1'b0;
+    end else begin
+      phase_set <= phase_set || (|phase_taken);
+      if (phase_taken[0]) begin
+        phase_lane_0 <= 1'b0;
+      end else if (phase_taken[1]) begin
+        phase_lane_0 <= 1'b1;
+      end else begin
+        phase_lane_0 <= !phase_lane_0;
+      end
+    end
+  end
+
   // lane 1 runs a cycle late, so its sent pulse follows one cycle later too
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,6 +225,11 @@ module feedline #(
         .in_sync        (lane_sample[l].sync),
         .in_i           (lane_sample[l].i),
         .in_q           (lane_sample[l].q),
+        .phase_slot     (phase_slot[l]),
+        .phase_claim    (phase_claim[l]),
+        .phase_taken    (phase_taken[l]),
+        .slot_sample    (slot_sample[l]),
+        .slot_aligned   (slot_aligned[l]),
         .seq_active     (lane_flags[l].active),
         .seq_half       (lane_flags[l].half),
         .seq_first      (lane_flags[l].first),
@@ -201,6 +249,16 @@ module feedline #(
         .norm_req_df    (norm_req_df[l]),
         .norm_km        (norm_km),
         .norm_ke        (norm_ke),
+        .proj_valid       (proj_valid[l]),
+        .proj_mean_i      (proj_mean_i[l]),
+        .proj_mean_q      (proj_mean_q[l]),
+        .proj_last_mean_i (proj_last_mean_i[l]),
+        .proj_last_mean_q (proj_last_mean_q[l]),
+        .proj_db_i        (proj_db_i[l]),
+        .proj_db_q        (proj_db_q[l]),
+        .proj_km          (proj_km[l]),
+        .proj_ke          (proj_ke[l]),
+        .proj_result      (proj_result),
         .rq_valid       (rq_valid[l]),
         .rq_ready       (rq_ready[l]),
         .rq_tone        (rq_tone[l]),
@@ -217,6 +275,18 @@ module feedline #(
         .df_rdata       (df_rdata[l])
       );
     end else begin : g_idle
+      assign phase_taken[l] = 1'b0;
+      assign slot_sample[l] = 1'b0;
+      assign slot_aligned[l] = 1'b0;
+      assign proj_valid[l] = '0;
+      assign proj_mean_i[l] = '0;
+      assign proj_mean_q[l] = '0;
+      assign proj_last_mean_i[l] = '0;
+      assign proj_last_mean_q[l] = '0;
+      assign proj_db_i[l] = '0;
+      assign proj_db_q[l] = '0;
+      assign proj_km[l] = '0;
+      assign proj_ke[l] = '0;
       assign norm_req_valid[l] = 1'b0;
       assign norm_req_db_i[l] = '0;
       assign norm_req_db_q[l] = '0;
@@ -260,6 +330,34 @@ module feedline #(
     .km          (norm_km),
     .ke          (norm_ke)
   );
+
+  // shared projector arithmetic
+  projector_datapath u_projector (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .valid       (proj_valid),
+    .mean_i      (proj_mean_i),
+    .mean_q      (proj_mean_q),
+    .last_mean_i (proj_last_mean_i),
+    .last_mean_q (proj_last_mean_q),
+    .db_i        (proj_db_i),
+    .db_q        (proj_db_q),
+    .km          (proj_km),
+    .ke          (proj_ke),
+    .projection  (proj_result)
+  );
+
+  // cadence checks
+  for (genvar l = 0; l < LANES; l++) begin : g_cadence
+    iq_valid_alternates: assert property (@(posedge clk) disable iff (!rst_n)
+      iq_valid[l] |=> !iq_valid[l]);
+  end
+
+  if (LANES == 2) begin : g_lane_slots
+    lane_slots_one_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      (&slot_aligned) && $past(&slot_aligned) |-> slot_sample[1] == $past(slot_sample[0]));
+  end
 
   // retune requests and shift updates
   link #(

@@ -11,6 +11,12 @@ module lane
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
 
+  input  logic        phase_slot,
+  input  logic        phase_claim,
+  output logic        phase_taken,
+  output logic        slot_sample,
+  output logic        slot_aligned,
+
   input  logic        seq_active,
   input  logic        seq_half,
   input  logic        seq_first,
@@ -33,6 +39,17 @@ module lane
   output logic [15:0] norm_req_df,
   input  logic [8:0]  norm_km,
   input  logic [5:0]  norm_ke,
+
+  output logic [10:2] proj_valid,
+  output logic [15:0] proj_mean_i,
+  output logic [15:0] proj_mean_q,
+  output logic [15:0] proj_last_mean_i,
+  output logic [15:0] proj_last_mean_q,
+  output logic [15:0] proj_db_i,
+  output logic [15:0] proj_db_q,
+  output logic [8:0]  proj_km,
+  output logic [5:0]  proj_ke,
+  input  logic [25:0] proj_result,
 
   output logic        rq_valid,
   input  logic        rq_ready,
@@ -82,49 +99,51 @@ module lane
     end
   end
 
-  // tone count from sync
-  logic       slot_phase;
+  // tone count from sync, in the slot cycles that the partition gives the lane
   logic [7:0] slot_tone;
   logic       aligned;
   logic [2:0] resync_hold;
   logic       sync_now;
+  logic       sync_taken;
   logic       sample_cycle;
   logic       misaligned;
   logic       slot_ok;
   logic [7:0] tone_now;
 
+  // Until the partition has a slot phase, the first sync sets it. After that a sample off
+  // the lane's slots is ignored, with its sync, so that the lanes never take a slot together.
   assign sync_now = in_valid && in_sync && !sweeping;
-  assign sample_cycle = !sweeping && (slot_phase || sync_now);
-  assign misaligned = sync_now && !(slot_phase && slot_tone == 8'd0);
-  assign tone_now = sync_now ? 8'd0 : slot_tone;
+  assign phase_taken = phase_claim && sync_now;
+  assign sample_cycle = !sweeping && (phase_slot || phase_taken);
+  assign sync_taken = sync_now && sample_cycle;
+  assign misaligned = sync_taken && slot_tone != 8'd0;
+  assign tone_now = sync_taken ? 8'd0 : slot_tone;
 
   // a sync out of step drops eight slots, so that writes in flight never meet the new reads
-  assign slot_ok = sample_cycle && (aligned ? (!misaligned && resync_hold == 3'd0) : sync_now);
+  assign slot_ok = sample_cycle && (aligned ? (!misaligned && resync_hold == 3'd0) : sync_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_phase <= 1'b0;
       slot_tone <= '0;
       aligned <= 1'b0;
       resync_hold <= '0;
     end else if (sweeping) begin
-      slot_phase <= 1'b0;
       slot_tone <= '0;
       aligned <= 1'b0;
       resync_hold <= '0;
     end else if (sample_cycle) begin
-      slot_phase <= 1'b0;
       slot_tone <= tone_now + 8'd1;
-      aligned <= aligned || sync_now;
+      aligned <= aligned || sync_taken;
       if (aligned && misaligned) begin
         resync_hold <= 3'd7;
       end else if (resync_hold != 3'd0) begin
         resync_hold <= resync_hold - 3'd1;
       end
-    end else begin
-      slot_phase <= 1'b1;
     end
   end
+
+  assign slot_sample = sample_cycle;
+  assign slot_aligned = aligned;
 
   // slot and period-end valid bits, index = cycles after the sample
   logic [13:1] slot_valid;
@@ -512,24 +531,29 @@ module lane
     end
   end
 
-  // cycles 3 to 10: projection
+  // cycles 3 to 10: projection, in the partition's shared datapath
   logic signed [25:0] shift;
 
   lane_projector u_projector (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .valid       (end_valid[10:2]),
-    .mean_i      (mean_i),
-    .mean_q      (mean_q),
-    .last_mean_i (hist_read[HIST_MI +: 16]),
-    .last_mean_q (hist_read[HIST_MQ +: 16]),
-    .db_i        (db_i_old),
-    .db_q        (db_q_old),
-    .km          (grad_read[GRAD_KM +: 9]),
-    .ke          (grad_read[GRAD_KE +: 6]),
-    .shift       (shift)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .valid      (end_valid[10:2]),
+    .km         (grad_read[GRAD_KM +: 9]),
+    .ke         (grad_read[GRAD_KE +: 6]),
+    .projection (proj_result),
+    .km_carried (proj_km),
+    .ke_carried (proj_ke),
+    .shift      (shift)
   );
+
+  assign proj_valid = end_valid[10:2];
+  assign proj_mean_i = mean_i;
+  assign proj_mean_q = mean_q;
+  assign proj_last_mean_i = hist_read[HIST_MI +: 16];
+  assign proj_last_mean_q = hist_read[HIST_MQ +: 16];
+  assign proj_db_i = db_i_old;
+  assign proj_db_q = db_q_old;
 
   // normalizer request in cycle 3; the outputs are ORed with the other lane's
   logic request;

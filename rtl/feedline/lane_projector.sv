@@ -3,66 +3,27 @@ module lane_projector (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic [10:2]        valid,
-  input  logic signed [15:0] mean_i,
-  input  logic signed [15:0] mean_q,
-  input  logic signed [15:0] last_mean_i,
-  input  logic signed [15:0] last_mean_q,
-  input  logic signed [15:0] db_i,
-  input  logic signed [15:0] db_q,
   input  logic [8:0]         km,
   input  logic [5:0]         ke,
+  input  logic signed [25:0] projection,
+  output logic [8:0]         km_carried,
+  output logic [5:0]         ke_carried,
   output logic signed [25:0] shift
 );
 
-  logic clk_stage3;
+  // The arithmetic is shared with the other lane of the partition. The lane keeps what is
+  // read two cycles after it is loaded, and its own result.
   logic clk_stage4;
   logic clk_stage6;
-  logic clk_stage7;
-  logic clk_stage8;
-  logic clk_stage9;
-  logic clk_stage10;
   logic clk_stage11;
 
-  clock_gate u_gate_stage3 (.clk(clk), .enable(valid[2]), .scan_en(scan_en), .gated_clk(clk_stage3));
   clock_gate u_gate_stage4 (.clk(clk), .enable(valid[3]), .scan_en(scan_en), .gated_clk(clk_stage4));
   clock_gate u_gate_stage6 (.clk(clk), .enable(valid[5]), .scan_en(scan_en), .gated_clk(clk_stage6));
-  clock_gate u_gate_stage7 (.clk(clk), .enable(valid[6]), .scan_en(scan_en), .gated_clk(clk_stage7));
-  clock_gate u_gate_stage8 (.clk(clk), .enable(valid[7]), .scan_en(scan_en), .gated_clk(clk_stage8));
-  clock_gate u_gate_stage9 (.clk(clk), .enable(valid[8]), .scan_en(scan_en), .gated_clk(clk_stage9));
-  clock_gate u_gate_stage10 (.clk(clk), .enable(valid[9]), .scan_en(scan_en), .gated_clk(clk_stage10));
   clock_gate u_gate_stage11 (.clk(clk), .enable(valid[10]), .scan_en(scan_en), .gated_clk(clk_stage11));
-
-  // change of the mean, saturated to 16 bits
-  function automatic logic signed [15:0] saturate_16(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      saturate_16 = 16'sh7FFF;
-    end else if (value < -17'sd32768) begin
-      saturate_16 = 16'sh8000;
-    end else begin
-      saturate_16 = value[15:0];
-    end
-  endfunction
-
-  logic signed [15:0] delta_i;
-  logic signed [15:0] delta_q;
-
-  always_ff @(posedge clk_stage3 or negedge rst_n) begin
-    if (!rst_n) begin
-      delta_i <= '0;
-      delta_q <= '0;
-    end else begin
-      delta_i <= saturate_16(17'(mean_i) - 17'(last_mean_i));
-      delta_q <= saturate_16(17'(mean_q) - 17'(last_mean_q));
-    end
-  end
 
   // K carried to the product stage
   logic [8:0] km_stage4;
-  logic [8:0] km_stage6;
-  logic [8:0] km_stage8;
   logic [5:0] ke_stage4;
-  logic [5:0] ke_stage6;
-  logic [5:0] ke_stage8;
 
   always_ff @(posedge clk_stage4 or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,136 +37,20 @@ module lane_projector (
 
   always_ff @(posedge clk_stage6 or negedge rst_n) begin
     if (!rst_n) begin
-      km_stage6 <= '0;
-      ke_stage6 <= '0;
+      km_carried <= '0;
+      ke_carried <= '0;
     end else begin
-      km_stage6 <= km_stage4;
-      ke_stage6 <= ke_stage4;
+      km_carried <= km_stage4;
+      ke_carried <= ke_stage4;
     end
   end
 
-  always_ff @(posedge clk_stage8 or negedge rst_n) begin
-    if (!rst_n) begin
-      km_stage8 <= '0;
-      ke_stage8 <= '0;
-    end else begin
-      km_stage8 <= km_stage6;
-      ke_stage8 <= ke_stage6;
-    end
-  end
-
-  // products with the stored gradient, stages 4 to 6
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
-
-  mult_pipe u_product_i (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (valid[5:3]),
-    .a       (delta_i),
-    .b       (db_i),
-    .product (product_i)
-  );
-
-  mult_pipe u_product_q (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (valid[5:3]),
-    .a       (delta_q),
-    .b       (db_q),
-    .product (product_q)
-  );
-
-  // dot product
-  logic signed [32:0] dot;
-
-  always_ff @(posedge clk_stage7 or negedge rst_n) begin
-    if (!rst_n) begin
-      dot <= '0;
-    end else begin
-      dot <= 33'(product_i) + 33'(product_q);
-    end
-  end
-
-  // normalize the dot product, zero gives 32
-  logic [5:0]  sign_bits;
-  logic [15:0] dot_shifted;
-
-  always_comb begin
-    sign_bits = 6'd32;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      if (dot[bit_index] != dot[32]) begin
-        sign_bits = 6'(31 - bit_index);
-      end
-    end
-  end
-
-  assign dot_shifted = 16'((dot << sign_bits) >> 17);
-
-  logic signed [15:0] mantissa;
-  logic [5:0]         sign_bits_stage8;
-
-  always_ff @(posedge clk_stage8 or negedge rst_n) begin
-    if (!rst_n) begin
-      mantissa <= '0;
-      sign_bits_stage8 <= '0;
-    end else begin
-      mantissa <= dot_shifted;
-      sign_bits_stage8 <= sign_bits;
-    end
-  end
-
-  // product with K; the shift 24 - (KE - eP - 24) runs 0..78
-  logic signed [24:0] scaled;
-  logic [6:0]         right_shift;
-
-  always_ff @(posedge clk_stage9 or negedge rst_n) begin
-    if (!rst_n) begin
-      scaled <= '0;
-      right_shift <= '0;
-    end else begin
-      scaled <= mantissa * $signed({1'b0, km_stage8});
-      right_shift <= 7'd48 - {1'b0, ke_stage8} + {1'b0, sign_bits_stage8};
-    end
-  end
-
-  // shift, floor toward minus infinity, and flag what leaves 26 bits
-  logic signed [48:0] shifted;
-  logic               above_range;
-  logic               below_range;
-
-  assign shifted = $signed({scaled, 24'h0}) >>> right_shift;
-  assign above_range = shifted >= 49'sh0000002000000;
-  assign below_range = shifted <= -49'sh0000002000000;
-
-  logic signed [25:0] shifted_stage10;
-  logic               above_stage10;
-  logic               below_stage10;
-
-  always_ff @(posedge clk_stage10 or negedge rst_n) begin
-    if (!rst_n) begin
-      shifted_stage10 <= '0;
-      above_stage10 <= 1'b0;
-      below_stage10 <= 1'b0;
-    end else begin
-      shifted_stage10 <= shifted[25:0];
-      above_stage10 <= above_range;
-      below_stage10 <= below_range;
-    end
-  end
-
-  // negate and saturate
+  // result
   always_ff @(posedge clk_stage11 or negedge rst_n) begin
     if (!rst_n) begin
       shift <= '0;
-    end else if (above_stage10) begin
-      shift <= 26'sh2000000;
-    end else if (below_stage10) begin
-      shift <= 26'sh1FFFFFF;
     end else begin
-      shift <= -shifted_stage10;
+      shift <= projection;
     end
   end
 
