@@ -27,7 +27,7 @@ proc make_region {block name insts boxes} {
 # the module of the named cells nearest to them by connection, and gates
 # that sit between two modules stay free.
 proc module_of {name} {
-  foreach {module prefixes} {lane_0 {g_lane[0].} lane_1 {g_lane[1].} normalizer {u_normalizer.}
+  foreach {module prefixes} {lane_0 {g_lane[0].} lane_1 {g_lane[1].} middle {u_normalizer. u_projector.}
                              north {u_link. u_ring_node.}} {
     foreach prefix $prefixes {
       if {[string first $prefix $name] == 0} {
@@ -77,14 +77,14 @@ for {set round 0} {$round < 30 && [llength $free] > 0} {incr round} {
   set owner [dict merge $owner $found]
   set free $left
 }
-set members [dict create lane_0 {} lane_1 {} normalizer {} north {} top {}]
+set members [dict create lane_0 {} lane_1 {} middle {} north {} top {}]
 dict for {inst module} $owner {
   dict lappend members $module $inst
 }
 
 # The placer keeps every cell that belongs to no region out of all
-# regions, so only the normalizer and the link with the ring node get
-# one. The lanes follow their SRAMs. The regions are removed after the
+# regions, so only the units that both lanes share and the link with the
+# ring node get one. The lanes follow their SRAMs. The regions are removed after the
 # rough placement, before buffers of the tree and of repairs are added.
 set core_east [expr {$margin_x + $core_width}]
 set core_south $margin_y
@@ -94,16 +94,17 @@ set strip_width [expr {$core_east - $lane_west}]
 proc band_height {insts} {
   return [expr {ceil([area_of $insts] / $::strip_width / $::env(REGION_DENSITY) / 3.78) * 3.78}]
 }
-set normalizer [dict get $members normalizer]
+set middle [dict get $members middle]
 set north [dict get $members north]
-set normalizer_height [band_height $normalizer]
+set middle_height [band_height $middle]
 set north_height [band_height $north]
 
-# normalizer midway between the lanes, link and ring node under the north pins
-set middle [expr {$core_south + round($core_height / 2 / 3.78) * 3.78}]
-set normalizer_south [expr {$middle - round($normalizer_height / 2 / 3.78) * 3.78}]
-make_region $block normalizer $normalizer [list \
-  [list $lane_west $normalizer_south $core_east [expr {$normalizer_south + $normalizer_height}]]]
+# normalizer and projector datapath midway between the lanes, link and
+# ring node under the north pins
+set halfway [expr {$core_south + round($core_height / 2 / 3.78) * 3.78}]
+set middle_south [expr {$halfway - round($middle_height / 2 / 3.78) * 3.78}]
+make_region $block middle $middle [list \
+  [list $lane_west $middle_south $core_east [expr {$middle_south + $middle_height}]]]
 make_region $block north $north [list \
   [list $lane_west [expr {$core_north - $north_height}] $core_east $core_north]]
 foreach module {lane_0 lane_1 top} {
