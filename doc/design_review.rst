@@ -216,10 +216,11 @@ Specification. Bench runs are named ``tracker_tb +test=NAME``.
        u_feedline_3, but the via stacks of the TopMetal2 pair over the channel
        block about 47 of them, which puts 222 nets at 76% of the free tracks.
      - minor
-     - Not fixed. Global routing of the channel has no overflow and detailed
-       routing no violation, so the layout holds. The track check should
-       subtract blocked tracks.
-     - top-4 (routing), track check (open)
+     - The track count leaves out every Metal3 and Metal5 track that a
+       supply wire or via touches over the partitions. The channel was
+       widened to 82.18 um and keeps rows only in its lower eight, which
+       leaves 331 free tracks for 219 nets (66%).
+     - placement track check, floorplan check and its bad case
    * - S13
      - When both lanes end a period on their last slot of a frame, lane 1's
        request waits for lane 0's three beats and reaches the port after 20

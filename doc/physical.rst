@@ -14,19 +14,77 @@ Floorplan
 ---------
 
 The outline may not exceed 7.0 mm², so a strip of 5:1 measures at most
-5,916 x 1,183 um, and the die is exactly that. Its height divides into the
-south margin of 15.12 um (four rows, the 15 um of the plan rounded up to a
-row and a Metal3 track), the partition of 1,096.20 um and the bus channel,
-which takes the remaining 71.68 um.
+5,916 x 1,183 um, and the die is exactly that. The partition gets whatever
+the margins, channels and the east end leave of it. Each of those is sized
+from the layout of the top as it was placed, repaired and routed, as the
+table below gives.
 
-Along the width, a west channel of 10.08 um keeps ``u_feedline_0`` off the
-die edge, because each of its scan chains turns there from its westbound
-segment to its eastbound one. The partitions are placed on a step of the
-partition width plus the 20 um plain channel, rounded up to the 0.48 um grid
-of the vertical tracks, so that their pins line up with the top's tracks.
-The plain channels hold no rows and no logic. The south margin holds three
-rows under each partition for the IQ port buffers and nothing else. Its
-fourth row is left out to keep the 2 um macro halo.
+Along the height, the south margin holds the IQ port buffers. A lane's 34
+buffers (``sg13g2_buf_2``, 2.4 um) stand under 130 um of pins at a pitch of
+3.84 um, so one row would hold them, and a second row lets the legalizer
+keep each buffer within a few um of its pin. The margin is two rows and the
+2 um macro halo, rounded up to a row and a Metal3 track. The bus channel must
+carry, at the east edge of ``u_feedline_3``, 53 nets that every cut sees
+(the sequencer broadcast of 15, both directions of the ring at 17 each and
+four control nets) and 41 for each partition (the retune link in three
+beats of 12 bits with its valid, credit and sent, and the shift update with
+its valid, lane, tone and 16 bits of shift), 217 nets, which the placement
+counts as 224 with the top's own. At 70%, that takes 320 free tracks on
+Metal3 and Metal5. The vias of the TopMetal2 pair in the channel block 49
+Metal5 tracks, and every rail of a channel row blocks one Metal3 track, so
+the channel keeps eight rows over the partitions, which hold its repeaters
+and credit registers at about 5% of their area. A channel of 82.18 um then
+gives 390 tracks, of which 331 are free.
+
+Along the width, the west channel carries the 40 turns of the scan chains
+at the west edge of ``u_feedline_0``. Each turn joins two neighbouring pins
+and fits in a single vertical track, so the channel is 2.88 um, six tracks.
+The plain channels hold no rows and carry the straight scan hops on Metal3
+and at most 28 vertical wires on Metal2 and Metal4, which need 10.08 um at
+70%. They are 10.56 um. The partitions stand on a step of the partition
+width plus the plain channel, on the 0.48 um grid of the vertical tracks,
+so that their pins line up with the top's tracks.
+
+The east end is not narrowed. Its two frame buffer columns take 237.6 um
+with their halos, and the top's synthesized cells (172,381 um², 173,458 um²
+with the scan flops) fill 231,000 um² of rows at the placement density of
+75%, which the present east end gives with 6% to spare. Timing repair and
+the clock tree raise the top's cells in the east end to 229,000 um², or 93%
+of its rows, in the routed layout.
+
+.. table:: Strip budget
+
+   =====================  ==========  ==========================================
+   item                   size        derived from
+   =====================  ==========  ==========================================
+   south margin           11.34 um    two rows of IQ buffers and the halo
+   partition height       1,089.48    what the margin and channel leave
+   bus channel            82.18 um    224 nets on 320 free tracks at 70%,
+                                      49 Metal5 tracks under the TopMetal2
+                                      vias, eight rows of rails
+   west channel           2.88 um     one track of scan turns, and clearance
+   plain channel          10.56 um    28 vertical wires at 70% of the tracks
+   partition width        1,362.24    what the channels and east end leave
+   partition step         1,372.80    width plus plain channel
+   east end               432.48 um   frame buffer columns, top cells at 75%
+   partition core         1,361.28 x  one site inside the east and west
+                          1,084.86    edges, whole rows from the die origin
+   =====================  ==========  ==========================================
+
+The partition's core stays one site from its east and west edges. Its rows
+start on a whole row height from the die origin, so the core runs from
+y 3.78 to 1,088.64 um and holds 287 rows. A 288th row would need the rows
+to start 0.42 um from the die edge, and the abstract's obstructions then
+cover the pins on the north and south edges, which the top's router can no
+longer reach. Its SRAMs need no more, because their buried n-layer only has
+to keep clear of wells beside them, and the nearest rows of the top are a
+plain channel away. Each SRAM stands one Metal1 track below a row edge. Its
+top edge then lies 2.6 um under the next row, whose n-well, if the row is
+flipped, keeps 2.2 um from the SRAM's own (NW.b1 asks for 1.8 um). On a
+row edge the gap would be 2.18 um and the wells 1.79 um apart. The partition cannot grow in height. The margin and
+the core margins give back 10.5 um, which the bus channel needs to keep the
+via-blocked tracks off its count. Narrower TopMetal2 straps for the
+channel's pair would free about 27 Metal5 tracks and one more row.
 
 .. table:: Outline
 
@@ -35,15 +93,15 @@ fourth row is left out to keep the 2 um macro halo.
    =================================  ===========================
    die                                5,916.00 x 1,183.00 um
    area                               6.999 mm² (limit 7.0 mm²)
-   partition                          1,353.60 x 1,096.20 um
-   partition step                     1,373.76 um
-   partitions at x                    10.08 + p x 1,373.76, y 15.12
-   east end                           431.04 um, from x 5,484.96
-   bus channel                        71.68 um, from y 1,111.32
-   south margin rows                  y 0 to 11.34 um, under each partition
+   partition                          1,362.24 x 1,089.48 um
+   partition step                     1,372.80 um
+   partitions at x                    2.88 + p x 1,372.80, y 11.34
+   east end                           432.48 um, from x 5,483.52
+   bus channel                        82.18 um, from y 1,100.82
+   south margin rows                  y 0 to 7.56 um, under each partition
    =================================  ===========================
 
-The floorplan script stops if the bus channel falls below 65 um or the east
+The floorplan script stops if the bus channel falls below 81.8 um or the east
 end cannot hold the frame buffer.
 
 East end
@@ -75,30 +133,31 @@ Bus channel
 The bus channel runs over all four partitions and joins the east end at its
 north edge. Signals run east and west on Metal3 and Metal5, both at a pitch
 of 0.42 um, and drop to the partition pins on Metal2 and Metal4. The
-71.68 um channel holds 340 tracks on the two layers, of which at most 70%
-may be used.
+82.18 um channel holds 390 tracks on the two layers. The via stacks of the
+TopMetal2 pair block 49 Metal5 tracks and the rails of the eight channel
+rows 10 Metal3 tracks, which leaves 331, of which at most 70% may be used.
 
 The placement script counts, at the east edge of each partition, every net
 with pins on both sides of the edge and one at or above the channel, and it
-stops if any count exceeds 70% of the tracks. Long links are counted once
-for each repeater segment that crosses the edge. With the synthesized
-netlist and repeaters every 600 um at most, the placement gives:
+stops if any count exceeds 70% of the free tracks. A track counts as free
+only if no supply wire or via touches it over the partitions. Long links are
+counted once for each repeater segment that crosses the edge. The floorplan
+check repeats the count on the placed layout. With the synthesized netlist
+and repeaters every 600 um at most, the placement gives:
 
 .. table:: Nets across the bus channel
 
    =========================  ======  ===========
    cut at the east edge of    nets    track use
    =========================  ======  ===========
-   ``u_feedline_0``           94      27.6%
-   ``u_feedline_1``           135     39.7%
-   ``u_feedline_2``           177     52.1%
-   ``u_feedline_3``           222     65.3%
+   ``u_feedline_0``           94      28.4%
+   ``u_feedline_1``           135     40.8%
+   ``u_feedline_2``           177     53.5%
+   ``u_feedline_3``           224     67.7%
    =========================  ======  ===========
 
-The retune requests cross in three beats of 12 bits, the shift updates carry
-16 bits a cycle, and the scan chains leave the bus channel entirely. The
-margin left over ``u_feedline_3`` is small, so a new link bit or an extra
-register stage in the channel must be checked against this table.
+A new link bit or an extra register stage in the channel must be checked
+against this table.
 
 Supply grid
 -----------
@@ -107,10 +166,15 @@ The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
 TopMetal2 straps run the whole length of the strip and are the block's supply
 pins. They are 10 um wide, in VDD and VSS pairs 5 um apart (TM2.bR, which
 applies to lines wider than 5 um running side by side for over 50 um), with
-one pair every 60 um, so neighbouring pairs stand 35 um apart. The pitch is
-offset so that one pair lies in the middle of the bus channel, and the others
-pass over the partitions, where they are joined to the partitions' TopMetal1
-supply pins at every crossing.
+one pair every 60 um, so neighbouring pairs stand 35 um apart. One pair lies
+in the bus channel, and the others pass over the partitions, where they are
+joined to the partitions' TopMetal1 supply pins at every crossing. The grid
+script starts the pitch from a pair in the middle of the channel and moves
+it by the least amount that keeps every strap the 2 um macro halo off the
+top edge of each frame buffer column (see below). In the present floorplan
+it moves 12.63 um down, so the channel pair runs from y 1,116.78 to
+1,141.78 um and the pair below the column tops ends at 841.78 um, 2 um under
+them.
 
 In the bus channel and the east end, Metal1 rails are joined to vertical
 Metal4 straps (2 um, a pair every 60 um), which rise to TopMetal2 where they
@@ -124,13 +188,13 @@ TopMetal2.
 
 The rows of the south margin get a TopMetal2 pair of their own, which runs
 the whole length of the strip like the others and is fed at the same two
-ends. Its straps are 4 um wide and 2.5 um apart, so TM2.bR does not apply,
-and the pair is centered on the three rows (VSS at y 0.42 to 4.42 um, VDD
-at y 6.92 to 10.92 um), so that the rows' Metal4 straps cross both straps
-in full. The Metal4 straps cross the band of IQ pins as well. Every IQ pin
+ends. Its straps are 3 um wide and 2.5 um apart, so TM2.bR does not apply
+(VSS at y 0.42 to 3.42 um, VDD at y 5.92 to 8.92 um). The pair ends 2.4 um
+under the partitions, because vias any nearer to their TopMetal1 supply pins
+are refused and the margin's VDD straps are then left unconnected. The Metal4 straps cross the band of IQ pins as well. Every IQ pin
 that would lie within 0.5 um of a strap is moved to the nearest clear
 Metal4 track, at most 1.92 um away, and the wire from its buffer to the
-partition pin takes the jog. In the layout, 27 of the 272 pins moved.
+partition pin takes the jog. In the layout, 30 of the 272 pins moved.
 
 Metal4 is blocked in the gap of 6.72 um between the two SRAMs of each frame
 buffer column, and under the lower SRAM of each column. The gap holds no
@@ -142,10 +206,14 @@ TopMetal1 strap of the SRAM grid lay 0.04 um beside such a piece and was
 joined to it by a second via stack. The router reported 124 cut short and
 cut spacing violations on Via4, TopVia1 and TopVia2 at x 5504, 5564, 5804
 and 5864 um, y 425 um, and none once the gap was blocked. A TopMetal2 strap
-that overlaps the top edge of a column causes the same conflict there (it
-was seen with 12 um straps at the 60 um pitch), so the strap width and pitch
-must be checked against the column edges whenever either changes. The
-south margin pair crosses the lower edge of both columns, which stand one
+that overlaps the top edge of a column causes the same conflict there,
+because the rows above the column bring a top Metal4 strap and the SRAM
+grid extends its TopMetal1 straps to the TopMetal2 strap. It was seen with
+12 um straps at the 60 um pitch, and with the 82.18 um bus channel, whose
+pitch put a VDD strap over y 839.41 to 849.41 um and left cut short and
+cut spacing violations at x 5,804 um, y 844 to 849 um. The pitch offset is
+therefore derived from the column tops, as given above. The south margin
+pair crosses the lower edge of both columns, which stand one
 row up, and without the blockage under them the same pieces of Metal4
 strap were left there, 0.04 um beside the SRAM straps at x 5535, 5595,
 5835 and 5895 um.
@@ -161,14 +229,14 @@ assume a supply all along the strip and under-state the drop. The south
 margin pair is fed the same way. Each partition is counted at 62.0 mW, the
 power of its own layout run, and the top's own logic adds 24 mW.
 
-.. table:: Static drop in the top (estimate)
+.. table:: Static drop in the top
 
    ================================  =========  =========
    TopMetal2 pairs                   VDD        VSS
    ================================  =========  =========
-   every 120 um                      1.58%      1.64%
-   every 60 um                       0.94%      0.95%
-   south margin pair, margin rows    0.27%      0.17%
+   every 120 um (estimate)           1.58%      1.64%
+   every 60 um                       0.95%      0.95%
+   south margin pair, margin rows    0.25%      0.10%
    ================================  =========  =========
 
 The worst point is at ``u_feedline_2``, in the middle of the strip, where the
@@ -224,7 +292,7 @@ Every port gets a buffer beside its pin after the timing-driven placement.
 The IQ inputs get an ``sg13g2_buf_2`` each, inserted right above the pin and
 legalized into the rows of the south margin. Global placement is kept out of
 the margin by a soft blockage, so the rows hold these 272 buffers and fill
-only. In the layout every IQ buffer stands within 9.8 um of its pin, and
+only. In the layout every IQ buffer stands within 6.8 um of its pin, and
 its output crosses the rest of the margin to the partition pin.
 
 The IQ nets on both sides of the buffers are kept from timing repair,

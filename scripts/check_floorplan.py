@@ -139,6 +139,56 @@ else:
         gap = um(right.getBBox().xMin() - left.getBBox().xMax())
         check(gap <= 40.0, f"channel {left.getName()} to {right.getName()} {gap:.1f} um, at most 40 um")
 
+# bus channel tracks at the east edge of each partition
+# A net crosses the channel there if it has pins on both sides of the edge and
+# one at or above the partitions. Tracks that a supply wire or via touches
+# anywhere along the partitions are no use to a long link, so they are not counted.
+def supply_boxes(layer_name):
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    if box.getTechLayer().getName() == layer_name:
+                        yield box.xMin(), box.yMin(), box.xMax(), box.yMax()
+                    continue
+                via = box.getTechVia() or box.getBlockVia()
+                x, y = box.getViaXY()
+                for cut in via.getBoxes():
+                    if cut.getTechLayer() is not None and cut.getTechLayer().getName() == layer_name:
+                        yield cut.xMin() + x, cut.yMin() + y, cut.xMax() + x, cut.yMax() + y
+
+
+if args.level == "tracker" and partitions:
+    floor = max(inst.getBBox().yMax() for inst in partitions)
+    west_end = min(inst.getBBox().xMin() for inst in partitions)
+    east_end_x = max(inst.getBBox().xMax() for inst in partitions)
+    tracks = blocked = 0
+    for layer_name in ("Metal3", "Metal5"):
+        layer = db.getTech().findLayer(layer_name)
+        grid = block.findTrackGrid(layer)
+        reach = layer.getSpacing() + layer.getWidth() // 2
+        boxes = [box for box in supply_boxes(layer_name) if box[2] > west_end and box[0] < east_end_x and box[3] > floor]
+        for y in (grid.getGridY() if grid else []):
+            if y > floor:
+                tracks += 1
+                blocked += any(box[1] - reach < y < box[3] + reach for box in boxes)
+    free = tracks - blocked
+    print(f"bus channel {um(die.yMax() - floor):.2f} um: {tracks} Metal3 and Metal5 tracks, {blocked} blocked by the supply grid")
+    terms = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [term.getBBox() for term in list(net.getITerms()) + list(net.getBTerms())]
+        terms.append(([(box.xMin() + box.xMax()) // 2 for box in boxes], any(box.yMax() >= floor for box in boxes)))
+    for inst in partitions:
+        cut = inst.getBBox().xMax()
+        nets = sum(1 for xs, high in terms if high and min(xs) < cut <= max(xs))
+        use = 100.0 * nets / free if free > 0 else float("inf")
+        check(use <= 70.0, f"bus channel at the east edge of {inst.getName()}: {nets} nets on {free} free tracks, {use:.1f}% of at most 70%")
+
+
 # pin sides
 def side(box):
     distances = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),

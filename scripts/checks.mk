@@ -88,6 +88,10 @@ check-floorplan-bad:
 	grep 'FAIL u_lane_0/u_sram_2/u_macro orientation MX is R0' $(CHECKS_OUT)/cases/floorplan.log
 	grep 'iq_valid: wanted south, found north' $(CHECKS_OUT)/cases/floorplan.log
 	grep 'scan_in\[0:39\]: wanted east, found west' $(CHECKS_OUT)/cases/floorplan.log
+	! openroad -python scripts/check_floorplan.py --level tracker --lef $(FLOW_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS_tracker)) \
+	  --def tests/cases/floorplan_bad_tracker.def --min-layer Metal2 --max-layer TopMetal1 --halo-um 2.0 --max-flops 600 \
+	  </dev/null > $(CHECKS_OUT)/cases/floorplan_tracker.log 2>&1
+	grep 'FAIL bus channel at the east edge of u_feedline_3: 3 nets on [0-2] free tracks' $(CHECKS_OUT)/cases/floorplan_tracker.log
 
 check-tm2-spacing-bad:
 	mkdir -p $(CHECKS_OUT)/cases

@@ -29,50 +29,48 @@ lib = { slow = "build/feedline/views/feedline_slow.lib", typical = "build/feedli
 # the power of its own whole sign-off run.
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.0, 8.92], ["TopMetal2", 5915.0, 8.92],
-  ["TopMetal2", 1.0, 8.92], ["TopMetal2", 5915.0, 8.92],
-  ["TopMetal2", 1.0, 69.66], ["TopMetal2", 5915.0, 69.66],
-  ["TopMetal2", 1.0, 129.66], ["TopMetal2", 5915.0, 129.66],
-  ["TopMetal2", 1.0, 189.66], ["TopMetal2", 5915.0, 189.66],
-  ["TopMetal2", 1.0, 249.66], ["TopMetal2", 5915.0, 249.66],
-  ["TopMetal2", 1.0, 309.66], ["TopMetal2", 5915.0, 309.66],
-  ["TopMetal2", 1.0, 369.66], ["TopMetal2", 5915.0, 369.66],
-  ["TopMetal2", 1.0, 429.66], ["TopMetal2", 5915.0, 429.66],
-  ["TopMetal2", 1.0, 489.66], ["TopMetal2", 5915.0, 489.66],
-  ["TopMetal2", 1.0, 549.66], ["TopMetal2", 5915.0, 549.66],
-  ["TopMetal2", 1.0, 609.66], ["TopMetal2", 5915.0, 609.66],
-  ["TopMetal2", 1.0, 669.66], ["TopMetal2", 5915.0, 669.66],
-  ["TopMetal2", 1.0, 729.66], ["TopMetal2", 5915.0, 729.66],
-  ["TopMetal2", 1.0, 789.66], ["TopMetal2", 5915.0, 789.66],
-  ["TopMetal2", 1.0, 849.66], ["TopMetal2", 5915.0, 849.66],
-  ["TopMetal2", 1.0, 909.66], ["TopMetal2", 5915.0, 909.66],
-  ["TopMetal2", 1.0, 969.66], ["TopMetal2", 5915.0, 969.66],
-  ["TopMetal2", 1.0, 1029.66], ["TopMetal2", 5915.0, 1029.66],
-  ["TopMetal2", 1.0, 1089.66], ["TopMetal2", 5915.0, 1089.66],
-  ["TopMetal2", 1.0, 1149.66], ["TopMetal2", 5915.0, 1149.66],
+  ["TopMetal2", 1.0, 7.42], ["TopMetal2", 5915.0, 7.42],
+  ["TopMetal2", 1.0, 56.78], ["TopMetal2", 5915.0, 56.78],
+  ["TopMetal2", 1.0, 116.78], ["TopMetal2", 5915.0, 116.78],
+  ["TopMetal2", 1.0, 176.78], ["TopMetal2", 5915.0, 176.78],
+  ["TopMetal2", 1.0, 236.78], ["TopMetal2", 5915.0, 236.78],
+  ["TopMetal2", 1.0, 296.78], ["TopMetal2", 5915.0, 296.78],
+  ["TopMetal2", 1.0, 356.78], ["TopMetal2", 5915.0, 356.78],
+  ["TopMetal2", 1.0, 416.78], ["TopMetal2", 5915.0, 416.78],
+  ["TopMetal2", 1.0, 476.78], ["TopMetal2", 5915.0, 476.78],
+  ["TopMetal2", 1.0, 536.78], ["TopMetal2", 5915.0, 536.78],
+  ["TopMetal2", 1.0, 596.78], ["TopMetal2", 5915.0, 596.78],
+  ["TopMetal2", 1.0, 656.78], ["TopMetal2", 5915.0, 656.78],
+  ["TopMetal2", 1.0, 716.78], ["TopMetal2", 5915.0, 716.78],
+  ["TopMetal2", 1.0, 776.78], ["TopMetal2", 5915.0, 776.78],
+  ["TopMetal2", 1.0, 836.78], ["TopMetal2", 5915.0, 836.78],
+  ["TopMetal2", 1.0, 896.78], ["TopMetal2", 5915.0, 896.78],
+  ["TopMetal2", 1.0, 956.78], ["TopMetal2", 5915.0, 956.78],
+  ["TopMetal2", 1.0, 1016.78], ["TopMetal2", 5915.0, 1016.78],
+  ["TopMetal2", 1.0, 1076.78], ["TopMetal2", 5915.0, 1076.78],
+  ["TopMetal2", 1.0, 1136.78], ["TopMetal2", 5915.0, 1136.78],
 ]
 sources.VSS = [
-  ["TopMetal2", 1.0, 2.42], ["TopMetal2", 5915.0, 2.42],
-  ["TopMetal2", 1.0, 2.42], ["TopMetal2", 5915.0, 2.42],
-  ["TopMetal2", 1.0, 54.66], ["TopMetal2", 5915.0, 54.66],
-  ["TopMetal2", 1.0, 114.66], ["TopMetal2", 5915.0, 114.66],
-  ["TopMetal2", 1.0, 174.66], ["TopMetal2", 5915.0, 174.66],
-  ["TopMetal2", 1.0, 234.66], ["TopMetal2", 5915.0, 234.66],
-  ["TopMetal2", 1.0, 294.66], ["TopMetal2", 5915.0, 294.66],
-  ["TopMetal2", 1.0, 354.66], ["TopMetal2", 5915.0, 354.66],
-  ["TopMetal2", 1.0, 414.66], ["TopMetal2", 5915.0, 414.66],
-  ["TopMetal2", 1.0, 474.66], ["TopMetal2", 5915.0, 474.66],
-  ["TopMetal2", 1.0, 534.66], ["TopMetal2", 5915.0, 534.66],
-  ["TopMetal2", 1.0, 594.66], ["TopMetal2", 5915.0, 594.66],
-  ["TopMetal2", 1.0, 654.66], ["TopMetal2", 5915.0, 654.66],
-  ["TopMetal2", 1.0, 714.66], ["TopMetal2", 5915.0, 714.66],
-  ["TopMetal2", 1.0, 774.66], ["TopMetal2", 5915.0, 774.66],
-  ["TopMetal2", 1.0, 834.66], ["TopMetal2", 5915.0, 834.66],
-  ["TopMetal2", 1.0, 894.66], ["TopMetal2", 5915.0, 894.66],
-  ["TopMetal2", 1.0, 954.66], ["TopMetal2", 5915.0, 954.66],
-  ["TopMetal2", 1.0, 1014.66], ["TopMetal2", 5915.0, 1014.66],
-  ["TopMetal2", 1.0, 1074.66], ["TopMetal2", 5915.0, 1074.66],
-  ["TopMetal2", 1.0, 1134.66], ["TopMetal2", 5915.0, 1134.66],
+  ["TopMetal2", 1.0, 1.92], ["TopMetal2", 5915.0, 1.92],
+  ["TopMetal2", 1.0, 41.78], ["TopMetal2", 5915.0, 41.78],
+  ["TopMetal2", 1.0, 101.78], ["TopMetal2", 5915.0, 101.78],
+  ["TopMetal2", 1.0, 161.78], ["TopMetal2", 5915.0, 161.78],
+  ["TopMetal2", 1.0, 221.78], ["TopMetal2", 5915.0, 221.78],
+  ["TopMetal2", 1.0, 281.78], ["TopMetal2", 5915.0, 281.78],
+  ["TopMetal2", 1.0, 341.78], ["TopMetal2", 5915.0, 341.78],
+  ["TopMetal2", 1.0, 401.78], ["TopMetal2", 5915.0, 401.78],
+  ["TopMetal2", 1.0, 461.78], ["TopMetal2", 5915.0, 461.78],
+  ["TopMetal2", 1.0, 521.78], ["TopMetal2", 5915.0, 521.78],
+  ["TopMetal2", 1.0, 581.78], ["TopMetal2", 5915.0, 581.78],
+  ["TopMetal2", 1.0, 641.78], ["TopMetal2", 5915.0, 641.78],
+  ["TopMetal2", 1.0, 701.78], ["TopMetal2", 5915.0, 701.78],
+  ["TopMetal2", 1.0, 761.78], ["TopMetal2", 5915.0, 761.78],
+  ["TopMetal2", 1.0, 821.78], ["TopMetal2", 5915.0, 821.78],
+  ["TopMetal2", 1.0, 881.78], ["TopMetal2", 5915.0, 881.78],
+  ["TopMetal2", 1.0, 941.78], ["TopMetal2", 5915.0, 941.78],
+  ["TopMetal2", 1.0, 1001.78], ["TopMetal2", 5915.0, 1001.78],
+  ["TopMetal2", 1.0, 1061.78], ["TopMetal2", 5915.0, 1061.78],
+  ["TopMetal2", 1.0, 1121.78], ["TopMetal2", 5915.0, 1121.78],
 ]
 
 # The top holds over 10,000 cells, so its DRC runs the main rules only, as a

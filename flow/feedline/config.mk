@@ -21,14 +21,16 @@ DONT_USE_CELLS = $(LAYOUT_DONT_USE) sg13g2_sdfrbpq_1 sg13g2_dlygate4sd*
 SYNTH_SETTINGS = SYNTH_EFFORT SYNTH_RESET_INPUTS DONT_USE_CELLS
 
 # floorplan
-# The strip of 5,916 x 1,183 um takes four partitions 1,354 um wide with
-# 20 um channels and a 440 um east end, and in height a 15 um south margin
-# and a 70 um bus channel. The die is snapped down to whole sites and rows.
-DIE_WIDTH = 1353.6
-DIE_HEIGHT = 1096.2
+# The strip's budget in the physical design document leaves the partition
+# 1,362.24 um of width and 1,089.48 um of height. The core keeps one site
+# from the east and west edges. The floorplan moves its south edge up to
+# the first whole row height, at 3.78 um, so a margin of one Metal3 track
+# leaves 287 rows, up to 1,088.64 um.
+DIE_WIDTH = 1362.24
+DIE_HEIGHT = 1089.48
 UTILIZATION_TARGET = 62
-CORE_MARGIN_X = 3.84
-CORE_MARGIN_Y = 3.78
+CORE_MARGIN_X = 0.48
+CORE_MARGIN_Y = 0.42
 SRAM_PIN_CHANNEL = 50
 SRAM_REGISTER_BAND = 15
 # The SRAMs' buried n-layer must keep 3.2 um from the cells' wells beside

@@ -35,14 +35,21 @@ set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set core_width [expr {floor(($die_width - 2 * $margin_x) / 0.48 + 1e-6) * 0.48}]
 set core_height [expr {floor(($die_height - 2 * $margin_y) / 3.78 + 1e-6) * 3.78}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% against %s%%" \
-  $cell_area $macro_area $utilization $::env(UTILIZATION_TARGET)]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# The rows start on a whole row height from the die origin, so the core is
+# taken as initialize_floorplan made it.
+set core_box [$block getCoreArea]
+set core_y [ord::dbu_to_microns [$core_box yMin]]
+set core_height [ord::dbu_to_microns [$core_box dy]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um from y %.2f um" \
+  $die_width $die_height $core_width $core_height $core_y]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% against %s%%" \
+  $cell_area $macro_area $utilization $::env(UTILIZATION_TARGET)]
 
 # tracks on the cells' own grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -54,16 +61,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # SRAM column along the west edge
 # Lane 0's memories take the three southern slots. Each stands at the top
-# of its slot, so that its pin edge faces the channel below it.
+# of its slot, so that its pin edge faces the channel below it. An SRAM
+# stands one Metal1 track under a row edge. On a row edge its top would lie
+# 2.18 um under the next row, and a flipped row there brings its n-well
+# within 1.79 um of the SRAM's own (NW.b1 wants 1.8 um). One track lower,
+# the gap is 2.6 um.
 set srams [lsort -dictionary $srams]
 set slot [expr {$core_height / [llength $srams]}]
 set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getHeight]]
 set index 0
 foreach name $srams {
-  set top [expr {$margin_y + ($index + 1) * $slot}]
-  set rows [expr {floor(($top - $margin_y - $sram_height) / 3.78)}]
-  set y [expr {$margin_y + $rows * 3.78}]
-  set channel [expr {$y - $margin_y - $index * $slot}]
+  set top [expr {$core_y + ($index + 1) * $slot}]
+  set rows [expr {floor(($top - $core_y - $sram_height) / 3.78)}]
+  set y [expr {$core_y + $rows * 3.78 - 0.42}]
+  set channel [expr {$y - $core_y - $index * $slot}]
   if {$channel < $::env(SRAM_PIN_CHANNEL)} {
     error "floorplan: channel under $name is $channel um"
   }
@@ -79,7 +90,7 @@ cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO)
 # channel holds only a band of read registers and ties under the pins.
 set um [ord::microns_to_dbu 1]
 set column_east [expr {$margin_x + [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]}]
-set channel_floor $margin_y
+set channel_floor $core_y
 foreach name $srams {
   set sram_box [[$block findInst $name] getBBox]
   set band_floor [expr {[ord::dbu_to_microns [$sram_box yMin]] - $::env(SRAM_REGISTER_BAND)}]

@@ -87,8 +87,8 @@ dict for {inst module} $owner {
 # one. The lanes follow their SRAMs. The regions are removed after the
 # rough placement, before buffers of the tree and of repairs are added.
 set core_east [expr {$margin_x + $core_width}]
-set core_south $margin_y
-set core_north [expr {$margin_y + $core_height}]
+set core_south $core_y
+set core_north [expr {$core_y + $core_height}]
 set lane_west $column_east
 set strip_width [expr {$core_east - $lane_west}]
 proc band_height {insts} {

@@ -145,6 +145,29 @@ foreach name $partitions {
   }
 }
 
+# bus channel rows
+# Each Metal1 rail in the channel is joined to the Metal4 straps by via
+# stacks that block a Metal3 track for the long links. The repeaters and
+# credit registers need only a few rows, so rows over the partitions stop
+# after BUS_CHANNEL_ROWS, and only the east end keeps rows above them.
+set row_ceiling [expr {$south_margin + $partition_height + $::env(MACRO_HALO) + $::env(BUS_CHANNEL_ROWS) * $row_height}]
+set east_rows_x [snap [expr {$east_end_x + $::env(PLAIN_CHANNEL) / 2.0}] 0.48]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[ord::dbu_to_microns [$box yMin]] < $row_ceiling - 1e-3 || [ord::dbu_to_microns [$box xMin]] >= $east_rows_x} {
+    continue
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x [ord::microns_to_dbu $east_rows_x]
+  set sites [expr {([$box xMax] - $x) / $site_width}]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block "${name}_east" $site $x $y $orient HORIZONTAL $sites $site_width
+  }
+}
+
 # The bus channel over the partitions is kept for repeaters, which are
 # legalized after global placement. Logic that global placement spread
 # there would take tracks that the links need.

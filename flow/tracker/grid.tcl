@@ -19,19 +19,72 @@ add_pdn_stripe -grid top -layer Metal4 -width $::env(M4_STRAP_WIDTH) \
 add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) \
   -pitch $::env(TM1_STRAP_PITCH) -offset [expr {$::env(TM1_STRAP_PITCH) / 2.0}]
 # One pair runs in the bus channel and the others over the partitions.
-set pair [expr {2 * $::env(TM2_STRAP_WIDTH) + $::env(TM2_STRAP_SPACING)}]
-set bus_pair [expr {$south_margin + $partition_height + ($bus_channel - $pair) / 2.0}]
+# Rows stand above each frame buffer column, so a TopMetal2 strap across a
+# column's top edge gets a via stack from a top Metal4 strap and another
+# from an SRAM TopMetal1 strap 0.04 um beside it, and the cuts collide. The
+# pair starts in the middle of the channel and moves by the least amount
+# that keeps every strap the macro halo off each column top, and the bus
+# pair inside the channel.
+set strap_width $::env(TM2_STRAP_WIDTH)
+set pair [expr {2 * $strap_width + $::env(TM2_STRAP_SPACING)}]
 set pitch $::env(TM2_STRAP_PITCH)
-add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TM2_STRAP_WIDTH) \
+set clearance $::env(MACRO_HALO)
+set channel_floor [expr {$south_margin + $partition_height}]
+set pair_floor [expr {$channel_floor + ($bus_channel - $pair) / 2.0}]
+set column_tops {}
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  set x [$box xMin]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if {![dict exists $column_tops $x] || [dict get $column_tops $x] < $top} {
+    dict set column_tops $x $top
+  }
+}
+set column_tops [lsort -real -unique [dict values $column_tops]]
+
+proc pair_crossings {pair_floor pair pitch clearance edges} {
+  set count 0
+  foreach edge $edges {
+    set bottom [expr {$pair_floor + floor(($edge + $clearance - $pair_floor) / $pitch) * $pitch}]
+    if {$bottom + $pair > $edge - $clearance} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set shifts {0.0}
+foreach edge $column_tops {
+  set bottom [expr {$pair_floor + floor(($edge + $clearance - $pair_floor) / $pitch) * $pitch}]
+  lappend shifts [expr {$edge + $clearance - $bottom}] [expr {$edge - $clearance - $bottom - $pair}]
+}
+set shift ""
+foreach candidate [lsort -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} $shifts] {
+  set lowest [expr {$pair_floor + $candidate}]
+  if {$lowest >= $channel_floor + $clearance && $lowest + $pair <= $die_height - $clearance
+      && [pair_crossings $lowest $pair $pitch $clearance $column_tops] == 0} {
+    set shift $candidate
+    break
+  }
+}
+if {$shift eq ""} {
+  error "grid: no TopMetal2 pitch offset clears the frame buffer column tops at [join $column_tops {, }] um"
+}
+set pair_floor [expr {$pair_floor + $shift}]
+puts [format "grid: TopMetal2 pairs from y %.2f um every %.2f um, moved %.2f um off the column tops at %s um" \
+  $pair_floor $pitch $shift [join $column_tops {, }]]
+set first_strap [expr {$pair_floor + $strap_width / 2.0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width \
   -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch \
-  -offset [expr {$bus_pair - floor($bus_pair / $pitch) * $pitch}]
-# A pair of its own feeds the IQ buffers' rows in the south margin. It is
-# centered on those rows, so that both straps cross their Metal4 straps in
-# full, and its straps stay at most 5 um wide, so TM2.bR does not apply.
-set margin_pair [expr {2 * $::env(MARGIN_STRAP_WIDTH) + $::env(MARGIN_STRAP_SPACING)}]
+  -offset [expr {$first_strap - floor($first_strap / $pitch) * $pitch}]
+# A pair of its own feeds the IQ buffers' rows in the south margin. It
+# starts one Metal3 track above the die edge and ends 2.4 um under the
+# partitions, because its vias to the Metal4 straps may not come nearer to
+# the partitions' TopMetal1 pins. Its straps stay at most 5 um wide, so
+# TM2.bR does not apply.
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(MARGIN_STRAP_WIDTH) \
   -spacing $::env(MARGIN_STRAP_SPACING) -pitch $die_height -number_of_straps 1 \
-  -offset [expr {($margin_rows * $row_height - $margin_pair + $::env(MARGIN_STRAP_WIDTH)) / 2.0}]
+  -offset [expr {0.42 + $::env(MARGIN_STRAP_WIDTH) / 2.0}]
 add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

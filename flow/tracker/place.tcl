@@ -155,7 +155,9 @@ puts [format "iq: %d port buffers, the farthest %.2f um from its pin" $buffers [
 
 # bus channel track check
 # Every net that crosses the east edge of a partition above its north edge
-# takes one Metal3 or Metal5 track of the bus channel there.
+# takes one Metal3 or Metal5 track of the bus channel there. A track that a
+# supply wire or via touches anywhere along the partitions is no use to a
+# long link, so it is not counted.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
@@ -163,17 +165,71 @@ foreach inst [$block getInsts] {
   }
 }
 set channel_floor 0
+set channel_west [[$block getDieArea] xMax]
+set channel_east 0
 foreach inst $partitions {
-  set channel_floor [expr {max($channel_floor, [[$inst getBBox] yMax])}]
+  set box [$inst getBBox]
+  set channel_floor [expr {max($channel_floor, [$box yMax])}]
+  set channel_west [expr {min($channel_west, [$box xMin])}]
+  set channel_east [expr {max($channel_east, [$box xMax])}]
 }
+
+proc supply_boxes {block layer_name} {
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq $layer_name} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach cut [$via getBoxes] {
+          set layer [$cut getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+            lappend boxes [list [expr {[$cut xMin] + $x}] [expr {[$cut yMin] + $y}] \
+              [expr {[$cut xMax] + $x}] [expr {[$cut yMax] + $y}]]
+          }
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 set tracks 0
-foreach layer {Metal3 Metal5} {
-  foreach y [[$block findTrackGrid [[$db getTech] findLayer $layer]] getGridY] {
-    if {$y > $channel_floor} {
-      incr tracks
+set blocked 0
+foreach layer_name {Metal3 Metal5} {
+  set layer [[$db getTech] findLayer $layer_name]
+  set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set boxes {}
+  foreach box [supply_boxes $block $layer_name] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $channel_west && $x0 < $channel_east && $y1 > $channel_floor} {
+      lappend boxes $box
+    }
+  }
+  foreach y [[$block findTrackGrid $layer] getGridY] {
+    if {$y <= $channel_floor} {
+      continue
+    }
+    incr tracks
+    foreach box $boxes {
+      if {$y > [lindex $box 1] - $reach && $y < [lindex $box 3] + $reach} {
+        incr blocked
+        break
+      }
     }
   }
 }
+set free [expr {$tracks - $blocked}]
+puts "tracks: $tracks Metal3 and Metal5 tracks in the bus channel, $blocked of them blocked by the supply grid"
 
 proc pin_x {term} {
   set box [$term getBBox]
@@ -214,10 +270,10 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
       incr links $link
     }
   }
-  set use [expr {100.0 * $nets / $tracks}]
+  set use [expr {100.0 * $nets / $free}]
   set worst [expr {max($worst, $use)}]
-  set line [format "tracks: %s east edge at x %.2f, %d nets (%d at partition pins) on %d Metal3 and Metal5 tracks, %.1f%%" \
-    [$inst getName] [ord::dbu_to_microns $cut] $nets $links $tracks $use]
+  set line [format "tracks: %s east edge at x %.2f, %d nets (%d at partition pins) on %d free Metal3 and Metal5 tracks (%d blocked), %.1f%%" \
+    [$inst getName] [ord::dbu_to_microns $cut] $nets $links $free $blocked $use]
   puts $line
   puts $report $line
 }
