@@ -226,25 +226,32 @@ Specification. Bench runs are named ``tracker_tb +test=NAME``.
        cycles, the whole budget.
      - minor
      - The latency limit holds without contention, and the sibling lane's
-       request is contention. The worst case with it is stated in the
-       specification and is at the limit.
-     - latency (single tones only; the sibling case is not measured)
+       request is contention. The specification bounds the contended cases:
+       20 cycles for both lanes of a partition and 24 for both lanes of
+       every partition in the same slot.
+     - latency (every lane alone, both lanes of one partition, and all eight
+       lanes at once, each against its bound)
    * - S14
      - The record delay D_REC = 1 did not follow from the pipeline as the
        documents state it. Recording one slot later would change the
        acceptance epoch when a period starts within that slot's latency.
      - minor
-     - The bench checks the RTL's stamp against its model of the rule. The
-       exact edge is not yet tested by a directed case.
-     - review (open)
+     - The model records at exactly D_REC = 1. A sample captured at the
+       handshake edge is recorded one frame later.
+     - epoch (deltas taken at the edge that captures the tone's sample and
+       at the edge before, where the two records give different epochs)
    * - S15
      - A CLAMP write while a delta was outstanding made the accepted period
        and a cancellation recompute the delta with the new clamp, so ACC and
        the streamed value were off by the difference.
      - minor
-     - A usage rule in the chapter Interface: CLAMP is written only while no
-       delta is outstanding.
-     - none (usage rule)
+     - The usage rule could not be followed, because the host cannot see an
+       outstanding delta. It is replaced by the outcome of a CLAMP write at
+       any time, in the chapter Interface. An accepted period streams the
+       difference once and ACC is right. A cancellation still leaves the
+       difference in ACC (open).
+     - review (CLAMP written while deltas are outstanding, and around
+       issues)
    * - S16
      - The documents stated the host port's ready after rst_n, the third
        multiply's pipeline and the outline arithmetic in ways that disagreed

@@ -523,13 +523,37 @@ Node 1 is ``u_feedline_0`` and node 4 is ``u_feedline_3``.
      - 0x0100
      - Δf of tone t of lane l, unsigned. A write reseeds the tone.
 
-THRESHOLD, CLAMP, AVG_SHIFT and K_FLOOR take effect from the next slot that
+THRESHOLD, CLAMP, AVG_SHIFT and K_FLOOR take effect from the next cycle that
 reads them. Which value a period end in flight at the time of the write uses is
-free. The accepted period end of a retune and a cancellation both recompute the
-sent delta as clampd(ACC) with the CLAMP of that moment, so CLAMP must be
-written only while no delta is outstanding, for example with THRESHOLD at its
-maximum for two periods beforehand. Otherwise the tone's ACC and its streamed
-value are off by the difference of the two clamps.
+free. A period end reads CLAMP in cycle 10, for the value that an accepted
+period adds back and that a cancellation takes off ACC, and again in cycle 12,
+for the delta that it issues, so a write between the two gives the first the
+old value and the second the new one. An issue in any other slot reads CLAMP
+once.
+
+A delta that has been issued keeps the CLAMP of its issue. A CLAMP write at any
+other time has these outcomes for a tone whose delta d = clampd(A) was issued
+from ACC = A and is still outstanding, with c the new CLAMP:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Period end
+     - Outcome
+   * - Accepted (case 5)
+     - ACC := A + shift, so ACC takes the measured return step and holds what
+       the tone still lacks. The streamed value is sat16(shift + clampd(A, c)),
+       which differs from the resonance's shift by clampd(A, c) - d.
+   * - Accepted with K zero (case 4)
+     - Nothing is read. The acceptance moves to the next period.
+   * - Cancellation (cases 1 and 2)
+     - ACC := A - clampd(A, c), so ACC is off by d - clampd(A, c). If c is
+       below \|d\| the difference is issued again as a further delta. If c is
+       above \|d\| and \|A\| was above the old CLAMP, ACC loses up to
+       c - \|d\| that the tone had not been sent.
+
+A write while no delta is outstanding changes only later issues.
 
 Ring messages
 ~~~~~~~~~~~~~
@@ -657,4 +681,5 @@ Where requests meet
    * - Ring host during a core reset
      - Refused, as in `Resets`_.
    * - Configuration write and a period end in flight
-     - The order is free, as stated under the partition registers.
+     - The order is free, as stated under the partition registers, which also
+       give the outcome of a CLAMP write at any time.

@@ -374,6 +374,11 @@ read in that slot. If the queue takes the request, ST := WAIT. If the queue is
 full, nothing changes and the tone tries again in its next slot, one frame
 later.
 
+**CLAMP.** A delta keeps the CLAMP of its issue. The accepted period end and a
+cancellation read CLAMP again, in cycle 10 of that period end, so a CLAMP
+write while a delta is outstanding changes what they take. The outcome is
+given under Partition registers in the chapter Interface.
+
 **Streamed value.** Every period end of every tone sends one shift update to
 the frame buffer. Its value is the resonance's shift over that period. At the
 accepted period, ΔM contains the retune's step, so the issued delta
@@ -402,7 +407,9 @@ The sent delta is recorded in the first slot of tone t whose capture edge c
 satisfies c ≥ h + D_REC, where h is the handshake edge at the retune port.
 The record delay D_REC is 1 for both lanes, because the partition captures
 ``rt_sent`` at edge h + 1 (see the chapter Interface) and lane 1 takes it one
-cycle later together with its samples. The record sets
+cycle later together with its samples. A sample captured at the handshake edge
+itself is therefore not recorded, and its tone records one frame later. The
+record sets
 ST := SENT and EP := the ``seq_rt_epoch`` flag captured with that slot's sample,
 and clears the bit. It is applied to the history word read in that slot before
 the cases above, and written with that slot's history write. Every tone has its
@@ -595,10 +602,31 @@ The link registers the three beats of the request on ``rt_`` at edges 13, 14
 and 15. The top's input register completes the request at edge 16, and the
 arbiter's output register raises ``retune_valid`` after edge 17 for lane 0 and
 after edge 18 for lane 1, two cycles inside the budget without contention.
-The other lane of the partition contends for the link when both lanes end a
-period in the same slot: lane 1's request then waits for lane 0's three beats
-and reaches the port after edge 20, at the limit. Clock gates are enabled from the valid bits of the stages behind them, so
-a tone that ends its period in the last slot of a frame still runs to the end.
+Clock gates are enabled from the valid bits of the stages behind them, so a
+tone that ends its period in the last slot of a frame still runs to the end.
+
+With contention the budget is not met in every case, and the latency is
+bounded as follows while ``retune_ready`` stays high:
+
+.. list-table:: Latency with contention
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Bound
+     - Measured
+   * - Both lanes of one partition end a period in the same slot
+     - 20 cycles
+     - 20
+   * - Both lanes of every partition end a period in the same slot
+     - 24 cycles
+     - 24
+
+In the first case lane 1's request waits for lane 0's three beats on ``rt_``
+and reaches the port after edge 20. In the second the four lane-0 requests
+are complete at edge 16 and the lane-1 requests follow, the arbiter passes one
+delta a cycle, and the eighth is offered after edge 17 + 7 = 24. Each further
+delta ahead of a tone's own at the port adds one cycle.
 
 Memories and their timing
 -------------------------

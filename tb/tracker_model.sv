@@ -2,12 +2,10 @@ package tracker_model;
 
   localparam int FRAME = 512;
   localparam int TONES = 2048;
-  localparam int MAX_CANDIDATES = 8;
+  localparam int MAX_CANDIDATES = 16;
 
-  // the lane records a sent delta in the first slot of its tone at least D_REC edges after the
-  // handshake; any D_REC in this range is accepted, and both outcomes are followed where they differ
-  localparam int RECORD_EARLY = 1;
-  localparam int RECORD_LATE = 12;
+  // the lane records a sent delta in the first slot of its tone captured at least D_REC edges after the handshake
+  localparam int D_REC = 1;
 
   // idle, wait and sent are the history word's states. pend is the model's own: the tone
   // offered a delta and the queue may or may not have taken it yet.
@@ -133,8 +131,8 @@ package tracker_model;
     int delta;
     longint offered;
     longint record_from;
-    longint record_by;
     bit df_done;
+    bit clamp_new;
     int streamed;
 
     function new();
@@ -142,7 +140,6 @@ package tracker_model;
       st = IDLE;
       df_done = 1;
       record_from = -1;
-      record_by = -1;
     endfunction
 
     function tone_state copy();
@@ -167,8 +164,8 @@ package tracker_model;
       c.delta = delta;
       c.offered = offered;
       c.record_from = record_from;
-      c.record_by = record_by;
       c.df_done = df_done;
+      c.clamp_new = clamp_new;
       c.streamed = streamed;
       return c;
     endfunction
@@ -181,8 +178,8 @@ package tracker_model;
       return sum_ip == o.sum_ip && sum_qp == o.sum_qp && sum_im == o.sum_im && sum_qm == o.sum_qm &&
              db_i == o.db_i && db_q == o.db_q && df == o.df && km == o.km && ke == o.ke &&
              seeded == o.seeded && mean_i == o.mean_i && mean_q == o.mean_q && acc == o.acc &&
-             (st == o.st || pending_both) && ep == o.ep && can == o.can && df_done == o.df_done &&
-             record_from == o.record_from && record_by == o.record_by;
+             ((st == o.st && (st == IDLE || st == SENT || delta == o.delta)) || pending_both) && ep == o.ep && can == o.can && df_done == o.df_done &&
+             record_from == o.record_from;
     endfunction
 
     function string show();
@@ -213,6 +210,8 @@ package tracker_model;
     int blank;
     int threshold[4];
     int clamp[4];
+    bit clamp_pending[4];
+    int clamp_next[4];
     int avg_shift[4];
     int k_floor[4];
 
@@ -266,6 +265,7 @@ package tracker_model;
       for (int p = 0; p < 4; p++) begin
         threshold[p] = 16'h0100;
         clamp[p] = 16'h7fff;
+        clamp_pending[p] = 0;
         avg_shift[p] = 4;
         k_floor[p] = 1;
       end
@@ -479,13 +479,36 @@ package tracker_model;
       merge(address);
     endfunction
 
+    // a CLAMP write lands somewhere between request and response, so each tone of the partition
+    // follows both values until then, and a period end may use the old value before its issue and the new one at it
+    function void clamp_begin(int node, int value);
+      clamp_pending[node - 1] = 1;
+      clamp_next[node - 1] = value & 16'hffff;
+    endfunction
+
+    function void clamp_end(int node);
+      int part;
+      part = node - 1;
+      if (!clamp_pending[part]) return;
+      clamp[part] = clamp_next[part];
+      clamp_pending[part] = 0;
+      for (int a = part * 512; a < part * 512 + 512; a++) begin
+        foreach (cand[a][n]) cand[a][n].clamp_new = 0;
+        merge(a);
+      end
+    endfunction
+
+    function int clamp_for(tone_state c, int part);
+      return (clamp_pending[part] && c.clamp_new) ? clamp_next[part] : clamp[part];
+    endfunction
+
 
     // lane datapath
 
     function void issue_check(tone_state c, int part, longint t);
       if (c.st == IDLE && c.seeded && c.km != 0 && c.acc != 0 && magnitude(c.acc) >= threshold[part]) begin
         c.st = PEND;
-        c.delta = clampd(c.acc, clamp[part]);
+        c.delta = clampd(c.acc, clamp_for(c, part));
         c.offered = t;
         offers++;
       end
@@ -511,7 +534,7 @@ package tracker_model;
       end
     endfunction
 
-    function void period_end(tone_state c, flags_t f, int part, longint t);
+    function void period_end(tone_state c, flags_t f, int part, longint t, bit clamp_changes = 0);
       int m_i;
       int m_q;
       int d_i;
@@ -527,7 +550,7 @@ package tracker_model;
       out = (c.st == WAIT) || (c.st == SENT && c.ep != f.epoch);
 
       if (unseeded && !out) begin
-        if (c.st == SENT && !c.can) c.acc = c.acc - clampd(c.acc, clamp[part]);
+        if (c.st == SENT && !c.can) c.acc = c.acc - clampd(c.acc, clamp_for(c, part));
         c.st = IDLE;
         c.can = 0;
         c.db_i = d_i;
@@ -538,7 +561,7 @@ package tracker_model;
         c.seeded = 1;
       end else if (unseeded) begin
         if (!c.can) begin
-          c.acc = c.acc - clampd(c.acc, clamp[part]);
+          c.acc = c.acc - clampd(c.acc, clamp_for(c, part));
           c.can = 1;
         end
         c.seeded = 0;
@@ -562,18 +585,20 @@ package tracker_model;
         normalize(c.db_i, c.db_q, c.df, k_floor[part], c.km, c.ke);
         if (c.st == SENT) begin
           c.st = IDLE;
-          c.streamed = sat16(longint'(shift) + clampd(acc_old, clamp[part]));
+          c.streamed = sat16(longint'(shift) + clampd(acc_old, clamp_for(c, part)));
         end else begin
           c.streamed = sat16(shift);
         end
         // the period end's own issue check runs on the K it just used
+        if (clamp_changes) c.clamp_new = 1;
         if (c.st == IDLE && c.acc != 0 && magnitude(c.acc) >= threshold[part]) begin
           c.st = PEND;
-          c.delta = clampd(c.acc, clamp[part]);
+          c.delta = clampd(c.acc, clamp_for(c, part));
           c.offered = t;
           offers++;
         end
       end
+      if (clamp_changes) c.clamp_new = 1;
     endfunction
 
     function void merge(int address);
@@ -586,6 +611,7 @@ package tracker_model;
         foreach (kept[j]) begin
           if (kept[j].same_as(c)) begin
             if (kept[j].st != c.st) kept[j].st = PEND;
+            if (!c.clamp_new) kept[j].clamp_new = 0;
             same = 1;
           end
         end
@@ -597,30 +623,14 @@ package tracker_model;
 
     // a sent delta is recorded in a slot of its tone: SENT, stamped with the slot's acceptance epoch
     function void record(int address, longint t);
-      tone_state next[$];
-      bit forked;
-      forked = 0;
       foreach (cand[address][n]) begin
         tone_state c;
         c = cand[address][n];
         if (c.record_from >= 0 && t >= c.record_from) begin
-          if (t < c.record_by) begin
-            tone_state later;
-            later = c.copy();
-            later.record_from = c.record_by;
-            next.push_back(later);
-            forked = 1;
-          end
           c.st = SENT;
           c.ep = stamp(t);
           c.record_from = -1;
-          c.record_by = -1;
         end
-        next.push_back(c);
-      end
-      if (forked) begin
-        cand[address] = next;
-        merge(address);
       end
     endfunction
 
@@ -631,15 +641,25 @@ package tracker_model;
       address = lane * 256 + tone;
       part = lane / 2;
       record(address, t);
-      if (!f.active) begin
-        foreach (cand[address][n]) issue_check(cand[address][n], part, t);
-        return;
-      end
-      if (!f.last) begin
+      if (clamp_pending[part]) begin
+        tone_state both[$];
         foreach (cand[address][n]) begin
-          accumulate(cand[address][n], f, i, q);
+          both.push_back(cand[address][n]);
+          if (!cand[address][n].clamp_new) begin
+            tone_state later;
+            later = cand[address][n].copy();
+            later.clamp_new = 1;
+            both.push_back(later);
+          end
+        end
+        cand[address] = both;
+      end
+      if (!f.active || !f.last) begin
+        foreach (cand[address][n]) begin
+          if (f.active) accumulate(cand[address][n], f, i, q);
           issue_check(cand[address][n], part, t);
         end
+        if (clamp_pending[part]) merge(address);
         return;
       end
 
@@ -662,36 +682,44 @@ package tracker_model;
         end
         foreach (forks[k]) begin
           tone_state g;
-          g = forks[k];
-          if (df_pending[address] && !g.df_done) begin
-            tone_state early;
-            df_meetings++;
-            early = g.copy();
-            early.df = df_value[address];
-            early.seeded = 0;
-            early.df_done = 1;
-            period_end(early, f, part, t);
-            next.push_back(early);
-            period_end(g, f, part, t);
-            g.df = df_value[address];
-            g.seeded = 0;
-            g.df_done = 1;
-            next.push_back(g);
-          end else begin
-            period_end(g, f, part, t);
-            next.push_back(g);
+          tone_state g_mid;
+          bit changes;
+          g_mid = null;
+          if (clamp_pending[part] && !forks[k].clamp_new) g_mid = forks[k].copy();
+          for (int mid = 0; mid < 2; mid++) begin
+            if (mid == 1 && g_mid == null) break;
+            g = (mid == 0) ? forks[k] : g_mid;
+            changes = (mid == 1);
+            if (df_pending[address] && !g.df_done) begin
+              tone_state early;
+              df_meetings++;
+              early = g.copy();
+              early.df = df_value[address];
+              early.seeded = 0;
+              early.df_done = 1;
+              period_end(early, f, part, t, changes);
+              next.push_back(early);
+              period_end(g, f, part, t, changes);
+              g.df = df_value[address];
+              g.seeded = 0;
+              g.df_done = 1;
+              next.push_back(g);
+            end else begin
+              period_end(g, f, part, t, changes);
+              next.push_back(g);
+            end
           end
         end
+      end
+      // states that merge may still have streamed different values
+      foreach (next[n]) begin
+        update_t[address].push_back(t);
+        update_v[address].push_back(next[n].streamed);
       end
       cand[address] = next;
       merge(address);
       if (cand[address].size() > MAX_CANDIDATES)
         fail($sformatf("t=%0d tone %0d has %0d possible states (bench cannot follow)", t, address, cand[address].size()));
-
-      foreach (cand[address][n]) begin
-        update_t[address].push_back(t);
-        update_v[address].push_back(cand[address][n].streamed);
-      end
     endfunction
 
     // a delta left the retune port at edge h
@@ -703,8 +731,7 @@ package tracker_model;
         c = cand[address][n];
         if ((c.st == PEND || c.st == WAIT) && c.record_from < 0 && c.delta == delta) begin
           c.st = WAIT;
-          c.record_from = h + RECORD_EARLY;
-          c.record_by = h + RECORD_LATE;
+          c.record_from = h + D_REC;
           wait_cycles = h - c.offered;
           kept.push_back(c);
         end

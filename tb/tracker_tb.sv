@@ -7,6 +7,8 @@ module tracker_tb;
   localparam int RING_HALF_NS = 25;
   localparam int SYNC_AFTER_RELEASE = 280;
   localparam int LATENCY_LANE0 = 17;
+  localparam int SIBLING_LATENCY = 20;
+  localparam int CONTENDED_LATENCY = 24;
 
   // clocks and resets
 
@@ -160,6 +162,15 @@ module tracker_tb;
   int latency_lane1 = -1;
   int latency_count = 0;
   bit latency_watch [TONES];
+  int contended_watch [TONES];
+  int contended_worst [3];
+  int contended_count = 0;
+  int largest_delta [TONES];
+  longint release_edge = -1;
+  longint sync_moves_at = -1;
+  longint sync_origin = 0;
+  longint ignored_from = -1;
+  longint ignored_until = -1;
 
   bit pkt_prev_valid = 1'b0;
   bit pkt_prev_ready = 1'b0;
@@ -243,6 +254,7 @@ module tracker_tb;
     case (retune_mode)
       0: retune_ready = 1'b1;
       1: retune_ready = 1'b0;
+      3: retune_ready = (edges + 1 == release_edge);
       default: retune_ready = (percent() < retune_percent);
     endcase
     case (pkt_mode)
@@ -306,7 +318,17 @@ module tracker_tb;
           latency_count++;
           latency_watch[address] = 0;
         end
+        if (contended_watch[address] != 0) begin
+          int cycles;
+          cycles = int'(retune_presented - offered);
+          $display("NOTE contended latency (%s) p%0d lane %0d tone %0d: %0d cycles", (contended_watch[address] == 1) ? "both lanes" : "every lane",
+                   address / 512, lane, address % 256, cycles);
+          if (cycles > contended_worst[contended_watch[address]]) contended_worst[contended_watch[address]] = cycles;
+          contended_count++;
+          contended_watch[address] = 0;
+        end
       end
+      if (magnitude(delta) > magnitude(largest_delta[address])) largest_delta[address] = delta;
       deltas_seen[address]++;
       lane_deltas[address / 256]++;
       deltas_total++;
@@ -410,6 +432,10 @@ module tracker_tb;
       void'(step_at.pop_front());
     end
 
+    if (sync_moves_at >= 0 && t >= sync_moves_at) begin
+      origin = sync_origin;
+      sync_moves_at = -1;
+    end
     slot = ((t - origin) % 2) == 0;
     tone = int'(((t - origin) / 2) % 256);
     iq_valid = slot ? 8'hff : 8'h00;
@@ -428,7 +454,8 @@ module tracker_tb;
       make_sample(address, t, i, q);
       iq_i[16 * lane +: 16] = i[15:0];
       iq_q[16 * lane +: 16] = q[15:0];
-      if (!core_in_reset && t > reset_released_at) begin
+      // the lane ignores the slot of a sync out of step and the seven after it
+      if (!core_in_reset && t > reset_released_at && !(t >= ignored_from && t < ignored_until)) begin
         m.group = "model";
         m.sample(t, lane, tone, i, q, f);
       end
@@ -458,17 +485,19 @@ module tracker_tb;
   end
 
   int response_stall = 0;
+  event request_taken;
 
   task automatic ring_access(input bit write, input int node, input int offset, input int wdata,
                              output int rdata, output bit error, output bit answered,
-                             output longint t_request, output longint t_response, input int patience = 4000);
+                             output longint t_request, output longint t_response, input int patience = 4000,
+                             input bit at_once = 0);
     int waited;
     answered = 0;
     error = 0;
     rdata = 0;
     t_request = -1;
     t_response = -1;
-    @(negedge ring_clk);
+    if (!at_once) @(negedge ring_clk);
     ring_req_valid = 1'b1;
     ring_req_write = write;
     ring_req_addr = {node[2:0], offset[11:0]};
@@ -485,6 +514,7 @@ module tracker_tb;
       end
     end
     t_request = edges;
+    -> request_taken;
     @(negedge ring_clk);
     ring_req_valid = 1'b0;
     ring_req_write = 1'b0;
@@ -525,13 +555,15 @@ module tracker_tb;
     @(posedge ring_clk);
   endtask
 
-  task automatic ring_write(int node, int offset, int value, bit expect_error = 0);
+  task automatic ring_write(int node, int offset, int value, bit expect_error = 0, bit at_once = 0);
     int rdata;
     bit error;
     bit answered;
     longint t_request;
     longint t_response;
-    ring_access(1, node, offset, value, rdata, error, answered, t_request, t_response);
+    if (node >= 1 && node <= 4 && offset == 1) m.clamp_begin(node, value);
+    ring_access(1, node, offset, value, rdata, error, answered, t_request, t_response, 4000, at_once);
+    if (node >= 1 && node <= 4 && offset == 1) m.clamp_end(node);
     check("ring", answered, $sformatf("write node %0d offset 0x%0h not answered", node, offset));
     check("ring", !answered || error == expect_error, $sformatf("write node %0d offset 0x%0h error %0b", node, offset, error));
     if (answered && !error) begin
@@ -621,10 +653,14 @@ module tracker_tb;
     while (m.next_k == 0) @(negedge clk);
   endtask
 
+  // kept in time order, because the environment applies steps from the front
   task automatic step_tone_at(longint t, int address, int size);
-    step_at.push_back(t);
-    step_tone.push_back(address);
-    step_size.push_back(size);
+    int index;
+    index = step_at.size();
+    while (index > 0 && step_at[index - 1] > t) index--;
+    step_at.insert(index, t);
+    step_tone.insert(index, address);
+    step_size.insert(index, size);
   endtask
 
   task automatic core_reset_assert();
@@ -744,6 +780,7 @@ module tracker_tb;
     first_set.push_back(tone_address(0, 255));
     first_set.push_back(tone_address(3, 40));
     first_set.push_back(tone_address(5, 128));
+    first_set.push_back(tone_address(4, 200));
     second_set.push_back(tone_address(6, 255));
     second_set.push_back(tone_address(1, 90));
     second_set.push_back(tone_address(2, 7));
@@ -755,11 +792,30 @@ module tracker_tb;
       latency_watch[second_set[n]] = 1;
       step_tone_at(period_start(2), second_set[n], -600);
     end
-    wait_until(period_start(3) + 1024);
-    check("latency", latency_count == 6, $sformatf("%0d of 6 latencies measured", latency_count));
+    // contention: both lanes of partition 1 end a period on their last slot, then both lanes of every partition
+    for (int lane = 2; lane < 4; lane++) begin
+      contended_watch[tone_address(lane, 255)] = 1;
+      step_tone_at(period_start(3), tone_address(lane, 255), 600);
+    end
+    // tone 255 of lane 1 alone, since its delta would follow lane 0's at the port in the first set
+    latency_watch[tone_address(7, 255)] = 1;
+    step_tone_at(period_start(4), tone_address(7, 255), 600);
+    wait_until(period_start(5) + 1024);
+    check("latency", latency_count == 8, $sformatf("%0d of 8 latencies measured", latency_count));
     // the figure is the worse lane, since lane 1 runs a cycle behind lane 0
     $display("NOTE latency: lane 0 tones %0d cycles, lane 1 tones %0d cycles", latency_lane0, latency_lane1);
     if (latency_lane0 >= 0 || latency_lane1 >= 0) $display("FIGURE retune_latency_cycles %0d", (latency_lane1 > latency_lane0) ? latency_lane1 : latency_lane0);
+
+    for (int lane = 0; lane < 8; lane++) begin
+      contended_watch[tone_address(lane, 255)] = 2;
+      step_tone_at(period_start(6), tone_address(lane, 255), (lane % 2) ? 600 : -600);
+    end
+    wait_until(period_start(7) + 1024);
+    check("latency", contended_count == 10, $sformatf("%0d of 10 contended latencies measured", contended_count));
+    check("latency", contended_worst[1] <= SIBLING_LATENCY, $sformatf("both lanes of a partition: latency %0d over %0d", contended_worst[1], SIBLING_LATENCY));
+    check("latency", contended_worst[2] <= CONTENDED_LATENCY, $sformatf("every lane at once: latency %0d over %0d", contended_worst[2], CONTENDED_LATENCY));
+    $display("NOTE latency with both lanes of a partition: %0d cycles", contended_worst[1]);
+    $display("FIGURE retune_latency_contended_cycles %0d", contended_worst[2]);
   endtask
 
   task automatic run_backpressure();
@@ -889,6 +945,54 @@ module tracker_tb;
     ring_write(0, 0, 66, 1);
     ring_write(0, 0, 6, 1);
     ring_expect(0, 0, 16);
+    df_sweep();
+  endtask
+
+  // A DF write uses a write cycle that no period end needs, and at a period boundary those run in every write cycle
+  // from the write-back of the frame's first tone on, so only a write landing in the first cycles of that frame can
+  // meet a write-back in flight. One write a period is aimed there, at the first tone of the frame in each lane in
+  // turn. The ring clock drifts against the frame by about four cycles a period, so the writes land at different
+  // points of the tone's pipeline. The tones drift, and a tone that failed to reseed would stream a shift.
+  localparam int RING_LANDING = 15;
+
+  task automatic df_sweep();
+    set_n(8);
+    drift_start = edges;
+    for (int k = 0; k < 8; k++) begin
+      longint frame;
+      longint first;
+      int lane;
+      int tone;
+      int address;
+      int rdata;
+      bit error;
+      bit answered;
+      longint t_request;
+      longint t_response;
+      frame = m.next_period_start(edges + 1 + 600) + m.current().latency - 512;
+      first = frame + ((origin - frame) % 2 + 2) % 2;
+      lane = (k / 2) % 2;
+      tone = int'(((first - origin) / 2) % 256);
+      address = tone_address(lane, tone);
+      drift_rate[address] = (k % 2) ? 40 : -40;
+      noise_amp[address] = 2;
+      wait_until(frame - 100);
+      do @(negedge ring_clk); while (edges + 1 + RING_LANDING <= first + 2 * (k % 3));
+
+      // a node 1 write reaches the partition at least RING_LANDING edges after its request, so after the frame's
+      // first sample, and the model takes it as later than that period end's read
+      fork
+        ring_access(1, 1, 12'h800 + lane * 256 + tone, 16'h0100, rdata, error, answered, t_request, t_response, 4000, 1);
+        begin
+          wait_until(first + 1);
+          m.df_begin(address, 16'h0100);
+        end
+      join
+      check("ring", answered && !error, $sformatf("DF write tone %0d failed", address));
+      m.df_end(address);
+    end
+    wait_until(m.next_period_start(edges + 1) + 2 * period_cycles());
+    $display("NOTE ring: %0d DF writes met their tone's period end in all", m.df_meetings);
   endtask
 
   localparam int DF_TONE = 100;
@@ -900,9 +1004,22 @@ module tracker_tb;
   bit inject_done = 1'b0;
   event inject_go;
 
+  bit inject_between = 1'b0;
+
   initial begin
     forever begin
       @(inject_go);
+      if (inject_between) begin
+        // asserted between ring_clk edges, a number of clk cycles after the edge that takes the request
+        @(request_taken);
+        @(posedge ring_clk);
+        repeat (inject_delay) @(negedge clk);
+        ring_rst_n = 1'b0;
+        repeat (5) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        inject_done = 1'b1;
+        continue;
+      end
       wait (ring_req_valid === 1'b1);
       @(negedge ring_clk);
       if (inject_core) begin
@@ -933,13 +1050,14 @@ module tracker_tb;
     while (((edges + 1 - origin) / 2) % 256 != tone % 256) @(negedge clk);
   endtask
 
+  // a ring reset ends on a falling ring_clk edge, and the request is presented on that same edge
   task automatic after_reset_access(bit core_side);
     int value;
     bit error;
     bit answered;
     longint t_request;
     longint t_response;
-    ring_access(0, 1, 0, 0, value, error, answered, t_request, t_response, 400);
+    ring_access(0, 1, 0, 0, value, error, answered, t_request, t_response, 400, !core_side);
     check("reset", answered, $sformatf("access after %s reset not answered", core_side ? "core" : "ring"));
     if (core_side && answered && t_request - reset_released_at < 256) begin
       check("reset", error, $sformatf("request accepted %0d cycles after core reset was served", t_request - reset_released_at));
@@ -1002,6 +1120,14 @@ module tracker_tb;
       check("reset", !answered || (!error && value == 16'h0100), $sformatf("ring reset at %0d: answered %0b error %0b value 0x%0h", delay, answered, error, value));
       after_reset_access(0);
     end
+    inject_between = 1;
+    for (int delay = 0; delay <= transfer + 8; delay++) begin
+      interrupted_read(0, delay, 1, 0, answered, error, value);
+      check("reset", !answered || (!error && value == 16'h0100),
+            $sformatf("ring reset %0d clk cycles into a read: answered %0b error %0b value 0x%0h", delay, answered, error, value));
+      after_reset_access(0);
+    end
+    inject_between = 0;
     for (int delay = 0; delay <= transfer; delay++) begin
       interrupted_read(1, delay, 1, 0, answered, error, value);
       check("reset", answered, $sformatf("core reset at %0d: request never answered", delay));
@@ -1208,6 +1334,43 @@ module tracker_tb;
       expect_on_resonance("tracking", strong_tones[n], 128);
     end
     foreach (empty[n]) check("tracking", deltas_seen[empty[n]] == 0, $sformatf("empty tone %0d got %0d deltas", empty[n], deltas_seen[empty[n]]));
+
+    // frame syncs out of step: one where the lanes expect tone 2, one where they expect tone 131, and one a
+    // cycle off the sample cycles. Tones stepped in the period after are tracked from the new count, the tones of
+    // the eight ignored slots among them.
+    move_sync(2, 0);
+    move_sync(131, 0);
+    move_sync(77, 1);
+    begin
+      int after [$];
+      int deltas_before [TONES];
+      for (int lane = 0; lane < 8; lane++) begin
+        after.push_back(tone_address(lane, 0));
+        after.push_back(tone_address(lane, 7));
+        after.push_back(tone_address(lane, 60 + 20 * lane));
+      end
+      foreach (after[n]) deltas_before[after[n]] = deltas_seen[after[n]];
+      foreach (after[n]) step_tone_at(m.next_period_start(edges + 1) + m.current().latency, after[n], (n % 2) ? 400 : -400);
+      wait_until(m.next_period_start(edges + 1) + m.current().latency + 3 * period_cycles());
+      foreach (after[n]) begin
+        check("tracking", deltas_seen[after[n]] == deltas_before[after[n]] + 1,
+              $sformatf("tone %0d got %0d deltas for one step after a sync out of step", after[n], deltas_seen[after[n]] - deltas_before[after[n]]));
+        expect_on_resonance("tracking", after[n], 128);
+      end
+    end
+  endtask
+
+  // the channelizer restarts its frame where the lanes expect the given tone, and the cycle offset moves the
+  // sample cycles; the model skips the eight slots that the lanes ignore
+  task automatic move_sync(int expected_tone, int cycle_offset);
+    longint at;
+    at = origin + 2 * expected_tone + cycle_offset;
+    while (at < edges + 100) at += 512;
+    sync_origin = at;
+    sync_moves_at = at;
+    ignored_from = at;
+    ignored_until = at + 16;
+    wait_until(at + period_cycles());
   endtask
 
   task automatic run_commonmode();
@@ -1303,6 +1466,53 @@ module tracker_tb;
       check("review", stream_seen[returned[n]] >= -8 && stream_seen[returned[n]] <= 8, $sformatf("tone %0d streams %0d after its retune", returned[n], stream_seen[returned[n]]));
       expect_on_resonance("review", returned[n], 100);
     end
+    clamp_writes();
+  endtask
+
+  // CLAMP written while deltas of +300 are outstanding: ACC takes the whole return step, and the accepted period
+  // streams the shift plus the new clamp of the old ACC, -180. Then CLAMP writes timed around the issues of tones
+  // that end their periods one after another, each of whose deltas is clamped by the value of its issue cycle.
+  task automatic clamp_writes();
+    int held [$];
+    int around [$];
+    held.push_back(tone_address(6, 30));
+    held.push_back(tone_address(7, 31));
+    foreach (held[n]) step_tone_at(period_start(8), held[n], 300);
+    wait_until(period_start(9) - 1024);
+    retune_mode = 1;
+    wait_until(period_start(9) + 600);
+    ring_write(4, 1, 120);
+    wait_until(period_start(9) + 1600);
+    retune_mode = 0;
+    wait_until(period_start(11) + 1024);
+    foreach (held[n]) begin
+      check("review", deltas_seen[held[n]] == 1, $sformatf("tone %0d got %0d deltas across a CLAMP write", held[n], deltas_seen[held[n]]));
+      check("review", largest_delta[held[n]] > 280, $sformatf("tone %0d was sent %0d", held[n], largest_delta[held[n]]));
+      check("review", stream_seen[held[n]] >= -188 && stream_seen[held[n]] <= -172,
+            $sformatf("tone %0d streams %0d at its accepted period, not the shift plus 120", held[n], stream_seen[held[n]]));
+    end
+    wait_until(period_start(12));
+    foreach (held[n]) expect_on_resonance("review", held[n], 100);
+    ring_write(4, 1, 16'h7fff);
+
+    // around the issues: in two periods, four tones each, with the write stepped from 6 cycles before the issue
+    // to 8 after
+    for (int k = 0; k < 8; k++) begin
+      around.push_back(tone_address(k % 2, 10 + 60 * (k % 4) + 22 * (k / 4)));
+      step_tone_at(period_start(13 + k / 4), around[k], 400);
+    end
+    for (int k = 0; k < 8; k++) begin
+      longint issue;
+      longint frame;
+      frame = period_start(14 + k / 4) - 512;
+      issue = frame + ((2 * (10 + 60 * (k % 4) + 22 * (k / 4)) - (frame - origin)) % 512 + 512) % 512 + 12;
+      wait_until(frame - 256);
+      do @(negedge ring_clk); while (edges + 1 + RING_LANDING < issue - 6 + 4 * (k % 4) + 2 * (k / 4));
+      ring_write(1, 1, (k % 2) ? 16'h7fff : 200, 0, 1);
+    end
+    ring_write(1, 1, 16'h7fff);
+    wait_until(period_start(20));
+    foreach (around[n]) expect_on_resonance("review", around[n], 100);
   endtask
 
   task automatic run_epoch();
@@ -1323,6 +1533,52 @@ module tracker_tb;
       check("epoch", deltas_seen[late[n]] == 1, $sformatf("tone %0d got %0d deltas", late[n], deltas_seen[late[n]]));
       expect_on_resonance("epoch", late[n], 128);
     end
+    record_edge();
+  endtask
+
+  // the record edge: each delta is held at the port and taken at the edge that captures its tone's sample, which
+  // is recorded one frame later, or at the edge before, which is recorded in that slot. The slot is chosen so that
+  // the two records give different acceptance epochs, and tones are taken in the order that the arbiter offers them.
+  task automatic record_edge();
+    int edge_tones [8];
+    bit in_slot [8];
+    int taken;
+    for (int n = 0; n < 8; n++) begin
+      edge_tones[n] = tone_address(2 * (n % 4) + n / 4, (n < 4) ? 40 + 40 * n : 218 + 8 * (n - 4));
+      in_slot[n] = (n % 2) == (n / 4);
+    end
+    foreach (edge_tones[n]) begin
+      noise_amp[edge_tones[n]] = 3;
+      step_tone_at(period_start(6), edge_tones[n], (n % 2) ? 450 : -450);
+    end
+    wait_until(period_start(7) - 1024);
+    retune_mode = 1;
+    taken = 0;
+    while (taken < 8 && edges < period_start(12)) begin
+      int address;
+      int index;
+      longint slot;
+      @(negedge clk);
+      if (retune_valid !== 1'b1) continue;
+      address = int'(retune_data[39:29]);
+      index = -1;
+      foreach (edge_tones[n]) if (edge_tones[n] == address) index = n;
+      if (index < 0) continue;
+      slot = origin + 2 * (address % 256);
+      while (slot < edges + 4 || m.stamp(slot) == m.stamp(slot + 512)) slot += 512;
+      release_edge = in_slot[index] ? slot - 1 : slot;
+      retune_mode = 3;
+      wait_until(release_edge + 2);
+      retune_mode = 1;
+      taken++;
+    end
+    retune_mode = 0;
+    check("epoch", taken == 8, $sformatf("%0d of 8 deltas taken at the record edge", taken));
+    wait_until(period_start(14));
+    foreach (edge_tones[n]) begin
+      check("epoch", deltas_seen[edge_tones[n]] == 1, $sformatf("record edge: tone %0d got %0d deltas", edge_tones[n], deltas_seen[edge_tones[n]]));
+      expect_on_resonance("epoch", edge_tones[n], 128);
+    end
   endtask
 
   // arithmetic over its whole range: K from every leading bit of DF, gradients and mean steps from
@@ -1331,6 +1587,47 @@ module tracker_tb;
     int chosen [$];
     int saturated;
     power_on();
+
+    // partition 0 issues 40,000 under its CLAMP of 0xFFFF, above the largest 15-bit clamp, and takes it back at the
+    // accepted period
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < 2; k++) begin
+        int address;
+        address = tone_address(lane, 120 + k);
+        grad_i[address] = 1;
+        grad_q[address] = 0;
+        amp_i[address] = k ? -24000 : 24000;
+        amp_q[address] = 0;
+        noise_amp[address] = 0;
+      end
+
+    // DF 0x0101 and a gradient of (30, 11) DF give a norm whose mantissa equals DF's, an odd 257, so KM is exactly
+    // 256. AVG_SHIFT is 0 in partition 0, so the average is the new gradient at once.
+    for (int lane = 0; lane < 2; lane++) begin
+      int address;
+      address = tone_address(lane, 130);
+      grad_i[address] = 30;
+      grad_q[address] = 11;
+      amp_i[address] = 0;
+      amp_q[address] = 0;
+      noise_amp[address] = 0;
+      env_df[address] = 16'h0101;
+    end
+
+    // a DF far above the synthesizer's step gives a K that saturates every shift, so two periods of a falling or
+    // rising resonance with the queues full drive ACC past its limit
+    for (int lane = 6; lane < 8; lane++)
+      for (int k = 0; k < 2; k++) begin
+        int address;
+        address = tone_address(lane, 140 + k);
+        grad_i[address] = 1;
+        grad_q[address] = 0;
+        amp_i[address] = k ? 15000 : -15000;
+        amp_q[address] = 0;
+        noise_amp[address] = 0;
+        env_df[address] = 16;
+      end
+
     ring_write(1, 3, 0);
     ring_write(1, 2, 0);
     ring_write(1, 0, 16'h9000);
@@ -1393,6 +1690,26 @@ module tracker_tb;
       step_tone_at(period_start(4), address, (lane % 2) ? -40000 : 40000);
     end
 
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < 2; k++) begin
+        step_tone_at(period_start(2) + 64, tone_address(lane, 120 + k), k ? -20000 : 20000);
+        step_tone_at(period_start(3) + 64, tone_address(lane, 120 + k), k ? -20000 : 20000);
+      end
+    for (int lane = 0; lane < 2; lane++) begin
+      df_write(tone_address(lane, 130), 16'h0101);
+      step_tone_at(period_start(3) + 64, tone_address(lane, 130), (lane % 2) ? -200 : 200);
+    end
+    for (int lane = 6; lane < 8; lane++)
+      for (int k = 0; k < 2; k++) begin
+        df_write(tone_address(lane, 140 + k), 16'hffff);
+        step_tone_at(period_start(5) + 64, tone_address(lane, 140 + k), k ? 15000 : -15000);
+        step_tone_at(period_start(6) + 64, tone_address(lane, 140 + k), k ? 15000 : -15000);
+      end
+    $display("NOTE ranges: set up %0d cycles before period 2", period_start(2) - edges);
+    wait_until(period_start(3));
+    for (int lane = 0; lane < 2; lane++)
+      check("ranges", m.k_mantissa(tone_address(lane, 130)) == 256, $sformatf("tone %0d has KM %0d, not 256", tone_address(lane, 130), m.k_mantissa(tone_address(lane, 130))));
+
     // deltas held back for two periods, so that full queues leave ACC to grow
     wait_until(period_start(5));
     retune_mode = 1;
@@ -1403,6 +1720,13 @@ module tracker_tb;
     foreach (chosen[n]) if (stream_seen[chosen[n]] == 32767 || stream_seen[chosen[n]] == -32768) saturated++;
     $display("NOTE ranges: %0d projections, %0d deltas, %0d tones streaming a saturated value", m.projections, deltas_total, saturated);
     check("ranges", m.projections > 0 && deltas_total > 0, "nothing projected or sent");
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < 2; k++) begin
+        int address;
+        address = tone_address(lane, 120 + k);
+        check("ranges", deltas_seen[address] >= 1 && magnitude(largest_delta[address]) > 32767,
+              $sformatf("tone %0d: %0d deltas, the last %0d", address, deltas_seen[address], largest_delta[address]));
+      end
   endtask
 
   // bench start
