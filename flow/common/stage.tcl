@@ -24,7 +24,27 @@ proc read_constraints {} {
   read_sdc $::build_dir/1_synth.sdc
   unset_case_analysis [get_ports scan_en]
   source $::env(SET_RC_TCL)
+  scale_corner_rc
   set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+# The platform's wire values are nominal, while sign-off extracts its slow
+# corner with 12% more capacitance and its fast one with 12% less. The
+# estimates of each corner are scaled alike, so that repairs see the wires
+# that sign-off will time.
+proc scale_corner_rc {} {
+  set settings [open $::env(SET_RC_TCL)]
+  set lines [split [read $settings] \n]
+  close $settings
+  foreach {corner scale} $::env(CORNER_RC_SCALE) {
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -signal|set_wire_rc -clock) (.*)$} $line -> command arguments]
+          && [dict exists $arguments -capacitance]} {
+        dict set arguments -capacitance [expr {[dict get $arguments -capacitance] * $scale}]
+        {*}$command {*}$arguments -corner $corner
+      }
+    }
+  }
 }
 
 proc write_stage {} {

@@ -11,8 +11,10 @@ MAX_ROUTING_LAYER = Metal5
 LAYOUT_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 \
                   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
                   sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
-BASE_SETTINGS += MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE
+# estimates at the RC corners that sign-off extracts
+CORNER_RC_SCALE = slow $(RC_SCALE_slow) fast $(RC_SCALE_fast)
+BASE_SETTINGS += MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE
 
 # synthesis maps every register to the one flop that has a scan twin
 # High effort gives about 1.5% less cell area than medium at the same clock,

@@ -87,15 +87,17 @@ cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO)
 
 # Each channel can only be left at its east mouth, which carries little
 # more than the SRAM's own nets. The placer keeps other logic out, so the
-# channel holds only a band of read registers and ties under the pins.
+# channel holds only the read registers and ties under the pins. The
+# blockage reaches up to the SRAM, because free rows in the register band
+# drew gates and registers of the lanes and of the shared datapath into
+# the channel, whose nets then had to go round the SRAM above them.
 set um [ord::microns_to_dbu 1]
 set column_east [expr {$margin_x + [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]}]
 set channel_floor $core_y
 foreach name $srams {
   set sram_box [[$block findInst $name] getBBox]
-  set band_floor [expr {[ord::dbu_to_microns [$sram_box yMin]] - $::env(SRAM_REGISTER_BAND)}]
   set blockage [odb::dbBlockage_create $block [expr {round($margin_x * $um)}] [expr {round($channel_floor * $um)}] \
-    [expr {round($column_east * $um)}] [expr {round($band_floor * $um)}]]
+    [expr {round($column_east * $um)}] [$sram_box yMin]]
   $blockage setSoft
   set channel_floor [ord::dbu_to_microns [$sram_box yMax]]
 }
