@@ -13,12 +13,17 @@ $(ECO_TARGETS): PARTITION_DIR = build/$(PARTITION)_eco/views
 ECO_PARTITION_VIEWS = $(if $(PARTITION),$(addprefix build/$(PARTITION)_eco/views/$(PARTITION),.lef .gds _slow.lib _fast.lib _typ.lib))
 
 ANTENNA_CELL ?= sg13g2_antennanp
+# the library's fanout limit, which sign-off holds every driver to
+ECO_MAX_FANOUT = 8
+ECO_SPLIT_BUFFER = sg13g2_buf_2
 ECO_REPAIR_ROUNDS = 4
 ECO_DONT_TOUCH_tracker = iq_*
-# The top's channel paths read about 0.07 ns worse at sign-off than in the
-# ECO's own extraction, so its rounds go on until that much is left, and they
-# also repair capacitance, which the timing repair's new buffers can exceed.
-ECO_SETUP_TARGET_tracker = 0.1
+# The sequencer's broadcast to the west partition read 0.37 ns worse at
+# sign-off than in the ECO's own extraction after one round, so the top's
+# rounds go on until 0.45 ns is left by the ECO's reading, or for all four
+# rounds. They also repair capacitance, which the timing repair's new
+# buffers can exceed.
+ECO_SETUP_TARGET_tracker = 0.45
 ECO_DESIGN_REPAIR_tracker = 1
 
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports TECH_LEF=$(ECO_TECH_LEF) RCX_RULES=$(ECO_RCX_RULES) \
@@ -45,6 +50,7 @@ $(ECO_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.def eco/eco.tcl $(COMMON_SCRIPTS)
 	rm -rf $(ECO_DIR)/1_synth_stages
 	if [ -d $(BUILD_DIR)/1_synth_stages ]; then cp -r $(BUILD_DIR)/1_synth_stages $(ECO_DIR)/; fi
 	$(ECO_ENV) STAGE=6_finish BANNED_LIST=$(BANNED_LIST) ECO_CAP_SCALE=$(ECO_CAP_SCALE) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ANTENNA_CELL=$(ANTENNA_CELL) \
+	  ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
 	  $(if $(ECO_DONT_TOUCH_$(LEVEL)),ECO_DONT_TOUCH_NETS="$(ECO_DONT_TOUCH_$(LEVEL))") \
 	  ECO_SETUP_TARGET=$(or $(ECO_SETUP_TARGET_$(LEVEL)),0) ECO_DESIGN_REPAIR=$(or $(ECO_DESIGN_REPAIR_$(LEVEL)),0) \
 	  $(PNR_EXE) -exit eco/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_finish.log

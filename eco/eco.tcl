@@ -319,6 +319,45 @@ if {[info exists ::env(ECO_DONT_TOUCH_NETS)]} {
 }
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 
+# Rebuilt cells and the timing repair's buffers can leave a net with more
+# loads than the library's fanout limit, which repair_design would mend only
+# together with the reset tree and the read registers' wires. The farthest
+# loads above the limit go behind one new buffer instead.
+proc split_fanout {block limit cell} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set by_distance {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load]
+    }
+    set moved {}
+    foreach pair [lrange [lsort -real -decreasing -index 0 $by_distance] 0 [expr {[llength $loads] - $limit}]] {
+      set load [lindex $pair 1]
+      lappend moved [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $moved -buffer_name fanout_split -net_name fanout_split
+    incr count
+  }
+  puts "eco: $count nets split above a fanout of $limit"
+}
+
 # Each round repairs on the extracted wires of the last route, with
 # estimates only on the nets that it changes, and routes those again. The
 # layout is written before extraction, which drops the router's patches.
@@ -331,6 +370,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  split_fanout $block $::env(ECO_MAX_FANOUT) $::env(ECO_SPLIT_BUFFER)
 
   global_route -start_incremental
   legalize -max_displacement 2
