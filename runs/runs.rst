@@ -131,6 +131,51 @@ initialize_floorplan counts it.
      - 0
      - 5,916 x 1,183 µm, frozen outline
      - ``runs/eco.rst``
+   * - area-a
+     - feedline, attempt on logic and registers (normalizer squarers, high synthesis effort)
+     - placed; routed at the old outline
+     - +0.173 at placement, +0.472 routed
+     - 0
+     - +0.074 routed
+     - 0
+     - 0
+     - 1,353.6 x 1,096.2 µm, 65.7%
+     - ``runs/area.rst``
+   * - area-b
+     - feedline, attempt on the micro-architecture (projector shared by the lanes)
+     - placed
+     - -0.193 at placement
+     - -2.136
+     - not routed
+     - not routed
+     - not routed
+     - 1,353.6 x 1,096.2 µm, 63.2%
+     - ``runs/attempt_b.rst``
+   * - area-c
+     - both levels, attempt on the floorplan (strip budget derived again, S12)
+     - finished at both levels, partial sign-off
+     - feedline +0.242, tracker -0.150 (sign-off)
+     - top: two endpoints miss
+     - +0.054, +0.041 (sign-off)
+     - 0
+     - 0
+     - 1,362.24 x 1,089.48 µm, 66.5%
+     - ``runs/attempt_c.rst``
+   * - area-abc
+     - both levels, the three attempts together
+     - finished at both levels and both ECOs, partial sign-off
+     - feedline +0.313, tracker +0.145 (sign-off)
+     - 0
+     - +0.081, +0.023 (sign-off)
+     - 0
+     - 0
+     - 1,362.24 x 1,089.48 µm, 61.3%
+     - ``runs/closure.rst``
+
+The four rows area-a to area-abc are the attempts at the partition's 62%
+starting utilization. Each of the first three alone missed it (65.7%, 63.2%
+and 66.5%). Together they reach 61.3%, and that design was taken through the
+whole flow.
 
 fl-1
 ----
