@@ -113,3 +113,66 @@ Open points
   (lane 0's grad SRAM 1.39, its sums SRAM 0.76).
 - Only slack and electrical were run. The ECO runs and the rest of
   sign-off were not run.
+
+Clock tree and port skew
+------------------------
+
+Sign-off then failed the port-skew check at the slow corner::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.60193 ns (at most 0.5),
+   g_lane[0].g_active.u_lane.hist_read[6]$_DFF_PN0_/CLK at 2.52, mean 1.918;
+   48 of 4016 port registers over
+
+The 48 registers were the read registers of lane 0's history and sums
+SRAMs. The history SRAM's clock buffer stood beside the SRAM, so the wire
+to it (0.17 pF) hung on the tree net ``clknet_2_0_0_clk``, whose size-2
+driver also fed the tree above these read registers. Its slew rose to
+0.54 ns and held the registers 0.6 ns behind the rest of the tree. Each
+SRAM clock buffer now stands beside the driver of its tap and drives the
+wire itself, and it is a size-8 buffer (``SRAM_CLOCK_BUFFER``), so the
+tree sees one pin.
+
+The spread of the gated groups came from the rough placement. Only the
+middle band and the north band had regions, and lane 0's queue was drawn
+north of the middle band while lane 1's went south, so that gated groups
+such as ``g_lane[1].u_gate_slot1`` (79 registers from y 291 to 1,017 um)
+spanned the strip. Each lane now has a region for the rough placement,
+lane 0 south of the middle band and lane 1 north of it, sized by the
+lanes' areas. The cells of no region (25,516 um2) take a gap on either
+side of the middle band, which moved down by 42 um. All lane registers
+now lie on their own side. The gated subtrees are still 0.42 to 0.70 ns
+deep behind their gates, because the gate and three levels of size-4
+buffers remain even for a compact group (``g_lane[0].u_gate_end2``: 64
+registers in 120 x 147 um, 0.69 ns), and the tree builder hangs every
+gate about seven levels below the root. The tree therefore became only
+0.05 to 0.1 ns shallower.
+
+The top's ``ring_clk`` tree came out with 12 leaf buffers on the port
+(fanout limit 8). The top's clock step now splits the loads of a clock
+port over the limit by height behind two buffers.
+
+============================  ===============  ===============
+Figure                        Before           After
+============================  ===============  ===============
+partition tree (flow)         1.86-2.00        1.81-1.91
+partition registers max       2.53             2.02
+partition port skew, slow     0.602 (fail)     0.115
+partition clock skew          0.728            0.208
+partition mean arrival        1.918            1.837
+partition setup / hold        +0.313 / +0.081  +0.666 / +0.070
+top tree (flow)               1.24-3.82        1.25-3.19
+top setup / hold              +0.145 / +0.023  -0.078 / +0.068
+partition ECO setup / hold    +0.282 / +0.085  +0.014 / +0.062
+top ECO setup / hold          +0.312 / +0.113  +0.441 / +0.119
+partition ECO port skew                        0.202
+router violations             0                0
+============================  ===============  ===============
+
+Slack is sign-off's worst over modes and corners (setup at the slow
+corner, hold at the fast one), in ns.
+
+The top now misses setup by 0.078 ns at the slow corner, on
+``u_feedline_1/fb_shift[2]`` to the frame buffer's ``update_shift[2]``
+along the bus channel, over size-1 slew and length buffers (0.9 to 1.0 ns
+each). The flow's own report read +0.398 ns there. The top after the ECO
+passes, and the partition's ECO keeps only 0.014 ns of setup.

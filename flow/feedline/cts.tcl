@@ -25,10 +25,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clock taps
-# Each SRAM's clock pin is fed through a buffer beside it from the net of
-# the tree whose arrival lies SRAM_CLOCK_ADVANCE ahead of the SRAM's read
+# Each SRAM's clock pin is fed through a buffer from the net of the tree
+# whose arrival lies SRAM_CLOCK_ADVANCE ahead of the SRAM's read
 # registers. A tap in the tree itself keeps the advance alike at every
-# corner, where a delay from the root would not.
+# corner, where a delay from the root would not. The buffer stands beside
+# the tap's driver and drives the wire to the SRAM itself. Beside the SRAM,
+# it left that wire on the tree net, whose size-2 driver then slowed the
+# read registers behind the same net by 0.5 ns.
+proc tap_location {net} {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 proc tree_taps {block} {
   set taps {}
   foreach net [$block getNets] {
@@ -84,13 +92,18 @@ proc tune_tap {iterm buffer_input taps} {
       break
     }
     set aim [expr {$aim - $error}]
-    $buffer_input disconnect
-    $buffer_input connect [choose_tap $taps $aim $x $y]
+    move_tap $buffer_input [choose_tap $taps $aim $x $y]
   }
   if {[$buffer_input getNet] ne $best_tap} {
-    $buffer_input disconnect
-    $buffer_input connect $best_tap
+    move_tap $buffer_input $best_tap
   }
+}
+
+proc move_tap {buffer_input net} {
+  $buffer_input disconnect
+  $buffer_input connect $net
+  lassign [tap_location $net] x y
+  [$buffer_input getInst] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
 }
 
 set taps [tree_taps $block]
@@ -99,11 +112,11 @@ foreach iterm $sram_clocks {
   set name [[$iterm getInst] getName]
   set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_ADVANCE)}]
   lassign [$iterm getAvgXY] found x y
-  $iterm connect [choose_tap $taps $target $x $y]
+  set tap [choose_tap $taps $target $x $y]
+  $iterm connect $tap
   regsub -all {[^A-Za-z0-9_]+} "${name}_clock" _ buffer_name
   insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$iterm getName]] \
-    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 5.0}]] \
-    -buffer_name $buffer_name -net_name ${buffer_name}_net
+    -location [tap_location $tap] -buffer_name $buffer_name -net_name ${buffer_name}_net
   lappend buffer_inputs [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
 }
 

@@ -83,9 +83,15 @@ dict for {inst module} $owner {
 }
 
 # The placer keeps every cell that belongs to no region out of all
-# regions, so only the units that both lanes share and the link with the
-# ring node get one. The lanes follow their SRAMs. The regions are removed after the
-# rough placement, before buffers of the tree and of repairs are added.
+# regions. The shared units sit in a band midway between the lanes, the
+# link with the ring node under the north pins, and each lane between the
+# middle band and its own SRAMs (lane 0 south, lane 1 north). Without a
+# region of its own, lane 0's queue was drawn north of the middle band and
+# lane 1's south of it, so gated groups of both lanes spanned the strip and
+# set the depth of the clock tree. The cells of no region take the gaps on
+# either side of the middle band. The read registers are fixed in the SRAM
+# channels and join no region. The regions are removed after the rough
+# placement, before buffers of the tree and of repairs are added.
 set core_east [expr {$margin_x + $core_width}]
 set core_south $core_y
 set core_north [expr {$core_y + $core_height}]
@@ -94,20 +100,40 @@ set strip_width [expr {$core_east - $lane_west}]
 proc band_height {insts} {
   return [expr {ceil([area_of $insts] / $::strip_width / $::env(REGION_DENSITY) / 3.78) * 3.78}]
 }
+foreach module {lane_0 lane_1} {
+  set placeable {}
+  foreach inst [dict get $members $module] {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend placeable $inst
+    }
+  }
+  dict set members $module $placeable
+}
+set outside [dict get $members top]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $owner $inst]} {
+    lappend outside $inst
+  }
+}
 set middle [dict get $members middle]
 set north [dict get $members north]
 set middle_height [band_height $middle]
 set north_height [band_height $north]
+set gap_height [band_height $outside]
 
-# normalizer and projector datapath midway between the lanes, link and
-# ring node under the north pins
-set halfway [expr {$core_south + round($core_height / 2 / 3.78) * 3.78}]
-set middle_south [expr {$halfway - round($middle_height / 2 / 3.78) * 3.78}]
-make_region $block middle $middle [list \
-  [list $lane_west $middle_south $core_east [expr {$middle_south + $middle_height}]]]
-make_region $block north $north [list \
-  [list $lane_west [expr {$core_north - $north_height}] $core_east $core_north]]
-foreach module {lane_0 lane_1 top} {
-  puts [format "regions: %s has %d cells, %.0f um2, and no region" $module \
-    [llength [dict get $members $module]] [area_of [dict get $members $module]]]
-}
+# lanes share what is left in proportion to their area
+set north_south [expr {$core_north - $north_height}]
+set lane_area_0 [area_of [dict get $members lane_0]]
+set lane_area_1 [area_of [dict get $members lane_1]]
+set lane_rows [expr {floor(($north_south - $core_south - $middle_height - $gap_height) / 3.78)}]
+set lane_height_0 [expr {round($lane_rows * $lane_area_0 / ($lane_area_0 + $lane_area_1)) * 3.78}]
+set middle_south [expr {$core_south + $lane_height_0 + round($gap_height / 2 / 3.78) * 3.78}]
+set middle_north [expr {$middle_south + $middle_height}]
+set lane_south_1 [expr {$middle_north + $gap_height - round($gap_height / 2 / 3.78) * 3.78}]
+
+make_region $block middle $middle [list [list $lane_west $middle_south $core_east $middle_north]]
+make_region $block north $north [list [list $lane_west $north_south $core_east $core_north]]
+make_region $block lane_0 [dict get $members lane_0] \
+  [list [list $lane_west $core_south $core_east [expr {$core_south + $lane_height_0}]]]
+make_region $block lane_1 [dict get $members lane_1] [list [list $lane_west $lane_south_1 $core_east $north_south]]
+puts [format "regions: %d cells, %.0f um2, in no region" [llength $outside] [area_of $outside]]

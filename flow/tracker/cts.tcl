@@ -9,6 +9,33 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW)
 
+# clock ports over the library's fanout limit
+# The tree builder can hang all leaf buffers of a small tree on its port
+# (ring_clk drove 12), so the loads are split by height behind one buffer
+# each.
+set block [ord::get_db_block]
+foreach port [get_ports -quiet {clk ring_clk}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [$iterm getName] $x $y]
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 2 $loads]
+  set half [expr {[llength $loads] / 2}]
+  set index 0
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set name "[get_full_name $port]_split_[incr index]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  }
+}
+
 # constraints again with the tree in place
 set ::clock_tree_built 1
 read_constraints
