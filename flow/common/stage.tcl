@@ -31,8 +31,12 @@ proc read_constraints {} {
 # The platform's wire values are nominal, while sign-off extracts its slow
 # corner with 12% more capacitance and its fast one with 12% less. The
 # estimates of each corner are scaled alike, so that repairs see the wires
-# that sign-off will time.
+# that sign-off will time. A level may keep nominal estimates in its early
+# stages.
 proc scale_corner_rc {} {
+  if {[info exists ::env(CORNER_RC_STAGES)] && $::stage ni $::env(CORNER_RC_STAGES)} {
+    return
+  }
   set settings [open $::env(SET_RC_TCL)]
   set lines [split [read $settings] \n]
   close $settings

@@ -25,12 +25,14 @@ MAX_ROUTING_LAYER = TopMetal1
 LAYOUT_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 \
                   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
                   sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
-# Estimates stay nominal here. Scaled to sign-off's RC corners, the
-# placement's repairs filled the bus channel past its 70% of tracks at
-# the east partition.
-CORNER_RC_SCALE =
-BASE_SETTINGS += PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE
-export PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE
+# Estimates are scaled to sign-off's RC corners from the clock tree on.
+# Scaled at placement, the repairs filled the bus channel past its 70% of
+# tracks at the east partition. Nominal after the tree, the repairs left
+# size-1 repeaters on the channel links that sign-off read 0.48 ns later.
+CORNER_RC_SCALE = slow $(RC_SCALE_slow) fast $(RC_SCALE_fast)
+CORNER_RC_STAGES = 4_cts 5_route 6_finish
+BASE_SETTINGS += PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE CORNER_RC_STAGES
+export PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE CORNER_RC_STAGES
 
 # synthesis keeps the partitions as instances of their hardened views
 SYNTH_EFFORT = medium
