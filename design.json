@@ -72,8 +72,7 @@
       "+test=fullscale",
       "+test=review",
       "+test=epoch",
-      "+test=ranges",
-      "+test=cadence"
+      "+test=ranges"
     ]
   },
   "spec": "doc/spec.rst",

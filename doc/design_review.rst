@@ -254,7 +254,8 @@ below is part of the chapter Specification. Bench runs are named
        difference once and ACC is right. A cancellation still leaves the
        difference in ACC (open).
      - review (CLAMP written while deltas are outstanding, and around
-       issues)
+       issues, and CLAMP lowered below and raised above an outstanding
+       delta that a DF write then cancels)
    * - S16
      - The documents stated the host port's ready after rst_n, the third
        multiply's pipeline and the outline arithmetic in ways that disagreed
@@ -275,7 +276,7 @@ below is part of the chapter Specification. Bench runs are named
        that a sample off the lane's slots is ignored with its sync, so only
        that lane's results suffer and the other lane is unaffected. A change
        of cadence needs a core reset.
-     - cadence (a fault on each lane of every partition, in turn as the lane
+     - tracking (a fault on each lane of every partition, in turn as the lane
        that set the phase and as the lane that follows it, and lane 1
        setting the phase while lane 0 is silent)
    * - S18
@@ -295,7 +296,7 @@ below is part of the chapter Specification. Bench runs are named
      - Once both lanes are aligned, an assertion checks that lane 1 samples
        exactly one cycle after lane 0. At the ports only the alternation of
        each lane's iq_valid is asserted.
-     - assertions in the partition, cadence (blank slots beside each fault),
+     - assertions in the partition, tracking (blank slots beside each fault),
        and the slot assertion seen to fail on a copy of the RTL with a slot
        phase per lane
    * - S20

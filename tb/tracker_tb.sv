@@ -170,6 +170,7 @@ module tracker_tb;
   int contended_worst [3];
   int contended_count = 0;
   int largest_delta [TONES];
+  int retune_last [TONES];
   longint release_edge = -1;
   longint sync_moves_at = -1;
   longint sync_origin = 0;
@@ -300,9 +301,16 @@ module tracker_tb;
       check("retune", retune_valid === 1'b1 && retune_data === retune_prev_data, "retune_ port changed while stalled");
     fresh = retune_valid && (!retune_prev_valid || retune_prev_ready);
     if (fresh) retune_presented = edges;
+    // the synthesizer applies a delta of a lane that is not compared too
     if (retune_valid === 1'b1 && retune_ready && !$isunknown(retune_data) && uncompared(int'(retune_data[39:29]) / 256, t)) begin
-      deltas_seen[int'(retune_data[39:29])]++;
+      address = int'(retune_data[39:29]);
+      delta = int'($signed(retune_data[28:0]));
+      deltas_seen[address]++;
       deltas_total++;
+      retune_last[address] = delta;
+      retune_at.push_back(t + env_latency);
+      retune_tone.push_back(address);
+      retune_delta.push_back(delta);
     end else if (retune_valid === 1'b1 && retune_ready) begin
       address = int'(retune_data[39:29]);
       delta = int'($signed(retune_data[28:0]));
@@ -336,6 +344,7 @@ module tracker_tb;
         end
       end
       if (magnitude(delta) > magnitude(largest_delta[address])) largest_delta[address] = delta;
+      retune_last[address] = delta;
       deltas_seen[address]++;
       lane_deltas[address / 256]++;
       deltas_total++;
@@ -1298,6 +1307,14 @@ module tracker_tb;
     int strong_tones [$];
     int empty [8];
     longint worst;
+    // lane 0 of partitions 1 and 3 starts one frame late, so that lane 1 sets their slot phase
+    lane_quiet = 8'b0100_0100;
+    fork
+      begin
+        wait_until(40 + SYNC_AFTER_RELEASE + 64);
+        lane_quiet = '0;
+      end
+    join_none
     power_on();
     set_n(8);
     single.push_back(tone_address(0, 90));
@@ -1353,36 +1370,42 @@ module tracker_tb;
     end
     foreach (empty[n]) check("tracking", deltas_seen[empty[n]] == 0, $sformatf("empty tone %0d got %0d deltas", empty[n], deltas_seen[empty[n]]));
 
-    // frame syncs out of step: one where the lanes expect tone 2, one where they expect tone 131, and one a
-    // cycle off the sample cycles. Tones stepped in the period after are tracked from the new count, the tones of
-    // the eight ignored slots among them.
-    move_sync(2, 0);
-    move_sync(131, 0);
-    move_sync(77, 1);
+    // frame syncs out of step where the lanes expect tone 2 and tone 131, then a valid and sync a cycle off the
+    // slots on one lane of each partition, which that lane ignores. Tones stepped in the next whole period are
+    // tracked from the new count on every lane, the tones of the eight ignored slots among them.
+    move_sync(2);
+    move_sync(131);
     begin
       int after [$];
       int deltas_before [TONES];
+      longint boundary;
+      boundary = m.next_period_start(edges + 1200);
+      off_cadence(1, boundary);
+      off_cadence(3, boundary);
+      off_cadence(4, boundary);
+      off_cadence(6, boundary);
       for (int lane = 0; lane < 8; lane++) begin
         after.push_back(tone_address(lane, 0));
         after.push_back(tone_address(lane, 7));
-        after.push_back(tone_address(lane, 60 + 20 * lane));
+        after.push_back(tone_address(lane, 50 + 20 * lane));
       end
       foreach (after[n]) deltas_before[after[n]] = deltas_seen[after[n]];
-      foreach (after[n]) step_tone_at(m.next_period_start(edges + 1) + m.current().latency, after[n], (n % 2) ? 400 : -400);
-      wait_until(m.next_period_start(edges + 1) + m.current().latency + 3 * period_cycles());
+      foreach (after[n]) step_tone_at(boundary, after[n], (n % 2) ? 400 : -400);
+      wait_until(boundary + 3 * period_cycles());
       foreach (after[n]) begin
         check("tracking", deltas_seen[after[n]] == deltas_before[after[n]] + 1,
               $sformatf("tone %0d got %0d deltas for one step after a sync out of step", after[n], deltas_seen[after[n]] - deltas_before[after[n]]));
         expect_on_resonance("tracking", after[n], 128);
       end
     end
+    cadence_after_reset();
   endtask
 
-  // the channelizer restarts its frame where the lanes expect the given tone, and the cycle offset moves the
-  // sample cycles; the model skips the eight slots that the lanes ignore
-  task automatic move_sync(int expected_tone, int cycle_offset);
+  // the channelizer restarts its frame where the lanes expect the given tone; the model skips the eight slots
+  // that the lanes ignore
+  task automatic move_sync(int expected_tone);
     longint at;
-    at = origin + 2 * expected_tone + cycle_offset;
+    at = origin + 2 * expected_tone;
     while (at < edges + 100) at += 512;
     sync_origin = at;
     sync_moves_at = at;
@@ -1531,6 +1554,49 @@ module tracker_tb;
     ring_write(1, 1, 16'h7fff);
     wait_until(period_start(20));
     foreach (around[n]) expect_on_resonance("review", around[n], 100);
+    clamp_cancelled();
+  endtask
+
+  // CLAMP lowered below and raised above an outstanding delta, then a DF write that cancels it. The cancellation
+  // takes clampd(A) with the new CLAMP off ACC. Lowered from 0x7FFF to 120 under a delta of about 300, ACC keeps
+  // the difference and issues it again in deltas of at most 120. Raised from 200 to 0x7FFF under a delta of 200
+  // from an ACC near 400, ACC keeps nothing and the tone stays short of what it was not sent.
+  task automatic clamp_cancelled();
+    int lowered [$];
+    int raised [$];
+    lowered.push_back(tone_address(6, 100));
+    lowered.push_back(tone_address(7, 101));
+    raised.push_back(tone_address(4, 100));
+    raised.push_back(tone_address(5, 101));
+    ring_write(3, 1, 200);
+    foreach (lowered[n]) begin
+      noise_amp[lowered[n]] = 0;
+      noise_amp[raised[n]] = 0;
+      step_tone_at(period_start(21), lowered[n], 300);
+      step_tone_at(period_start(21), raised[n], 400);
+    end
+    wait_until(period_start(22) - 1024);
+    retune_mode = 1;
+    wait_until(period_start(22) + 600);
+    ring_write(4, 1, 120);
+    ring_write(3, 1, 16'h7fff);
+    foreach (lowered[n]) begin
+      df_write(lowered[n], 16'h0100);
+      df_write(raised[n], 16'h0100);
+    end
+    wait_until(period_start(23) + 1024);
+    retune_mode = 0;
+    wait_until(period_start(28));
+    foreach (lowered[n]) begin
+      check("review", deltas_seen[lowered[n]] >= 2 && retune_last[lowered[n]] > 0 && retune_last[lowered[n]] <= 120,
+            $sformatf("tone %0d got %0d deltas, the last %0d, after a cancellation under a lowered CLAMP", lowered[n], deltas_seen[lowered[n]], retune_last[lowered[n]]));
+      check("review", offset(lowered[n], edges + 1) >= 60,
+            $sformatf("tone %0d is %0d off resonance, not past it by the difference issued again", lowered[n], offset(lowered[n], edges + 1)));
+      check("review", deltas_seen[raised[n]] == 1 && retune_last[raised[n]] == 200,
+            $sformatf("tone %0d got %0d deltas, the last %0d, after a cancellation under a raised CLAMP", raised[n], deltas_seen[raised[n]], retune_last[raised[n]]));
+      check("review", offset(raised[n], edges + 1) <= -100,
+            $sformatf("tone %0d is %0d off resonance, not short of what it was not sent", raised[n], offset(raised[n], edges + 1)));
+    end
   endtask
 
   task automatic run_epoch();
@@ -1747,13 +1813,11 @@ module tracker_tb;
       end
   endtask
 
-  // An off-cadence valid and sync on one lane, with the slots beside it blank, shortly before the
-  // period-end window. The other lane of the partition must match the model throughout.
-  task automatic off_cadence(int lane);
-    longint window;
+  // a valid and sync off the slots on one lane, with the slots beside it blank, in the last frame before the
+  // period boundary; the lane is not compared from the slot before it on
+  task automatic off_cadence(int lane, longint boundary);
     longint sync_at;
-    window = period_start(2) - 512;
-    sync_at = origin + ((window + 256 - origin) / 512) * 512;
+    sync_at = origin + ((boundary - 512 + 256 - origin) / 512) * 512;
     off_cadence_at[lane] = sync_at + 21;
   endtask
 
@@ -1762,36 +1826,17 @@ module tracker_tb;
       for (int tone = 3; tone < 256; tone += 23) step_tone_at(period_start(1) + 64, tone_address(lane, tone), (tone % 2) ? 350 : -350);
   endtask
 
-  task automatic run_cadence();
-    int healthy [$];
-    // lane 0 of partitions 1 and 3 starts one frame late, so that lane 1 sets their slot phase
-    lane_quiet = 8'b0000_0100 | 8'b0100_0000;
-    fork
-      begin
-        wait_until(40 + SYNC_AFTER_RELEASE + 64);
-        lane_quiet = '0;
-      end
-    join_none
-    power_on();
-    cadence_steps();
-    off_cadence(1);
-    off_cadence(3);
-    off_cadence(4);
-    off_cadence(6);
-    wait_until(period_start(2) + 2048);
-    foreach (lane_deltas[k]) if (off_cadence_at[k] < 0) healthy.push_back(k);
-    foreach (healthy[n]) check("cadence", lane_deltas[healthy[n]] > 0, $sformatf("lane %0d sent no delta", healthy[n]));
-
-    // again after a core reset, with lane 0 setting the phase in every partition
+  // after a core reset lane 0 sets the slot phase in every partition, and the other lane of each partition is faulted
+  task automatic cadence_after_reset();
     core_reset(4);
     off_cadence_at = '{default: -1};
     foreach (lane_deltas[k]) lane_deltas[k] = 0;
     wait_started();
     cadence_steps();
-    off_cadence(0);
-    off_cadence(2);
-    off_cadence(5);
-    off_cadence(7);
+    off_cadence(0, period_start(2));
+    off_cadence(2, period_start(2));
+    off_cadence(5, period_start(2));
+    off_cadence(7, period_start(2));
     wait_until(period_start(2) + 2048);
     foreach (lane_deltas[k]) if (off_cadence_at[k] < 0) check("cadence", lane_deltas[k] > 0, $sformatf("lane %0d sent no delta after the reset", k));
     $display("NOTE cadence: %0d deltas, %0d period ends in the model", deltas_total, m.period_ends);
@@ -1837,7 +1882,6 @@ module tracker_tb;
       "review": run_review();
       "epoch": run_epoch();
       "ranges": run_ranges();
-      "cadence": run_cadence();
       default: check("bench", 0, {"unknown test ", test});
     endcase
     finish_run();
