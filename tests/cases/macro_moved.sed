@@ -1,5 +1,5 @@
 # lane 0 history SRAM one row north
-/u_lane\.u_hist_ram\.u_macro /s/( 3840 245700 )/( 3840 249480 )/
+/u_lane\.u_hist_ram\.u_macro /s/( 480 245280 )/( 480 249060 )/
 # lane 1 gradient SRAM mirrored
 /g_lane\\\[1\\\]\.g_active\.u_lane\.u_grad_ram\.u_macro /s/) N ;$/) FS ;/
 # lane 1 sums SRAM left free to move
