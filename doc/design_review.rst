@@ -251,8 +251,9 @@ below is part of the chapter Specification. Bench runs are named
      - The usage rule could not be followed, because the host cannot see an
        outstanding delta. It is replaced by the outcome of a CLAMP write at
        any time, in the chapter Interface. An accepted period streams the
-       difference once and ACC is right. A cancellation still leaves the
-       difference in ACC (open).
+       difference once and ACC is right. A cancellation leaves the
+       difference in ACC. An exact cancellation would need the issued delta
+       kept for each tone, and the history word has no bit left for it.
      - review (CLAMP written while deltas are outstanding, and around
        issues, and CLAMP lowered below and raised above an outstanding
        delta that a DF write then cancels)
