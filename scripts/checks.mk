@@ -286,11 +286,11 @@ ci:
 	$(STEP) function-tracker signoff run signoff/tracker.toml --only $(CI_ONLY) --out $(CI_OUT)/function-tracker
 	$(STEP) reset-xcheck-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
 	$(STEP) reset-xcheck-tracker $(MAKE) -f $(SELF) reset-xcheck-rtl-tracker
-	$(STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
 	$(STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
 	$(STEP) reset-xcheck-refuses-unreset $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset
 	$(STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	$(STEP) flow $(MAKE) -f $(SELF) ci-flow
+	$(STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
 	$(STEP) flow-gate-feedline $(MAKE) -f $(SELF) flow-gate-feedline
 	$(STEP) flow-gate-tracker $(MAKE) -f $(SELF) flow-gate-tracker
 	$(STEP) flow-gate-refuses-negative-slack $(MAKE) -f $(SELF) flow-gate-refuses-negative-slack
