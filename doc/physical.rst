@@ -6,35 +6,40 @@ synthesizer to the north. The four ``feedline`` partitions stand in a row from
 the west edge, ``u_feedline_0`` to ``u_feedline_3``, and the top's own logic
 fills the east end. A bus channel along the north edge carries the links
 between the partitions and the east end. Scan chains pass between neighbouring
-partitions across the plain channels. The figures below come from the top's
-layout on the partition's own views. Figures marked as estimates rest on the
-partition's power as its own layout run gives it.
+partitions across the plain channels.
+
+The figures below come from run rel-1, the release run on a clean checkout
+of commit 03ab88a, unless the text or the table names another run. They are
+read from the flow's logs and reports of both levels and from the sign-off of
+each level. The top is laid out and signed off on the partition's views of the
+same run. The development runs named below are described in the run records.
 
 Floorplan
 ---------
 
 The outline may not exceed 7.0 mm², so a strip of 5:1 measures at most
 5,916 x 1,183 um, and the die is exactly that. The partition gets whatever
-the margins, channels and the east end leave of it. Each of those is sized
-from the layout of the top as it was placed, repaired and routed, as the
-table below gives.
+the margins, channels and the east end leave of it. Each of those was sized
+in run area-c from the top's layout of the run before it, as it was placed,
+repaired and routed, and the released layout keeps these sizes.
 
 Along the height, the south margin holds the IQ port buffers. A lane's 34
 buffers (``sg13g2_buf_2``, 2.4 um) stand under 130 um of pins at a pitch of
 3.84 um, so one row would hold them, and a second row lets the legalizer
 keep each buffer within a few um of its pin. The margin is two rows and the
-2 um macro halo, rounded up to a row and a Metal3 track. The bus channel must
-carry, at the east edge of ``u_feedline_3``, 53 nets that every cut sees
-(the sequencer broadcast of 15, both directions of the ring at 17 each and
-four control nets) and 41 for each partition (the retune link in three
+2 um macro halo, rounded up to a row and a Metal3 track. The bus channel
+must carry, at the east edge of ``u_feedline_3``, 53 nets that every cut
+sees (the sequencer broadcast of 15, both directions of the ring at 17 each
+and four control nets) and 41 for each partition (the retune link in three
 beats of 12 bits with its valid, credit and sent, and the shift update with
 its valid, lane, tone and 16 bits of shift), 217 nets, which the placement
-counts as 224 with the top's own. At 70%, that takes 320 free tracks on
-Metal3 and Metal5. The vias of the TopMetal2 pair in the channel block 49
-Metal5 tracks, and every rail of a channel row blocks one Metal3 track, so
-the channel keeps eight rows over the partitions, which hold its repeaters
-and credit registers at about 5% of their area. A channel of 82.18 um then
-gives 390 tracks, of which 331 are free.
+of run area-c counted as 224 with the top's own (220 in run rel-1). At 70%,
+224 nets take 320 free tracks on Metal3 and Metal5. The vias of the
+TopMetal2 pair in the channel block 49 Metal5 tracks, and every rail of a
+channel row blocks one Metal3 track, so the channel keeps eight rows over
+the partitions, which hold its repeaters and credit registers at about 5% of
+their area. A channel of 82.18 um then gives 390 tracks, of which 331 are
+free.
 
 Along the width, the west channel carries the 40 turns of the scan chains
 at the west edge of ``u_feedline_0``. Each turn joins two neighbouring pins
@@ -46,13 +51,13 @@ width plus the plain channel, on the 0.48 um grid of the vertical tracks,
 so that their pins line up with the top's tracks.
 
 The east end is not narrowed. Its two frame buffer columns take 237.6 um
-with their halos, and the top's synthesized cells (172,381 um², 173,458 um²
-with the scan flops) fill 231,000 um² of rows at the placement density of
-75%, which the present east end gives with 6% to spare. Timing repair and
-the clock tree raise the top's cells in the east end to 229,000 um², or 93%
-of its rows, in the routed layout.
+with their halos, and the top's synthesized cells (172,270 um², 205,176 um²
+with the scan flops) fill 273,600 um² of rows at the placement density of
+75%. The east end holds 276,747 um² of rows, 1% more. Timing repair and the
+clock tree raise the top's cells in the east end to 230,964 um², or 83.5% of
+its rows, in the routed layout.
 
-.. table:: Strip budget
+.. table:: Strip budget, derived in run area-c and kept in run rel-1
 
    =====================  ==========  ==========================================
    item                   size        derived from
@@ -86,7 +91,7 @@ the core margins give back 10.5 um, which the bus channel needs to keep the
 via-blocked tracks off its count. Narrower TopMetal2 straps for the
 channel's pair would free about 27 Metal5 tracks and one more row.
 
-.. table:: Outline
+.. table:: Outline, run rel-1 (commit 03ab88a)
 
    =================================  ===========================
    item                               size
@@ -107,25 +112,25 @@ end cannot hold the frame buffer.
 East end
 --------
 
-The east end is only 14.4 um wider than a 256x32 SRAM (416.64 x 118.78 um).
+The east end is only 15.84 um wider than a 256x32 SRAM (416.64 x 118.78 um).
 A single column of upright SRAMs would leave the logic below each one no
 path north except over TopMetal1, and the first global route of that
-arrangement needed 746 nets across an edge with 170 tracks. The four SRAMs
-therefore lie on their side in two columns, each 833 um tall. The west
-column (R90) stands half a plain channel from ``u_feedline_3``, the east
-column (R270) the 2 um macro halo from the die edge, and both face their pin
-edges towards a channel of 181.2 um between them, which holds the frame
-buffer's logic. The packetizer pins lie on the east edge beside the east
-column and reach the channel over it on Metal5. The sequencer, the ring
+arrangement (run top-1) needed 746 nets across an edge with 170 tracks. The
+four SRAMs therefore lie on their side in two columns, each 833 um tall. The
+west column (R90) stands half a plain channel from ``u_feedline_3``, the
+east column (R270) the 2 um macro halo from the die edge, and both face
+their pin edges towards a channel of 187.46 um between them, which holds the
+frame buffer's logic. The packetizer pins lie on the east edge beside the
+east column and reach the channel over it on Metal5. The sequencer, the ring
 master and the arbiter stand above the columns, the arbiter in the
 north-east corner under the retune and modulation pins.
 
-The synthesized top has 9,299 cells (2,265 registers) and 171,934 um² of
-standard cells, 173,458 um² after the scan flops are swapped in. Global
-placement is kept out of the bus channel over the partitions by a soft
-blockage, so that it holds only the repeaters that are legalized into it.
-The top's logic then fills the east end's rows to about 67%, against a
-placement density of 75%.
+The synthesized top has 9,315 standard cells (2,267 registers) beside the
+four partitions and the four SRAMs, with 172,270 um² of cell area, or
+205,176 um² after the scan flops are swapped in. Global placement is kept
+out of the bus channel over the partitions by a soft blockage, so that it
+holds only the repeaters that are legalized into it. The top's logic then
+fills the east end's rows to 74%, against a placement density of 75%.
 
 Bus channel
 -----------
@@ -145,15 +150,15 @@ counted once for each repeater segment that crosses the edge. The floorplan
 check repeats the count on the placed layout. With the synthesized netlist
 and repeaters every 600 um at most, the placement gives:
 
-.. table:: Nets across the bus channel
+.. table:: Nets across the bus channel, placement of run rel-1 (commit 03ab88a)
 
    =========================  ======  ===========
    cut at the east edge of    nets    track use
    =========================  ======  ===========
    ``u_feedline_0``           94      28.4%
-   ``u_feedline_1``           135     40.8%
+   ``u_feedline_1``           133     40.2%
    ``u_feedline_2``           177     53.5%
-   ``u_feedline_3``           224     67.7%
+   ``u_feedline_3``           220     66.5%
    =========================  ======  ===========
 
 A new link bit or an extra register stage in the channel must be checked
@@ -163,18 +168,17 @@ Supply grid
 -----------
 
 The top routes signals up to TopMetal1 and uses TopMetal2 for power only.
-TopMetal2 straps run the whole length of the strip and are the block's supply
-pins. They are 10 um wide, in VDD and VSS pairs 5 um apart (TM2.bR, which
-applies to lines wider than 5 um running side by side for over 50 um), with
-one pair every 60 um, so neighbouring pairs stand 35 um apart. One pair lies
-in the bus channel, and the others pass over the partitions, where they are
-joined to the partitions' TopMetal1 supply pins at every crossing. The grid
-script starts the pitch from a pair in the middle of the channel and moves
-it by the least amount that keeps every strap the 2 um macro halo off the
-top edge of each frame buffer column (see below). In the present floorplan
-it moves 12.63 um down, so the channel pair runs from y 1,116.78 to
-1,141.78 um and the pair below the column tops ends at 841.78 um, 2 um under
-them.
+TopMetal2 straps run the whole length of the strip and are the block's
+supply pins. They are 10 um wide, in VDD and VSS pairs 5 um apart (TM2.bR,
+which applies to lines wider than 5 um running side by side for over 50 um),
+with one pair every 60 um, so neighbouring pairs stand 35 um apart. One pair
+lies in the bus channel, and the others pass over the partitions, where they
+are joined to the partitions' TopMetal1 supply pins at every crossing. The
+grid script starts the pitch from a pair in the middle of the channel and
+moves it by the least amount that keeps every strap the 2 um macro halo off
+the top edge of each frame buffer column (see below). In run rel-1 it moves
+12.63 um down, so the channel pair runs from y 1,116.78 to 1,141.78 um and
+the pair below the column tops ends at 841.78 um, 2 um under them.
 
 In the bus channel and the east end, Metal1 rails are joined to vertical
 Metal4 straps (2 um, a pair every 60 um), which rise to TopMetal2 where they
@@ -201,23 +205,22 @@ Metal4 is blocked in the gap of 6.72 um between the two SRAMs of each frame
 buffer column, and under the lower SRAM of each column. The gap holds no
 rows, but without the blockage a short piece of a top Metal4 strap stayed
 there under the TopMetal2 VDD strap that crosses it, with its own via stack
-up to TopMetal2. The SRAM grid is laid out
-from the SRAM's origin and the top grid from the die's, so every fifth
-TopMetal1 strap of the SRAM grid lay 0.04 um beside such a piece and was
-joined to it by a second via stack. The router reported 124 cut short and
-cut spacing violations on Via4, TopVia1 and TopVia2 at x 5504, 5564, 5804
-and 5864 um, y 425 um, and none once the gap was blocked. A TopMetal2 strap
-that overlaps the top edge of a column causes the same conflict there,
-because the rows above the column bring a top Metal4 strap and the SRAM
-grid extends its TopMetal1 straps to the TopMetal2 strap. It was seen with
-12 um straps at the 60 um pitch, and with the 82.18 um bus channel, whose
-pitch put a VDD strap over y 839.41 to 849.41 um and left cut short and
+up to TopMetal2. The SRAM grid is laid out from the SRAM's origin and the
+top grid from the die's, so every fifth TopMetal1 strap of the SRAM grid lay
+0.04 um beside such a piece and was joined to it by a second via stack. The
+router reported 124 cut short and cut spacing violations on Via4, TopVia1
+and TopVia2 at x 5504, 5564, 5804 and 5864 um, y 425 um (run top-2), and
+none once the gap was blocked (run top-3). A TopMetal2 strap that overlaps
+the top edge of a column causes the same conflict there, because the rows
+above the column bring a top Metal4 strap and the SRAM grid extends its
+TopMetal1 straps to the TopMetal2 strap. It was seen with 12 um straps at
+the 60 um pitch, and with the 82.18 um bus channel in run area-c, whose
+pitch put a VDD strap over y 839.41 to 849.41 um and left 23 cut short and
 cut spacing violations at x 5,804 um, y 844 to 849 um. The pitch offset is
 therefore derived from the column tops, as given above. The south margin
-pair crosses the lower edge of both columns, which stand one
-row up, and without the blockage under them the same pieces of Metal4
-strap were left there, 0.04 um beside the SRAM straps at x 5535, 5595,
-5835 and 5895 um.
+pair crosses the lower edge of both columns, which stand one row up, and
+without the blockage under them the same pieces of Metal4 strap were left
+there, 0.04 um beside the SRAM straps at x 5535, 5595, 5835 and 5895 um.
 
 Static IR drop
 --------------
@@ -227,47 +230,66 @@ top. The chip's grid joins the TopMetal2 straps where they leave the strip,
 so the top's drop is taken with every strap fed at its two ends, at the west
 and east edges of the die. Feeding the straps over their whole length would
 assume a supply all along the strip and under-state the drop. The south
-margin pair is fed the same way. Each partition is counted at 62.0 mW, the
-power of its own layout run, and the top's own logic adds 24 mW.
+margin pair is fed the same way. Each partition is counted at 62.84 mW, the
+power that the partition's own sign-off in run rel-1 gives for the workload
+at the typical corner, and the top's own logic and SRAMs add 24.6 mW, for
+276.0 mW in all.
 
-.. table:: Static drop in the top
+.. table:: Static drop in the top, sign-off
 
-   ================================  =========  =========
-   TopMetal2 pairs                   VDD        VSS
-   ================================  =========  =========
-   every 120 um (estimate)           1.58%      1.64%
-   every 60 um                       0.95%      0.95%
-   south margin pair, margin rows    0.25%      0.10%
-   ================================  =========  =========
+   ================================  =========  =========  =========
+   TopMetal2 pairs                   VDD        VSS        run
+   ================================  =========  =========  =========
+   every 120 um                      1.58%      1.64%      top-3
+   every 60 um                       0.963%     0.965%     rel-1
+   south margin pair, margin rows    0.27%      0.12%      rel-1
+   ================================  =========  =========  =========
 
-The worst point is at ``u_feedline_2``, in the middle of the strip, where the
-current from both ends meets. Most of the drop is along the straps, so it
-scales with their pitch. The margin under the 1.0% budget is small, and any
-rise in the partition's power must be checked against it.
+The 120 um pitch was signed off only in run top-3, with the partitions of
+that time. The margin rows' figures are the worst drop at a cell of those
+rows in the sign-off's own solution of run rel-1. The worst point is at
+``u_feedline_2``, in the middle of the strip, where the current from both
+ends meets. Most of the drop is along the straps, so it scales with their
+pitch. The margin under the 1.0% budget is small, and any rise in the
+partition's power must be checked against it.
 
 Clock structure
 ---------------
 
 clk enters at the east edge above the frame buffer. The tree builder takes
 each partition's clock pin as a sink with the insertion delay of the
-partition's timing view (``max_clock_tree_path``, 1.39 to 1.94 ns at the slow
+partition's timing view (``max_clock_tree_path``, 1.78 to 2.35 ns at the slow
 corner), so the tree runs as a spine along the bus channel and reaches each
 partition that much earlier than the top's own registers. The frame buffer
 SRAMs stay on the register tree. ring_clk serves only the ring host at the
 east end and has a small tree of its own.
 
-.. table:: Clock trees after the tree is built, slow corner
+.. table:: Clock trees after the tree is built, slow corner, run rel-1
 
    ==========  ===================  ==========================
    clock       latency at sinks     at the partition clock pin
    ==========  ===================  ==========================
-   clk         0.68 to 2.61 ns      0.98 to 1.06 ns
-   ring_clk    0.11 to 0.30 ns
+   clk         0.78 to 3.13 ns      1.11 to 1.13 ns
+   ring_clk    0.13 to 0.34 ns
    ==========  ===================  ==========================
 
 The spread of latency at the clk sinks is the partitions' insertion delay,
-which the tree balances. Sign-off reads a skew of 86 ps among the top's own
-registers and a clock slew of at most 66 ps.
+which the tree balances. Sign-off of run rel-1 reads a skew of 89 ps among
+the top's own registers, a mean arrival of 3.06 ns at the slow corner and a
+clock slew of at most 65 ps.
+
+Inside the partition the SRAMs are left off the tree and clocked ahead of
+their read registers. Each SRAM clock pin is fed by an ``sg13g2_buf_8`` from
+the tree net whose arrival lies 1.0 ns (within 0.1 ns) ahead of the SRAM's
+read registers. The buffer stands beside the driver of that tap and drives
+the long wire to the SRAM itself, so the tree net sees a single pin. In run
+rel-1 the advances came out at 0.86 to 1.13 ns in the flow, and two SRAMs of
+lane 1 fall outside the tolerance (grad 0.86 ns, history 1.13 ns). Each lane
+has a region for the rough placement, lane 0 south of the middle band and
+lane 1 north of it, so that the gated register groups of a lane stay on its
+own side of the strip. The regions are removed before the tree is built.
+Sign-off reads a clock skew of 208 ps, a port skew of 115 ps (limit 0.5 ns)
+and a mean arrival of 1.84 ns at the slow corner in the partition.
 
 Antenna diodes
 --------------
@@ -277,12 +299,14 @@ the gates behind the partition's inputs. Before global routing, an
 ``sg13g2_antennanp`` is placed beside every partition input that a top cell
 drives and beside every top gate that a partition output drives. The scan
 hops and the nets from the IQ buffers get none, because a partition drives
-them or they are a few microns long. The layout holds 456 such diodes.
+them or they are a few microns long. The layout of run rel-1 holds 455 such
+diodes and one more that the router's antenna repair added.
 
 The antenna rule at the partition boundary is checked on the top's GDS with
 a stricter copy of the kit's antenna deck, in which a diode counts only from
-the metal layer that joins it to the gate. On the layout before the IQ
-buffers it found no violation. The highest cumulative metal ratio was 199.96
+the metal layer that joins it to the gate. On the top's GDS of run rel-1 it
+found no marker. The deck reports no ratios for a clean layout. In run
+top-3, before the IQ buffers, the highest cumulative metal ratio was 199.96
 against the limit of 200, and the highest at a gate within 15 um of a
 partition edge was 170.9.
 
@@ -292,22 +316,31 @@ Port buffers
 Every port gets a buffer beside its pin after the timing-driven placement.
 The IQ inputs get an ``sg13g2_buf_2`` each, inserted right above the pin and
 legalized into the rows of the south margin. Global placement is kept out of
-the margin by a soft blockage, so the rows hold these 272 buffers and fill
-only. In the layout every IQ buffer stands within 6.8 um of its pin, and
-its output crosses the rest of the margin to the partition pin.
+the margin by a soft blockage, so the rows hold these 272 buffers, six antenna
+diodes at the south-east corner of ``u_feedline_3`` and fill. In run rel-1
+every IQ buffer stands within 6.81 um of its pin, and its output crosses the
+rest of the margin to the partition pin.
 
 The IQ nets on both sides of the buffers are kept from timing repair,
 because a repair buffer on them could only stand far away in the east end.
-The buffer adds 0.11 ns at the slow corner and 0.05 ns at the fast corner.
+On the worst IQ paths of run rel-1 the buffer adds 0.17 ns at the slow
+corner (setup) and 0.04 ns at the fast corner (hold).
 
 Timing repair
 -------------
 
-The flow extracts the routed top at nominal RC, while sign-off's slow corner
-scales the capacitance by 1.12. On the long channel paths this costs about
-0.45 ns, so the flow repairs setup to a margin of 0.4 ns. Without it the
-flow read +0.39 ns and sign-off -0.08 ns, on the path from
-``u_feedline_1/fb_valid`` to the frame buffer's update register.
+The platform's wire values are nominal, while sign-off extracts its slow
+corner with 12% more capacitance and its fast corner with 12% less. The
+partition scales its estimates to these corners in every stage and repairs
+setup to a margin of 0.5 ns. The top scales its estimates from the clock tree
+on and keeps nominal ones at placement, because the scaled repairs at
+placement filled the bus channel past its 70% of tracks at ``u_feedline_3``
+(71% in run area-abc). The top repairs setup to a margin of 0.55 ns. Both
+levels extract the routed layout at nominal RC, so the flow's last report
+reads more slack than sign-off. In run rel-1 the top's flow read +0.451 ns
+after routing and sign-off +0.036 ns at the slow corner, on the path from
+``u_feedline_1/rt_data[2]`` to the retune arbiter's ``beat_data[1][2]``.
+The partition's flow read +0.796 ns and sign-off +0.666 ns.
 
 Port budgets
 ------------
@@ -357,11 +390,12 @@ The IQ path has no top register. The partition's IQ budget is the top's
 (0.3 ns) and the clock imbalance (0.1 ns), which gives 3.0 ns. The partition
 then has 3.25 ns from the pin to its input register, and the top's 2.6 ns
 stays valid as long as the partition meets its own budget. On the
-routed top, the worst IQ path into a partition has 1.81 ns of setup slack at
-the slow corner and 0.18 ns of hold slack at the fast corner.
+routed top of run rel-1, timed on sign-off's netlist and parasitics, the
+worst IQ path into a partition has 1.73 ns of setup slack at the slow
+corner and 0.12 ns of hold slack at the fast corner.
 
 The scan ports of the top follow from the partition's. Chains 0 to 39 enter
-and leave ``u_feedline_3`` at its east edge, across the 429 um of the east
+and leave ``u_feedline_3`` at its east edge, across the 432 um of the east
 end, and hop between partitions across the plain channels. The scan budgets
 of the top are kept at the 1.3 ns in func and 8.0 ns in shift that the
 earlier route through the bus channel gave, which leaves the crossing of the
@@ -430,25 +464,76 @@ global placement.
 Layout figures
 --------------
 
-.. table:: Top level after routing, from sign-off
+Setup and hold slack is sign-off's worst per mode at the slow corner
+(1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
+Power is that of the workload test in mode func at the typical corner.
+The IQ paths are timed again on sign-off's netlist and parasitics, and the
+figures at the floorplan and of the SRAM clock advance come from the flow's
+logs of the same run.
+
+.. table:: Top level, run rel-1 (commit 03ab88a), from sign-off
 
    ====================================  ==================================
    item                                  result
    ====================================  ==================================
    router violations                     0
-   setup slack, func, slow corner        +0.079 ns
-   hold slack, fast corner               +0.051 ns
-   setup slack, shift, slow corner       +2.656 ns
-   IQ paths, setup and hold              +1.81 ns slow, +0.18 ns fast
-   clock skew, top registers             86 ps
-   static IR drop (estimate)             0.94% VDD, 0.95% VSS (limit 1.0%)
+   setup slack, func, slow and fast      +0.036 ns, +2.258 ns
+   hold slack, func, slow and fast       +0.203 ns, +0.060 ns
+   setup slack, shift, slow and fast     +2.619 ns, +4.502 ns
+   hold slack, shift, slow and fast      +0.203 ns, +0.061 ns
+   IQ paths, setup slow, hold fast       +1.73 ns, +0.12 ns
+   clock skew, top registers             89 ps
+   clock latency, clk and ring_clk       3.06 ns and 0.31 ns mean, slow
+   clock slew                            65 ps (limit 150 ps)
+   static IR drop                        0.963% VDD, 0.965% VSS
+                                         (limit 1.0%)
+   power                                 276.0 mW, each partition at
+                                         62.84 mW
    ports without a buffer                none
-   antenna ratio, stricter deck          199.96 (limit 200), no violation,
-                                         before the IQ buffers
-   DRC, well and buried layer rules      no marker before the IQ buffers,
-                                         the other rules not yet run to
-                                         the end
-   LVS                                   11 of 12 items before the IQ
-                                         buffers, the partition's inside
-                                         waits for its own run
+   DRC, main and extra rules             0 violations, 862 rules
+   LVS                                   pass, 36,114 instances and
+                                         14,207 nets
+   antennas, router and sign-off         0 nets
+   antennas, stricter deck               0 markers
+   utilization of the top's rows         34.7% at the floorplan, 49.0%
+                                         routed (east end 83.5%)
+   utilization of the core               91% at the floorplan, 91.4%
+                                         routed, partitions and SRAMs
+                                         included
+   die                                   5,916 x 1,183 um, 6.999 mm²
    ====================================  ==================================
+
+.. table:: Partition, run rel-1 (commit 03ab88a), from sign-off
+
+   ====================================  ==================================
+   item                                  result
+   ====================================  ==================================
+   router violations                     0
+   setup slack, func, slow and fast      +0.666 ns, +1.649 ns
+   hold slack, func, slow and fast       +0.244 ns, +0.070 ns
+   setup slack, shift, slow and fast     +26.256 ns, +27.187 ns
+   hold slack, shift, slow and fast      +0.244 ns, +0.070 ns
+   clock skew                            208 ps
+   clock latency                         1.84 ns mean, slow
+   clock port skew                       115 ps (limit 500 ps)
+   clock slew                            57 ps (limit 150 ps)
+   SRAM clock advance (flow)             0.86 to 1.13 ns
+   static IR drop                        0.108% VDD, 0.130% VSS
+                                         (limit 2.0%)
+   power                                 62.84 mW
+   DRC, main and extra rules             0 violations, 862 rules
+   LVS                                   pass, 65,671 instances and
+                                         27,856 nets
+   antennas                              0 nets
+   utilization                           61.3% at the floorplan (target
+                                         62%), 70.1% routed
+   die                                   1,362.24 x 1,089.48 um
+   ====================================  ==================================
+
+The setup figures of the partition in func are recovery checks on the reset
+tree. Its worst register-to-register setup slack is +0.768 ns. DRC at each
+level treats the level below and the SRAMs as black boxes, so markers inside
+them are not counted. The marker files hold 516 NW.b1 markers inside two of
+the partition's SRAMs and five M2.d markers inside ``u_feedline_2`` and
+``u_feedline_3`` near their north edge at the top, where the partition's own
+run has none. The stricter antenna deck ran on the top's GDS only.

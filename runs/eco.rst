@@ -309,3 +309,72 @@ Sign-off counted, against the frozen top of run top-5, 5,634 cells added,
 The static drop at the top is 0.97% against 1.0% and the power 276.8 mW,
 4.1 mW over the frozen top. The top's DRC ran the kit's main rules only, as
 for the frozen top.
+
+The ECO on the release design (rel-1)
+-------------------------------------
+
+The design changed after run eco-2: the projector is shared by the lanes,
+the normalizer is smaller and the strip has a new budget. ``make signoff``
+ran the ECO again on the frozen databases of run rel-1 (commit 03ab88a).
+Two changes to the script came with it. After each round's repair, a net
+with more loads than the library's fanout limit of 8 has its farthest loads
+moved behind one new ``sg13g2_buf_2``; a first ECO of the new partition had
+left one buffer with 9 loads, and capacitance repair over the whole
+partition, the other cure, had taken its setup to -0.43 ns through the reset
+tree and the read registers' wires. The top's rounds go on until 0.45 ns of
+setup is left by the ECO's own reading, or for all four rounds, because
+after one round sign-off read the sequencer's broadcast to ``u_feedline_0``
+0.37 ns worse than the ECO did (-0.034 ns).
+
+.. table:: Banned instances before the ECO, rel-1's frozen databases
+
+   ====================  ==========  =============  =========================
+   cell                  feedline    tracker's own  tracker, with 4 copies
+   ====================  ==========  =============  =========================
+   sg13g2_a21oi_1        896         121            3,705
+   sg13g2_a221oi_1       286         80             1,224
+   sg13g2_a22oi_1        2,243       2,026          10,998
+   sg13g2_buf_16         33          12             144
+   sg13g2_inv_16         5           24             44
+   sg13g2_mux4_1         4           0              16
+   sg13g2_o21ai_1        2,650       619            11,219
+   all                   6,117       2,882          27,350
+   ====================  ==========  =============  =========================
+
+After the ECO no banned instance is left at either level.
+
+.. table:: The ECO in run rel-1
+
+   ===================================  ================  ================
+   item                                 feedline_eco      tracker_eco
+   ===================================  ================  ================
+   cells rebuilt by the script          5,183             2,725
+   repair rounds                        1                 4
+   added (sign-off's frozen check)      10,847            5,925
+   removed                              5,774             3,270
+   resized                              2,463             1,161
+   moved                                14,773            6,779
+   nets routed again                    30,480            16,663
+   setup, slow corner (sign-off)        +0.014 ns         +0.385 ns
+   hold, fast corner (sign-off)         +0.062 ns         +0.114 ns
+   static IR drop (sign-off)            0.12%             0.98%
+   power on the workload                63.6 mW           279.1 mW
+   ===================================  ================  ================
+
+.. table:: Distance moved by the cells that the ECO kept, rel-1
+
+   ==========  =======  ========  ===============  ==============================  ================
+   level       moved    median    95th percentile  largest                         over two rows
+   ==========  =======  ========  ===============  ==============================  ================
+   feedline    12,160   5.22 um   22.56 um         207.36 um (``rebuffer4979``)    821
+   tracker     5,951    7.62 um   48.00 um         245.04 um (``rebuffer600``)     715
+   ==========  =======  ========  ===============  ==============================  ================
+
+As in run eco-1, most moves are short slides along the rows around the
+rebuilt cells, and the largest are repeaters carried along their rows by the
+placement's improvement. Sign-off counts 2,613 more moved cells in the
+partition than the script, and 828 more at the top. In eco-1 part of that
+difference was cells mirrored in place; in rel-1 it was not traced. The ECO
+partition keeps only 0.014 ns of setup at the slow corner, on the ring
+node's DF write into lane 0's gradient SRAM (``u_ring_node.df_valid[0]`` to
+the macro's ``A_DIN[41]``).

@@ -9,6 +9,11 @@ its own instances and adds the partition's count once for each of its
 four copies, since every copy is an instance of the same hardened
 partition.
 
+The counts below are those of the design frozen before the area attempts.
+The released design (run rel-1) starts from 6,117 in the partition, 2,882 in
+the top's own logic and 27,350 with the four copies, listed in the record
+Kit update ECO.
+
 Run
 ---
 

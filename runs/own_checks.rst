@@ -1,29 +1,31 @@
 Own checks on the signed-off layouts
 ====================================
 
-``make layout-checks`` ran the project's own checks on the layouts of runs
-fl-3 and top-4 (commit 33c4779), with each check's expected failure on a bad
-input::
+``make layout-checks`` ran the project's own checks as the last step of
+``make signoff`` in run rel-1 (commit 03ab88a), on the frozen and the ECO
+layouts of both levels, with each check's expected failure on a bad input::
 
-   1 open, listed in signoff/pending
-   17 passed, 0 failed
+   38 passed, 0 failed
 
-The open item is the partition's starting utilization, 67.1% against 62%.
-Every other floorplan target holds: SRAM orientation and column, keep-outs,
-pin sides, routing layers, the outline of 6.999 mm², and the scan chains (80
-segments of at most 58 flops in the partition, 46 chains at the top, one clock
-domain each, the longest 460 flops). The scan shift simulation shifts a
-pattern through every chain of both levels, the four-state reset simulation
-shows no unknown control output after reset in the RTL and the netlists of
-both levels, both last netlists are proved equal to the RTL, and no two
-TopMetal2 straps wider than 5 µm run closer than 5 µm.
+Every floorplan target holds: the partition starts at 61.3% utilization, and
+the SRAM orientation and column, keep-outs, pin sides, routing layers, the
+outline of 6.999 mm², the bus channel (at most 66.5% of its free tracks, at
+the east edge of ``u_feedline_3``) and the scan chains (80 segments in the
+partition, 46 chains at the top, one clock domain each) hold. The scan shift
+simulation shifts a pattern through every chain of both levels, frozen and
+ECO; the four-state reset simulation shows no unknown control output after
+reset in the RTL and in the frozen and ECO netlists of both levels; both
+last netlists are proved equal to the RTL; no two TopMetal2 straps wider
+than 5 µm run closer than 5 µm, frozen or ECO; the ECO keeps every macro's
+location, orientation and status and every pin of the pin order, and leaves
+no banned cell.
 
 Flat timing
 -----------
 
 The top's netlist with the four partition netlists, each copy with its own
 parasitics, against the top timed through the partitions' Liberty views
-(``build/checks/timing``). Slack in ns.
+(``make flat-timing`` and ``make flat-timing-eco``, run rel-1). Slack in ns.
 
 .. list-table::
    :header-rows: 1
@@ -34,28 +36,63 @@ parasitics, against the top timed through the partitions' Liberty views
      - hold, flat
      - hold, views
    * - func, slow
-     - +0.109
-     - +0.109
-     - +0.164
-     - +0.248
+     - +0.080
+     - +0.081
+     - +0.150
+     - +0.186
    * - func, fast
-     - +2.173
-     - +2.065
-     - +0.032
-     - +0.051
+     - +2.321
+     - +2.275
+     - +0.059
+     - +0.059
    * - shift, slow
-     - +2.947
-     - +2.639
-     - +0.164
-     - +0.248
+     - +2.924
+     - +2.703
+     - +0.150
+     - +0.186
    * - shift, fast
-     - +4.806
-     - +4.698
-     - +0.032
-     - +0.051
+     - +4.671
+     - +4.625
+     - +0.059
+     - +0.059
 
-Hold at the fast corner is 19 ps worse flat than through the views, since the
-views leave out the spread of the partitions' own clock trees. Both pass.
+The ECO hierarchy, the ECO top with the four ECO partitions under the
+updated kit, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, flat
+     - setup, views
+     - hold, flat
+     - hold, views
+   * - func, slow
+     - +0.181
+     - +0.368
+     - +0.230
+     - +0.363
+   * - func, fast
+     - +2.204
+     - +2.195
+     - +0.070
+     - +0.115
+   * - shift, slow
+     - +2.351
+     - +2.295
+     - +0.230
+     - +0.363
+   * - shift, fast
+     - +4.544
+     - +4.535
+     - +0.070
+     - +0.115
+
+Flat and views agree within 0.05 ns in the functional mode of the frozen
+design. On the ECO
+design the flat setup at the slow corner is 0.19 ns below the views', on a
+path inside the partitions, which the partition's own ECO run reads at
++0.014 ns. Every run passes.
 
 An earlier run of the same script, on the layouts before top-3, read
 -5.06 ns in shift mode on ``scan_in[40]``: that chain holds the ring_clk flops

@@ -171,6 +171,16 @@ initialize_floorplan counts it.
      - 0
      - 1,362.24 x 1,089.48 µm, 61.3%
      - ``runs/closure.rst``
+   * - rel-1
+     - every level, 03ab88a, make signoff on a clean checkout
+     - finished, ECO at both levels, whole sign-off at all four configurations: SIGNOFF PASS each
+     - feedline +0.666, tracker +0.036; ECO +0.014 and +0.385 (sign-off)
+     - 0
+     - feedline +0.070, tracker +0.060; ECO +0.062 and +0.114 (sign-off)
+     - 0
+     - 0
+     - partition 1,362.24 x 1,089.48 µm, 61.3%; strip 5,916 x 1,183 µm
+     - `rel-1`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
@@ -382,3 +392,40 @@ The rebuilt top then passed its whole sign-off run (``build/signoff/tracker``)::
    PASS  levels       1 of 1 items passed
    figures: ... setup_slack_ns=0.091826 hold_slack_ns=0.057439 ... ir_drop_pct=0.9538
    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+rel-1
+-----
+
+Release 1.0: ``make signoff`` on a clean checkout of commit 03ab88a, with
+``build/`` empty and eight threads. It built both levels to GDS with their
+hand-off views, ran the kit update's ECO on each, ran the sign-off command
+in a whole run at ``feedline``, ``tracker``, ``feedline_eco`` and
+``tracker_eco`` with ``--record``, and ended with the own layout checks.
+The build and the ECOs took about seven minutes, each whole run 13 to 16
+minutes. Lines of each report are in ``runs/signoff_*.txt``::
+
+   SIGNOFF PASS feedline: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS feedline_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, faults, record
+   38 passed, 0 failed
+
+The lock check of the first two runs had no lock to compare, because the
+checkout stood outside the project's folder. The lock was made reachable
+from the checkout before the ECO runs, which compared it and passed, and
+``signoff lock`` passes at the release commit. The top's DRC ran the kit's
+main and extra rules.
+
+The release bars, ``signoff run --release`` at each configuration in a
+folder of its own on the same layouts, gave RELEASE_LINES
+
+The slack that is left is small in two places. The frozen top has +0.036 ns
+on ``u_feedline_1/rt_data[2]`` into the arbiter, a channel link whose
+partition output has 3.6 ns of clock-to-output, and the ECO partition
++0.014 ns. The strict antenna deck (the kit's deck, counting no driver that
+only a higher metal joins) found no marker in the top's GDS. The top's DRC
+marker files hold five M2.d markers (Metal2 area under 0.144 µm²) of the
+top's own via landings on the pins at the partitions' north edges, inside
+the partitions' outline, which sign-off does not count there. Merged with
+the partition's pin shapes, each of those pieces measures 0.1449 µm² in the
+full GDS, so they are not faults of the chip.

@@ -88,9 +88,9 @@ CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
 HOLD_SLACK_MARGIN = 0.1
-# The flow extracts at nominal RC, and sign-off's slow corner adds 12% of
-# capacitance, which costs the channel paths about 0.45 ns, so the margin
-# covers that and 0.1 ns more.
+# The flow's estimates and extraction still read the channel links up to
+# 0.45 ns better than sign-off does (+0.451 against +0.036 ns on
+# u_feedline_1/rt_data[2] in run rel-1), so the margin is kept at 0.55 ns.
 SETUP_SLACK_MARGIN = 0.55
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
