@@ -417,7 +417,16 @@ from the checkout before the ECO runs, which compared it and passed, and
 main and extra rules.
 
 The release bars, ``signoff run --release`` at each configuration in a
-folder of its own on the same layouts, gave RELEASE_LINES
+folder of its own on the same layouts and with the lock reachable, gave
+(``make signoff-release`` runs them one after the other; in rel-1 they ran
+side by side, each started once its level's whole run had passed)::
+
+   SIGNOFF PASS feedline: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS feedline_eco: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS tracker_eco: 32 passed; not applicable: rebuilt, faults
+
+A release run of over 10,000 cells leaves out the kit's extra DRC rules.
 
 The slack that is left is small in two places. The frozen top has +0.036 ns
 on ``u_feedline_1/rt_data[2]`` into the arbiter, a channel link whose
