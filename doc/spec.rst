@@ -416,10 +416,9 @@ resonance after a retune streams 0, not the negated delta.
 Retune queue and sent record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has a retune queue of two entries ``{tone, delta}``, a FIFO of eight
-in-flight tones (requests taken by the queue and not yet sent) and a sent map of
-256 bits. The queue takes a request only when both the queue and the in-flight
-FIFO have room. Otherwise it is full, and the tone tries again in its next slot.
+Each lane has a retune queue of two entries ``{tone, delta}`` and a FIFO of
+eight in-flight tones (requests taken by the queue and not yet sent). The queue
+takes a request only when both the queue and the in-flight FIFO have room. Otherwise it is full, and the tone tries again in its next slot.
 A queued delta is clampd(ACC) and fits 17 bits, because CLAMP has 16. The link
 sign-extends it to 26 bits on ``rt_``.
 
@@ -428,8 +427,14 @@ to the link in the same cycle. The link's ready to the lanes comes from a
 register, and the link serves the two lanes in round robin. The arbiter returns
 a sent pulse to the partition for every request that has left the retune port,
 in request order, and the link routes it to the lane that made the request. On a sent pulse the
-lane takes the oldest tone t from the in-flight FIFO and sets bit t of the sent
-map.
+oldest tone leaves the in-flight FIFO.
+
+A tone is pushed only when it issues, and the issue writes ST := WAIT. A tone in
+WAIT cannot issue again before its record, so it has one entry in the FIFO
+until its sent pulse and none after it. The lane therefore keeps no flag per
+tone. Its delta has been sent when the tone reads ST = WAIT and is not among
+the FIFO's entries. The FIFO is searched in the cycle after the capture
+edge, with the entries held in that cycle.
 
 The sent delta is recorded in the first slot of tone t whose capture edge c
 satisfies c ≥ h + D_REC, where h is the handshake edge at the retune port.
@@ -438,8 +443,8 @@ The record delay D_REC is 1 for both lanes, because the partition captures
 cycle later together with its samples. A sample captured at the handshake edge
 itself is therefore not recorded, and its tone records one frame later. The
 record sets
-ST := SENT and EP := the ``seq_rt_epoch`` flag captured with that slot's sample,
-and clears the bit. It is applied to the history word read in that slot before
+ST := SENT and EP := the ``seq_rt_epoch`` flag captured with that slot's sample.
+It is applied to the history word read in that slot before
 the cases above, and written with that slot's history write. Every tone has its
 own write cycle in its slot, so records never compete with write-backs.
 

@@ -18,7 +18,7 @@ LANE = r"g_lane\[(\d)\]\.g_active\.u_lane\."
 RULES = [
     (LANE + r"u_projector\.u_product_", "projector multiplies", None),
     (LANE + r"u_projector\.", "projector", None),
-    (LANE + r"u_queue\.(sent_map|record)", "sent map", None),
+    (LANE + r"u_queue\.absent", "sent record", None),
     (LANE + r"u_queue\.", "queue", None),
     (LANE + r"u_(sums|grad|hist)_ram\.", "SRAM wrappers", "macros"),
     (LANE + r"(sums|grad|hist)_read", "SRAM wrappers", "read registers"),
@@ -32,7 +32,7 @@ RULES = [
     (LANE + r"control_(5|7|9|11)\[", "tracker", "control carried"),
     (LANE + r"control_3\[", "tracker", "rules, issue, stream"),
     (LANE + r"tone_(3|5|7|9|11|13)\[", "slot control", "tone carried"),
-    (LANE + r"(tone_1\[|slot_phase|slot_tone|aligned|resync_hold|slot_valid|end_valid|u_gate_)",
+    (LANE + r"(slot_phase|slot_tone|aligned|resync_hold|slot_valid|end_valid|u_gate_)",
      "slot control", "tone count, valids, gates"),
     (LANE + r"(df_hit|df_read|df_write_done)", "tracker", "ring access"),
     (LANE, "tracker", "rules, issue, stream"),

@@ -247,7 +247,6 @@ module lane
   end
 
   logic [63:0] sums;
-  logic [7:0]  tone_1;
   logic        fresh_1;
   logic [2:0]  epoch_1;
   logic [2:0]  rt_epoch_1;
@@ -255,18 +254,21 @@ module lane
   always_ff @(posedge clk_slot1 or negedge rst_n) begin
     if (!rst_n) begin
       sums <= '0;
-      tone_1 <= '0;
       fresh_1 <= 1'b0;
       epoch_1 <= '0;
       rt_epoch_1 <= '0;
     end else begin
       sums <= sums_next;
-      tone_1 <= tone_now;
       fresh_1 <= seq_fresh;
       epoch_1 <= seq_epoch;
       rt_epoch_1 <= seq_rt_epoch;
     end
   end
+
+  // the tone count moves only in sample cycles, so it is one ahead of the slot's tone in cycles 1 and 2
+  logic [7:0] tone_1;
+
+  assign tone_1 = slot_tone - 8'd1;
 
   // cycle 1: mean and half difference
   logic signed [16:0] sum_i;
@@ -299,7 +301,7 @@ module lane
   end
 
   // cycle 2: sent record and the period-end rules
-  logic               record;
+  logic               absent;
   logic [1:0]         state;
   logic [2:0]         stamp;
   logic               outstanding;
@@ -313,7 +315,7 @@ module lane
   logic               rule_project;
   logic               recorded;
 
-  assign recorded = record && slot_valid[2];
+  assign recorded = slot_valid[2] && absent && hist_read[HIST_ST +: 2] == ST_WAIT;
   assign state = recorded ? ST_SENT : hist_read[HIST_ST +: 2];
   assign stamp = recorded ? rt_epoch_1 : hist_read[HIST_EP +: 3];
   assign outstanding = (state == ST_WAIT) || (state == ST_SENT && stamp != epoch_1);
@@ -657,9 +659,8 @@ module lane
     .rq_tone    (rq_tone),
     .rq_delta   (rq_delta),
     .sent       (sent),
-    .check      (slot_valid[1]),
     .check_tone (tone_1),
-    .record     (record)
+    .absent     (absent)
   );
 
   logic [1:0] state_13;
@@ -832,6 +833,8 @@ module lane
     (end_valid & ~$past(end_gate)) == '0);
   one_request_a_slot: assert property (@(posedge clk) disable iff (!rst_n)
     norm_req_valid |=> !norm_req_valid);
+  slot_tone_held: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_valid[2] |-> tone_1 == $past(tone_now, 2) && $stable(slot_tone));
   fixed_latency: assert property (@(posedge clk) NORM_LATENCY == 8);
 
 endmodule

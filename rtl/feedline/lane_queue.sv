@@ -14,9 +14,8 @@ module lane_queue (
 
   input  logic        sent,
 
-  input  logic        check,
   input  logic [7:0]  check_tone,
-  output logic        record
+  output logic        absent
 );
 
   // in-flight tones run head -> link -> tail; the request queue is link -> tail
@@ -70,32 +69,36 @@ module lane_queue (
     end
   end
 
-  // the sent map is read in the cycle after the sample, and a pulse in that cycle waits for the tone's
-  // next slot. lane 1 runs a cycle late, and this keeps it from recording a sample taken before the handshake.
-  logic [255:0] sent_map;
-  logic [7:0]   sent_tone;
+  // tones in flight
+  logic [3:0] occupancy;
 
-  assign sent_tone = entry_tone[head[2:0]];
+  assign occupancy = tail - head;
 
+  function automatic logic holds(input logic [7:0] tone);
+    logic [2:0] distance;
+    holds = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      distance = 3'(index) - head[2:0];
+      if ({1'b0, distance} < occupancy && entry_tone[index] == tone) begin
+        holds = 1'b1;
+      end
+    end
+  endfunction
+
+  // a tone in WAIT with no entry left has had its sent pulse. the test is made in the cycle after the sample,
+  // and a pulse in that cycle waits for the tone's next slot. lane 1 runs a cycle late, and this keeps it
+  // from recording a sample taken before the handshake.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_map <= '0;
-      record <= 1'b0;
+      absent <= 1'b0;
     end else begin
-      record <= check && sent_map[check_tone];
-      for (int tone = 0; tone < 256; tone++) begin
-        if (sent && sent_tone == 8'(tone)) begin
-          sent_map[tone] <= 1'b1;
-        end else if (check && check_tone == 8'(tone)) begin
-          sent_map[tone] <= 1'b0;
-        end
-      end
+      absent <= !holds(check_tone);
     end
   end
 
   // checks
   no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
   sent_only_when_handed: assert property (@(posedge clk) disable iff (!rst_n) sent |-> head != link);
-  sent_tone_recorded: assert property (@(posedge clk) disable iff (!rst_n) sent |-> !sent_map[sent_tone]);
+  one_entry_a_tone: assert property (@(posedge clk) disable iff (!rst_n) push |-> !holds(push_tone));
 
 endmodule
