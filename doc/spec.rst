@@ -92,8 +92,10 @@ The partition has one slot phase. It is set by the first sync that a lane
 takes after the reset sweep, and lane 0's sync wins if both lanes take one in
 the same cycle. Lane 0 samples in every other cycle from then on, and lane 1
 in the cycles between, one cycle after lane 0, which matches the register that
-delays lane 1's samples. The phase holds until the next core reset. A lane that has not aligned yet takes its first sync only
-in one of its own slots.
+delays lane 1's samples. The phase holds until the next core reset. Before the phase is set, a lane
+takes a sync only by setting the phase itself, so a sync that reaches lane 1
+in the cycle in which lane 0 sets the phase is ignored. After that, a lane that
+has not aligned yet takes its first sync only in one of its own slots.
 
 The channelizer must keep the frame cadence. If a frame sync comes out of
 step in one of the lane's slots, the lane takes its tone count from it and

@@ -82,6 +82,12 @@ modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
+# the partition's slot phase claim, with each lane claiming at both values of the free-running slot bit
+[[extra_bench]]
+top = "feedline_phase_tb"
+files = ["tests/feedline_phase_tb.sv"]
+plusargs = ["+lead=0 +parity=0", "+lead=0 +parity=1", "+lead=1 +parity=0", "+lead=1 +parity=1"]
+
 # coverage
 [[coverage.exclude]]
 module = "ring_node"

@@ -165,6 +165,7 @@ module feedline #(
   logic [1:0]       phase_claim;
   logic [1:0]       phase_taken;
   logic [1:0]       slot_sample;
+  logic [1:0]       slot_start;
   logic [1:0]       slot_aligned;
 
   logic [1:0][10:2] proj_valid;
@@ -227,8 +228,10 @@ module feedline #(
         .in_q           (lane_sample[l].q),
         .phase_slot     (phase_slot[l]),
         .phase_claim    (phase_claim[l]),
+        .phase_set      (phase_set),
         .phase_taken    (phase_taken[l]),
         .slot_sample    (slot_sample[l]),
+        .slot_start     (slot_start[l]),
         .slot_aligned   (slot_aligned[l]),
         .seq_active     (lane_flags[l].active),
         .seq_half       (lane_flags[l].half),
@@ -277,6 +280,7 @@ module feedline #(
     end else begin : g_idle
       assign phase_taken[l] = 1'b0;
       assign slot_sample[l] = 1'b0;
+      assign slot_start[l] = 1'b0;
       assign slot_aligned[l] = 1'b0;
       assign proj_valid[l] = '0;
       assign proj_mean_i[l] = '0;
@@ -357,6 +361,8 @@ module feedline #(
   if (LANES == 2) begin : g_lane_slots
     lane_slots_one_apart: assert property (@(posedge clk) disable iff (!rst_n)
       (&slot_aligned) && $past(&slot_aligned) |-> slot_sample[1] == $past(slot_sample[0]));
+    lane_slot_starts_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      !(slot_start[0] && slot_start[1]));
   end
 
   // retune requests and shift updates

@@ -13,8 +13,10 @@ module lane
 
   input  logic        phase_slot,
   input  logic        phase_claim,
+  input  logic        phase_set,
   output logic        phase_taken,
   output logic        slot_sample,
+  output logic        slot_start,
   output logic        slot_aligned,
 
   input  logic        seq_active,
@@ -112,10 +114,12 @@ module lane
 
   // Until the partition has a slot phase, the first sync sets it. After that a sample off
   // the lane's slots is ignored, with its sync, so that the lanes never take a slot together.
+  // The slot bit runs free until the phase is set, so a lane takes a sync then only through
+  // its own claim. Otherwise lane 1 could align in the cycle in which lane 0 claims.
   assign sync_now = in_valid && in_sync && !sweeping;
   assign phase_taken = phase_claim && sync_now;
   assign sample_cycle = !sweeping && (phase_slot || phase_taken);
-  assign sync_taken = sync_now && sample_cycle;
+  assign sync_taken = sync_now && sample_cycle && (phase_set || phase_taken);
   assign misaligned = sync_taken && slot_tone != 8'd0;
   assign tone_now = sync_taken ? 8'd0 : slot_tone;
 
@@ -143,6 +147,7 @@ module lane
   end
 
   assign slot_sample = sample_cycle;
+  assign slot_start = slot_ok;
   assign slot_aligned = aligned;
 
   // slot and period-end valid bits, index = cycles after the sample
