@@ -9,6 +9,7 @@
     "rtl/feedline/mult_pipe.sv",
     "rtl/feedline/lane_projector.sv",
     "rtl/feedline/projector_datapath.sv",
+    "rtl/feedline/demodulator.sv",
     "rtl/feedline/lane_queue.sv",
     "rtl/feedline/lane.sv",
     "rtl/feedline/normalizer.sv",

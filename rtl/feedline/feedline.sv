@@ -142,6 +142,14 @@ module feedline #(
   logic [8:0]       norm_km;
   logic [5:0]       norm_ke;
 
+  logic [1:0]       demod_slot;
+  logic [1:0]       demod_end;
+  logic [1:0][63:0] demod_sums_read;
+  logic [63:0]      demod_sums;
+  logic [15:0]      demod_mean_i;
+  logic [15:0]      demod_mean_q;
+  logic [15:0]      demod_d_i;
+  logic [15:0]      demod_d_q;
   logic [1:0]       norm_req_valid;
   logic [1:0][15:0] norm_req_db_i;
   logic [1:0][15:0] norm_req_db_q;
@@ -223,26 +231,28 @@ module feedline #(
         .scan_en        (scan_en),
         .in_valid       (lane_sample[l].valid),
         .in_sync        (lane_sample[l].sync),
-        .in_i           (lane_sample[l].i),
-        .in_q           (lane_sample[l].q),
         .phase_slot     (phase_slot[l]),
         .phase_claim    (phase_claim[l]),
         .phase_taken    (phase_taken[l]),
         .slot_sample    (slot_sample[l]),
         .slot_aligned   (slot_aligned[l]),
         .seq_active     (lane_flags[l].active),
-        .seq_half       (lane_flags[l].half),
-        .seq_first      (lane_flags[l].first),
         .seq_last       (lane_flags[l].last),
-        .seq_blank      (lane_flags[l].blank),
         .seq_fresh      (lane_flags[l].fresh),
         .seq_epoch      (lane_flags[l].epoch),
-        .seq_scale      (lane_flags[l].scale),
         .seq_rt_epoch   (lane_flags[l].rt_epoch),
         .sent           ((l == 0) ? sent[0] : sent_late),
         .cfg_threshold  (cfg_threshold),
         .cfg_clamp      (cfg_clamp),
         .cfg_avg_shift  (cfg_avg_shift),
+        .demod_slot      (demod_slot[l]),
+        .demod_end       (demod_end[l]),
+        .demod_sums_read (demod_sums_read[l]),
+        .demod_sums      (demod_sums),
+        .demod_mean_i    (demod_mean_i),
+        .demod_mean_q    (demod_mean_q),
+        .demod_d_i       (demod_d_i),
+        .demod_d_q       (demod_d_q),
         .norm_req_valid (norm_req_valid[l]),
         .norm_req_db_i  (norm_req_db_i[l]),
         .norm_req_db_q  (norm_req_db_q[l]),
@@ -287,6 +297,9 @@ module feedline #(
       assign proj_db_q[l] = '0;
       assign proj_km[l] = '0;
       assign proj_ke[l] = '0;
+      assign demod_slot[l] = 1'b0;
+      assign demod_end[l] = 1'b0;
+      assign demod_sums_read[l] = '0;
       assign norm_req_valid[l] = 1'b0;
       assign norm_req_db_i[l] = '0;
       assign norm_req_db_q[l] = '0;
@@ -302,6 +315,61 @@ module feedline #(
       assign df_rdata[l] = '0;
     end
   end
+
+  // shared demodulator
+  logic [1:0]       lane_valid;
+  logic [1:0][15:0] lane_i;
+  logic [1:0][15:0] lane_q;
+  logic [1:0]       lane_active;
+  logic [1:0]       lane_half;
+  logic [1:0]       lane_first;
+  logic [1:0]       lane_blank;
+  logic [1:0][2:0]  lane_scale;
+
+  for (genvar l = 0; l < 2; l++) begin : g_demod_inputs
+    if (l < LANES) begin : g_active
+      assign lane_valid[l] = lane_sample[l].valid;
+      assign lane_i[l] = lane_sample[l].i;
+      assign lane_q[l] = lane_sample[l].q;
+      assign lane_active[l] = lane_flags[l].active;
+      assign lane_half[l] = lane_flags[l].half;
+      assign lane_first[l] = lane_flags[l].first;
+      assign lane_blank[l] = lane_flags[l].blank;
+      assign lane_scale[l] = lane_flags[l].scale;
+    end else begin : g_idle
+      assign lane_valid[l] = 1'b0;
+      assign lane_i[l] = '0;
+      assign lane_q[l] = '0;
+      assign lane_active[l] = 1'b0;
+      assign lane_half[l] = 1'b0;
+      assign lane_first[l] = 1'b0;
+      assign lane_blank[l] = 1'b0;
+      assign lane_scale[l] = '0;
+    end
+  end
+
+  demodulator u_demodulator (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .slot_ok    (demod_slot),
+    .end_valid  (demod_end),
+    .aligned    (slot_aligned),
+    .in_valid   (lane_valid),
+    .in_i       (lane_i),
+    .in_q       (lane_q),
+    .seq_active (lane_active),
+    .seq_half   (lane_half),
+    .seq_first  (lane_first),
+    .seq_blank  (lane_blank),
+    .seq_scale  (lane_scale),
+    .sums_read  (demod_sums_read),
+    .sums       (demod_sums),
+    .mean_i     (demod_mean_i),
+    .mean_q     (demod_mean_q),
+    .d_i        (demod_d_i),
+    .d_q        (demod_d_q)
+  );
 
   // shared normalizer
   logic        norm_valid;

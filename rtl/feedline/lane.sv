@@ -8,8 +8,6 @@ module lane
 
   input  logic        in_valid,
   input  logic        in_sync,
-  input  logic [15:0] in_i,
-  input  logic [15:0] in_q,
 
   input  logic        phase_slot,
   input  logic        phase_claim,
@@ -18,13 +16,9 @@ module lane
   output logic        slot_aligned,
 
   input  logic        seq_active,
-  input  logic        seq_half,
-  input  logic        seq_first,
   input  logic        seq_last,
-  input  logic        seq_blank,
   input  logic        seq_fresh,
   input  logic [2:0]  seq_epoch,
-  input  logic [2:0]  seq_scale,
 
   input  logic        sent,
   input  logic [2:0]  seq_rt_epoch,
@@ -32,6 +26,15 @@ module lane
   input  logic [15:0] cfg_threshold,
   input  logic [15:0] cfg_clamp,
   input  logic [2:0]  cfg_avg_shift,
+
+  output logic        demod_slot,
+  output logic        demod_end,
+  output logic [63:0] demod_sums_read,
+  input  logic [63:0] demod_sums,
+  input  logic [15:0] demod_mean_i,
+  input  logic [15:0] demod_mean_q,
+  input  logic [15:0] demod_d_i,
+  input  logic [15:0] demod_d_q,
 
   output logic        norm_req_valid,
   output logic [15:0] norm_req_db_i,
@@ -220,45 +223,28 @@ module lane
     end
   end
 
-  // cycle 0: scale the sample and add it to its half
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
-  logic               contributes;
-  logic [63:0]        sums_base;
-  logic [63:0]        sums_next;
+  // cycles 0 and 1: demodulator, shared with the other lane
+  logic [63:0]        sums;
+  logic signed [15:0] d_i;
+  logic signed [15:0] d_q;
 
-  assign sample_i = $signed(in_i) >>> seq_scale;
-  assign sample_q = $signed(in_q) >>> seq_scale;
-  assign contributes = in_valid && seq_active && !seq_blank;
+  assign demod_slot = slot_ok;
+  assign demod_end = end_valid[1];
+  assign demod_sums_read = sums_read;
+  assign sums = demod_sums;
+  assign d_i = demod_d_i;
+  assign d_q = demod_d_q;
 
-  // before the first sync no sums word was read, and the sweep left it zero
-  assign sums_base = (seq_active && seq_first) || !aligned ? '0 : sums_read;
-
-  always_comb begin
-    sums_next = sums_base;
-    if (contributes && !seq_half) begin
-      sums_next[SUM_IP +: 16] = sums_base[SUM_IP +: 16] + sample_i;
-      sums_next[SUM_QP +: 16] = sums_base[SUM_QP +: 16] + sample_q;
-    end
-    if (contributes && seq_half) begin
-      sums_next[SUM_IM +: 16] = sums_base[SUM_IM +: 16] + sample_i;
-      sums_next[SUM_QM +: 16] = sums_base[SUM_QM +: 16] + sample_q;
-    end
-  end
-
-  logic [63:0] sums;
   logic        fresh_1;
   logic [2:0]  epoch_1;
   logic [2:0]  rt_epoch_1;
 
   always_ff @(posedge clk_slot1 or negedge rst_n) begin
     if (!rst_n) begin
-      sums <= '0;
       fresh_1 <= 1'b0;
       epoch_1 <= '0;
       rt_epoch_1 <= '0;
     end else begin
-      sums <= sums_next;
       fresh_1 <= seq_fresh;
       epoch_1 <= seq_epoch;
       rt_epoch_1 <= seq_rt_epoch;
@@ -270,33 +256,17 @@ module lane
 
   assign tone_1 = slot_tone - 8'd1;
 
-  // cycle 1: mean and half difference
-  logic signed [16:0] sum_i;
-  logic signed [16:0] sum_q;
-  logic signed [16:0] difference_i;
-  logic signed [16:0] difference_q;
-
-  assign sum_i = 17'($signed(sums[SUM_IP +: 16])) + 17'($signed(sums[SUM_IM +: 16]));
-  assign sum_q = 17'($signed(sums[SUM_QP +: 16])) + 17'($signed(sums[SUM_QM +: 16]));
-  assign difference_i = 17'($signed(sums[SUM_IP +: 16])) - 17'($signed(sums[SUM_IM +: 16]));
-  assign difference_q = 17'($signed(sums[SUM_QP +: 16])) - 17'($signed(sums[SUM_QM +: 16]));
-
+  // cycle 1: mean of the period end
   logic signed [15:0] mean_i;
   logic signed [15:0] mean_q;
-  logic signed [15:0] d_i;
-  logic signed [15:0] d_q;
 
   always_ff @(posedge clk_end2 or negedge rst_n) begin
     if (!rst_n) begin
       mean_i <= '0;
       mean_q <= '0;
-      d_i <= '0;
-      d_q <= '0;
     end else begin
-      mean_i <= 16'(sum_i >>> 1);
-      mean_q <= 16'(sum_q >>> 1);
-      d_i <= 16'(difference_i >>> 1);
-      d_q <= 16'(difference_q >>> 1);
+      mean_i <= demod_mean_i;
+      mean_q <= demod_mean_q;
     end
   end
 
