@@ -10,6 +10,7 @@
     "rtl/feedline/lane_projector.sv",
     "rtl/feedline/projector_datapath.sv",
     "rtl/feedline/demodulator.sv",
+    "rtl/feedline/tracker_datapath.sv",
     "rtl/feedline/lane_queue.sv",
     "rtl/feedline/lane.sv",
     "rtl/feedline/normalizer.sv",

@@ -154,6 +154,34 @@ module feedline #(
   logic [1:0][15:0] norm_req_db_i;
   logic [1:0][15:0] norm_req_db_q;
   logic [1:0][15:0] norm_req_df;
+  logic [1:0]       track_slot_2;
+  logic [1:0]       track_end_2;
+  logic [1:0]       track_absent;
+  logic [1:0][1:0]  track_state;
+  logic [1:0][2:0]  track_stamp;
+  logic [1:0]       track_cancel;
+  logic [1:0]       track_seeded;
+  logic [1:0]       track_k_zero;
+  logic [1:0]       track_fresh;
+  logic [1:0][2:0]  track_epoch;
+  logic [1:0][2:0]  track_rt_epoch;
+  logic             track_rule_seed;
+  logic [12:0]      track_control;
+  logic [1:0]       track_slot_11;
+  logic [1:0]       track_end_11;
+  logic [1:0][25:0] track_acc_10;
+  logic [1:0][25:0] track_shift;
+  logic [1:0][16:0] track_clamp_11;
+  logic [1:0]       track_credit_11;
+  logic [1:0]       track_project_11;
+  logic [1:0]       track_minus_11;
+  logic [25:0]      track_acc_next;
+  logic [1:0]       track_slot_12;
+  logic [1:0][25:0] track_acc_12;
+  logic [1:0]       track_issue_ok_11;
+  logic [1:0]       track_queue_full;
+  logic [1:0]       track_issue;
+  logic [16:0]      track_push_delta;
   logic [1:0]       rq_valid;
   logic [1:0]       rq_ready;
   logic [1:0][7:0]  rq_tone;
@@ -161,7 +189,7 @@ module feedline #(
   logic [1:0]       rq_accepted;
   logic [1:0]       up_valid;
   logic [1:0][7:0]  up_tone;
-  logic [1:0][15:0] up_shift;
+  logic [15:0]      up_shift;
   logic [1:0]       df_valid;
   logic             df_write;
   logic [7:0]       df_tone;
@@ -242,7 +270,6 @@ module feedline #(
         .seq_epoch      (lane_flags[l].epoch),
         .seq_rt_epoch   (lane_flags[l].rt_epoch),
         .sent           ((l == 0) ? sent[0] : sent_late),
-        .cfg_threshold  (cfg_threshold),
         .cfg_clamp      (cfg_clamp),
         .cfg_avg_shift  (cfg_avg_shift),
         .demod_slot      (demod_slot[l]),
@@ -269,6 +296,34 @@ module feedline #(
         .proj_km          (proj_km[l]),
         .proj_ke          (proj_ke[l]),
         .proj_result      (proj_result),
+        .track_slot_2      (track_slot_2[l]),
+        .track_end_2       (track_end_2[l]),
+        .track_absent      (track_absent[l]),
+        .track_state       (track_state[l]),
+        .track_stamp       (track_stamp[l]),
+        .track_cancel      (track_cancel[l]),
+        .track_seeded      (track_seeded[l]),
+        .track_k_zero      (track_k_zero[l]),
+        .track_fresh       (track_fresh[l]),
+        .track_epoch       (track_epoch[l]),
+        .track_rt_epoch    (track_rt_epoch[l]),
+        .track_rule_seed   (track_rule_seed),
+        .track_control     (track_control),
+        .track_slot_11     (track_slot_11[l]),
+        .track_end_11      (track_end_11[l]),
+        .track_acc_10      (track_acc_10[l]),
+        .track_shift       (track_shift[l]),
+        .track_clamp_11    (track_clamp_11[l]),
+        .track_credit_11   (track_credit_11[l]),
+        .track_project_11  (track_project_11[l]),
+        .track_minus_11    (track_minus_11[l]),
+        .track_acc_next    (track_acc_next),
+        .track_slot_12     (track_slot_12[l]),
+        .track_acc_12      (track_acc_12[l]),
+        .track_issue_ok_11 (track_issue_ok_11[l]),
+        .track_queue_full  (track_queue_full[l]),
+        .track_issue       (track_issue[l]),
+        .track_push_delta  (track_push_delta),
         .rq_valid       (rq_valid[l]),
         .rq_ready       (rq_ready[l]),
         .rq_tone        (rq_tone[l]),
@@ -276,7 +331,6 @@ module feedline #(
         .rq_accepted    (rq_accepted[l]),
         .up_valid       (up_valid[l]),
         .up_tone        (up_tone[l]),
-        .up_shift       (up_shift[l]),
         .df_valid       (df_valid[l]),
         .df_write       (df_write),
         .df_tone        (df_tone),
@@ -304,13 +358,35 @@ module feedline #(
       assign norm_req_db_i[l] = '0;
       assign norm_req_db_q[l] = '0;
       assign norm_req_df[l] = '0;
+      assign track_slot_2[l] = 1'b0;
+      assign track_end_2[l] = 1'b0;
+      assign track_absent[l] = 1'b0;
+      assign track_state[l] = '0;
+      assign track_stamp[l] = '0;
+      assign track_cancel[l] = 1'b0;
+      assign track_seeded[l] = 1'b0;
+      assign track_k_zero[l] = 1'b0;
+      assign track_fresh[l] = 1'b0;
+      assign track_epoch[l] = '0;
+      assign track_rt_epoch[l] = '0;
+      assign track_slot_11[l] = 1'b0;
+      assign track_end_11[l] = 1'b0;
+      assign track_acc_10[l] = '0;
+      assign track_shift[l] = '0;
+      assign track_clamp_11[l] = '0;
+      assign track_credit_11[l] = 1'b0;
+      assign track_project_11[l] = 1'b0;
+      assign track_minus_11[l] = 1'b0;
+      assign track_slot_12[l] = 1'b0;
+      assign track_acc_12[l] = '0;
+      assign track_issue_ok_11[l] = 1'b0;
+      assign track_queue_full[l] = 1'b0;
       assign rq_valid[l] = 1'b0;
       assign rq_tone[l] = '0;
       assign rq_delta[l] = '0;
       assign rq_accepted[l] = 1'b0;
       assign up_valid[l] = 1'b0;
       assign up_tone[l] = '0;
-      assign up_shift[l] = '0;
       assign df_done[l] = 1'b0;
       assign df_rdata[l] = '0;
     end
@@ -414,6 +490,44 @@ module feedline #(
     .km          (proj_km),
     .ke          (proj_ke),
     .projection  (proj_result)
+  );
+
+  // shared tracker logic
+  tracker_datapath u_tracker_datapath (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cfg_threshold (cfg_threshold),
+    .cfg_clamp     (cfg_clamp),
+    .slot_2        (track_slot_2),
+    .end_2         (track_end_2),
+    .absent        (track_absent),
+    .state         (track_state),
+    .stamp         (track_stamp),
+    .cancel        (track_cancel),
+    .seeded        (track_seeded),
+    .k_zero        (track_k_zero),
+    .fresh         (track_fresh),
+    .epoch         (track_epoch),
+    .rt_epoch      (track_rt_epoch),
+    .rule_seed     (track_rule_seed),
+    .control       (track_control),
+    .slot_11       (track_slot_11),
+    .end_11        (track_end_11),
+    .acc_10        (track_acc_10),
+    .shift         (track_shift),
+    .clamp_11      (track_clamp_11),
+    .credit_11     (track_credit_11),
+    .project_11    (track_project_11),
+    .minus_11      (track_minus_11),
+    .acc_next      (track_acc_next),
+    .up_shift      (up_shift),
+    .slot_12       (track_slot_12),
+    .acc_12        (track_acc_12),
+    .issue_ok_11   (track_issue_ok_11),
+    .queue_full    (track_queue_full),
+    .issue         (track_issue),
+    .push_delta    (track_push_delta)
   );
 
   // cadence checks

@@ -23,7 +23,6 @@ module lane
   input  logic        sent,
   input  logic [2:0]  seq_rt_epoch,
 
-  input  logic [15:0] cfg_threshold,
   input  logic [15:0] cfg_clamp,
   input  logic [2:0]  cfg_avg_shift,
 
@@ -54,6 +53,37 @@ module lane
   output logic [5:0]  proj_ke,
   input  logic [25:0] proj_result,
 
+  output logic        track_slot_2,
+  output logic        track_end_2,
+  output logic        track_absent,
+  output logic [1:0]  track_state,
+  output logic [2:0]  track_stamp,
+  output logic        track_cancel,
+  output logic        track_seeded,
+  output logic        track_k_zero,
+  output logic        track_fresh,
+  output logic [2:0]  track_epoch,
+  output logic [2:0]  track_rt_epoch,
+  input  logic        track_rule_seed,
+  input  logic [12:0] track_control,
+
+  output logic        track_slot_11,
+  output logic        track_end_11,
+  output logic [25:0] track_acc_10,
+  output logic [25:0] track_shift,
+  output logic [16:0] track_clamp_11,
+  output logic        track_credit_11,
+  output logic        track_project_11,
+  output logic        track_minus_11,
+  input  logic [25:0] track_acc_next,
+
+  output logic        track_slot_12,
+  output logic [25:0] track_acc_12,
+  output logic        track_issue_ok_11,
+  output logic        track_queue_full,
+  input  logic        track_issue,
+  input  logic [16:0] track_push_delta,
+
   output logic        rq_valid,
   input  logic        rq_ready,
   output logic [7:0]  rq_tone,
@@ -62,7 +92,6 @@ module lane
 
   output logic        up_valid,
   output logic [7:0]  up_tone,
-  output logic [15:0] up_shift,
 
   input  logic        df_valid,
   input  logic        df_write,
@@ -270,55 +299,22 @@ module lane
     end
   end
 
-  // cycle 2: sent record and the period-end rules
-  logic               absent;
-  logic [1:0]         state;
-  logic [2:0]         stamp;
-  logic               outstanding;
-  logic               accepted;
-  logic               unseeded;
-  logic               k_zero;
-  logic               period_end;
-  logic               rule_seed;
-  logic               rule_straddle;
-  logic               rule_hold;
-  logic               rule_project;
-  logic               recorded;
+  // cycle 2: sent record and the period-end rules, shared with the other lane
+  logic absent;
+  logic rule_seed;
 
-  assign recorded = slot_valid[2] && absent && hist_read[HIST_ST +: 2] == ST_WAIT;
-  assign state = recorded ? ST_SENT : hist_read[HIST_ST +: 2];
-  assign stamp = recorded ? rt_epoch_1 : hist_read[HIST_EP +: 3];
-  assign outstanding = (state == ST_WAIT) || (state == ST_SENT && stamp != epoch_1);
-  assign accepted = state == ST_SENT && stamp == epoch_1;
-  assign unseeded = fresh_1 || !grad_read[GRAD_SEEDED];
-  assign k_zero = grad_read[GRAD_KM +: 9] == 9'd0;
-  assign period_end = end_valid[2];
-  assign rule_seed = period_end && unseeded && !outstanding;
-  assign rule_straddle = period_end && unseeded && outstanding;
-  assign rule_hold = period_end && !unseeded && !outstanding && k_zero;
-  assign rule_project = period_end && !unseeded && !outstanding && !k_zero;
-
-  logic       grad_update_next;
-  logic       grad_unseed_next;
-  logic       minus_next;
-  logic       mean_write_next;
-  logic [1:0] state_next;
-  logic [2:0] stamp_next;
-  logic       cancel_next;
-  logic       issue_ok_next;
-  logic       credit_next;
-
-  assign grad_update_next = rule_seed || rule_hold || rule_project;
-  assign grad_unseed_next = rule_straddle && fresh_1;
-  assign minus_next = !hist_read[HIST_CAN] && ((rule_seed && accepted) || rule_straddle);
-  assign mean_write_next = rule_seed || rule_project;
-  assign state_next = (rule_seed || (accepted && rule_project)) ? ST_IDLE : state;
-  assign cancel_next = rule_seed ? 1'b0 : (rule_straddle || hist_read[HIST_CAN]);
-  assign credit_next = rule_project && accepted;
-
-  // a zero K defers acceptance to the next period; going back to IDLE here would let a retry send the delta again
-  assign stamp_next = (rule_hold && accepted) ? epoch_1 + 3'd1 : stamp;
-  assign issue_ok_next = period_end ? rule_project : (state == ST_IDLE && grad_read[GRAD_SEEDED] && !k_zero);
+  assign track_slot_2 = slot_valid[2];
+  assign track_end_2 = end_valid[2];
+  assign track_absent = absent;
+  assign track_state = hist_read[HIST_ST +: 2];
+  assign track_stamp = hist_read[HIST_EP +: 3];
+  assign track_cancel = hist_read[HIST_CAN];
+  assign track_seeded = grad_read[GRAD_SEEDED];
+  assign track_k_zero = grad_read[GRAD_KM +: 9] == 9'd0;
+  assign track_fresh = fresh_1;
+  assign track_epoch = epoch_1;
+  assign track_rt_epoch = rt_epoch_1;
+  assign rule_seed = track_rule_seed;
 
   // gradient average, or a new seed
   logic signed [15:0] db_i_old;
@@ -354,8 +350,7 @@ module lane
       control_3 <= '0;
     end else begin
       tone_3 <= tone_1;
-      control_3 <= {grad_update_next, grad_unseed_next, minus_next, mean_write_next, state_next,
-                    cancel_next, stamp_next, issue_ok_next, credit_next, rule_project};
+      control_3 <= track_control;
     end
   end
 
@@ -549,42 +544,15 @@ module lane
     end
   end
 
-  // cycle 11: accumulate and stream
-  logic signed [26:0] acc_sum;
-  logic signed [25:0] acc_next;
-  logic signed [26:0] stream_sum;
-  logic signed [15:0] stream_next;
-
-  assign acc_sum = 27'($signed(acc_10)) + 27'(shift);
-  assign stream_sum = 27'(shift) + 27'(credit_11 ? clamp_11 : 17'sd0);
-
-  always_comb begin
-    if (project_11) begin
-      if (acc_sum > 27'sd33554431) begin
-        acc_next = 26'sh1FFFFFF;
-      end else if (acc_sum < -27'sd33554432) begin
-        acc_next = 26'sh2000000;
-      end else begin
-        acc_next = acc_sum[25:0];
-      end
-    end else if (minus_11) begin
-      acc_next = $signed(acc_10) - 26'(clamp_11);
-    end else begin
-      acc_next = acc_10;
-    end
-  end
-
-  always_comb begin
-    if (!project_11) begin
-      stream_next = '0;
-    end else if (stream_sum > 27'sd32767) begin
-      stream_next = 16'sh7FFF;
-    end else if (stream_sum < -27'sd32768) begin
-      stream_next = 16'sh8000;
-    end else begin
-      stream_next = stream_sum[15:0];
-    end
-  end
+  // cycle 11: accumulate and stream, shared with the other lane
+  assign track_slot_11 = slot_valid[11];
+  assign track_end_11 = end_valid[11];
+  assign track_acc_10 = acc_10;
+  assign track_shift = shift;
+  assign track_clamp_11 = clamp_11;
+  assign track_credit_11 = credit_11;
+  assign track_project_11 = project_11;
+  assign track_minus_11 = minus_11;
 
   logic signed [25:0] acc_12;
 
@@ -592,16 +560,14 @@ module lane
     if (!rst_n) begin
       acc_12 <= '0;
     end else begin
-      acc_12 <= acc_next;
+      acc_12 <= track_acc_next;
     end
   end
 
   always_ff @(posedge clk_end12 or negedge rst_n) begin
     if (!rst_n) begin
-      up_shift <= '0;
       mean_12 <= '0;
     end else begin
-      up_shift <= stream_next;
       mean_12 <= mean_10;
     end
   end
@@ -609,20 +575,22 @@ module lane
   assign up_valid = end_valid[12];
   assign up_tone = tone_11;
 
-  // cycle 12: compare and issue
-  logic [25:0] magnitude;
-  logic        issue;
-  logic        queue_full;
+  // cycle 12: compare and issue, shared with the other lane
+  logic issue;
+  logic queue_full;
 
-  assign magnitude = acc_12[25] ? 26'(-acc_12) : acc_12;
-  assign issue = slot_valid[12] && issue_ok_11 && acc_12 != '0 && magnitude >= {10'h000, cfg_threshold} && !queue_full;
+  assign track_slot_12 = slot_valid[12];
+  assign track_acc_12 = acc_12;
+  assign track_issue_ok_11 = issue_ok_11;
+  assign track_queue_full = queue_full;
+  assign issue = track_issue;
 
   lane_queue u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (issue),
     .push_tone  (tone_11),
-    .push_delta (clamp_delta(acc_12, cfg_clamp)),
+    .push_delta (track_push_delta),
     .full       (queue_full),
     .rq_valid   (rq_valid),
     .rq_ready   (rq_ready),

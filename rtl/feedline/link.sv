@@ -17,7 +17,7 @@ module link #(
 
   input  logic [1:0]       up_valid,
   input  logic [1:0][7:0]  up_tone,
-  input  logic [1:0][15:0] up_shift,
+  input  logic [15:0]      up_shift,
   output logic             fb_valid,
   output logic             fb_lane,
   output logic [7:0]       fb_tone,
@@ -164,7 +164,7 @@ module link #(
       fb_valid <= |up_valid;
       fb_lane <= up_valid[1];
       fb_tone <= up_tone[up_valid[1]];
-      fb_shift <= up_shift[up_valid[1]];
+      fb_shift <= up_shift;
     end
   end
 
