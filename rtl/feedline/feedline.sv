@@ -170,11 +170,6 @@ module feedline #(
   logic [1:0]       track_slot_11;
   logic [1:0]       track_end_11;
   logic [1:0][25:0] track_acc_10;
-  logic [1:0][25:0] track_shift;
-  logic [1:0][16:0] track_clamp_11;
-  logic [1:0]       track_credit_11;
-  logic [1:0]       track_project_11;
-  logic [1:0]       track_minus_11;
   logic [25:0]      track_acc_next;
   logic [1:0]       track_slot_12;
   logic [1:0][25:0] track_acc_12;
@@ -182,6 +177,21 @@ module feedline #(
   logic [1:0]       track_queue_full;
   logic [1:0]       track_issue;
   logic [16:0]      track_push_delta;
+  logic [1:0]       track_slot_10;
+  logic [1:0]       track_end_10;
+  logic [1:0][4:0]  track_control_9;
+  logic [1:0][7:0]  track_tone_11;
+  logic [1:0][1:0]  track_state_11;
+  logic [1:0]       track_cancel_11;
+  logic [1:0][2:0]  track_stamp_11;
+  logic [1:0]       track_mean_write_11;
+  logic             track_grad_update_11;
+  logic             track_grad_unseed_11;
+  logic [7:0]       track_tone_13;
+  logic [1:0]       track_state_13;
+  logic             track_cancel_13;
+  logic [2:0]       track_stamp_13;
+  logic             track_mean_write_13;
   logic [1:0]       rq_valid;
   logic [1:0]       rq_ready;
   logic [1:0][7:0]  rq_tone;
@@ -270,7 +280,6 @@ module feedline #(
         .seq_epoch      (lane_flags[l].epoch),
         .seq_rt_epoch   (lane_flags[l].rt_epoch),
         .sent           ((l == 0) ? sent[0] : sent_late),
-        .cfg_clamp      (cfg_clamp),
         .cfg_avg_shift  (cfg_avg_shift),
         .demod_slot      (demod_slot[l]),
         .demod_end       (demod_end[l]),
@@ -295,7 +304,6 @@ module feedline #(
         .proj_db_q        (proj_db_q[l]),
         .proj_km          (proj_km[l]),
         .proj_ke          (proj_ke[l]),
-        .proj_result      (proj_result),
         .track_slot_2      (track_slot_2[l]),
         .track_end_2       (track_end_2[l]),
         .track_absent      (track_absent[l]),
@@ -312,11 +320,6 @@ module feedline #(
         .track_slot_11     (track_slot_11[l]),
         .track_end_11      (track_end_11[l]),
         .track_acc_10      (track_acc_10[l]),
-        .track_shift       (track_shift[l]),
-        .track_clamp_11    (track_clamp_11[l]),
-        .track_credit_11   (track_credit_11[l]),
-        .track_project_11  (track_project_11[l]),
-        .track_minus_11    (track_minus_11[l]),
         .track_acc_next    (track_acc_next),
         .track_slot_12     (track_slot_12[l]),
         .track_acc_12      (track_acc_12[l]),
@@ -324,6 +327,21 @@ module feedline #(
         .track_queue_full  (track_queue_full[l]),
         .track_issue       (track_issue[l]),
         .track_push_delta  (track_push_delta),
+        .track_slot_10        (track_slot_10[l]),
+        .track_end_10         (track_end_10[l]),
+        .track_control_9      (track_control_9[l]),
+        .track_tone_11        (track_tone_11[l]),
+        .track_state_11       (track_state_11[l]),
+        .track_cancel_11      (track_cancel_11[l]),
+        .track_stamp_11       (track_stamp_11[l]),
+        .track_mean_write_11  (track_mean_write_11[l]),
+        .track_grad_update_11 (track_grad_update_11),
+        .track_grad_unseed_11 (track_grad_unseed_11),
+        .track_tone_13        (track_tone_13),
+        .track_state_13       (track_state_13),
+        .track_cancel_13      (track_cancel_13),
+        .track_stamp_13       (track_stamp_13),
+        .track_mean_write_13  (track_mean_write_13),
         .rq_valid       (rq_valid[l]),
         .rq_ready       (rq_ready[l]),
         .rq_tone        (rq_tone[l]),
@@ -372,15 +390,18 @@ module feedline #(
       assign track_slot_11[l] = 1'b0;
       assign track_end_11[l] = 1'b0;
       assign track_acc_10[l] = '0;
-      assign track_shift[l] = '0;
-      assign track_clamp_11[l] = '0;
-      assign track_credit_11[l] = 1'b0;
-      assign track_project_11[l] = 1'b0;
-      assign track_minus_11[l] = 1'b0;
       assign track_slot_12[l] = 1'b0;
       assign track_acc_12[l] = '0;
       assign track_issue_ok_11[l] = 1'b0;
       assign track_queue_full[l] = 1'b0;
+      assign track_slot_10[l] = 1'b0;
+      assign track_end_10[l] = 1'b0;
+      assign track_control_9[l] = '0;
+      assign track_tone_11[l] = '0;
+      assign track_state_11[l] = '0;
+      assign track_cancel_11[l] = 1'b0;
+      assign track_stamp_11[l] = '0;
+      assign track_mean_write_11[l] = 1'b0;
       assign rq_valid[l] = 1'b0;
       assign rq_tone[l] = '0;
       assign rq_delta[l] = '0;
@@ -512,22 +533,33 @@ module feedline #(
     .rt_epoch      (track_rt_epoch),
     .rule_seed     (track_rule_seed),
     .control       (track_control),
+    .slot_10        (track_slot_10),
+    .end_10         (track_end_10),
+    .acc_10         (track_acc_10),
+    .control_9      (track_control_9),
+    .projection     (proj_result),
+    .grad_update_11 (track_grad_update_11),
+    .grad_unseed_11 (track_grad_unseed_11),
     .slot_11       (track_slot_11),
     .end_11        (track_end_11),
-    .acc_10        (track_acc_10),
-    .shift         (track_shift),
-    .clamp_11      (track_clamp_11),
-    .credit_11     (track_credit_11),
-    .project_11    (track_project_11),
-    .minus_11      (track_minus_11),
     .acc_next      (track_acc_next),
     .up_shift      (up_shift),
     .slot_12       (track_slot_12),
     .acc_12        (track_acc_12),
     .issue_ok_11   (track_issue_ok_11),
     .queue_full    (track_queue_full),
+    .tone_11       (track_tone_11),
+    .state_11      (track_state_11),
+    .cancel_11     (track_cancel_11),
+    .stamp_11      (track_stamp_11),
+    .mean_write_11 (track_mean_write_11),
     .issue         (track_issue),
-    .push_delta    (track_push_delta)
+    .push_delta    (track_push_delta),
+    .tone_13       (track_tone_13),
+    .state_13      (track_state_13),
+    .cancel_13     (track_cancel_13),
+    .stamp_13      (track_stamp_13),
+    .mean_write_13 (track_mean_write_13)
   );
 
   // cadence checks

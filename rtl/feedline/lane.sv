@@ -23,7 +23,6 @@ module lane
   input  logic        sent,
   input  logic [2:0]  seq_rt_epoch,
 
-  input  logic [15:0] cfg_clamp,
   input  logic [2:0]  cfg_avg_shift,
 
   output logic        demod_slot,
@@ -51,7 +50,6 @@ module lane
   output logic [15:0] proj_db_q,
   output logic [8:0]  proj_km,
   output logic [5:0]  proj_ke,
-  input  logic [25:0] proj_result,
 
   output logic        track_slot_2,
   output logic        track_end_2,
@@ -67,22 +65,34 @@ module lane
   input  logic        track_rule_seed,
   input  logic [12:0] track_control,
 
+  output logic        track_slot_10,
+  output logic        track_end_10,
+  output logic [25:0] track_acc_10,
+  output logic [4:0]  track_control_9,
+  input  logic        track_grad_update_11,
+  input  logic        track_grad_unseed_11,
+
   output logic        track_slot_11,
   output logic        track_end_11,
-  output logic [25:0] track_acc_10,
-  output logic [25:0] track_shift,
-  output logic [16:0] track_clamp_11,
-  output logic        track_credit_11,
-  output logic        track_project_11,
-  output logic        track_minus_11,
   input  logic [25:0] track_acc_next,
 
   output logic        track_slot_12,
   output logic [25:0] track_acc_12,
   output logic        track_issue_ok_11,
   output logic        track_queue_full,
+  output logic [7:0]  track_tone_11,
+  output logic [1:0]  track_state_11,
+  output logic        track_cancel_11,
+  output logic [2:0]  track_stamp_11,
+  output logic        track_mean_write_11,
   input  logic        track_issue,
   input  logic [16:0] track_push_delta,
+
+  input  logic [7:0]  track_tone_13,
+  input  logic [1:0]  track_state_13,
+  input  logic        track_cancel_13,
+  input  logic [2:0]  track_stamp_13,
+  input  logic        track_mean_write_13,
 
   output logic        rq_valid,
   input  logic        rq_ready,
@@ -102,18 +112,6 @@ module lane
 );
 
   import feedline_pkg::*;
-
-  function automatic logic signed [16:0] clamp_delta(input logic signed [25:0] value, input logic [15:0] limit);
-    logic signed [26:0] upper;
-    upper = $signed({11'h000, limit});
-    if (27'(value) > upper) begin
-      clamp_delta = $signed({1'b0, limit});
-    end else if (27'(value) < -upper) begin
-      clamp_delta = -$signed({1'b0, limit});
-    end else begin
-      clamp_delta = value[16:0];
-    end
-  endfunction
 
   // reset sweep of all three SRAMs
   logic       sweeping;
@@ -210,7 +208,6 @@ module lane
   logic clk_end11;
   logic clk_slot12;
   logic clk_end12;
-  logic clk_slot13;
 
   clock_gate u_gate_slot1 (.clk(clk), .enable(slot_ok), .scan_en(scan_en), .gated_clk(clk_slot1));
   clock_gate u_gate_end2 (.clk(clk), .enable(end_valid[1]), .scan_en(scan_en), .gated_clk(clk_end2));
@@ -230,7 +227,6 @@ module lane
   clock_gate u_gate_end11 (.clk(clk), .enable(end_valid[10]), .scan_en(scan_en), .gated_clk(clk_end11));
   clock_gate u_gate_slot12 (.clk(clk), .enable(slot_valid[11]), .scan_en(scan_en), .gated_clk(clk_slot12));
   clock_gate u_gate_end12 (.clk(clk), .enable(end_valid[11]), .scan_en(scan_en), .gated_clk(clk_end12));
-  clock_gate u_gate_slot13 (.clk(clk), .enable(slot_valid[12]), .scan_en(scan_en), .gated_clk(clk_slot13));
 
   // SRAM read registers, loaded every cycle; the macro holds its output between reads
   logic [63:0] sums_ram;
@@ -337,12 +333,11 @@ module lane
   logic [7:0] tone_7;
   logic [7:0] tone_9;
   logic [7:0] tone_11;
-  logic [7:0] tone_13;
   logic [12:0] control_3;
   logic [12:0] control_5;
   logic [12:0] control_7;
   logic [12:0] control_9;
-  logic [12:0] control_11;
+  logic [7:0]  control_11;
 
   always_ff @(posedge clk_slot3 or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,23 +385,25 @@ module lane
       control_11 <= '0;
     end else begin
       tone_11 <= tone_9;
-      control_11 <= control_9;
+      control_11 <= control_9[9:2];
     end
   end
 
   logic       grad_update_11;
   logic       grad_unseed_11;
-  logic       minus_11;
   logic       mean_write_11;
   logic [1:0] state_11;
   logic       cancel_11;
   logic [2:0] stamp_11;
   logic       issue_ok_11;
-  logic       credit_11;
-  logic       project_11;
 
-  assign {grad_update_11, grad_unseed_11, minus_11, mean_write_11, state_11,
-          cancel_11, stamp_11, issue_ok_11, credit_11, project_11} = control_11;
+  assign {mean_write_11, state_11, cancel_11, stamp_11, issue_ok_11} = control_11;
+
+  // the flags read only in cycle 11 are held once for both lanes
+  assign track_slot_10 = slot_valid[10];
+  assign track_control_9 = {control_9[12:10], control_9[1:0]};
+  assign grad_update_11 = track_grad_update_11;
+  assign grad_unseed_11 = track_grad_unseed_11;
 
   // new gradient, carried until K returns from the normalizer
   logic [31:0] db_3;
@@ -499,8 +496,6 @@ module lane
   end
 
   // cycles 3 to 10: projection, in the partition's shared datapath
-  logic signed [25:0] shift;
-
   lane_projector u_projector (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -508,10 +503,8 @@ module lane
     .valid      (end_valid[10:2]),
     .km         (grad_read[GRAD_KM +: 9]),
     .ke         (grad_read[GRAD_KE +: 6]),
-    .projection (proj_result),
     .km_carried (proj_km),
-    .ke_carried (proj_ke),
-    .shift      (shift)
+    .ke_carried (proj_ke)
   );
 
   assign proj_valid = end_valid[10:2];
@@ -531,28 +524,19 @@ module lane
   assign norm_req_db_q = request ? db_3[31:16] : '0;
   assign norm_req_df = request ? grad_read[GRAD_DF +: 16] : '0;
 
-  // cycle 10: clamp of the old accumulator
-  logic signed [16:0] clamp_11;
-
   always_ff @(posedge clk_end11 or negedge rst_n) begin
     if (!rst_n) begin
-      clamp_11 <= '0;
       db_11 <= '0;
     end else begin
-      clamp_11 <= clamp_delta(acc_10, cfg_clamp);
       db_11 <= db_9;
     end
   end
 
-  // cycle 11: accumulate and stream, shared with the other lane
+  // cycles 10 and 11: clamp, accumulate and stream, shared with the other lane
+  assign track_end_10 = end_valid[10];
+  assign track_acc_10 = acc_10;
   assign track_slot_11 = slot_valid[11];
   assign track_end_11 = end_valid[11];
-  assign track_acc_10 = acc_10;
-  assign track_shift = shift;
-  assign track_clamp_11 = clamp_11;
-  assign track_credit_11 = credit_11;
-  assign track_project_11 = project_11;
-  assign track_minus_11 = minus_11;
 
   logic signed [25:0] acc_12;
 
@@ -601,26 +585,23 @@ module lane
     .absent     (absent)
   );
 
+  // history write fields, held once for both lanes
+  logic [7:0] tone_13;
   logic [1:0] state_13;
   logic       cancel_13;
   logic [2:0] stamp_13;
   logic       mean_write_13;
 
-  always_ff @(posedge clk_slot13 or negedge rst_n) begin
-    if (!rst_n) begin
-      tone_13 <= '0;
-      state_13 <= '0;
-      cancel_13 <= 1'b0;
-      stamp_13 <= '0;
-      mean_write_13 <= 1'b0;
-    end else begin
-      tone_13 <= tone_11;
-      state_13 <= issue ? ST_WAIT : state_11;
-      cancel_13 <= cancel_11;
-      stamp_13 <= stamp_11;
-      mean_write_13 <= mean_write_11;
-    end
-  end
+  assign track_tone_11 = tone_11;
+  assign track_state_11 = state_11;
+  assign track_cancel_11 = cancel_11;
+  assign track_stamp_11 = stamp_11;
+  assign track_mean_write_11 = mean_write_11;
+  assign tone_13 = track_tone_13;
+  assign state_13 = track_state_13;
+  assign cancel_13 = track_cancel_13;
+  assign stamp_13 = track_stamp_13;
+  assign mean_write_13 = track_mean_write_13;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,21 +5,17 @@ module lane_projector (
   input  logic [10:2]        valid,
   input  logic [8:0]         km,
   input  logic [5:0]         ke,
-  input  logic signed [25:0] projection,
   output logic [8:0]         km_carried,
-  output logic [5:0]         ke_carried,
-  output logic signed [25:0] shift
+  output logic [5:0]         ke_carried
 );
 
-  // The arithmetic is shared with the other lane of the partition. The lane keeps what is
-  // read two cycles after it is loaded, and its own result.
+  // The arithmetic and its result are shared with the other lane of the partition. The lane
+  // keeps what is read two cycles after it is loaded.
   logic clk_stage4;
   logic clk_stage6;
-  logic clk_stage11;
 
   clock_gate u_gate_stage4 (.clk(clk), .enable(valid[3]), .scan_en(scan_en), .gated_clk(clk_stage4));
   clock_gate u_gate_stage6 (.clk(clk), .enable(valid[5]), .scan_en(scan_en), .gated_clk(clk_stage6));
-  clock_gate u_gate_stage11 (.clk(clk), .enable(valid[10]), .scan_en(scan_en), .gated_clk(clk_stage11));
 
   // K carried to the product stage
   logic [8:0] km_stage4;
@@ -42,15 +38,6 @@ module lane_projector (
     end else begin
       km_carried <= km_stage4;
       ke_carried <= ke_stage4;
-    end
-  end
-
-  // result
-  always_ff @(posedge clk_stage11 or negedge rst_n) begin
-    if (!rst_n) begin
-      shift <= '0;
-    end else begin
-      shift <= projection;
     end
   end
 

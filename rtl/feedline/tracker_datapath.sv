@@ -19,14 +19,16 @@ module tracker_datapath (
   output logic                   rule_seed,
   output logic [12:0]            control,
 
+  input  logic [1:0]             slot_10,
+  input  logic [1:0]             end_10,
+  input  logic [1:0][25:0]       acc_10,
+  input  logic [1:0][4:0]        control_9,
+  input  logic signed [25:0]     projection,
+  output logic                   grad_update_11,
+  output logic                   grad_unseed_11,
+
   input  logic [1:0]             slot_11,
   input  logic [1:0]             end_11,
-  input  logic [1:0][25:0]       acc_10,
-  input  logic [1:0][25:0]       shift,
-  input  logic [1:0][16:0]       clamp_11,
-  input  logic [1:0]             credit_11,
-  input  logic [1:0]             project_11,
-  input  logic [1:0]             minus_11,
   output logic signed [25:0]     acc_next,
   output logic signed [15:0]     up_shift,
 
@@ -34,8 +36,19 @@ module tracker_datapath (
   input  logic [1:0][25:0]       acc_12,
   input  logic [1:0]             issue_ok_11,
   input  logic [1:0]             queue_full,
+  input  logic [1:0][7:0]        tone_11,
+  input  logic [1:0][1:0]        state_11,
+  input  logic [1:0]             cancel_11,
+  input  logic [1:0][2:0]        stamp_11,
+  input  logic [1:0]             mean_write_11,
   output logic [1:0]             issue,
-  output logic signed [16:0]     push_delta
+  output logic signed [16:0]     push_delta,
+
+  output logic [7:0]             tone_13,
+  output logic [1:0]             state_13,
+  output logic                   cancel_13,
+  output logic [2:0]             stamp_13,
+  output logic                   mean_write_13
 );
 
   import feedline_pkg::*;
@@ -55,12 +68,23 @@ module tracker_datapath (
   // Lane 1 runs one cycle behind lane 0, so a stage here serves one lane a cycle. Each
   // stage selects lane 1 on lane 1's own valid bit for it, and lane 0 otherwise.
   logic pick_2;
-  logic pick_11;
+  logic pick_10;
   logic pick_12;
 
   assign pick_2 = slot_2[1];
-  assign pick_11 = slot_11[1];
+  assign pick_10 = slot_10[1];
   assign pick_12 = slot_12[1];
+
+  // clock gates of the stages
+  logic clk_end_11;
+  logic clk_slot_11;
+  logic clk_stream;
+  logic clk_slot_13;
+
+  clock_gate u_gate_end_11 (.clk(clk), .enable(end_10[0] || end_10[1]), .scan_en(scan_en), .gated_clk(clk_end_11));
+  clock_gate u_gate_slot_11 (.clk(clk), .enable(slot_10[0] || slot_10[1]), .scan_en(scan_en), .gated_clk(clk_slot_11));
+  clock_gate u_gate_stream (.clk(clk), .enable(end_11[0] || end_11[1]), .scan_en(scan_en), .gated_clk(clk_stream));
+  clock_gate u_gate_slot_13 (.clk(clk), .enable(slot_12[0] || slot_12[1]), .scan_en(scan_en), .gated_clk(clk_slot_13));
 
   // cycle 2: sent record and the period-end rules
   logic       recorded;
@@ -111,22 +135,45 @@ module tracker_datapath (
   assign control = {grad_update_next, grad_unseed_next, minus_next, mean_write_next, state_next,
                     cancel_next, stamp_next, issue_ok_next, credit_next, rule_project};
 
+  // cycle 10: clamp of the old accumulator, projected shift and the flags of cycle 11
+  logic signed [25:0] shift;
+  logic signed [16:0] clamp_11;
+  logic               minus_11;
+  logic               credit_11;
+  logic               project_11;
+
+  always_ff @(posedge clk_end_11 or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+      clamp_11 <= '0;
+    end else begin
+      shift <= projection;
+      clamp_11 <= clamp_delta(acc_10[pick_10], cfg_clamp);
+    end
+  end
+
+  always_ff @(posedge clk_slot_11 or negedge rst_n) begin
+    if (!rst_n) begin
+      {grad_update_11, grad_unseed_11, minus_11, credit_11, project_11} <= '0;
+    end else begin
+      {grad_update_11, grad_unseed_11, minus_11, credit_11, project_11} <= control_9[pick_10];
+    end
+  end
+
   // cycle 11: accumulate and stream
+  logic               pick_11;
   logic signed [25:0] acc_old;
-  logic signed [25:0] shift_now;
-  logic signed [16:0] clamp_now;
   logic signed [26:0] acc_sum;
   logic signed [26:0] stream_sum;
   logic signed [15:0] stream_next;
 
+  assign pick_11 = slot_11[1];
   assign acc_old = acc_10[pick_11];
-  assign shift_now = shift[pick_11];
-  assign clamp_now = clamp_11[pick_11];
-  assign acc_sum = 27'(acc_old) + 27'(shift_now);
-  assign stream_sum = 27'(shift_now) + 27'(credit_11[pick_11] ? clamp_now : 17'sd0);
+  assign acc_sum = 27'(acc_old) + 27'(shift);
+  assign stream_sum = 27'(shift) + 27'(credit_11 ? clamp_11 : 17'sd0);
 
   always_comb begin
-    if (project_11[pick_11]) begin
+    if (project_11) begin
       if (acc_sum > 27'sd33554431) begin
         acc_next = 26'sh1FFFFFF;
       end else if (acc_sum < -27'sd33554432) begin
@@ -134,15 +181,15 @@ module tracker_datapath (
       end else begin
         acc_next = acc_sum[25:0];
       end
-    end else if (minus_11[pick_11]) begin
-      acc_next = acc_old - 26'(clamp_now);
+    end else if (minus_11) begin
+      acc_next = acc_old - 26'(clamp_11);
     end else begin
       acc_next = acc_old;
     end
   end
 
   always_comb begin
-    if (!project_11[pick_11]) begin
+    if (!project_11) begin
       stream_next = '0;
     end else if (stream_sum > 27'sd32767) begin
       stream_next = 16'sh7FFF;
@@ -152,10 +199,6 @@ module tracker_datapath (
       stream_next = stream_sum[15:0];
     end
   end
-
-  logic clk_stream;
-
-  clock_gate u_gate_stream (.clk(clk), .enable(end_11[0] || end_11[1]), .scan_en(scan_en), .gated_clk(clk_stream));
 
   always_ff @(posedge clk_stream or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,9 +220,28 @@ module tracker_datapath (
   assign issue[1] = issue_now && pick_12;
   assign push_delta = clamp_delta(acc_now, cfg_clamp);
 
+  // history write fields of cycle 13
+  always_ff @(posedge clk_slot_13 or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_13 <= '0;
+      state_13 <= '0;
+      cancel_13 <= 1'b0;
+      stamp_13 <= '0;
+      mean_write_13 <= 1'b0;
+    end else begin
+      tone_13 <= tone_11[pick_12];
+      state_13 <= issue_now ? ST_WAIT : state_11[pick_12];
+      cancel_13 <= cancel_11[pick_12];
+      stamp_13 <= stamp_11[pick_12];
+      mean_write_13 <= mean_write_11[pick_12];
+    end
+  end
+
   // checks
   lanes_apart_rules: assert property (@(posedge clk) disable iff (!rst_n)
     !(slot_2[0] && slot_2[1]));
+  lanes_apart_clamp: assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot_10[0] && slot_10[1]));
   lanes_apart_accumulate: assert property (@(posedge clk) disable iff (!rst_n)
     !(slot_11[0] && slot_11[1]));
   lanes_apart_issue: assert property (@(posedge clk) disable iff (!rst_n)
