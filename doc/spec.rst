@@ -32,16 +32,26 @@ the hardened partition ``feedline``, ``u_feedline_0`` (west) to
      - Function
    * - feedline
      - lane (two)
-     - Demodulator, gradient estimator, projector and tracker for 256 tones,
-       with three 256x64 SRAMs and a retune queue.
+     - Slot control, the gradient average, the values carried between stages
+       and the retune queue for 256 tones, with three 256x64 SRAMs.
+   * - feedline
+     - demodulator
+     - Scale and add of the sample to its half, and the mean and half
+       difference of a period end, time-shared by the two lanes in alternate
+       cycles. Each lane keeps its mean.
    * - feedline
      - normalizer
      - Computes the projector's factor K for both lanes.
    * - feedline
      - projector datapath
      - The projector's arithmetic, from ΔM to the negated shift, time-shared
-       by the two lanes in alternate cycles. Each lane keeps its carry of K
-       and its result.
+       by the two lanes in alternate cycles. Each lane keeps its carry of K.
+   * - feedline
+     - tracker datapath
+     - Sent record and period-end rules, clamp, accumulate, streamed shift,
+       issue compare and the history write fields, time-shared by the two
+       lanes in alternate cycles. Each lane keeps its accumulator and
+       control carried between them.
    * - feedline
      - link
      - Merges the two lanes' retune requests and shift updates onto the
@@ -86,7 +96,11 @@ for the normalizer, and 13 for the history word, which waits for the issue
 compare. The fields are carried in the pipeline until then (see `Latency`_). A word is read again at the earliest one frame later, so the schedule has
 no read-after-write hazard. Lane 1 runs one cycle behind lane 0, so the two
 lanes never present the normalizer with requests in the same cycle, and they
-take the stages of the shared projector datapath in alternate cycles.
+take the stages of the shared demodulator, projector datapath and tracker
+datapath in alternate cycles. A register in a shared stage holds a field that
+is read only in the cycle after it is loaded. Its select follows lane 1's own
+valid bit for the stage, lane 0 otherwise, and its clock gate opens on either
+lane's valid bit.
 
 The partition has one slot phase. It is set by the first sync that a lane
 takes after the reset sweep, and lane 0's sync wins if both lanes take one in
@@ -319,8 +333,8 @@ loads it at most every other cycle, so lane 1, one cycle behind lane 0, uses
 the stages in the cycles between. The stages are loaded with the lane's data
 when that lane's period-end valid bit for the stage is set, and the selects in
 front of ΔM, D̄ and K follow lane 1's valid bits. Each lane keeps the values
-that are read two cycles after loading, which are KM and KE carried to cycle 7,
-and its own result register for ``shift``.
+that are read two cycles after loading, which are KM and KE carried to cycle 7.
+The result register for ``shift`` is loaded in the tracker datapath.
 
 The sign is negative because a resonance that moves up lowers the mean along
 the gradient. The dot product has 33 bits and is normalized before the third
@@ -592,7 +606,8 @@ is the edge that captures that sample in the partition's input register, and
 cycle n is the cycle that follows edge n. An SRAM access made in cycle n takes
 effect at edge n + 1. Reads fall in even cycles and writes in odd cycles. The
 table follows lane 0, and lane 1 runs one cycle later. Cycles 2 to 10 of a
-period end run in the shared projector datapath, lane 1 a cycle after lane 0,
+period end run in the shared projector datapath, and cycles 0 to 2 and 10 to
+13 in the shared demodulator and tracker datapath, lane 1 a cycle after lane 0,
 so sharing adds no cycle.
 
 .. list-table:: Lane pipeline
