@@ -27,7 +27,7 @@ proc make_region {block name insts boxes} {
 # the module of the named cells nearest to them by connection, and gates
 # that sit between two modules stay free.
 proc module_of {name} {
-  foreach {module prefixes} {lane_0 {g_lane[0].} lane_1 {g_lane[1].} middle {u_normalizer. u_projector.}
+  foreach {module prefixes} {lane_0 {g_lane[0].} lane_1 {g_lane[1].} middle {u_normalizer. u_projector. u_demodulator. u_tracker_datapath.}
                              north {u_link. u_ring_node.}} {
     foreach prefix $prefixes {
       if {[string first $prefix $name] == 0} {
