@@ -142,10 +142,56 @@ module feedline #(
   logic [8:0]       norm_km;
   logic [5:0]       norm_ke;
 
+  logic [1:0]       demod_slot;
+  logic [1:0]       demod_end;
+  logic [1:0][63:0] demod_sums_read;
+  logic [63:0]      demod_sums;
+  logic [15:0]      demod_mean_i;
+  logic [15:0]      demod_mean_q;
+  logic [15:0]      demod_d_i;
+  logic [15:0]      demod_d_q;
   logic [1:0]       norm_req_valid;
   logic [1:0][15:0] norm_req_db_i;
   logic [1:0][15:0] norm_req_db_q;
   logic [1:0][15:0] norm_req_df;
+  logic [1:0]       track_slot_2;
+  logic [1:0]       track_end_2;
+  logic [1:0]       track_absent;
+  logic [1:0][1:0]  track_state;
+  logic [1:0][2:0]  track_stamp;
+  logic [1:0]       track_cancel;
+  logic [1:0]       track_seeded;
+  logic [1:0]       track_k_zero;
+  logic [1:0]       track_fresh;
+  logic [1:0][2:0]  track_epoch;
+  logic [1:0][2:0]  track_rt_epoch;
+  logic             track_rule_seed;
+  logic [12:0]      track_control;
+  logic [1:0]       track_slot_11;
+  logic [1:0]       track_end_11;
+  logic [1:0][25:0] track_acc_10;
+  logic [25:0]      track_acc_next;
+  logic [1:0]       track_slot_12;
+  logic [1:0][25:0] track_acc_12;
+  logic [1:0]       track_issue_ok_11;
+  logic [1:0]       track_queue_full;
+  logic [1:0]       track_issue;
+  logic [16:0]      track_push_delta;
+  logic [1:0]       track_slot_10;
+  logic [1:0]       track_end_10;
+  logic [1:0][4:0]  track_control_9;
+  logic [1:0][7:0]  track_tone_11;
+  logic [1:0][1:0]  track_state_11;
+  logic [1:0]       track_cancel_11;
+  logic [1:0][2:0]  track_stamp_11;
+  logic [1:0]       track_mean_write_11;
+  logic             track_grad_update_11;
+  logic             track_grad_unseed_11;
+  logic [7:0]       track_tone_13;
+  logic [1:0]       track_state_13;
+  logic             track_cancel_13;
+  logic [2:0]       track_stamp_13;
+  logic             track_mean_write_13;
   logic [1:0]       rq_valid;
   logic [1:0]       rq_ready;
   logic [1:0][7:0]  rq_tone;
@@ -153,7 +199,7 @@ module feedline #(
   logic [1:0]       rq_accepted;
   logic [1:0]       up_valid;
   logic [1:0][7:0]  up_tone;
-  logic [1:0][15:0] up_shift;
+  logic [15:0]      up_shift;
   logic [1:0]       df_valid;
   logic             df_write;
   logic [7:0]       df_tone;
@@ -224,8 +270,6 @@ module feedline #(
         .scan_en        (scan_en),
         .in_valid       (lane_sample[l].valid),
         .in_sync        (lane_sample[l].sync),
-        .in_i           (lane_sample[l].i),
-        .in_q           (lane_sample[l].q),
         .phase_slot     (phase_slot[l]),
         .phase_claim    (phase_claim[l]),
         .phase_set      (phase_set),
@@ -234,18 +278,20 @@ module feedline #(
         .slot_start     (slot_start[l]),
         .slot_aligned   (slot_aligned[l]),
         .seq_active     (lane_flags[l].active),
-        .seq_half       (lane_flags[l].half),
-        .seq_first      (lane_flags[l].first),
         .seq_last       (lane_flags[l].last),
-        .seq_blank      (lane_flags[l].blank),
         .seq_fresh      (lane_flags[l].fresh),
         .seq_epoch      (lane_flags[l].epoch),
-        .seq_scale      (lane_flags[l].scale),
         .seq_rt_epoch   (lane_flags[l].rt_epoch),
         .sent           ((l == 0) ? sent[0] : sent_late),
-        .cfg_threshold  (cfg_threshold),
-        .cfg_clamp      (cfg_clamp),
         .cfg_avg_shift  (cfg_avg_shift),
+        .demod_slot      (demod_slot[l]),
+        .demod_end       (demod_end[l]),
+        .demod_sums_read (demod_sums_read[l]),
+        .demod_sums      (demod_sums),
+        .demod_mean_i    (demod_mean_i),
+        .demod_mean_q    (demod_mean_q),
+        .demod_d_i       (demod_d_i),
+        .demod_d_q       (demod_d_q),
         .norm_req_valid (norm_req_valid[l]),
         .norm_req_db_i  (norm_req_db_i[l]),
         .norm_req_db_q  (norm_req_db_q[l]),
@@ -261,7 +307,44 @@ module feedline #(
         .proj_db_q        (proj_db_q[l]),
         .proj_km          (proj_km[l]),
         .proj_ke          (proj_ke[l]),
-        .proj_result      (proj_result),
+        .track_slot_2      (track_slot_2[l]),
+        .track_end_2       (track_end_2[l]),
+        .track_absent      (track_absent[l]),
+        .track_state       (track_state[l]),
+        .track_stamp       (track_stamp[l]),
+        .track_cancel      (track_cancel[l]),
+        .track_seeded      (track_seeded[l]),
+        .track_k_zero      (track_k_zero[l]),
+        .track_fresh       (track_fresh[l]),
+        .track_epoch       (track_epoch[l]),
+        .track_rt_epoch    (track_rt_epoch[l]),
+        .track_rule_seed   (track_rule_seed),
+        .track_control     (track_control),
+        .track_slot_11     (track_slot_11[l]),
+        .track_end_11      (track_end_11[l]),
+        .track_acc_10      (track_acc_10[l]),
+        .track_acc_next    (track_acc_next),
+        .track_slot_12     (track_slot_12[l]),
+        .track_acc_12      (track_acc_12[l]),
+        .track_issue_ok_11 (track_issue_ok_11[l]),
+        .track_queue_full  (track_queue_full[l]),
+        .track_issue       (track_issue[l]),
+        .track_push_delta  (track_push_delta),
+        .track_slot_10        (track_slot_10[l]),
+        .track_end_10         (track_end_10[l]),
+        .track_control_9      (track_control_9[l]),
+        .track_tone_11        (track_tone_11[l]),
+        .track_state_11       (track_state_11[l]),
+        .track_cancel_11      (track_cancel_11[l]),
+        .track_stamp_11       (track_stamp_11[l]),
+        .track_mean_write_11  (track_mean_write_11[l]),
+        .track_grad_update_11 (track_grad_update_11),
+        .track_grad_unseed_11 (track_grad_unseed_11),
+        .track_tone_13        (track_tone_13),
+        .track_state_13       (track_state_13),
+        .track_cancel_13      (track_cancel_13),
+        .track_stamp_13       (track_stamp_13),
+        .track_mean_write_13  (track_mean_write_13),
         .rq_valid       (rq_valid[l]),
         .rq_ready       (rq_ready[l]),
         .rq_tone        (rq_tone[l]),
@@ -269,7 +352,6 @@ module feedline #(
         .rq_accepted    (rq_accepted[l]),
         .up_valid       (up_valid[l]),
         .up_tone        (up_tone[l]),
-        .up_shift       (up_shift[l]),
         .df_valid       (df_valid[l]),
         .df_write       (df_write),
         .df_tone        (df_tone),
@@ -291,21 +373,104 @@ module feedline #(
       assign proj_db_q[l] = '0;
       assign proj_km[l] = '0;
       assign proj_ke[l] = '0;
+      assign demod_slot[l] = 1'b0;
+      assign demod_end[l] = 1'b0;
+      assign demod_sums_read[l] = '0;
       assign norm_req_valid[l] = 1'b0;
       assign norm_req_db_i[l] = '0;
       assign norm_req_db_q[l] = '0;
       assign norm_req_df[l] = '0;
+      assign track_slot_2[l] = 1'b0;
+      assign track_end_2[l] = 1'b0;
+      assign track_absent[l] = 1'b0;
+      assign track_state[l] = '0;
+      assign track_stamp[l] = '0;
+      assign track_cancel[l] = 1'b0;
+      assign track_seeded[l] = 1'b0;
+      assign track_k_zero[l] = 1'b0;
+      assign track_fresh[l] = 1'b0;
+      assign track_epoch[l] = '0;
+      assign track_rt_epoch[l] = '0;
+      assign track_slot_11[l] = 1'b0;
+      assign track_end_11[l] = 1'b0;
+      assign track_acc_10[l] = '0;
+      assign track_slot_12[l] = 1'b0;
+      assign track_acc_12[l] = '0;
+      assign track_issue_ok_11[l] = 1'b0;
+      assign track_queue_full[l] = 1'b0;
+      assign track_slot_10[l] = 1'b0;
+      assign track_end_10[l] = 1'b0;
+      assign track_control_9[l] = '0;
+      assign track_tone_11[l] = '0;
+      assign track_state_11[l] = '0;
+      assign track_cancel_11[l] = 1'b0;
+      assign track_stamp_11[l] = '0;
+      assign track_mean_write_11[l] = 1'b0;
       assign rq_valid[l] = 1'b0;
       assign rq_tone[l] = '0;
       assign rq_delta[l] = '0;
       assign rq_accepted[l] = 1'b0;
       assign up_valid[l] = 1'b0;
       assign up_tone[l] = '0;
-      assign up_shift[l] = '0;
       assign df_done[l] = 1'b0;
       assign df_rdata[l] = '0;
     end
   end
+
+  // shared demodulator
+  logic [1:0]       lane_valid;
+  logic [1:0][15:0] lane_i;
+  logic [1:0][15:0] lane_q;
+  logic [1:0]       lane_active;
+  logic [1:0]       lane_half;
+  logic [1:0]       lane_first;
+  logic [1:0]       lane_blank;
+  logic [1:0][2:0]  lane_scale;
+
+  for (genvar l = 0; l < 2; l++) begin : g_demod_inputs
+    if (l < LANES) begin : g_active
+      assign lane_valid[l] = lane_sample[l].valid;
+      assign lane_i[l] = lane_sample[l].i;
+      assign lane_q[l] = lane_sample[l].q;
+      assign lane_active[l] = lane_flags[l].active;
+      assign lane_half[l] = lane_flags[l].half;
+      assign lane_first[l] = lane_flags[l].first;
+      assign lane_blank[l] = lane_flags[l].blank;
+      assign lane_scale[l] = lane_flags[l].scale;
+    end else begin : g_idle
+      assign lane_valid[l] = 1'b0;
+      assign lane_i[l] = '0;
+      assign lane_q[l] = '0;
+      assign lane_active[l] = 1'b0;
+      assign lane_half[l] = 1'b0;
+      assign lane_first[l] = 1'b0;
+      assign lane_blank[l] = 1'b0;
+      assign lane_scale[l] = '0;
+    end
+  end
+
+  demodulator u_demodulator (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .slot_ok    (demod_slot),
+    .end_valid  (demod_end),
+    .aligned    (slot_aligned),
+    .in_valid   (lane_valid),
+    .in_i       (lane_i),
+    .in_q       (lane_q),
+    .seq_active (lane_active),
+    .seq_half   (lane_half),
+    .seq_first  (lane_first),
+    .seq_blank  (lane_blank),
+    .seq_scale  (lane_scale),
+    .sums_read  (demod_sums_read),
+    .sums       (demod_sums),
+    .mean_i     (demod_mean_i),
+    .mean_q     (demod_mean_q),
+    .d_i        (demod_d_i),
+    .d_q        (demod_d_q)
+  );
 
   // shared normalizer
   logic        norm_valid;
@@ -350,6 +515,55 @@ module feedline #(
     .km          (proj_km),
     .ke          (proj_ke),
     .projection  (proj_result)
+  );
+
+  // shared tracker logic
+  tracker_datapath u_tracker_datapath (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cfg_threshold (cfg_threshold),
+    .cfg_clamp     (cfg_clamp),
+    .slot_2        (track_slot_2),
+    .end_2         (track_end_2),
+    .absent        (track_absent),
+    .state         (track_state),
+    .stamp         (track_stamp),
+    .cancel        (track_cancel),
+    .seeded        (track_seeded),
+    .k_zero        (track_k_zero),
+    .fresh         (track_fresh),
+    .epoch         (track_epoch),
+    .rt_epoch      (track_rt_epoch),
+    .rule_seed     (track_rule_seed),
+    .control       (track_control),
+    .slot_10        (track_slot_10),
+    .end_10         (track_end_10),
+    .acc_10         (track_acc_10),
+    .control_9      (track_control_9),
+    .projection     (proj_result),
+    .grad_update_11 (track_grad_update_11),
+    .grad_unseed_11 (track_grad_unseed_11),
+    .slot_11       (track_slot_11),
+    .end_11        (track_end_11),
+    .acc_next      (track_acc_next),
+    .up_shift      (up_shift),
+    .slot_12       (track_slot_12),
+    .acc_12        (track_acc_12),
+    .issue_ok_11   (track_issue_ok_11),
+    .queue_full    (track_queue_full),
+    .tone_11       (track_tone_11),
+    .state_11      (track_state_11),
+    .cancel_11     (track_cancel_11),
+    .stamp_11      (track_stamp_11),
+    .mean_write_11 (track_mean_write_11),
+    .issue         (track_issue),
+    .push_delta    (track_push_delta),
+    .tone_13       (track_tone_13),
+    .state_13      (track_state_13),
+    .cancel_13     (track_cancel_13),
+    .stamp_13      (track_stamp_13),
+    .mean_write_13 (track_mean_write_13)
   );
 
   // cadence checks

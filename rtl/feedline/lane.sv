@@ -8,8 +8,6 @@ module lane
 
   input  logic        in_valid,
   input  logic        in_sync,
-  input  logic [15:0] in_i,
-  input  logic [15:0] in_q,
 
   input  logic        phase_slot,
   input  logic        phase_claim,
@@ -20,20 +18,23 @@ module lane
   output logic        slot_aligned,
 
   input  logic        seq_active,
-  input  logic        seq_half,
-  input  logic        seq_first,
   input  logic        seq_last,
-  input  logic        seq_blank,
   input  logic        seq_fresh,
   input  logic [2:0]  seq_epoch,
-  input  logic [2:0]  seq_scale,
 
   input  logic        sent,
   input  logic [2:0]  seq_rt_epoch,
 
-  input  logic [15:0] cfg_threshold,
-  input  logic [15:0] cfg_clamp,
   input  logic [2:0]  cfg_avg_shift,
+
+  output logic        demod_slot,
+  output logic        demod_end,
+  output logic [63:0] demod_sums_read,
+  input  logic [63:0] demod_sums,
+  input  logic [15:0] demod_mean_i,
+  input  logic [15:0] demod_mean_q,
+  input  logic [15:0] demod_d_i,
+  input  logic [15:0] demod_d_q,
 
   output logic        norm_req_valid,
   output logic [15:0] norm_req_db_i,
@@ -51,7 +52,49 @@ module lane
   output logic [15:0] proj_db_q,
   output logic [8:0]  proj_km,
   output logic [5:0]  proj_ke,
-  input  logic [25:0] proj_result,
+
+  output logic        track_slot_2,
+  output logic        track_end_2,
+  output logic        track_absent,
+  output logic [1:0]  track_state,
+  output logic [2:0]  track_stamp,
+  output logic        track_cancel,
+  output logic        track_seeded,
+  output logic        track_k_zero,
+  output logic        track_fresh,
+  output logic [2:0]  track_epoch,
+  output logic [2:0]  track_rt_epoch,
+  input  logic        track_rule_seed,
+  input  logic [12:0] track_control,
+
+  output logic        track_slot_10,
+  output logic        track_end_10,
+  output logic [25:0] track_acc_10,
+  output logic [4:0]  track_control_9,
+  input  logic        track_grad_update_11,
+  input  logic        track_grad_unseed_11,
+
+  output logic        track_slot_11,
+  output logic        track_end_11,
+  input  logic [25:0] track_acc_next,
+
+  output logic        track_slot_12,
+  output logic [25:0] track_acc_12,
+  output logic        track_issue_ok_11,
+  output logic        track_queue_full,
+  output logic [7:0]  track_tone_11,
+  output logic [1:0]  track_state_11,
+  output logic        track_cancel_11,
+  output logic [2:0]  track_stamp_11,
+  output logic        track_mean_write_11,
+  input  logic        track_issue,
+  input  logic [16:0] track_push_delta,
+
+  input  logic [7:0]  track_tone_13,
+  input  logic [1:0]  track_state_13,
+  input  logic        track_cancel_13,
+  input  logic [2:0]  track_stamp_13,
+  input  logic        track_mean_write_13,
 
   output logic        rq_valid,
   input  logic        rq_ready,
@@ -61,7 +104,6 @@ module lane
 
   output logic        up_valid,
   output logic [7:0]  up_tone,
-  output logic [15:0] up_shift,
 
   input  logic        df_valid,
   input  logic        df_write,
@@ -72,18 +114,6 @@ module lane
 );
 
   import feedline_pkg::*;
-
-  function automatic logic signed [16:0] clamp_delta(input logic signed [25:0] value, input logic [15:0] limit);
-    logic signed [26:0] upper;
-    upper = $signed({11'h000, limit});
-    if (27'(value) > upper) begin
-      clamp_delta = $signed({1'b0, limit});
-    end else if (27'(value) < -upper) begin
-      clamp_delta = -$signed({1'b0, limit});
-    end else begin
-      clamp_delta = value[16:0];
-    end
-  endfunction
 
   // reset sweep of all three SRAMs
   logic       sweeping;
@@ -183,7 +213,6 @@ module lane
   logic clk_end11;
   logic clk_slot12;
   logic clk_end12;
-  logic clk_slot13;
 
   clock_gate u_gate_slot1 (.clk(clk), .enable(slot_ok), .scan_en(scan_en), .gated_clk(clk_slot1));
   clock_gate u_gate_end2 (.clk(clk), .enable(end_valid[1]), .scan_en(scan_en), .gated_clk(clk_end2));
@@ -203,7 +232,6 @@ module lane
   clock_gate u_gate_end11 (.clk(clk), .enable(end_valid[10]), .scan_en(scan_en), .gated_clk(clk_end11));
   clock_gate u_gate_slot12 (.clk(clk), .enable(slot_valid[11]), .scan_en(scan_en), .gated_clk(clk_slot12));
   clock_gate u_gate_end12 (.clk(clk), .enable(end_valid[11]), .scan_en(scan_en), .gated_clk(clk_end12));
-  clock_gate u_gate_slot13 (.clk(clk), .enable(slot_valid[12]), .scan_en(scan_en), .gated_clk(clk_slot13));
 
   // SRAM read registers, loaded every cycle; the macro holds its output between reads
   logic [63:0] sums_ram;
@@ -225,45 +253,28 @@ module lane
     end
   end
 
-  // cycle 0: scale the sample and add it to its half
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
-  logic               contributes;
-  logic [63:0]        sums_base;
-  logic [63:0]        sums_next;
+  // cycles 0 and 1: demodulator, shared with the other lane
+  logic [63:0]        sums;
+  logic signed [15:0] d_i;
+  logic signed [15:0] d_q;
 
-  assign sample_i = $signed(in_i) >>> seq_scale;
-  assign sample_q = $signed(in_q) >>> seq_scale;
-  assign contributes = in_valid && seq_active && !seq_blank;
+  assign demod_slot = slot_ok;
+  assign demod_end = end_valid[1];
+  assign demod_sums_read = sums_read;
+  assign sums = demod_sums;
+  assign d_i = demod_d_i;
+  assign d_q = demod_d_q;
 
-  // before the first sync no sums word was read, and the sweep left it zero
-  assign sums_base = (seq_active && seq_first) || !aligned ? '0 : sums_read;
-
-  always_comb begin
-    sums_next = sums_base;
-    if (contributes && !seq_half) begin
-      sums_next[SUM_IP +: 16] = sums_base[SUM_IP +: 16] + sample_i;
-      sums_next[SUM_QP +: 16] = sums_base[SUM_QP +: 16] + sample_q;
-    end
-    if (contributes && seq_half) begin
-      sums_next[SUM_IM +: 16] = sums_base[SUM_IM +: 16] + sample_i;
-      sums_next[SUM_QM +: 16] = sums_base[SUM_QM +: 16] + sample_q;
-    end
-  end
-
-  logic [63:0] sums;
   logic        fresh_1;
   logic [2:0]  epoch_1;
   logic [2:0]  rt_epoch_1;
 
   always_ff @(posedge clk_slot1 or negedge rst_n) begin
     if (!rst_n) begin
-      sums <= '0;
       fresh_1 <= 1'b0;
       epoch_1 <= '0;
       rt_epoch_1 <= '0;
     end else begin
-      sums <= sums_next;
       fresh_1 <= seq_fresh;
       epoch_1 <= seq_epoch;
       rt_epoch_1 <= seq_rt_epoch;
@@ -275,85 +286,36 @@ module lane
 
   assign tone_1 = slot_tone - 8'd1;
 
-  // cycle 1: mean and half difference
-  logic signed [16:0] sum_i;
-  logic signed [16:0] sum_q;
-  logic signed [16:0] difference_i;
-  logic signed [16:0] difference_q;
-
-  assign sum_i = 17'($signed(sums[SUM_IP +: 16])) + 17'($signed(sums[SUM_IM +: 16]));
-  assign sum_q = 17'($signed(sums[SUM_QP +: 16])) + 17'($signed(sums[SUM_QM +: 16]));
-  assign difference_i = 17'($signed(sums[SUM_IP +: 16])) - 17'($signed(sums[SUM_IM +: 16]));
-  assign difference_q = 17'($signed(sums[SUM_QP +: 16])) - 17'($signed(sums[SUM_QM +: 16]));
-
+  // cycle 1: mean of the period end
   logic signed [15:0] mean_i;
   logic signed [15:0] mean_q;
-  logic signed [15:0] d_i;
-  logic signed [15:0] d_q;
 
   always_ff @(posedge clk_end2 or negedge rst_n) begin
     if (!rst_n) begin
       mean_i <= '0;
       mean_q <= '0;
-      d_i <= '0;
-      d_q <= '0;
     end else begin
-      mean_i <= 16'(sum_i >>> 1);
-      mean_q <= 16'(sum_q >>> 1);
-      d_i <= 16'(difference_i >>> 1);
-      d_q <= 16'(difference_q >>> 1);
+      mean_i <= demod_mean_i;
+      mean_q <= demod_mean_q;
     end
   end
 
-  // cycle 2: sent record and the period-end rules
-  logic               absent;
-  logic [1:0]         state;
-  logic [2:0]         stamp;
-  logic               outstanding;
-  logic               accepted;
-  logic               unseeded;
-  logic               k_zero;
-  logic               period_end;
-  logic               rule_seed;
-  logic               rule_straddle;
-  logic               rule_hold;
-  logic               rule_project;
-  logic               recorded;
+  // cycle 2: sent record and the period-end rules, shared with the other lane
+  logic absent;
+  logic rule_seed;
 
-  assign recorded = slot_valid[2] && absent && hist_read[HIST_ST +: 2] == ST_WAIT;
-  assign state = recorded ? ST_SENT : hist_read[HIST_ST +: 2];
-  assign stamp = recorded ? rt_epoch_1 : hist_read[HIST_EP +: 3];
-  assign outstanding = (state == ST_WAIT) || (state == ST_SENT && stamp != epoch_1);
-  assign accepted = state == ST_SENT && stamp == epoch_1;
-  assign unseeded = fresh_1 || !grad_read[GRAD_SEEDED];
-  assign k_zero = grad_read[GRAD_KM +: 9] == 9'd0;
-  assign period_end = end_valid[2];
-  assign rule_seed = period_end && unseeded && !outstanding;
-  assign rule_straddle = period_end && unseeded && outstanding;
-  assign rule_hold = period_end && !unseeded && !outstanding && k_zero;
-  assign rule_project = period_end && !unseeded && !outstanding && !k_zero;
-
-  logic       grad_update_next;
-  logic       grad_unseed_next;
-  logic       minus_next;
-  logic       mean_write_next;
-  logic [1:0] state_next;
-  logic [2:0] stamp_next;
-  logic       cancel_next;
-  logic       issue_ok_next;
-  logic       credit_next;
-
-  assign grad_update_next = rule_seed || rule_hold || rule_project;
-  assign grad_unseed_next = rule_straddle && fresh_1;
-  assign minus_next = !hist_read[HIST_CAN] && ((rule_seed && accepted) || rule_straddle);
-  assign mean_write_next = rule_seed || rule_project;
-  assign state_next = (rule_seed || (accepted && rule_project)) ? ST_IDLE : state;
-  assign cancel_next = rule_seed ? 1'b0 : (rule_straddle || hist_read[HIST_CAN]);
-  assign credit_next = rule_project && accepted;
-
-  // a zero K defers acceptance to the next period; going back to IDLE here would let a retry send the delta again
-  assign stamp_next = (rule_hold && accepted) ? epoch_1 + 3'd1 : stamp;
-  assign issue_ok_next = period_end ? rule_project : (state == ST_IDLE && grad_read[GRAD_SEEDED] && !k_zero);
+  assign track_slot_2 = slot_valid[2];
+  assign track_end_2 = end_valid[2];
+  assign track_absent = absent;
+  assign track_state = hist_read[HIST_ST +: 2];
+  assign track_stamp = hist_read[HIST_EP +: 3];
+  assign track_cancel = hist_read[HIST_CAN];
+  assign track_seeded = grad_read[GRAD_SEEDED];
+  assign track_k_zero = grad_read[GRAD_KM +: 9] == 9'd0;
+  assign track_fresh = fresh_1;
+  assign track_epoch = epoch_1;
+  assign track_rt_epoch = rt_epoch_1;
+  assign rule_seed = track_rule_seed;
 
   // gradient average, or a new seed
   logic signed [15:0] db_i_old;
@@ -376,12 +338,11 @@ module lane
   logic [7:0] tone_7;
   logic [7:0] tone_9;
   logic [7:0] tone_11;
-  logic [7:0] tone_13;
   logic [12:0] control_3;
   logic [12:0] control_5;
   logic [12:0] control_7;
   logic [12:0] control_9;
-  logic [12:0] control_11;
+  logic [7:0]  control_11;
 
   always_ff @(posedge clk_slot3 or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,8 +350,7 @@ module lane
       control_3 <= '0;
     end else begin
       tone_3 <= tone_1;
-      control_3 <= {grad_update_next, grad_unseed_next, minus_next, mean_write_next, state_next,
-                    cancel_next, stamp_next, issue_ok_next, credit_next, rule_project};
+      control_3 <= track_control;
     end
   end
 
@@ -430,23 +390,25 @@ module lane
       control_11 <= '0;
     end else begin
       tone_11 <= tone_9;
-      control_11 <= control_9;
+      control_11 <= control_9[9:2];
     end
   end
 
   logic       grad_update_11;
   logic       grad_unseed_11;
-  logic       minus_11;
   logic       mean_write_11;
   logic [1:0] state_11;
   logic       cancel_11;
   logic [2:0] stamp_11;
   logic       issue_ok_11;
-  logic       credit_11;
-  logic       project_11;
 
-  assign {grad_update_11, grad_unseed_11, minus_11, mean_write_11, state_11,
-          cancel_11, stamp_11, issue_ok_11, credit_11, project_11} = control_11;
+  assign {mean_write_11, state_11, cancel_11, stamp_11, issue_ok_11} = control_11;
+
+  // the flags read only in cycle 11 are held once for both lanes
+  assign track_slot_10 = slot_valid[10];
+  assign track_control_9 = {control_9[12:10], control_9[1:0]};
+  assign grad_update_11 = track_grad_update_11;
+  assign grad_unseed_11 = track_grad_unseed_11;
 
   // new gradient, carried until K returns from the normalizer
   logic [31:0] db_3;
@@ -539,8 +501,6 @@ module lane
   end
 
   // cycles 3 to 10: projection, in the partition's shared datapath
-  logic signed [25:0] shift;
-
   lane_projector u_projector (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -548,10 +508,8 @@ module lane
     .valid      (end_valid[10:2]),
     .km         (grad_read[GRAD_KM +: 9]),
     .ke         (grad_read[GRAD_KE +: 6]),
-    .projection (proj_result),
     .km_carried (proj_km),
-    .ke_carried (proj_ke),
-    .shift      (shift)
+    .ke_carried (proj_ke)
   );
 
   assign proj_valid = end_valid[10:2];
@@ -571,55 +529,19 @@ module lane
   assign norm_req_db_q = request ? db_3[31:16] : '0;
   assign norm_req_df = request ? grad_read[GRAD_DF +: 16] : '0;
 
-  // cycle 10: clamp of the old accumulator
-  logic signed [16:0] clamp_11;
-
   always_ff @(posedge clk_end11 or negedge rst_n) begin
     if (!rst_n) begin
-      clamp_11 <= '0;
       db_11 <= '0;
     end else begin
-      clamp_11 <= clamp_delta(acc_10, cfg_clamp);
       db_11 <= db_9;
     end
   end
 
-  // cycle 11: accumulate and stream
-  logic signed [26:0] acc_sum;
-  logic signed [25:0] acc_next;
-  logic signed [26:0] stream_sum;
-  logic signed [15:0] stream_next;
-
-  assign acc_sum = 27'($signed(acc_10)) + 27'(shift);
-  assign stream_sum = 27'(shift) + 27'(credit_11 ? clamp_11 : 17'sd0);
-
-  always_comb begin
-    if (project_11) begin
-      if (acc_sum > 27'sd33554431) begin
-        acc_next = 26'sh1FFFFFF;
-      end else if (acc_sum < -27'sd33554432) begin
-        acc_next = 26'sh2000000;
-      end else begin
-        acc_next = acc_sum[25:0];
-      end
-    end else if (minus_11) begin
-      acc_next = $signed(acc_10) - 26'(clamp_11);
-    end else begin
-      acc_next = acc_10;
-    end
-  end
-
-  always_comb begin
-    if (!project_11) begin
-      stream_next = '0;
-    end else if (stream_sum > 27'sd32767) begin
-      stream_next = 16'sh7FFF;
-    end else if (stream_sum < -27'sd32768) begin
-      stream_next = 16'sh8000;
-    end else begin
-      stream_next = stream_sum[15:0];
-    end
-  end
+  // cycles 10 and 11: clamp, accumulate and stream, shared with the other lane
+  assign track_end_10 = end_valid[10];
+  assign track_acc_10 = acc_10;
+  assign track_slot_11 = slot_valid[11];
+  assign track_end_11 = end_valid[11];
 
   logic signed [25:0] acc_12;
 
@@ -627,16 +549,14 @@ module lane
     if (!rst_n) begin
       acc_12 <= '0;
     end else begin
-      acc_12 <= acc_next;
+      acc_12 <= track_acc_next;
     end
   end
 
   always_ff @(posedge clk_end12 or negedge rst_n) begin
     if (!rst_n) begin
-      up_shift <= '0;
       mean_12 <= '0;
     end else begin
-      up_shift <= stream_next;
       mean_12 <= mean_10;
     end
   end
@@ -644,20 +564,22 @@ module lane
   assign up_valid = end_valid[12];
   assign up_tone = tone_11;
 
-  // cycle 12: compare and issue
-  logic [25:0] magnitude;
-  logic        issue;
-  logic        queue_full;
+  // cycle 12: compare and issue, shared with the other lane
+  logic issue;
+  logic queue_full;
 
-  assign magnitude = acc_12[25] ? 26'(-acc_12) : acc_12;
-  assign issue = slot_valid[12] && issue_ok_11 && acc_12 != '0 && magnitude >= {10'h000, cfg_threshold} && !queue_full;
+  assign track_slot_12 = slot_valid[12];
+  assign track_acc_12 = acc_12;
+  assign track_issue_ok_11 = issue_ok_11;
+  assign track_queue_full = queue_full;
+  assign issue = track_issue;
 
   lane_queue u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (issue),
     .push_tone  (tone_11),
-    .push_delta (clamp_delta(acc_12, cfg_clamp)),
+    .push_delta (track_push_delta),
     .full       (queue_full),
     .rq_valid   (rq_valid),
     .rq_ready   (rq_ready),
@@ -668,26 +590,23 @@ module lane
     .absent     (absent)
   );
 
+  // history write fields, held once for both lanes
+  logic [7:0] tone_13;
   logic [1:0] state_13;
   logic       cancel_13;
   logic [2:0] stamp_13;
   logic       mean_write_13;
 
-  always_ff @(posedge clk_slot13 or negedge rst_n) begin
-    if (!rst_n) begin
-      tone_13 <= '0;
-      state_13 <= '0;
-      cancel_13 <= 1'b0;
-      stamp_13 <= '0;
-      mean_write_13 <= 1'b0;
-    end else begin
-      tone_13 <= tone_11;
-      state_13 <= issue ? ST_WAIT : state_11;
-      cancel_13 <= cancel_11;
-      stamp_13 <= stamp_11;
-      mean_write_13 <= mean_write_11;
-    end
-  end
+  assign track_tone_11 = tone_11;
+  assign track_state_11 = state_11;
+  assign track_cancel_11 = cancel_11;
+  assign track_stamp_11 = stamp_11;
+  assign track_mean_write_11 = mean_write_11;
+  assign tone_13 = track_tone_13;
+  assign state_13 = track_state_13;
+  assign cancel_13 = track_cancel_13;
+  assign stamp_13 = track_stamp_13;
+  assign mean_write_13 = track_mean_write_13;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
