@@ -51,6 +51,39 @@ proc scale_corner_rc {} {
   }
 }
 
+# channel repeaters and the nets into them
+proc keep_channel_repeaters {} {
+  set repeaters [get_cells -quiet channel_repeater*]
+  if {[llength $repeaters] == 0} {
+    return
+  }
+  set_dont_touch $repeaters
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeaters -filter "direction == input"]]
+}
+
+# The rules are nominal. Every capacitance is scaled to the corner, as
+# sign-off extracts it, and the timer reads each corner's own file.
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::build_dir/$::stage.spef
+  write_spef $nominal
+  foreach {corner scale} $::env(CORNER_RC_SCALE) {
+    set input [open $nominal]
+    set output [open $::build_dir/${::stage}_$corner.spef w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        lassign $line keyword value unit
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    read_spef -corner $corner $::build_dir/${::stage}_$corner.spef
+  }
+  file delete $nominal
+}
+
 proc write_stage {} {
   write_db $::build_dir/$::stage.odb.new
   write_def $::build_dir/$::stage.def

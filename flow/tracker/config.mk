@@ -25,6 +25,9 @@ MAX_ROUTING_LAYER = TopMetal1
 LAYOUT_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 \
                   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
                   sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+# Wire values fitted to sign-off's extraction of the routed top, with the
+# kit's via resistance, in place of the platform's.
+SET_RC_TCL = flow/common/wire_rc.tcl
 # Estimates are scaled to sign-off's RC corners from the clock tree on.
 # Scaled at placement, the repairs filled the bus channel past its 70% of
 # tracks at the east partition. Nominal after the tree, the repairs left
@@ -80,18 +83,22 @@ SCAN_CHAINS = 6
 SCAN_CHAIN_LIMIT = 600
 MAX_WIRE_LENGTH = 600
 TRACK_LIMIT = 0.70
+CHANNEL_REPEATER = sg13g2_buf_8
+CHANNEL_REPEATER_PITCH = 600
 PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_CHAIN_LIMIT MAX_WIRE_LENGTH \
-                 TRACK_LIMIT
+                 TRACK_LIMIT CHANNEL_REPEATER CHANNEL_REPEATER_PITCH
 
 # clock tree
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
-HOLD_SLACK_MARGIN = 0.1
-# The flow's estimates and extraction still read the channel links up to
-# 0.45 ns better than sign-off does (+0.451 against +0.036 ns on
-# u_feedline_1/rt_data[2] in run rel-1), so the margin is kept at 0.55 ns.
-SETUP_SLACK_MARGIN = 0.55
+# The estimates at global route read hold into the frame buffer SRAMs about
+# 0.08 ns better than the routed layout does (0.110 against 0.027 ns at
+# A_DIN[1] of the third SRAM), so hold is repaired with that much more.
+HOLD_SLACK_MARGIN = 0.18
+# The routed layout is extracted at sign-off's corners, which leaves the
+# flow within 0.05 ns of sign-off on the channel paths of run rel-1.
+SETUP_SLACK_MARGIN = 0.1
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 # routing

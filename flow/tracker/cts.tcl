@@ -52,6 +52,7 @@ report_clock_latency -include_internal_latency >> $report_dir/4_cts_latency.txt
 # The IQ nets stay as placed, because a repair buffer on them could only
 # stand far away in the east end.
 set_dont_touch [get_nets iq_*]
+keep_channel_repeaters
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -104,6 +104,179 @@ if {$chain != $last_chain + 1} {
   error "scan: chains end at [expr {$chain - 1}], not $last_chain"
 }
 
+# channel repeaters
+# Each partition output that leaves for the top gets a repeater beside its
+# pin, so that the pin sees the load of its budget, and one more every pitch
+# along the bus channel towards its loads, as the channel's derivation
+# assumes. They are placed before the timing-driven placement and held
+# there, so that the link registers are drawn to the last one. Repair would
+# swap them for small cells and put its own on the long wires, so the
+# repeaters and the nets into them are kept from it.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+    lappend partitions $inst
+  }
+}
+set east_end 0
+foreach inst $partitions {
+  set east_end [expr {max($east_end, [[$inst getBBox] xMax])}]
+}
+set repeater_master [$db findMaster $::env(CHANNEL_REPEATER)]
+set repeater_width [$repeater_master getWidth]
+set pitch [ord::microns_to_dbu $::env(CHANNEL_REPEATER_PITCH)]
+
+# The links of a partition take the channel's rows in turn, so that the
+# repeaters of neighbouring pins stand side by side.
+set channel_floor [[[lindex $partitions 0] getBBox] yMax]
+set channel_rows {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y >= $channel_floor && $y ni $channel_rows} {
+    lappend channel_rows $y
+    set row_orient($y) [$row getOrient]
+  }
+}
+set channel_rows [lrange [lsort -integer $channel_rows] 0 [expr {$::env(BUS_CHANNEL_ROWS) - 1}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc sites_taken {row first count} {
+  for {set site $first} {$site < $first + $count} {incr site} {
+    if {[info exists ::taken($row,$site)]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# first place in a row at or east of x that no repeater covers yet
+proc free_x {row x} {
+  set sites [expr {($::repeater_width + $::site_width - 1) / $::site_width}]
+  set first [expr {$x / $::site_width}]
+  while {[sites_taken $row $first $sites]} {
+    incr first
+  }
+  for {set site $first} {$site < $first + $sites} {incr site} {
+    set ::taken($row,$site) 1
+  }
+  return [expr {$first * $::site_width}]
+}
+
+set repeaters 0
+set links 0
+foreach inst $partitions {
+  set row_index 0
+  foreach iterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$inst getITerms]] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [string match scan_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+
+    # A link to the top runs to the east end, wherever the rough placement
+    # has put its register.
+    set start_x [[$iterm getBBox] xCenter]
+    set target_x ""
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $inst} {
+        continue
+      }
+      set x [[$load getBBox] xCenter]
+      if {[[[$load getInst] getMaster] getName] ne $::env(PARTITION)} {
+        set x [expr {max($x, $east_end)}]
+      }
+      if {$target_x eq "" || abs($x - $start_x) > abs($target_x - $start_x)} {
+        set target_x $x
+      }
+    }
+    if {$target_x eq ""} {
+      continue
+    }
+    set span [expr {abs($target_x - $start_x)}]
+    set direction [expr {$target_x >= $start_x ? 1 : -1}]
+    set row [expr {$row_index % [llength $channel_rows]}]
+    set y [lindex $channel_rows $row]
+    incr row_index
+
+    set link_net [$net getName]
+    set offset 0
+    while {$offset == 0 || $offset < $span} {
+      set x [expr {($start_x + $direction * $offset - $repeater_width / 2) / $site_width * $site_width}]
+      set x [free_x $row $x]
+      set repeater [insert_buffer -buffer_cell $::env(CHANNEL_REPEATER) -net $link_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name channel_repeater \
+        -net_name channel_link]
+      set repeater [$block findInst [get_full_name $repeater]]
+      $repeater setOrient $row_orient($y)
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus FIRM
+      set link_net [[[$repeater findITerm X] getNet] getName]
+      incr repeaters
+      incr offset $pitch
+    }
+    incr links
+  }
+}
+
+# The links from the top to the partitions run the other way, from the east
+# end along the channel. Each repeater takes the loads west of it, so that a
+# broadcast to all four partitions shares one chain.
+set inputs 0
+set done {}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || $net in $done
+        || [[$iterm getBBox] yMax] < $channel_floor - [ord::microns_to_dbu 1.0] || [string match scan_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend done $net
+    # A link register may feed a few cells of its own beside it. The reset
+    # feeds all the top's flops and is left to repair.
+    set driver ""
+    set top_loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[[[$term getInst] getMaster] getName] ne $::env(PARTITION)} {
+        incr top_loads
+      }
+    }
+    if {$driver eq "" || $top_loads > 8 || [[[$driver getInst] getMaster] getName] eq $::env(PARTITION)
+        || [string match channel_repeater* [[$driver getInst] getName]]} {
+      continue
+    }
+    set start_x [expr {min([[$driver getBBox] xCenter], $east_end)}]
+    set row [expr {$inputs % [llength $channel_rows]}]
+    set y [lindex $channel_rows $row]
+    set link_net $net
+    for {set offset 0} {1} {incr offset $pitch} {
+      set x [expr {($start_x - $offset - $repeater_width / 2) / $site_width * $site_width}]
+      set loads {}
+      foreach term [$link_net getITerms] {
+        if {[$term isInputSignal] && [[$term getBBox] xCenter] < $x} {
+          lappend loads [get_pins [string map {[ \\[ ] \\]} [$term getName]]]
+        }
+      }
+      if {[llength $loads] == 0} {
+        break
+      }
+      set x [free_x $row $x]
+      set repeater [insert_buffer -buffer_cell $::env(CHANNEL_REPEATER) -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name channel_repeater \
+        -net_name channel_link]
+      set repeater [$block findInst [get_full_name $repeater]]
+      $repeater setOrient $row_orient($y)
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus FIRM
+      set link_net [[$repeater findITerm X] getNet]
+      incr repeaters
+    }
+    incr inputs
+  }
+}
+puts "channel: $repeaters repeaters ($::env(CHANNEL_REPEATER), every $::env(CHANNEL_REPEATER_PITCH) um) on $links partition outputs and $inputs nets into the partitions"
+keep_channel_repeaters
+
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
@@ -158,12 +331,6 @@ puts [format "iq: %d port buffers, the farthest %.2f um from its pin" $buffers [
 # takes one Metal3 or Metal5 track of the bus channel there. A track that a
 # supply wire or via touches anywhere along the partitions is no use to a
 # long link, so it is not counted.
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
-    lappend partitions $inst
-  }
-}
 set channel_floor 0
 set channel_west [[$block getDieArea] xMax]
 set channel_east 0

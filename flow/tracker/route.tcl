@@ -16,7 +16,11 @@ set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 proc add_diode {net x y} {
   set name "antenna_diode_$::diodes"
   set diode [odb::dbInst_create $::block $::diode_master $name]
+  # the channel links are kept from repair, but take their diodes
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr ::diodes
@@ -66,6 +70,7 @@ global_route -congestion_report_file $report_dir/5_route_congestion.rpt
 # The IQ nets stay as placed, because a repair buffer on them could only
 # stand far away in the east end.
 set_dont_touch [get_nets iq_*]
+keep_channel_repeaters
 estimate_parasitics -global_routing
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -77,6 +82,6 @@ global_route
 detailed_route -output_drc $report_dir/5_route_drc.rpt
 check_antennas
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_corners
 report_stage
 write_stage
