@@ -525,8 +525,10 @@ logs of the same run.
    LVS                                   pass, 65,671 instances and
                                          27,856 nets
    antennas                              0 nets
-   utilization                           61.3% at the floorplan (target
-                                         62%), 70.1% routed
+   utilization                           65.3% at the floorplan with
+                                         its scan flops (target 62%),
+                                         61.3% synthesized before scan,
+                                         70.1% routed
    die                                   1,362.24 x 1,089.48 um
    ====================================  ==================================
 

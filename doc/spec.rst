@@ -742,9 +742,12 @@ Sizes
 -----
 
 The outline of 7 mm² is binding. A 5:1 strip of that area is at most
-5,916 by 1,183 µm. The partition's core is sized for a utilization of 62%,
-counted as standard cells of the synthesized netlist and macros over the core,
-before scan, clock tree and repair.
+5,916 by 1,183 µm. The partition's core is sized for a starting utilization of 62%,
+counted as the standard cells that the floorplan holds, scan flops included,
+and the macros, over the core. The clock tree and repair come after it. Every
+flop becomes a scan flop (sg13g2_sdfrbpq_1, 63.5 µm² against 49.0 µm² for
+sg13g2_dfrbpq_1) before the floorplan is sized, so the synthesized netlist
+alone reads about 4 points lower.
 
 .. list-table:: Budgets
    :header-rows: 1

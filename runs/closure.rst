@@ -2,7 +2,8 @@ Closure on the strip floorplan
 ==============================
 
 The partition with the shared projector, the smaller normalizer and the
-strip floorplan starts at 61.3% utilization. Its first layout met setup by
+strip floorplan starts at 61.3% utilization of the synthesized netlist
+(65.3% with the scan flops that the floorplan holds). Its first layout met setup by
 0.122 ns and missed hold by 0.089 ns in the flow's own report, and failed
 sign-off in setup and hold. The top built on it had missed setup in an
 earlier trial. Both levels now pass sign-off's slack and electrical checks.

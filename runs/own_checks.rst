@@ -7,8 +7,10 @@ layouts of both levels, with each check's expected failure on a bad input::
 
    38 passed, 0 failed
 
-Every floorplan target holds: the partition starts at 61.3% utilization, and
-the SRAM orientation and column, keep-outs, pin sides, routing layers, the
+Every floorplan target held as the check then counted it: the partition
+started at 61.3% utilization of its synthesized netlist before scan. The
+check now counts the floorplan's cells, scan flops included, and fails on the
+same layout at 65.3%. The SRAM orientation and column, keep-outs, pin sides, routing layers, the
 outline of 6.999 mm², the bus channel (at most 66.5% of its free tracks, at
 the east edge of ``u_feedline_3``) and the scan chains (80 segments in the
 partition, 46 chains at the top, one clock domain each) hold. The scan shift

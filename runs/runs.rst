@@ -5,8 +5,10 @@ Every layout run that decided something, in order. Slack is in ns at the slow
 corner for setup and the fast corner for hold, from the flow's own extraction
 unless the row says sign-off. Overflow is global routing's, in gcell edges
 over capacity. DRC is the router's violation count after detailed routing.
-Area is the die, with the starting utilization of the partition as
-initialize_floorplan counts it.
+Area is the die, with the starting utilization of the partition. Rows up to
+rel-1 count the synthesized netlist before scan. The floorplan holds the scan
+flops, and counted that way rel-1 starts at 65.3% (its floorplan log reads
+``Design area 963644 um^2 65% utilization``).
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +181,7 @@ initialize_floorplan counts it.
      - feedline +0.070, tracker +0.060; ECO +0.062 and +0.114 (sign-off)
      - 0
      - 0
-     - partition 1,362.24 x 1,089.48 µm, 61.3%; strip 5,916 x 1,183 µm
+     - partition 1,362.24 x 1,089.48 µm, 61.3% before scan, 65.3% with scan flops; strip 5,916 x 1,183 µm
      - `rel-1`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%

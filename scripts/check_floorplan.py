@@ -12,7 +12,7 @@ parser.add_argument("--level", required=True, choices=["feedline", "tracker"])
 parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
 parser.add_argument("--def", dest="def_file", required=True, help="the placed layout")
 parser.add_argument("--floorplan", help="the floorplan DEF, for its core; default the placed one")
-parser.add_argument("--synth", help="the synthesized netlist, for utilization")
+parser.add_argument("--synth", help="the synthesized netlist, for its area before scan")
 parser.add_argument("--routed", help="a routed layout of the level, for the layers its wires use")
 parser.add_argument("--min-layer", required=True, help="the flow's lowest routing layer")
 parser.add_argument("--max-layer", required=True, help="the flow's top routing layer")
@@ -53,21 +53,26 @@ if args.level == "tracker":
     check(width * height <= 7.0e6, f"area {width * height / 1e6:.3f} mm2 at most 7 mm2")
     check(4.5 <= width / height <= 5.5, f"aspect {width / height:.2f} about 5:1")
 
-# utilization as the floorplan counts it: synthesized cells and macros over the core
+# starting utilization: standard cells as the floorplan holds them, scan flops in, and macros over the core
 if args.level == "feedline":
     masters = {master.getName(): master for lib in db.getLibs() for master in lib.getMasters()}
-    core_box = core
-    if args.floorplan:
-        core_box = read(args.floorplan)[1].getCoreArea()
+    area = lambda master: um(master.getWidth()) * um(master.getHeight())
+    floorplan_block = read(args.floorplan)[1] if args.floorplan else block
+    core_box = floorplan_block.getCoreArea()
     core_area = um(core_box.dx()) * um(core_box.dy())
+    held = [inst.getMaster() for inst in floorplan_block.getInsts() if inst.getMaster().getType().startswith(("CORE", "BLOCK"))]
+    macro_area = sum(area(master) for master in held if master.getType().startswith("BLOCK"))
+    cell_area = sum(area(master) for master in held if master.getType().startswith("CORE"))
+    scan_flops = sum(1 for master in held if master.getName().startswith("sg13g2_sdf"))
+    print(f"floorplan holds {cell_area:.0f} um2 of standard cells ({scan_flops} scan flops) and {macro_area:.0f} um2 of macros"
+          f" over core {core_area:.0f} um2")
     if args.synth:
         cells = re.findall(r"^\s*\\?(\w+)\s+\\?\S+\s*\(", open(args.synth).read(), re.M)
-        cell_area = sum(um(masters[name].getWidth()) * um(masters[name].getHeight()) for name in cells if name in masters)
-        utilization = 100.0 * cell_area / core_area
-        print(f"synthesized cells and macros {cell_area:.0f} um2 over core {core_area:.0f} um2")
-        check(61.0 <= utilization <= 63.0, f"partition utilization {utilization:.1f}% at the 62% target")
-    else:
-        check(False, "partition utilization needs the synthesized netlist")
+        synthesized = sum(area(masters[name]) for name in cells if name in masters and masters[name].getType().startswith("CORE"))
+        print(f"synthesized standard cells before scan {synthesized:.0f} um2, {100.0 * (synthesized + macro_area) / core_area:.1f}% with the macros")
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    check(scan_flops > 0, f"floorplan netlist holds scan flops ({scan_flops})")
+    check(utilization <= 62.0, f"partition starting utilization {utilization:.1f}%, at most 62.0%")
 
 # which edge of a macro its signal pins stand on
 def pin_edge(inst):

@@ -240,7 +240,7 @@ GATE_DEF = $(call newest,$1,6_finish.def 5_route.def 3_place.def)
 GATE_REPORT = $(call newest,$1,reports/5_route.txt reports/3_place.txt)
 flow-gate-%:
 	mkdir -p $(CHECKS_OUT)/gate
-	LEVEL=$* LEFS="$(LEFS_$*)" LIBS="$(LIBS_$*)" SDC=constraints/$*_func.sdc PENDING=signoff/pending \
+	LEVEL=$* LEFS="$(LEFS_$*)" LIBS="$(LIBS_$*)" SDC=constraints/$*_func.sdc PENDING=tb/pending \
 	  STAGE=$(GATE_STAGE_$*) DEF=$(call GATE_DEF,$*) TIMING_REPORT=$(call GATE_REPORT,$*) \
 	  ROUTER_REPORT=build/$*/reports/5_route_drc.rpt \
 	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/$*.log 2>&1; \
@@ -250,7 +250,7 @@ flow-gate-%:
 # the gate is seen to fail on a timing report with negative setup slack
 flow-gate-refuses-negative-slack:
 	mkdir -p $(CHECKS_OUT)/gate
-	! LEVEL=feedline LEFS="$(LEFS_feedline)" LIBS="$(LIBS_feedline)" SDC=constraints/feedline_func.sdc PENDING=signoff/pending \
+	! LEVEL=feedline LEFS="$(LEFS_feedline)" LIBS="$(LIBS_feedline)" SDC=constraints/feedline_func.sdc PENDING=tb/pending \
 	  STAGE=$(GATE_STAGE_feedline) DEF=$(call GATE_DEF,feedline) TIMING_REPORT=tests/cases/flow_gate_negative_slack.txt \
 	  ROUTER_REPORT=build/feedline/reports/5_route_drc.rpt \
 	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/negative.log 2>&1
