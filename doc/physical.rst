@@ -532,6 +532,62 @@ logs of the same run.
    die                                   1,362.24 x 1,089.48 um
    ====================================  ==================================
 
+.. rubric:: Slack by level and corner
+
+Slack left at each level, in ns, from sign-off in run rel-1 (worst over
+the paths of each mode and corner; the ECO configurations are timed with the
+updated kit). Shift hold at the slow and typical corners equals func hold
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - func setup slow
+     - func setup typ
+     - func setup fast
+     - func hold slow
+     - func hold typ
+     - func hold fast
+     - shift setup slow
+     - shift hold fast
+   * - ``feedline``
+     - +0.665
+     - +1.300
+     - +1.649
+     - +0.244
+     - +0.134
+     - +0.070
+     - +26.256
+     - +0.070
+   * - ``tracker``
+     - +0.036
+     - +1.818
+     - +2.258
+     - +0.203
+     - +0.117
+     - +0.060
+     - +2.619
+     - +0.061
+   * - ``feedline_eco``
+     - +0.014
+     - +1.115
+     - +1.529
+     - +0.215
+     - +0.117
+     - +0.062
+     - +25.658
+     - +0.062
+   * - ``tracker_eco``
+     - +0.385
+     - +1.724
+     - +2.207
+     - +0.360
+     - +0.206
+     - +0.114
+     - +2.293
+     - +0.114
+
 The setup figures of the partition in func are recovery checks on the reset
 tree. Its worst register-to-register setup slack is +0.768 ns. DRC at each
 level treats the level below and the SRAMs as black boxes, so markers inside

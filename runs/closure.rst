@@ -177,3 +177,30 @@ The top now misses setup by 0.078 ns at the slow corner, on
 along the bus channel, over size-1 slew and length buffers (0.9 to 1.0 ns
 each). The flow's own report read +0.398 ns there. The top after the ECO
 passes, and the partition's ECO keeps only 0.014 ns of setup.
+
+Corner estimates at the top
+---------------------------
+
+The top's repairs after the clock tree ran on nominal wire values, and the
+size-1 and size-2 repeaters that they left on the channel links were read
+by sign-off, with 12% more capacitance at the slow corner, up to 0.48 ns
+later than by the flow. From the clock tree on, the top's estimates are now
+scaled to sign-off's corners as the partition's are (``CORNER_RC_STAGES``,
+commit 0496472). Placement keeps nominal values, because scaled estimates
+there let the repairs fill the bus channel past its 70% of tracks at
+``u_feedline_3``. The change was taken into run rel-1 without a run of its
+own, so the figures after it are rel-1's.
+
+============================  ===============  ===============
+Figure                        Before           After (rel-1)
+============================  ===============  ===============
+top setup, slow               -0.078           +0.036
+top hold, fast                +0.068           +0.060
+worst setup path              ``fb_shift[2]``  ``rt_data[2]``
+top ECO setup / hold          +0.441 / +0.119  +0.385 / +0.114
+============================  ===============  ===============
+
+The worst path is now ``u_feedline_1/rt_data[2]`` to
+``u_retune_arbiter.beat_data[1][2]``, at +0.036 ns in sign-off and
++0.451 ns in the flow's own report. The setup margin of 0.55 ns covers
+that difference, and its cause is not yet traced.
