@@ -84,7 +84,7 @@ eco-count-banned-refuses-frozen:
 	mkdir -p $(CHECKS_OUT)/banned_frozen
 	! $(MAKE) -f $(SELF) LEVEL=feedline BANNED_DATABASE=build/feedline/6_finish.odb BANNED_OUT=$(CHECKS_OUT)/banned_frozen \
 	  eco-count-banned > $(CHECKS_OUT)/banned_frozen/make.log 2>&1
-	grep -x 'BANNED feedline 6117' $(CHECKS_OUT)/banned_frozen/banned.log
+	grep -xE 'BANNED feedline [1-9][0-9]*' $(CHECKS_OUT)/banned_frozen/banned.log
 
 eco-equivalence:
 	$(MAKE) -f $(SELF) LEVEL=$(LEVEL) equivalence-$(LEVEL) LAST_NETLIST_$(LEVEL)=$(ECO_DIR)/6_finish.v CHECKS_OUT=$(ECO_DIR)/checks

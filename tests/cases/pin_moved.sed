@@ -1,4 +1,4 @@
-# retune_data[7] one track east
-/^    - retune_data\[7\] /,/ FIXED / s/FIXED ( 5605920 /FIXED ( 5606400 /
+# retune_data[7] to the west end of the north edge
+/^    - retune_data\[7\] /,/ FIXED / s/FIXED ( [0-9]* /FIXED ( 480 /
 # pkt_valid on Metal5
 /^    - pkt_valid /,/ FIXED / s/LAYER Metal3 /LAYER Metal5 /
