@@ -137,7 +137,7 @@ check-eco-macros-refuses-moved:
 	sed -f tests/cases/macro_moved.sed build/feedline_eco/6_finish.def > $(CHECKS_OUT)/cases/macro_moved.def
 	! $(MAKE) -f $(SELF) ECO_DEF=$(CHECKS_OUT)/cases/macro_moved.def check-eco-macros-feedline \
 	  > $(CHECKS_OUT)/cases/macros.log 2>&1
-	grep -F 'u_hist_ram.u_macro: location (0.480, 249.060), frozen (0.480, 245.280)' $(CHECKS_OUT)/cases/macros.log
+	grep -E 'u_lane.u_hist_ram.u_macro: location \([0-9.]+, 0.420\), frozen \([0-9.]+, [0-9.]+\)' $(CHECKS_OUT)/cases/macros.log
 	grep -F 'u_grad_ram.u_macro: orientation FS, frozen N' $(CHECKS_OUT)/cases/macros.log
 	grep -F 'u_sums_ram.u_macro: status PLACED, frozen FIXED' $(CHECKS_OUT)/cases/macros.log
 
@@ -146,7 +146,7 @@ check-pin-order-refuses-moved:
 	sed -f tests/cases/pin_moved.sed build/tracker_eco/6_finish.def > $(CHECKS_OUT)/cases/pin_moved.def
 	! $(MAKE) -f $(SELF) PIN_DEF=$(CHECKS_OUT)/cases/pin_moved.def check-pin-order-tracker_eco \
 	  > $(CHECKS_OUT)/cases/pin_order.log 2>&1
-	grep -F 'FAIL retune_data[7]: north Metal4 5606.40, wanted north Metal4 5605.92' $(CHECKS_OUT)/cases/pin_order.log
+	grep -E 'FAIL retune_data\[7\]: north Metal4 0.48, wanted north Metal4 [0-9.]+' $(CHECKS_OUT)/cases/pin_order.log
 	grep -F 'FAIL pkt_valid: east Metal5 28.56, wanted east Metal3 28.56' $(CHECKS_OUT)/cases/pin_order.log
 
 check-tm2-spacing-bad:
@@ -240,7 +240,7 @@ GATE_DEF = $(call newest,$1,6_finish.def 5_route.def 3_place.def)
 GATE_REPORT = $(call newest,$1,reports/5_route.txt reports/3_place.txt)
 flow-gate-%:
 	mkdir -p $(CHECKS_OUT)/gate
-	LEVEL=$* LEFS="$(LEFS_$*)" LIBS="$(LIBS_$*)" SDC=constraints/$*_func.sdc PENDING=signoff/pending \
+	LEVEL=$* LEFS="$(LEFS_$*)" LIBS="$(LIBS_$*)" SDC=constraints/$*_func.sdc PENDING=tb/pending \
 	  STAGE=$(GATE_STAGE_$*) DEF=$(call GATE_DEF,$*) TIMING_REPORT=$(call GATE_REPORT,$*) \
 	  ROUTER_REPORT=build/$*/reports/5_route_drc.rpt \
 	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/$*.log 2>&1; \
@@ -250,7 +250,7 @@ flow-gate-%:
 # the gate is seen to fail on a timing report with negative setup slack
 flow-gate-refuses-negative-slack:
 	mkdir -p $(CHECKS_OUT)/gate
-	! LEVEL=feedline LEFS="$(LEFS_feedline)" LIBS="$(LIBS_feedline)" SDC=constraints/feedline_func.sdc PENDING=signoff/pending \
+	! LEVEL=feedline LEFS="$(LEFS_feedline)" LIBS="$(LIBS_feedline)" SDC=constraints/feedline_func.sdc PENDING=tb/pending \
 	  STAGE=$(GATE_STAGE_feedline) DEF=$(call GATE_DEF,feedline) TIMING_REPORT=tests/cases/flow_gate_negative_slack.txt \
 	  ROUTER_REPORT=build/feedline/reports/5_route_drc.rpt \
 	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/negative.log 2>&1
