@@ -8,7 +8,9 @@ S5 from a second reading of the plan. S6 to S10 are faults found in later work
 and the changes to the plan that fixed them. S11 to S16 come from a review of
 those changes by a reader who had no part in them and had only the
 requirements and the documents. S17 to S20 come from an independent review of
-the projector datapath that the two lanes of a partition share. Every fix
+the projector datapath that the two lanes of a partition share. S21 to S23
+come from an independent review of the change that recomputes the sent
+record and shares the lanes' demodulator and tracker logic. Every fix
 below is part of the chapter Specification. Bench runs are named
 ``tracker_tb +test=NAME``.
 
@@ -307,3 +309,38 @@ below is part of the chapter Specification. Bench runs are named
        after S18. Synthesis gives 56,900 µm², and the starting utilization
        is 63.2%, still above 62%.
      - trial synthesis and floorplan
+   * - S21
+     - The sharing assumed that the lanes' slots never start in the same
+       cycle. Before the phase was set, lane 1 could sample in the cycle in
+       which lane 0 claimed it with ``phase_lane_0`` at 0, so one valid and
+       sync off the cadence on lane 1 aligned it in that cycle as well. Both
+       lanes then started a slot together, and a shared stage would feed
+       lane 1's sample and sums into lane 0's first sum. The specification
+       says that such a sync is ignored.
+     - moderate
+     - Before the phase is set, a lane takes a sync only by setting the phase
+       itself. Nothing changes at the ports while the lanes keep the
+       cadence.
+     - partition bench ``feedline_phase_tb`` (four runs, each lane claiming
+       first at either phase, failing on the RTL before the fix), and the
+       assertion that the lanes' slot starts never share a cycle
+   * - S22
+     - A single valid chain for both lanes (A5) would derive each stage's
+       lane from the slot phase and the stage's parity. At stage 0 that
+       rule names the wrong lane in the claim cycle, whichever lane claims,
+       so the claimant's first sample would be built from the other lane's
+       inputs.
+     - minor
+     - A5 was not taken. Every shared stage selects the lane from lane 1's
+       own valid bit for that stage.
+     - the lane-apart assertions of every shared stage, partition bench
+       ``feedline_phase_tb``
+   * - S23
+     - The register table of the planned change counted the shared gradient
+       average (A7), which was held in reserve, and so gave 3,256 flops where
+       the planned set has 3,288.
+     - minor
+     - Corrected. The table of the record Demodulator and tracker logic
+       shared by the lanes gives the planned set and the 3,313 flops of the
+       RTL, whose valid chains stay per lane.
+     - documents

@@ -291,6 +291,36 @@ own side of the strip. The regions are removed before the tree is built.
 Sign-off reads a clock skew of 208 ps, a port skew of 115 ps (limit 0.5 ns)
 and a mean arrival of 1.84 ns at the slow corner in the partition.
 
+Balance against the partitions' latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of a partition's clock pin depends on the slew at the
+pin. The tree reaches the four clock pins early (1.64 ns after the clk port
+at ``u_feedline_1`` in the sign-off of run top-m) and delays the top's own
+registers by the insertion delay on top of that, so that a register inside
+a partition and a register at the top are clocked at about the same time. The top's registers have the longest
+latency of the block (a mean of 3.38 ns at the slow corner in run top-m),
+and most of it is padding that matches the partitions' latency.
+
+The launch and capture clocks of a channel path share only the trunk. On
+the path from ``u_feedline_1/rt_data[2]`` the trees part after 0.77 ns. The
+launch side runs 0.87 ns to the partition pin and then through the
+partition's arc of 3.05 ns, which holds its 1.85 ns of internal clock. The
+capture side runs 2.45 ns through 18 more buffers. The 5% derates act on
+both sides apart, about 0.32 ns on this path, and clock reconvergence gives
+back only the trunk's share (0.07 ns). A shallower tree inside the
+partition would shorten the unshared part on both sides, because the top
+would then pad less. Taking the top's link registers off the spine nearer
+each partition would shorten only the capture side and move slack from
+setup to hold.
+
+The tree was not changed. With the channel repeaters, the channel paths
+keep 1.42 ns of setup or more at sign-off (the worst is
+``u_sequencer.seq_half`` into ``u_feedline_0``, and the links out of the
+partitions keep 2.23 ns), so they do not need the 0.3 ns that a shorter
+unshared part would bring. The top's worst setup path, the frame buffer
+SRAM read at +0.47 ns, does not cross the boundary.
+
 Antenna diodes
 --------------
 
@@ -329,18 +359,25 @@ corner (setup) and 0.04 ns at the fast corner (hold).
 Timing repair
 -------------
 
-The platform's wire values are nominal, while sign-off extracts its slow
-corner with 12% more capacitance and its fast corner with 12% less. The
-partition scales its estimates to these corners in every stage and repairs
-setup to a margin of 0.5 ns. The top scales its estimates from the clock tree
-on and keeps nominal ones at placement, because the scaled repairs at
-placement filled the bus channel past its 70% of tracks at ``u_feedline_3``
-(71% in run area-abc). The top repairs setup to a margin of 0.55 ns. Both
-levels extract the routed layout at nominal RC, so the flow's last report
-reads more slack than sign-off. In run rel-1 the top's flow read +0.451 ns
-after routing and sign-off +0.036 ns at the slow corner, on the path from
-``u_feedline_1/rt_data[2]`` to the retune arbiter's ``beat_data[1][2]``.
-The partition's flow read +0.796 ns and sign-off +0.666 ns.
+Sign-off extracts its slow corner with 12% more capacitance than the
+extraction rules give and its fast corner with 12% less, and it takes the
+kit's cut resistance (20 ohm on Via1 to Via4). The partition's flow uses the
+platform's wire values, scales its estimates to these corners in every stage
+and repairs setup to a margin of 0.5 ns. Its routed layout is extracted at
+the rules' own values with the platform's 2 ohm cuts, so its last report
+reads more slack than sign-off. In run rel-1 it read +0.796 ns and sign-off
++0.666 ns.
+
+The top uses wire values fitted to sign-off's extraction and the kit's cut
+resistance (run top-m). It scales its estimates to the corners from the
+clock tree on, and keeps them unscaled at placement, because scaled repairs
+there filled the bus channel past its 70% of tracks at ``u_feedline_3``
+(71% in run area-abc). The routed top is extracted once and its capacitance
+scaled per corner as sign-off does, so the flow reads the top's setup within
+0.05 ns of sign-off. Repair keeps a setup margin of 0.1 ns and a hold margin
+of 0.18 ns, which covers the global-route estimate's optimism on hold into
+the frame buffer SRAMs. In run top-m the flow read +0.448 ns after routing
+and sign-off +0.468 ns. The channel repeaters are kept from repair.
 
 Port budgets
 ------------
@@ -384,6 +421,41 @@ between the two levels (0.15 ns) and 5% of OCV on the path, rounded up to
 3.8 ns. This leaves the partition 6.451 - 0.2 - 3.8 = 2.45 ns from its
 boundary register to the pin, or from the pin to its boundary register, which
 every registered port meets with room to spare.
+
+The layout follows this derivation. Every partition output except scan gets
+an ``sg13g2_buf_8`` beside its pin, in one of the bus channel rows above
+it, and one more every 600 um along the channel towards its loads. Links
+into the partitions get chains from the east end westwards, each repeater
+taking the loads west of it. The repeaters are placed by script before the
+timing-driven placement and kept from timing repair, so the legalizer and
+repair leave the chains as built. In run top-m each partition pin drives
+1.5 to 8.2 fF of wire, a repeater input and a diode, within the 20 fF of its
+budget. Each link's delay, from the partition pin to the register at the far
+end, with its Manhattan distance as length, is:
+
+.. table:: Channel delay per link, sign-off's extraction at the slow corner, run top-m
+
+   =====================================  =====  =========  ============  ============
+   from                                   links  repeaters  length        delay
+   =====================================  =====  =========  ============  ============
+   ``u_feedline_0``                       39     8          4.30-4.56 mm  2.01-2.36 ns
+   ``u_feedline_1``                       39     5 or 6     2.94-3.22 mm  1.26-1.65 ns
+   ``u_feedline_2``                       39     3          1.29-2.04 mm  0.73-0.90 ns
+   ``u_feedline_3``                       39     1          0.28-0.59 mm  0.19-0.27 ns
+   ring hop into the next partition       17     2          1.15-1.21 mm  0.46-0.61 ns
+   ring hop to the ring master            17     1          0.36-0.53 mm  0.19-0.27 ns
+   =====================================  =====  =========  ============  ============
+
+The long links take 0.51 to 0.54 ns/mm, about 20% more per mm than the
+derivation's 0.45 ns/mm. The crowded channel has about 0.22 fF/um at the
+slow corner against the derivation's 0.18 fF/um, and every stage has a stack
+of 20 ohm cuts at both ends, which the derivation leaves out. The
+derivation's wire resistance (1.5 ohm/um) is three times the extracted
+0.44 ohm/um, so the difference comes from the capacitance and the cuts.
+The slowest link, 2.36 ns on ``u_feedline_0/rt_data[9]`` over 4.36 mm,
+stays inside the 2.5 ns taken for the channel. With the kit
+update's 12% of added capacitance it will come near 2.5 ns (estimate, not
+measured).
 
 The IQ path has no top register. The partition's IQ budget is the top's
 2.6 ns plus the top's port buffer and the short wire across the south margin

@@ -202,5 +202,7 @@ top ECO setup / hold          +0.441 / +0.119  +0.385 / +0.114
 
 The worst path is now ``u_feedline_1/rt_data[2]`` to
 ``u_retune_arbiter.beat_data[1][2]``, at +0.036 ns in sign-off and
-+0.451 ns in the flow's own report. The setup margin of 0.55 ns covers
-that difference, and its cause is not yet traced.
++0.451 ns in the flow's own report. The setup margin of 0.55 ns covered
+that difference in rel-1. Its cause, the flow's nominal extraction with a
+tenth of the kit's via resistance, is traced in the record Correlation of the
+top with sign-off, whose corrections replace the margin.

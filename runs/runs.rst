@@ -8,7 +8,8 @@ over capacity. DRC is the router's violation count after detailed routing.
 Area is the die, with the starting utilization of the partition. Rows up to
 rel-1 count the synthesized netlist before scan. The floorplan holds the scan
 flops, and counted that way rel-1 starts at 65.3% (its floorplan log reads
-``Design area 963644 um^2 65% utilization``).
+``Design area 963644 um^2 65% utilization``). Rows after rel-1 count the
+scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,46 @@ flops, and counted that way rel-1 starts at 65.3% (its floorplan log reads
      - 0
      - partition 1,362.24 x 1,089.48 µm, 61.3% before scan, 65.3% with scan flops; strip 5,916 x 1,183 µm
      - `rel-1`_
+   * - area-c2
+     - both levels, strip budget derived again from rel-1, release 1.0's RTL
+     - routed at both levels, no sign-off
+     - feedline +0.421, tracker +0.283 (flow)
+     - 0
+     - feedline +0.091, tracker -0.037 (flow)
+     - not recorded
+     - 0
+     - 1,363.20 x 1,093.26 µm, 64.98% with scan flops
+     - ``runs/attempt_c2.rst``
+   * - area-d
+     - feedline, c3bb769 (sent record recomputed, tone of cycle 1 from the slot counter)
+     - placed
+     - -0.224 at placement
+     - -44.227 at placement, recovery included
+     - -0.324 at placement
+     - not routed
+     - not routed
+     - 1,362.24 x 1,089.48 µm, 61.95% with scan flops
+     - ``runs/sent_record.rst``
+   * - area-e
+     - feedline, b508460 to bb0b688 on area-d (demodulator and tracker logic shared by the lanes)
+     - placed
+     - -0.469 at placement
+     - not recorded
+     - -0.232 at placement
+     - not routed
+     - not routed
+     - 1,362.24 x 1,089.48 µm, 60.33% with scan flops
+     - ``runs/time_sharing.rst``
+   * - top-m
+     - tracker on rel-1's partition views (fitted wire values, extraction at sign-off's corners, channel repeaters)
+     - finished, sign-off timing checks only
+     - +0.468 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - not recorded
+     - 0
+     - 5,916 x 1,183 µm
+     - ``runs/correlation.rst``
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%

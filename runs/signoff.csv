@@ -2,33 +2,33 @@ name,figure,value
 feedline,bench_retune_latency_contended_cycles,24
 feedline,bench_retune_latency_cycles,18
 feedline,bench_tone_refresh_khz,302.8
-feedline,cell_area_um2,475872
+feedline,cell_area_um2,393816
 feedline,core_area_um2,1.4768e+06
 feedline,die_area_um2,1.48413e+06
 feedline,excepted_endpoints,0
 feedline,exceptions,4
-feedline,hold_slack_ns,0.069623
+feedline,hold_slack_ns,0.066582
 feedline,period_ns,6.451
-feedline,power_mw,62.842
-feedline,setup_slack_ns,0.665499
-feedline,synth_cells,19679
-feedline,timed_endpoints,25770
-feedline,wire_length_um,1.85944e+06
+feedline,power_mw,59.9552
+feedline,setup_slack_ns,0.658387
+feedline,synth_cells,15859
+feedline,timed_endpoints,21556
+feedline,wire_length_um,1.75494e+06
 feedline_eco,bench_retune_latency_contended_cycles,24
 feedline_eco,bench_retune_latency_cycles,18
 feedline_eco,bench_tone_refresh_khz,302.8
-feedline_eco,cell_area_um2,524046
+feedline_eco,cell_area_um2,434451
 feedline_eco,core_area_um2,1.4768e+06
 feedline_eco,die_area_um2,1.48413e+06
 feedline_eco,excepted_endpoints,0
 feedline_eco,exceptions,4
-feedline_eco,hold_slack_ns,0.062011
+feedline_eco,hold_slack_ns,0.089709
 feedline_eco,period_ns,6.451
-feedline_eco,power_mw,63.5915
-feedline_eco,setup_slack_ns,0.013677
-feedline_eco,synth_cells,19679
-feedline_eco,timed_endpoints,25770
-feedline_eco,wire_length_um,1.88598e+06
+feedline_eco,power_mw,61.2258
+feedline_eco,setup_slack_ns,0.332229
+feedline_eco,synth_cells,15859
+feedline_eco,timed_endpoints,21556
+feedline_eco,wire_length_um,1.76072e+06
 tracker,bench_retune_latency_contended_cycles,24
 tracker,bench_retune_latency_cycles,18
 tracker,bench_tone_refresh_khz,302.8

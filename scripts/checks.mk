@@ -131,6 +131,12 @@ check-floorplan-bad:
 	  --def tests/cases/floorplan_bad_tracker.def --min-layer Metal2 --max-layer TopMetal1 --halo-um 2.0 --max-flops 600 \
 	  </dev/null > $(CHECKS_OUT)/cases/floorplan_tracker.log 2>&1
 	grep 'FAIL bus channel at the east edge of u_feedline_3: 3 nets on [0-2] free tracks' $(CHECKS_OUT)/cases/floorplan_tracker.log
+	sed -f tests/cases/floorplan_rows_cut.sed build/feedline/2_floorplan.def > $(CHECKS_OUT)/cases/floorplan_rows_cut.def
+	! openroad -python scripts/check_floorplan.py --level feedline \
+	  --lef $(call layout_tech_lef,feedline,3_place) $(addprefix --lef ,$(LAYOUT_LEFS_feedline)) \
+	  --def build/feedline/3_place.def --floorplan $(CHECKS_OUT)/cases/floorplan_rows_cut.def \
+	  --min-layer Metal2 --max-layer Metal5 --halo-um 1.0 --max-flops 70 </dev/null > $(CHECKS_OUT)/cases/floorplan_rows_cut.log 2>&1
+	grep -E 'FAIL partition starting utilization (6[3-9]|[7-9][0-9])\.[0-9]%, at most 62.0%' $(CHECKS_OUT)/cases/floorplan_rows_cut.log
 
 check-eco-macros-refuses-moved:
 	mkdir -p $(CHECKS_OUT)/cases
