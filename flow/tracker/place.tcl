@@ -283,8 +283,12 @@ global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSIT
 # port buffers
 # The IQ ports are left to the next step, which puts their buffers in the
 # south margin.
+# A scan chain can end on a link register, whose net is kept from repair,
+# so the output ports are freed for their buffers and kept again after.
 set_dont_touch [get_nets iq_*]
+unset_dont_touch [get_nets -of_objects [all_outputs]]
 buffer_ports -inputs -outputs
+keep_channel_repeaters
 unset_dont_touch [get_nets iq_*]
 
 # IQ buffers right above their pins
