@@ -606,7 +606,7 @@ logs of the same run.
 
 .. rubric:: Slack by level and corner
 
-Slack left at each level, in ns, from sign-off in run rel-1 (worst over
+Slack left at each level, in ns, from sign-off in run rc-11 (worst over
 the paths of each mode and corner; the ECO configurations are timed with the
 updated kit). Shift hold at the slow and typical corners equals func hold
 there.
@@ -624,41 +624,41 @@ there.
      - shift setup slow
      - shift hold fast
    * - ``feedline``
-     - +0.665
-     - +1.300
-     - +1.649
-     - +0.244
-     - +0.134
-     - +0.070
-     - +26.256
-     - +0.070
+     - +0.658
+     - +1.254
+     - +1.579
+     - +0.264
+     - +0.151
+     - +0.067
+     - +26.175
+     - +0.067
    * - ``tracker``
-     - +0.036
-     - +1.818
-     - +2.258
-     - +0.203
-     - +0.117
-     - +0.060
-     - +2.619
-     - +0.061
+     - +0.443
+     - +1.704
+     - +2.171
+     - +0.374
+     - +0.191
+     - +0.101
+     - +2.878
+     - +0.101
    * - ``feedline_eco``
-     - +0.014
-     - +1.115
-     - +1.529
-     - +0.215
-     - +0.117
-     - +0.062
-     - +25.658
-     - +0.062
+     - +0.332
+     - +1.121
+     - +1.542
+     - +0.301
+     - +0.172
+     - +0.090
+     - +25.955
+     - +0.090
    * - ``tracker_eco``
-     - +0.385
-     - +1.724
-     - +2.207
-     - +0.360
-     - +0.206
-     - +0.114
-     - +2.293
-     - +0.114
+     - +0.295
+     - +1.621
+     - +2.133
+     - +0.536
+     - +0.314
+     - +0.184
+     - +2.545
+     - +0.184
 
 The setup figures of the partition in func are recovery checks on the reset
 tree. Its worst register-to-register setup slack is +0.768 ns. DRC at each

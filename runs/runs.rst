@@ -224,11 +224,50 @@ scan flops.
      - 0
      - 5,916 x 1,183 µm
      - ``runs/correlation.rst``
+   * - rc-11
+     - every level, release 1.1 candidate (0f3728d), development build
+     - finished, ECO at both levels, whole sign-off at all four configurations: SIGNOFF PASS each
+     - feedline +0.658, tracker +0.443; ECO +0.332 and +0.295 (sign-off)
+     - 0
+     - feedline +0.067, tracker +0.101; ECO +0.090 and +0.184 (sign-off)
+     - 0
+     - 0
+     - partition 1,362.24 x 1,089.48 µm, 60.4% with scan flops; strip 5,916 x 1,183 µm
+     - `rc-11`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
 and 66.5%). Together they reach 61.3%, and that design was taken through the
 whole flow.
+
+Rows area-c2 to area-e are the attempts after the starting utilization came
+to be counted with the scan flops, from release 1.0's 65.25%. The strip gave
+a quarter point and was not taken. The recomputed sent record reached 61.95%,
+and the lanes' shared demodulator and tracker logic 60.33% on top of it.
+Row top-m is the top's correlation with sign-off on release 1.0's partition.
+
+rc-11
+-----
+
+Both levels of the release 1.1 candidate were taken through the flow, the
+ECO and a whole sign-off run at each configuration, from a development
+build at 4 threads. The flow gives the same layouts at 4 and 8 threads
+(the partition's routed DEF compared equal). The top first failed one
+electrical item::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[45]
+
+The last top scan chain ends on ``u_ring_master.rn_out_data[3]``, a link
+register whose net feeds a channel repeater, so the net was kept from repair
+and the port buffering skipped it. The top's placement now frees the output
+ports' nets for their buffers and keeps them again after. The ECO top had
+passed, since its repair buffers the port. After the change all four
+configurations gave SIGNOFF PASS, with the lock not compared because the
+development checkout has no lock beside it. The own layout checks gave
+38 passed, 0 failed, with flat timing across both levels of +0.451 ns setup
+and +0.039 ns hold (fast corner), and +0.282 and +0.086 ns for the ECO
+hierarchy. Before the ECO the partition holds 4,275 banned instances and the
+top 2,868 of its own, 19,968 with four partition copies.
 
 fl-1
 ----

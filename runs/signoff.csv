@@ -32,32 +32,32 @@ feedline_eco,wire_length_um,1.76072e+06
 tracker,bench_retune_latency_contended_cycles,24
 tracker,bench_retune_latency_cycles,18
 tracker,bench_tone_refresh_khz,302.8
-tracker,cell_area_um2,267100
+tracker,cell_area_um2,267809
 tracker,core_area_um2,6.97709e+06
 tracker,die_area_um2,6.99863e+06
 tracker,excepted_endpoints,348
 tracker,exceptions,16
-tracker,hold_slack_ns,0.106291
+tracker,hold_slack_ns,0.100587
 tracker,max_delays_ns,6
 tracker,period_ns,6.451
-tracker,power_mw,265.88
-tracker,setup_slack_ns,0.427012
+tracker,power_mw,265.134
+tracker,setup_slack_ns,0.443194
 tracker,synth_cells,9330
 tracker,timed_endpoints,13779
-tracker,wire_length_um,1.34355e+06
+tracker,wire_length_um,1.34365e+06
 tracker_eco,bench_retune_latency_contended_cycles,24
 tracker_eco,bench_retune_latency_cycles,18
 tracker_eco,bench_tone_refresh_khz,302.8
-tracker_eco,cell_area_um2,304044
+tracker_eco,cell_area_um2,298443
 tracker_eco,core_area_um2,6.97709e+06
 tracker_eco,die_area_um2,6.99863e+06
 tracker_eco,excepted_endpoints,348
 tracker_eco,exceptions,16
-tracker_eco,hold_slack_ns,0.181939
+tracker_eco,hold_slack_ns,0.183633
 tracker_eco,max_delays_ns,6
 tracker_eco,period_ns,6.451
-tracker_eco,power_mw,271.162
-tracker_eco,setup_slack_ns,0.205549
+tracker_eco,power_mw,270.602
+tracker_eco,setup_slack_ns,0.295371
 tracker_eco,synth_cells,9330
 tracker_eco,timed_endpoints,13779
-tracker_eco,wire_length_um,1.40057e+06
+tracker_eco,wire_length_um,1.39988e+06
