@@ -8,8 +8,11 @@ fills the east end. A bus channel along the north edge carries the links
 between the partitions and the east end. Scan chains pass between neighbouring
 partitions across the plain channels.
 
-The figures below come from run rel-1, the release run on a clean checkout
-of commit 03ab88a, unless the text or the table names another run. They are
+Each figure below names the run that gave it. Run rel-1 is release 1.0's
+run on a clean checkout of commit 03ab88a, and run rc-11 is the sign-off of
+release 1.1's candidate. The floorplan, grid and strip are the same in both,
+so figures of rel-1 that describe them still hold, while the layout figures
+of the levels come from rc-11. They are
 read from the flow's logs and reports of both levels and from the sign-off of
 each level. The top is laid out and signed off on the partition's views of the
 same run. The development runs named below are described in the run records.
@@ -433,29 +436,37 @@ repair leave the chains as built. In run top-m each partition pin drives
 budget. Each link's delay, from the partition pin to the register at the far
 end, with its Manhattan distance as length, is:
 
-.. table:: Channel delay per link, sign-off's extraction at the slow corner, run top-m
+.. table:: Channel delay per link, sign-off's extraction at the slow corner, run rc-11
 
-   =====================================  =====  =========  ============  ============
-   from                                   links  repeaters  length        delay
-   =====================================  =====  =========  ============  ============
-   ``u_feedline_0``                       39     8          4.30-4.56 mm  2.01-2.36 ns
-   ``u_feedline_1``                       39     5 or 6     2.94-3.22 mm  1.26-1.65 ns
-   ``u_feedline_2``                       39     3          1.29-2.04 mm  0.73-0.90 ns
-   ``u_feedline_3``                       39     1          0.28-0.59 mm  0.19-0.27 ns
-   ring hop into the next partition       17     2          1.15-1.21 mm  0.46-0.61 ns
-   ring hop to the ring master            17     1          0.36-0.53 mm  0.19-0.27 ns
-   =====================================  =====  =========  ============  ============
+   =====================================  =====  =========  ============  ============  ============
+   from                                   links  repeaters  length        delay         after the ECO
+   =====================================  =====  =========  ============  ============  ============
+   ``u_feedline_0``                       39     8          4.28-4.51 mm  1.97-2.25 ns  2.05-2.39 ns
+   ``u_feedline_1``                       39     5 or 6     2.90-3.19 mm  1.30-1.65 ns  1.38-1.73 ns
+   ``u_feedline_2``                       39     3          1.54-2.06 mm  0.74-1.40 ns  0.78-0.99 ns
+   ``u_feedline_3``                       39     1          0.37-1.01 mm  0.58-1.24 ns  0.83-1.52 ns
+   ring hop into the next partition       17     2          1.09 mm       0.45-0.58 ns  0.44-0.61 ns
+   ring hop to the ring master            17     1          0.42-0.50 mm  0.82-0.90 ns  0.88-1.04 ns
+   =====================================  =====  =========  ============  ============  ============
 
-The long links take 0.51 to 0.54 ns/mm, about 20% more per mm than the
+Delays run from the partition pin to the link's one load, a register or the
+next partition's pin, with the 5% late derate of the constraints. The ECO
+column is timed under the updated kit. The links of ``u_feedline_3`` and the
+hops to the ring master also carry hold buffers, which give most of their
+delay, and two links of ``u_feedline_2`` carry a repair buffer in the frozen
+top (1.38 and 1.40 ns).
+
+The long links take 0.45 to 0.52 ns/mm, up to 15% more per mm than the
 derivation's 0.45 ns/mm. The crowded channel has about 0.22 fF/um at the
-slow corner against the derivation's 0.18 fF/um, and every stage has a stack
-of 20 ohm cuts at both ends, which the derivation leaves out. The
-derivation's wire resistance (1.5 ohm/um) is three times the extracted
-0.44 ohm/um, so the difference comes from the capacitance and the cuts.
-The slowest link, 2.36 ns on ``u_feedline_0/rt_data[9]`` over 4.36 mm,
-stays inside the 2.5 ns taken for the channel. With the kit
-update's 12% of added capacitance it will come near 2.5 ns (estimate, not
-measured).
+slow corner against the derivation's 0.18 fF/um, and every stage has a
+stack of 20 ohm cuts at both ends, which the derivation leaves out, while
+the derivation's wire resistance (1.5 ohm/um) is three times the extracted
+0.44 ohm/um. The slowest link is 2.25 ns
+(``u_feedline_0/fb_shift[3]`` over 4.46 mm), and 2.39 ns after the ECO
+(``u_feedline_0/rt_data[9]``, 2.27 ns without the derate), inside the 2.5 ns
+taken for the channel. The ECO's added capacitance raised the extracted
+capacitance of the channel nets by a median of 10% and their delay by about
+5%.
 
 The IQ path has no top register. The partition's IQ budget is the top's
 2.6 ns plus the top's port buffer and the short wire across the south margin
@@ -543,64 +554,56 @@ The IQ paths are timed again on sign-off's netlist and parasitics, and the
 figures at the floorplan and of the SRAM clock advance come from the flow's
 logs of the same run.
 
-.. table:: Top level, run rel-1 (commit 03ab88a), from sign-off
+.. table:: Top level, run rc-11, from sign-off
 
    ====================================  ==================================
    item                                  result
    ====================================  ==================================
    router violations                     0
-   setup slack, func, slow and fast      +0.036 ns, +2.258 ns
-   hold slack, func, slow and fast       +0.203 ns, +0.060 ns
-   setup slack, shift, slow and fast     +2.619 ns, +4.502 ns
-   hold slack, shift, slow and fast      +0.203 ns, +0.061 ns
-   IQ paths, setup slow, hold fast       +1.73 ns, +0.12 ns
-   clock skew, top registers             89 ps
-   clock latency, clk and ring_clk       3.06 ns and 0.31 ns mean, slow
-   clock slew                            65 ps (limit 150 ps)
-   static IR drop                        0.963% VDD, 0.965% VSS
+   setup slack, func, slow and fast      +0.443 ns, +2.171 ns
+   hold slack, func, slow and fast       +0.374 ns, +0.101 ns
+   setup slack, shift, slow and fast     +2.878 ns, +4.657 ns
+   hold slack, shift, slow and fast      +0.374 ns, +0.101 ns
+   clock skew, top registers             85 ps
+   clock latency, clk and ring_clk       3.70 ns and 0.37 ns, slow
+   clock port skew, clk                  46 ps (limit 500 ps)
+   clock slew                            49 ps (limit 150 ps)
+   static IR drop                        0.920% VDD, 0.922% VSS
                                          (limit 1.0%)
-   power                                 276.0 mW, each partition at
-                                         62.84 mW
+   power                                 265.1 mW, each partition at
+                                         59.96 mW
    ports without a buffer                none
    DRC, main and extra rules             0 violations, 862 rules
-   LVS                                   pass, 36,114 instances and
-                                         14,207 nets
+   LVS                                   pass, 35,289 instances and
+                                         14,992 nets
    antennas, router and sign-off         0 nets
-   antennas, stricter deck               0 markers
-   utilization of the top's rows         34.7% at the floorplan, 49.0%
-                                         routed (east end 83.5%)
-   utilization of the core               91% at the floorplan, 91.4%
-                                         routed, partitions and SRAMs
-                                         included
    die                                   5,916 x 1,183 um, 6.999 mm²
    ====================================  ==================================
 
-.. table:: Partition, run rel-1 (commit 03ab88a), from sign-off
+.. table:: Partition, run rc-11, from sign-off
 
    ====================================  ==================================
    item                                  result
    ====================================  ==================================
    router violations                     0
-   setup slack, func, slow and fast      +0.666 ns, +1.649 ns
-   hold slack, func, slow and fast       +0.244 ns, +0.070 ns
-   setup slack, shift, slow and fast     +26.256 ns, +27.187 ns
-   hold slack, shift, slow and fast      +0.244 ns, +0.070 ns
-   clock skew                            208 ps
-   clock latency                         1.84 ns mean, slow
-   clock port skew                       115 ps (limit 500 ps)
-   clock slew                            57 ps (limit 150 ps)
-   SRAM clock advance (flow)             0.86 to 1.13 ns
-   static IR drop                        0.108% VDD, 0.130% VSS
+   setup slack, func, slow and fast      +0.658 ns, +1.579 ns
+   hold slack, func, slow and fast       +0.264 ns, +0.067 ns
+   setup slack, shift, slow and fast     +26.175 ns, +27.171 ns
+   hold slack, shift, slow and fast      +0.264 ns, +0.067 ns
+   clock skew                            296 ps
+   clock latency                         1.80 ns, slow
+   clock port skew                       194 ps (limit 500 ps)
+   clock slew                            138 ps (limit 150 ps)
+   static IR drop                        0.096% VDD, 0.097% VSS
                                          (limit 2.0%)
-   power                                 62.84 mW
+   power                                 59.96 mW
    DRC, main and extra rules             0 violations, 862 rules
-   LVS                                   pass, 65,671 instances and
-                                         27,856 nets
+   LVS                                   pass, 65,740 instances and
+                                         23,143 nets
    antennas                              0 nets
-   utilization                           65.3% at the floorplan with
+   utilization                           60.4% at the floorplan with
                                          its scan flops (target 62%),
-                                         61.3% synthesized before scan,
-                                         70.1% routed
+                                         64.5% routed
    die                                   1,362.24 x 1,089.48 um
    ====================================  ==================================
 
