@@ -10,7 +10,8 @@ partitions across the plain channels.
 
 Each figure below names the run that gave it. Run rel-1 is release 1.0's
 run on a clean checkout of commit 03ab88a, and run rc-11 is the sign-off of
-release 1.1's candidate. The floorplan, grid and strip are the same in both,
+release 1.1's candidate, whose figures run rel-11 on a clean checkout of
+commit bf5fe09 repeated exactly. The floorplan, grid and strip are the same in both,
 so figures of rel-1 that describe them still hold, while the layout figures
 of the levels come from rc-11. They are
 read from the flow's logs and reports of both levels and from the sign-off of

@@ -234,6 +234,16 @@ scan flops.
      - 0
      - partition 1,362.24 x 1,089.48 µm, 60.4% with scan flops; strip 5,916 x 1,183 µm
      - `rc-11`_
+   * - rel-11
+     - every level, bf5fe09, make signoff on a clean checkout beside the project's own
+     - finished, ECO at both levels, whole sign-off at all four configurations with the lock compared: SIGNOFF PASS each; release bars PASS at all four
+     - feedline +0.658, tracker +0.443; ECO +0.332 and +0.295 (sign-off)
+     - 0
+     - feedline +0.067, tracker +0.101; ECO +0.090 and +0.184 (sign-off)
+     - 0
+     - 0
+     - partition 1,362.24 x 1,089.48 µm, 60.4% with scan flops; strip 5,916 x 1,183 µm
+     - `rel-11`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
@@ -268,6 +278,35 @@ development checkout has no lock beside it. The own layout checks gave
 and +0.039 ns hold (fast corner), and +0.282 and +0.086 ns for the ECO
 hierarchy. Before the ECO the partition holds 4,275 banned instances and the
 top 2,868 of its own, 19,968 with four partition copies.
+
+rel-11
+------
+
+Release 1.1, commit bf5fe09, was cloned beside the project's checkout so
+that the sign-off command could compare the lock, and ``make signoff`` ran
+once with ``build/`` empty at the default 8 threads. It took 47.5 minutes.
+Every level was built from its sources to GDS, the kit update's ECO ran on
+both routed databases, and the sign-off command ran at each configuration
+with ``--record``, followed by the own layout checks::
+
+   SIGNOFF PASS feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS feedline_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, faults, record
+   38 passed, 0 failed
+
+The lock was compared and passed in all four runs. Every slack of every
+configuration, mode and corner equals run rc-11's, and the recorded figures
+in ``runs/signoff.csv`` did not change. The release bars, ``signoff run
+--release`` at each configuration with a folder of its own, on the same
+layouts::
+
+   SIGNOFF PASS feedline: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS feedline_eco: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tracker_eco: 32 passed; not applicable: rebuilt, faults
+
+Lines of each whole run are in ``runs/signoff_*.txt``.
 
 fl-1
 ----
