@@ -277,7 +277,11 @@ development checkout has no lock beside it. The own layout checks gave
 38 passed, 0 failed, with flat timing across both levels of +0.451 ns setup
 and +0.039 ns hold (fast corner), and +0.282 and +0.086 ns for the ECO
 hierarchy. Before the ECO the partition holds 4,275 banned instances and the
-top 2,868 of its own, 19,968 with four partition copies.
+top 2,868 of its own, 19,968 with four partition copies. The top's flow read
++0.451 ns of setup after routing, against sign-off's +0.443 ns, so the
+correction of run top-m holds on the new partition. The partition's flow,
+which keeps the platform's wire values, read +0.794 ns against sign-off's
++0.658 ns.
 
 rel-11
 ------
