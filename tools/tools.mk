@@ -2,6 +2,14 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE ?= laypnr
 SYNTH_SCRIPT = tools/synth.tcl
 
+# options of the layout tool's own, which the flow's OpenROAD commands take
+# from these variables: the tree builder's bound on skew, and repair of the
+# loads of ports under case analysis (the scan enable's buffer tree)
+CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+REPAIR_TOOL_OPTIONS = -case_ports
+BASE_SETTINGS += CTS_TOOL_OPTIONS REPAIR_TOOL_OPTIONS
+export CTS_TOOL_OPTIONS REPAIR_TOOL_OPTIONS
+
 # part of every stage digest, so that a new tool version redoes the stages
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version) $(shell $(PNR_EXE) -version)
 
