@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  {*}$::env(CTS_TOOL_OPTIONS)
 
 # constraints again with the tree in place
 set ::clock_tree_built 1

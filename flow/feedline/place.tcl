@@ -37,7 +37,7 @@ buffer_port_tree $::env(RESET_PORT) reset
 set_dont_touch [get_nets reset_*]
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_TOOL_OPTIONS)
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -7,7 +7,7 @@ read_stage 3_place
 # registers.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  {*}$::env(CTS_TOOL_OPTIONS)
 
 # clock ports over the library's fanout limit
 # The tree builder can hang all leaf buffers of a small tree on its port

@@ -310,7 +310,7 @@ set_dont_touch [get_nets iq_*]
 set_dont_touch [get_cells iq_buffer*]
 
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -case_ports
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) {*}$::env(REPAIR_TOOL_OPTIONS)
 detailed_placement
 improve_placement
 check_placement -verbose
