@@ -65,6 +65,15 @@ $(1)/views/$(DESIGN_NAME)_%.lib $(1)/views/$(DESIGN_NAME)_%.spef &: $(1)/6_finis
 	$$(call run_view,timing,$$*,$(1),$$($(2)))
 endef
 
+# spare pool, the same mix at both levels; each level sets its pitch and the
+# units that get clusters of their own
+SPARE_PREFIX = spare_
+SPARE_CELLS = sg13g2_dfrbp_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_2 2 sg13g2_mux2_2 1 \
+              sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21o_2 1 sg13g2_buf_4 1
+SPARE_TIE = sg13g2_tielo
+SPARE_TIE_FANOUT = 8
+SPARE_SETTINGS = SPARE_PREFIX SPARE_CELLS SPARE_TIE SPARE_TIE_FANOUT SPARE_PITCH SPARE_UNITS
+
 include flow/$(LEVEL)/config.mk
 include tools/tools.mk
 -include tools/sim.mk
@@ -78,8 +87,7 @@ export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)
 export $(ROUTE_SETTINGS) $(FINISH_SETTINGS)
 
 KIT_FILES = $(FLOW_TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SET_RC_TCL)
-COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl flow/common/tree.tcl
-
+COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl flow/common/tree.tcl flow/common/spares.tcl
 
 .PHONY: signoff signoff-release all synth floorplan place cts route finish views clean-level FORCE
 FORCE:

@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 set ::clock_tree_built 1
 
 # frozen layout on the updated technology
@@ -16,6 +17,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
+keep_spare_pool
 
 set banned_channel [open $::env(BANNED_LIST)]
 set banned [split [string trim [read $banned_channel]]]

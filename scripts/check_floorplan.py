@@ -18,6 +18,7 @@ parser.add_argument("--min-layer", required=True, help="the flow's lowest routin
 parser.add_argument("--max-layer", required=True, help="the flow's top routing layer")
 parser.add_argument("--halo-um", type=float, required=True, help="the flow's macro keep-out")
 parser.add_argument("--max-flops", type=int, required=True, help="flops a chain may hold at this level")
+parser.add_argument("--spare-prefix", default="spare_", help="names of the spare pool, placed after the floorplan")
 args = parser.parse_args()
 
 failures = []
@@ -70,7 +71,13 @@ if args.level == "feedline":
         cells = re.findall(r"^\s*\\?(\w+)\s+\\?\S+\s*\(", open(args.synth).read(), re.M)
         synthesized = sum(area(masters[name]) for name in cells if name in masters and masters[name].getType().startswith("CORE"))
         print(f"synthesized standard cells before scan {synthesized:.0f} um2, {100.0 * (synthesized + macro_area) / core_area:.1f}% with the macros")
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    # The spare pool is placed after the floorplan, so the placed layout gives its area.
+    floorplan_names = {inst.getName() for inst in floorplan_block.getInsts()}
+    spares = [inst.getMaster() for inst in block.getInsts()
+              if inst.getName().startswith(args.spare_prefix) and inst.getName() not in floorplan_names]
+    spare_area = sum(area(master) for master in spares)
+    print(f"spare pool placed after the floorplan {spare_area:.0f} um2 ({len(spares)} cells)")
+    utilization = 100.0 * (cell_area + spare_area + macro_area) / core_area
     check(scan_flops > 0, f"floorplan netlist holds scan flops ({scan_flops})")
     check(utilization <= 62.0, f"partition starting utilization {utilization:.1f}%, at most 62.0%")
 
@@ -269,8 +276,10 @@ if args.routed:
 
 # scan chains
 flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdfrbpq")}
-plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_dfr|sg13g2_dfrbp|sg13g2_sdfbb", inst.getMaster().getName())]
-check(not plain, f"every flop is a scan flop ({len(plain)} plain flops)")
+# spare flops stay out of the chains by design
+plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_dfr|sg13g2_dfrbp|sg13g2_sdfbb", inst.getMaster().getName())
+         and not inst.getName().startswith(args.spare_prefix)]
+check(not plain, f"every flop but the spares is a scan flop ({len(plain)} plain flops)")
 repeater = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
 

@@ -92,6 +92,7 @@ check-floorplan-%:
 # A database is read with its own kit: the ECO's with the updated
 # technology LEF and the ECO partition's abstract.
 database_tech_lef = $(if $(filter %_eco,$1),$(ECO_TECH_LEF),$(call layout_tech_lef,$1,6_finish))
+LAYOUT_LEFS_feedline_eco := $(LAYOUT_LEFS_feedline)
 LAYOUT_LEFS_tracker_eco := $(LAYOUT_LEFS_feedline) build/feedline_eco/views/feedline.lef
 
 check-tm2-spacing: check-tm2-spacing-tracker
@@ -304,6 +305,9 @@ ci:
 	$(STEP) early-tracker signoff run signoff/tracker.toml --early build/tracker/3_place.def --out $(CI_OUT)/early-tracker
 	$(STEP) floorplan-feedline $(MAKE) -f $(SELF) check-floorplan-feedline
 	$(STEP) floorplan-tracker $(MAKE) -f $(SELF) check-floorplan-tracker
+	$(STEP) spares-feedline $(MAKE) -f $(SELF) check-spares-feedline
+	$(STEP) spares-tracker $(MAKE) -f $(SELF) check-spares-tracker
+	$(STEP) spares-check-refuses-bad-input $(MAKE) -f $(SELF) check-spares-refuses-bad-input
 	$(STEP) scan-shift-feedline $(MAKE) -f $(SELF) scan-shift-feedline
 	$(STEP) scan-shift-tracker $(MAKE) -f $(SELF) scan-shift-tracker
 	$(STEP) scan-shift-refuses-swapped-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline
@@ -344,6 +348,11 @@ layout-checks:
 	$(LAYOUT_STEP) floorplan-feedline $(MAKE) -f $(SELF) check-floorplan-feedline
 	$(LAYOUT_STEP) floorplan-tracker $(MAKE) -f $(SELF) check-floorplan-tracker
 	$(LAYOUT_STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
+	$(LAYOUT_STEP) spares-feedline $(MAKE) -f $(SELF) check-spares-feedline
+	$(LAYOUT_STEP) spares-tracker $(MAKE) -f $(SELF) check-spares-tracker
+	$(LAYOUT_STEP) spares-feedline_eco $(MAKE) -f $(SELF) check-spares-feedline_eco
+	$(LAYOUT_STEP) spares-tracker_eco $(MAKE) -f $(SELF) check-spares-tracker_eco
+	$(LAYOUT_STEP) spares-check-refuses-bad-input $(MAKE) -f $(SELF) check-spares-refuses-bad-input
 	$(LAYOUT_STEP) eco-macros-feedline $(MAKE) -f $(SELF) check-eco-macros-feedline
 	$(LAYOUT_STEP) eco-macros-tracker $(MAKE) -f $(SELF) check-eco-macros-tracker
 	$(LAYOUT_STEP) eco-macros-refuses-moved $(MAKE) -f $(SELF) check-eco-macros-refuses-moved
@@ -391,3 +400,24 @@ area-by-unit: build/feedline/1_synth.v
 	  | tee build/feedline/reports/1_synth_units.txt
 
 .PHONY: area-by-unit
+
+# spare pool of each finished database, the ECO's against the frozen one
+SPARE_CLUSTERS = build/$(call level_of,$1)/reports/spares.txt
+SPARE_DEF ?= build/$*/6_finish.def
+spare_frozen = $(if $(filter %_eco,$1),--frozen build/$(call level_of,$1)/6_finish.def \
+  --frozen-tech-lef $(call layout_tech_lef,$(call level_of,$1),6_finish))
+
+check-spares-%:
+	openroad -python scripts/check_spares.py --lef $(call database_tech_lef,$*) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS_$*)) --def $(SPARE_DEF) --clusters $(call SPARE_CLUSTERS,$*) $(call spare_frozen,$*) \
+	  --cells "$(SPARE_CELLS)" --tie $(SPARE_TIE) --fanout $(SPARE_TIE_FANOUT) --prefix $(SPARE_PREFIX) </dev/null
+
+# one spare left out, one driving a net of the design and one flop on a chain
+check-spares-refuses-bad-input:
+	mkdir -p $(CHECKS_OUT)/cases
+	sed -f tests/cases/spares_bad.sed build/feedline/6_finish.def > $(CHECKS_OUT)/cases/spares_bad.def
+	! $(MAKE) -f $(SELF) SPARE_DEF=$(CHECKS_OUT)/cases/spares_bad.def check-spares-feedline \
+	  > $(CHECKS_OUT)/cases/spares.log 2>&1
+	grep -F "FAIL cluster 03 holds the mix, lacks {'sg13g2_xor2_1': 1}" $(CHECKS_OUT)/cases/spares.log
+	grep -F 'FAIL spare_05_nand2_2_0/Y: connected, drives net reset_root_net' $(CHECKS_OUT)/cases/spares.log
+	grep -F 'FAIL spare_07_dfrbp_2_0/D: chained, on net scan_in[1] of the scan chains' $(CHECKS_OUT)/cases/spares.log

@@ -1,6 +1,7 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/tree.tcl
+source flow/common/spares.tcl
 read_stage 2_floorplan
 
 # rough placement to order the scan chains by location
@@ -30,6 +31,11 @@ foreach region [$block getRegions] {
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# spare pool over the lanes' rows, east of the SRAM column
+set core [$block getCoreArea]
+place_spare_pool [list [list $column_east [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]] $::env(SPARE_UNITS)
+
 # A buffer at every port, and the reset tree, whose root takes the place
 # of the buffer at its port.
 buffer_ports
@@ -39,6 +45,7 @@ set_dont_touch [get_nets reset_*]
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_TOOL_OPTIONS)
 detailed_placement
+hold_spare_pool
 improve_placement
 check_placement -verbose
 

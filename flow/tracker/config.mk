@@ -85,7 +85,12 @@ MAX_WIRE_LENGTH = 600
 TRACK_LIMIT = 0.70
 CHANNEL_REPEATER = sg13g2_buf_8
 CHANNEL_REPEATER_PITCH = 600
-PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_CHAIN_LIMIT MAX_WIRE_LENGTH \
+# spare pool
+# The pitch keeps every cell within reach of a cluster by the physical
+# design document's budget, and the units named get clusters of their own.
+SPARE_PITCH = 200
+SPARE_UNITS = u_sequencer. 1 u_retune_arbiter. 1 u_ring_master. 1
+PLACE_SETTINGS = $(SPARE_SETTINGS) PLACE_DENSITY PLACE_SEED SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_CHAIN_LIMIT MAX_WIRE_LENGTH \
                  TRACK_LIMIT CHANNEL_REPEATER CHANNEL_REPEATER_PITCH
 
 # clock tree

@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 read_stage 2_floorplan
 
 set block [ord::get_db_block]
@@ -280,6 +281,12 @@ keep_channel_repeaters
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# spare pool over the east end's rows, clear of the bus channel
+set die [$block getDieArea]
+place_spare_pool [list [list [expr {[ord::dbu_to_microns $east_end] + $::env(PLAIN_CHANNEL) / 2.0}] \
+  [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]] \
+  $::env(SPARE_UNITS)
+
 # port buffers
 # The IQ ports are left to the next step, which puts their buffers in the
 # south margin.
@@ -312,6 +319,7 @@ set_dont_touch [get_cells iq_buffer*]
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) {*}$::env(REPAIR_TOOL_OPTIONS)
 detailed_placement
+hold_spare_pool
 improve_placement
 check_placement -verbose
 
