@@ -11,6 +11,9 @@ MAX_ROUTING_LAYER = Metal5
 LAYOUT_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 \
                   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
                   sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+# Wire values fitted to sign-off's extraction of the routed partition, with
+# the kit's via resistance. The top's fitted values read its nets heavy.
+SET_RC_TCL = flow/feedline/wire_rc.tcl
 # estimates at the RC corners that sign-off extracts
 CORNER_RC_SCALE = slow $(RC_SCALE_slow) fast $(RC_SCALE_fast)
 BASE_SETTINGS += MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE
@@ -75,7 +78,12 @@ SRAM_CLOCK_BUFFER = sg13g2_buf_8
 SRAM_CLOCK_ADVANCE = 1.0
 SRAM_CLOCK_TOLERANCE = 0.1
 HOLD_SLACK_MARGIN = 0.1
-SETUP_SLACK_MARGIN = 0.5
+# The routed partition is extracted at sign-off's corners, which leaves the
+# flow's setup from 0.02 ns above to 0.07 ns below sign-off's on the paths
+# of run co-p. The margin also holds what the kit update's ECO takes from
+# the logic paths, 12% more capacitance and a second stage in every rebuilt
+# cell (the correlation record derives it).
+SETUP_SLACK_MARGIN = 0.4
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE SRAM_CLOCK_TOLERANCE \
                HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 

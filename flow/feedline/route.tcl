@@ -19,7 +19,7 @@ global_route
 detailed_route -output_drc $report_dir/5_route_drc.rpt
 check_antennas
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_corners
 report_stage
 
 # SRAM clocks and pins, extracted
