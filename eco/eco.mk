@@ -16,14 +16,22 @@ ANTENNA_CELL ?= sg13g2_antennanp
 # the library's fanout limit, which sign-off holds every driver to
 ECO_MAX_FANOUT = 8
 ECO_SPLIT_BUFFER = sg13g2_buf_2
-ECO_REPAIR_ROUNDS = 4
+ECO_REPAIR_ROUNDS = 8
 ECO_DONT_TOUCH_tracker = iq_*
+# The partition's reset tree is built by script and kept from repair, as in
+# the frozen flow. Left free, the ECO's timing repair strung repeaters along
+# it and made some of its buffers smaller, and failed the reset's recovery
+# checks. The cells of the pattern are kept too.
+ECO_DONT_TOUCH_feedline = reset_*
 # The sequencer's broadcast to the west partition read 0.37 ns worse at
 # sign-off than in the ECO's own extraction after one round, so the top's
 # rounds go on until 0.45 ns is left by the ECO's reading, or for all four
 # rounds. They also repair capacitance, which the timing repair's new
 # buffers can exceed.
 ECO_SETUP_TARGET_tracker = 0.45
+# The partition's rounds go on until 0.15 ns is left, for the difference
+# between the ECO's own extraction and sign-off's.
+ECO_SETUP_TARGET_feedline = 0.15
 ECO_DESIGN_REPAIR_tracker = 1
 
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports TECH_LEF=$(ECO_TECH_LEF) RCX_RULES=$(ECO_RCX_RULES) \

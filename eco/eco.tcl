@@ -71,14 +71,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 remove_fillers
 
-proc snapshot {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y]
-  }
-  return $cells
-}
 set start_cells [snapshot $block]
 
 # Every banned cell but the drive-1 AND-OR-invert is rebuilt from allowed
@@ -270,41 +262,8 @@ proc legalize {args} {
   }
 }
 
-proc changed_cells {block before} {
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] $x $y]} {
-      lappend changed $inst
-    }
-  }
-  return $changed
-}
-
-proc signal_nets {insts} {
-  set nets [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
 legalize
 
-proc destroy_wires {block names} {
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 set placed_cells [changed_cells $block $start_cells]
 foreach name [signal_nets $placed_cells] {
   dict set touched_nets $name 1
@@ -318,47 +277,9 @@ puts "eco: [llength $rebuilds] cells rebuilt, [llength $placed_cells] cells plac
 # timing repair under the updated rules
 if {[info exists ::env(ECO_DONT_TOUCH_NETS)]} {
   set_dont_touch [get_nets $::env(ECO_DONT_TOUCH_NETS)]
+  set_dont_touch [get_cells -quiet $::env(ECO_DONT_TOUCH_NETS)]
 }
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-
-# Rebuilt cells and the timing repair's buffers can leave a net with more
-# loads than the library's fanout limit, which repair_design would mend only
-# together with the reset tree and the read registers' wires. The farthest
-# loads above the limit go behind one new buffer instead.
-proc split_fanout {block limit cell} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || [llength $loads] <= $limit} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set by_distance {}
-    foreach load $loads {
-      lassign [$load getAvgXY] found x y
-      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load]
-    }
-    set moved {}
-    foreach pair [lrange [lsort -real -decreasing -index 0 $by_distance] 0 [expr {[llength $loads] - $limit}]] {
-      set load [lindex $pair 1]
-      lappend moved [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-    }
-    insert_buffer -buffer_cell $cell -load_pins $moved -buffer_name fanout_split -net_name fanout_split
-    incr count
-  }
-  puts "eco: $count nets split above a fanout of $limit"
-}
 
 # Each round repairs on the extracted wires of the last route, with
 # estimates only on the nets that it changes, and routes those again. The

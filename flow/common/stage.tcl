@@ -137,3 +137,86 @@ proc report_sram_clocks {clock_pins file} {
   close $report
   puts [exec cat $file]
 }
+
+# The timing repair's buffers can leave a net with more loads than the
+# library's fanout limit, which repair_design would mend only together with
+# the reset tree and the read registers' wires. The farthest loads above the
+# limit go behind one new buffer instead.
+proc split_fanout {block limit cell} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set by_distance {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load]
+    }
+    set moved {}
+    foreach pair [lrange [lsort -real -decreasing -index 0 $by_distance] 0 [expr {[llength $loads] - $limit}]] {
+      set load [lindex $pair 1]
+      lappend moved [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $moved -buffer_name fanout_split -net_name fanout_split
+    incr count
+  }
+  puts "fanout: $count nets split above a fanout of $limit"
+}
+
+# cells by name, with their cell and place, to find what a repair changed
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  }
+  return $cells
+}
+
+proc changed_cells {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] $x $y]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc signal_nets {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc destroy_wires {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}

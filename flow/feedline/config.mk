@@ -63,12 +63,13 @@ SCAN_CHAIN_LIMIT = 70
 RESET_PORT = rst_n
 RESET_BUFFER = sg13g2_buf_8
 RESET_LEAF_BUFFER = sg13g2_buf_8
+SCAN_IN_DELAY = sg13g2_dlygate4sd2_1
 # spare pool
 # The pitch keeps every cell within reach of a cluster by the physical
 # design document's budget, and the units named get clusters of their own.
 SPARE_PITCH = 200
 SPARE_UNITS = u_tracker_datapath. 2 u_ring_node. 1
-PLACE_SETTINGS = $(SPARE_SETTINGS) PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_CHAIN_LIMIT RESET_PORT RESET_BUFFER RESET_LEAF_BUFFER
+PLACE_SETTINGS = $(SPARE_SETTINGS) PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_CHAIN_LIMIT RESET_PORT RESET_BUFFER RESET_LEAF_BUFFER SCAN_IN_DELAY
 
 # clock tree
 CTS_CLUSTER_SIZE = 8

@@ -39,8 +39,28 @@ place_spare_pool [list [list $column_east [ord::dbu_to_microns [$core yMin]] \
 # A buffer at every port, and the reset tree, whose root takes the place
 # of the buffer at its port.
 buffer_ports
+
+# A scan input's port buffer drives the first flop of its chain, often a
+# read register under an SRAM whose clock comes late. Repair leaves port
+# buffers and their nets alone, so each chain starts behind a delay cell,
+# on whose output hold repair can go on.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set port_buffer [$iterm getInst]
+    insert_buffer -buffer_cell $::env(SCAN_IN_DELAY) -net [[[$port_buffer findITerm X] getNet] getName] \
+      -buffer_name scan_in_delay -net_name scan_in_delayed
+  }
+}
 buffer_port_tree $::env(RESET_PORT) reset
 set_dont_touch [get_nets reset_*]
+
+# The reset tree keeps the cells that the script gives it. Repair made some
+# of the upper ones size 16, which the kit update bans, and leaves of size 4
+# drove 300 fF under the SRAMs, so the ECO failed the recovery checks.
+set_dont_touch [get_cells reset_*]
 
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_TOOL_OPTIONS)

@@ -75,6 +75,7 @@ estimate_parasitics -global_routing
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+split_fanout [ord::get_db_block] 8 sg13g2_buf_2
 detailed_placement
 check_placement -verbose
 global_route
