@@ -207,6 +207,40 @@ endef
 $(eval $(call flat_timing_rules,flat-timing,tracker))
 $(eval $(call flat_timing_rules,flat-timing-eco,tracker_eco))
 
+# slew at every pin of the clock network of a finished database, in each
+# mode and corner, against the specification's clock-pin limit, which is
+# held at every corner, and at the slow corner with the margin that the
+# physical design document derives
+CLOCK_SLEW_LIMIT_PS ?= 150
+CLOCK_SLEW_LIMIT_PS_slow ?= 135
+CLOCK_SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+TIMING_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach size,256x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+database_rcx_rules = $(if $(filter %_eco,$1),$(ECO_RCX_RULES),$(RCX_RULES))
+
+# $(CHECKS_OUT)/clock_slew/DATABASE/MODE_CORNER.log
+$(CHECKS_OUT)/clock_slew/%.log: FORCE
+	mkdir -p $(dir $@)
+	MODE=$(call run_word,$(*F),1) CORNER=$(call run_word,$(*F),2) SLEW_LIMIT_PS=$(or $(CLOCK_SLEW_LIMIT_PS_$(call run_word,$(*F),2)),$(CLOCK_SLEW_LIMIT_PS)) \
+	  RC_SCALE=$(RC_SCALE_$(call run_word,$(*F),2)) SPEF_DIR=$(dir $@)spef \
+	  DEF=$(or $(CLOCK_SLEW_DEF),build/$(*D)/6_finish.def) SDC=$(or $(CLOCK_SLEW_SDC),constraints/$(call level_of,$(*D))_$(call run_word,$(*F),1).sdc) \
+	  RCX_RULES=$(call database_rcx_rules,$(*D)) LEF_FILES="$(call timing_lefs,$(*D),$(if $(TIMING_PARTITION_$(*D)),views))" \
+	  LIB_FILES="$(TIMING_LIBS_$(call run_word,$(*F),2)) $(if $(TIMING_PARTITION_$(*D)),build/$(TIMING_PARTITION_$(*D))/views/feedline_$(call run_word,$(*F),2).lib)" \
+	  $(DATABASE_SCRIPT) scripts/clock_slew.tcl > $@ 2>&1 || { grep -E '^(worst|FIGURE|FAIL)|Error' $@; exit 1; }
+
+.PRECIOUS: $(CHECKS_OUT)/clock_slew/%.log
+
+check-clock-slew-%: $(addprefix $(CHECKS_OUT)/clock_slew/%/,$(addsuffix .log,$(CLOCK_SLEW_RUNS)))
+	@grep -h '^FIGURE' $^
+
+# the frozen partition with 100 fF more on every leaf net of its tree
+check-clock-slew-refuses-heavy-leaves:
+	mkdir -p $(CHECKS_OUT)/cases
+	sed -f tests/cases/clock_slew_heavy_leaves.sed constraints/feedline_func.sdc > $(CHECKS_OUT)/cases/clock_slew_heavy_leaves.sdc
+	! $(MAKE) -f $(SELF) CHECKS_OUT=$(CHECKS_OUT)/clock_slew_case CLOCK_SLEW_SDC=$(CHECKS_OUT)/cases/clock_slew_heavy_leaves.sdc \
+	  CLOCK_SLEW_RUNS=func_slow check-clock-slew-feedline > $(CHECKS_OUT)/cases/clock_slew.log 2>&1
+	grep -E 'FAIL clock slew func slow: [0-9]+ pins over 135 ps, worst [0-9.]+ ps at ' $(CHECKS_OUT)/cases/clock_slew.log
+
 # kit update for the ECO: a copy of the platform with the new capacitances, and the banned cells
 KIT_ECO_DIR ?= build/kit_eco
 BANNED_LIST ?= $(KIT_ECO_DIR)/banned_cells.txt
@@ -382,6 +416,11 @@ layout-checks:
 	$(LAYOUT_STEP) flat-timing-eco $(MAKE) -f $(SELF) flat-timing-eco
 	$(LAYOUT_STEP) flat-timing-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-refuses-fast-clock
 	$(LAYOUT_STEP) flat-timing-eco-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-eco-refuses-fast-clock
+	$(LAYOUT_STEP) clock-slew-feedline $(MAKE) -f $(SELF) check-clock-slew-feedline
+	$(LAYOUT_STEP) clock-slew-feedline_eco $(MAKE) -f $(SELF) check-clock-slew-feedline_eco
+	$(LAYOUT_STEP) clock-slew-tracker $(MAKE) -f $(SELF) check-clock-slew-tracker
+	$(LAYOUT_STEP) clock-slew-tracker_eco $(MAKE) -f $(SELF) check-clock-slew-tracker_eco
+	$(LAYOUT_STEP) clock-slew-refuses-heavy-leaves $(MAKE) -f $(SELF) check-clock-slew-refuses-heavy-leaves
 	$(LAYOUT_STEP) eco-banned-feedline $(MAKE) -f $(SELF) LEVEL=feedline eco-count-banned
 	$(LAYOUT_STEP) eco-banned-tracker $(MAKE) -f $(SELF) LEVEL=tracker eco-count-banned
 	$(LAYOUT_STEP) eco-banned-refuses-frozen $(MAKE) -f $(SELF) eco-count-banned-refuses-frozen
@@ -390,7 +429,7 @@ layout-checks:
 	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	scripts/ci_tally $(LAYOUT_OUT)
 
-.PHONY: flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
+.PHONY: check-clock-slew-refuses-heavy-leaves flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
   flat-timing-eco flat-timing-eco-refuses-fast-clock check-eco-macros-refuses-moved check-pin-order-refuses-moved \
   reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned
 
