@@ -96,3 +96,27 @@ eco-count-banned-refuses-frozen:
 
 eco-equivalence:
 	$(MAKE) -f $(SELF) LEVEL=$(LEVEL) equivalence-$(LEVEL) LAST_NETLIST_$(LEVEL)=$(ECO_DIR)/6_finish.v CHECKS_OUT=$(ECO_DIR)/checks
+
+# metal-only fix on the ECO database, which is the database of record after
+# the kit update: the spares and cells that FIX connects anew, on the
+# ECO's kit, with every cell and the fill kept in place
+FIX_DIR = build/$(LEVEL)_fix
+FIX_TARGETS = metal-fix $(FIX_DIR)/6_finish.odb $(FIX_DIR)/6_finish.gds
+$(FIX_TARGETS): PARTITION_DIR = build/$(PARTITION)_eco/views
+
+$(FIX_DIR)/6_finish.odb: $(ECO_DIR)/6_finish.odb eco/metal_fix.tcl $(COMMON_SCRIPTS) $(FIX)
+	test -n "$(FIX)"
+	mkdir -p $(FIX_DIR)/logs $(FIX_DIR)/reports
+	cp $(ECO_DIR)/6_finish.odb $(FIX_DIR)/start.odb
+	cp $(ECO_DIR)/1_synth.sdc $(FIX_DIR)/
+	$(subst $(ECO_DIR),$(FIX_DIR),$(ECO_ENV)) STAGE=6_finish FIX_FILE=$(FIX) \
+	  $(PNR_EXE) -exit eco/metal_fix.tcl 2>&1 | tee $(FIX_DIR)/logs/6_finish.log
+
+$(FIX_DIR)/6_finish.gds: $(FIX_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_GDS) $(GDS_LAYER_MAP)
+	$(KLAYOUT_EXE) -b -r flow/common/merge_gds.py -rd def_file=$(FIX_DIR)/6_finish.def -rd out_file=$@ \
+	  -rd top_name=$(DESIGN_NAME) -rd map_file=$(GDS_LAYER_MAP) -rd lef_files="$(abspath $(ECO_TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
+	  -rd gds_files="$(abspath $(SC_GDS) $(MACRO_GDS))" 2>&1 | tee $(FIX_DIR)/logs/6_finish_gds.log
+
+metal-fix: $(FIX_DIR)/6_finish.gds
+
+.PHONY: metal-fix
