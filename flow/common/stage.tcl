@@ -52,13 +52,24 @@ proc scale_corner_rc {} {
 }
 
 # channel repeaters and the nets into them
+# The net from a top register to its first repeater is left to repair,
+# because the timing-driven placement can draw the register far from the
+# repeater that the rough placement put beside it.
 proc keep_channel_repeaters {} {
   set repeaters [get_cells -quiet channel_repeater*]
   if {[llength $repeaters] == 0} {
     return
   }
   set_dont_touch $repeaters
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeaters -filter "direction == input"]]
+  set block [ord::get_db_block]
+  foreach repeater $repeaters {
+    set net [[[$block findInst [get_full_name $repeater]] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match channel_repeater* [[$driver getInst] getName]]
+        || [[[$driver getInst] getMaster] isBlock]} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 
 # The rules are nominal. Every capacitance is scaled to the corner, as
