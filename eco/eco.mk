@@ -16,7 +16,7 @@ ANTENNA_CELL ?= sg13g2_antennanp
 # the library's fanout limit, which sign-off holds every driver to
 ECO_MAX_FANOUT = 8
 ECO_SPLIT_BUFFER = sg13g2_buf_2
-ECO_REPAIR_ROUNDS = 8
+ECO_REPAIR_ROUNDS = 4
 ECO_DONT_TOUCH_tracker = iq_*
 # The partition's reset tree is built by script and kept from repair, as in
 # the frozen flow. Left free, the ECO's timing repair strung repeaters along
@@ -30,8 +30,9 @@ ECO_DONT_TOUCH_feedline = reset_*
 # buffers can exceed.
 ECO_SETUP_TARGET_tracker = 0.45
 # The partition's rounds go on until 0.15 ns is left, for the difference
-# between the ECO's own extraction and sign-off's.
+# between the ECO's own extraction and sign-off's, for up to eight rounds.
 ECO_SETUP_TARGET_feedline = 0.15
+ECO_REPAIR_ROUNDS_feedline = 8
 ECO_DESIGN_REPAIR_tracker = 1
 
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports TECH_LEF=$(ECO_TECH_LEF) RCX_RULES=$(ECO_RCX_RULES) \
@@ -57,7 +58,7 @@ $(ECO_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.def eco/eco.tcl $(COMMON_SCRIPTS)
 	cp $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc $(ECO_DIR)/
 	rm -rf $(ECO_DIR)/1_synth_stages
 	if [ -d $(BUILD_DIR)/1_synth_stages ]; then cp -r $(BUILD_DIR)/1_synth_stages $(ECO_DIR)/; fi
-	$(ECO_ENV) STAGE=6_finish BANNED_LIST=$(BANNED_LIST) ECO_CAP_SCALE=$(ECO_CAP_SCALE) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ANTENNA_CELL=$(ANTENNA_CELL) \
+	$(ECO_ENV) STAGE=6_finish BANNED_LIST=$(BANNED_LIST) ECO_CAP_SCALE=$(ECO_CAP_SCALE) ECO_REPAIR_ROUNDS=$(or $(ECO_REPAIR_ROUNDS_$(LEVEL)),$(ECO_REPAIR_ROUNDS)) ANTENNA_CELL=$(ANTENNA_CELL) \
 	  ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
 	  $(if $(ECO_DONT_TOUCH_$(LEVEL)),ECO_DONT_TOUCH_NETS="$(ECO_DONT_TOUCH_$(LEVEL))") \
 	  ECO_SETUP_TARGET=$(or $(ECO_SETUP_TARGET_$(LEVEL)),0) ECO_DESIGN_REPAIR=$(or $(ECO_DESIGN_REPAIR_$(LEVEL)),0) \
