@@ -193,7 +193,7 @@ define flat_timing_rules
 $(1): $$(foreach run,$$(TIMING_RUNS),$$(CHECKS_OUT)/timing/$(2)/$$(run).log)
 	@printf '%-6s %-5s %-6s %10s %10s %10s %10s\n' mode corner view setup_wns setup_tns hold_wns hold_tns
 	@grep -h '^FIGURE' $$^ | awk '{printf "%-6s %-5s %-6s %10s %10s %10s %10s\n", $$$$2, $$$$3, $$$$4, $$$$6, $$$$8, $$$$10, $$$$12}'
-	@for log in $$^; do grep -q '^Found 0 unannotated drivers' $$$$log || { echo "FAIL $$$$log: drivers without parasitics"; exit 1; }; done
+	@for log in $$^; do grep -q '^Found 0 unannotated drivers of nets' $$$$log || { echo "FAIL $$$$log: drivers without parasitics"; exit 1; }; done
 	@grep -h '^FIGURE [a-z]* [a-z]* flat' $$^ | awk '$$$$6 < 0 || $$$$10 < 0 {print "FAIL " $$$$2 " " $$$$3 ": negative slack"; bad = 1} END {exit bad}'
 
 # the slow functional run against a clock of 3 ns, which the design cannot meet

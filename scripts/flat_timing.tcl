@@ -51,7 +51,26 @@ if {$view eq "flat"} {
 }
 
 # setup and hold, worst paths and totals
-report_parasitic_annotation -report_unannotated
+# Every driver of a net must carry parasitics. Outputs that drive no net,
+# as the spare cells' do, have none and are left aside.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+puts $annotation
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  puts "FAIL no annotation report"
+  exit 1
+}
+set bare 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [llength [get_nets -quiet -of_objects $pin]] > 0} {
+    incr bare
+  }
+}
+puts "Found $bare unannotated drivers of nets"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 
