@@ -57,10 +57,24 @@ foreach bterm [$block getBTerms] {
 buffer_port_tree $::env(RESET_PORT) reset
 set_dont_touch [get_nets reset_*]
 
-# The reset tree keeps the cells that the script gives it. Repair made some
-# of the upper ones size 16, which the kit update bans, and leaves of size 4
-# drove 300 fF under the SRAMs, so the ECO failed the recovery checks.
-set_dont_touch [get_cells reset_*]
+# The buffers that drive other buffers of the reset tree keep their size.
+# Repair made some of them size 16, which the kit update bans, and the ECO's
+# swap to size 8 then failed the reset's recovery checks. Repair sizes the
+# leaves to their loads.
+set upper {}
+foreach inst [$block getInsts] {
+  if {![string match reset_* [$inst getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [string match reset_* [[$load getInst] getName]]} {
+      lappend upper [$inst getName]
+      break
+    }
+  }
+}
+set_dont_touch [get_cells $upper]
+puts "reset: [llength $upper] buffers of the upper levels keep their size"
 
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_TOOL_OPTIONS)
