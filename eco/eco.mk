@@ -34,6 +34,9 @@ ECO_SETUP_TARGET_tracker = 0.45
 ECO_SETUP_TARGET_feedline = 0.15
 ECO_REPAIR_ROUNDS_feedline = 8
 ECO_DESIGN_REPAIR_tracker = 1
+# The partition's rounds repair slew and capacitance too: one rebuilt
+# cell's net reached 2.6 ns of slew. The reset tree is kept from it.
+ECO_DESIGN_REPAIR_feedline = 1
 
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports TECH_LEF=$(ECO_TECH_LEF) RCX_RULES=$(ECO_RCX_RULES) \
   SET_RC_TCL=$(SET_RC_TCL) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
