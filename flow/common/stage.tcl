@@ -26,6 +26,9 @@ proc read_constraints {} {
   source $::env(SET_RC_TCL)
   scale_corner_rc
   set_dont_use $::env(LAYOUT_DONT_USE)
+  if {[info exists ::env(REPAIR_MAX_SLEW)]} {
+    set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+  }
 }
 
 # The platform's wire values are nominal, while sign-off extracts its slow

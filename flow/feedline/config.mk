@@ -14,10 +14,14 @@ LAYOUT_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_
 # Wire values fitted to sign-off's extraction of the routed partition, with
 # the kit's via resistance. The top's fitted values read its nets heavy.
 SET_RC_TCL = flow/feedline/wire_rc.tcl
+# Repair keeps every edge under 0.6 ns. Size-1 inverters drove the long
+# address wires to the SRAMs with edges of 0.8 ns, which the ECO's 12% more
+# capacitance slowed by 1 ns.
+REPAIR_MAX_SLEW = 0.6
 # estimates at the RC corners that sign-off extracts
 CORNER_RC_SCALE = slow $(RC_SCALE_slow) fast $(RC_SCALE_fast)
-BASE_SETTINGS += MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE
+BASE_SETTINGS += MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE REPAIR_MAX_SLEW
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE REPAIR_MAX_SLEW
 
 # synthesis maps every register to the one flop that has a scan twin
 # High effort gives about 1.5% less cell area than medium at the same clock,
@@ -72,10 +76,18 @@ SPARE_UNITS = u_tracker_datapath. 2 u_ring_node. 1
 PLACE_SETTINGS = $(SPARE_SETTINGS) PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_CHAIN_LIMIT RESET_PORT RESET_BUFFER RESET_LEAF_BUFFER SCAN_IN_DELAY
 
 # clock tree
+# The physical design document derives the cells, the load share and the
+# repeater distance from the clock-pin slew of 135 ps at the slow corner.
+CTS_BUFFERS = sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER = sg13g2_buf_8
+CTS_LOAD_SHARE = 0.04
+CTS_BRANCH_REPEATER_DISTANCE = 200
+CTS_GATE_BUFFER = sg13g2_buf_4
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
 SRAM_CLOCK_BUFFER = sg13g2_buf_8
+SRAM_CLOCK_REPEATER_DISTANCE = 250
 SRAM_CLOCK_ADVANCE = 1.0
 SRAM_CLOCK_TOLERANCE = 0.1
 HOLD_SLACK_MARGIN = 0.1
@@ -85,7 +97,8 @@ HOLD_SLACK_MARGIN = 0.1
 # the logic paths, 12% more capacitance and a second stage in every rebuilt
 # cell (the correlation record derives it).
 SETUP_SLACK_MARGIN = 0.4
-CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE SRAM_CLOCK_TOLERANCE \
+CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_LOAD_SHARE CTS_BRANCH_REPEATER_DISTANCE CTS_GATE_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SRAM_CLOCK_BUFFER \
+               SRAM_CLOCK_REPEATER_DISTANCE SRAM_CLOCK_ADVANCE SRAM_CLOCK_TOLERANCE \
                HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 # routing

@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/common/tree.tcl
 read_stage 3_place
 
 # The SRAMs come off the tree, because their read data leave little of
@@ -14,9 +15,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+# The builder bounds the slew only at register pins. A bound on the load of
+# every cell of the tree, as a share of its own capacitance limit, bounds it
+# on the nets above the leaves too. The physical design document derives the
+# settings.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_buffer_max_cap_derate $::env(CTS_LOAD_SHARE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$::env(CTS_TOOL_OPTIONS)
+
+set moved_cells [move_branch_roots $block 1]
 
 # constraints again with the tree in place
 set ::clock_tree_built 1
@@ -31,7 +40,9 @@ estimate_parasitics -placement
 # corner, where a delay from the root would not. The buffer stands beside
 # the tap's driver and drives the wire to the SRAM itself. Beside the SRAM,
 # it left that wire on the tree net, whose size-2 driver then slowed the
-# read registers behind the same net by 0.5 ns.
+# read registers behind the same net by 0.5 ns. The wire runs up to 1.2 mm,
+# so it is repeated every SRAM_CLOCK_REPEATER_DISTANCE along its way, east
+# under the SRAM's pin edge, then north or south to the tap.
 proc tap_location {net} {
   lassign [[$net getFirstOutput] getAvgXY] found x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -53,7 +64,7 @@ proc tree_taps {block} {
   return $taps
 }
 
-# nearest tap within the tolerance, else the one nearest in time, and
+# nearest tap within half the tolerance, else the one nearest in time, and
 # never one at the library's fanout limit of 8
 proc choose_tap {taps target x y} {
   set best {}
@@ -65,7 +76,7 @@ proc choose_tap {taps target x y} {
     }
     set distance [expr {hypot($tap_x - $x, $tap_y - $y) / [ord::microns_to_dbu 1]}]
     set error [expr {abs($arrival - $target)}]
-    set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) ? 1e6 + $error : $distance}]
+    set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) / 2 ? 1e6 + $error : $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -75,7 +86,9 @@ proc choose_tap {taps target x y} {
 }
 
 # The wire to the buffer and the buffer itself add delay, so the aim
-# moves by the error of each try, and the best try stays.
+# moves by the error of each try, and the best try stays. Routing took up
+# to 40 ps more from the advance than the estimates, so the taps aim at half
+# the tolerance.
 proc tune_tap {iterm buffer_input taps} {
   set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_ADVANCE)}]
   lassign [$iterm getAvgXY] found x y
@@ -88,7 +101,7 @@ proc tune_tap {iterm buffer_input taps} {
       set best_error $error
       set best_tap [$buffer_input getNet]
     }
-    if {abs($error) <= $::env(SRAM_CLOCK_TOLERANCE)} {
+    if {abs($error) <= $::env(SRAM_CLOCK_TOLERANCE) / 2} {
       break
     }
     set aim [expr {$aim - $error}]
@@ -104,10 +117,57 @@ proc move_tap {buffer_input net} {
   $buffer_input connect $net
   lassign [tap_location $net] x y
   [$buffer_input getInst] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  place_repeaters [dict get $::repeaters [$buffer_input getName]] [list $x $y] \
+    [dict get $::sram_pin_locations [$buffer_input getName]]
+}
+
+# repeaters at even steps from the tap to the SRAM's pin
+proc wire_way {from to} {
+  lassign $from tap_x tap_y
+  lassign $to pin_x pin_y
+  set channel_y [expr {$pin_y - $::env(SRAM_REGISTER_BAND) / 2.0}]
+  return [list [list $tap_x $tap_y] [list $tap_x $channel_y] [list $pin_x $channel_y]]
+}
+
+proc point_along {way share} {
+  set length 0.0
+  foreach start [lrange $way 0 end-1] end [lrange $way 1 end] {
+    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  set rest [expr {$share * $length}]
+  foreach start [lrange $way 0 end-1] end [lrange $way 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$rest <= $step && $step > 0} {
+      set share [expr {$rest / $step}]
+      return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set rest [expr {$rest - $step}]
+  }
+  return [lindex $way end]
+}
+
+proc way_length {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc place_repeaters {cells from to} {
+  set way [wire_way $from $to]
+  set count [llength $cells]
+  set index 0
+  foreach cell $cells {
+    lassign [point_along $way [expr {double([incr index]) / ($count + 1)}]] x y
+    $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
 }
 
 set taps [tree_taps $block]
 set buffer_inputs {}
+set repeaters [dict create]
+set sram_pin_locations [dict create]
 foreach iterm $sram_clocks {
   set name [[$iterm getInst] getName]
   set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_ADVANCE)}]
@@ -117,7 +177,10 @@ foreach iterm $sram_clocks {
   regsub -all {[^A-Za-z0-9_]+} "${name}_clock" _ buffer_name
   insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$iterm getName]] \
     -location [tap_location $tap] -buffer_name $buffer_name -net_name ${buffer_name}_net
-  lappend buffer_inputs [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+  set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+  lappend buffer_inputs $buffer_input
+  dict set repeaters [$buffer_input getName] {}
+  dict set sram_pin_locations [$buffer_input getName] [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # Each tap loads the tree that the others measure against, so a second
@@ -127,11 +190,62 @@ foreach round {1 2} {
     tune_tap $iterm $buffer_input $taps
   }
 }
+
+# repeaters on the wires from the chosen taps, then the taps again
+set sram_clock_cells {}
+foreach iterm $sram_clocks buffer_input $buffer_inputs {
+  set tap_buffer [$buffer_input getInst]
+  lassign [$tap_buffer getLocation] x y
+  set tap [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set pin [dict get $sram_pin_locations [$buffer_input getName]]
+  set count [expr {int(ceil([way_length $tap $pin] / $::env(SRAM_CLOCK_REPEATER_DISTANCE))) - 1}]
+  set chain {}
+  set load $iterm
+  for {set index $count} {$index > 0} {incr index -1} {
+    set name [$tap_buffer getName]_repeater_$index
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$load getName]] -location $pin \
+      -buffer_name $name -net_name ${name}_net
+    set cell [[[$load getNet] getFirstOutput] getInst]
+    set chain [linsert $chain 0 $cell]
+    set load [$cell findITerm A]
+  }
+  dict set repeaters [$buffer_input getName] $chain
+  place_repeaters $chain $tap $pin
+  lappend sram_clock_cells $tap_buffer {*}$chain
+  puts "cts: [[$iterm getInst] getName] clocked through [expr {$count + 1}] buffers"
+}
+foreach round {3 4} {
+  foreach iterm $sram_clocks buffer_input $buffer_inputs {
+    tune_tap $iterm $buffer_input $taps
+  }
+}
 estimate_parasitics -placement
 
 # The taps load the tree, so the advance is read once all are in.
 report_sram_clocks $sram_clocks $report_dir/4_cts_sram_clock.txt
+
+# The repairs below and at routing moved leaf buffers of the read registers
+# up to 90 um from their clusters at the size chosen for 20 um. The tree is
+# held in place while the cells moved onto others are legalized, and in
+# place and size from then on.
+set tree_cells {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+    lappend tree_cells [$driver getInst]
+  }
+}
+foreach cell $tree_cells {
+  if {$cell ni $moved_cells && $cell ni $sram_clock_cells} {
+    $cell setPlacementStatus FIRM
+  }
+}
 detailed_placement
+foreach cell [concat $tree_cells $sram_clock_cells] {
+  $cell setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap cell [lsort -unique [concat $tree_cells $sram_clock_cells]] {$cell getName}]]
+puts "cts: [llength $tree_cells] cells of the tree and [llength $sram_clock_cells] of the SRAM clocks held"
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $report_dir/4_cts_latency.txt
 

@@ -10,6 +10,7 @@ global_route -congestion_report_file $report_dir/5_route_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 split_fanout [ord::get_db_block] 8 sg13g2_buf_2

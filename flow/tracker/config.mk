@@ -90,10 +90,19 @@ CHANNEL_REPEATER_PITCH = 600
 # design document's budget, and the units named get clusters of their own.
 SPARE_PITCH = 200
 SPARE_UNITS = u_sequencer. 1 u_retune_arbiter. 1 u_ring_master. 1
-PLACE_SETTINGS = $(SPARE_SETTINGS) PLACE_DENSITY PLACE_SEED SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_CHAIN_LIMIT MAX_WIRE_LENGTH \
+# The IQ nets are kept from repair, so their buffers are delay cells that
+# give the hold into the partitions' IQ registers, which flat timing read
+# 0.019 ns short with size-2 buffers.
+IQ_BUFFER = sg13g2_dlygate4sd1_1
+PLACE_SETTINGS = $(SPARE_SETTINGS) IQ_BUFFER PLACE_DENSITY PLACE_SEED SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_CHAIN_LIMIT MAX_WIRE_LENGTH \
                  TRACK_LIMIT CHANNEL_REPEATER CHANNEL_REPEATER_PITCH
 
 # clock tree
+CTS_BUFFERS = sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER = sg13g2_buf_8
+CTS_LOAD_SHARE = 0.04
+CTS_BRANCH_REPEATER_DISTANCE = 200
+CTS_GATE_BUFFER = sg13g2_buf_4
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
@@ -104,7 +113,7 @@ HOLD_SLACK_MARGIN = 0.18
 # The routed layout is extracted at sign-off's corners, which leaves the
 # flow within 0.05 ns of sign-off on the channel paths of run rel-1.
 SETUP_SLACK_MARGIN = 0.1
-CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_LOAD_SHARE CTS_BRANCH_REPEATER_DISTANCE CTS_GATE_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 # routing
 ANTENNA_CELL = sg13g2_antennanp

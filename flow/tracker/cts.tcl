@@ -1,19 +1,40 @@
 source flow/common/stage.tcl
+source flow/common/tree.tcl
 read_stage 3_place
 
 # The tree builder takes each partition's clock pin as a sink with the
 # insertion delay of the partition's timing view, so the spine along the bus
 # channel reaches each partition that much earlier than the top's own
-# registers.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+# registers. The builder bounds the slew only at register pins, so the load
+# of every cell of the tree is bounded as a share of its own capacitance
+# limit, as in the partition.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_buffer_max_cap_derate $::env(CTS_LOAD_SHARE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$::env(CTS_TOOL_OPTIONS)
+
+set block [ord::get_db_block]
+set moved_cells [move_branch_roots $block 0]
+
+# clk port buffer
+# The builder left the root about 400 um from the clk port, and the port's
+# drive-4 driver read 135 ps at the root after the ECO. A drive-8 buffer
+# halfway between them halves the wire that the port drives, and delays
+# every sink alike.
+set clock_port [$block findBTerm clk]
+set box [$clock_port getBBox]
+lassign [[lindex [[$clock_port getNet] getITerms] 0] getAvgXY] found root_x root_y
+set port_buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [[$clock_port getNet] getName]] \
+  -location [list [ord::dbu_to_microns [expr {([$box xMin] + $root_x) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + $root_y) / 2}]]] \
+  -buffer_name clk_port_buffer -net_name clk_port_buffer_net]
+lappend moved_cells [$block findInst [get_full_name $port_buffer]]
 
 # clock ports over the library's fanout limit
 # The tree builder can hang all leaf buffers of a small tree on its port
 # (ring_clk drove 12), so the loads are split by height behind one buffer
 # each.
-set block [ord::get_db_block]
 foreach port [get_ports -quiet {clk ring_clk}] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   set loads {}
@@ -31,10 +52,33 @@ foreach port [get_ports -quiet {clk ring_clk}] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
     set name "[get_full_name $port]_split_[incr index]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    set split [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]
+    lappend moved_cells [$block findInst [get_full_name $split]]
   }
 }
+
+# The tree is held in place and size once the moved cells are legal,
+# because the repairs move tree buffers away from the cells that they drive.
+set tree_cells {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] eq "NULL"
+      && ![[[$driver getInst] getMaster] isBlock]} {
+    lappend tree_cells [$driver getInst]
+  }
+}
+foreach cell $tree_cells {
+  if {$cell ni $moved_cells} {
+    $cell setPlacementStatus FIRM
+  }
+}
+detailed_placement
+foreach cell $tree_cells {
+  $cell setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap cell [lsort -unique $tree_cells] {$cell getName}]]
+puts "cts: [llength $tree_cells] cells of the tree held"
 
 # constraints again with the tree in place
 set ::clock_tree_built 1

@@ -299,7 +299,7 @@ keep_channel_repeaters
 unset_dont_touch [get_nets iq_*]
 
 # IQ buffers right above their pins
-set iq_buffer_cell sg13g2_buf_2
+set iq_buffer_cell $::env(IQ_BUFFER)
 set half_width [expr {[ord::dbu_to_microns [[$db findMaster $iq_buffer_cell] getWidth]] / 2.0}]
 foreach bterm [$block getBTerms] {
   if {![string match iq_* [$bterm getName]]} {
