@@ -262,7 +262,7 @@ proc legalize {args} {
   }
 }
 
-legalize
+legalize -max_displacement 2
 
 set placed_cells [changed_cells $block $start_cells]
 foreach name [signal_nets $placed_cells] {
@@ -286,12 +286,17 @@ repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 # layout is written before extraction, which drops the router's patches.
 # Cells move at most two rows in a round, because a free placement there
 # undoes part of the repair and the rounds do not settle.
+# The rounds do not settle, since each moves thousands of cells, so the
+# layout of the round with the best setup slack and no hold miss is kept.
+set best_round 0
+set best_setup -inf
+set stage_files {6_finish.odb 6_finish.def 6_finish.sdc 6_finish.v}
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set before [snapshot $block]
   if {$::env(ECO_DESIGN_REPAIR)} {
     repair_design
   }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   split_fanout $block $::env(ECO_MAX_FANOUT) $::env(ECO_SPLIT_BUFFER)
 
@@ -315,12 +320,36 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
   puts [format "eco: round %d changed %d cells, setup %.3f ns, hold %.3f ns" $round [llength $repaired] $setup_slack $hold_slack]
+  set score [expr {$hold_slack >= 0 ? $setup_slack : $hold_slack - 100.0}]
+  if {$score > $best_setup} {
+    set best_setup $score
+    set best_round $round
+    set best_cells $end_cells
+    report_stage
+    foreach file [concat $stage_files 6_finish.txt] {
+      set folder [expr {$file eq "6_finish.txt" ? $report_dir : $build_dir}]
+      file copy -force $folder/$file $folder/best_$file
+    }
+  }
   if {$setup_slack >= $::env(ECO_SETUP_TARGET) && $hold_slack >= 0} {
     break
   }
   remove_fillers
 }
-report_stage
+if {$best_round != [expr {min($round, $::env(ECO_REPAIR_ROUNDS))}]} {
+  foreach file [concat $stage_files 6_finish.txt] {
+    set folder [expr {$file eq "6_finish.txt" ? $report_dir : $build_dir}]
+    file rename -force $folder/best_$file $folder/$file
+  }
+} else {
+  foreach file [concat $stage_files 6_finish.txt] {
+    set folder [expr {$file eq "6_finish.txt" ? $report_dir : $build_dir}]
+    file delete $folder/best_$file
+  }
+}
+set end_cells $best_cells
+puts "eco: round $best_round kept"
+puts [exec cat $report_dir/6_finish.txt]
 
 # changed instances against the frozen database
 set changes [open $report_dir/eco_changes.txt w]
