@@ -152,10 +152,10 @@ endef
 
 $(eval $(call stage_inputs,1_synth,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_SETTINGS)))
 $(eval $(call stage_inputs,2_floorplan,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_SCRIPTS) $(COMMON_SCRIPTS) $(KIT_FILES),$(FLOORPLAN_SETTINGS)))
-$(eval $(call stage_inputs,3_place,$(BUILD_DIR)/2_floorplan.odb flow/$(LEVEL)/place.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(PLACE_SETTINGS)))
-$(eval $(call stage_inputs,4_cts,$(BUILD_DIR)/3_place.odb flow/$(LEVEL)/cts.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(CTS_SETTINGS)))
-$(eval $(call stage_inputs,5_route,$(BUILD_DIR)/4_cts.odb flow/$(LEVEL)/route.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(ROUTE_SETTINGS)))
-$(eval $(call stage_inputs,6_finish,$(BUILD_DIR)/5_route.odb flow/$(LEVEL)/finish.tcl $(COMMON_SCRIPTS) $(KIT_FILES) $(SC_GDS) $(MACRO_GDS),$(FINISH_SETTINGS)))
+$(eval $(call stage_inputs,3_place,$(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/place.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(PLACE_SETTINGS)))
+$(eval $(call stage_inputs,4_cts,$(BUILD_DIR)/3_place.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/cts.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(CTS_SETTINGS)))
+$(eval $(call stage_inputs,5_route,$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/route.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call stage_inputs,6_finish,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/finish.tcl $(COMMON_SCRIPTS) $(KIT_FILES) $(SC_GDS) $(MACRO_GDS),$(FINISH_SETTINGS)))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	$(call run_synthesis)
