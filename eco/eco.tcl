@@ -274,6 +274,42 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 set rebuilt_cells [snapshot $block]
 puts "eco: [llength $rebuilds] cells rebuilt, [llength $placed_cells] cells placed, [dict size $touched_nets] nets to route"
 
+# reset distribution kept as frozen, once the banned cells are rebuilt
+# The buffers and inverters that carry a reset to the flops, and their
+# nets, are kept from the repairs. At the top, repair_design strung over
+# thirty buffers along the reset net into the frame buffer, 4 ns of
+# recovery, where the frozen layout had met it with 0.4 ns to spare.
+set queue {}
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    lappend queue [$reset getNet]
+  }
+}
+set reset_nets [dict create]
+while {[llength $queue] > 0} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $reset_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict set reset_nets [$net getName] 1
+  $net setDoNotTouch 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set cell [$driver getInst]
+  if {[string match {sg13g2_buf_*} [[$cell getMaster] getName]] || [string match {sg13g2_inv_*} [[$cell getMaster] getName]]} {
+    $cell setDoNotTouch 1
+    set input [[$cell findITerm A] getNet]
+    if {$input ne "NULL"} {
+      lappend queue $input
+    }
+  }
+}
+puts "eco: [dict size $reset_nets] reset nets kept"
+
 # timing repair under the updated rules
 if {[info exists ::env(ECO_DONT_TOUCH_NETS)]} {
   set_dont_touch [get_nets $::env(ECO_DONT_TOUCH_NETS)]
