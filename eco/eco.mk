@@ -26,14 +26,19 @@ ECO_DONT_TOUCH_feedline = reset_*
 # The sequencer's broadcast to the west partition read 0.37 ns worse at
 # sign-off than in the ECO's own extraction after one round, so the top's
 # rounds go on until 0.45 ns is left by the ECO's reading, or for all four
-# rounds. They also repair capacitance, which the timing repair's new
-# buffers can exceed.
+# rounds.
 ECO_SETUP_TARGET_tracker = 0.45
 # The partition's rounds go on until 0.15 ns is left, for the difference
 # between the ECO's own extraction and sign-off's, for up to eight rounds.
 ECO_SETUP_TARGET_feedline = 0.15
 ECO_REPAIR_ROUNDS_feedline = 8
-ECO_DESIGN_REPAIR_tracker = 1
+# The top's rounds leave slew and capacitance to timing repair, because
+# repair_design strung dozens of buffers along its frame buffer paths
+# (-1.44 ns in one build). Its repairs use no size-1 buffer, since a hold
+# buffer of size 1 drove a frame buffer SRAM's data input at 0.77 ns of
+# slew against the SRAM's limit of 0.595 ns.
+ECO_DESIGN_REPAIR_tracker = 0
+ECO_DONT_USE_tracker = sg13g2_buf_1
 # The partition's rounds repair slew and capacitance too: one rebuilt
 # cell's net reached 2.6 ns of slew. The reset tree is kept from it.
 ECO_DESIGN_REPAIR_feedline = 1
@@ -65,6 +70,7 @@ $(ECO_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.def eco/eco.tcl $(COMMON_SCRIPTS)
 	  ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
 	  $(if $(ECO_DONT_TOUCH_$(LEVEL)),ECO_DONT_TOUCH_NETS="$(ECO_DONT_TOUCH_$(LEVEL))") \
 	  ECO_SETUP_TARGET=$(or $(ECO_SETUP_TARGET_$(LEVEL)),0) ECO_DESIGN_REPAIR=$(or $(ECO_DESIGN_REPAIR_$(LEVEL)),0) \
+	  $(if $(ECO_DONT_USE_$(LEVEL)),ECO_DONT_USE="$(ECO_DONT_USE_$(LEVEL))") \
 	  $(PNR_EXE) -exit eco/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_finish.log
 
 # KLayout takes relative LEF paths from the DEF's folder and drops the vias

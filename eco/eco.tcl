@@ -23,6 +23,9 @@ set banned_channel [open $::env(BANNED_LIST)]
 set banned [split [string trim [read $banned_channel]]]
 close $banned_channel
 set_dont_use $banned
+if {[info exists ::env(ECO_DONT_USE)]} {
+  set_dont_use $::env(ECO_DONT_USE)
+}
 
 # The platform's layer RC is nominal for the old kit, so the estimates
 # take the same rise on Metal1 to Metal5 as the updated extraction rules.
