@@ -39,6 +39,11 @@ ECO_REPAIR_ROUNDS_feedline = 8
 # slew against the SRAM's limit of 0.595 ns.
 ECO_DESIGN_REPAIR_tracker = 0
 ECO_DONT_USE_tracker = sg13g2_buf_1
+# The frame buffer SRAMs' data inputs, whose slew limit is 0.595 ns at the
+# slow corner, get a buffer beside the pin above 0.5 ns in each round; the
+# release build's ECO read 0.98 ns at one of them.
+ECO_SRAM_SLEW_tracker = 0.5
+ECO_SRAM_BUFFER = sg13g2_buf_4
 # The partition's rounds repair slew and capacitance too: one rebuilt
 # cell's net reached 2.6 ns of slew. The reset tree is kept from it.
 ECO_DESIGN_REPAIR_feedline = 1
@@ -71,6 +76,7 @@ $(ECO_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.def eco/eco.tcl $(COMMON_SCRIPTS)
 	  $(if $(ECO_DONT_TOUCH_$(LEVEL)),ECO_DONT_TOUCH_NETS="$(ECO_DONT_TOUCH_$(LEVEL))") \
 	  ECO_SETUP_TARGET=$(or $(ECO_SETUP_TARGET_$(LEVEL)),0) ECO_DESIGN_REPAIR=$(or $(ECO_DESIGN_REPAIR_$(LEVEL)),0) \
 	  $(if $(ECO_DONT_USE_$(LEVEL)),ECO_DONT_USE="$(ECO_DONT_USE_$(LEVEL))") \
+	  $(if $(ECO_SRAM_SLEW_$(LEVEL)),ECO_SRAM_SLEW=$(ECO_SRAM_SLEW_$(LEVEL)) ECO_SRAM_BUFFER=$(ECO_SRAM_BUFFER)) \
 	  $(PNR_EXE) -exit eco/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_finish.log
 
 # KLayout takes relative LEF paths from the DEF's folder and drops the vias

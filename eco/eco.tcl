@@ -325,6 +325,47 @@ repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 # layout is written before extraction, which drops the router's patches.
 # Cells move at most two rows in a round, because a free placement there
 # undoes part of the repair and the rounds do not settle.
+# SRAM inputs over a slew limit get a buffer beside the pin, and a round
+# whose SRAM inputs still pass it is not kept.
+proc sram_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_sram_slew {} {
+  set worst 0.0
+  foreach iterm [sram_inputs] {
+    set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+proc buffer_sram_inputs {limit cell} {
+  set count 0
+  foreach iterm [sram_inputs] {
+    set pin [sta::find_pin [$iterm getName]]
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_input_buffer -net_name sram_input
+    incr count
+  }
+  puts "eco: $count SRAM inputs buffered"
+}
+
 # The rounds do not settle, since each moves thousands of cells, so the
 # layout of the round with the best setup slack and no hold miss is kept.
 set best_round 0
@@ -338,6 +379,9 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   split_fanout $block $::env(ECO_MAX_FANOUT) $::env(ECO_SPLIT_BUFFER)
+  if {[info exists ::env(ECO_SRAM_SLEW)]} {
+    buffer_sram_inputs $::env(ECO_SRAM_SLEW) $::env(ECO_SRAM_BUFFER)
+  }
 
   global_route -start_incremental
   legalize -max_displacement 2
@@ -360,6 +404,13 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set hold_slack [sta::worst_slack -min]
   puts [format "eco: round %d changed %d cells, setup %.3f ns, hold %.3f ns" $round [llength $repaired] $setup_slack $hold_slack]
   set score [expr {$hold_slack >= 0 ? $setup_slack : $hold_slack - 100.0}]
+  if {[info exists ::env(ECO_SRAM_SLEW)]} {
+    set sram_slew [worst_sram_slew]
+    puts [format "eco: round %d worst SRAM input slew %.3f ns" $round $sram_slew]
+    if {$sram_slew > $::env(ECO_SRAM_SLEW)} {
+      set score [expr {$score - 10.0}]
+    }
+  }
   if {$score > $best_setup} {
     set best_setup $score
     set best_round $round
