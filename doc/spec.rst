@@ -804,6 +804,61 @@ reduced. If two lanes still cannot meet 62% inside 7 mm², the choice between
 LANES = 1 and a listed utilization miss is made at RTL freeze from the measured
 figures, and the outline is fixed then.
 
+Size as built
+~~~~~~~~~~~~~
+
+The first plan assumed about 26,000 cells for each partition and 20,000 for
+the top's own logic, the figures of the requirements, at 12.5 µm² a cell and
+about 4,700 flops a partition. The design came out smaller in cells. Every
+flop of the library has a reset and takes 49 µm² (63.5 µm² as a scan flop),
+so the partition's cell area is set mostly by its flops, and the cells
+around them are few and small. Release 1.1 then held the demodulator and the
+tracker's rules once for both lanes and recomputed the sent record instead
+of storing it, which took the partition from 4,545 to 3,313 flops. The
+top's own logic is mostly the frame buffer's and the arbiter's registers and
+multiplexers, with little arithmetic.
+
+.. list-table:: Cells as built, run rel-12
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cells
+     - ``feedline``, each copy
+     - ``tracker``, own
+     - block, four partitions and the top
+   * - Planned
+     - 26,000
+     - 20,000
+     - 124,000
+   * - Synthesized
+     - 15,859
+     - 9,330
+     - 72,766
+   * - Placed standard cells, with the clock tree, repair, port buffers and
+       antenna diodes
+     - 24,773
+     - 15,458
+     - 114,550
+   * - Spare pool, tie cells included
+     - 357
+     - 221
+     - 1,649
+   * - Fill
+     - 41,904
+     - 19,531
+     - 187,147
+   * - Tap and decap
+     - none
+     - none
+     - none
+
+The kit has no tap cells, and the fill is plain fill without decap, because
+decap cells break rule M1.b. The figures are those of the frozen databases,
+counted by ``scripts/cell_counts.py`` from the synthesized netlist and the
+finished DEF. The ECO rebuilds each banned cell from allowed ones and
+repairs timing after it, so its databases hold more placed standard cells:
+28,188 in each partition and 18,434 at the top, 131,186 for the block.
+
 Floorplan and clocking
 ----------------------
 
