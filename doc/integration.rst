@@ -322,3 +322,151 @@ because the top's ECO is placed on the ECO partition's views.
 
 The frozen database is never written by these targets. The ECO keeps the
 frozen outline, pins and macro placement.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels hold a pool of spare cells, so that a fix of a few gates and one
+or two flops can be made in metal only. The physical design document derives
+the mix and the pitch. Every spare is named ``spare_NN_CELL_K``, where NN is
+its cluster, and is found by the pattern ``spare_*``. Its inputs are tied low
+by the cluster's tie cells, ``spare_NN_tie_K``, on nets ``spare_NN_tied_K``,
+and its outputs are open. The spare flops' clock, data and reset are tied as
+well, and the flops are on no scan chain.
+
+.. list-table:: Pool of each level, the same in the frozen and the ECO database
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Cell
+     - ``feedline``, each copy
+     - ``tracker``, own
+   * - ``sg13g2_dfrbp_2``
+     - 42
+     - 26
+   * - ``sg13g2_nand2_2``
+     - 42
+     - 26
+   * - ``sg13g2_nor2_2``
+     - 42
+     - 26
+   * - ``sg13g2_inv_2``
+     - 42
+     - 26
+   * - ``sg13g2_mux2_2``
+     - 21
+     - 13
+   * - ``sg13g2_xor2_1``
+     - 21
+     - 13
+   * - ``sg13g2_xnor2_1``
+     - 21
+     - 13
+   * - ``sg13g2_a21o_2``
+     - 21
+     - 13
+   * - ``sg13g2_buf_4``
+     - 21
+     - 13
+   * - ``sg13g2_tielo``
+     - 84
+     - 52
+   * - Clusters, cells, area
+     - 21, 357, 5,753 µm²
+     - 13, 221, 3,562 µm²
+
+The clusters stand at these places, given as the centre of the cluster and
+the bottom of its upper row, in µm from the level's origin
+(``build/LEVEL/reports/spares.txt``).
+
+.. list-table:: Clusters of ``feedline``
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Clusters
+     - Placed for
+     - Places (x, y)
+   * - 00 to 17
+     - grid of 3 by 6
+     - x 881.1, 1073.4 and 1265.6, y 94.5, 275.9, 457.4, 635.0, 816.5
+       and 997.9, by rows from the south-west
+   * - 18, 19
+     - ``u_tracker_datapath``
+     - (1074.9, 790.0), (1223.3, 676.6)
+   * - 20
+     - ``u_ring_node``
+     - (1050.0, 979.0)
+
+.. list-table:: Clusters of ``tracker``
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Clusters
+     - Placed for
+     - Places (x, y)
+   * - 00 to 03
+     - grid, between the frame buffer SRAM columns
+     - x 5702.4, y 98.3, 294.8, 491.4 and 691.7
+   * - 04 to 09
+     - grid, above the SRAMs
+     - x 5560.0, 5702.4 and 5844.8, y 888.3 and 1084.9
+   * - 10
+     - ``u_sequencer``
+     - (5704.8, 786.2)
+   * - 11
+     - ``u_retune_arbiter``
+     - (5660.6, 1020.6)
+   * - 12
+     - ``u_ring_master``
+     - (5838.9, 982.8)
+
+Making a fix
+~~~~~~~~~~~~
+
+A fix is made on the ECO database, which is the database of record after the
+kit update. Its new logic is worked out against the fixed RTL by hand, from
+the spares nearest to the cells that it changes, and written as a fix file
+with one connection on each line. In this form a NAND of cluster 13 is put
+in front of a register's data input (NET_A, NET_B and REGISTER stand for the
+names in the database):
+
+.. code-block:: tcl
+
+   fix_connect spare_13_nand2_2_0 A NET_A
+   fix_connect spare_13_nand2_2_0 B NET_B
+   fix_connect REGISTER D spare_fix_0
+   fix_connect spare_13_nand2_2_0 Y spare_fix_0
+
+``fix_disconnect CELL PIN`` leaves a pin open.
+
+``make LEVEL=feedline metal-fix FIX=eco/fixes/NAME.tcl`` runs
+``eco/metal_fix.tcl`` on a copy of ``build/feedline_eco/6_finish.odb`` in
+``build/feedline_fix/``: it makes the connections (a spare input leaves its
+tie net, a net that does not exist yet is made), routes only the touched nets
+again, checks antennas, extracts and reports timing, and writes the database,
+netlist and GDS. It stops with an error if any cell has changed master, place
+or orientation, fill included, so the fix changes the wires and vias only: Metal1
+to Metal5 and Via1 to Via4 in the partition, and up to TopMetal1 and TopVia1
+at the top. Cells, fill and every layer below Metal1 stay as they are, and so
+do the wires of the nets that the fix does not touch, apart from what the
+router moves beside the new wires. The same target with ``LEVEL=tracker``
+fixes the top on the ECO partition's views. A partition fix changes the
+partition's GDS and timing views, so the top's GDS is merged again with the
+fixed partition, and its timing is read again on the fixed views.
+
+The fix's sign-off configuration is a copy of ``signoff/LEVEL_eco.toml`` whose
+files are those of ``build/LEVEL_fix/`` (the resynthesized RTL's netlist for
+``synth``), with a frozen table that holds the base layers of the ECO
+database:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/feedline_eco/6_finish.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   reason = "a metal-only fix: spares are connected anew and only their nets are routed again"
+
+``base_layers`` fails on any cell added, removed, resized or moved, fill
+included. The fix stage was tried on a copy of the partition's ECO database
+with a trial connection of two spares, which was not kept: four nets were
+routed again with no router violation, and no cell changed.

@@ -9,14 +9,15 @@ between the partitions and the east end. Scan chains pass between neighbouring
 partitions across the plain channels.
 
 Each figure below names the run that gave it. Run rel-1 is release 1.0's
-run on a clean checkout of commit 03ab88a, and run rc-11 is the sign-off of
-release 1.1's candidate, whose figures run rel-11 on a clean checkout of
-commit bf5fe09 repeated exactly. The floorplan, grid and strip are the same in both,
-so figures of rel-1 that describe them still hold, while the layout figures
-of the levels come from rc-11. They are
-read from the flow's logs and reports of both levels and from the sign-off of
-each level. The top is laid out and signed off on the partition's views of the
-same run. The development runs named below are described in the run records.
+run on a clean checkout of commit 03ab88a, run rel-11 is release 1.1's on
+commit bf5fe09 (with its candidate rc-11, which it repeated exactly), and
+run rel-12 is release 1.2's on a clean checkout of commit 5b2a476. The
+floorplan, grid and strip are the same in all three, so figures of rel-1
+and rc-11 that describe them still hold, while the layout figures of the
+levels come from rel-12. They are read from the flow's logs and reports of
+both levels and from the sign-off of each level. The top is laid out and
+signed off on the partition's views of the same run. The development runs
+named below are described in the run records.
 
 Floorplan
 ---------
@@ -286,7 +287,7 @@ Inside the partition the SRAMs are left off the tree and clocked ahead of
 their read registers. Each SRAM clock pin is fed by an ``sg13g2_buf_8`` from
 the tree net whose arrival lies 1.0 ns (within 0.1 ns) ahead of the SRAM's
 read registers. The buffer stands beside the driver of that tap and drives
-the long wire to the SRAM itself, so the tree net sees a single pin. In run
+the wire to the SRAM through repeaters, so the tree net sees a single pin. In run
 rel-1 the advances came out at 0.86 to 1.13 ns in the flow, and two SRAMs of
 lane 1 fall outside the tolerance (grad 0.86 ns, history 1.13 ns). Each lane
 has a region for the rough placement, lane 0 south of the middle band and
@@ -325,6 +326,100 @@ partitions keep 2.23 ns), so they do not need the 0.3 ns that a shorter
 unshared part would bring. The top's worst setup path, the frame buffer
 SRAM read at +0.47 ns, does not cross the boundary.
 
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's tree is sized from the sinks' layout and the library's
+limits, so that the slew at every pin of the clock network (buffers,
+inverters, clock gates, register and SRAM clock pins) stays within 135 ps
+at the slow corner. The specification's limit is 150 ps. The 15 ps between
+them cover the difference between the flow's estimates and sign-off's
+extraction and the 12% of added capacitance of the kit update, which raises
+the slew of a wire-loaded net by 5 to 10%. ``make check-clock-slew-DATABASE``
+holds every finished database, frozen and ECO, to 135 ps at the slow corner
+and 150 ps at the others, in both modes.
+
+The sinks are 3,313 scan flops and 65 clock gates, and the six SRAMs are
+clocked apart. A flop's clock pin loads about 2.75 fF at the slow corner.
+Routed clock wire extracts at about 0.17 fF/um at the slow corner and
+0.19 fF/um after the kit update. The read registers of each SRAM stand in
+the band under its pin edge, so their clusters are lines, while the other
+flops are packed in the lanes and the middle band.
+
+.. table:: Tree settings
+
+   ======================  ==============================  =================================================
+   setting                 value                           reason
+   ======================  ==============================  =================================================
+   sinks per cluster       8                               the library's fanout limit, which binds clocks too
+   cluster diameter        60 um                           up to 120 um of wire, 20 fF at slow, and 22 fF of pins
+   tree cells              inv_4, inv_8, buf_4, buf_8      drive 1 and 2 were sized for short wires and slow
+                                                           once moved, drive 16 is banned by the kit update
+   load share              0.04 of a cell's own limit      48 fF on a drive-4 cell, 96 fF on a drive-8 cell
+   root buffer             buf_8                           drives the first wire, halfway to the clock port
+   SRAM clock repeaters    buf_8, every 250 um             56 fF a stage at the slow corner after the ECO
+   ======================  ==============================  =================================================
+
+The tree builder bounds the slew only at register pins. Above the leaves
+it balanced the gated branches with nets of up to 2.4 mm. A bound on the
+distance between tree cells held them, but the balancing then took 20 to 22
+levels and 2.6 ns of latency. The load share holds every cell of the tree
+to about 80 ps of output slew at the slow corner after the ECO (an inv_8 at
+94 fF gives 80 ps, an inv_4 at 46 fF gives 68 ps), whatever its level, and
+keeps the tree at up to 17 levels and about 2 ns of latency.
+
+The builder places the first cell of a gated branch among the branch's
+sinks, so the drive-1 clock gate (``sg13g2_slgcp_1``) drove the whole wire
+to it. That cell is moved beside its gate, where it takes the wire on
+itself, and where the gate drives several cells of its branch, or an inv_8
+(21 fF of input), a ``sg13g2_buf_4`` (3.5 fF) is put beside the gate to
+drive them. A moved cell whose loads lie more than 200 um away gets a
+``sg13g2_buf_8`` halfway to them. The root buffer is moved halfway to the
+clock port in the same way, so that the port's driver and the root share
+the wire.
+
+The SRAM clock taps lie in the upper levels of the tree, near the middle of
+the partition, 500 to 1,150 um of wire away from the SRAMs' clock pins. The
+wire runs east under the SRAM's pin edge and then north or south to the
+tap, and a repeater stands every 250 um along it. The repeaters add delay
+that the tap choice absorbs. The taps aim at half the tolerance, because
+routing took up to 40 ps more from the advance than the estimates. In run
+sp-1 the advances came out at 0.92 to 1.10 ns after the tree and 0.89 to
+1.05 ns routed, so the two history SRAMs end up to 0.12 ns short of 1.0 ns,
+just outside the tolerance. Their read paths keep over 1.2 ns of setup
+slack.
+
+The timing repairs after the tree moved the read registers' leaf buffers
+up to 90 um from their clusters at the size chosen for 20 um. Every cell of
+the tree is therefore held in place during the legalization that follows
+the taps, which places only the cells moved beside their drivers and the
+SRAM clock buffers, and every clock cell is held in place and size after
+it.
+
+.. table:: Worst slew over every pin of the clock network, ps, run rel-12
+
+   ==================  ======  ======  ======  ==========================================
+   database            slow    typ     fast    worst pin at the slow corner
+   ==================  ======  ======  ======  ==========================================
+   feedline            103.8   75.6    58.8    clock pin of lane 0's gradient SRAM
+   feedline_eco        108.2   79.8    62.6    the same
+   tracker             94.6    61.5    44.1    an upper buffer of the register tree
+   tracker_eco         98.5    65.5    46.7    a leaf buffer of the register tree
+   ==================  ======  ======  ======  ==========================================
+
+The partition's register clock pins read at most 78 ps at the slow corner,
+and 82 ps after the ECO. Its tree has 1,445 cells from the tree builder in
+up to 17 levels, with the moved and added cells and the SRAM clock
+repeaters beside them. Sign-off reads a clock skew of 170 ps (189 ps after
+the ECO), a port skew of 89 ps and a mean arrival of 1.96 ns at the slow
+corner.
+
+The top's tree is built with the same cells, load share and moves. Its root
+stood about 400 um from the clk port, where the port's drive-4 driver read
+135 ps at the root after the ECO, so a drive-8 buffer halfway between them
+halves that wire. The frame buffer's first clock gate drove an inv_8 at
+155 ps, which the buffer beside the gate brought under 100 ps.
+
 Antenna diodes
 --------------
 
@@ -348,8 +443,11 @@ Port buffers
 ------------
 
 Every port gets a buffer beside its pin after the timing-driven placement.
-The IQ inputs get an ``sg13g2_buf_2`` each, inserted right above the pin and
-legalized into the rows of the south margin. Global placement is kept out of
+The IQ inputs get an ``sg13g2_dlygate4sd1_1`` each, inserted right above the
+pin and legalized into the rows of the south margin. The IQ nets are kept
+from repair, so these delay cells give the hold into the partitions' IQ
+registers, which flat timing read 0.019 ns short with ``sg13g2_buf_2``
+during run sp-1. Global placement is kept out of
 the margin by a soft blockage, so the rows hold these 272 buffers, six antenna
 diodes at the south-east corner of ``u_feedline_3`` and fill. In run rel-1
 every IQ buffer stands within 6.81 um of its pin, and its output crosses the
@@ -357,20 +455,38 @@ rest of the margin to the partition pin.
 
 The IQ nets on both sides of the buffers are kept from timing repair,
 because a repair buffer on them could only stand far away in the east end.
-On the worst IQ paths of run rel-1 the buffer adds 0.17 ns at the slow
-corner (setup) and 0.04 ns at the fast corner (hold).
+On the worst IQ paths of run rel-1 the ``sg13g2_buf_2`` added 0.17 ns at the
+slow corner (setup) and 0.04 ns at the fast corner (hold). With the delay
+cells, flat timing's worst hold at the fast corner is +0.034 ns.
 
 Timing repair
 -------------
 
 Sign-off extracts its slow corner with 12% more capacitance than the
 extraction rules give and its fast corner with 12% less, and it takes the
-kit's cut resistance (20 ohm on Via1 to Via4). The partition's flow uses the
-platform's wire values, scales its estimates to these corners in every stage
-and repairs setup to a margin of 0.5 ns. Its routed layout is extracted at
-the rules' own values with the platform's 2 ohm cuts, so its last report
-reads more slack than sign-off. In run rel-1 it read +0.796 ns and sign-off
-+0.666 ns.
+kit's cut resistance (20 ohm on Via1 to Via4). The partition's flow uses
+wire values fitted to sign-off's extraction of the routed partition, with the
+kit's cut resistance (``flow/feedline/wire_rc.tcl``, run co-p), and scales its
+estimates to these corners in every stage. The routed partition is extracted
+once and its capacitance scaled per corner as sign-off does, so the flow reads
+the five paths of the correlation record from 0.02 ns above to 0.07 ns below
+sign-off. Until release 1.1 the partition was extracted at the rules' own
+values with the platform's 2 ohm cuts, and its flow read +0.794 ns where
+sign-off read +0.658 ns (run rel-11).
+
+The partition's repair keeps a setup margin of 0.4 ns. Of this, 0.1 ns
+covers the flow's remaining difference from sign-off, and 0.3 ns is left for
+the kit-update ECO, whose 12% more capacitance and second stage in every
+rebuilt cell took 0.33 ns of the partition's setup in run rel-11. The hold
+margin is 0.1 ns. The reset tree is built by script (``buffer_port_tree``) of
+``sg13g2_buf_8`` cells and kept from repair in the frozen flow and in the
+ECO, because repair made some of its upper buffers size 16, which the kit
+update bans, and the ECO's repair then strung repeaters along it. A scan
+input's port buffer drives the first flop of its chain, often a read
+register under an SRAM, and repair leaves port buffers and their nets alone,
+so each chain starts behind an ``sg13g2_dlygate4sd2_1`` on whose output hold
+repair can go on. Nets that the routing stage's repair leaves above the
+library's fanout of 8 have their farthest loads put behind one more buffer.
 
 The top uses wire values fitted to sign-off's extraction and the kit's cut
 resistance (run top-m). It scales its estimates to the corners from the
@@ -381,7 +497,12 @@ scaled per corner as sign-off does, so the flow reads the top's setup within
 0.05 ns of sign-off. Repair keeps a setup margin of 0.1 ns and a hold margin
 of 0.18 ns, which covers the global-route estimate's optimism on hold into
 the frame buffer SRAMs. In run top-m the flow read +0.448 ns after routing
-and sign-off +0.468 ns. The channel repeaters are kept from repair.
+and sign-off +0.468 ns. The channel repeaters are kept from repair, and so
+are the nets between them and from a partition pin to its first repeater.
+The net from a top register to its first repeater is left to repair, because
+the timing-driven placement can draw the register far from the repeater that
+the rough placement put beside it (the credit link into ``u_feedline_0``
+drove 390 fF unrepaired in run sp-1).
 
 Port budgets
 ------------
@@ -545,6 +666,128 @@ and returns east through segment 40 + i. Chains 40 to 45 hold the top's own
 flops, one of them the ring_clk domain, stitched by location after a first
 global placement.
 
+Spare cells
+-----------
+
+Both levels hold a pool of spare cells for a fix of function in metal only.
+A fix of a few gates and one or two flops in any unit must find its cells
+within reach of the logic that it changes, so the pool is built of small
+clusters spread over the standard-cell area of each level.
+
+Mix
+~~~
+
+A changed condition takes a NAND or NOR and an inverter, a changed select a
+two-input mux, a compare bit an XOR or XNOR, an added term an AND-OR, a new
+state bit or pipeline stage one or two flops, and a far load a buffer. Each
+cluster holds the mix below, two of the commonest kinds, and the tie cells
+for its inputs. The library has XOR and XNOR in drive 1 only and no OR-AND
+of drive 2 (``sg13g2_o21ai_1`` is banned by the kit update), so the AND-OR
+``sg13g2_a21o_2`` serves for both. The flop is the non-scan
+``sg13g2_dfrbp_2``, with reset and both outputs, because spares stay out of
+the scan chains. None of the kinds is among those that the kit update bans
+(the four-input mux, the drive-1 AND-OR-invert and OR-AND-invert cells and the
+16x buffer and inverter), so the kit-update ECO leaves the pool as it is.
+
+.. table:: One cluster
+
+   ====================  =====  ==========  ==============================
+   cell                  count  area µm²    for
+   ====================  =====  ==========  ==============================
+   ``sg13g2_dfrbp_2``    2      108.9       state bit or pipeline stage
+   ``sg13g2_nand2_2``    2      21.8        condition
+   ``sg13g2_nor2_2``     2      21.8        condition
+   ``sg13g2_inv_2``      2      14.5        polarity
+   ``sg13g2_mux2_2``     1      20.0        select
+   ``sg13g2_xor2_1``     1      14.5        compare, parity
+   ``sg13g2_xnor2_1``    1      14.5        compare
+   ``sg13g2_a21o_2``     1      14.5        added term
+   ``sg13g2_buf_4``      1      14.5        far load
+   ``sg13g2_tielo``      4      29.0        inputs, eight per tie
+   ====================  =====  ==========  ==============================
+
+A cluster is 17 cells and 274 µm² in two rows of about 38 µm.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare at Manhattan distance d from the net that it joins adds a wire of d
+to the spare, driven by the net's own driver, and a wire of d back, driven by
+the spare. At the slow corner a drive-2 gate takes 3.8 ps per fF and the XOR
+9.2 ps per fF (Liberty, slope over 5 to 100 fF), and a signal wire of the
+partition has 0.185 fF/µm (0.165 fF/µm nominal, times 1.12). The RC of the
+wires themselves adds about 10 ps at 200 µm. The detour costs
+
+.. math::
+
+   t = (R_{net} + R_{spare}) \cdot c \cdot d
+
+which is 1.41 ps/µm with a drive-2 spare and 2.4 ps/µm with the XOR, both
+after a drive-2 driver.
+
+The budget for the detour is 0.5 ns. In sign-off of run rel-11, 3,345 of the
+partition's 3,490 register inputs (96%) keep at least 1.25 ns of setup slack
+at the slow corner, and all but two keep 1.0 ns. A fix of two stages at about
+0.25 ns each and a detour of 0.5 ns then leaves 0.25 ns on 96% of the
+registers. The budget reaches 355 µm with a drive-2 spare and 208 µm with
+the XOR.
+
+On a square grid of pitch p no point lies farther than p from the nearest
+cluster in Manhattan distance. A pitch of 200 µm keeps every drive-2 spare
+within 0.28 ns and the XOR within 0.48 ns of detour. The top's wires are
+heavier (0.23 fF/µm nominal), so its drive-2 spares reach 200 µm within
+0.39 ns, still within the budget.
+
+Clusters
+~~~~~~~~
+
+The clusters are placed after the timing-driven global placement on a grid
+over each level's standard-cell area, with columns and lines spread evenly
+and no farther apart than 200 µm, and one or two more at the centre of the
+cells of each unit where a fix is most likely. A unit's cells are cut into
+halves along the longer side of their spread for two clusters. A grid point
+with no two free rows within half a pitch, as on a macro, gets no cluster.
+
+- Partition: the lanes' rows east of the SRAM column, 577 by 1,085 µm, take
+  a grid of three columns 192 µm apart and six lines 181 µm apart. The SRAM
+  column and its read-register channels get none. ``u_tracker_datapath``
+  gets two more and ``u_ring_node`` one, 21 clusters in all.
+- Top: the east end, 432 by 1,183 µm from the half channel beside
+  ``u_feedline_3`` to the east edge, takes the same grid. Eight of its 18
+  points lie on the frame buffer SRAMs, so ten clusters stand in the channel
+  between the SRAM columns and above them. ``u_sequencer``,
+  ``u_retune_arbiter`` and ``u_ring_master`` get one more each, 13 clusters
+  in all. The bus channel gets none.
+
+The legalizer places the clusters with the rest of the cells, and they are
+then held where they stand. Every input of a spare, the clock, data and reset
+of a flop too, is tied low by the cluster's ``sg13g2_tielo`` cells, at most
+eight inputs a tie. Every output is left open. The spare flops' clock is
+tied, so they load no clock net and the tree builder does not see them, and
+they are left out of the scan chains. The cells and their tie nets are kept
+from repair, resizing and removal (``set_dont_touch``). The ECO reads the
+frozen layout from its DEF, which keeps no such mark, and sets it again by
+name. Every spare and tie is named ``spare_NN_...`` after its cluster.
+
+.. table:: Pool, run rel-12
+
+   ==========  ========  =====  ========  ==================================
+   level       clusters  cells  area µm²  share of the placed standard cells
+   ==========  ========  =====  ========  ==================================
+   feedline    21        357    5,753     1.37% of 420,422 µm²
+   tracker     13        221    3,562     1.27% of 281,056 µm²
+   ==========  ========  =====  ========  ==================================
+
+The partition's starting utilization, with its scan flops and the pool,
+is 60.7% (332,175 µm² of standard cells at the floorplan, 5,753 µm² of spares
+and 559,083 µm² of SRAMs over a core of 1,476,798 µm²). The floorplan check
+adds the pool's area from the placed layout. ``make layout-checks`` counts the
+pool in the frozen and the ECO database of both levels (kinds and numbers
+per cluster, inputs on the pool's own ties, outputs open, no spare on a scan
+net, the ECO's pool where the frozen one stands), and refuses a layout in
+which one spare is missing, one drives a net of the design and one flop sits
+on a scan chain (``tests/cases/spares_bad.sed``).
+
 Layout figures
 --------------
 
@@ -555,62 +798,63 @@ The IQ paths are timed again on sign-off's netlist and parasitics, and the
 figures at the floorplan and of the SRAM clock advance come from the flow's
 logs of the same run.
 
-.. table:: Top level, run rc-11, from sign-off
+.. table:: Top level, run rel-12, from sign-off
 
    ====================================  ==================================
    item                                  result
    ====================================  ==================================
    router violations                     0
-   setup slack, func, slow and fast      +0.443 ns, +2.171 ns
-   hold slack, func, slow and fast       +0.374 ns, +0.101 ns
-   setup slack, shift, slow and fast     +2.878 ns, +4.657 ns
-   hold slack, shift, slow and fast      +0.374 ns, +0.101 ns
-   clock skew, top registers             85 ps
-   clock latency, clk and ring_clk       3.70 ns and 0.37 ns, slow
-   clock port skew, clk                  46 ps (limit 500 ps)
-   clock slew                            49 ps (limit 150 ps)
-   static IR drop                        0.920% VDD, 0.922% VSS
+   setup slack, func, slow and fast      +0.404 ns, +2.074 ns
+   hold slack, func, slow and fast       +0.278 ns, +0.054 ns
+   setup slack, shift, slow and fast     +1.415 ns, +4.095 ns
+   hold slack, shift, slow and fast      +0.278 ns, +0.054 ns
+   clock skew, top registers             59 ps
+   clock latency, clk                    4.24 ns, slow
+   clock port skew, clk                  24 ps (limit 500 ps)
+   clock slew, register pins, typical    48 ps (limit 150 ps)
+   clock slew, every clock pin, slow     94.6 ps, 98.5 ps after the ECO
+   static IR drop                        0.975%, 0.995% after the ECO
                                          (limit 1.0%)
-   power                                 265.1 mW, each partition at
-                                         59.96 mW
+   power                                 280.2 mW, each partition at
+                                         63.38 mW
    ports without a buffer                none
-   DRC, main and extra rules             0 violations, 862 rules
-   LVS                                   pass, 35,289 instances and
-                                         14,992 nets
+   DRC, main and extra rules             0 violations
+   LVS                                   pass
    antennas, router and sign-off         0 nets
+   spare pool                            13 clusters, 221 cells
    die                                   5,916 x 1,183 um, 6.999 mm²
    ====================================  ==================================
 
-.. table:: Partition, run rc-11, from sign-off
+.. table:: Partition, run rel-12, from sign-off
 
    ====================================  ==================================
    item                                  result
    ====================================  ==================================
    router violations                     0
-   setup slack, func, slow and fast      +0.658 ns, +1.579 ns
-   hold slack, func, slow and fast       +0.264 ns, +0.067 ns
-   setup slack, shift, slow and fast     +26.175 ns, +27.171 ns
-   hold slack, shift, slow and fast      +0.264 ns, +0.067 ns
-   clock skew                            296 ps
-   clock latency                         1.80 ns, slow
-   clock port skew                       194 ps (limit 500 ps)
-   clock slew                            138 ps (limit 150 ps)
-   static IR drop                        0.096% VDD, 0.097% VSS
-                                         (limit 2.0%)
-   power                                 59.96 mW
-   DRC, main and extra rules             0 violations, 862 rules
-   LVS                                   pass, 65,740 instances and
-                                         23,143 nets
+   setup slack, func, slow and fast      +0.332 ns, +1.582 ns
+   hold slack, func, slow and fast       +0.310 ns, +0.087 ns
+   setup slack, shift, slow and fast     +25.843 ns, +26.994 ns
+   hold slack, shift, slow and fast      +0.310 ns, +0.087 ns
+   clock skew                            170 ps
+   clock latency                         1.96 ns, slow
+   clock port skew                       89 ps (limit 500 ps)
+   clock slew, register pins, typical    50 ps (limit 150 ps)
+   clock slew, every clock pin, slow     103.8 ps, 108.2 ps after the ECO
+   static IR drop                        0.148% (limit 2.0%)
+   power                                 63.38 mW
+   DRC, main and extra rules             0 violations
+   LVS                                   pass
    antennas                              0 nets
-   utilization                           60.4% at the floorplan with
-                                         its scan flops (target 62%),
-                                         64.5% routed
+   utilization                           60.7% at the floorplan with
+                                         its scan flops and the spare
+                                         pool (target 62%)
+   spare pool                            21 clusters, 357 cells
    die                                   1,362.24 x 1,089.48 um
    ====================================  ==================================
 
 .. rubric:: Slack by level and corner
 
-Slack left at each level, in ns, from sign-off in run rc-11 (worst over
+Slack left at each level, in ns, from sign-off in run rel-12 (worst over
 the paths of each mode and corner; the ECO configurations are timed with the
 updated kit). Shift hold at the slow and typical corners equals func hold
 there.
@@ -628,46 +872,45 @@ there.
      - shift setup slow
      - shift hold fast
    * - ``feedline``
-     - +0.658
-     - +1.254
-     - +1.579
-     - +0.264
-     - +0.151
-     - +0.067
-     - +26.175
-     - +0.067
-   * - ``tracker``
-     - +0.443
-     - +1.704
-     - +2.171
-     - +0.374
-     - +0.191
-     - +0.101
-     - +2.878
-     - +0.101
-   * - ``feedline_eco``
      - +0.332
-     - +1.121
-     - +1.542
-     - +0.301
-     - +0.172
-     - +0.090
-     - +25.955
-     - +0.090
+     - +1.153
+     - +1.582
+     - +0.310
+     - +0.170
+     - +0.087
+     - +25.843
+     - +0.087
+   * - ``tracker``
+     - +0.404
+     - +1.555
+     - +2.074
+     - +0.278
+     - +0.123
+     - +0.054
+     - +1.415
+     - +0.054
+   * - ``feedline_eco``
+     - +0.133
+     - +1.031
+     - +1.478
+     - +0.396
+     - +0.232
+     - +0.136
+     - +25.928
+     - +0.136
    * - ``tracker_eco``
-     - +0.295
-     - +1.621
-     - +2.133
-     - +0.536
-     - +0.314
-     - +0.184
-     - +2.545
-     - +0.184
+     - +0.388
+     - +1.457
+     - +2.016
+     - +0.463
+     - +0.264
+     - +0.143
+     - +1.267
+     - +0.143
 
-The setup figures of the partition in func are recovery checks on the reset
-tree. Its worst register-to-register setup slack is +0.768 ns. DRC at each
+The worst setup of the partition in func is a recovery check on the reset
+tree, from ``rst_n`` to a read register under lane 1's sums SRAM
+(+0.332 ns). Its worst path between registers reads +0.494 ns. DRC at each
 level treats the level below and the SRAMs as black boxes, so markers inside
-them are not counted. The marker files hold 516 NW.b1 markers inside two of
-the partition's SRAMs and five M2.d markers inside ``u_feedline_2`` and
-``u_feedline_3`` near their north edge at the top, where the partition's own
-run has none. The stricter antenna deck ran on the top's GDS only.
+them are not counted. The marker files of run rel-12 were not read, and the
+stricter antenna deck was not run on its GDS.
