@@ -272,3 +272,253 @@ Not done
   run. The ECO script takes the fitted wire values for the top but still
   extracts at nominal values, and it was not run.
 - The clock wire values were only compared on 71 clock nets, not fitted.
+
+Correlation of the partition with sign-off
+==========================================
+
+In run rel-11 the partition's flow read +0.794 ns of setup after routing and
+sign-off +0.658 ns at the slow corner, both on the recovery check of
+``g_lane[1].g_active.u_lane.hist_read[22]`` from ``rst_n``. The partition
+was then built again from the same RTL as run co-p, at 4 threads, with the
+changes below.
+
+Five paths were followed through both runs:
+
+- P1, ``rst_n`` to ``g_lane[1].g_active.u_lane.hist_read[22]`` (RESET_B), the
+  worst endpoint of rel-11. It runs through the reset tree, whose nets are
+  the longest Metal5 wires of the partition (up to 2.0 mm of Metal5 a net).
+- P2, ``u_demodulator.d_q[1]`` to ``g_lane[1].g_active.u_lane.db_3[28]``,
+  rel-11's worst path between registers.
+- P3 and P4, the SRAM reads ``u_sums_ram`` A_DOUT[63] to ``sums_read[63]``
+  in lane 0 and ``u_grad_ram`` A_DOUT[63] to ``grad_read[63]`` in lane 1,
+  the worst read of each lane.
+- P5, ``g_lane[1].g_active.u_lane.grad_read[0]`` to ``db_3[15]``, a lane
+  path whose first net carries 0.89 mm of Metal5.
+
+Cause
+-----
+
+The partition's flow extracted the routed layout at nominal capacitance for
+both corners, with the platform's 2 ohm cuts, as the top did before run
+top-m. The flow's timer gave these results on rel-11's routed partition, one
+correction at a time:
+
+.. list-table:: rel-11's partition, setup slack at the slow corner (ns)
+   :header-rows: 1
+
+   * - timing
+     - P1
+     - P2
+     - P3
+     - P4
+     - P5
+   * - flow's extraction, nominal capacitance, 2 ohm cuts
+     - +0.794
+     - +1.065
+     - +1.141
+     - +1.265
+     - +1.222
+   * - capacitance x 1.12, as sign-off
+     - +0.715
+     - +0.939
+     - +1.158
+     - +1.288
+     - +1.119
+   * - and the kit's cut resistance
+     - +0.661
+     - +0.906
+     - +1.169
+     - +1.306
+     - +1.097
+   * - sign-off's SPEF
+     - +0.669
+     - +0.971
+     - +1.161
+     - +1.298
+     - +1.151
+   * - and sign-off's functional constraints
+     - +0.658
+     - +0.971
+     - +1.161
+     - +1.298
+     - +1.151
+   * - sign-off
+     - +0.658
+     - +0.972
+     - +1.161
+     - +1.298
+     -
+
+The capacitance costs 0.08 to 0.13 ns on the reset tree and the lane
+logic, and the cut resistance another 0.02 to 0.05 ns. On the SRAM reads
+both corrections delay the capture clock more than the data, so P3 and P4
+gain. The flow's extraction holds 1.3% more capacitance than sign-off's
+(2.3% in the median net, 6% on the clock nets) and the same resistance
+within 0.5%, which costs P2 and P5 0.05 to 0.07 ns over about thirty
+stages. The last 0.011 ns of P1 is the reference register of the input
+delay. The flow picks it when it reads the constraints, before any
+parasitics, and sign-off after extraction. The timer is not a cause: with
+sign-off's SPEF and constraints it reads P1 to P4 within 0.001 ns of
+sign-off's report. Sign-off reports only the worst path of each endpoint,
+so P5 and the later P2 are given by the flow's timer on sign-off's SPEF and
+constraints.
+
+The top's fitted wire values do not fit the partition. A least-squares fit
+of sign-off's slow SPEF against the routed length per layer, over the
+21,783 signal nets of rel-11, gives less capacitance on Metal4 and Metal5
+than the bus channel's crowded wires have. The top's values read the
+partition's nets 19% heavy over 150 µm and 22% heavy from 20 to 150 µm.
+
+.. list-table:: Wire capacitance at the slow corner (fF/µm)
+   :header-rows: 1
+
+   * - layer
+     - partition, fitted
+     - top, fitted
+     - platform
+   * - Metal2
+     - 0.212
+     - 0.207
+     - 0.189
+   * - Metal3
+     - 0.202
+     - 0.218
+     - 0.205
+   * - Metal4
+     - 0.175
+     - 0.207
+     - 0.186
+   * - Metal5
+     - 0.153
+     - 0.228
+     - 0.096
+
+The fit gives 0.44 ohm/µm on every layer and 20.1 ohm per cut, as at the
+top. Against the placement's own length estimate of the routed nets,
+sign-off gives 0.184 fF/µm and 1.3 ohm/µm for signal wires. The clock nets
+carry 0.140 fF/µm of routed length, which the top's clock value already
+gives.
+
+Changes
+-------
+
+- The partition has wire values of its own (``flow/feedline/wire_rc.tcl``),
+  the fitted ones divided by 1.12, with the kit's cut resistance. Estimates
+  use 1.3 ohm/µm and 0.165 fF/µm for signal wires and the top's 0.5 ohm/µm
+  and 0.125 fF/µm for clock wires.
+- The routed partition is extracted once and scaled per corner, as the top
+  is. The timing views and the ECO take the same cut resistance.
+- With these values alone (run co-p) the flow read the five paths from
+  0.02 ns above to 0.07 ns below sign-off, and a setup margin of 0.1 ns
+  signed off at +0.525 ns. Its ECO then failed at -0.116 ns, on the
+  reset's recovery and later on the datapath, so the margin was set with the
+  ECO in view (below).
+
+Margin
+------
+
+The remaining difference between the flow and sign-off is at most 0.07 ns,
+with the flow on the pessimistic side, so 0.1 ns covers it. The kit update's
+ECO takes more. It adds 12% of capacitance on Metal1 to Metal5 and rebuilds
+every banned cell from two allowed ones, which puts a second stage into the
+carry chains of the datapath (``grad_read`` to ``db_3``, about 35 stages,
+lost 0.75 ns in one ECO of the development runs). In run rel-11 the ECO took
+0.33 ns of the partition's setup. The partition's repair therefore keeps
+0.4 ns: 0.1 ns for the correlation and 0.3 ns for the ECO. A margin of
+0.7 ns was tried and left the datapath at +0.34 ns in the flow, worse than
+0.4 ns, because the repair then works on the estimates' pessimism at the
+clock tree stage. The hold margin stays at 0.1 ns.
+
+Results
+-------
+
+Run sp-1 is the partition of release 1.2 (the margin above, the spare pool,
+the reset tree kept as built, the clock tree of the chapter Physical design
+and the repairs of slew). The five paths, flow after routing against
+sign-off, slow corner:
+
+.. list-table:: Setup slack of the five paths (ns)
+   :header-rows: 1
+
+   * - path
+     - rel-11 flow
+     - rel-11 sign-off
+     - difference
+     - sp-1 flow
+     - sp-1 sign-off
+     - difference
+   * - P1
+     - +0.794
+     - +0.658
+     - +0.136
+     - +0.460
+     - +0.505
+     - -0.045
+   * - P2
+     - +1.065
+     - +0.972
+     - +0.093
+     - +0.874
+     - +0.944
+     - -0.070
+   * - P3
+     - +1.141
+     - +1.161
+     - -0.020
+     - +1.290
+     - +1.289
+     - +0.001
+   * - P4
+     - +1.265
+     - +1.298
+     - -0.033
+     - +1.356
+     - +1.353
+     - +0.003
+   * - P5
+     - +1.222
+     - +1.151
+     - +0.071
+     - +0.817
+     - +0.883
+     - -0.066
+
+The flow's worst after routing is +0.288 ns against sign-off's +0.332 ns.
+The flow reads the partition's outputs about 0.12 ns pessimistic, because
+it takes another reference register for an output delay and times it at its
+early arrival with reconvergence credit, where sign-off takes the late
+arrival. P1 fell from +0.658 to +0.505 ns because the reset tree's upper
+buffers now keep their size 8 instead of the size 16 that repair had given
+them, which the kit update bans.
+
+.. list-table:: Partition, sign-off timing (ns)
+   :header-rows: 1
+
+   * - figure
+     - rel-11
+     - sp-1
+   * - setup, hold, func, slow
+     - +0.658, +0.264
+     - +0.332, +0.310
+   * - hold, func, fast
+     - +0.067
+     - +0.087
+   * - ECO setup, hold
+     - +0.332, +0.090
+     - +0.133, +0.136
+
+Not done
+--------
+
+- The ECO's setup moves by 0.1 to 0.2 ns between builds of the same
+  design that differ in a few cells, because each round of its repair moves
+  thousands of cells. It keeps the round with the best setup slack, and the
+  release build is checked at sign-off. The carry chains' second stage is
+  the cost of the kit update's bans, and no recipe of allowed cells avoids
+  it.
+- The clock wire values of the estimates were compared on the partition's
+  clock nets, not fitted.
+- The flow still picks the reference register of the port delays before
+  extraction, and times an output's reference register early. Both were
+  left as they are, since they are pessimistic on the outputs and within
+  0.02 ns on the inputs.

@@ -2,10 +2,18 @@ Own checks on the signed-off layouts
 ====================================
 
 ``make layout-checks`` ran the project's own checks as the last step of
-``make signoff`` in run rel-1 (commit 03ab88a), on the frozen and the ECO
+``make signoff`` in run rel-12 (commit 5b2a476), on the frozen and the ECO
 layouts of both levels, with each check's expected failure on a bad input::
 
-   38 passed, 0 failed
+   48 passed, 0 failed
+
+Release 1.2 adds the spare pool check (every cluster holds the mix, inputs
+on the pool's own ties, outputs open, no spare on a scan net, the ECO's pool
+where the frozen one stands) and the clock slew check (every pin of the
+clock network, both modes, every corner, 135 ps at the slow corner and
+150 ps at the others), each at all four databases, and each with a bad input that it refuses. The
+partition starts at 60.7% with its scan flops and the pool. The rest of
+this record describes run rel-1, whose checks the later runs repeat.
 
 Every floorplan target held as the check then counted it: the partition
 started at 61.3% utilization of its synthesized netlist before scan. The

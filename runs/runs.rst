@@ -244,6 +244,46 @@ scan flops.
      - 0
      - partition 1,362.24 x 1,089.48 µm, 60.4% with scan flops; strip 5,916 x 1,183 µm
      - `rel-11`_
+   * - co-p
+     - feedline on release 1.1 (wire values fitted to sign-off's extraction, extraction at sign-off's corners, margin 0.1 ns)
+     - finished, ECO, sign-off timing checks only
+     - +0.525, ECO -0.116 (sign-off)
+     - ECO: 20 endpoints miss
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 1,362.24 x 1,089.48 µm
+     - ``runs/correlation.rst``
+   * - ck-1
+     - feedline on release 1.1, tree cells of drive 4 and 8, 150 µm between tree cells
+     - finished, ECO, sign-off timing checks only
+     - +0.146 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 1,362.24 x 1,089.48 µm
+     - ``runs/clock_tree.rst``
+   * - sp-1
+     - every level, release 1.2 development (spare pool, fitted wire values, clock trees, ECO rounds)
+     - finished, ECO at both levels, sign-off timing checks, own clock slew, spare and flat timing checks
+     - feedline +0.332, tracker +0.429; ECO +0.133 and +0.427 (sign-off)
+     - 0
+     - feedline +0.087, tracker +0.068; ECO +0.136 and +0.152 (sign-off)
+     - 0
+     - 0
+     - partition 1,362.24 x 1,089.48 µm, 60.7% with scan flops and spares; strip 5,916 x 1,183 µm
+     - `sp-1`_
+   * - rel-12
+     - every level, 5b2a476, make signoff on a clean checkout beside the project's own
+     - finished, ECO at both levels, whole sign-off at all four configurations with the lock compared: SIGNOFF PASS each; release bars PASS at all four
+     - feedline +0.332, tracker +0.404; ECO +0.133 and +0.388 (sign-off)
+     - 0
+     - feedline +0.087, tracker +0.054; ECO +0.136 and +0.143 (sign-off)
+     - 0
+     - 0
+     - partition 1,362.24 x 1,089.48 µm, 60.7% with scan flops and spares; strip 5,916 x 1,183 µm
+     - `rel-12`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
@@ -255,6 +295,9 @@ to be counted with the scan flops, from release 1.0's 65.25%. The strip gave
 a quarter point and was not taken. The recomputed sent record reached 61.95%,
 and the lanes' shared demodulator and tracker logic 60.33% on top of it.
 Row top-m is the top's correlation with sign-off on release 1.0's partition.
+Rows co-p and ck-1 are the partition's correlation and the first of its new
+clock trees on release 1.1's layout, and sp-1 is release 1.2's development
+build.
 
 rc-11
 -----
@@ -311,6 +354,49 @@ layouts::
    SIGNOFF PASS tracker_eco: 32 passed; not applicable: rebuilt, faults
 
 Lines of each whole run are in ``runs/signoff_*.txt``.
+
+rel-12
+------
+
+Release 1.2, commit 5b2a476, was cloned beside the project's checkout so
+that the sign-off command could compare the lock, and ``make signoff`` ran
+once with ``build/`` empty at the default 8 threads. It took 55 minutes.
+Every level was built from its sources to GDS, the kit update's ECO ran on
+both routed databases, and the sign-off command ran at each configuration
+with ``--record``, followed by the own layout checks::
+
+   SIGNOFF PASS feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS feedline_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, faults, record
+   48 passed, 0 failed
+
+The lock was compared and passed in all four runs, and the figures were
+written to ``runs/signoff.csv``. The release bars, ``signoff run
+--release`` at each configuration with a folder of its own, on the same
+layouts, gave SIGNOFF PASS at all four. The own checks count the spare pool
+in all four databases and read the worst clock pin at the slow corner at
+103.8 ps (partition), 108.2 ps (its ECO), 94.6 ps (top) and 98.5 ps (its
+ECO). Flat timing reads +0.397 ns setup and +0.040 ns hold frozen, and
++0.146 ns and +0.126 ns after the ECO. The bus channel takes 66.8% of its
+free tracks at the east edge of ``u_feedline_3``. The ECO changed 2,307
+resized, 5,368 removed, 8,783 added and 11,658 moved instances in the
+partition, and 248, 2,722, 5,704 and 7,894 at the top. The frozen
+partition held 4,218 banned instances, and no level holds one after the ECO.
+
+Two earlier release builds of commits 262f3d9 and 36dcc17 were stopped when
+the top's ECO failed (``runs/sp1.rst``). CI (``.ci/run`` with an empty
+``HOME`` on a clean clone of 5b2a476) gave 25 passed, 0 failed. Lines of
+each whole run are in ``runs/signoff_*.txt``.
+
+sp-1
+----
+
+The development build of release 1.2 on both levels and both ECO
+databases. The record ``runs/sp1.rst`` gives the failures that the spare
+pool, the fitted wire values and the clock trees brought and their fixes,
+``runs/correlation.rst`` the partition's five paths against sign-off, and
+``runs/clock_tree.rst`` the clock slew before and after.
 
 fl-1
 ----

@@ -2,62 +2,62 @@ name,figure,value
 feedline,bench_retune_latency_contended_cycles,24
 feedline,bench_retune_latency_cycles,18
 feedline,bench_tone_refresh_khz,302.8
-feedline,cell_area_um2,393816
+feedline,cell_area_um2,426175
 feedline,core_area_um2,1.4768e+06
 feedline,die_area_um2,1.48413e+06
 feedline,excepted_endpoints,0
 feedline,exceptions,4
-feedline,hold_slack_ns,0.066582
+feedline,hold_slack_ns,0.087403
 feedline,period_ns,6.451
-feedline,power_mw,59.9552
-feedline,setup_slack_ns,0.658387
+feedline,power_mw,63.3795
+feedline,setup_slack_ns,0.332429
 feedline,synth_cells,15859
 feedline,timed_endpoints,21556
-feedline,wire_length_um,1.75494e+06
+feedline,wire_length_um,1.81429e+06
 feedline_eco,bench_retune_latency_contended_cycles,24
 feedline_eco,bench_retune_latency_cycles,18
 feedline_eco,bench_tone_refresh_khz,302.8
-feedline_eco,cell_area_um2,434451
+feedline_eco,cell_area_um2,466352
 feedline_eco,core_area_um2,1.4768e+06
 feedline_eco,die_area_um2,1.48413e+06
 feedline_eco,excepted_endpoints,0
 feedline_eco,exceptions,4
-feedline_eco,hold_slack_ns,0.089709
+feedline_eco,hold_slack_ns,0.135657
 feedline_eco,period_ns,6.451
-feedline_eco,power_mw,61.2258
-feedline_eco,setup_slack_ns,0.332229
+feedline_eco,power_mw,64.7238
+feedline_eco,setup_slack_ns,0.133442
 feedline_eco,synth_cells,15859
 feedline_eco,timed_endpoints,21556
-feedline_eco,wire_length_um,1.76072e+06
+feedline_eco,wire_length_um,1.75064e+06
 tracker,bench_retune_latency_contended_cycles,24
 tracker,bench_retune_latency_cycles,18
 tracker,bench_tone_refresh_khz,302.8
-tracker,cell_area_um2,267809
+tracker,cell_area_um2,284618
 tracker,core_area_um2,6.97709e+06
 tracker,die_area_um2,6.99863e+06
 tracker,excepted_endpoints,348
 tracker,exceptions,16
-tracker,hold_slack_ns,0.100587
+tracker,hold_slack_ns,0.053744
 tracker,max_delays_ns,6
 tracker,period_ns,6.451
-tracker,power_mw,265.134
-tracker,setup_slack_ns,0.443194
+tracker,power_mw,280.169
+tracker,setup_slack_ns,0.40417
 tracker,synth_cells,9330
 tracker,timed_endpoints,13779
-tracker,wire_length_um,1.34365e+06
+tracker,wire_length_um,1.35553e+06
 tracker_eco,bench_retune_latency_contended_cycles,24
 tracker_eco,bench_retune_latency_cycles,18
 tracker_eco,bench_tone_refresh_khz,302.8
-tracker_eco,cell_area_um2,298443
+tracker_eco,cell_area_um2,318747
 tracker_eco,core_area_um2,6.97709e+06
 tracker_eco,die_area_um2,6.99863e+06
 tracker_eco,excepted_endpoints,348
 tracker_eco,exceptions,16
-tracker_eco,hold_slack_ns,0.183633
+tracker_eco,hold_slack_ns,0.142624
 tracker_eco,max_delays_ns,6
 tracker_eco,period_ns,6.451
-tracker_eco,power_mw,270.602
-tracker_eco,setup_slack_ns,0.295371
+tracker_eco,power_mw,286.111
+tracker_eco,setup_slack_ns,0.388367
 tracker_eco,synth_cells,9330
 tracker_eco,timed_endpoints,13779
-tracker_eco,wire_length_um,1.39988e+06
+tracker_eco,wire_length_um,1.52049e+06
