@@ -485,10 +485,9 @@ The top on the partition views of fl-2. The bus channel carries 221 nets
 over u_feedline_3, 65% of its 340 Metal3 and Metal5 tracks (limit 70%), and
 the clock tree reaches the partitions' clock pins within the spine's skew.
 Detailed routing left 124 violations, all on VDD at one point of the east end
-(5,504, 425 µm), where grid vias of Metal4, TopMetal1 and TopMetal2 meet::
-
-   [WARNING DRT-9910] 124 violations are left after 4 rounds; this layout does not close.
-   Violations left: 64 Cut Short on Via4, 48 Cut Spacing on Via4, 4 Cut Short on TopVia1, ...
+(5,504, 425 µm), where grid vias of Metal4, TopMetal1 and TopMetal2 meet. The
+router's report listed 64 cut shorts and 48 cut spacing faults on Via4 and 4
+cut shorts on TopVia1 among them.
 
 top-3
 -----
