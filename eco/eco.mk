@@ -136,3 +136,4 @@ $(FIX_DIR)/6_finish.gds: $(FIX_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_G
 metal-fix: $(FIX_DIR)/6_finish.gds
 
 .PHONY: metal-fix
+-include eco/fix_source.mk
