@@ -34,8 +34,14 @@ SET_RC_TCL = flow/common/wire_rc.tcl
 # size-1 repeaters on the channel links that sign-off read 0.48 ns later.
 CORNER_RC_SCALE = slow $(RC_SCALE_slow) fast $(RC_SCALE_fast)
 CORNER_RC_STAGES = 4_cts 5_route 6_finish
-BASE_SETTINGS += PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE CORNER_RC_STAGES
-export PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE CORNER_RC_STAGES
+# Repair keeps every edge under 0.6 ns, as at the partition. Releases 1.0 to
+# 1.2 were built by make signoff, whose first make reads the partition's
+# settings and hands them to the top's make in its environment, so the top
+# was repaired to this value there and to the library's limit when it was
+# built alone. Set here, it holds however the top is built.
+REPAIR_MAX_SLEW = 0.6
+BASE_SETTINGS += PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE CORNER_RC_STAGES REPAIR_MAX_SLEW
+export PARTITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE CORNER_RC_SCALE CORNER_RC_STAGES REPAIR_MAX_SLEW
 
 # synthesis keeps the partitions as instances of their hardened views
 SYNTH_EFFORT = medium
