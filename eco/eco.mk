@@ -114,25 +114,52 @@ eco-equivalence:
 	$(MAKE) -f $(SELF) LEVEL=$(LEVEL) equivalence-$(LEVEL) LAST_NETLIST_$(LEVEL)=$(ECO_DIR)/6_finish.v CHECKS_OUT=$(ECO_DIR)/checks
 
 # metal-only fix on the ECO database, which is the database of record after
-# the kit update: the spares and cells that FIX connects anew, on the
-# ECO's kit, with every cell and the fill kept in place
+# the kit update: the spares and cells that the level's fix file connects
+# anew, on the ECO's kit, with every cell and the fill kept in place. The
+# partition takes PAUSE. The top's own layout takes no change, and its fixed
+# database is the ECO's on the four fixed partitions.
 FIX_DIR = build/$(LEVEL)_fix
-FIX_TARGETS = metal-fix $(FIX_DIR)/6_finish.odb $(FIX_DIR)/6_finish.gds
-$(FIX_TARGETS): PARTITION_DIR = build/$(PARTITION)_eco/views
+FIX_feedline = eco/feedline_pause.tcl
+FIX_tracker =
+FIX ?= $(FIX_$(LEVEL))
+FIX_PARTITION_VIEWS = $(if $(PARTITION),$(addprefix build/$(PARTITION)_fix/views/$(PARTITION),.lef .gds _slow.lib _fast.lib _typ.lib))
+FIX_TARGETS = metal-fix fix-views $(FIX_DIR)/6_finish.odb $(FIX_DIR)/6_finish.gds $(FIX_DIR)/1_synth.v $(call views_in,$(FIX_DIR))
+$(FIX_TARGETS): PARTITION_DIR = build/$(PARTITION)_fix/views
+FIX_ENV = $(subst $(ECO_DIR),$(FIX_DIR),$(ECO_ENV))
 
-$(FIX_DIR)/6_finish.odb: $(ECO_DIR)/6_finish.odb eco/metal_fix.tcl $(COMMON_SCRIPTS) $(FIX)
-	test -n "$(FIX)"
+# The fix starts from release 1.2's ECO database and no other: its DEF and
+# GDS must have the digests recorded from a clean build of that release.
+START_DIGESTS = runs/start_digests.txt
+
+$(FIX_DIR)/6_finish.odb: $(ECO_DIR)/6_finish.odb $(ECO_DIR)/6_finish.gds eco/metal_fix.tcl $(COMMON_SCRIPTS) $(FIX) $(FIX_PARTITION_VIEWS) \
+  $(START_DIGESTS) scripts/db_digest.py
+	python3 scripts/db_digest.py check --record $(START_DIGESTS) $(LEVEL)_eco=$(ECO_DIR)
 	mkdir -p $(FIX_DIR)/logs $(FIX_DIR)/reports
 	cp $(ECO_DIR)/6_finish.odb $(FIX_DIR)/start.odb
 	cp $(ECO_DIR)/1_synth.sdc $(FIX_DIR)/
-	$(subst $(ECO_DIR),$(FIX_DIR),$(ECO_ENV)) STAGE=6_finish FIX_FILE=$(FIX) \
+	$(FIX_ENV) STAGE=6_finish FIX_FILE=$(FIX) \
 	  $(PNR_EXE) -exit eco/metal_fix.tcl 2>&1 | tee $(FIX_DIR)/logs/6_finish.log
 
-$(FIX_DIR)/6_finish.gds: $(FIX_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_GDS) $(GDS_LAYER_MAP)
+$(FIX_DIR)/6_finish.gds: $(FIX_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_GDS) $(GDS_LAYER_MAP) $(FIX_PARTITION_VIEWS)
 	$(KLAYOUT_EXE) -b -r flow/common/merge_gds.py -rd def_file=$(FIX_DIR)/6_finish.def -rd out_file=$@ \
 	  -rd top_name=$(DESIGN_NAME) -rd map_file=$(GDS_LAYER_MAP) -rd lef_files="$(abspath $(ECO_TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
 	  -rd gds_files="$(abspath $(SC_GDS) $(MACRO_GDS))" 2>&1 | tee $(FIX_DIR)/logs/6_finish_gds.log
 
-metal-fix: $(FIX_DIR)/6_finish.gds
+# the patched RTL synthesized as the frozen RTL is, for the equivalence of
+# the fixed layout
+FIX_SOURCE_DIR = build/fix_src
+$(FIX_DIR)/1_synth.v: BUILD_DIR = $(FIX_DIR)
+$(FIX_DIR)/1_synth.v: LOG_DIR = $(FIX_DIR)/logs
+$(FIX_DIR)/1_synth.v: VERILOG_FILES := $(addprefix $(FIX_SOURCE_DIR)/,$(VERILOG_FILES))
+$(FIX_DIR)/1_synth.v: $(FIX_SOURCE_DIR)/.applied $(SDC_FILE) $(SYNTH_SCRIPT)
+	mkdir -p $(FIX_DIR)/logs $(FIX_DIR)/reports
+	$(call run_synthesis)
 
-.PHONY: metal-fix
+# hand-off views, made by the same rules as the ECO database's
+$(eval $(call view_rules,$(FIX_DIR),FIX_ENV))
+
+fix-views: $(call views_in,$(FIX_DIR))
+
+metal-fix: $(FIX_DIR)/6_finish.gds $(FIX_DIR)/1_synth.v fix-views
+
+.PHONY: metal-fix fix-views

@@ -54,7 +54,13 @@ proc fix_connect {inst_name pin_name net_name} {
 
 proc fix_disconnect {inst_name pin_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "fix: no cell $inst_name"
+  }
   set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "fix: no pin $pin_name on $inst_name"
+  }
   release $inst
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -65,20 +71,25 @@ proc fix_disconnect {inst_name pin_name} {
   puts "fix: $inst_name/$pin_name open"
 }
 
-source $::env(FIX_FILE)
+# A level whose own layout takes no change has no fix file.
+if {$::env(FIX_FILE) ne ""} {
+  source $::env(FIX_FILE)
+}
 
 # Only the touched nets are routed again. The cells, the fill and the
 # wires of every other net stay, so the base layers do not change.
-global_route -start_incremental
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {[dict size $touched] > 0} {
+  global_route -start_incremental
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/fix_route_drc.rpt
+  check_antennas
 }
-global_route -end_incremental
-detailed_route -output_drc $report_dir/fix_route_drc.rpt
-check_antennas
 
 # the base layers as they stood
 set changed {}
