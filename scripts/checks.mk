@@ -440,15 +440,22 @@ area-by-unit: build/feedline/1_synth.v
 
 .PHONY: area-by-unit
 
-# spare pool of each finished database, the ECO's against the frozen one
-SPARE_CLUSTERS = build/$(call level_of,$1)/reports/spares.txt
+# Spare pool of each finished database, the ECO's against the frozen one.
+# A fixed database is read with its ECO database's kit and checked against
+# it, less the spares that the level's fix file takes. An empty FIX_feedline
+# or FIX_tracker takes no spare.
+spare_start = $(patsubst %_fix,%_eco,$1)
+SPARE_CLUSTERS = build/$(call level_of,$(call spare_start,$1))/reports/spares.txt
 SPARE_DEF ?= build/$*/6_finish.def
 spare_frozen = $(if $(filter %_eco,$1),--frozen build/$(call level_of,$1)/6_finish.def \
   --frozen-tech-lef $(call layout_tech_lef,$(call level_of,$1),6_finish))
+spare_fix = $(if $(filter %_fix,$1),--start build/$(call spare_start,$1)/6_finish.def \
+  $(addprefix --fix ,$(FIX_$(patsubst %_fix,%,$1))))
 
 check-spares-%:
-	openroad -python scripts/check_spares.py --lef $(call database_tech_lef,$*) \
-	  $(addprefix --lef ,$(LAYOUT_LEFS_$*)) --def $(SPARE_DEF) --clusters $(call SPARE_CLUSTERS,$*) $(call spare_frozen,$*) \
+	openroad -python scripts/check_spares.py --lef $(call database_tech_lef,$(call spare_start,$*)) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS_$(call spare_start,$*))) --def $(SPARE_DEF) --clusters $(call SPARE_CLUSTERS,$*) \
+	  $(call spare_frozen,$*) $(call spare_fix,$*) \
 	  --cells "$(SPARE_CELLS)" --tie $(SPARE_TIE) --fanout $(SPARE_TIE_FANOUT) --prefix $(SPARE_PREFIX) </dev/null
 
 # one spare left out, one driving a net of the design and one flop on a chain
@@ -460,3 +467,4 @@ check-spares-refuses-bad-input:
 	grep -F "FAIL cluster 03 holds the mix, lacks {'sg13g2_xor2_1': 1}" $(CHECKS_OUT)/cases/spares.log
 	grep -F 'FAIL spare_05_nand2_2_0/Y: connected, drives net reset_root_net' $(CHECKS_OUT)/cases/spares.log
 	grep -F 'FAIL spare_07_dfrbp_2_0/D: chained, on net scan_in[1] of the scan chains' $(CHECKS_OUT)/cases/spares.log
+
