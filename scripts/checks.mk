@@ -468,3 +468,16 @@ check-spares-refuses-bad-input:
 	grep -F 'FAIL spare_05_nand2_2_0/Y: connected, drives net reset_root_net' $(CHECKS_OUT)/cases/spares.log
 	grep -F 'FAIL spare_07_dfrbp_2_0/D: chained, on net scan_in[1] of the scan chains' $(CHECKS_OUT)/cases/spares.log
 
+# the fixed partition with one spare connected that its fix leaves out, one
+# taken pin on another net and one connection of the fix dropped
+check-spares-refuses-bad-fix:
+	mkdir -p $(CHECKS_OUT)/cases
+	sed -f tests/cases/spares_fix_bad.sed build/feedline_fix/6_finish.def > $(CHECKS_OUT)/cases/spares_fix_bad.def
+	! $(MAKE) -f $(SELF) SPARE_DEF=$(CHECKS_OUT)/cases/spares_fix_bad.def check-spares-feedline_fix \
+	  > $(CHECKS_OUT)/cases/spares_fix.log 2>&1
+	grep -F 'FAIL spare_20_nand2_2_0/A: connected to net pause, not to a tie cell of the pool, not named by the fix' \
+	  $(CHECKS_OUT)/cases/spares_fix.log
+	grep -F 'FAIL spare_20_mux2_2_0/S: on net _04604_, the fix names _06720_' $(CHECKS_OUT)/cases/spares_fix.log
+	grep -F 'FAIL spare_14_a21o_2_0/A2: open, the fix names pause_n' $(CHECKS_OUT)/cases/spares_fix.log
+
+.PHONY: check-spares-refuses-bad-fix
