@@ -23,6 +23,25 @@ proc release {args} {
   }
 }
 
+# A net of the design is named as the netlist writes it, with or without
+# its escape. Only a plain name that the design lacks makes a new net, so
+# that a mistyped name of the design stops the fix.
+proc find_fix_net {name} {
+  set block [ord::get_db_block]
+  set plain [string trimleft $name \\]
+  foreach candidate [list $plain [string map {[ \\[ ] \\]} $plain]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  if {![regexp {^[A-Za-z][A-Za-z0-9_]*$} $plain]} {
+    error "fix: no net $name"
+  }
+  puts "fix: new net $plain"
+  return [odb::dbNet_create $block $plain]
+}
+
 # The fix file holds only these two commands, one connection a line. A
 # spare input leaves its tie net when it is connected elsewhere, and a net
 # that does not exist yet is made under the given name.
@@ -36,10 +55,7 @@ proc fix_connect {inst_name pin_name net_name} {
   if {$iterm eq "NULL"} {
     error "fix: no pin $pin_name on $inst_name"
   }
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $net_name]
-  }
+  set net [find_fix_net $net_name]
   release $inst $net
   set old [$iterm getNet]
   if {$old ne "NULL"} {

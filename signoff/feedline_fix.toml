@@ -116,3 +116,9 @@ output_ns = [0.0, 12.0]
 module = "ring_node"
 text = ["default: ;"]
 reason = "a register write needs a writable offset, and each of the four writable offsets has its own case item"
+
+# The metal-only fix takes a flop of the spare pool for PAUSE, and the flop
+# keeps its place and its name in the layout.
+[[retimed]]
+registers = ["u_ring_node.cfg_pause"]
+reason = "PAUSE is held by the spare flop spare_20_dfrbp_2_0, which a metal-only fix can connect but not rename"
