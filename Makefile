@@ -96,18 +96,23 @@ all:
 	$(MAKE) LEVEL=feedline finish views
 	$(MAKE) LEVEL=tracker finish views
 
-# every level from its sources to GDS, the kit update's ECO on each, then the
-# sign-off command at every level, partition first, and the project's own
-# checks on the layouts
+# every level from its sources to GDS, the kit update's ECO on each, the
+# metal-only PAUSE fix on each ECO database, then the sign-off command at
+# every level, partition first, and the project's own checks on the layouts
 signoff:
 	$(MAKE) LEVEL=feedline finish views
 	$(MAKE) LEVEL=tracker finish views
 	$(MAKE) LEVEL=feedline eco
 	$(MAKE) LEVEL=tracker eco
+	$(MAKE) fix-source
+	$(MAKE) LEVEL=feedline metal-fix
+	$(MAKE) LEVEL=tracker metal-fix
 	signoff run signoff/feedline.toml $(SIGNOFF_RECORD)
 	signoff run signoff/tracker.toml $(SIGNOFF_RECORD)
 	signoff run signoff/feedline_eco.toml $(SIGNOFF_RECORD)
 	signoff run signoff/tracker_eco.toml $(SIGNOFF_RECORD)
+	signoff run signoff/feedline_fix.toml $(SIGNOFF_RECORD)
+	signoff run signoff/tracker_fix.toml $(SIGNOFF_RECORD)
 	$(MAKE) layout-checks
 
 # The figures of every whole run are written to runs/signoff.csv, for the
@@ -116,7 +121,7 @@ SIGNOFF_RECORD ?= --record
 
 # the release bars at every configuration, each in a folder of its own, on
 # the layouts that make signoff has built
-RELEASE_CONFIGS = feedline tracker feedline_eco tracker_eco
+RELEASE_CONFIGS = feedline tracker feedline_eco tracker_eco feedline_fix tracker_fix
 
 signoff-release:
 	mkdir -p build/release

@@ -39,7 +39,7 @@ NETLIST_MODELS_tracker =
 
 # The ECO databases are checked as levels of their own, and the top's ECO
 # runs on the ECO partition.
-level_of = $(patsubst %_eco,%,$1)
+level_of = $(patsubst %_fix,%,$(patsubst %_eco,%,$1))
 SCAN_NETLIST_feedline_eco = build/feedline_eco/6_finish.v
 TOP_NETLIST_tracker_eco = build/tracker_eco/6_finish.v
 PARTITION_NETLIST_tracker = $(SCAN_NETLIST_feedline)
@@ -50,12 +50,27 @@ SCAN_LIMIT_feedline_eco := $(SCAN_LIMIT_feedline)
 SCAN_LIMIT_tracker_eco := $(SCAN_LIMIT_tracker)
 XCHECK_DEFINE_tracker_eco := $(XCHECK_DEFINE_tracker)
 
+# The fixed databases likewise, the top's on the fixed partition, with the
+# patched RTL.
+SCAN_NETLIST_feedline_fix = build/feedline_fix/6_finish.v
+TOP_NETLIST_tracker_fix = build/tracker_fix/6_finish.v
+PARTITION_NETLIST_tracker_fix = $(SCAN_NETLIST_feedline_fix)
+SCAN_CHAINS_feedline_fix := $(SCAN_CHAINS_feedline)
+SCAN_CHAINS_tracker_fix := $(SCAN_CHAINS_tracker)
+SCAN_LIMIT_feedline_fix := $(SCAN_LIMIT_feedline)
+SCAN_LIMIT_tracker_fix := $(SCAN_LIMIT_tracker)
+XCHECK_DEFINE_tracker_fix := $(XCHECK_DEFINE_tracker)
+DESIGN_JSON_feedline_fix := designs/feedline_fix.json
+DESIGN_JSON_tracker_fix := design_fix.json
+
 # The top's netlist runs with the partition's netlist in every copy, as one
 # flat netlist, so that its chains are shifted through all four partitions.
 FLAT_NETLIST_tracker := $(CHECKS_OUT)/flat/tracker.v
 FLAT_NETLIST_tracker_eco := $(CHECKS_OUT)/flat/tracker_eco.v
 SCAN_NETLIST_tracker = $(FLAT_NETLIST_tracker)
 SCAN_NETLIST_tracker_eco = $(FLAT_NETLIST_tracker_eco)
+FLAT_NETLIST_tracker_fix := $(CHECKS_OUT)/flat/tracker_fix.v
+SCAN_NETLIST_tracker_fix = $(FLAT_NETLIST_tracker_fix)
 
 $(CHECKS_OUT)/flat/%.v: FORCE
 	mkdir -p $(dir $@)
@@ -91,9 +106,11 @@ check-floorplan-%:
 
 # A database is read with its own kit: the ECO's with the updated
 # technology LEF and the ECO partition's abstract.
-database_tech_lef = $(if $(filter %_eco,$1),$(ECO_TECH_LEF),$(call layout_tech_lef,$1,6_finish))
+database_tech_lef = $(if $(filter %_eco %_fix,$1),$(ECO_TECH_LEF),$(call layout_tech_lef,$1,6_finish))
 LAYOUT_LEFS_feedline_eco := $(LAYOUT_LEFS_feedline)
 LAYOUT_LEFS_tracker_eco := $(LAYOUT_LEFS_feedline) build/feedline_eco/views/feedline.lef
+LAYOUT_LEFS_feedline_fix := $(LAYOUT_LEFS_feedline)
+LAYOUT_LEFS_tracker_fix := $(LAYOUT_LEFS_feedline) build/feedline_fix/views/feedline.lef
 
 check-tm2-spacing: check-tm2-spacing-tracker
 
@@ -171,6 +188,7 @@ TIMING_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p3
 TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,flat views,$(mode)_$(corner)_$(view))))
 TIMING_PARTITION_tracker := feedline
 TIMING_PARTITION_tracker_eco := feedline_eco
+TIMING_PARTITION_tracker_fix := feedline_fix
 run_word = $(word $2,$(subst _, ,$1))
 timing_lefs = $(call database_tech_lef,$1) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
   $(if $(filter views,$2),build/$(TIMING_PARTITION_$1)/views/feedline.lef)
@@ -206,6 +224,7 @@ endef
 
 $(eval $(call flat_timing_rules,flat-timing,tracker))
 $(eval $(call flat_timing_rules,flat-timing-eco,tracker_eco))
+$(eval $(call flat_timing_rules,flat-timing-fix,tracker_fix))
 
 # slew at every pin of the clock network of a finished database, in each
 # mode and corner, against the specification's clock-pin limit, which is
@@ -216,7 +235,7 @@ CLOCK_SLEW_LIMIT_PS_slow ?= 135
 CLOCK_SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 TIMING_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach size,256x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
-database_rcx_rules = $(if $(filter %_eco,$1),$(ECO_RCX_RULES),$(RCX_RULES))
+database_rcx_rules = $(if $(filter %_eco %_fix,$1),$(ECO_RCX_RULES),$(RCX_RULES))
 
 # $(CHECKS_OUT)/clock_slew/DATABASE/MODE_CORNER.log
 $(CHECKS_OUT)/clock_slew/%.log: FORCE
@@ -301,6 +320,9 @@ flow-gate-refuses-negative-slack:
 MUTANTS ?= 1
 COVERAGE ?= 1
 CI_ONLY := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)$(if $(filter 1,$(COVERAGE)),$(comma)coverage)
+# the patched design of the metal-only fix: its bench on its RTL, while
+# coverage and mutants of it run with sign-off
+CI_FIX_ONLY := lock,design,bench
 CI_STAGE_feedline ?= route
 CI_STAGE_tracker ?= finish
 CI_THREADS ?= 8
@@ -325,6 +347,9 @@ ci:
 	$(STEP) lock signoff lock
 	$(STEP) function-feedline signoff run signoff/feedline.toml --only $(CI_ONLY) --out $(CI_OUT)/function-feedline
 	$(STEP) function-tracker signoff run signoff/tracker.toml --only $(CI_ONLY) --out $(CI_OUT)/function-tracker
+	$(STEP) fix-source $(MAKE) -f $(SELF) fix-source
+	$(STEP) function-feedline_fix signoff run signoff/feedline_fix.toml --only $(CI_FIX_ONLY) --out $(CI_OUT)/function-feedline_fix
+	$(STEP) function-tracker_fix signoff run signoff/tracker_fix.toml --only $(CI_FIX_ONLY) --out $(CI_OUT)/function-tracker_fix
 	$(STEP) reset-xcheck-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
 	$(STEP) reset-xcheck-tracker $(MAKE) -f $(SELF) reset-xcheck-rtl-tracker
 	$(STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
@@ -366,6 +391,23 @@ reset-xcheck-refuses-unreset-netlist:
 
 scan-shift-tracker scan-shift-swapped-tracker reset-xcheck-netlist-tracker: $(FLAT_NETLIST_tracker)
 scan-shift-tracker_eco scan-shift-swapped-tracker_eco reset-xcheck-netlist-tracker_eco: $(FLAT_NETLIST_tracker_eco)
+scan-shift-tracker_fix reset-xcheck-netlist-tracker_fix: $(FLAT_NETLIST_tracker_fix)
+
+# equivalence of a fixed database's netlist with the patched RTL
+fix-equivalence-%:
+	$(MAKE) -f $(SELF) LEVEL=$* equivalence-$* LAST_NETLIST_$*=build/$*_fix/6_finish.v \
+	  DESIGN_JSON_$*=$(DESIGN_JSON_$*_fix) CHECKS_OUT=build/$*_fix/checks
+
+# The fix refuses a start database whose DEF differs from release 1.2's ECO
+# database by one comment line.
+start-digest-refuses-changed:
+	rm -rf $(CHECKS_OUT)/digest_case && mkdir -p $(CHECKS_OUT)/digest_case
+	cp build/feedline_eco/6_finish.gds $(CHECKS_OUT)/digest_case/
+	sed -f tests/cases/start_digest_changed.sed build/feedline_eco/6_finish.def > $(CHECKS_OUT)/digest_case/6_finish.def
+	! python3 scripts/db_digest.py check --record $(START_DIGESTS) feedline_eco=$(CHECKS_OUT)/digest_case \
+	  > $(CHECKS_OUT)/digest_case/check.log 2>&1
+	grep -E '^fail feedline_eco def: digest [0-9a-f]+ differs from the recorded cae61a434a976eb4$$' $(CHECKS_OUT)/digest_case/check.log
+	grep -E '^pass feedline_eco gds: ' $(CHECKS_OUT)/digest_case/check.log
 
 scan-shift-refuses-swapped-%:
 	mkdir -p $(CHECKS_OUT)/scan
@@ -386,6 +428,10 @@ layout-checks:
 	$(LAYOUT_STEP) spares-tracker $(MAKE) -f $(SELF) check-spares-tracker
 	$(LAYOUT_STEP) spares-feedline_eco $(MAKE) -f $(SELF) check-spares-feedline_eco
 	$(LAYOUT_STEP) spares-tracker_eco $(MAKE) -f $(SELF) check-spares-tracker_eco
+	$(LAYOUT_STEP) spares-feedline_fix $(MAKE) -f $(SELF) check-spares-feedline_fix
+	$(LAYOUT_STEP) spares-tracker_fix $(MAKE) -f $(SELF) check-spares-tracker_fix
+	$(LAYOUT_STEP) spares-check-refuses-bad-fix $(MAKE) -f $(SELF) check-spares-refuses-bad-fix
+	$(LAYOUT_STEP) start-digest-refuses-changed $(MAKE) -f $(SELF) start-digest-refuses-changed
 	$(LAYOUT_STEP) spares-check-refuses-bad-input $(MAKE) -f $(SELF) check-spares-refuses-bad-input
 	$(LAYOUT_STEP) eco-macros-feedline $(MAKE) -f $(SELF) check-eco-macros-feedline
 	$(LAYOUT_STEP) eco-macros-tracker $(MAKE) -f $(SELF) check-eco-macros-tracker
@@ -397,11 +443,14 @@ layout-checks:
 	$(LAYOUT_STEP) pin-order-refuses-moved $(MAKE) -f $(SELF) check-pin-order-refuses-moved
 	$(LAYOUT_STEP) tm2-spacing $(MAKE) -f $(SELF) check-tm2-spacing-tracker
 	$(LAYOUT_STEP) tm2-spacing-tracker_eco $(MAKE) -f $(SELF) check-tm2-spacing-tracker_eco
+	$(LAYOUT_STEP) tm2-spacing-tracker_fix $(MAKE) -f $(SELF) check-tm2-spacing-tracker_fix
 	$(LAYOUT_STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
 	$(LAYOUT_STEP) scan-shift-feedline $(MAKE) -f $(SELF) scan-shift-feedline
 	$(LAYOUT_STEP) scan-shift-tracker $(MAKE) -f $(SELF) scan-shift-tracker
 	$(LAYOUT_STEP) scan-shift-feedline_eco $(MAKE) -f $(SELF) scan-shift-feedline_eco
 	$(LAYOUT_STEP) scan-shift-tracker_eco $(MAKE) -f $(SELF) scan-shift-tracker_eco
+	$(LAYOUT_STEP) scan-shift-feedline_fix $(MAKE) -f $(SELF) scan-shift-feedline_fix
+	$(LAYOUT_STEP) scan-shift-tracker_fix $(MAKE) -f $(SELF) scan-shift-tracker_fix
 	$(LAYOUT_STEP) scan-shift-refuses-swapped-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline
 	$(LAYOUT_STEP) scan-shift-refuses-swapped-eco-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline_eco
 	$(LAYOUT_STEP) reset-xcheck-rtl-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
@@ -410,27 +459,34 @@ layout-checks:
 	$(LAYOUT_STEP) reset-xcheck-netlist-tracker $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker
 	$(LAYOUT_STEP) reset-xcheck-netlist-feedline_eco $(MAKE) -f $(SELF) reset-xcheck-netlist-feedline_eco
 	$(LAYOUT_STEP) reset-xcheck-netlist-tracker_eco $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker_eco
+	$(LAYOUT_STEP) reset-xcheck-netlist-feedline_fix $(MAKE) -f $(SELF) reset-xcheck-netlist-feedline_fix
+	$(LAYOUT_STEP) reset-xcheck-netlist-tracker_fix $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker_fix
 	$(LAYOUT_STEP) reset-xcheck-refuses-unreset $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset
 	$(LAYOUT_STEP) reset-xcheck-refuses-unreset-netlist $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset-netlist
 	$(LAYOUT_STEP) flat-timing $(MAKE) -f $(SELF) flat-timing
 	$(LAYOUT_STEP) flat-timing-eco $(MAKE) -f $(SELF) flat-timing-eco
+	$(LAYOUT_STEP) flat-timing-fix $(MAKE) -f $(SELF) flat-timing-fix
 	$(LAYOUT_STEP) flat-timing-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-refuses-fast-clock
 	$(LAYOUT_STEP) flat-timing-eco-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-eco-refuses-fast-clock
 	$(LAYOUT_STEP) clock-slew-feedline $(MAKE) -f $(SELF) check-clock-slew-feedline
 	$(LAYOUT_STEP) clock-slew-feedline_eco $(MAKE) -f $(SELF) check-clock-slew-feedline_eco
 	$(LAYOUT_STEP) clock-slew-tracker $(MAKE) -f $(SELF) check-clock-slew-tracker
 	$(LAYOUT_STEP) clock-slew-tracker_eco $(MAKE) -f $(SELF) check-clock-slew-tracker_eco
+	$(LAYOUT_STEP) clock-slew-feedline_fix $(MAKE) -f $(SELF) check-clock-slew-feedline_fix
+	$(LAYOUT_STEP) clock-slew-tracker_fix $(MAKE) -f $(SELF) check-clock-slew-tracker_fix
 	$(LAYOUT_STEP) clock-slew-refuses-heavy-leaves $(MAKE) -f $(SELF) check-clock-slew-refuses-heavy-leaves
 	$(LAYOUT_STEP) eco-banned-feedline $(MAKE) -f $(SELF) LEVEL=feedline eco-count-banned
 	$(LAYOUT_STEP) eco-banned-tracker $(MAKE) -f $(SELF) LEVEL=tracker eco-count-banned
 	$(LAYOUT_STEP) eco-banned-refuses-frozen $(MAKE) -f $(SELF) eco-count-banned-refuses-frozen
 	$(LAYOUT_STEP) equivalence-feedline $(MAKE) -f $(SELF) equivalence-feedline
 	$(LAYOUT_STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
+	$(LAYOUT_STEP) fix-equivalence-feedline $(MAKE) -f $(SELF) fix-equivalence-feedline
+	$(LAYOUT_STEP) fix-equivalence-tracker $(MAKE) -f $(SELF) fix-equivalence-tracker
 	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	scripts/ci_tally $(LAYOUT_OUT)
 
 .PHONY: check-clock-slew-refuses-heavy-leaves flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
-  flat-timing-eco flat-timing-eco-refuses-fast-clock check-eco-macros-refuses-moved check-pin-order-refuses-moved \
+  flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed check-eco-macros-refuses-moved check-pin-order-refuses-moved \
   reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned
 
 # synthesized cell area of the partition by unit

@@ -1,0 +1,3 @@
+# one comment line more at the end of the ECO database's DEF
+$a\
+# changed
