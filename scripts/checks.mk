@@ -534,6 +534,6 @@ check-spares-refuses-bad-fix:
 	grep -F 'FAIL spare_20_nand2_2_0/A: connected to net pause, not to a tie cell of the pool, not named by the fix' \
 	  $(CHECKS_OUT)/cases/spares_fix.log
 	grep -F 'FAIL spare_20_mux2_2_0/S: on net _04604_, the fix names net1480' $(CHECKS_OUT)/cases/spares_fix.log
-	grep -F 'FAIL spare_14_a21o_2_0/A2: open, the fix names pause_n' $(CHECKS_OUT)/cases/spares_fix.log
+	grep -F 'FAIL spare_14_a21o_2_0/A2: open, the fix names pause_issue_n' $(CHECKS_OUT)/cases/spares_fix.log
 
 .PHONY: check-spares-refuses-bad-fix

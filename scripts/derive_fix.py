@@ -25,6 +25,7 @@ REGISTER = re.compile(r'\\?(.*?)\$_DFFE?_PN([01])')
 PAUSE = 'u_ring_node.cfg_pause'
 READ_BIT = 'u_ring_node.data[16]'
 ISSUE_OK = 'g_lane[{lane}].g_active.u_lane.control_11[0]'
+TEST_MODE = 'test_mode'
 OFFSET = 'u_ring_node.offset[{bit}]'
 
 
@@ -82,9 +83,9 @@ class Netlist:
     def set_register(self, register, value):
         self.overrides[register] = value
 
-    def run(self, overrides=None):
+    def run(self, overrides=None, ports=None):
         self.overrides = overrides or {}
-        self.values = {}
+        self.values = dict(ports or {})
         for register, (name, inverted) in self.registers.items():
             value = self.overrides.get(register, self.register_value(register))
             self.values[self.cells[name][1]['Q']] = (~value & MASK) if inverted else value
@@ -192,10 +193,11 @@ def main():
     if added != [PAUSE] or removed:
         failures.append(f'expected exactly one added register, {PAUSE}, and none removed')
 
+    functional = {TEST_MODE: 0}
     changed = []
     for pause in (0, MASK):
-        released.run()
-        patched.run({PAUSE: pause})
+        released.run(ports=functional)
+        patched.run({PAUSE: pause}, ports=functional)
         for register in sorted(released.registers):
             if register in patched.registers and released.next_state(register) != patched.next_state(register):
                 if pause == 0:
@@ -203,6 +205,13 @@ def main():
                 elif register not in changed:
                     changed.append(register)
     print(f'next state changed with PAUSE at 1: {len(changed)} registers')
+
+    # In test mode PAUSE holds no request, and only its read-back remains.
+    released.run(ports={TEST_MODE: MASK})
+    patched.run({PAUSE: MASK}, ports={TEST_MODE: MASK})
+    for register in changed:
+        if register != READ_BIT and released.next_state(register) != patched.next_state(register):
+            failures.append(f'{register} differs with PAUSE at 1 in test mode')
     for register in changed:
         print(f'  {register}')
 
@@ -213,15 +222,15 @@ def main():
     patched.run({PAUSE: 0, READ_BIT: 0})
     if patched.next_state(PAUSE) != 0:
         failures.append('PAUSE loads something other than data[16]')
-    patched.run({PAUSE: MASK})
+    patched.run({PAUSE: MASK}, ports=functional)
     with_pause = patched.next_state(READ_BIT)
-    released.run()
+    released.run(ports=functional)
     without = released.next_state(READ_BIT)
     select = with_pause & ~without & MASK
     if without & ~with_pause & MASK:
         failures.append('PAUSE clears a bit of data[16] that the released RTL sets')
 
-    eco.run()
+    eco.run(ports=functional)
     by_value = {}
     for net in list(eco.driver):
         master = eco.cells[eco.driver[net][0]][0]
@@ -236,9 +245,9 @@ def main():
     # gating issue_ok_11 of both lanes gives the patched next state of every
     # other changed register
     issue_ok = [ISSUE_OK.format(lane=lane) for lane in (0, 1)]
-    released.run({register: 0 for register in issue_ok})
+    released.run({register: 0 for register in issue_ok}, ports=functional)
     gated = {register: released.next_state(register) for register in changed if register != READ_BIT}
-    patched.run({PAUSE: MASK})
+    patched.run({PAUSE: MASK}, ports=functional)
     for register, value in gated.items():
         if patched.next_state(register) != value:
             failures.append(f'issue_ok_11 held low does not give the patched next state of {register}')
@@ -296,6 +305,9 @@ def main():
     flop = spare(ring_cluster, 'dfrbp_2', taken)
     mux = spare(ring_cluster, 'mux2_2', taken)
     read_gate = spare(ring_cluster, 'a21o_2', taken)
+    port_buffer = spare(ring_cluster, 'buf_4', taken)
+    test_gate = spare(ring_cluster, 'nor2_2', taken)
+    test_inverter = spare(ring_cluster, 'inv_2', taken)
     flop_point = clusters[ring_cluster][flop][1:]
     clock = nearest_leaf(r'clknet_leaf_\d+_clk', flop_point)
     reset = nearest_leaf(r'reset_\d+_net', flop_point)
@@ -321,7 +333,16 @@ def main():
              f'fix_connect {read_gate} A2 pause',
              f'fix_connect {read_gate} B1 {read_d}',
              f'fix_connect {read_gate} X pause_read',
-             f'fix_connect {{{read_flop}}} D pause_read']
+             f'fix_connect {{{read_flop}}} D pause_read',
+             '',
+             '# PAUSE holds no request in test mode',
+             f'fix_connect {port_buffer} A {TEST_MODE}',
+             f'fix_connect {port_buffer} X test_mode_buffered',
+             f'fix_connect {test_gate} A pause_n',
+             f'fix_connect {test_gate} B test_mode_buffered',
+             f'fix_connect {test_gate} Y pause_issue',
+             f'fix_connect {test_inverter} A pause_issue',
+             f'fix_connect {test_inverter} Y pause_issue_n']
 
     # issue_ok_11 of each lane, held low while paused at its one logic load
     gates = []
@@ -342,12 +363,12 @@ def main():
         gates.append((distance(flop_point, point), lane, q, cell, pin, cluster, spare(cluster, 'a21o_2', taken)))
     gates.sort()
     lines += ['', '# issue_ok_11 of each lane held low while paused']
-    source = 'pause_n'
+    source = 'pause_issue_n'
     for index, (reach, lane, q, cell, pin, cluster, gate) in enumerate(gates):
-        if index > 0 and reach - gates[0][0] > args.repeat_um and source == 'pause_n':
+        if index > 0 and reach - gates[0][0] > args.repeat_um and source == 'pause_issue_n':
             repeater = spare(gates[0][5], 'buf_4', taken)
-            lines += [f'fix_connect {repeater} A pause_n', f'fix_connect {repeater} X pause_n_far']
-            source = 'pause_n_far'
+            lines += [f'fix_connect {repeater} A pause_issue_n', f'fix_connect {repeater} X pause_issue_far']
+            source = 'pause_issue_far'
         lines += [f'fix_connect {gate} A1 {{{q.lstrip(chr(92))}}}',
                   f'fix_connect {gate} A2 {source}',
                   f'fix_connect {gate} X issue_ok_{lane}_paused',

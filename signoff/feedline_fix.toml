@@ -62,11 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no reset synchronizer to bypass, and the port is kept so that every level has the same test interface"
-
 # port budgets of the partition, derived from the top's timing across the bus channel
 [[timing.port]]
 name = "*"
