@@ -410,7 +410,8 @@ partition are not mapped. A request cut off by a core reset is also answered
 with an error (see `Resets`_). ``ring_rsp_rdata`` is zero for a write and for
 an error. Registers narrower than 32 bits read zero above their width and
 ignore the upper write bits, except MOD_N, whose whole 32-bit write value must
-be valid.
+be valid. THRESHOLD and PAUSE share offset 0x000 of a partition, and bits
+31:17 of that offset read zero.
 
 Top registers, node 0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -483,12 +484,19 @@ Node 1 is ``u_feedline_0`` and node 4 is ``u_feedline_3``.
      - Bits
      - Reset
      - Meaning
-   * - 0x000
+   * - 0x000, bits [15:0]
      - THRESHOLD
      - RW
      - 16
      - 0x0100
      - \|ACC\| at which a delta is issued
+   * - 0x000, bit 16
+     - PAUSE
+     - RW
+     - 1
+     - 0
+     - 1 stops every request of the partition (see `PAUSE`_). From
+       release 1.3 on.
    * - 0x001
      - CLAMP
      - RW
@@ -533,13 +541,13 @@ Node 1 is ``u_feedline_0`` and node 4 is ``u_feedline_3``.
      - 0x0100
      - Δf of tone t of lane l, unsigned. A write reseeds the tone.
 
-THRESHOLD, CLAMP, AVG_SHIFT and K_FLOOR take effect from the next cycle that
-reads them. Which value a period end in flight at the time of the write uses is
-free. A period end reads CLAMP in cycle 10, for the value that an accepted
-period adds back and that a cancellation takes off ACC, and again in cycle 12,
-for the delta that it issues, so a write between the two gives the first the
-old value and the second the new one. An issue in any other slot reads CLAMP
-once.
+THRESHOLD, PAUSE, CLAMP, AVG_SHIFT and K_FLOOR take effect from the next cycle
+that reads them. Which value a period end in flight at the time of the write
+uses is free. A period end reads CLAMP in cycle 10, for the value that an
+accepted period adds back and that a cancellation takes off ACC, and again in
+cycle 12, for the delta that it issues, so a write between the two gives the
+first the old value and the second the new one. An issue in any other slot
+reads CLAMP once.
 
 A delta that has been issued keeps the CLAMP of its issue. A CLAMP write at any
 other time has these outcomes for a tone whose delta d = clampd(A) was issued
@@ -564,6 +572,42 @@ from ACC = A and is still outstanding, with c the new CLAMP:
        c - \|d\| that the tone had not been sent.
 
 A write while no delta is outstanding changes only later issues.
+
+PAUSE
+~~~~~
+
+PAUSE lets the host stop the retunes of one feedline while it sweeps or
+measures that feedline's tones again, and keeps every tone's state. While
+PAUSE is 1, no tone of either lane of the partition offers a request to its
+retune queue, in any slot. Demodulation, the gradient, the projection, ACC and
+the streamed values go on as before, and requests that a queue has already
+taken are sent, counted in RETUNES_L0 and RETUNES_L1 when they are taken, and
+accepted or cancelled as usual. A tone whose condition to issue holds keeps
+ST = IDLE and its ACC, and issues in its first slot after PAUSE returns to 0.
+A step during the pause therefore gives its delta after the pause, and a step
+larger than CLAMP gives its further deltas after that. PAUSE is reset to 0 by
+``rst_n``, and ``ring_rst_n`` alone leaves it unchanged.
+
+PAUSE is bit 16 of THRESHOLD's offset. A write sets THRESHOLD from write data
+bits 15:0 and PAUSE from bit 16, and ignores bits 31:17. A read returns
+``{15'b0, PAUSE, THRESHOLD}``. The bit was chosen because offset 0x000 has
+always been mapped and writable, so no address answers with a different error
+than before, and the change fits the spare cells of the partition's layout
+without a new address decode. Note that a host that wrote THRESHOLD with
+bit 16 set on release 1.2, which ignored it, pauses the partition from
+release 1.3 on. Release 1.2, whose RTL stays frozen, has no PAUSE, and bit 16
+reads 0 there.
+
+A period end compares and issues in cycle 12 (see Latency in the chapter
+Specification). A period end whose cycle 12 comes before the edge that writes
+PAUSE has issued, and its request is sent and counted as usual. One whose
+cycle 12 comes at or after that edge sees the new value. If that value is 1,
+the tone is held and issues in its next slot once PAUSE is 0 again, one frame
+later if PAUSE was cleared by then. A tone's issue is therefore never lost
+and never doubled by a PAUSE write, whichever side of the write its period end
+falls on. The host cannot tell from the response which side a period end fell
+on, because the write reaches the partition a variable number of cycles after
+the request.
 
 Ring messages
 ~~~~~~~~~~~~~
@@ -698,4 +742,5 @@ Where requests meet
      - Refused, as in `Resets`_.
    * - Configuration write and a period end in flight
      - The order is free, as stated under the partition registers, which also
-       give the outcome of a CLAMP write at any time.
+       give the outcome of a CLAMP write at any time and of a PAUSE write at
+       a period end.
