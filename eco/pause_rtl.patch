@@ -1,23 +1,33 @@
 diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
 --- a/rtl/feedline/feedline.sv
 +++ b/rtl/feedline/feedline.sv
-@@ -136,6 +136,7 @@
+@@ -136,6 +136,8 @@
    logic [1:0]       sent;
    logic             sent_late;
    logic [15:0]      cfg_threshold;
 +  logic             cfg_pause;
++  logic             issue_pause;
    logic [15:0]      cfg_clamp;
    logic [2:0]       cfg_avg_shift;
    logic [15:0]      cfg_k_floor;
-@@ -523,6 +524,7 @@
+@@ -517,12 +519,16 @@
+     .projection  (proj_result)
+   );
+ 
++  // PAUSE holds no request in test mode, so that scan reaches the issue logic
++  assign issue_pause = cfg_pause && !test_mode;
++
+   // shared tracker logic
+   tracker_datapath u_tracker_datapath (
+     .clk           (clk),
      .rst_n         (rst_n),
      .scan_en       (scan_en),
      .cfg_threshold (cfg_threshold),
-+    .cfg_pause     (cfg_pause),
++    .cfg_pause     (issue_pause),
      .cfg_clamp     (cfg_clamp),
      .slot_2        (track_slot_2),
      .end_2         (track_end_2),
-@@ -621,6 +623,7 @@
+@@ -621,6 +627,7 @@
      .df_done       (df_done),
      .df_rdata      (df_rdata),
      .cfg_threshold (cfg_threshold),

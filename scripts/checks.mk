@@ -398,6 +398,22 @@ fix-equivalence-%:
 	$(MAKE) -f $(SELF) LEVEL=$* equivalence-$* LAST_NETLIST_$*=build/$*_fix/6_finish.v \
 	  DESIGN_JSON_$*=$(DESIGN_JSON_$*_fix) CHECKS_OUT=build/$*_fix/checks
 
+# The committed fix file is what the derivation gives from the synthesized
+# netlists and the ECO database, and the derivation refuses to take the
+# released netlist for the patched one.
+DERIVE_FIX = python3 scripts/derive_fix.py --released build/feedline/1_synth.v --eco build/feedline_eco/6_finish.v \
+  --def build/feedline_eco/6_finish.def --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+fix-derived:
+	mkdir -p $(CHECKS_OUT)/fix
+	$(DERIVE_FIX) --patched build/feedline_fix/1_synth.v --out $(CHECKS_OUT)/fix/feedline_pause.tcl
+	diff $(CHECKS_OUT)/fix/feedline_pause.tcl eco/feedline_pause.tcl
+
+fix-derived-refuses-released:
+	mkdir -p $(CHECKS_OUT)/fix
+	! $(DERIVE_FIX) --patched build/feedline/1_synth.v --out $(CHECKS_OUT)/fix/released.tcl > $(CHECKS_OUT)/fix/released.log 2>&1
+	grep -F 'FAIL expected exactly one added register, u_ring_node.cfg_pause, and none removed' $(CHECKS_OUT)/fix/released.log
+
 # The fix refuses a start database whose DEF differs from release 1.2's ECO
 # database by one comment line.
 start-digest-refuses-changed:
@@ -432,6 +448,8 @@ layout-checks:
 	$(LAYOUT_STEP) spares-tracker_fix $(MAKE) -f $(SELF) check-spares-tracker_fix
 	$(LAYOUT_STEP) spares-check-refuses-bad-fix $(MAKE) -f $(SELF) check-spares-refuses-bad-fix
 	$(LAYOUT_STEP) start-digest-refuses-changed $(MAKE) -f $(SELF) start-digest-refuses-changed
+	$(LAYOUT_STEP) fix-derived $(MAKE) -f $(SELF) fix-derived
+	$(LAYOUT_STEP) fix-derived-refuses-released $(MAKE) -f $(SELF) fix-derived-refuses-released
 	$(LAYOUT_STEP) spares-check-refuses-bad-input $(MAKE) -f $(SELF) check-spares-refuses-bad-input
 	$(LAYOUT_STEP) eco-macros-feedline $(MAKE) -f $(SELF) check-eco-macros-feedline
 	$(LAYOUT_STEP) eco-macros-tracker $(MAKE) -f $(SELF) check-eco-macros-tracker
@@ -486,7 +504,7 @@ layout-checks:
 	scripts/ci_tally $(LAYOUT_OUT)
 
 .PHONY: check-clock-slew-refuses-heavy-leaves flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
-  flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed check-eco-macros-refuses-moved check-pin-order-refuses-moved \
+  flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed fix-derived fix-derived-refuses-released check-eco-macros-refuses-moved check-pin-order-refuses-moved \
   reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned
 
 # synthesized cell area of the partition by unit

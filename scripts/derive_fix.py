@@ -191,7 +191,8 @@ def main():
     print(f'registers added: {added}')
     print(f'registers removed: {removed}')
     if added != [PAUSE] or removed:
-        failures.append(f'expected exactly one added register, {PAUSE}, and none removed')
+        print(f'FAIL expected exactly one added register, {PAUSE}, and none removed')
+        return 1
 
     functional = {TEST_MODE: 0}
     changed = []
