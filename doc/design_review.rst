@@ -10,8 +10,12 @@ those changes by a reader who had no part in them and had only the
 requirements and the documents. S17 to S20 come from an independent review of
 the projector datapath that the two lanes of a partition share. S21 to S23
 come from an independent review of the change that recomputes the sent
-record and shares the lanes' demodulator and tracker logic. Every fix
-below is part of the chapter Specification. Bench runs are named
+record and shares the lanes' demodulator and tracker logic. P1 to P7 come
+from an independent review of the PAUSE change of release 1.3 (the
+interface change, the RTL change and the gate-level patch on the spare
+pool), by a reader who had no part in it and had the change's requirement,
+its plan, the RTL and the documents. Every fix below is part of the chapter
+Specification. Bench runs are named
 ``tracker_tb +test=NAME``.
 
 .. list-table::
@@ -344,3 +348,73 @@ below is part of the chapter Specification. Bench runs are named
        shared by the lanes gives the planned set and the 3,313 flops of the
        RTL, whose valid chains stay per lane.
      - documents
+   * - P1
+     - The PAUSE register of the metal-only fix is on no scan chain and is
+       clocked in shift, where its load enable follows the shifted ring node
+       registers. A pattern generator that models it as unknown at capture
+       could not test the issue compare of cycle 12 (magnitude, THRESHOLD
+       compare, clamp of the pushed delta), since every such fault is seen
+       only through the gated issue_ok_11, and the unknown would be captured
+       into the queue, link and ``state_13`` registers.
+     - serious
+     - PAUSE holds no request while ``test_mode`` is 1, in the RTL and in the
+       fix (a buf_4 on the port, a nor2 and an inv of cluster 20). The
+       chapter Integration states what scan leaves untested (the PAUSE
+       register, its mux and inputs) and what the production test adds.
+     - equivalence of the fixed netlist with the patched RTL, and the
+       derivation's check that with ``test_mode`` at 1 only the read-back
+       differs from release 1.2 (``scripts/derive_fix.py``)
+   * - P2
+     - The plan named no net for the read-back select. Without the state term
+       or the write term a THRESHOLD write while paused would answer with
+       bit 16 set, or ``data[16]`` would differ from the RTL in RECEIVE.
+     - minor
+     - The select is found by its function, EXECUTE, not a write and offset
+       0x000, among the ECO database's nets (``_06067_``), and the fixed
+       netlist is proved equal to the patched RTL.
+     - sign-off equiv and rtl of ``feedline_fix``,
+       ``make fix-equivalence-feedline``, PAUSE read-back checks of the
+       patched bench
+   * - P3
+     - The host cannot tell when the paused partition's queued deltas have
+       left the retune port: about ten can leave after the write's response,
+       and none while ``retune_ready`` is low.
+     - minor
+     - The chapter Interface states that requests taken before the write are
+       sent and counted as before, and that the host waits for RETUNES of
+       node 0 to stop before it relies on the pause.
+     - patched bench: deltas in flight at the PAUSE write drain and are
+       accepted
+   * - P4
+     - At the end of a pause with many tones ready, most find their queue
+       full and issue one to three frames later, not in their next slot.
+     - minor
+     - The chapter Interface says that a tone issues in its next slot in
+       which its lane's queue has room, the queue-full retry of every tone.
+     - patched bench: a step during the pause issues after PAUSE returns to
+       0, and every tone keeps tracking
+   * - P5
+     - The locked bench and model cannot express PAUSE.
+     - minor
+     - The model and the bench are patched in a copy, with the new checks in
+       existing runs, and the patched bench runs on the patched RTL and on
+       the fixed netlists; the locked bench passes on the patched RTL.
+     - sign-off bench and gatesim of ``feedline_fix`` and ``tracker_fix``
+   * - P6
+     - PAUSE shares its write with THRESHOLD, so a pause written as
+       0x0001_0000 also sets THRESHOLD to 0, and a ring reset cut into the
+       write that clears PAUSE leaves the host unsure of it.
+     - minor
+     - The chapter Interface gives the host a read-modify-write of THRESHOLD
+       and a read-back of THRESHOLD after a ring reset.
+     - patched bench: read-back and reset value of PAUSE
+   * - P7
+     - The spare check refuses a spare that drives a design net, so it would
+       refuse the fixed database, and without it nothing checks which spares
+       were taken.
+     - minor
+     - The check reads the fix file and counts the fixed database against
+       its ECO database: the pool less exactly the spares taken, each
+       connected as the fix says, no other connected.
+     - ``make check-spares-feedline_fix``, refusing case
+       ``make check-spares-refuses-bad-fix``

@@ -254,10 +254,13 @@ each level to its pin order file.
 Hand-off views
 --------------
 
-``make LEVEL=tracker views`` builds the views of the frozen database and
+``make LEVEL=tracker views`` builds the views of the frozen database,
 ``make LEVEL=tracker eco-views`` those of the database after the kit-update
-ECO, and the same with ``LEVEL=feedline`` for the partition, whose views
-serve the top's own flow. The chip needs those of ``tracker``. Each timing view
+ECO and ``make LEVEL=tracker fix-views`` those of the database after the
+metal-only PAUSE fix, and the same with ``LEVEL=feedline`` for the
+partition, whose views serve the top's own flow. The chip needs those of
+``tracker``, and from release 1.3 on those of the fixed database, which is
+the one that goes to the foundry. Each timing view
 is written in a session of its own, one corner at a time.
 
 .. list-table::
@@ -265,7 +268,8 @@ is written in a session of its own, one corner at a time.
    :widths: 20 40 40
 
    * - View
-     - File in ``build/tracker/views/`` (ECO: ``build/tracker_eco/views/``)
+     - File in ``build/tracker/views/`` (ECO: ``build/tracker_eco/views/``,
+       fix: ``build/tracker_fix/views/``)
      - Content
    * - GDS
      - ``tracker.gds``
@@ -290,8 +294,9 @@ is written in a session of its own, one corner at a time.
      - ``tracker_pin_order.txt``
      - Copy of ``flow/tracker/pin_order.txt``
 
-The ECO's views are read with the updated technology LEF, and their SPEF
-comes from the updated extraction rules. The corners scale the nominal
+The ECO's and the fix's views are read with the updated technology LEF,
+and their SPEF comes from the updated extraction rules. The fixed top's
+views are written on the fixed partition's views. The corners scale the nominal
 extraction by 1.12 (slow) and 0.88 (fast).
 
 Kit-update ECO
@@ -424,49 +429,197 @@ Making a fix
 ~~~~~~~~~~~~
 
 A fix is made on the ECO database, which is the database of record after the
-kit update. Its new logic is worked out against the fixed RTL by hand, from
-the spares nearest to the cells that it changes, and written as a fix file
-with one connection on each line. In this form a NAND of cluster 13 is put
-in front of a register's data input (NET_A, NET_B and REGISTER stand for the
-names in the database):
+kit update, and only on release 1.2's: the fix stage reads the content
+digests of that database's DEF and GDS from ``runs/start_digests.txt`` and
+stops when the database in ``build/LEVEL_eco/`` differs. The GDS is compared
+with the time stamps of the library and its structures set to zero
+(``scripts/db_digest.py``).
 
-.. code-block:: tcl
-
-   fix_connect spare_13_nand2_2_0 A NET_A
-   fix_connect spare_13_nand2_2_0 B NET_B
-   fix_connect REGISTER D spare_fix_0
-   fix_connect spare_13_nand2_2_0 Y spare_fix_0
-
-``fix_disconnect CELL PIN`` leaves a pin open.
-
-``make LEVEL=feedline metal-fix FIX=eco/fixes/NAME.tcl`` runs
+The fix file has one connection a line. ``fix_connect CELL PIN NET`` puts a
+pin on a net (a spare input leaves its tie net), and ``fix_disconnect CELL
+PIN`` leaves a pin open. A net of the design is named as the netlist writes
+it. A plain name that the design lacks makes a new net, and any other name
+that the design lacks stops the stage. ``make LEVEL=feedline metal-fix`` runs
 ``eco/metal_fix.tcl`` on a copy of ``build/feedline_eco/6_finish.odb`` in
-``build/feedline_fix/``: it makes the connections (a spare input leaves its
-tie net, a net that does not exist yet is made), routes only the touched nets
-again, checks antennas, extracts and reports timing, and writes the database,
-netlist and GDS. It stops with an error if any cell has changed master, place
-or orientation, fill included, so the fix changes the wires and vias only: Metal1
-to Metal5 and Via1 to Via4 in the partition, and up to TopMetal1 and TopVia1
-at the top. Cells, fill and every layer below Metal1 stay as they are, and so
-do the wires of the nets that the fix does not touch, apart from what the
-router moves beside the new wires. The same target with ``LEVEL=tracker``
-fixes the top on the ECO partition's views. A partition fix changes the
-partition's GDS and timing views, so the top's GDS is merged again with the
-fixed partition, and its timing is read again on the fixed views.
+``build/feedline_fix/``: it makes the connections, routes only the touched
+nets again, checks antennas, extracts and reports timing, and writes the
+database, netlist, GDS and hand-off views. It stops with an error if any cell
+has changed master, place or orientation, fill included. The same target with
+``LEVEL=tracker`` builds the top's fixed database from its ECO database on
+the fixed partition's views. The top has no fix file of its own, so its cells
+and wires are left as they are and only its GDS is merged again with the
+fixed partition.
 
-The fix's sign-off configuration is a copy of ``signoff/LEVEL_eco.toml`` whose
-files are those of ``build/LEVEL_fix/`` (the resynthesized RTL's netlist for
-``synth``), with a frozen table that holds the base layers of the ECO
-database:
+The fix's sign-off configurations, ``feedline_fix`` and ``tracker_fix``, are
+copies of the ECO configurations whose files are those of
+``build/LEVEL_fix/``, with the patched RTL's synthesized netlist as ``synth``,
+and a frozen table from the ECO database. At the partition it keeps the ports,
+pins, pin order, outline and base layers, and the supply grid's TopVia1 and
+TopMetal1; the fix may change Metal1 to Metal5 and Via1 to Via4. At the top it
+also keeps the netlist and every layer. ``layers`` in sign-off's frozen table
+names the layers that must not change.
 
-.. code-block:: toml
+The PAUSE fix
+~~~~~~~~~~~~~
 
-   [frozen]
-   start = "build/feedline_eco/6_finish.def"
-   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-   reason = "a metal-only fix: spares are connected anew and only their nets are routed again"
+The fix of release 1.3 adds PAUSE (chapter Interface, Partition registers) to
+each partition. ``scripts/derive_fix.py`` derives it and writes
+``eco/feedline_pause.tcl``. It simulates the synthesized netlists of the
+released and the patched RTL and the ECO database with shared random values of
+every register and input, and finds:
 
-``base_layers`` fails on any cell added, removed, resized or moved, fill
-included. The fix stage was tried on a copy of the partition's ECO database
-with a trial connection of two spares, which was not kept: four nets were
-routed again with no router violation, and no cell changed.
+* one added register, ``u_ring_node.cfg_pause``, and none removed;
+* 272 registers whose next state changes when PAUSE is 1, and none when it
+  is 0: ``u_ring_node.data[16]``, which reads PAUSE back, and 271 that follow
+  the request that cycle 12 issues (the lane queues, the link, ``state_13``
+  and the retune counts);
+* the THRESHOLD write enable and read select among the ECO database's nets;
+* that holding each lane's ``issue_ok_11`` register
+  (``g_lane[L].g_active.u_lane.control_11[0]``) low gives the patched next
+  state of all 271. That register has one logic load in each lane, so one
+  gate a lane serves;
+* that with ``test_mode`` at 1 only the read-back differs, since PAUSE holds
+  no request in test mode.
+
+.. list-table:: Spares that the PAUSE fix takes in each partition
+   :header-rows: 1
+   :widths: 8 14 26 52
+
+   * - Cluster
+     - Kind
+     - Name
+     - Use
+   * - 20
+     - ``dfrbp_2``
+     - ``spare_20_dfrbp_2_0``
+     - PAUSE register: D ``pause_next``, Q ``pause``, Q_N ``pause_n``, CLK on
+       leaf ``clknet_leaf_241_clk``, RESET_B on ``reset_460_net``
+   * - 20
+     - ``mux2_2``
+     - ``spare_20_mux2_2_0``
+     - load and hold: S on the THRESHOLD write enable ``net1480``, A1 on
+       ``u_ring_node.data[16]``, A0 on ``pause``
+   * - 20
+     - ``a21o_2``
+     - ``spare_20_a21o_2_0``
+     - read-back: A1 on the THRESHOLD read select ``_06067_``, A2 on
+       ``pause``, B1 on ``_11532_``, X to the D pin of ``data[16]``
+   * - 20
+     - ``buf_4``
+     - ``spare_20_buf_4_0``
+     - buffers the ``test_mode`` port, 110 µm north of the cluster, as
+       ``test_mode_buffered``
+   * - 20
+     - ``nor2_2``
+     - ``spare_20_nor2_2_0``
+     - ``pause_issue``, PAUSE while ``test_mode`` is 0, from ``pause_n`` and
+       ``test_mode_buffered``
+   * - 20
+     - ``inv_2``
+     - ``spare_20_inv_2_0``
+     - ``pause_issue_n``
+   * - 14
+     - ``a21o_2``
+     - ``spare_14_a21o_2_0``
+     - lane 1's ``issue_ok_11`` (``net1772``) and ``pause_issue_n``, X to
+       ``_13141_`` pin B
+   * - 14
+     - ``buf_4``
+     - ``spare_14_buf_4_0``
+     - repeats ``pause_issue_n`` as ``pause_issue_far`` to cluster 5
+   * - 5
+     - ``a21o_2``
+     - ``spare_05_a21o_2_0``
+     - lane 0's ``issue_ok_11`` and ``pause_issue_far``, X to ``_13088_``
+       pin A
+
+Three connections of the design are cut and joined again: ``_13088_`` pin A
+and ``_13141_`` pin B leave the ``issue_ok_11`` nets of lanes 0 and 1 for
+``issue_ok_0_paused`` and ``issue_ok_1_paused``, and the D pin of
+``u_ring_node.data[16]`` leaves ``_11532_`` for ``pause_read``. Ten new nets
+are made, and 28 nets are routed again, among them the clock leaf and the
+reset net that the PAUSE register joins and the ``test_mode`` port's net. Each added load leaves its net at
+eight loads or fewer.
+
+Cluster 20 stands beside the ring node, 62 µm from ``data[16]`` and the
+THRESHOLD decode, so the register, its load mux and the read-back gate go
+there. The gate of each lane goes to the cluster nearest its one load: the
+issue logic of lane 0 stands near lane 0's queue in the south, and cluster 5
+is 93 µm from it; cluster 14 is 52 µm from lane 1's load. The clusters placed
+for ``u_tracker_datapath`` (18 and 19) are 170 µm and more from either load.
+``pause_issue_n`` runs 330 µm to cluster 14 and, through the buf_4 there,
+another 570 µm to cluster 5. The paths that the fix joins keep their slack at the
+slow corner under the updated kit (flow extraction of the fixed database):
+
+.. list-table:: Worst setup slack through each joined pin, ns
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Pin
+     - ECO database
+     - Fixed database
+   * - ``_13088_/A`` (lane 0 issue)
+     - 1.787
+     - 0.976
+   * - ``_13141_/B`` (lane 1 issue)
+     - 2.611
+     - 2.187
+   * - ``u_ring_node.data[16]/D`` (read-back)
+     - 2.516
+     - 2.228
+   * - ``spare_20_dfrbp_2_0/D`` (PAUSE load)
+     - none
+     - 2.509
+
+Hold slack through the same pins is 0.57 ns or more. The fix is repeated
+exactly in the four copies, since they are one partition.
+
+The PAUSE register is on no scan chain. It is reset by the core reset and is
+clocked in shift, when its load enable follows the shifted ring node
+registers, so its value at capture depends on the last shifted word. While
+``test_mode`` is 1 it holds no request, so the issue logic of cycle 12 is
+tested by scan as in release 1.2. Scan does not test the PAUSE register,
+its load mux, the read-back gate's PAUSE input, the NOR's ``pause_n`` input,
+nor stuck-at-1 of the gates' ``pause_issue_n`` inputs, which only a
+functional mode shows. The production test therefore writes and reads back
+THRESHOLD bit 16, and sees one issue with PAUSE at 0 and none with PAUSE
+at 1.
+
+.. list-table:: Pool left after the PAUSE fix
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Cell
+     - ``feedline``, each copy
+     - ``tracker``, own
+   * - ``sg13g2_dfrbp_2``
+     - 41
+     - 26
+   * - ``sg13g2_nand2_2``
+     - 42
+     - 26
+   * - ``sg13g2_nor2_2``
+     - 41
+     - 26
+   * - ``sg13g2_inv_2``
+     - 41
+     - 26
+   * - ``sg13g2_mux2_2``
+     - 20
+     - 13
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 21 each
+     - 13 each
+   * - ``sg13g2_a21o_2``
+     - 18
+     - 13
+   * - ``sg13g2_buf_4``
+     - 19
+     - 13
+   * - Free spares (tie cells aside)
+     - 264 of 273
+     - 169 of 169
+
+``scripts/check_spares.py`` counts the fixed databases as well: the pool less
+exactly the spares that the fix file takes, each taken spare connected as the
+fix file says with its other inputs still tied, and no other spare connected.
