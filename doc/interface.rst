@@ -580,23 +580,38 @@ PAUSE lets the host stop the retunes of one feedline while it sweeps or
 measures that feedline's tones again, and keeps every tone's state. While
 PAUSE is 1, no tone of either lane of the partition offers a request to its
 retune queue, in any slot. Demodulation, the gradient, the projection, ACC and
-the streamed values go on as before, and requests that a queue has already
-taken are sent, counted in RETUNES_L0 and RETUNES_L1 when they are taken, and
-accepted or cancelled as usual. A tone whose condition to issue holds keeps
-ST = IDLE and its ACC, and issues in its first slot after PAUSE returns to 0.
-A step during the pause therefore gives its delta after the pause, and a step
-larger than CLAMP gives its further deltas after that. PAUSE is reset to 0 by
-``rst_n``, and ``ring_rst_n`` alone leaves it unchanged.
+the streamed values go on as before. A tone whose condition to issue holds
+keeps ST = IDLE and its ACC, and issues in its first slot after PAUSE returns
+to 0 in which its lane's queue has room. A step during the pause therefore
+gives its delta after the pause, and a step larger than CLAMP gives its
+further deltas after that. When many tones are ready at the end of a pause,
+most find their queue full and issue one to three frames later. PAUSE is
+reset to 0 by ``rst_n``, and ``ring_rst_n`` alone leaves it unchanged. While
+``test_mode`` is 1, PAUSE holds no request, so that scan reaches the issue
+logic.
+
+Requests that a queue took before the write are sent and counted as before.
+RETUNES_L0 and RETUNES_L1 count them when they are taken, so they stop as soon
+as the write has taken effect. Up to about ten deltas of the partition can
+still leave the retune port after the write's response, and none leaves while
+``retune_ready`` is low. Before the host relies on the pause, it must wait for
+RETUNES of node 0 to stop counting.
 
 PAUSE is bit 16 of THRESHOLD's offset. A write sets THRESHOLD from write data
 bits 15:0 and PAUSE from bit 16, and ignores bits 31:17. A read returns
 ``{15'b0, PAUSE, THRESHOLD}``. The bit was chosen because offset 0x000 has
 always been mapped and writable, so no address answers with a different error
 than before, and the change fits the spare cells of the partition's layout
-without a new address decode. Note that a host that wrote THRESHOLD with
+without a new address decode. Release 1.2, whose RTL stays frozen, has no
+PAUSE, and bit 16 reads 0 there. Note that a host that wrote THRESHOLD with
 bit 16 set on release 1.2, which ignored it, pauses the partition from
-release 1.3 on. Release 1.2, whose RTL stays frozen, has no PAUSE, and bit 16
-reads 0 there.
+release 1.3 on.
+
+Every write of PAUSE writes THRESHOLD too, so a write of 0x0001_0000 sets
+THRESHOLD to 0. The host sets and clears PAUSE by a read-modify-write of the
+offset. A ring reset that cuts the write may leave it done or not (see
+`Resets`_), so after one the host reads the offset back before it relies on
+PAUSE.
 
 A period end compares and issues in cycle 12 (see Latency in the chapter
 Specification). A period end whose cycle 12 comes before the edge that writes

@@ -411,25 +411,26 @@ the retune is kept, and ST = SENT blocks a second issue of the same delta until
 a period with a nonzero K measures the return step.
 
 **Issue.** A tone offers a request ``{tone, clampd(ACC)}`` to its lane's retune
-queue when ST = IDLE, SEEDED = 1, KM ≠ 0, \|ACC\| ≥ THRESHOLD, ACC ≠ 0
-(\|ACC\| is a 26-bit magnitude) and PAUSE = 0. The check is made at a period
-end only after case 5, and in every other slot of the tone with the history and
-gradient words read in that slot. If the queue takes the request, ST := WAIT.
-If the queue is full, nothing changes and the tone tries again in its next
-slot, one frame later.
+queue when ST = IDLE, SEEDED = 1, KM ≠ 0, \|ACC\| ≥ THRESHOLD, ACC ≠ 0 (\|ACC\|
+is a 26-bit magnitude) and the partition is not paused. The check is made at a
+period end only after case 5, and in every other slot of the tone with the
+history and gradient words read in that slot. If the queue takes the request,
+ST := WAIT. If the queue is full, nothing changes and the tone tries again in
+its next slot, one frame later.
 
 **PAUSE.** The PAUSE bit of the partition (see Partition registers in the
-chapter Interface) is present from release 1.3 on. Release 1.2, whose RTL
-stays frozen, has no PAUSE, and its tones issue whenever the other conditions
-hold. PAUSE gates the one signal of cycle 12 that both pushes the request into
-the queue and writes ST := WAIT, so a paused tone is treated exactly as one
-that finds its queue full. It keeps ST = IDLE and its ACC and tries again in
-its next slot. Everything else in the lane goes on, and a delta already taken
-by a queue is sent, recorded and accepted or cancelled as usual. A gate on the
-push alone would write ST := WAIT with no request queued. The sent record,
-which finds no entry of the tone in the in-flight FIFO, would then take a
-delta as sent that never left, and the tone's next period ends would treat a
-retune that never happened as outstanding and then as accepted.
+chapter Interface) is present from release 1.3 on. Release 1.2, whose RTL stays
+frozen, has no PAUSE, and its tones issue whenever the other conditions hold.
+The partition is paused while PAUSE is 1 and ``test_mode`` is 0. This gates the
+one signal of cycle 12 that both pushes the request into the queue and writes
+ST := WAIT, so a paused tone is treated exactly as one that finds its queue
+full. It keeps ST = IDLE and its ACC and tries again in its next slot.
+Everything else in the lane goes on, and a delta already taken by a queue is
+sent, recorded and accepted or cancelled as usual. A gate on the push alone
+would write ST := WAIT with no request queued. The sent record, which finds no
+entry of the tone in the in-flight FIFO, would then take a delta as sent that
+never left, and the tone's next period ends would treat a retune that never
+happened as outstanding and then as accepted.
 
 **CLAMP.** A delta keeps the CLAMP of its issue. The accepted period end and a
 cancellation read CLAMP again, in cycle 10 of that period end, so a CLAMP
