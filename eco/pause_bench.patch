@@ -1,6 +1,22 @@
 --- a/tb/tracker_tb.sv
 +++ b/tb/tracker_tb.sv
-@@ -171,6 +171,7 @@
+@@ -50,13 +50,14 @@
+   logic [31:0]  ring_rsp_rdata;
+   logic         ring_rsp_error;
+   logic [45:0]  scan_out;
++  logic         test_mode = 1'b0;
+ 
+   tracker dut (
+     .clk            (clk),
+     .rst_n          (rst_n),
+     .ring_clk       (ring_clk),
+     .ring_rst_n     (ring_rst_n),
+-    .test_mode      (1'b0),
++    .test_mode      (test_mode),
+     .scan_en        (1'b0),
+     .scan_in        (46'd0),
+     .scan_out       (scan_out),
+@@ -171,6 +172,7 @@
    int contended_count = 0;
    int largest_delta [TONES];
    int retune_last [TONES];
@@ -8,7 +24,7 @@
    longint release_edge = -1;
    longint sync_moves_at = -1;
    longint sync_origin = 0;
-@@ -345,6 +346,7 @@
+@@ -345,6 +347,7 @@
        end
        if (magnitude(delta) > magnitude(largest_delta[address])) largest_delta[address] = delta;
        retune_last[address] = delta;
@@ -16,7 +32,7 @@
        deltas_seen[address]++;
        lane_deltas[address / 256]++;
        deltas_total++;
-@@ -589,6 +591,7 @@
+@@ -589,6 +592,7 @@
      longint t_request;
      longint t_response;
      if (node >= 1 && node <= 4 && offset == 1) m.clamp_begin(node, value);
@@ -24,11 +40,12 @@
      ring_access(1, node, offset, value, rdata, error, answered, t_request, t_response, 4000, at_once);
      if (node >= 1 && node <= 4 && offset == 1) m.clamp_end(node);
      check("ring", answered, $sformatf("write node %0d offset 0x%0h not answered", node, offset));
-@@ -871,6 +874,164 @@
+@@ -871,6 +875,198 @@
        expect_on_resonance("backpressure", stepped[n], 128);
      end
      void'(m.owing(edges + 1, 2048, 1));
 +    pause_writes();
++    pause_every_partition();
 +    pause_around_issues();
 +    void'(m.owing(edges + 1, 2048, 1));
 +  endtask
@@ -139,6 +156,39 @@
 +    end
 +  endtask
 +
++  // PAUSE in every partition, which holds one stepped tone of each lane, then test_mode raised while paused, which
++  // lets them issue, since PAUSE holds no request in test mode. With no reset asserted, test_mode changes nothing else.
++  // Partition 1 keeps its CLAMP of 200, so its tones step by less.
++  task automatic pause_every_partition();
++    int tones [8];
++    longint raised;
++    for (int lane = 0; lane < 8; lane++) begin
++      tones[lane] = tone_address(lane, 80 + lane);
++      step_tone_at(period_start(22), tones[lane], ((lane % 2) ? -1 : 1) * ((lane / 2 == PAUSE_NODE - 1) ? 180 : 400));
++    end
++    for (int node = 1; node <= 4; node++) ring_write(node, 0, 32'h0001_0000 | ((node == PAUSE_NODE) ? PAUSE_THRESHOLD : 16'h0100));
++    wait_until(period_start(23) + 1024);
++    foreach (tones[lane])
++      check("pause", deltas_seen[tones[lane]] == 0, $sformatf("tone %0d of paused partition %0d got %0d deltas", tones[lane], lane / 2, deltas_seen[tones[lane]]));
++
++    // an issue reads test_mode in cycle 12, so the model allows issues from 16 cycles before the rise to 16 after the fall
++    m.test_mode_set(1);
++    wait_edges(16);
++    test_mode = 1'b1;
++    raised = edges + 1;
++    wait_until(raised + PAUSE_RELEASE);
++    test_mode = 1'b0;
++    wait_edges(16);
++    m.test_mode_set(0);
++    foreach (tones[lane])
++      check("pause", deltas_seen[tones[lane]] == 1,
++            $sformatf("tone %0d of paused partition %0d got %0d deltas within %0d cycles of test_mode rising", tones[lane], lane / 2,
++                      deltas_seen[tones[lane]], PAUSE_RELEASE));
++    for (int node = 1; node <= 4; node++) ring_write(node, 0, (node == PAUSE_NODE) ? PAUSE_THRESHOLD : 16'h0100);
++    wait_until(period_start(24));
++    foreach (tones[lane]) expect_on_resonance("pause", tones[lane], 128);
++  endtask
++
 +  // PAUSE written around the issue of a period end. Four periods each end two tones of partition 0 in one frame. PAUSE
 +  // is requested from about 24 to 10 cycles before the issue of each, so that the write lands on either side of it, and
 +  // is cleared at once. Each tone gets its delta exactly once, either before PAUSE takes effect or from its next slot,
@@ -152,11 +202,11 @@
 +    int late;
 +    for (int k = 0; k < 8; k++) begin
 +      tones[k] = tone_address((k / 2 + k) % 2, (k % 2) ? 184 + 4 * (k / 2) : 44 + 4 * (k / 2));
-+      step_tone_at(period_start(22 + k / 2), tones[k], (k % 4 < 2) ? 400 : -400);
++      step_tone_at(period_start(24 + k / 2), tones[k], (k % 4 < 2) ? 400 : -400);
 +    end
 +    for (int k = 0; k < 8; k++) begin
 +      longint frame;
-+      frame = period_start(23 + k / 2) - 512;
++      frame = period_start(25 + k / 2) - 512;
 +      issue[k] = frame + ((2 * (tones[k] % 256) - (frame - origin)) % 512 + 512) % 512 + 12;
 +      wait_until(issue[k] - 200);
 +      do @(negedge ring_clk); while (edges + 1 + RING_LANDING < issue[k] - 9 + 2 * k);
@@ -165,7 +215,7 @@
 +      set_at[k] = edges + 1;
 +      ring_write(1, 0, 16'h0100);
 +    end
-+    wait_until(period_start(27) + 1024);
++    wait_until(period_start(29) + 1024);
 +    early = 0;
 +    late = 0;
 +    foreach (tones[k]) begin
@@ -189,7 +239,7 @@
    endtask
  
    task automatic run_ring();
-@@ -890,6 +1051,14 @@
+@@ -890,6 +1086,14 @@
        ring_expect(node, 6, 2);
      end
  
@@ -204,7 +254,7 @@
      // configuration round trip, with the host slow to take the responses
      response_stall = 3;
      for (int node = 1; node <= 4; node++) begin
-@@ -1121,6 +1290,13 @@
+@@ -1121,6 +1325,13 @@
      wait_until(period_start(2) + 3000);
      foreach (stepped[n]) check("reset", deltas_seen[stepped[n]] == 1, $sformatf("tone %0d got %0d deltas across a ring reset", stepped[n], deltas_seen[stepped[n]]));
  
@@ -218,7 +268,7 @@
      // core reset alone in mid-traffic
      wait_until(period_start(2) + 5000);
      core_reset(4);
-@@ -1850,7 +2026,7 @@
+@@ -1850,7 +2061,7 @@
      random_state = 32'h2545f491;
      if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ seed;
      m = new();

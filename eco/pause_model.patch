@@ -1,17 +1,21 @@
 --- a/tb/tracker_model.sv
 +++ b/tb/tracker_model.sv
-@@ -209,6 +209,9 @@
+@@ -209,6 +209,10 @@
      int latency;
      int blank;
      int threshold[4];
 +    bit pause[4];
 +    bit pause_pending[4];
 +    bit pause_next[4];
++    bit test_mode;
      int clamp[4];
      bit clamp_pending[4];
      int clamp_next[4];
-@@ -264,6 +267,8 @@
+@@ -262,8 +266,11 @@
+       mod_n = 16;
+       latency = 64;
        blank = 4;
++      test_mode = 0;
        for (int p = 0; p < 4; p++) begin
          threshold[p] = 16'h0100;
 +        pause[p] = 0;
@@ -19,7 +23,7 @@
          clamp[p] = 16'h7fff;
          clamp_pending[p] = 0;
          avg_shift[p] = 4;
-@@ -450,7 +455,10 @@
+@@ -450,7 +457,10 @@
          endcase
        end else if (node <= 4) begin
          case (offset)
@@ -31,7 +35,7 @@
            1: clamp[node - 1] = value & 16'hffff;
            2: avg_shift[node - 1] = value & 7;
            3: k_floor[node - 1] = value & 16'hffff;
-@@ -502,11 +510,45 @@
+@@ -502,11 +512,56 @@
        return (clamp_pending[part] && c.clamp_new) ? clamp_next[part] : clamp[part];
      endfunction
  
@@ -42,15 +46,26 @@
 +      pause_next[node - 1] = value[16];
 +    endfunction
 +
++    // PAUSE holds no request while test_mode is 1
 +    function bit may_issue(int part);
-+      return !pause[part] || (pause_pending[part] && !pause_next[part]);
++      return test_mode || !pause[part] || (pause_pending[part] && !pause_next[part]);
 +    endfunction
 +
-+    // once PAUSE reads 1, an offer not yet taken waits for PAUSE to return to 0
 +    function void pause_written(int part, bit value);
 +      pause[part] = value;
 +      pause_pending[part] = 0;
-+      if (!value) return;
++      if (value && !test_mode) hold_offers(part);
++    endfunction
++
++    // the bench sets test_mode ahead of the port and clears it after, so that the model allows every issue between
++    function void test_mode_set(bit value);
++      test_mode = value;
++      if (value) return;
++      for (int part = 0; part < 4; part++) if (pause[part] && !pause_pending[part]) hold_offers(part);
++    endfunction
++
++    // once the partition is paused, an offer not yet taken waits for PAUSE to return to 0
++    function void hold_offers(int part);
 +      for (int a = part * 512; a < part * 512 + 512; a++) begin
 +        tone_state taken[$];
 +        foreach (cand[a][n]) begin
@@ -78,7 +93,7 @@
          c.st = PEND;
          c.delta = clampd(c.acc, clamp_for(c, part));
          c.offered = t;
-@@ -591,7 +633,7 @@
+@@ -591,7 +646,7 @@
          end
          // the period end's own issue check runs on the K it just used
          if (clamp_changes) c.clamp_new = 1;
