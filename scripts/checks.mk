@@ -398,6 +398,18 @@ fix-equivalence-%:
 	$(MAKE) -f $(SELF) LEVEL=$* equivalence-$* LAST_NETLIST_$*=build/$*_fix/6_finish.v \
 	  DESIGN_JSON_$*=$(DESIGN_JSON_$*_fix) CHECKS_OUT=build/$*_fix/checks
 
+# The top takes no change of its own in the fix: its fixed DEF must have the
+# digest of release 1.2's ECO DEF. The same check is seen to refuse a DEF
+# with one comment line added.
+check-top-fix-unchanged:
+	python3 scripts/db_digest.py check --record $(START_DIGESTS) --kinds def tracker_fix=$(or $(TOP_FIX_DIR),build/tracker_fix):tracker_eco
+
+check-top-fix-unchanged-refuses-changed:
+	rm -rf $(CHECKS_OUT)/top_fix_case && mkdir -p $(CHECKS_OUT)/top_fix_case
+	sed -f tests/cases/start_digest_changed.sed build/tracker_fix/6_finish.def > $(CHECKS_OUT)/top_fix_case/6_finish.def
+	! $(MAKE) -f $(SELF) TOP_FIX_DIR=$(CHECKS_OUT)/top_fix_case check-top-fix-unchanged > $(CHECKS_OUT)/top_fix_case/check.log 2>&1
+	grep -E '^fail tracker_fix def: digest [0-9a-f]+ differs from the recorded 744fcf18008c9e2a$$' $(CHECKS_OUT)/top_fix_case/check.log
+
 # The committed fix file is what the derivation gives from the synthesized
 # netlists and the ECO database, and the derivation refuses to take the
 # released netlist for the patched one.
@@ -448,6 +460,8 @@ layout-checks:
 	$(LAYOUT_STEP) spares-tracker_fix $(MAKE) -f $(SELF) check-spares-tracker_fix
 	$(LAYOUT_STEP) spares-check-refuses-bad-fix $(MAKE) -f $(SELF) check-spares-refuses-bad-fix
 	$(LAYOUT_STEP) start-digest-refuses-changed $(MAKE) -f $(SELF) start-digest-refuses-changed
+	$(LAYOUT_STEP) top-fix-unchanged $(MAKE) -f $(SELF) check-top-fix-unchanged
+	$(LAYOUT_STEP) top-fix-unchanged-refuses-changed $(MAKE) -f $(SELF) check-top-fix-unchanged-refuses-changed
 	$(LAYOUT_STEP) fix-derived $(MAKE) -f $(SELF) fix-derived
 	$(LAYOUT_STEP) fix-derived-refuses-released $(MAKE) -f $(SELF) fix-derived-refuses-released
 	$(LAYOUT_STEP) spares-check-refuses-bad-input $(MAKE) -f $(SELF) check-spares-refuses-bad-input
@@ -504,7 +518,7 @@ layout-checks:
 	scripts/ci_tally $(LAYOUT_OUT)
 
 .PHONY: check-clock-slew-refuses-heavy-leaves flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
-  flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed fix-derived fix-derived-refuses-released check-eco-macros-refuses-moved check-pin-order-refuses-moved \
+  flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed fix-derived fix-derived-refuses-released check-top-fix-unchanged check-top-fix-unchanged-refuses-changed check-eco-macros-refuses-moved check-pin-order-refuses-moved \
   reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned
 
 # synthesized cell area of the partition by unit

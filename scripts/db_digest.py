@@ -37,11 +37,13 @@ def def_digest(path):
         return hashlib.sha256(stream.read()).hexdigest()
 
 
-def digests(entries):
+def digests(entries, kinds):
     lines = []
     for name, folder in entries:
-        lines.append(f'{name} def {def_digest(folder + "/6_finish.def")}')
-        lines.append(f'{name} gds {gds_digest(folder + "/6_finish.gds")}')
+        if 'def' in kinds:
+            lines.append(f'{name} def {def_digest(folder + "/6_finish.def")}')
+        if 'gds' in kinds:
+            lines.append(f'{name} gds {gds_digest(folder + "/6_finish.gds")}')
     return lines
 
 
@@ -49,10 +51,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('command', choices=['write', 'check'])
     parser.add_argument('--record', required=True)
-    parser.add_argument('databases', nargs='+', help='NAME=FOLDER, the folder holding 6_finish.def and 6_finish.gds')
+    parser.add_argument('--kinds', default='def,gds', help='def, gds or both')
+    parser.add_argument('databases', nargs='+',
+                        help='NAME=FOLDER, the folder holding 6_finish.def and 6_finish.gds; '
+                             'NAME=FOLDER:RECORDED checks the folder against the digests recorded under RECORDED')
     args = parser.parse_args()
-    entries = [tuple(item.split('=', 1)) for item in args.databases]
-    lines = digests(entries)
+    kinds = args.kinds.split(',')
+    entries = []
+    recorded_as = {}
+    for item in args.databases:
+        name, folder = item.split('=', 1)
+        if ':' in folder:
+            folder, recorded_name = folder.split(':', 1)
+            recorded_as[name] = recorded_name
+        entries.append((name, folder))
+    lines = digests(entries, kinds)
 
     if args.command == 'write':
         with open(args.record, 'w') as stream:
@@ -70,7 +83,7 @@ def main():
     status = 0
     for line in lines:
         name, kind, value = line.split()
-        expected = recorded.get((name, kind))
+        expected = recorded.get((recorded_as.get(name, name), kind))
         if expected is None:
             print(f'fail {name} {kind}: no recorded digest')
             status = 1
@@ -78,7 +91,7 @@ def main():
             print(f'fail {name} {kind}: digest {value[:16]} differs from the recorded {expected[:16]}')
             status = 1
         else:
-            print(f'pass {name} {kind}: {value[:16]} as recorded')
+            print(f'pass {name} {kind}: {value[:16]} as recorded for {recorded_as.get(name, name)}')
     return status
 
 
