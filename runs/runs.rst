@@ -284,6 +284,26 @@ scan flops.
      - 0
      - partition 1,362.24 x 1,089.48 µm, 60.7% with scan flops and spares; strip 5,916 x 1,183 µm
      - `rel-12`_
+   * - rep-1
+     - every level, 5b2a476 built again level by level on a clean clone, then with the top's repair slew set in its own settings
+     - finished, ECO at both levels, digests of DEF and GDS against rel-12
+     - as rel-12 once the top's setting was made its own
+     - 0
+     - as rel-12
+     - 0
+     - 0
+     - as rel-12
+     - ``runs/repeat.rst``
+   * - fix-1
+     - PAUSE fix on release 1.2's ECO databases, release 1.3 development
+     - fixed databases at both levels, whole sign-off at ``feedline_fix`` and ``tracker_fix``, own checks on the fixed databases
+     - feedline +0.133, tracker +0.388 (sign-off)
+     - 0
+     - feedline +0.136, tracker +0.143 (sign-off)
+     - 0
+     - 0
+     - as rel-12; 9 spares of the partition connected, 28 nets routed again
+     - ``runs/pause_fix.rst``
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
@@ -297,7 +317,9 @@ and the lanes' shared demodulator and tracker logic 60.33% on top of it.
 Row top-m is the top's correlation with sign-off on release 1.0's partition.
 Rows co-p and ck-1 are the partition's correlation and the first of its new
 clock trees on release 1.1's layout, and sp-1 is release 1.2's development
-build.
+build. Row rep-1 builds release 1.2 a second time and finds why its top had
+differed between builds, and fix-1 is release 1.3's development of the
+metal-only PAUSE fix.
 
 rc-11
 -----
