@@ -52,7 +52,9 @@ if {$view eq "flat"} {
 
 # setup and hold, worst paths and totals
 # Every driver of a net must carry parasitics. Outputs that drive no net,
-# as the spare cells' do, have none and are left aside.
+# as the spare cells' do, have none and are left aside, and so do drivers of
+# a net with no load, such as a spare tie cell whose inputs a metal-only fix
+# has taken.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts $annotation
 if {![regexp {Found \d+ unannotated drivers} $annotation]} {
@@ -66,7 +68,12 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || [llength [get_nets -quiet -of_objects $pin]] > 0} {
+  if {$pin eq "NULL"} {
+    incr bare
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     incr bare
   }
 }
