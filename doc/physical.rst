@@ -672,7 +672,10 @@ Spare cells
 Both levels hold a pool of spare cells for a fix of function in metal only.
 A fix of a few gates and one or two flops in any unit must find its cells
 within reach of the logic that it changes, so the pool is built of small
-clusters spread over the standard-cell area of each level.
+clusters spread over the standard-cell area of each level. Release 1.3's
+PAUSE fix takes nine spares of each partition copy, a flop, a mux, three
+AND-OR gates, two buffers, a NOR and an inverter, from clusters 5, 14 and 20
+(chapter Integration, The PAUSE fix).
 
 Mix
 ~~~
