@@ -304,6 +304,26 @@ scan flops.
      - 0
      - as rel-12; 9 spares of the partition connected, 28 nets routed again
      - ``runs/pause_fix.rst``
+   * - rel-13a
+     - every level, f5fbaef, make signoff on a clean checkout beside the project's own
+     - release 1.2's databases to their recorded digests, both fixed databases, whole sign-off at all six configurations: SIGNOFF PASS each; own layout checks 65 passed, 1 failed
+     - as rel-13
+     - 0
+     - as rel-13
+     - 0
+     - 0
+     - as rel-12
+     - `rel-13`_
+   * - rel-13
+     - every level, 1d9ce80, make signoff on a clean checkout beside the project's own
+     - release 1.2's databases to their recorded digests, both fixed databases, whole sign-off at all six configurations with the lock compared: SIGNOFF PASS each; own layout checks 66 passed, 0 failed; release bars PASS at all six
+     - feedline +0.332, tracker +0.404; ECO +0.133 and +0.388; fix +0.133 and +0.388 (sign-off)
+     - 0
+     - feedline +0.087, tracker +0.054; ECO +0.136 and +0.143; fix +0.136 and +0.143 (sign-off)
+     - 0
+     - 0
+     - partition 1,362.24 x 1,089.48 µm, 60.7% with scan flops and spares; strip 5,916 x 1,183 µm
+     - `rel-13`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
@@ -320,6 +340,69 @@ clock trees on release 1.1's layout, and sp-1 is release 1.2's development
 build. Row rep-1 builds release 1.2 a second time and finds why its top had
 differed between builds, and fix-1 is release 1.3's development of the
 metal-only PAUSE fix.
+
+rel-13
+------
+
+Release 1.3 was cloned beside the project's checkout so that the sign-off
+command could compare the lock, and ``make signoff`` ran once with
+``build/`` empty at the default 8 threads. The first such run, of commit
+f5fbaef (rel-13a), took 80 minutes. It built release 1.2's frozen and ECO
+databases again, and all eight digests, DEF and GDS, equalled those of run
+rel-12 in ``runs/start_digests.txt``. The fix stage checked the ECO
+databases' digests before it started, connected the PAUSE fix on the
+partition (28 nets routed again, no cell changed) and built the top's fixed
+database on the fixed partition (no net routed again). The sign-off command
+then gave SIGNOFF PASS at all six configurations with the lock compared. The
+own layout checks failed one step of 66, flat timing of the fixed
+hierarchy::
+
+   FAIL build/checks/timing/tracker_fix/func_slow_flat.log: drivers without parasitics
+
+The fix takes all the inputs that spare tie ``spare_20_tie_3`` held, so the
+tie drives a net with no load, which has no parasitics, in each of the four
+copies. Flat timing now leaves aside a driver whose net has no load, as it
+already left aside the spares' open outputs, and commit 1d9ce80 holds that
+change alone. The layouts do not depend on it.
+
+The run of commit 1d9ce80 (rel-13) took 93 minutes, under the load of the
+release bars that ran beside it. Its databases equal rel-13a's at all six
+configurations, DEF and GDS, and release 1.2's four equal rel-12's. With
+``--record``, so that ``runs/signoff.csv`` gained the rows of the two fix
+configurations::
+
+   SIGNOFF PASS feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS feedline_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS feedline_fix: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker_fix: 31 passed; not applicable: rebuilt, faults, record
+   66 passed, 0 failed
+
+The lock was compared and passed in all six runs. The frozen check of
+``feedline_fix`` read cells added, removed, resized and moved 0 and 28 nets
+routed again; that of ``tracker_fix``, from the ECO's netlist, cells added,
+removed and resized 0, and the own check found its DEF equal to the ECO
+DEF's recorded digest. The own checks read the worst clock pin at the slow
+corner at 103.8 ps (partition), 108.2 ps (its ECO and its fix), 94.6 ps
+(top) and 98.5 ps (its ECO and its fix), and flat timing at +0.146 ns setup
+and +0.126 ns hold for both the ECO and the fixed hierarchy. The release
+bars, ``signoff run --release`` at each configuration with a folder of its
+own, on the same layouts::
+
+   SIGNOFF PASS feedline: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS feedline_eco: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS tracker_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS feedline_fix: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS tracker_fix: 32 passed; not applicable: rebuilt, faults
+
+The release bars of ``feedline_fix`` ran once before the whole run had
+written its row to ``runs/signoff.csv`` and failed on that alone
+(``runs/signoff.csv has no row for feedline_fix``); they were run again
+after it. CI (``.ci/run`` with an empty ``HOME`` on a clean clone) gave 29
+passed, 0 failed at f5fbaef. Lines of each whole run are in
+``runs/signoff_*.txt``.
 
 rc-11
 -----

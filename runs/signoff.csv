@@ -29,6 +29,21 @@ feedline_eco,setup_slack_ns,0.133442
 feedline_eco,synth_cells,15859
 feedline_eco,timed_endpoints,21556
 feedline_eco,wire_length_um,1.75064e+06
+feedline_fix,bench_retune_latency_contended_cycles,24
+feedline_fix,bench_retune_latency_cycles,18
+feedline_fix,bench_tone_refresh_khz,302.8
+feedline_fix,cell_area_um2,466352
+feedline_fix,core_area_um2,1.4768e+06
+feedline_fix,die_area_um2,1.48413e+06
+feedline_fix,excepted_endpoints,0
+feedline_fix,exceptions,4
+feedline_fix,hold_slack_ns,0.136001
+feedline_fix,period_ns,6.451
+feedline_fix,power_mw,64.7358
+feedline_fix,setup_slack_ns,0.132961
+feedline_fix,synth_cells,15935
+feedline_fix,timed_endpoints,21560
+feedline_fix,wire_length_um,1.75236e+06
 tracker,bench_retune_latency_contended_cycles,24
 tracker,bench_retune_latency_cycles,18
 tracker,bench_tone_refresh_khz,302.8
@@ -61,3 +76,19 @@ tracker_eco,setup_slack_ns,0.388367
 tracker_eco,synth_cells,9330
 tracker_eco,timed_endpoints,13779
 tracker_eco,wire_length_um,1.52049e+06
+tracker_fix,bench_retune_latency_contended_cycles,24
+tracker_fix,bench_retune_latency_cycles,18
+tracker_fix,bench_tone_refresh_khz,302.8
+tracker_fix,cell_area_um2,318747
+tracker_fix,core_area_um2,6.97709e+06
+tracker_fix,die_area_um2,6.99863e+06
+tracker_fix,excepted_endpoints,348
+tracker_fix,exceptions,16
+tracker_fix,hold_slack_ns,0.142644
+tracker_fix,max_delays_ns,6
+tracker_fix,period_ns,6.451
+tracker_fix,power_mw,286.16
+tracker_fix,setup_slack_ns,0.388367
+tracker_fix,synth_cells,9330
+tracker_fix,timed_endpoints,13779
+tracker_fix,wire_length_um,1.52049e+06
