@@ -13,10 +13,7 @@ foreach lef $::env(MACRO_LEFS) {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # sources
-set blackboxes {}
-if {[info exists ::env(SYNTH_BLACKBOXES)]} {
-  set blackboxes $::env(SYNTH_BLACKBOXES)
-}
+set blackboxes $::env(SYNTH_BLACKBOXES)
 set read_options [list -top $::env(DESIGN_NAME) -ignore_assertions]
 foreach module $blackboxes {
   lappend read_options -blackbox $module

@@ -14,13 +14,13 @@ export CTS_TOOL_OPTIONS REPAIR_TOOL_OPTIONS
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version) $(shell $(PNR_EXE) -version)
 
 define run_synthesis
-$(SYNTH_EXE) --run-record $(BUILD_DIR)/1_synth.record.json $(SYNTH_SCRIPT) \
+env -i $(call stage_environment,1_synth) $(SYNTH_EXE) --run-record $(BUILD_DIR)/1_synth.record.json $(SYNTH_SCRIPT) \
   2>&1 | tee $(LOG_DIR)/1_synth.log
 endef
 
 # $(1) stage script, $(2) database name
 define run_stage
-STAGE=$(2) $(PNR_EXE) -exit flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
+env -i $(call stage_environment,$(2)) STAGE=$(2) $(PNR_EXE) -exit flow/$(LEVEL)/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
 # $(1) view script, $(2) corner, $(3) database folder, $(4) environment of its kit
