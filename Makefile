@@ -1,5 +1,7 @@
 LEVEL ?= feedline
 THREADS ?= 8
+# speed grade of the layout, empty for the 155 MHz design
+GRADE ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 SHELL = /bin/bash
@@ -7,7 +9,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-BUILD_DIR = build/$(LEVEL)
+BUILD_DIR = build/$(LEVEL)$(if $(GRADE),_$(GRADE))
 LOG_DIR = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
 
@@ -34,7 +36,7 @@ TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
-BASE_SETTINGS = LEVEL THREADS PLATFORM_DIR MACRO_DIR DESIGN_NAME MACROS
+BASE_SETTINGS = LEVEL GRADE THREADS PLATFORM_DIR MACRO_DIR DESIGN_NAME MACROS
 
 # hand-off views of a database folder: layout, abstract, netlist, Liberty and
 # parasitics per corner, constraints per mode, and the pin order
@@ -75,6 +77,9 @@ SPARE_TIE_FANOUT = 8
 SPARE_SETTINGS = SPARE_PREFIX SPARE_CELLS SPARE_TIE SPARE_TIE_FANOUT SPARE_PITCH SPARE_UNITS
 
 include flow/$(LEVEL)/config.mk
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 include tools/tools.mk
 -include tools/sim.mk
 -include scripts/checks.mk
@@ -86,7 +91,7 @@ export RCX_RULES SET_RC_TCL SDC_FILE VERILOG_FILES
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)
 export $(ROUTE_SETTINGS) $(FINISH_SETTINGS)
 
-KIT_FILES = $(FLOW_TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SET_RC_TCL)
+KIT_FILES = $(FLOW_TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES) $(SET_RC_TCL) $(RCX_RULES)
 COMMON_SCRIPTS = flow/common/stage.tcl flow/common/scan.tcl flow/common/tree.tcl flow/common/spares.tcl
 
 .PHONY: signoff signoff-release all synth floorplan place cts route finish views clean-level FORCE
@@ -145,7 +150,7 @@ $(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR):
 # $(1) stage, $(2) input files, $(3) settings
 define stage_inputs
 $(BUILD_DIR)/$(1).inputs: $(2) FORCE | $(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR)
-	$$(file >$$@.new,$$(foreach setting,$(BASE_SETTINGS) $(3),$$(setting)=$$($$(setting))$$(newline))$$(TOOL_VERSIONS))
+	$$(file >$$@.new,$$(foreach setting,$(BASE_SETTINGS) $(filter-out BUILD_DIR REPORT_DIR,$(STAGE_PATHS)) $(3),$$(setting)=$$($$(setting))$$(newline))$$(TOOL_VERSIONS))
 	@sha256sum $(2) >>$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -155,12 +160,25 @@ define newline
 
 endef
 
-$(eval $(call stage_inputs,1_synth,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_SETTINGS)))
-$(eval $(call stage_inputs,2_floorplan,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_SCRIPTS) $(COMMON_SCRIPTS) $(KIT_FILES),$(FLOORPLAN_SETTINGS)))
-$(eval $(call stage_inputs,3_place,$(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/place.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(PLACE_SETTINGS)))
-$(eval $(call stage_inputs,4_cts,$(BUILD_DIR)/3_place.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/cts.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(CTS_SETTINGS)))
-$(eval $(call stage_inputs,5_route,$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/route.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(ROUTE_SETTINGS)))
-$(eval $(call stage_inputs,6_finish,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/finish.tcl $(COMMON_SCRIPTS) $(KIT_FILES) $(SC_GDS) $(MACRO_GDS),$(FINISH_SETTINGS)))
+# A stage runs with an empty environment but for these settings, the paths
+# of its input files, and the search path, so that a setting that only the
+# caller's environment holds fails the stage instead of changing it unseen.
+STAGE_PATHS = BUILD_DIR REPORT_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
+              RCX_RULES SET_RC_TCL SDC_FILE VERILOG_FILES
+STAGE_SETTINGS_1_synth = $(SYNTH_SETTINGS)
+STAGE_SETTINGS_2_floorplan = $(FLOORPLAN_SETTINGS)
+STAGE_SETTINGS_3_place = $(PLACE_SETTINGS)
+STAGE_SETTINGS_4_cts = $(CTS_SETTINGS)
+STAGE_SETTINGS_5_route = $(ROUTE_SETTINGS)
+STAGE_SETTINGS_6_finish = $(FINISH_SETTINGS)
+stage_environment = PATH='$(PATH)' $(foreach name,$(STAGE_PATHS) $(BASE_SETTINGS) $(STAGE_SETTINGS_$(1)),$(name)='$($(name))')
+
+$(eval $(call stage_inputs,1_synth,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(KIT_FILES),$(STAGE_SETTINGS_1_synth)))
+$(eval $(call stage_inputs,2_floorplan,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_SCRIPTS) $(COMMON_SCRIPTS) $(KIT_FILES),$(STAGE_SETTINGS_2_floorplan)))
+$(eval $(call stage_inputs,3_place,$(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/place.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(STAGE_SETTINGS_3_place)))
+$(eval $(call stage_inputs,4_cts,$(BUILD_DIR)/3_place.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/cts.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(STAGE_SETTINGS_4_cts)))
+$(eval $(call stage_inputs,5_route,$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/route.tcl $(COMMON_SCRIPTS) $(KIT_FILES),$(STAGE_SETTINGS_5_route)))
+$(eval $(call stage_inputs,6_finish,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/1_synth.sdc flow/$(LEVEL)/finish.tcl $(COMMON_SCRIPTS) $(KIT_FILES) $(SC_GDS) $(MACRO_GDS),$(STAGE_SETTINGS_6_finish)))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	$(call run_synthesis)

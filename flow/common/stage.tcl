@@ -24,11 +24,10 @@ proc read_constraints {} {
   read_sdc $::build_dir/1_synth.sdc
   unset_case_analysis [get_ports scan_en]
   source $::env(SET_RC_TCL)
+  scale_kit_rc
   scale_corner_rc
   set_dont_use $::env(LAYOUT_DONT_USE)
-  if {[info exists ::env(REPAIR_MAX_SLEW)]} {
-    set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
-  }
+  set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 }
 
 # The platform's wire values are nominal, while sign-off extracts its slow
@@ -37,7 +36,7 @@ proc read_constraints {} {
 # that sign-off will time. A level may keep nominal estimates in its early
 # stages.
 proc scale_corner_rc {} {
-  if {[info exists ::env(CORNER_RC_STAGES)] && $::stage ni $::env(CORNER_RC_STAGES)} {
+  if {$::stage ni $::env(CORNER_RC_STAGES)} {
     return
   }
   set settings [open $::env(SET_RC_TCL)]
@@ -47,9 +46,35 @@ proc scale_corner_rc {} {
     foreach line $lines {
       if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -signal|set_wire_rc -clock) (.*)$} $line -> command arguments]
           && [dict exists $arguments -capacitance]} {
-        dict set arguments -capacitance [expr {[dict get $arguments -capacitance] * $scale}]
+        set capacitance [kit_capacitance $command [dict get $arguments -capacitance]]
+        dict set arguments -capacitance [expr {$capacitance * $scale}]
         {*}$command {*}$arguments -corner $corner
       }
+    }
+  }
+}
+
+# The updated kit raises the capacitance of Metal1 to Metal5 by
+# KIT_CAP_SCALE, and the wire estimates with it.
+proc kit_capacitance {command capacitance} {
+  if {$::env(KIT_CAP_SCALE) == 1.0 || ![regexp {^set_layer_rc -layer Metal[1-5]$|^set_wire_rc} $command]} {
+    return $capacitance
+  }
+  return [expr {$capacitance * $::env(KIT_CAP_SCALE)}]
+}
+
+proc scale_kit_rc {} {
+  if {$::env(KIT_CAP_SCALE) == 1.0} {
+    return
+  }
+  set settings [open $::env(SET_RC_TCL)]
+  set lines [split [read $settings] \n]
+  close $settings
+  foreach line $lines {
+    if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -signal|set_wire_rc -clock) (.*)$} $line -> command arguments]
+        && [dict exists $arguments -capacitance]} {
+      dict set arguments -capacitance [kit_capacitance $command [dict get $arguments -capacitance]]
+      {*}$command {*}$arguments
     }
   }
 }

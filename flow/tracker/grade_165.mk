@@ -1,0 +1,2 @@
+# the grade's partition
+PARTITION_DIR = build/$(PARTITION)_165/views
