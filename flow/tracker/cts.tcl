@@ -58,6 +58,71 @@ foreach port [get_ports -quiet {clk ring_clk}] {
   }
 }
 
+# frame buffer SRAM clocks
+# The SRAMs' read data leave the least of the period at the top, and the
+# tree clocks them as late as their read registers. Where the level's
+# setting asks for it, each SRAM is clocked from the tree net whose arrival
+# lies SRAM_CLOCK_ADVANCE ahead of its earliest read register, through a
+# buffer beside that net's driver. Their write side has time to spare.
+if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set taps {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] > 7
+        || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend taps [list $net [clock_arrival $driver] $x $y]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $::env(MACROS) 0]} {
+      continue
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set register_clock [[$load getInst] findITerm CLK]
+        if {[$load isInputSignal] && $register_clock ne "NULL"} {
+          lappend arrivals [clock_arrival $register_clock]
+        }
+      }
+    }
+    set target [expr {[tcl::mathfunc::min {*}$arrivals] - $::env(SRAM_CLOCK_ADVANCE)}]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set best {}
+    set best_cost inf
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set error [expr {abs($arrival - $target)}]
+      set distance [expr {hypot($x - $pin_x, $y - $pin_y) / [ord::microns_to_dbu 1]}]
+      set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) / 2 ? 1e6 + $error : $distance}]
+      if {$cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    lassign $best net arrival x y
+    $clock_pin disconnect
+    $clock_pin connect $net
+    regsub -all {[^A-Za-z0-9_]+} "[$inst getName]_clock" _ buffer_name
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$clock_pin getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net]
+    [$block findNet ${buffer_name}_net] setSigType CLOCK
+    lappend moved_cells [$block findInst [get_full_name $buffer]]
+    puts [format "cts: %s clocked from %s at %.3f ns for %.3f ns" [$inst getName] [$net getName] $arrival $target]
+  }
+}
+
 # The tree is held in place and size once the moved cells are legal,
 # because the repairs move tree buffers away from the cells that they drive.
 set tree_cells {}

@@ -1,2 +1,8 @@
 # the grade's partition
 PARTITION_DIR = build/$(PARTITION)_165/views
+
+# The frame buffer SRAMs' read path kept 0.05 ns at 6.060 ns with the SRAMs
+# on the register tree, 0.43 ns later than their earliest read register,
+# while their inputs kept 2.3 ns. Clocked 0.3 ns ahead of that register,
+# the read path gains about 0.7 ns and the inputs keep over 1.5 ns.
+SRAM_CLOCK_ADVANCE = 0.3
