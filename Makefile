@@ -102,8 +102,9 @@ all:
 	$(MAKE) LEVEL=tracker finish views
 
 # every level from its sources to GDS, the kit update's ECO on each, the
-# metal-only PAUSE fix on each ECO database, then the sign-off command at
-# every level, partition first, and the project's own checks on the layouts
+# metal-only PAUSE fix on each ECO database, the 165 MHz grade of both
+# levels, then the sign-off command at every level, partition first, and the
+# project's own checks on the layouts
 signoff:
 	$(MAKE) LEVEL=feedline finish views
 	$(MAKE) LEVEL=tracker finish views
@@ -112,12 +113,16 @@ signoff:
 	$(MAKE) fix-source
 	$(MAKE) LEVEL=feedline metal-fix
 	$(MAKE) LEVEL=tracker metal-fix
+	$(MAKE) GRADE=165 LEVEL=feedline finish views
+	$(MAKE) GRADE=165 LEVEL=tracker finish views
 	signoff run signoff/feedline.toml $(SIGNOFF_RECORD)
 	signoff run signoff/tracker.toml $(SIGNOFF_RECORD)
 	signoff run signoff/feedline_eco.toml $(SIGNOFF_RECORD)
 	signoff run signoff/tracker_eco.toml $(SIGNOFF_RECORD)
 	signoff run signoff/feedline_fix.toml $(SIGNOFF_RECORD)
 	signoff run signoff/tracker_fix.toml $(SIGNOFF_RECORD)
+	signoff run signoff/feedline_165.toml $(SIGNOFF_RECORD)
+	signoff run signoff/tracker_165.toml $(SIGNOFF_RECORD)
 	$(MAKE) layout-checks
 
 # The figures of every whole run are written to runs/signoff.csv, for the
@@ -126,7 +131,7 @@ SIGNOFF_RECORD ?= --record
 
 # the release bars at every configuration, each in a folder of its own, on
 # the layouts that make signoff has built
-RELEASE_CONFIGS = feedline tracker feedline_eco tracker_eco feedline_fix tracker_fix
+RELEASE_CONFIGS = feedline tracker feedline_eco tracker_eco feedline_fix tracker_fix feedline_165 tracker_165
 
 signoff-release:
 	mkdir -p build/release
@@ -202,13 +207,15 @@ $(BUILD_DIR)/6_finish.odb: $(BUILD_DIR)/6_finish.inputs
 	$(call run_stage,finish,6_finish)
 
 # The GDS is streamed by KLayout from the finished DEF, with the layouts of
-# the cells and macros put into their placeholders.
+# the cells and macros put into their placeholders. KLayout takes relative
+# LEF paths from the DEF's folder and drops the vias and wires that it
+# cannot resolve, so every path is made absolute.
 KLAYOUT_EXE ?= klayout
 
 $(BUILD_DIR)/6_finish.gds: $(BUILD_DIR)/6_finish.odb flow/common/merge_gds.py $(SC_GDS) $(MACRO_GDS) $(GDS_LAYER_MAP)
 	$(KLAYOUT_EXE) -b -r flow/common/merge_gds.py -rd def_file=$(BUILD_DIR)/6_finish.def -rd out_file=$@ \
-	  -rd top_name=$(DESIGN_NAME) -rd map_file=$(GDS_LAYER_MAP) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
-	  -rd gds_files="$(SC_GDS) $(MACRO_GDS)" 2>&1 | tee $(LOG_DIR)/6_finish_gds.log
+	  -rd top_name=$(DESIGN_NAME) -rd map_file=$(GDS_LAYER_MAP) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
+	  -rd gds_files="$(abspath $(SC_GDS) $(MACRO_GDS))" 2>&1 | tee $(LOG_DIR)/6_finish_gds.log
 
 # pictures of the layout, drawn by OpenROAD from the DEF of a stage
 PICTURE_EXE ?= openroad
