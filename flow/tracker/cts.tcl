@@ -117,7 +117,7 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
     set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$clock_pin getName]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
       -net_name ${buffer_name}_net]
-    [$block findNet ${buffer_name}_net] setSigType CLOCK
+    [$clock_pin getNet] setSigType CLOCK
     lappend moved_cells [$block findInst [get_full_name $buffer]]
     puts [format "cts: %s clocked from %s at %.3f ns for %.3f ns" [$inst getName] [$net getName] $arrival $target]
   }
