@@ -917,3 +917,504 @@ tree, from ``rst_n`` to a read register under lane 1's sums SRAM
 level treats the level below and the SRAMs as black boxes, so markers inside
 them are not counted. The marker files of run rel-12 were not read, and the
 stricter antenna deck was not run on its GDS.
+
+165 MHz grade
+-------------
+
+The 165 MHz grade is a second layout of the block for the chip's next variant,
+which runs clk at 6.060 ns and must refresh every tone at 322.0 kHz or more.
+ring_clk stays at 50 ns and scan shift at 40 ns. A frame still takes 512
+cycles, and the refresh is therefore 165 MHz / 512 = 322.3 kHz, and the retune
+latency in cycles does not change. The layout takes the same slot in the chip:
+the outline, the top-level pins and their order, the routing layers of both
+levels and the strip budget of this chapter stay as they are. It is built from
+the released RTL with the PAUSE patch, on the updated kit from synthesis on.
+Its estimates, extraction and sign-off all carry the 12% more capacitance of
+Metal1 to Metal5, and no banned cell enters either level. No ECO follows it.
+Hold is fixed at the fast corner in the flow, and the layout is signed off as
+built, against the limits of ``feedline_165`` and ``tracker_165``. The grade
+keeps the port budgets of the specification, the IR shares of 2.0% and 1.0%,
+the starting utilization of 62% with scan flops and spares, and a clock slew of
+at most 135 ps at every clock pin at the slow corner.
+
+The settings of the grade are derived below from the layouts of run rel-12 and
+the development runs named. Every figure given for the grade is an estimate
+until its first layout replaces it.
+
+Paths that set the period
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 0.391 ns shorter. A path between registers of one level loses all
+of it. A partition input loses it inside the partition, because its budget at
+the pin comes from the channel's wire and not from the period (see Port budgets
+of the grade below). The updated kit then costs each path its share of 12% more
+wire capacitance and of the cells that are banned.
+
+The capacitance's cost is taken from the correlation of the partition (run co-p
+on rel-11's layout), where the step from nominal capacitance to 1.12 times
+nominal cost the reset recovery 0.079 ns and the lane paths 0.103 to 0.126 ns.
+The kit's 12% is the same step once more. On the channel, the kit update raised
+the extracted capacitance of the links by a median of 10% and their delay by
+about 5%, and the slowest link went from 2.25 to 2.39 ns (run rc-11).
+
+The 155 MHz layouts used all seven banned cells. The breakdown is recorded for
+run rel-1, and rel-12's partition held 4,218 banned instances in all.
+
+.. list-table:: Banned instances of the 155 MHz layout, run rel-1
+   :header-rows: 1
+
+   * - cell
+     - feedline
+     - tracker's own
+     - used for
+   * - ``sg13g2_o21ai_1``
+     - 2,650
+     - 619
+     - datapath logic and carry chains
+   * - ``sg13g2_a22oi_1``
+     - 2,243
+     - 2,026
+     - datapath logic, and at the top the selects of the frame buffer and
+       the arbiter
+   * - ``sg13g2_a21oi_1``
+     - 896
+     - 121
+     - datapath logic and carry chains
+   * - ``sg13g2_a221oi_1``
+     - 286
+     - 80
+     - carry chains, through C1
+   * - ``sg13g2_buf_16``, ``sg13g2_inv_16``
+     - 38
+     - 36
+     - repair of heavy nets, and the upper reset tree until release 1.2
+   * - ``sg13g2_mux4_1``
+     - 4
+     - 0
+     - selects
+
+After the ban the library keeps ``sg13g2_a21oi_2`` as its only AND-OR-invert
+cell and has no OR-AND-invert cell left, so synthesis builds these functions
+from ``sg13g2_a21oi_2``, the AND-OR cells ``sg13g2_a21o_1`` and
+``sg13g2_a21o_2``, NAND and NOR cells. The reset tree (``sg13g2_buf_8``), the
+SRAM read registers, the channel repeaters and the clock trees hold none of the
+banned cells. The carry chains carry the cost. The ECO's rebuilt cells put a
+second stage into them, which cost the partition's worst setup about 0.10 ns
+beyond the capacitance in rel-12 (+0.332 to +0.133 ns) and about 0.23 ns in
+rel-11 (+0.658 to +0.332 ns). Synthesis maps the chains afresh with the
+6.060 ns clock in view, so those figures are taken as the upper estimate.
+
+.. list-table:: Path groups at 6.060 ns, slow corner (ns)
+   :header-rows: 1
+
+   * - path
+     - level
+     - slack at 6.451 ns
+     - at 6.060 ns
+     - kit update, estimate
+     - left, estimate
+   * - reset recovery, ``rst_n`` to a read register under lane 1's sums SRAM
+     - feedline
+     - +0.332 (rel-12)
+     - -0.059
+     - -0.08
+     - -0.14
+   * - worst path between registers
+     - feedline
+     - +0.494 (rel-12)
+     - +0.103
+     - -0.10 to -0.36
+     - -0.26 to 0.00
+   * - history SRAM reads, advance 0.89 ns
+     - feedline
+     - over +1.2 (rel-12)
+     - over +0.8
+     - about -0.01
+     - over +0.8
+   * - frame buffer SRAM read
+     - tracker
+     - +0.47 (top-m)
+     - +0.079
+     - about -0.01
+     - +0.07
+   * - the top's worst path, not named in the record
+     - tracker
+     - +0.404 (rel-12)
+     - +0.013
+     - -0.016 (the ECO of rel-12)
+     - 0.00
+   * - channel paths, worst (``u_sequencer.seq_half`` into ``u_feedline_0``)
+     - tracker
+     - +1.42 (top-m)
+     - +1.03
+     - -0.14
+     - +0.89
+   * - links out of the partitions
+     - tracker
+     - +2.23 (top-m)
+     - +1.84
+     - -0.14
+     - +1.70
+
+Three of these decide the grade. The reset recovery misses before any repair,
+and repair does not touch the reset tree, so the budget of ``rst_n`` changes
+(see Port budgets of the grade). The frame buffer read is the SRAM's own
+clock-to-output time and one wire, which no repair can shorten, and its
++0.07 ns lies under the top's setup margin of 0.1 ns. The frame buffer SRAMs
+are therefore clocked ahead of their read registers (see Clock trees of the
+grade). The partition's paths between registers are the grade's main risk. At
+155 MHz the flow repaired every path to 6.451 - 0.2 - 0.4 = 5.851 ns of its own
+estimate, and sign-off read the worst at 5.757 ns. At 165 MHz the flow repairs
+to 6.060 - 0.2 - 0.1 = 5.760 ns, only 0.091 ns less, but the same logic starts
+0.10 to 0.36 ns slower on the updated kit. Repair must therefore take the worst
+paths that much further than it had to at 155 MHz. The records cannot tell how
+far it can go, because at 155 MHz it stopped at its target. The SRAM reads and
+the channel keep over 0.8 ns and do not decide the period. The record of rel-12
+does not name the top's worst path. If it is the frame buffer read, the advance
+covers it, and any other path of the top is one that repair can shorten.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's channel budget of 3.8 ns is the channel's wire (2.5 ns taken,
+at most 2.39 ns measured under the updated kit in run rc-11), the far
+register's clock-to-output time (0.5 ns) or setup time (0.2 ns), the clock
+imbalance between the levels (0.15 ns) and 5% of OCV, rounded up. None of these
+depends on the period, so the budget stays at 3.8 ns. At 6.060 ns it leaves the
+partition 6.060 - 0.2 - 3.8 = 2.06 ns from its pin to its boundary register, or
+from that register to its pin, against 2.45 ns at 155 MHz. A registered port's
+path inside the partition is a wire and a port buffer, which fits in 2.06 ns.
+
+The path behind ``rst_n`` is the reset tree, which does not fit. It took
+2.45 - 0.332 = 2.118 ns to its worst recovery check in rel-12, and about
+2.20 ns with the kit's capacitance. With 2.06 ns it would miss by 0.14 ns
+before the repair margin, and the tree is built by script and kept from repair.
+The budget of ``rst_n`` therefore falls to 3.4 ns in func, which leaves the
+tree 6.060 - 0.2 - 3.4 = 2.46 ns and about 0.26 ns of slack. The top's side of
+``rst_n`` crosses the same channel as the links. From the reset register at the
+east end to the pin of ``u_feedline_0`` it takes the slowest link's 2.39 ns,
+the register's 0.5 ns and the imbalance of 0.15 ns, about 3.07 ns with OCV, and
+3.4 ns leaves the top 0.33 ns (estimate). The records give no figure of the
+top's reset path itself, since that net is buffered by repair and not by the
+channel repeaters. The top's timing on the partition's views and the flat
+timing of both levels hold the sum.
+
+.. list-table:: Feedline port budgets of the grade
+   :header-rows: 1
+
+   * - ports
+     - 155 MHz
+     - 165 MHz
+     - left inside the partition at 165 MHz
+   * - ``iq_``
+     - 3.0 ns
+     - 3.0 ns
+     - 2.86 ns
+   * - ``seq_``, rt_credit, rt_sent, ``rn_in_``
+     - 3.8 ns
+     - 3.8 ns
+     - 2.06 ns
+   * - rst_n
+     - 3.8 ns
+     - 3.4 ns
+     - 2.46 ns
+   * - rt_valid, rt_data, ``fb_``, ``rn_out_``
+     - 3.8 ns
+     - 3.8 ns
+     - 2.06 ns
+   * - scan_in, scan_out in func
+     - 3.8 ns
+     - 3.8 ns
+     - 2.06 ns
+   * - in shift, the channel ports and rst_n, then scan_in and scan_out
+     - 3.8 ns, 12.0 ns
+     - 3.8 ns, 12.0 ns
+     - 36.0 ns, 27.8 ns
+
+The IQ budget is the top's 2.6 ns, its port buffer and the wire across the
+south margin (0.3 ns) and the clock imbalance (0.1 ns), none of which moves
+with the period. The worst IQ path kept 1.73 ns of setup in rel-1 and keeps
+about 1.34 ns at 6.060 ns. The top's own budgets are the specification's limits
+(2.6 ns on IQ, retune and modulation, 3.2 ns on the packetizer, 22 ns on the
+ring host port) or follow from the partition's (1.3 ns on scan in func, 8.0 ns
+in shift), and they stay. At 6.060 ns the top keeps 3.26 ns behind the retune
+and modulation pins and 2.66 ns behind the packetizer pins. The bounds of
+6.0 ns on the resets into their synchronizers and on the ring crossing stay as
+well, because they still lie within one clk period.
+
+Clock trees of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree settings of both levels (cells of drive 4 and 8, a load share of 0.04,
+the moved branch roots and the SRAM clock repeaters every 250 um) were derived
+with the capacitance of the kit update, which the grade has from the start, and
+the period does not enter them. The ECO databases of rel-12 read 108.2 ps
+(partition) and 98.5 ps (top) at the slow corner, and the grade's trees are
+expected near those figures, under the 135 ps that the slew check holds.
+
+The SRAMs of the partition keep their clock advance of 1.0 ns with a tolerance
+of 0.1 ns, and the period does not change its derivation. A 256x64 SRAM drives
+its read data 5.15 ns after its clock at the slow corner, 5.41 ns with the late
+derate, so with the register's setup (about 0.1 ns) and the uncertainty of
+0.2 ns, a read clocked with its register would keep only about 0.3 ns at
+6.060 ns. The advance moves slack from the SRAM's address and data inputs to
+its read, and the shorter period takes 0.391 ns from both sides alike. In
+rel-12 the history reads kept over 1.2 ns at an advance of 0.89 ns, and at
+6.060 ns they keep over 0.8 ns, and the split needs no change.
+
+In run sp-1 the advances came out at 0.92 to 1.10 ns after the tree and 0.89 to
+1.05 ns routed, and in rel-12 the two history SRAMs ended at 0.89 and 0.90 ns,
+outside the tolerance. Two effects add up there. The tap choice keeps its best
+try when no tap of the tree lies within half the tolerance of the aim, which
+left some SRAMs up to 0.08 ns short on the tree's estimates, and routing then
+took up to 0.04 ns more, from the advance in every case recorded. The grade's
+flow changes three things:
+
+- The taps aim at 1.02 ns, half the routing loss ahead of the advance, and
+  accept 0.97 to 1.07 ns on the tree's estimates, which routing takes to
+  0.93 to 1.07 ns.
+- An SRAM that no tap brings into that window takes the nearest tap that
+  is earlier, and its clock wire takes one more ``sg13g2_buf_8`` stage at a
+  time until its advance lies in the window.
+- After routing, the flow reads every SRAM's advance on the extracted
+  layout at the slow corner and stops when one lies outside 0.9 to 1.1 ns,
+  so that a missed advance never reaches sign-off.
+
+The top's frame buffer SRAMs leave the register tree in the grade and are
+clocked 0.4 ns ahead of their read registers, with a tolerance of 0.1 ns, by
+the partition's method of taps and the same check after routing. This gives the
+read back what the period takes, about +0.47 ns. The SRAMs' address and data
+inputs give up 0.4 ns of setup and gain as much hold. They come from registers
+beside the SRAMs, in the channel between the columns, which is why their hold
+needed the top's hold margin of 0.18 ns. The records hold no setup figure for
+them, and the flow's repair and sign-off time them like any other path. The
+read registers keep their hold, because the frame buffer SRAM's clock-to-output
+time at the fast corner is 1.84 ns in the kit's Liberty.
+
+Repair margins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's flow no longer keeps room for an ECO. Its 0.4 ns of setup
+margin at 155 MHz held 0.1 ns for its difference from sign-off and 0.3 ns for
+the kit update's ECO. In the grade the kit's capacitance and cells are in the
+flow's own timing from synthesis on, and nothing follows the layout. Only the
+0.1 ns stays. The top's margins never held ECO room and stay as they are.
+
+.. list-table:: Margins of the flow's repair (ns)
+   :header-rows: 1
+
+   * - level
+     - margin
+     - 155 MHz
+     - 165 MHz
+     - covers
+   * - feedline
+     - setup
+     - 0.4
+     - 0.1
+     - the flow's difference from sign-off, from 0.02 ns above to 0.07 ns
+       below (run sp-1)
+   * - feedline
+     - hold
+     - 0.1
+     - 0.1
+     - hold into the SRAMs, fixed at the fast corner in the flow
+   * - tracker
+     - setup
+     - 0.1
+     - 0.1
+     - the flow's difference from sign-off, within 0.05 ns (run top-m)
+   * - tracker
+     - hold
+     - 0.18
+     - 0.18
+     - the global-route estimate's optimism of 0.08 ns on hold into the
+       frame buffer SRAMs
+
+With these margins the frozen layouts of rel-12 signed off hold at the fast
+corner at +0.087 ns (partition) and +0.054 ns (top).
+
+Supply grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's static drop follows its current. Over four signed-off layouts with
+the grid of releases 1.0 to 1.3 it came to 0.0035% for each mW of the block's
+power.
+
+.. list-table:: Static drop at the top and power, 10 um TopMetal2 straps every 60 um
+   :header-rows: 1
+
+   * - run
+     - power
+     - drop
+     - drop per mW
+   * - top-4
+     - 272.3 mW
+     - 0.954%
+     - 0.00350%
+   * - rel-1
+     - 276.0 mW
+     - 0.965%
+     - 0.00350%
+   * - rel-12
+     - 280.2 mW
+     - 0.975%
+     - 0.00348%
+   * - rel-12, after the ECO
+     - 286.1 mW
+     - 0.995%
+     - 0.00348%
+
+The grade is built on the updated kit like the ECO databases, and its power is
+taken from theirs and scaled with the clock. This is a little pessimistic,
+because leakage does not scale. Each partition comes to
+64.7 mW x 165 / 155 = 68.9 mW and the block to 286.1 mW x 165 / 155 = 304.6 mW
+(estimates). The grid of the releases would give 0.995% x 165 / 155 = 1.06%,
+over the top's share of 1.0%. The partition's own drop rises from 0.12% to
+0.13% of its 2.0%, and that of the south margin rows from 0.27% to 0.30%.
+Neither grid changes there.
+
+Most of the top's drop lies along the TopMetal2 straps, which are fed at both
+ends of the strip and carry the partitions' current to its middle. That part
+scales with the pitch and inversely with the width. Run top-3 signed off
+pitches of 120 and 60 um on the same partitions, and doubling the pitch raised
+the drop from 0.95% to 1.58% on VDD and from 0.97% to 1.64% on VSS. At 60 um
+the straps thus hold 0.63 and 0.67 points (66% and 69%) of the drop, and about
+0.3 points do not follow them. With straps of width w at a pitch of 60 um the
+grade's drop is then 1.06% x (0.34 + 0.66 x 10 / w), or 1.06% x 10 / w if all
+of it followed the straps. The width is bounded by the bus channel, whose
+TopMetal2 pair drops via stacks onto the channel's Metal4 straps and blocks one
+Metal5 track for each 0.42 um of strap, and by the pitch offset, which must
+keep every strap 2 um off the frame buffer column tops at y 843.78 um and still
+leave no strap above the channel pair inside the die.
+
+.. list-table:: Strap width at a pitch of 60 um
+   :header-rows: 1
+
+   * - straps
+     - drop at 165 MHz, estimate
+     - Metal5 tracks blocked in the channel
+     - track use at ``u_feedline_3``
+     - room for the pitch offset
+   * - 10 um, releases 1.0 to 1.3
+     - 1.06%
+     - 49
+     - 66.8% (rel-12)
+     - 3.8 um
+   * - 12 um
+     - 0.88% to 0.94%
+     - 59
+     - 68.8%
+     - 1.8 um
+   * - 13 um
+     - 0.82% to 0.90%
+     - 63
+     - 69.7%
+     - 0.8 um
+   * - 14 um
+     - 0.76% to 0.86%
+     - 68, and a third strap in the channel
+     - over 70%
+     - none
+   * - 14 um over the partitions, 10 um in the channel
+     - 0.76% to 0.86%
+     - 49
+     - 66.8%
+     - 15 um
+
+Straps of 12 um stay under 1.0% but reach 0.94% by the split of run top-3,
+above the aim of 0.90%. At 13 um the channel sits at the placement's limit of
+70% of its free tracks, and at 14 um the pair must move so far down to clear
+the column tops that the next VSS strap above it (y 1,168.78 to 1,182.78 um)
+fits inside the die and lands in the channel too. The grade therefore widens
+only the 18 pairs over the partitions, to 14 um, and keeps the channel pair at
+10 um where it stands. That gives 0.76% to 0.86% (estimate), under the aim of
+0.90%. The channel pair feeds only the channel's rows, which hold repeaters and
+credit registers at about 5% of their area, and its share of the east end next
+to the east feed, so its narrower straps do not set the worst point, which lies
+over ``u_feedline_2``.
+
+Each widened pair keeps the upper edge of the releases' pair and grows 8 um
+downward, VSS from y 28.78 + 60k to 42.78 + 60k um and VDD from 47.78 + 60k to
+61.78 + 60k um, for k = 0 to 17. It meets no macro edge that the released
+straps did not meet. The pair under the column tops still ends at 841.78 um,
+2 um under them, and the VDD strap that crosses the gap between the two SRAMs
+of each column crosses it as before, over the Metal4 blockage. TM2.bR holds
+with 5 um inside every pair, 27 um between neighbouring pairs over the
+partitions, 35 um from the top pair (to 1,081.78 um) to the channel pair (from
+1,116.78 um), and 19.86 um from the lowest pair to the south margin pair (to
+8.92 um). The straps cover 47% of TopMetal2 over the partitions, inside the
+kit's density range of 25% to 70%. The pairs join every TopMetal1 pin of the
+partitions that they cross, as before. The channel pair is drawn on its own, as
+the south margin pair is, so that no partition pair can be drawn in the
+channel. In the east end the widened straps take 14 um of Metal5 and TopMetal1
+at each via stack from a Metal4 strap, 4 um more than before.
+
+The grade's sign-off feeds every strap at x 1 and 5,915 um, at the straps'
+centres: VSS at y 35.78 + 60k and VDD at 54.78 + 60k um for k = 0 to 17, the
+channel pair at 1,121.78 and 1,136.78 um, and the south margin pair at 1.92 and
+7.42 um. The own spacing check measures TM2.bR on the grade's top as on the
+others.
+
+Area of the grade
+~~~~~~~~~~~~~~~~~
+
+The bans cost area as well. If synthesis paid what the ECO's recipes paid,
+about 9.1 um² for each banned instance of the partition and 10.9 um² at the top
+(rel-1's mix of cells), the 4,218 banned instances of rel-12's partition would
+add about 38,300 um² and the 2,868 of the top's own logic (run rc-11) about
+31,200 um². The partition starts at 60.7% with 18,600 um² of room to 62%, and
+that figure would take it to 63.3%. The top's cells would fill about 85% of the
+east end's rows at placement, against a placement density of 75%. Synthesis
+chooses its own cover for these functions and can do better than the recipes,
+so these are upper estimates, but both exceed the room that the outline leaves.
+The grade's first synthesis on the updated kit gives the figures, and the
+floorplan check stops a partition over 62%.
+
+Settings of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Settings that differ from the 155 MHz layout
+   :header-rows: 1
+
+   * - setting
+     - level
+     - 155 MHz
+     - 165 MHz
+   * - SETUP_SLACK_MARGIN
+     - feedline
+     - 0.4
+     - 0.1
+   * - input delay of rst_n in func
+     - feedline
+     - 3.8 ns
+     - 3.4 ns
+   * - advance that the SRAM clock taps aim at, and their window
+     - feedline
+     - 1.0 ns, 0.95 to 1.05 ns
+     - 1.02 ns, 0.97 to 1.07 ns
+   * - routed SRAM clock advance
+     - feedline
+     - reported
+     - the flow stops outside 0.9 to 1.1 ns
+   * - frame buffer SRAM clock
+     - tracker
+     - on the register tree
+     - 0.4 ns ahead of the read registers, tolerance 0.1 ns
+   * - TM2_STRAP_WIDTH
+     - tracker
+     - 10.0, every pair
+     - 14.0, the pairs over the partitions
+   * - width of the channel's TopMetal2 pair
+     - tracker
+     - TM2_STRAP_WIDTH
+     - 10.0, a setting of its own
+   * - TopMetal2 feed points of sign-off
+     - tracker
+     - the releases' strap centres
+     - the centres given above
+
+Every other setting stays: SRAM_CLOCK_ADVANCE (1.0), SRAM_CLOCK_TOLERANCE
+(0.1), HOLD_SLACK_MARGIN (0.1 and 0.18), the top's SETUP_SLACK_MARGIN
+(0.1), TM2_STRAP_SPACING (5.0), TM2_STRAP_PITCH (60.0), the tree settings,
+the partition's grid and the other port budgets.
