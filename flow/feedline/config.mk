@@ -33,7 +33,11 @@ SYNTH_EFFORT = high
 SYNTH_BLACKBOXES =
 SYNTH_RESET_INPUTS = rst_n
 DONT_USE_CELLS = $(LAYOUT_DONT_USE) sg13g2_sdfrbpq_1 sg13g2_dlygate4sd*
-SYNTH_SETTINGS = SYNTH_EFFORT SYNTH_BLACKBOXES SYNTH_RESET_INPUTS DONT_USE_CELLS
+# timing from the constraints, and the cells chosen for the balance of
+# speed and area
+SYNTH_GOAL = balanced
+SYNTH_PERIOD =
+SYNTH_SETTINGS = SYNTH_EFFORT SYNTH_GOAL SYNTH_PERIOD SYNTH_BLACKBOXES SYNTH_RESET_INPUTS DONT_USE_CELLS
 
 # floorplan
 # The strip's budget in the physical design document leaves the partition

@@ -2,3 +2,11 @@
 # its difference from sign-off's extraction, and none for an ECO's rebuilt
 # cells.
 SETUP_SLACK_MARGIN = 0.1
+
+# Without the banned cells the synthesized logic takes 2.5% more area, and
+# the floorplan held 62.2% of the core against the specification's 62%.
+# Synthesis builds for area at the grade's clock instead, with the ports at
+# a fifth of the period and no exceptions, which gives 0.5% less cell area,
+# and the layout times the constraints in full.
+SYNTH_GOAL = area
+SYNTH_PERIOD = 6.060

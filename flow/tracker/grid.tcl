@@ -26,7 +26,8 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) \
 # that keeps every strap the macro halo off each column top, and the bus
 # pair inside the channel.
 set strap_width $::env(TM2_STRAP_WIDTH)
-set pair [expr {2 * $strap_width + $::env(TM2_STRAP_SPACING)}]
+set channel_width $::env(TM2_CHANNEL_STRAP_WIDTH)
+set pair [expr {2 * $channel_width + $::env(TM2_STRAP_SPACING)}]
 set pitch $::env(TM2_STRAP_PITCH)
 set clearance $::env(MACRO_HALO)
 set channel_floor [expr {$south_margin + $partition_height}]
@@ -73,10 +74,27 @@ if {$shift eq ""} {
 set pair_floor [expr {$pair_floor + $shift}]
 puts [format "grid: TopMetal2 pairs from y %.2f um every %.2f um, moved %.2f um off the column tops at %s um" \
   $pair_floor $pitch $shift [join $column_tops {, }]]
-set first_strap [expr {$pair_floor + $strap_width / 2.0}]
-add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width \
-  -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch \
-  -offset [expr {$first_strap - floor($first_strap / $pitch) * $pitch}]
+if {$channel_width == $strap_width} {
+  set first_strap [expr {$pair_floor + $strap_width / 2.0}]
+  add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width \
+    -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch \
+    -offset [expr {$first_strap - floor($first_strap / $pitch) * $pitch}]
+} else {
+  # Wider pairs over the partitions keep the upper edges of the channel
+  # pair's pitch and grow downward, so that the column tops stay clear and
+  # no wide strap reaches the bus channel, whose pair keeps its own width.
+  set count [expr {int(floor($pair_floor / $pitch))}]
+  set wide_pair [expr {2 * $strap_width + $::env(TM2_STRAP_SPACING)}]
+  set lowest [expr {$pair_floor - $count * $pitch + $pair - $wide_pair}]
+  add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width \
+    -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch -number_of_straps $count \
+    -offset [expr {$lowest + $strap_width / 2.0}]
+  add_pdn_stripe -grid top -layer TopMetal2 -width $channel_width \
+    -spacing $::env(TM2_STRAP_SPACING) -pitch $die_height -number_of_straps 1 \
+    -offset [expr {$pair_floor + $channel_width / 2.0}]
+  puts [format "grid: %d TopMetal2 pairs of %.1f um over the partitions from y %.2f um, the channel pair %.1f um" \
+    $count $strap_width $lowest $channel_width]
+}
 # A pair of its own feeds the IQ buffers' rows in the south margin. It
 # starts one Metal3 track above the die edge and ends 2.4 um under the
 # partitions, because its vias to the Metal4 straps may not come nearer to
