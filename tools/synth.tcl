@@ -32,7 +32,11 @@ set_thread_count $::env(THREADS)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $build_dir/1_synth_stages
+set synthesis_options [list -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL)]
+if {$::env(SYNTH_PERIOD) ne ""} {
+  lappend synthesis_options -period $::env(SYNTH_PERIOD)
+}
+synthesize {*}$synthesis_options -stages $build_dir/1_synth_stages
 
 report_results > $report_dir/1_synth_results.txt
 report_cell_usage > $report_dir/1_synth_cells.txt
