@@ -35,7 +35,7 @@ estimate_parasitics -placement
 
 # SRAM clock taps
 # Each SRAM's clock pin is fed through a buffer from the net of the tree
-# whose arrival lies SRAM_CLOCK_ADVANCE ahead of the SRAM's read
+# whose arrival lies SRAM_CLOCK_AIM ahead of the SRAM's read
 # registers. A tap in the tree itself keeps the advance alike at every
 # corner, where a delay from the root would not. The buffer stands beside
 # the tap's driver and drives the wire to the SRAM itself. Beside the SRAM,
@@ -90,7 +90,7 @@ proc choose_tap {taps target x y} {
 # to 40 ps more from the advance than the estimates, so the taps aim at half
 # the tolerance.
 proc tune_tap {iterm buffer_input taps} {
-  set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_ADVANCE)}]
+  set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_AIM)}]
   lassign [$iterm getAvgXY] found x y
   set aim $target
   set best_error inf
@@ -170,7 +170,7 @@ set repeaters [dict create]
 set sram_pin_locations [dict create]
 foreach iterm $sram_clocks {
   set name [[$iterm getInst] getName]
-  set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_ADVANCE)}]
+  set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_AIM)}]
   lassign [$iterm getAvgXY] found x y
   set tap [choose_tap $taps $target $x $y]
   $iterm connect $tap
@@ -217,6 +217,44 @@ foreach iterm $sram_clocks buffer_input $buffer_inputs {
 foreach round {3 4} {
   foreach iterm $sram_clocks buffer_input $buffer_inputs {
     tune_tap $iterm $buffer_input $taps
+  }
+}
+
+# An SRAM that no tap brings within half the tolerance of its aim moves to
+# an earlier tap, and its clock wire takes one more buffer at a time until
+# it lies within, for at most SRAM_CLOCK_PADS buffers.
+proc pad_tap {iterm buffer_input taps} {
+  set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_AIM)}]
+  set half [expr {$::env(SRAM_CLOCK_TOLERANCE) / 2}]
+  estimate_parasitics -placement
+  if {[clock_arrival $iterm] - $target > $half} {
+    lassign [$iterm getAvgXY] found x y
+    move_tap $buffer_input [choose_tap $taps [expr {$target - $half - 0.05}] $x $y]
+  }
+  set pads {}
+  while {[llength $pads] < $::env(SRAM_CLOCK_PADS)} {
+    estimate_parasitics -placement
+    if {[clock_arrival $iterm] - $target >= -$half} {
+      break
+    }
+    set tap_buffer [$buffer_input getInst]
+    set net [[$tap_buffer findITerm X] getNet]
+    lassign [$tap_buffer getLocation] x y
+    set name [$tap_buffer getName]_pad_[expr {[llength $pads] + 1}]
+    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]
+    set pad [[ord::get_db_block] findInst [get_full_name $pad]]
+    [[$pad findITerm X] getNet] setSigType CLOCK
+    lappend pads $pad
+  }
+  return $pads
+}
+
+if {$::env(SRAM_CLOCK_PADS) > 0} {
+  foreach iterm $sram_clocks buffer_input $buffer_inputs {
+    set pads [pad_tap $iterm $buffer_input $taps]
+    lappend sram_clock_cells {*}$pads
+    puts "cts: [[$iterm getInst] getName] took [llength $pads] more buffers"
   }
 }
 estimate_parasitics -placement

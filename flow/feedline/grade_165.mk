@@ -10,3 +10,10 @@ SETUP_SLACK_MARGIN = 0.1
 # and the layout times the constraints in full.
 SYNTH_GOAL = area
 SYNTH_PERIOD = 6.060
+
+# Routing took up to 0.04 ns from the SRAMs' clock advance, and the first
+# layout of the grade routed one SRAM at 0.896 ns, so the taps aim half of
+# that above the advance, and an SRAM that no tap brings near its aim takes
+# an earlier tap and buffers on its clock wire.
+SRAM_CLOCK_AIM = 1.02
+SRAM_CLOCK_PADS = 4
