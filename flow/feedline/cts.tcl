@@ -227,9 +227,30 @@ proc pad_tap {iterm buffer_input taps} {
   set target [expr {[read_register_arrival [$iterm getInst]] - $::env(SRAM_CLOCK_AIM)}]
   set half [expr {$::env(SRAM_CLOCK_TOLERANCE) / 2}]
   estimate_parasitics -placement
-  if {[clock_arrival $iterm] - $target > $half} {
+  set error [expr {[clock_arrival $iterm] - $target}]
+  if {$error > $half} {
+    set old_tap [$buffer_input getNet]
     lassign [$iterm getAvgXY] found x y
-    move_tap $buffer_input [choose_tap $taps [expr {$target - $half - 0.05}] $x $y]
+    set earlier {}
+    set best_distance inf
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      if {[llength [$net getITerms]] > 8 || $arrival > $target - $half || $arrival < $target - 4 * $half} {
+        continue
+      }
+      set distance [expr {hypot($tap_x - $x, $tap_y - $y)}]
+      if {$distance < $best_distance} {
+        set earlier $net
+        set best_distance $distance
+      }
+    }
+    if {$earlier ne ""} {
+      move_tap $buffer_input $earlier
+      estimate_parasitics -placement
+      if {[clock_arrival $iterm] - $target > $half} {
+        move_tap $buffer_input $old_tap
+      }
+    }
   }
   set pads {}
   while {[llength $pads] < $::env(SRAM_CLOCK_PADS)} {
