@@ -16,7 +16,11 @@ interface change, the RTL change and the gate-level patch on the spare
 pool), by a reader who had no part in it and had the change's requirement,
 its plan, the RTL and the documents. Every fix below is part of the chapter
 Specification. Bench runs are named
-``tracker_tb +test=NAME``.
+``tracker_tb +test=NAME``. G1 to G6 come from an independent review of the
+plan of the 165 MHz grade (chapter Physical design, section 165 MHz grade)
+by a reader who had no part in it and had the specification's targets and
+the chapter, and their fixes are proposals that the chapter has not yet
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +422,99 @@ Specification. Bench runs are named
        connected as the fix says, no other connected.
      - ``make check-spares-feedline_fix``, refusing case
        ``make check-spares-refuses-bad-fix``
+   * - G1
+     - The widened pairs move the block's supply pins, which are the
+       TopMetal2 straps. Each VSS strap goes from y 36.78 to 46.78 µm
+       (+ 60k µm) to 28.78 to 42.78 µm. A chip join drawn to the released
+       pin at x = 0 or 5,916 µm, where the chapter Integration asks the chip
+       to feed it, then ends 1.0 µm from the new VDD strap at 47.78 µm,
+       against the 2 µm spacing of TopMetal2 and the 5 µm of TM2.bR, at both
+       ends of all 18 pairs. The grade does not drop into the released slot
+       that the chapter claims for it.
+     - serious
+     - Every strap keeps its released shape over the last 20 µm at both ends
+       of the strip and widens only between them, the VSS step 10 µm nearer
+       the edge than the VDD step so that the two stay 5 µm apart. Sign-off
+       feeds the released centres again. Otherwise the chapter Integration
+       gives the moved pins as a change of the slot.
+     - open
+   * - G2
+     - The pad step moves an SRAM that its tap leaves late to the tap whose
+       own arrival lies 0.1 ns before the SRAM's aim. The SRAM's buffer and
+       repeaters follow that tap, 2 to 5 stages of ``sg13g2_buf_8`` at about
+       0.16 ns each (56 fF a stage, slow corner) for 500 to 1,150 µm of
+       wire, so it is a later tap, not an earlier one. An SRAM at 0.93 ns
+       with 700 µm of wire (three stages, 0.48 ns) ends at
+       1.02 - 0.38 = 0.64 ns, and the pads, which only delay an early SRAM,
+       add nothing. Every SRAM that takes the step ends at about 0.3 to
+       0.8 ns.
+     - serious
+     - The step aims from the arrival at the SRAM pin, as the tuning step
+       does. The new tap lies earlier than the current one by at least the
+       SRAM's lateness and half the tolerance, and pads then bring the SRAM
+       back into the window. The repeaters are counted again for the new
+       length of wire.
+     - own check ``scripts/check_sram_advance.py`` on the routed partition
+       of run g165, once a target runs it (G3)
+   * - G3
+     - No own check runs on the grade. ``make layout-checks`` and CI run
+       them on the released, ECO and fixed databases but not on
+       ``feedline_165`` and ``tracker_165``, and no target calls the SRAM
+       advance check. TM2.bR on the new 14 µm straps, which the
+       specification asks the project to measure and the chapter says is
+       measured, the clock slew of 135 ps at the slow corner, the 62% start,
+       scan shift through every chain, the SRAM advance and the flat timing
+       of both levels (rst_n, IQ hold, links) are therefore not checked.
+     - serious
+     - ``make layout-checks`` runs every check on both grade databases as
+       well, with the updated kit's LEF and extraction rules and the
+       grade's constraints (the clock slew rule would now take the released
+       extraction rules and a ``_165_shift`` file that does not exist). It
+       also runs the advance check on the routed partition's SRAM clock
+       report, which is seen to refuse release 1.2's partition.
+     - open
+   * - G4
+     - Synthesized against its constraints, the partition filled 62.2% of
+       the core at the floorplan (limit 62%). The grade now synthesizes it
+       for area at a single period of 6.060 ns, which replaces the
+       constraints' clock, port delays and exceptions, and counts 61.9% on
+       that netlist, while the layout still repairs the same register paths
+       to 6.060 - 0.2 - 0.1 = 5.760 ns with cells that the count leaves out.
+       The chapter's estimate for these paths (-0.26 to 0.00 ns before
+       repair), the grade's main risk, assumed synthesis with the
+       constraints' clock in view.
+     - serious
+     - The start is counted on a netlist synthesized against the
+       constraints. The missing 0.2 points (about 3,000 µm²) come from the
+       plan's first levers, flop count and carried fields, or the
+       partition's 62.2% stands in signoff/pending with its figure.
+     - open (the own floorplan check does not run on the grade, G3)
+   * - G5
+     - The top picks each frame buffer SRAM's tap by the arrival at the
+       tap's driver, 0.3 ns before the earliest read register, but the SRAM
+       is clocked through an ``sg13g2_buf_8`` and its wire after that point,
+       0.13 ns at 10 fF and 0.19 ns at 100 fF at the slow corner. The SRAM is
+       then about 0.1 ns ahead (0.06 to 0.22 ns), outside 0.3 ± 0.1 ns, and
+       the read gains about 0.55 ns over the released clocking instead of
+       0.73 ns. The read keeps positive slack, but nothing reports the
+       advance at the SRAM pin.
+     - minor
+     - The aim takes in the buffer and its wire, moved by the error of each
+       try as in the partition, and the top's route stage reports each frame
+       buffer SRAM's advance at its pin.
+     - run g165 (setup of the frame buffer reads), the advance itself open
+   * - G6
+     - The reach of the spare pool rests on 96% of the partition's register
+       inputs keeping 1.25 ns of setup at 155 MHz (run rel-11). The period's
+       0.391 ns and the kit's capacitance on the lane paths (0.10 to
+       0.13 ns, run co-p) leave them about 0.75 ns. A fix of two stages
+       (0.5 ns) through the XOR of a cluster 200 µm away (0.48 ns) then
+       misses by 0.23 ns, and one through a drive-2 spare 200 µm away
+       (0.28 ns) by 0.03 ns.
+     - minor
+     - None in the layout, because the grade takes no fix and a pitch of
+       100 µm, fine enough for the XOR, would add about 13,000 µm² of spares
+       (0.9 points), over the 62%.
+       The chapter states that at 165 MHz a fix of two stages reaches about
+       180 µm with a drive-2 spare and 100 µm with the XOR.
+     - open
