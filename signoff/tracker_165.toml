@@ -60,46 +60,46 @@ report = "build/signoff/feedline_165/report.json"
 [power]
 sources.VDD = [
   ["TopMetal2", 1.0, 7.42], ["TopMetal2", 5915.0, 7.42],
-  ["TopMetal2", 1.0, 54.78], ["TopMetal2", 5915.0, 54.78],
-  ["TopMetal2", 1.0, 114.78], ["TopMetal2", 5915.0, 114.78],
-  ["TopMetal2", 1.0, 174.78], ["TopMetal2", 5915.0, 174.78],
-  ["TopMetal2", 1.0, 234.78], ["TopMetal2", 5915.0, 234.78],
-  ["TopMetal2", 1.0, 294.78], ["TopMetal2", 5915.0, 294.78],
-  ["TopMetal2", 1.0, 354.78], ["TopMetal2", 5915.0, 354.78],
-  ["TopMetal2", 1.0, 414.78], ["TopMetal2", 5915.0, 414.78],
-  ["TopMetal2", 1.0, 474.78], ["TopMetal2", 5915.0, 474.78],
-  ["TopMetal2", 1.0, 534.78], ["TopMetal2", 5915.0, 534.78],
-  ["TopMetal2", 1.0, 594.78], ["TopMetal2", 5915.0, 594.78],
-  ["TopMetal2", 1.0, 654.78], ["TopMetal2", 5915.0, 654.78],
-  ["TopMetal2", 1.0, 714.78], ["TopMetal2", 5915.0, 714.78],
-  ["TopMetal2", 1.0, 774.78], ["TopMetal2", 5915.0, 774.78],
-  ["TopMetal2", 1.0, 834.78], ["TopMetal2", 5915.0, 834.78],
-  ["TopMetal2", 1.0, 894.78], ["TopMetal2", 5915.0, 894.78],
-  ["TopMetal2", 1.0, 954.78], ["TopMetal2", 5915.0, 954.78],
-  ["TopMetal2", 1.0, 1014.78], ["TopMetal2", 5915.0, 1014.78],
-  ["TopMetal2", 1.0, 1074.78], ["TopMetal2", 5915.0, 1074.78],
+  ["TopMetal2", 1.0, 56.78], ["TopMetal2", 5915.0, 56.78],
+  ["TopMetal2", 1.0, 116.78], ["TopMetal2", 5915.0, 116.78],
+  ["TopMetal2", 1.0, 176.78], ["TopMetal2", 5915.0, 176.78],
+  ["TopMetal2", 1.0, 236.78], ["TopMetal2", 5915.0, 236.78],
+  ["TopMetal2", 1.0, 296.78], ["TopMetal2", 5915.0, 296.78],
+  ["TopMetal2", 1.0, 356.78], ["TopMetal2", 5915.0, 356.78],
+  ["TopMetal2", 1.0, 416.78], ["TopMetal2", 5915.0, 416.78],
+  ["TopMetal2", 1.0, 476.78], ["TopMetal2", 5915.0, 476.78],
+  ["TopMetal2", 1.0, 536.78], ["TopMetal2", 5915.0, 536.78],
+  ["TopMetal2", 1.0, 596.78], ["TopMetal2", 5915.0, 596.78],
+  ["TopMetal2", 1.0, 656.78], ["TopMetal2", 5915.0, 656.78],
+  ["TopMetal2", 1.0, 716.78], ["TopMetal2", 5915.0, 716.78],
+  ["TopMetal2", 1.0, 776.78], ["TopMetal2", 5915.0, 776.78],
+  ["TopMetal2", 1.0, 836.78], ["TopMetal2", 5915.0, 836.78],
+  ["TopMetal2", 1.0, 896.78], ["TopMetal2", 5915.0, 896.78],
+  ["TopMetal2", 1.0, 956.78], ["TopMetal2", 5915.0, 956.78],
+  ["TopMetal2", 1.0, 1016.78], ["TopMetal2", 5915.0, 1016.78],
+  ["TopMetal2", 1.0, 1076.78], ["TopMetal2", 5915.0, 1076.78],
   ["TopMetal2", 1.0, 1136.78], ["TopMetal2", 5915.0, 1136.78],
 ]
 sources.VSS = [
   ["TopMetal2", 1.0, 1.92], ["TopMetal2", 5915.0, 1.92],
-  ["TopMetal2", 1.0, 35.78], ["TopMetal2", 5915.0, 35.78],
-  ["TopMetal2", 1.0, 95.78], ["TopMetal2", 5915.0, 95.78],
-  ["TopMetal2", 1.0, 155.78], ["TopMetal2", 5915.0, 155.78],
-  ["TopMetal2", 1.0, 215.78], ["TopMetal2", 5915.0, 215.78],
-  ["TopMetal2", 1.0, 275.78], ["TopMetal2", 5915.0, 275.78],
-  ["TopMetal2", 1.0, 335.78], ["TopMetal2", 5915.0, 335.78],
-  ["TopMetal2", 1.0, 395.78], ["TopMetal2", 5915.0, 395.78],
-  ["TopMetal2", 1.0, 455.78], ["TopMetal2", 5915.0, 455.78],
-  ["TopMetal2", 1.0, 515.78], ["TopMetal2", 5915.0, 515.78],
-  ["TopMetal2", 1.0, 575.78], ["TopMetal2", 5915.0, 575.78],
-  ["TopMetal2", 1.0, 635.78], ["TopMetal2", 5915.0, 635.78],
-  ["TopMetal2", 1.0, 695.78], ["TopMetal2", 5915.0, 695.78],
-  ["TopMetal2", 1.0, 755.78], ["TopMetal2", 5915.0, 755.78],
-  ["TopMetal2", 1.0, 815.78], ["TopMetal2", 5915.0, 815.78],
-  ["TopMetal2", 1.0, 875.78], ["TopMetal2", 5915.0, 875.78],
-  ["TopMetal2", 1.0, 935.78], ["TopMetal2", 5915.0, 935.78],
-  ["TopMetal2", 1.0, 995.78], ["TopMetal2", 5915.0, 995.78],
-  ["TopMetal2", 1.0, 1055.78], ["TopMetal2", 5915.0, 1055.78],
+  ["TopMetal2", 1.0, 41.78], ["TopMetal2", 5915.0, 41.78],
+  ["TopMetal2", 1.0, 101.78], ["TopMetal2", 5915.0, 101.78],
+  ["TopMetal2", 1.0, 161.78], ["TopMetal2", 5915.0, 161.78],
+  ["TopMetal2", 1.0, 221.78], ["TopMetal2", 5915.0, 221.78],
+  ["TopMetal2", 1.0, 281.78], ["TopMetal2", 5915.0, 281.78],
+  ["TopMetal2", 1.0, 341.78], ["TopMetal2", 5915.0, 341.78],
+  ["TopMetal2", 1.0, 401.78], ["TopMetal2", 5915.0, 401.78],
+  ["TopMetal2", 1.0, 461.78], ["TopMetal2", 5915.0, 461.78],
+  ["TopMetal2", 1.0, 521.78], ["TopMetal2", 5915.0, 521.78],
+  ["TopMetal2", 1.0, 581.78], ["TopMetal2", 5915.0, 581.78],
+  ["TopMetal2", 1.0, 641.78], ["TopMetal2", 5915.0, 641.78],
+  ["TopMetal2", 1.0, 701.78], ["TopMetal2", 5915.0, 701.78],
+  ["TopMetal2", 1.0, 761.78], ["TopMetal2", 5915.0, 761.78],
+  ["TopMetal2", 1.0, 821.78], ["TopMetal2", 5915.0, 821.78],
+  ["TopMetal2", 1.0, 881.78], ["TopMetal2", 5915.0, 881.78],
+  ["TopMetal2", 1.0, 941.78], ["TopMetal2", 5915.0, 941.78],
+  ["TopMetal2", 1.0, 1001.78], ["TopMetal2", 5915.0, 1001.78],
+  ["TopMetal2", 1.0, 1061.78], ["TopMetal2", 5915.0, 1061.78],
   ["TopMetal2", 1.0, 1121.78], ["TopMetal2", 5915.0, 1121.78],
 ]
 

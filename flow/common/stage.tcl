@@ -164,6 +164,36 @@ proc read_register_arrival {sram} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# A frame buffer SRAM at the top is clocked ahead of its earliest read
+# register, whose arrival the report gives.
+proc report_frame_buffer_clocks {block file} {
+  set report [open $file w]
+  puts $report [format "%-60s %9s %9s %9s" sram registers sram advance]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $::env(MACROS) 0]} {
+      continue
+    }
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set clock_pin [[$load getInst] findITerm CLK]
+        if {[$load isInputSignal] && $clock_pin ne "NULL"} {
+          lappend arrivals [clock_arrival $clock_pin]
+        }
+      }
+    }
+    set registers [tcl::mathfunc::min {*}$arrivals]
+    set sram_arrival [clock_arrival [$inst findITerm A_CLK]]
+    puts $report [format "%-60s %9.3f %9.3f %9.3f" [$inst getName] $registers $sram_arrival \
+      [expr {$registers - $sram_arrival}]]
+  }
+  close $report
+  puts [exec cat $file]
+}
+
 proc report_sram_clocks {clock_pins file} {
   set report [open $file w]
   puts $report [format "%-60s %9s %9s %9s" sram registers sram advance]

@@ -229,12 +229,16 @@ proc pad_tap {iterm buffer_input taps} {
   estimate_parasitics -placement
   set error [expr {[clock_arrival $iterm] - $target}]
   if {$error > $half} {
+    # the buffers and wire behind the tap stay, so the tap is chosen by the
+    # SRAM's arrival that it would give
     set old_tap [$buffer_input getNet]
+    set behind [expr {[clock_arrival $iterm] - [clock_arrival [$old_tap getFirstOutput]]}]
     lassign [$iterm getAvgXY] found x y
     set earlier {}
     set best_distance inf
     foreach tap $taps {
       lassign $tap net arrival tap_x tap_y
+      set arrival [expr {$arrival + $behind}]
       if {[llength [$net getITerms]] > 8 || $arrival > $target - $half || $arrival < $target - 4 * $half} {
         continue
       }

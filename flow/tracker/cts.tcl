@@ -98,29 +98,64 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
     }
     set target [expr {[tcl::mathfunc::min {*}$arrivals] - $::env(SRAM_CLOCK_ADVANCE)}]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set best {}
-    set best_cost inf
-    foreach tap $taps {
-      lassign $tap net arrival x y
-      set error [expr {abs($arrival - $target)}]
-      set distance [expr {hypot($x - $pin_x, $y - $pin_y) / [ord::microns_to_dbu 1]}]
-      set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) / 2 ? 1e6 + $error : $distance}]
-      if {$cost < $best_cost} {
-        set best $tap
-        set best_cost $cost
+
+    # The buffer and its wire come after the tap, so the aim moves by the
+    # error of each try, and the best try stays.
+    set aim $target
+    set buffer ""
+    set best_error inf
+    for {set try 0} {$try < 4} {incr try} {
+      set best {}
+      set best_cost inf
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        set error [expr {abs($arrival - $aim)}]
+        set distance [expr {hypot($x - $pin_x, $y - $pin_y) / [ord::microns_to_dbu 1]}]
+        set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) / 2 ? 1e6 + $error : $distance}]
+        if {$cost < $best_cost} {
+          set best $tap
+          set best_cost $cost
+        }
       }
+      lassign $best net arrival x y
+      if {$buffer eq ""} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        regsub -all {[^A-Za-z0-9_]+} "[$inst getName]_clock" _ buffer_name
+        set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$clock_pin getName]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
+          -net_name ${buffer_name}_net]
+        set buffer [$block findInst [get_full_name $buffer]]
+        [$clock_pin getNet] setSigType CLOCK
+      } else {
+        set buffer_input [$buffer findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect $net
+        $buffer setLocation $x $y
+      }
+      estimate_parasitics -placement
+      set error [expr {[clock_arrival $clock_pin] - $target}]
+      if {abs($error) < abs($best_error)} {
+        set best_error $error
+        set best_net $net
+      }
+      if {abs($error) <= $::env(SRAM_CLOCK_TOLERANCE) / 2} {
+        break
+      }
+      set aim [expr {$aim - $error}]
     }
-    lassign $best net arrival x y
-    $clock_pin disconnect
-    $clock_pin connect $net
-    regsub -all {[^A-Za-z0-9_]+} "[$inst getName]_clock" _ buffer_name
-    set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$clock_pin getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
-      -net_name ${buffer_name}_net]
-    [$clock_pin getNet] setSigType CLOCK
-    lappend moved_cells [$block findInst [get_full_name $buffer]]
-    puts [format "cts: %s clocked from %s at %.3f ns for %.3f ns" [$inst getName] [$net getName] $arrival $target]
+    if {[[$buffer findITerm A] getNet] ne $best_net} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best_net
+      lassign [[$best_net getFirstOutput] getAvgXY] found x y
+      $buffer setLocation $x $y
+    }
+    lappend moved_cells $buffer
+    puts [format "cts: %s clocked from %s, %.3f ns from its aim of %.3f ns" [$inst getName] [$best_net getName] \
+      $best_error $target]
   }
+  estimate_parasitics -placement
+  report_frame_buffer_clocks $block $report_dir/4_cts_sram_clock.txt
 }
 
 # The tree is held in place and size once the moved cells are legal,

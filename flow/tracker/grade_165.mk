@@ -8,8 +8,7 @@ PARTITION_DIR = build/$(PARTITION)_165/views
 SRAM_CLOCK_ADVANCE = 0.3
 
 # The grade's current would take the top's static drop to about 1.06% on the
-# released grid. The pairs over the partitions widen to 14 um and keep the
-# channel pair's 10 um, which the bus channel's tracks and the frame buffer
-# column tops leave no room to widen (0.76% to 0.86%, estimate).
-TM2_STRAP_WIDTH = 14.0
-TM2_CHANNEL_STRAP_WIDTH = 10.0
+# released grid. Every strap of the pairs over the partitions grows by 4 um
+# away from its partner there, to 14 um, while the strip's ends, where the
+# chip joins the straps, and the east end keep the released shapes.
+TM2_STRAP_WIDEN = 4.0

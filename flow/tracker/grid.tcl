@@ -26,8 +26,7 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) \
 # that keeps every strap the macro halo off each column top, and the bus
 # pair inside the channel.
 set strap_width $::env(TM2_STRAP_WIDTH)
-set channel_width $::env(TM2_CHANNEL_STRAP_WIDTH)
-set pair [expr {2 * $channel_width + $::env(TM2_STRAP_SPACING)}]
+set pair [expr {2 * $strap_width + $::env(TM2_STRAP_SPACING)}]
 set pitch $::env(TM2_STRAP_PITCH)
 set clearance $::env(MACRO_HALO)
 set channel_floor [expr {$south_margin + $partition_height}]
@@ -74,27 +73,10 @@ if {$shift eq ""} {
 set pair_floor [expr {$pair_floor + $shift}]
 puts [format "grid: TopMetal2 pairs from y %.2f um every %.2f um, moved %.2f um off the column tops at %s um" \
   $pair_floor $pitch $shift [join $column_tops {, }]]
-if {$channel_width == $strap_width} {
-  set first_strap [expr {$pair_floor + $strap_width / 2.0}]
-  add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width \
-    -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch \
-    -offset [expr {$first_strap - floor($first_strap / $pitch) * $pitch}]
-} else {
-  # Wider pairs over the partitions keep the upper edges of the channel
-  # pair's pitch and grow downward, so that the column tops stay clear and
-  # no wide strap reaches the bus channel, whose pair keeps its own width.
-  set count [expr {int(floor($pair_floor / $pitch))}]
-  set wide_pair [expr {2 * $strap_width + $::env(TM2_STRAP_SPACING)}]
-  set lowest [expr {$pair_floor - $count * $pitch + $pair - $wide_pair}]
-  add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width \
-    -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch -number_of_straps $count \
-    -offset [expr {$lowest + $strap_width / 2.0}]
-  add_pdn_stripe -grid top -layer TopMetal2 -width $channel_width \
-    -spacing $::env(TM2_STRAP_SPACING) -pitch $die_height -number_of_straps 1 \
-    -offset [expr {$pair_floor + $channel_width / 2.0}]
-  puts [format "grid: %d TopMetal2 pairs of %.1f um over the partitions from y %.2f um, the channel pair %.1f um" \
-    $count $strap_width $lowest $channel_width]
-}
+set first_strap [expr {$pair_floor + $strap_width / 2.0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width \
+  -spacing $::env(TM2_STRAP_SPACING) -pitch $pitch \
+  -offset [expr {$first_strap - floor($first_strap / $pitch) * $pitch}]
 # A pair of its own feeds the IQ buffers' rows in the south margin. It
 # starts one Metal3 track above the die edge and ends 2.4 um under the
 # partitions, because its vias to the Metal4 straps may not come nearer to
@@ -142,6 +124,50 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen -failed_via_report $::report_dir/2_floorplan_vias.rpt
+
+# wider straps over the partitions
+# Where TM2_STRAP_WIDEN asks for it, each strap of a pair over the partitions
+# grows by that much away from its partner, from the west edge of the first
+# partition to the east edge of the last. The pairs keep their shapes at
+# both ends of the strip, where the chip's grid joins them, and in the east
+# end, where the frame buffer column tops and the bus channel leave no room.
+set widen [ord::microns_to_dbu $::env(TM2_STRAP_WIDEN)]
+if {$widen > 0} {
+  set partition_boxes [lmap name $partitions {[$block findInst $name] getBBox}]
+  set west [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
+  set top [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box yMax}]]
+  set width [ord::microns_to_dbu $::env(TM2_STRAP_WIDTH)]
+  set spacing [ord::microns_to_dbu $::env(TM2_STRAP_SPACING)]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && [$box getDY] == $width
+            && [$box yMax] < $top} {
+          lappend straps [list $net_name $swire [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set count 0
+  foreach strap $straps {
+    lassign $strap net_name swire y_min y_max
+    set below 0
+    foreach other $straps {
+      if {[lindex $other 0] ne $net_name && [lindex $other 2] == $y_max + $spacing} {
+        set below 1
+      }
+    }
+    if {$below} {
+      odb::dbSBox_create $swire [[$db getTech] findLayer TopMetal2] $west [expr {$y_min - $widen}] $east $y_max STRIPE
+    } else {
+      odb::dbSBox_create $swire [[$db getTech] findLayer TopMetal2] $west $y_min $east [expr {$y_max + $widen}] STRIPE
+    }
+    incr count
+  }
+  puts [format "grid: %d TopMetal2 straps over the partitions widened by %.1f um" $count $::env(TM2_STRAP_WIDEN)]
+}
 
 # IQ pins clear of the margin straps
 # The Metal4 straps of the margin rows cross the band of IQ pins. The pin

@@ -85,4 +85,7 @@ check_antennas
 
 extract_corners
 report_stage
+if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
+  report_frame_buffer_clocks [ord::get_db_block] $report_dir/5_route_sram_clock.txt
+}
 write_stage
