@@ -57,7 +57,10 @@ $(1)/views/$(DESIGN_NAME).gds: $(1)/6_finish.gds | $(1)/views
 $(1)/views/$(DESIGN_NAME)_pin_order.txt: $(PIN_ORDER) | $(1)/views
 	cp $$< $$@
 
-$(1)/views/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc | $(1)/views
+$(1)/views/$(DESIGN_NAME)_func.sdc: $(SDC_FILE) | $(1)/views
+	cp $$< $$@
+
+$(1)/views/$(DESIGN_NAME)_shift.sdc: constraints/$(DESIGN_NAME)_shift.sdc | $(1)/views
 	cp $$< $$@
 
 $(1)/views/$(DESIGN_NAME).lef $(1)/views/$(DESIGN_NAME).v &: $(1)/6_finish.odb | $(1)/views

@@ -164,6 +164,33 @@ proc read_register_arrival {sram} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# nets of a clock port's tree that no clock gate lies on, found from the
+# port through buffers and inverters
+proc ungated_clock_nets {block port} {
+  set found [dict create]
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # A frame buffer SRAM at the top is clocked ahead of its earliest read
 # register, whose arrival the report gives.
 proc report_frame_buffer_clocks {block file} {

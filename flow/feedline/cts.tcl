@@ -50,8 +50,9 @@ proc tap_location {net} {
 
 proc tree_taps {block} {
   set taps {}
+  set ungated [ungated_clock_nets $block clk]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || ![dict exists $ungated [$net getName]]} {
       continue
     }
     set driver [$net getFirstOutput]

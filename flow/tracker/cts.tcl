@@ -69,10 +69,13 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
   read_constraints
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  set left_nets {}
   set taps {}
+  set ungated [ungated_clock_nets $block clk]
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] > 7
+    if {[$net getSigType] ne "CLOCK" || ![dict exists $ungated [$net getName]] || $driver eq "NULL"
+        || [llength [$net getITerms]] > 7
         || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
       continue
     }
@@ -84,6 +87,7 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
       continue
     }
     set clock_pin [$inst findITerm A_CLK]
+    lappend left_nets [[$clock_pin getNet] getName]
     set arrivals {}
     foreach iterm [$inst getITerms] {
       if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -153,6 +157,22 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
     lappend moved_cells $buffer
     puts [format "cts: %s clocked from %s, %.3f ns from its aim of %.3f ns" [$inst getName] [$best_net getName] \
       $best_error $target]
+  }
+  # A leaf buffer that drove only an SRAM is left without a load, and goes.
+  foreach net_name $left_nets {
+    set net [$block findNet $net_name]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      puts "cts: [$driver getName] drives nothing once the SRAMs have left it, and goes"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
   }
   estimate_parasitics -placement
   report_frame_buffer_clocks $block $report_dir/4_cts_sram_clock.txt
