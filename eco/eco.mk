@@ -94,11 +94,12 @@ eco-views: $(call views_in,$(ECO_DIR))
 # No banned instance may remain, at the top counting the four partition copies.
 BANNED_DATABASE ?= $(ECO_DIR)/6_finish.odb
 BANNED_OUT ?= $(ECO_DIR)/reports
+BANNED_PARTITION_COUNTS ?= build/$(PARTITION)_eco/reports/banned.txt
 
 eco-count-banned:
 	mkdir -p $(BANNED_OUT)
 	DATABASE=$(BANNED_DATABASE) BANNED_LIST=$(BANNED_LIST) COUNTS_OUT=$(BANNED_OUT)/banned.txt \
-	  $(if $(PARTITION),PARTITION_MASTER=$(PARTITION) PARTITION_COUNTS=build/$(PARTITION)_eco/reports/banned.txt) \
+	  $(if $(PARTITION),PARTITION_MASTER=$(PARTITION) PARTITION_COUNTS=$(BANNED_PARTITION_COUNTS)) \
 	  $(DATABASE_SCRIPT) scripts/count_banned.tcl > $(BANNED_OUT)/banned.log 2>&1 || { cat $(BANNED_OUT)/banned.log; exit 1; }
 	sed -n '/^banned instances/,$$p' $(BANNED_OUT)/banned.log
 	grep -qx 'BANNED $(DESIGN_NAME) 0' $(BANNED_OUT)/banned.log

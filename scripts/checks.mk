@@ -39,7 +39,7 @@ NETLIST_MODELS_tracker =
 
 # The ECO databases are checked as levels of their own, and the top's ECO
 # runs on the ECO partition.
-level_of = $(patsubst %_fix,%,$(patsubst %_eco,%,$1))
+level_of = $(firstword $(subst _, ,$1))
 SCAN_NETLIST_feedline_eco = build/feedline_eco/6_finish.v
 TOP_NETLIST_tracker_eco = build/tracker_eco/6_finish.v
 PARTITION_NETLIST_tracker = $(SCAN_NETLIST_feedline)
@@ -63,6 +63,37 @@ XCHECK_DEFINE_tracker_fix := $(XCHECK_DEFINE_tracker)
 DESIGN_JSON_feedline_fix := designs/feedline_fix.json
 DESIGN_JSON_tracker_fix := design_fix.json
 
+# A speed grade's database, LEVEL_GRADE, is checked in a make of its level
+# and grade (make LEVEL=tracker GRADE=165 check-floorplan-tracker_165), whose
+# settings give its kit, constraints, sources and partition views. A goal
+# that names such a database fails in any other make.
+GRADES := $(patsubst flow/grade_%.mk,%,$(wildcard flow/grade_*.mk))
+grade_of = $(filter $(GRADES),$(word 2,$(subst _, ,$1)))
+in_grade = $(MAKE) -f $(SELF) LEVEL=$(call level_of,$1) GRADE=$(call grade_of,$1)
+goal_database = $(lastword $(subst -, ,$1))
+$(foreach goal,$(MAKECMDGOALS),$(if $(and $(call grade_of,$(call goal_database,$(goal))),$(filter-out build/$(call goal_database,$(goal)),$(BUILD_DIR))),\
+  $(error $(goal) runs in make LEVEL=$(call level_of,$(call goal_database,$(goal))) GRADE=$(call grade_of,$(call goal_database,$(goal))))))
+
+# the 165 MHz grade, the top's on the grade's partition
+LAST_NETLIST_feedline_165 = $(call newest,feedline_165,6_finish.v 5_route.v 4_cts.v 3_place.v 1_synth.v)
+LAST_NETLIST_tracker_165 = $(call newest,tracker_165,6_finish.v 5_route.v 4_cts.v 3_place.v 1_synth.v)
+SCAN_NETLIST_feedline_165 = $(call newest,feedline_165,6_finish.v 5_route.v 4_cts.v 3_place.v)
+TOP_NETLIST_tracker_165 = $(call newest,tracker_165,6_finish.v 5_route.v 4_cts.v 3_place.v)
+PARTITION_NETLIST_tracker_165 = $(PARTITION_DIR)/$(PARTITION).v
+SCAN_CHAINS_feedline_165 := $(SCAN_CHAINS_feedline)
+SCAN_CHAINS_tracker_165 := $(SCAN_CHAINS_tracker)
+SCAN_LIMIT_feedline_165 := $(SCAN_LIMIT_feedline)
+SCAN_LIMIT_tracker_165 := $(SCAN_LIMIT_tracker)
+XCHECK_DEFINE_tracker_165 := $(XCHECK_DEFINE_tracker)
+ROUTED_DEF_feedline_165 = $(call newest,feedline_165,6_finish.def 5_route.def)
+ROUTED_DEF_tracker_165 = $(call newest,tracker_165,6_finish.def 5_route.def)
+LAYOUT_LEFS_feedline_165 = $(SC_LEF) $(MACRO_LEFS)
+LAYOUT_LEFS_tracker_165 = $(SC_LEF) $(MACRO_LEFS)
+LEFS_feedline_165 = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+LEFS_tracker_165 = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+LIBS_feedline_165 = $(SLOW_LIB_FILES)
+LIBS_tracker_165 = $(SLOW_LIB_FILES)
+
 # The top's netlist runs with the partition's netlist in every copy, as one
 # flat netlist, so that its chains are shifted through all four partitions.
 FLAT_NETLIST_tracker := $(CHECKS_OUT)/flat/tracker.v
@@ -71,6 +102,8 @@ SCAN_NETLIST_tracker = $(FLAT_NETLIST_tracker)
 SCAN_NETLIST_tracker_eco = $(FLAT_NETLIST_tracker_eco)
 FLAT_NETLIST_tracker_fix := $(CHECKS_OUT)/flat/tracker_fix.v
 SCAN_NETLIST_tracker_fix = $(FLAT_NETLIST_tracker_fix)
+FLAT_NETLIST_tracker_165 := $(CHECKS_OUT)/flat/tracker_165.v
+SCAN_NETLIST_tracker_165 = $(FLAT_NETLIST_tracker_165)
 
 $(CHECKS_OUT)/flat/%.v: FORCE
 	mkdir -p $(dir $@)
@@ -78,6 +111,9 @@ $(CHECKS_OUT)/flat/%.v: FORCE
 	cat $(PARTITION_NETLIST_$*) $(TOP_NETLIST_$*) > $@.new
 	grep -c '^ *feedline ' $(TOP_NETLIST_$*) | grep -qx 4
 	mv $@.new $@
+
+# RTL of a level, in a make of a speed grade the sources that its synthesis reads
+rtl_files = $(if $(GRADE),printf '%s\n' $(VERILOG_FILES),python3 scripts/design_files.py $(DESIGN_JSON_$1))
 
 # the Makefile may have pulled it in already
 ifndef SIMULATE
@@ -88,8 +124,8 @@ endif
 # input digest records it, because the platform's and the kit's differ in
 # their via rules.
 FLOW_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-layout_tech_lef = $(or $(shell sed -n 's|^[0-9a-f]*  \(/.*_tech\.lef\)$$|\1|p' build/$1/$2.inputs 2>/dev/null | head -n 1),$(FLOW_TECH_LEF))
-flow_setting = $(shell sed -n 's/^$2 *= *//p' flow/$1/config.mk)
+layout_tech_lef = $(or $(shell sed -n 's|^[0-9a-f]*  \(.*_tech\.lef\)$$|\1|p' build/$1/$2.inputs 2>/dev/null | head -n 1),$(FLOW_TECH_LEF))
+flow_setting = $(if $(call grade_of,$1),$($2),$(shell sed -n 's/^$2 *= *//p' flow/$(call level_of,$1)/config.mk))
 LAYOUT_LEFS_feedline := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 LAYOUT_LEFS_tracker := $(LAYOUT_LEFS_feedline) build/feedline/views/feedline.lef
 ROUTED_DEF_feedline = $(call newest,feedline,6_finish.def 5_route.def)
@@ -97,7 +133,7 @@ ROUTED_DEF_tracker = $(call newest,tracker,6_finish.def 5_route.def)
 
 # floorplan and scan targets on the placed layout, wire layers on the routed one
 check-floorplan-%:
-	openroad -python scripts/check_floorplan.py --level $* \
+	openroad -python scripts/check_floorplan.py --level $(call level_of,$*) \
 	  --lef $(call layout_tech_lef,$*,3_place) $(addprefix --lef ,$(LAYOUT_LEFS_$*)) \
 	  --def build/$*/3_place.def --floorplan build/$*/2_floorplan.def --synth build/$*/1_synth.v \
 	  $(addprefix --routed ,$(ROUTED_DEF_$*)) \
@@ -111,6 +147,9 @@ LAYOUT_LEFS_feedline_eco := $(LAYOUT_LEFS_feedline)
 LAYOUT_LEFS_tracker_eco := $(LAYOUT_LEFS_feedline) build/feedline_eco/views/feedline.lef
 LAYOUT_LEFS_feedline_fix := $(LAYOUT_LEFS_feedline)
 LAYOUT_LEFS_tracker_fix := $(LAYOUT_LEFS_feedline) build/feedline_fix/views/feedline.lef
+
+# constraints of a database in a mode, a grade's own in the functional mode
+mode_sdc = $(if $(and $(call grade_of,$1),$(filter func,$2)),$(SDC_FILE),constraints/$(call level_of,$1)_$2.sdc)
 
 check-tm2-spacing: check-tm2-spacing-tracker
 
@@ -134,7 +173,7 @@ check-eco-macros-%:
 PIN_DEF ?= build/$*/6_finish.def
 
 check-pin-order-%:
-	python3 scripts/pin_order.py check --def $(PIN_DEF) --order $(call flow_setting,$(call level_of,$*),PIN_ORDER)
+	python3 scripts/pin_order.py check --def $(PIN_DEF) --order $(call flow_setting,$*,PIN_ORDER)
 
 # bad inputs that each check must refuse, for the reason planted in them
 check-floorplan-bad:
@@ -189,6 +228,7 @@ TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach vi
 TIMING_PARTITION_tracker := feedline
 TIMING_PARTITION_tracker_eco := feedline_eco
 TIMING_PARTITION_tracker_fix := feedline_fix
+TIMING_PARTITION_tracker_165 = $(patsubst build/%/views,%,$(PARTITION_DIR))
 run_word = $(word $2,$(subst _, ,$1))
 timing_lefs = $(call database_tech_lef,$1) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
   $(if $(filter views,$2),build/$(TIMING_PARTITION_$1)/views/feedline.lef)
@@ -198,7 +238,7 @@ $(CHECKS_OUT)/timing/%.log: FORCE
 	mkdir -p $(dir $@)
 	MODE=$(call run_word,$(*F),1) CORNER=$(call run_word,$(*F),2) VIEW=$(call run_word,$(*F),3) \
 	  LEF_FILES="$(call timing_lefs,$(*D),$(call run_word,$(*F),3))" LIB_FILES="$(TIMING_LIBS_$(call run_word,$(*F),2))" \
-	  SDC=$(or $(FLAT_SDC),constraints/tracker_$(call run_word,$(*F),1).sdc) \
+	  SDC=$(or $(FLAT_SDC),$(call mode_sdc,$(*D),$(call run_word,$(*F),1))) \
 	  TOP_NETLIST=build/$(*D)/6_finish.v TOP_SPEF=build/$(*D)/views/tracker_$(call run_word,$(*F),2).spef \
 	  PARTITION_NETLIST=build/$(TIMING_PARTITION_$(*D))/6_finish.v \
 	  PARTITION_SPEF=build/$(TIMING_PARTITION_$(*D))/views/feedline_$(call run_word,$(*F),2).spef \
@@ -225,6 +265,7 @@ endef
 $(eval $(call flat_timing_rules,flat-timing,tracker))
 $(eval $(call flat_timing_rules,flat-timing-eco,tracker_eco))
 $(eval $(call flat_timing_rules,flat-timing-fix,tracker_fix))
+$(eval $(call flat_timing_rules,flat-timing-tracker_165,tracker_165))
 
 # slew at every pin of the clock network of a finished database, in each
 # mode and corner, against the specification's clock-pin limit, which is
@@ -242,7 +283,7 @@ $(CHECKS_OUT)/clock_slew/%.log: FORCE
 	mkdir -p $(dir $@)
 	MODE=$(call run_word,$(*F),1) CORNER=$(call run_word,$(*F),2) SLEW_LIMIT_PS=$(or $(CLOCK_SLEW_LIMIT_PS_$(call run_word,$(*F),2)),$(CLOCK_SLEW_LIMIT_PS)) \
 	  RC_SCALE=$(RC_SCALE_$(call run_word,$(*F),2)) SPEF_DIR=$(dir $@)spef \
-	  DEF=$(or $(CLOCK_SLEW_DEF),build/$(*D)/6_finish.def) SDC=$(or $(CLOCK_SLEW_SDC),constraints/$(call level_of,$(*D))_$(call run_word,$(*F),1).sdc) \
+	  DEF=$(or $(CLOCK_SLEW_DEF),build/$(*D)/6_finish.def) SDC=$(or $(CLOCK_SLEW_SDC),$(call mode_sdc,$(*D),$(call run_word,$(*F),1))) \
 	  RCX_RULES=$(call database_rcx_rules,$(*D)) LEF_FILES="$(call timing_lefs,$(*D),$(if $(TIMING_PARTITION_$(*D)),views))" \
 	  LIB_FILES="$(TIMING_LIBS_$(call run_word,$(*F),2)) $(if $(TIMING_PARTITION_$(*D)),build/$(TIMING_PARTITION_$(*D))/views/feedline_$(call run_word,$(*F),2).lib)" \
 	  $(DATABASE_SCRIPT) scripts/clock_slew.tcl > $@ 2>&1 || { grep -E '^(worst|FIGURE|FAIL)|Error' $@; exit 1; }
@@ -294,14 +335,13 @@ count-banned:
 	sed -n '/^banned instances/,$$p' $(CHECKS_OUT)/banned/feedline.log $(CHECKS_OUT)/banned/tracker.log
 
 # flow gate on the newest placed or routed layout
-GATE_STAGE_feedline = $(if $(wildcard build/feedline/5_route.def),route,place)
-GATE_STAGE_tracker = $(if $(wildcard build/tracker/5_route.def),route,place)
+GATE_STAGE = $(if $(wildcard build/$1/5_route.def),route,place)
 GATE_DEF = $(call newest,$1,6_finish.def 5_route.def 3_place.def)
 GATE_REPORT = $(call newest,$1,reports/5_route.txt reports/3_place.txt)
 flow-gate-%:
 	mkdir -p $(CHECKS_OUT)/gate
-	LEVEL=$* LEFS="$(LEFS_$*)" LIBS="$(LIBS_$*)" SDC=constraints/$*_func.sdc PENDING=tb/pending \
-	  STAGE=$(GATE_STAGE_$*) DEF=$(call GATE_DEF,$*) TIMING_REPORT=$(call GATE_REPORT,$*) \
+	LEVEL=$* LEFS="$(LEFS_$*)" LIBS="$(LIBS_$*)" SDC=$(call mode_sdc,$*,func) PENDING=tb/pending \
+	  STAGE=$(call GATE_STAGE,$*) DEF=$(call GATE_DEF,$*) TIMING_REPORT=$(call GATE_REPORT,$*) \
 	  ROUTER_REPORT=build/$*/reports/5_route_drc.rpt \
 	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/$*.log 2>&1; \
 	  status=$$?; grep -E '^(pass|open|FAIL)|not found' $(CHECKS_OUT)/gate/$*.log; \
@@ -311,7 +351,7 @@ flow-gate-%:
 flow-gate-refuses-negative-slack:
 	mkdir -p $(CHECKS_OUT)/gate
 	! LEVEL=feedline LEFS="$(LEFS_feedline)" LIBS="$(LIBS_feedline)" SDC=constraints/feedline_func.sdc PENDING=tb/pending \
-	  STAGE=$(GATE_STAGE_feedline) DEF=$(call GATE_DEF,feedline) TIMING_REPORT=tests/cases/flow_gate_negative_slack.txt \
+	  STAGE=$(call GATE_STAGE,feedline) DEF=$(call GATE_DEF,feedline) TIMING_REPORT=tests/cases/flow_gate_negative_slack.txt \
 	  ROUTER_REPORT=build/feedline/reports/5_route_drc.rpt \
 	  openroad -exit scripts/flow_gate.tcl </dev/null > $(CHECKS_OUT)/gate/negative.log 2>&1
 	grep '^FAIL setup slack -0.250 ns' $(CHECKS_OUT)/gate/negative.log
@@ -393,11 +433,31 @@ reset-xcheck-refuses-unreset-netlist:
 scan-shift-tracker scan-shift-swapped-tracker reset-xcheck-netlist-tracker: $(FLAT_NETLIST_tracker)
 scan-shift-tracker_eco scan-shift-swapped-tracker_eco reset-xcheck-netlist-tracker_eco: $(FLAT_NETLIST_tracker_eco)
 scan-shift-tracker_fix reset-xcheck-netlist-tracker_fix: $(FLAT_NETLIST_tracker_fix)
+scan-shift-tracker_165 reset-xcheck-netlist-tracker_165: $(FLAT_NETLIST_tracker_165)
 
 # equivalence of a fixed database's netlist with the patched RTL
 fix-equivalence-%:
 	$(MAKE) -f $(SELF) LEVEL=$* equivalence-$* LAST_NETLIST_$*=build/$*_fix/6_finish.v \
 	  DESIGN_JSON_$*=$(DESIGN_JSON_$*_fix) CHECKS_OUT=build/$*_fix/checks
+
+# equivalence of a grade's last netlist with the sources of the grade's
+# synthesis
+equivalence-%_165:
+	$(MAKE) -f $(SELF) equivalence-$* LAST_NETLIST_$*=$(LAST_NETLIST_$*_165) CHECKS_OUT=$(CHECKS_OUT)/$*_165
+
+# banned cells of a grade's finished database, none at either level, the
+# partition's counted into each copy at the top
+check-banned-%_165:
+	$(MAKE) -f $(SELF) BANNED_DATABASE=build/$*_165/6_finish.odb BANNED_OUT=$(CHECKS_OUT)/banned/$*_165 \
+	  BANNED_PARTITION_COUNTS=$(CHECKS_OUT)/banned/$(PARTITION)_165/banned.txt eco-count-banned
+
+# the grade's top with the frozen partition's counts, which hold banned
+# cells, in each copy
+check-banned-refuses-frozen-partition:
+	$(MAKE) -f $(SELF) eco-count-banned-refuses-frozen
+	! $(call in_grade,tracker_165) BANNED_DATABASE=build/tracker_165/6_finish.odb BANNED_OUT=$(CHECKS_OUT)/banned_frozen/tracker_165 \
+	  BANNED_PARTITION_COUNTS=$(CHECKS_OUT)/banned_frozen/banned.txt eco-count-banned > $(CHECKS_OUT)/banned_frozen/tracker_165.log 2>&1
+	grep -xE 'all banned with 4 partition copies: [1-9][0-9]*' $(CHECKS_OUT)/banned_frozen/tracker_165/banned.log
 
 # The top takes no change of its own in the fix: its fixed DEF must have the
 # digest of release 1.2's ECO DEF. The same check is seen to refuse a DEF
@@ -452,6 +512,8 @@ layout-checks:
 	rm -rf $(LAYOUT_OUT) && mkdir -p $(LAYOUT_OUT)
 	$(LAYOUT_STEP) floorplan-feedline $(MAKE) -f $(SELF) check-floorplan-feedline
 	$(LAYOUT_STEP) floorplan-tracker $(MAKE) -f $(SELF) check-floorplan-tracker
+	$(LAYOUT_STEP) floorplan-feedline_165 $(call in_grade,feedline_165) check-floorplan-feedline_165
+	$(LAYOUT_STEP) floorplan-tracker_165 $(call in_grade,tracker_165) check-floorplan-tracker_165
 	$(LAYOUT_STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
 	$(LAYOUT_STEP) spares-feedline $(MAKE) -f $(SELF) check-spares-feedline
 	$(LAYOUT_STEP) spares-tracker $(MAKE) -f $(SELF) check-spares-tracker
@@ -459,6 +521,8 @@ layout-checks:
 	$(LAYOUT_STEP) spares-tracker_eco $(MAKE) -f $(SELF) check-spares-tracker_eco
 	$(LAYOUT_STEP) spares-feedline_fix $(MAKE) -f $(SELF) check-spares-feedline_fix
 	$(LAYOUT_STEP) spares-tracker_fix $(MAKE) -f $(SELF) check-spares-tracker_fix
+	$(LAYOUT_STEP) spares-feedline_165 $(call in_grade,feedline_165) check-spares-feedline_165
+	$(LAYOUT_STEP) spares-tracker_165 $(call in_grade,tracker_165) check-spares-tracker_165
 	$(LAYOUT_STEP) spares-check-refuses-bad-fix $(MAKE) -f $(SELF) check-spares-refuses-bad-fix
 	$(LAYOUT_STEP) start-digest-refuses-changed $(MAKE) -f $(SELF) start-digest-refuses-changed
 	$(LAYOUT_STEP) top-fix-unchanged $(MAKE) -f $(SELF) check-top-fix-unchanged
@@ -473,10 +537,13 @@ layout-checks:
 	$(LAYOUT_STEP) pin-order-feedline_eco $(MAKE) -f $(SELF) check-pin-order-feedline_eco
 	$(LAYOUT_STEP) pin-order-tracker $(MAKE) -f $(SELF) check-pin-order-tracker
 	$(LAYOUT_STEP) pin-order-tracker_eco $(MAKE) -f $(SELF) check-pin-order-tracker_eco
+	$(LAYOUT_STEP) pin-order-feedline_165 $(call in_grade,feedline_165) check-pin-order-feedline_165
+	$(LAYOUT_STEP) pin-order-tracker_165 $(call in_grade,tracker_165) check-pin-order-tracker_165
 	$(LAYOUT_STEP) pin-order-refuses-moved $(MAKE) -f $(SELF) check-pin-order-refuses-moved
 	$(LAYOUT_STEP) tm2-spacing $(MAKE) -f $(SELF) check-tm2-spacing-tracker
 	$(LAYOUT_STEP) tm2-spacing-tracker_eco $(MAKE) -f $(SELF) check-tm2-spacing-tracker_eco
 	$(LAYOUT_STEP) tm2-spacing-tracker_fix $(MAKE) -f $(SELF) check-tm2-spacing-tracker_fix
+	$(LAYOUT_STEP) tm2-spacing-tracker_165 $(call in_grade,tracker_165) check-tm2-spacing-tracker_165
 	$(LAYOUT_STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
 	$(LAYOUT_STEP) scan-shift-feedline $(MAKE) -f $(SELF) scan-shift-feedline
 	$(LAYOUT_STEP) scan-shift-tracker $(MAKE) -f $(SELF) scan-shift-tracker
@@ -484,6 +551,8 @@ layout-checks:
 	$(LAYOUT_STEP) scan-shift-tracker_eco $(MAKE) -f $(SELF) scan-shift-tracker_eco
 	$(LAYOUT_STEP) scan-shift-feedline_fix $(MAKE) -f $(SELF) scan-shift-feedline_fix
 	$(LAYOUT_STEP) scan-shift-tracker_fix $(MAKE) -f $(SELF) scan-shift-tracker_fix
+	$(LAYOUT_STEP) scan-shift-feedline_165 $(call in_grade,feedline_165) scan-shift-feedline_165
+	$(LAYOUT_STEP) scan-shift-tracker_165 $(call in_grade,tracker_165) scan-shift-tracker_165
 	$(LAYOUT_STEP) scan-shift-refuses-swapped-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline
 	$(LAYOUT_STEP) scan-shift-refuses-swapped-eco-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline_eco
 	$(LAYOUT_STEP) reset-xcheck-rtl-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
@@ -494,33 +563,45 @@ layout-checks:
 	$(LAYOUT_STEP) reset-xcheck-netlist-tracker_eco $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker_eco
 	$(LAYOUT_STEP) reset-xcheck-netlist-feedline_fix $(MAKE) -f $(SELF) reset-xcheck-netlist-feedline_fix
 	$(LAYOUT_STEP) reset-xcheck-netlist-tracker_fix $(MAKE) -f $(SELF) reset-xcheck-netlist-tracker_fix
+	$(LAYOUT_STEP) reset-xcheck-netlist-feedline_165 $(call in_grade,feedline_165) reset-xcheck-netlist-feedline_165
+	$(LAYOUT_STEP) reset-xcheck-netlist-tracker_165 $(call in_grade,tracker_165) reset-xcheck-netlist-tracker_165
 	$(LAYOUT_STEP) reset-xcheck-refuses-unreset $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset
 	$(LAYOUT_STEP) reset-xcheck-refuses-unreset-netlist $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset-netlist
 	$(LAYOUT_STEP) flat-timing $(MAKE) -f $(SELF) flat-timing
 	$(LAYOUT_STEP) flat-timing-eco $(MAKE) -f $(SELF) flat-timing-eco
 	$(LAYOUT_STEP) flat-timing-fix $(MAKE) -f $(SELF) flat-timing-fix
+	$(LAYOUT_STEP) flat-timing-tracker_165 $(call in_grade,tracker_165) flat-timing-tracker_165
 	$(LAYOUT_STEP) flat-timing-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-refuses-fast-clock
 	$(LAYOUT_STEP) flat-timing-eco-refuses-fast-clock $(MAKE) -f $(SELF) flat-timing-eco-refuses-fast-clock
+	$(LAYOUT_STEP) flat-timing-tracker_165-refuses-fast-clock $(call in_grade,tracker_165) flat-timing-tracker_165-refuses-fast-clock
 	$(LAYOUT_STEP) clock-slew-feedline $(MAKE) -f $(SELF) check-clock-slew-feedline
 	$(LAYOUT_STEP) clock-slew-feedline_eco $(MAKE) -f $(SELF) check-clock-slew-feedline_eco
 	$(LAYOUT_STEP) clock-slew-tracker $(MAKE) -f $(SELF) check-clock-slew-tracker
 	$(LAYOUT_STEP) clock-slew-tracker_eco $(MAKE) -f $(SELF) check-clock-slew-tracker_eco
 	$(LAYOUT_STEP) clock-slew-feedline_fix $(MAKE) -f $(SELF) check-clock-slew-feedline_fix
 	$(LAYOUT_STEP) clock-slew-tracker_fix $(MAKE) -f $(SELF) check-clock-slew-tracker_fix
+	$(LAYOUT_STEP) clock-slew-feedline_165 $(call in_grade,feedline_165) check-clock-slew-feedline_165
+	$(LAYOUT_STEP) clock-slew-tracker_165 $(call in_grade,tracker_165) check-clock-slew-tracker_165
 	$(LAYOUT_STEP) clock-slew-refuses-heavy-leaves $(MAKE) -f $(SELF) check-clock-slew-refuses-heavy-leaves
 	$(LAYOUT_STEP) eco-banned-feedline $(MAKE) -f $(SELF) LEVEL=feedline eco-count-banned
 	$(LAYOUT_STEP) eco-banned-tracker $(MAKE) -f $(SELF) LEVEL=tracker eco-count-banned
 	$(LAYOUT_STEP) eco-banned-refuses-frozen $(MAKE) -f $(SELF) eco-count-banned-refuses-frozen
+	$(LAYOUT_STEP) banned-feedline_165 $(call in_grade,feedline_165) check-banned-feedline_165
+	$(LAYOUT_STEP) banned-tracker_165 $(call in_grade,tracker_165) check-banned-tracker_165
+	$(LAYOUT_STEP) banned-refuses-frozen-partition $(MAKE) -f $(SELF) check-banned-refuses-frozen-partition
 	$(LAYOUT_STEP) equivalence-feedline $(MAKE) -f $(SELF) equivalence-feedline
 	$(LAYOUT_STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
 	$(LAYOUT_STEP) fix-equivalence-feedline $(MAKE) -f $(SELF) fix-equivalence-feedline
 	$(LAYOUT_STEP) fix-equivalence-tracker $(MAKE) -f $(SELF) fix-equivalence-tracker
+	$(LAYOUT_STEP) equivalence-feedline_165 $(call in_grade,feedline_165) equivalence-feedline_165
+	$(LAYOUT_STEP) equivalence-tracker_165 $(call in_grade,tracker_165) equivalence-tracker_165
 	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	scripts/ci_tally $(LAYOUT_OUT)
 
 .PHONY: check-clock-slew-refuses-heavy-leaves flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
   flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed fix-derived fix-derived-refuses-released check-top-fix-unchanged check-top-fix-unchanged-refuses-changed check-eco-macros-refuses-moved check-pin-order-refuses-moved \
-  reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned
+  reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned \
+  flat-timing-tracker_165 flat-timing-tracker_165-refuses-fast-clock check-banned-refuses-frozen-partition
 
 # synthesized cell area of the partition by unit
 area-by-unit: build/feedline/1_synth.v
@@ -532,9 +613,10 @@ area-by-unit: build/feedline/1_synth.v
 # Spare pool of each finished database, the ECO's against the frozen one.
 # A fixed database is read with its ECO database's kit and checked against
 # it, less the spares that the level's fix file takes. An empty FIX_feedline
-# or FIX_tracker takes no spare.
+# or FIX_tracker takes no spare. A speed grade's database holds a pool of its
+# own.
 spare_start = $(patsubst %_fix,%_eco,$1)
-SPARE_CLUSTERS = build/$(call level_of,$(call spare_start,$1))/reports/spares.txt
+SPARE_CLUSTERS = build/$(if $(call grade_of,$1),$1,$(call level_of,$(call spare_start,$1)))/reports/spares.txt
 SPARE_DEF ?= build/$*/6_finish.def
 spare_frozen = $(if $(filter %_eco,$1),--frozen build/$(call level_of,$1)/6_finish.def \
   --frozen-tech-lef $(call layout_tech_lef,$(call level_of,$1),6_finish))
