@@ -26,7 +26,7 @@ EQ_LIB_LIST = $(subst $(eval) ,$(comma) ,$(strip $(EQ_LIBS)))
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with inputs in in/
 equivalence-%:
 	rm -rf $(CHECKS_OUT)/eq/$* && mkdir -p $(CHECKS_OUT)/eq/$*/in
-	python3 scripts/design_files.py $(DESIGN_JSON_$*) > $(CHECKS_OUT)/eq/$*/in/rtl.f
+	$(call rtl_files,$*) > $(CHECKS_OUT)/eq/$*/in/rtl.f
 	gatesyn ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(EQ_BOXES_$*) --remove-port scan_out \
 	  -o $(CHECKS_OUT)/eq/$*/in/ref.v --findings $(CHECKS_OUT)/eq/$*/in/findings.txt $$(cat $(CHECKS_OUT)/eq/$*/in/rtl.f)
 	python3 scripts/strip_ports.py --top $* --port scan_out $(LAST_NETLIST_$*) > $(CHECKS_OUT)/eq/$*/in/net.v
