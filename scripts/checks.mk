@@ -371,16 +371,20 @@ CI_OUT := $(CHECKS_OUT)/ci
 STEP = scripts/ci_step $(CI_OUT)
 
 # The top needs the partition's views, so the levels run one after the other,
-# with the thread count of every other run so that the layouts repeat.
+# with the thread count of every other run so that the layouts repeat. A
+# speed grade's flow is the same in a make of the grade (make GRADE=165
+# ci-flow).
+CI_FLOW = $(CI_OUT)/flow$(if $(GRADE),-$(GRADE))
+
 ci-flow:
-	mkdir -p $(CI_OUT)
+	mkdir -p $(CI_FLOW)
 	( $(MAKE) -f $(SELF) LEVEL=feedline THREADS=$(CI_THREADS) $(CI_VIEWS_TARGET) $(CI_STAGE_feedline); \
-	  echo $$? > $(CI_OUT)/feedline.rc ) > $(CI_OUT)/flow-feedline.log 2>&1
-	( [ "$$(cat $(CI_OUT)/feedline.rc)" = 0 ] \
+	  echo $$? > $(CI_FLOW)/feedline.rc ) > $(CI_FLOW)/feedline.log 2>&1
+	( [ "$$(cat $(CI_FLOW)/feedline.rc)" = 0 ] \
 	    && $(MAKE) -f $(SELF) LEVEL=tracker THREADS=$(CI_THREADS) $(CI_STAGE_tracker); \
-	  echo $$? > $(CI_OUT)/tracker.rc ) > $(CI_OUT)/flow-tracker.log 2>&1
-	tail -n 20 $(CI_OUT)/flow-feedline.log $(CI_OUT)/flow-tracker.log
-	[ "$$(cat $(CI_OUT)/feedline.rc)" = 0 ] && [ "$$(cat $(CI_OUT)/tracker.rc)" = 0 ]
+	  echo $$? > $(CI_FLOW)/tracker.rc ) > $(CI_FLOW)/tracker.log 2>&1
+	tail -n 20 $(CI_FLOW)/feedline.log $(CI_FLOW)/tracker.log
+	[ "$$(cat $(CI_FLOW)/feedline.rc)" = 0 ] && [ "$$(cat $(CI_FLOW)/tracker.rc)" = 0 ]
 
 ci:
 	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -391,28 +395,44 @@ ci:
 	$(STEP) kit-update $(MAKE) -f $(SELF) kit-update
 	$(STEP) function-feedline_fix signoff run signoff/feedline_fix.toml --only $(CI_FIX_ONLY) --out $(CI_OUT)/function-feedline_fix
 	$(STEP) function-tracker_fix signoff run signoff/tracker_fix.toml --only $(CI_FIX_ONLY) --out $(CI_OUT)/function-tracker_fix
+	$(STEP) function-feedline_165 signoff run signoff/feedline_165.toml --only lock,design,bench --out $(CI_OUT)/function-feedline_165
+	$(STEP) function-tracker_165 signoff run signoff/tracker_165.toml --only lock,design,bench --out $(CI_OUT)/function-tracker_165
 	$(STEP) reset-xcheck-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
 	$(STEP) reset-xcheck-tracker $(MAKE) -f $(SELF) reset-xcheck-rtl-tracker
 	$(STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
 	$(STEP) reset-xcheck-refuses-unreset $(MAKE) -f $(SELF) reset-xcheck-refuses-unreset
 	$(STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
-	$(STEP) flow $(MAKE) -f $(SELF) ci-flow
+# The grade's flow runs beside the 155 MHz one. Each took under 0.7 GB
+# and two minutes.
+	$(STEP) flow $(MAKE) -f $(SELF) ci-flow & $(STEP) flow-165 $(MAKE) -f $(SELF) GRADE=165 ci-flow & wait
 	$(STEP) floorplan-check-refuses-bad-input $(MAKE) -f $(SELF) check-floorplan-bad
 	$(STEP) flow-gate-feedline $(MAKE) -f $(SELF) flow-gate-feedline
 	$(STEP) flow-gate-tracker $(MAKE) -f $(SELF) flow-gate-tracker
+	$(STEP) flow-gate-feedline_165 $(call in_grade,feedline_165) flow-gate-feedline_165
+	$(STEP) flow-gate-tracker_165 $(call in_grade,tracker_165) flow-gate-tracker_165
 	$(STEP) flow-gate-refuses-negative-slack $(MAKE) -f $(SELF) flow-gate-refuses-negative-slack
 	$(STEP) early-feedline signoff run signoff/feedline.toml --early build/feedline/3_place.def --out $(CI_OUT)/early-feedline
 	$(STEP) early-tracker signoff run signoff/tracker.toml --early build/tracker/3_place.def --out $(CI_OUT)/early-tracker
+	$(STEP) early-feedline_165 signoff run signoff/feedline_165.toml --early build/feedline_165/3_place.def --out $(CI_OUT)/early-feedline_165
+	$(STEP) early-tracker_165 signoff run signoff/tracker_165.toml --early build/tracker_165/3_place.def --out $(CI_OUT)/early-tracker_165
 	$(STEP) floorplan-feedline $(MAKE) -f $(SELF) check-floorplan-feedline
 	$(STEP) floorplan-tracker $(MAKE) -f $(SELF) check-floorplan-tracker
+	$(STEP) floorplan-feedline_165 $(call in_grade,feedline_165) check-floorplan-feedline_165
+	$(STEP) floorplan-tracker_165 $(call in_grade,tracker_165) check-floorplan-tracker_165
 	$(STEP) spares-feedline $(MAKE) -f $(SELF) check-spares-feedline
 	$(STEP) spares-tracker $(MAKE) -f $(SELF) check-spares-tracker
+	$(STEP) spares-feedline_165 $(call in_grade,feedline_165) check-spares-feedline_165
+	$(STEP) spares-tracker_165 $(call in_grade,tracker_165) check-spares-tracker_165
 	$(STEP) spares-check-refuses-bad-input $(MAKE) -f $(SELF) check-spares-refuses-bad-input
 	$(STEP) scan-shift-feedline $(MAKE) -f $(SELF) scan-shift-feedline
 	$(STEP) scan-shift-tracker $(MAKE) -f $(SELF) scan-shift-tracker
+	$(STEP) scan-shift-feedline_165 $(call in_grade,feedline_165) scan-shift-feedline_165
+	$(STEP) scan-shift-tracker_165 $(call in_grade,tracker_165) scan-shift-tracker_165
 	$(STEP) scan-shift-refuses-swapped-chains $(MAKE) -f $(SELF) scan-shift-refuses-swapped-feedline
 	$(STEP) equivalence-feedline $(MAKE) -f $(SELF) equivalence-feedline
 	$(STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
+	$(STEP) equivalence-feedline_165 $(call in_grade,feedline_165) equivalence-feedline_165
+	$(STEP) equivalence-tracker_165 $(call in_grade,tracker_165) equivalence-tracker_165
 	scripts/ci_tally $(CI_OUT)
 
 reset-xcheck-refuses-unreset:
