@@ -433,6 +433,7 @@ ci:
 	$(STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
 	$(STEP) equivalence-feedline_165 $(call in_grade,feedline_165) equivalence-feedline_165
 	$(STEP) equivalence-tracker_165 $(call in_grade,tracker_165) equivalence-tracker_165
+	$(STEP) stage-environment-refuses-unnamed $(MAKE) -f $(SELF) stage-environment-refuses-unnamed
 	scripts/ci_tally $(CI_OUT)
 
 reset-xcheck-refuses-unreset:
@@ -517,6 +518,22 @@ start-digest-refuses-changed:
 	  > $(CHECKS_OUT)/digest_case/check.log 2>&1
 	grep -E '^fail feedline_eco def: digest [0-9a-f]+ differs from the recorded cae61a434a976eb4$$' $(CHECKS_OUT)/digest_case/check.log
 	grep -E '^pass feedline_eco gds: ' $(CHECKS_OUT)/digest_case/check.log
+
+# A stage reads only the settings that it names. The floorplan of a copy of
+# the level's synthesis, with UNNAMED_SETTING left out of the stage's
+# settings but set in the caller's environment, must stop where it first
+# reads it. The copy keeps the dates, digest and thread count of its
+# synthesis, so that synthesis does not run again.
+UNNAMED_SETTING ?= DIE_WIDTH
+STAGE_ENVIRONMENT_DIR = $(CHECKS_OUT)/stage_environment/$(LEVEL)
+
+stage-environment-refuses-unnamed:
+	rm -rf $(STAGE_ENVIRONMENT_DIR) && mkdir -p $(STAGE_ENVIRONMENT_DIR)
+	cp -p $(addprefix build/$(LEVEL)/1_synth,.v .sdc .inputs) $(STAGE_ENVIRONMENT_DIR)/
+	! $(UNNAMED_SETTING)='$($(UNNAMED_SETTING))' $(MAKE) -f $(SELF) BUILD_DIR=$(STAGE_ENVIRONMENT_DIR) \
+	  THREADS=$$(sed -n 's/^ *THREADS=//p' $(STAGE_ENVIRONMENT_DIR)/1_synth.inputs) \
+	  FLOORPLAN_SETTINGS="$(filter-out $(UNNAMED_SETTING),$(FLOORPLAN_SETTINGS))" floorplan > $(STAGE_ENVIRONMENT_DIR).log 2>&1
+	grep -F "can't read \"::env($(UNNAMED_SETTING))\": no such element in array" $(STAGE_ENVIRONMENT_DIR).log
 
 scan-shift-refuses-swapped-%:
 	mkdir -p $(CHECKS_OUT)/scan
@@ -615,13 +632,14 @@ layout-checks:
 	$(LAYOUT_STEP) fix-equivalence-tracker $(MAKE) -f $(SELF) fix-equivalence-tracker
 	$(LAYOUT_STEP) equivalence-feedline_165 $(call in_grade,feedline_165) equivalence-feedline_165
 	$(LAYOUT_STEP) equivalence-tracker_165 $(call in_grade,tracker_165) equivalence-tracker_165
+	$(LAYOUT_STEP) stage-environment-refuses-unnamed $(MAKE) -f $(SELF) stage-environment-refuses-unnamed
 	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
 	scripts/ci_tally $(LAYOUT_OUT)
 
 .PHONY: check-clock-slew-refuses-heavy-leaves flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
   flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed fix-derived fix-derived-refuses-released check-top-fix-unchanged check-top-fix-unchanged-refuses-changed check-eco-macros-refuses-moved check-pin-order-refuses-moved \
   reset-xcheck-refuses-unreset reset-xcheck-refuses-unreset-netlist kit-update kit-update-refuses-bad-copy count-banned \
-  flat-timing-tracker_165 flat-timing-tracker_165-refuses-fast-clock check-banned-refuses-frozen-partition
+  flat-timing-tracker_165 flat-timing-tracker_165-refuses-fast-clock check-banned-refuses-frozen-partition stage-environment-refuses-unnamed
 
 # synthesized cell area of the partition by unit
 area-by-unit: build/feedline/1_synth.v
