@@ -433,6 +433,8 @@ ci:
 	$(STEP) equivalence-tracker $(MAKE) -f $(SELF) equivalence-tracker
 	$(STEP) equivalence-feedline_165 $(call in_grade,feedline_165) equivalence-feedline_165
 	$(STEP) equivalence-tracker_165 $(call in_grade,tracker_165) equivalence-tracker_165
+	$(STEP) sram-advance-feedline_165 $(call in_grade,feedline_165) check-sram-advance-feedline_165
+	$(STEP) sram-advance-refuses-released $(MAKE) -f $(SELF) check-sram-advance-refuses-released
 	$(STEP) stage-environment-refuses-unnamed $(MAKE) -f $(SELF) stage-environment-refuses-unnamed
 	scripts/ci_tally $(CI_OUT)
 
@@ -634,7 +636,32 @@ layout-checks:
 	$(LAYOUT_STEP) equivalence-tracker_165 $(call in_grade,tracker_165) equivalence-tracker_165
 	$(LAYOUT_STEP) stage-environment-refuses-unnamed $(MAKE) -f $(SELF) stage-environment-refuses-unnamed
 	$(LAYOUT_STEP) kit-update-refuses-bad-copy $(MAKE) -f $(SELF) kit-update-refuses-bad-copy
+	$(LAYOUT_STEP) sram-advance-feedline_165 $(call in_grade,feedline_165) check-sram-advance-feedline_165
+	$(LAYOUT_STEP) sram-advance-tracker_165 $(call in_grade,tracker_165) check-sram-advance-tracker_165
+	$(LAYOUT_STEP) sram-advance-refuses-released $(MAKE) -f $(SELF) check-sram-advance-refuses-released
+	$(LAYOUT_STEP) release-digests $(MAKE) -f $(SELF) release-digests
 	scripts/ci_tally $(LAYOUT_OUT)
+
+# SRAM clock advance of a routed level, within its tolerance, from the route
+# stage's report on the extracted layout at the slow corner
+check-sram-advance-%:
+	python3 scripts/check_sram_advance.py build/$*/reports/5_route_sram_clock.txt \
+	  --advance $(SRAM_CLOCK_ADVANCE) --tolerance $(SRAM_CLOCK_TOLERANCE)
+
+# release 1.2's frozen partition, whose history SRAMs routed 0.896 and 0.885 ns
+check-sram-advance-refuses-released:
+	mkdir -p $(CHECKS_OUT)/sram_advance
+	! $(MAKE) -f $(SELF) LEVEL=feedline check-sram-advance-feedline > $(CHECKS_OUT)/sram_advance/released.log 2>&1
+	grep -E '^FAIL .*u_hist_ram' $(CHECKS_OUT)/sram_advance/released.log
+
+# release 1.2's and release 1.3's databases at the digests recorded when
+# each was released
+release-digests:
+	python3 scripts/db_digest.py check --record $(START_DIGESTS) feedline=build/feedline tracker=build/tracker \
+	  feedline_eco=build/feedline_eco tracker_eco=build/tracker_eco
+	python3 scripts/db_digest.py check --record runs/fix_digests.txt feedline_fix=build/feedline_fix tracker_fix=build/tracker_fix
+
+.PHONY: check-sram-advance-refuses-released release-digests
 
 .PHONY: check-clock-slew-refuses-heavy-leaves flow-gate-refuses-negative-slack layout-checks ci ci-flow check-tm2-spacing check-floorplan-bad check-tm2-spacing-bad flat-timing flat-timing-refuses-fast-clock \
   flat-timing-eco flat-timing-eco-refuses-fast-clock flat-timing-fix start-digest-refuses-changed fix-derived fix-derived-refuses-released check-top-fix-unchanged check-top-fix-unchanged-refuses-changed check-eco-macros-refuses-moved check-pin-order-refuses-moved \
