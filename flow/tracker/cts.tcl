@@ -75,7 +75,6 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[$net getSigType] ne "CLOCK" || ![dict exists $ungated [$net getName]] || $driver eq "NULL"
-        || [llength [$net getITerms]] > 7
         || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
       continue
     }
@@ -113,6 +112,9 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
       set best_cost inf
       foreach tap $taps {
         lassign $tap net arrival x y
+        if {[llength [$net getITerms]] > 7} {
+          continue
+        }
         set error [expr {abs($arrival - $aim)}]
         set distance [expr {hypot($x - $pin_x, $y - $pin_y) / [ord::microns_to_dbu 1]}]
         set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) / 2 ? 1e6 + $error : $distance}]
