@@ -1056,9 +1056,9 @@ rel-11 (+0.658 to +0.332 ns). Synthesis maps the chains afresh with the
      - -0.14
      - +1.70
 
-Three of these decide the grade. The reset recovery misses before any repair,
-and repair does not touch the reset tree, so the budget of ``rst_n`` changes
-(see Port budgets of the grade). The frame buffer read is the SRAM's own
+Three of these decide the grade. By this estimate the reset recovery misses
+before any repair, and repair does not touch the reset tree. The grade's
+layouts met it with the released budget (see Port budgets of the grade). The frame buffer read is the SRAM's own
 clock-to-output time and one wire, which no repair can shorten, and its
 +0.07 ns lies under the top's setup margin of 0.1 ns. The frame buffer SRAMs
 are therefore clocked ahead of their read registers (see Clock trees of the
@@ -1085,18 +1085,16 @@ partition 6.060 - 0.2 - 3.8 = 2.06 ns from its pin to its boundary register, or
 from that register to its pin, against 2.45 ns at 155 MHz. A registered port's
 path inside the partition is a wire and a port buffer, which fits in 2.06 ns.
 
-The path behind ``rst_n`` is the reset tree, which does not fit. It took
-2.45 - 0.332 = 2.118 ns to its worst recovery check in rel-12, and about
-2.20 ns with the kit's capacitance. With 2.06 ns it would miss by 0.14 ns
-before the repair margin, and the tree is built by script and kept from repair.
-The budget of ``rst_n`` therefore falls to 3.4 ns in func, which leaves the
-tree 6.060 - 0.2 - 3.4 = 2.46 ns and about 0.26 ns of slack. The top's side of
-``rst_n`` crosses the same channel as the links. From the reset register at the
-east end to the pin of ``u_feedline_0`` it takes the slowest link's 2.39 ns,
-the register's 0.5 ns and the imbalance of 0.15 ns, about 3.07 ns with OCV, and
-3.4 ns leaves the top 0.33 ns (estimate). The records give no figure of the
-top's reset path itself, since that net is buffered by repair and not by the
-channel repeaters. The top's timing on the partition's views and the flat
+The path behind ``rst_n`` is the reset tree, the one port path longer than a
+wire and a buffer. It took 2.45 - 0.332 = 2.118 ns to its worst recovery check
+in rel-12, and about 2.20 ns with the kit's capacitance, which would miss the
+2.06 ns by 0.14 ns. A budget of 3.4 ns would leave the tree 2.46 ns. The
+grade's own layouts built the tree faster than that estimate: with 3.8 ns the
+routed recovery checks kept +0.26 ns (run g165-1) and +0.13 to +0.22 ns in
+the later runs, over the flow's margin of 0.1 ns, and sign-off read no
+recovery miss. The budget of ``rst_n`` therefore stays at 3.8 ns, and the top
+keeps the 3.8 ns that it has for the path from its reset register to the pin
+of ``u_feedline_0``. The top's timing on the partition's views and the flat
 timing of both levels hold the sum.
 
 .. list-table:: Feedline port budgets of the grade
@@ -1116,8 +1114,8 @@ timing of both levels hold the sum.
      - 2.06 ns
    * - rst_n
      - 3.8 ns
-     - 3.4 ns
-     - 2.46 ns
+     - 3.8 ns
+     - 2.06 ns
    * - rt_valid, rt_data, ``fb_``, ``rn_out_``
      - 3.8 ns
      - 3.8 ns
@@ -1173,23 +1171,38 @@ flow changes three things:
 - The taps aim at 1.02 ns, half the routing loss ahead of the advance, and
   accept 0.97 to 1.07 ns on the tree's estimates, which routing takes to
   0.93 to 1.07 ns.
-- An SRAM that no tap brings into that window takes the nearest tap that
-  is earlier, and its clock wire takes one more ``sg13g2_buf_8`` stage at a
-  time until its advance lies in the window.
-- After routing, the flow reads every SRAM's advance on the extracted
-  layout at the slow corner and stops when one lies outside 0.9 to 1.1 ns,
-  so that a missed advance never reaches sign-off.
+- An SRAM that no tap brings into that window moves, if it is late, to the
+  nearest tap that gives it an arrival 0.05 to 0.2 ns earlier, counting the
+  buffers and wire behind the tap, and goes back if the wire leaves it late
+  again. An SRAM that is early takes one more ``sg13g2_buf_8`` behind its tap
+  at a time, up to four, until its advance lies in the window
+  (SRAM_CLOCK_PADS).
+- After routing, an own check reads every SRAM's advance in the route
+  stage's report, on the extracted layout at the slow corner, and fails when
+  one lies outside 0.9 to 1.1 ns. It runs in CI and with sign-off, and it
+  refuses release 1.2's frozen partition, whose history SRAMs routed at 0.896
+  and 0.885 ns.
 
-The top's frame buffer SRAMs leave the register tree in the grade and are
-clocked 0.4 ns ahead of their read registers, with a tolerance of 0.1 ns, by
-the partition's method of taps and the same check after routing. This gives the
-read back what the period takes, about +0.47 ns. The SRAMs' address and data
-inputs give up 0.4 ns of setup and gain as much hold. They come from registers
-beside the SRAMs, in the channel between the columns, which is why their hold
-needed the top's hold margin of 0.18 ns. The records hold no setup figure for
-them, and the flow's repair and sign-off time them like any other path. The
-read registers keep their hold, because the frame buffer SRAM's clock-to-output
-time at the fast corner is 1.84 ns in the kit's Liberty.
+Taps at both levels are taken only from nets of the clk tree that no clock
+gate lies on, found from the clk port through buffers and inverters. A tap
+behind a clock gate would clock the SRAM with the gate's enable, which the
+equivalence check refused on one layout of the grade's top (run g165-1b).
+
+The top's frame buffer SRAMs are clocked 0.3 ns ahead of their earliest read
+register in the grade, with a tolerance of 0.1 ns. On the register tree their
+read kept +0.05 ns at route (run g165-1), because the tree clocked each SRAM
+0.43 ns after that register (4.63 against 4.21 ns at the slow corner) and
+the SRAM's clock-to-output time with the late derate is 5.42 ns. After the
+tree is built, each SRAM's clock pin is fed through an ``sg13g2_buf_8`` beside
+the driver of the ungated tree net whose arrival brings the SRAM pin nearest
+its aim, within the library's fanout limit. The aim moves by the error of
+each try, so the buffer and its wire are counted, and the best of four tries
+stays. A leaf buffer left without a load is removed. The SRAMs' address and
+data inputs kept 2.3 to 2.8 ns of setup in run g165-1 and give up the
+advance, and their hold gains as much. The top reports each SRAM's advance
+after the tree and after routing, and the own advance check reads the routed
+report. The read registers keep their hold, because the frame buffer SRAM's
+clock-to-output time at the fast corner is 1.84 ns in the kit's Liberty.
 
 Repair margins of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1325,36 +1338,28 @@ leave no strap above the channel pair inside the die.
 Straps of 12 um stay under 1.0% but reach 0.94% by the split of run top-3,
 above the aim of 0.90%. At 13 um the channel sits at the placement's limit of
 70% of its free tracks, and at 14 um the pair must move so far down to clear
-the column tops that the next VSS strap above it (y 1,168.78 to 1,182.78 um)
-fits inside the die and lands in the channel too. The grade therefore widens
-only the 18 pairs over the partitions, to 14 um, and keeps the channel pair at
-10 um where it stands. That gives 0.76% to 0.86% (estimate), under the aim of
-0.90%. The channel pair feeds only the channel's rows, which hold repeaters and
-credit registers at about 5% of their area, and its share of the east end next
-to the east feed, so its narrower straps do not set the worst point, which lies
-over ``u_feedline_2``.
+the column tops that a third strap lands in the channel. The straps over the
+partitions can grow where the pairs stand, though, because the TopMetal2
+pairs are also the block's supply pins, which the chip's grid joins at both
+ends of the strip, and moving them would change the slot. The grade
+therefore keeps every pair where it stands and widens each strap over the
+partitions by 4 um away from its partner (TM2_STRAP_WIDEN), from the west
+edge of ``u_feedline_0`` to the east edge of ``u_feedline_3``: VSS grows
+downward and VDD upward, to 14 um. The straps keep their released shapes at
+both ends of the strip and across the east end, where the frame buffer column
+tops and the bus channel leave no room, and the channel pair keeps its 10 um.
+Most of the current runs along the widened part, and the estimate for 14 um
+straps applies less the east end's 432 um (0.76% to 0.86%, estimate).
 
-Each widened pair keeps the upper edge of the releases' pair and grows 8 um
-downward, VSS from y 28.78 + 60k to 42.78 + 60k um and VDD from 47.78 + 60k to
-61.78 + 60k um, for k = 0 to 17. It meets no macro edge that the released
-straps did not meet. The pair under the column tops still ends at 841.78 um,
-2 um under them, and the VDD strap that crosses the gap between the two SRAMs
-of each column crosses it as before, over the Metal4 blockage. TM2.bR holds
-with 5 um inside every pair, 27 um between neighbouring pairs over the
-partitions, 35 um from the top pair (to 1,081.78 um) to the channel pair (from
-1,116.78 um), and 19.86 um from the lowest pair to the south margin pair (to
-8.92 um). The straps cover 47% of TopMetal2 over the partitions, inside the
-kit's density range of 25% to 70%. The pairs join every TopMetal1 pin of the
-partitions that they cross, as before. The channel pair is drawn on its own, as
-the south margin pair is, so that no partition pair can be drawn in the
-channel. In the east end the widened straps take 14 um of Metal5 and TopMetal1
-at each via stack from a Metal4 strap, 4 um more than before.
-
-The grade's sign-off feeds every strap at x 1 and 5,915 um, at the straps'
-centres: VSS at y 35.78 + 60k and VDD at 54.78 + 60k um for k = 0 to 17, the
-channel pair at 1,121.78 and 1,136.78 um, and the south margin pair at 1.92 and
-7.42 um. The own spacing check measures TM2.bR on the grade's top as on the
-others.
+TM2.bR holds with the released 5 um inside every pair, 27 um between
+neighbouring pairs over the partitions, 31 um from the top pair (to
+1,085.78 um) to the channel pair, and 23.86 um from the lowest pair (from
+32.78 um) to the south margin pair. A chip join drawn to the released shape
+at either end lies on its own strap. The added metal over the partitions
+meets only TopMetal2 of the same net, and the partitions' TopMetal1 pins keep
+their vias where the released straps cross them. Sign-off feeds every strap
+at x 1 and 5,915 um at its released centre, as for the 155 MHz top. The own
+spacing check measures TM2.bR on the grade's top as on the others.
 
 Area of the grade
 ~~~~~~~~~~~~~~~~~
@@ -1363,13 +1368,22 @@ The bans cost area as well. If synthesis paid what the ECO's recipes paid,
 about 9.1 um² for each banned instance of the partition and 10.9 um² at the top
 (rel-1's mix of cells), the 4,218 banned instances of rel-12's partition would
 add about 38,300 um² and the 2,868 of the top's own logic (run rc-11) about
-31,200 um². The partition starts at 60.7% with 18,600 um² of room to 62%, and
-that figure would take it to 63.3%. The top's cells would fill about 85% of the
-east end's rows at placement, against a placement density of 75%. Synthesis
-chooses its own cover for these functions and can do better than the recipes,
-so these are upper estimates, but both exceed the room that the outline leaves.
-The grade's first synthesis on the updated kit gives the figures, and the
-floorplan check stops a partition over 62%.
+31,200 um². The partition starts at 60.7% with 18,600 um² of room to 62%.
+
+The grade's first synthesis on the updated kit (run g165-1) added 20,970 um²
+to the partition's logic, 2.5% of its synthesized area. Most of it is the
+two-input select: without ``sg13g2_a22oi_1`` and ``sg13g2_o21ai_1`` the
+enable and select logic maps to ``sg13g2_mux2_1`` (45 cells before, 1,439
+after) and ``sg13g2_a21o_1`` (236 before, 1,429 after). The floorplan then
+held 62.2% of the core with scan flops and spares. Synthesis with the area
+goal alone gave 0.1% less, and other seeds and more tries less still. The
+partition is therefore synthesized for area at one period of 6.060 ns, with
+its ports at a fifth of the period and no exceptions. That drops the
+constraints' port budgets from synthesis only and gives 860,125 um², 3,942 um²
+less, and 61.9% (run g165-2). The layout times the full constraints from the
+floorplan on, and its repair adds what the ports need after the count is
+taken. The top's east end holds its rows at 74% at placement against 71%
+at 155 MHz, under the placement density of 75%.
 
 Settings of the grade
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1381,40 +1395,46 @@ Settings of the grade
      - level
      - 155 MHz
      - 165 MHz
+   * - sources, SDC_FILE
+     - both
+     - ``rtl/``, ``constraints/LEVEL_func.sdc``
+     - the patched copy, ``constraints/LEVEL_165_func.sdc``
+   * - technology LEF, extraction rules, KIT_CAP_SCALE, banned cells
+     - both
+     - the kit as first released, 1.0
+     - the updated kit, 1.12, the seven banned cells in LAYOUT_DONT_USE
+   * - SYNTH_GOAL, SYNTH_PERIOD
+     - feedline
+     - balanced, the constraints
+     - area, 6.060 ns
    * - SETUP_SLACK_MARGIN
      - feedline
      - 0.4
      - 0.1
-   * - input delay of rst_n in func
+   * - SRAM_CLOCK_AIM, SRAM_CLOCK_PADS
      - feedline
-     - 3.8 ns
-     - 3.4 ns
-   * - advance that the SRAM clock taps aim at, and their window
-     - feedline
-     - 1.0 ns, 0.95 to 1.05 ns
-     - 1.02 ns, 0.97 to 1.07 ns
-   * - routed SRAM clock advance
-     - feedline
-     - reported
-     - the flow stops outside 0.9 to 1.1 ns
-   * - frame buffer SRAM clock
+     - 1.0 ns, none
+     - 1.02 ns, up to four
+   * - SRAM_CLOCK_ADVANCE (frame buffer)
      - tracker
-     - on the register tree
-     - 0.4 ns ahead of the read registers, tolerance 0.1 ns
-   * - TM2_STRAP_WIDTH
+     - 0, on the register tree
+     - 0.3 ns ahead of the earliest read register, tolerance 0.1 ns
+   * - TM2_STRAP_WIDEN
      - tracker
-     - 10.0, every pair
-     - 14.0, the pairs over the partitions
-   * - width of the channel's TopMetal2 pair
+     - 0
+     - 4.0 um, over the partitions
+   * - PARTITION_DIR
      - tracker
-     - TM2_STRAP_WIDTH
-     - 10.0, a setting of its own
-   * - TopMetal2 feed points of sign-off
-     - tracker
-     - the releases' strap centres
-     - the centres given above
+     - ``build/feedline/views``
+     - ``build/feedline_165/views``
 
-Every other setting stays: SRAM_CLOCK_ADVANCE (1.0), SRAM_CLOCK_TOLERANCE
-(0.1), HOLD_SLACK_MARGIN (0.1 and 0.18), the top's SETUP_SLACK_MARGIN
-(0.1), TM2_STRAP_SPACING (5.0), TM2_STRAP_PITCH (60.0), the tree settings,
-the partition's grid and the other port budgets.
+Every other setting stays: the partition's SRAM_CLOCK_ADVANCE (1.0) and
+SRAM_CLOCK_TOLERANCE (0.1), HOLD_SLACK_MARGIN (0.1 and 0.18), the top's
+SETUP_SLACK_MARGIN (0.1), TM2_STRAP_WIDTH (10.0), TM2_STRAP_SPACING (5.0),
+TM2_STRAP_PITCH (60.0), the tree settings, the partition's grid and every
+port budget. The grade's settings are stated once, in ``flow/grade_165.mk``
+and ``flow/LEVEL/grade_165.mk``, which make reads after the level's own
+settings when GRADE is 165. Every stage runs with an empty environment but
+for its named settings and the paths of its inputs, so a setting that a stage
+reads without naming it stops the stage (own check
+stage-environment-refuses-unnamed).
