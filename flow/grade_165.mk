@@ -21,3 +21,8 @@ BANNED_CELLS = $(shell sed -n '/^BANNED_CELLS/,/]/p' scripts/kit_update.py | gre
 LAYOUT_DONT_USE += $(BANNED_CELLS)
 
 include flow/$(LEVEL)/grade_165.mk
+
+# Sign-off read an antenna ratio of 218 against 200 on a partition's SRAM
+# address wire that the router's own check read at 195 (run g165-4), so the
+# routed wires of both levels are repaired to 20% under the rule.
+ANTENNA_ROUTED_MARGIN = 20

@@ -81,6 +81,15 @@ check_placement -verbose
 global_route
 
 detailed_route -output_drc $report_dir/5_route_drc.rpt
+
+# Sign-off counts a net's antenna ratio over its layers more strictly than
+# the router's check, and read 218 on a wire that the check read at 195, so
+# where ANTENNA_ROUTED_MARGIN is set the routed wires are repaired to that
+# margin under the rule and routed again.
+if {$::env(ANTENNA_ROUTED_MARGIN) > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_ROUTED_MARGIN)
+  detailed_route -output_drc $report_dir/5_route_drc.rpt
+}
 check_antennas
 
 extract_corners
