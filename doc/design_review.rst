@@ -19,8 +19,8 @@ Specification. Bench runs are named
 ``tracker_tb +test=NAME``. G1 to G6 come from an independent review of the
 plan of the 165 MHz grade (chapter Physical design, section 165 MHz grade)
 by a reader who had no part in it and had the specification's targets and
-the chapter, and their fixes are proposals that the chapter has not yet
-taken.
+the chapter. For them, the fix column gives the change that was made or,
+where the review's proposal was not taken, what stands instead and why.
 
 .. list-table::
    :header-rows: 1
@@ -432,12 +432,13 @@ taken.
        ends of all 18 pairs. The grade does not drop into the released slot
        that the chapter claims for it.
      - serious
-     - Every strap keeps its released shape over the last 20 µm at both ends
-       of the strip and widens only between them, the VSS step 10 µm nearer
-       the edge than the VDD step so that the two stay 5 µm apart. Sign-off
-       feeds the released centres again. Otherwise the chapter Integration
-       gives the moved pins as a change of the slot.
-     - open
+     - The pairs keep their released shapes at both ends of the strip and
+       across the east end. Over the partitions each strap grows by 4 µm away
+       from its partner (VSS downward, VDD upward), so the 5 µm inside a pair
+       stays everywhere and a join drawn to the released shape lies on its
+       own strap. Sign-off feeds the released centres.
+     - own TopMetal2 spacing check on ``tracker_165``; sign-off's DRC, grid and
+       IR of ``tracker_165`` in run rel-14
    * - G2
      - The pad step moves an SRAM that its tap leaves late to the tap whose
        own arrival lies 0.1 ns before the SRAM's aim. The SRAM's buffer and
@@ -449,13 +450,12 @@ taken.
        add nothing. Every SRAM that takes the step ends at about 0.3 to
        0.8 ns.
      - serious
-     - The step aims from the arrival at the SRAM pin, as the tuning step
-       does. The new tap lies earlier than the current one by at least the
-       SRAM's lateness and half the tolerance, and pads then bring the SRAM
-       back into the window. The repeaters are counted again for the new
-       length of wire.
-     - own check ``scripts/check_sram_advance.py`` on the routed partition
-       of run g165, once a target runs it (G3)
+     - Taken: a late SRAM moves to the nearest tap that gives it an arrival
+       0.05 to 0.2 ns earlier at the SRAM pin, counting the buffers and wire
+       behind the tap, and goes back if the wire leaves it late again. The
+       repeaters stay with the SRAM's wire.
+     - own check ``sram-advance-feedline_165`` on the routed partition (runs
+       g165-3 to g165-5 and rel-14), which refuses release 1.2's partition
    * - G3
      - No own check runs on the grade. ``make layout-checks`` and CI run
        them on the released, ECO and fixed databases but not on
@@ -466,13 +466,14 @@ taken.
        scan shift through every chain, the SRAM advance and the flat timing
        of both levels (rst_n, IQ hold, links) are therefore not checked.
      - serious
-     - ``make layout-checks`` runs every check on both grade databases as
-       well, with the updated kit's LEF and extraction rules and the
-       grade's constraints (the clock slew rule would now take the released
-       extraction rules and a ``_165_shift`` file that does not exist). It
-       also runs the advance check on the routed partition's SRAM clock
-       report, which is seen to refuse release 1.2's partition.
-     - open
+     - Taken: ``make layout-checks`` runs floorplan and utilization, spares,
+       pin order, TopMetal2 spacing, clock slew, flat timing, scan shift,
+       the four-state reset, banned cells, equivalence and the SRAM advance
+       on both grade databases, each in a make of the grade so that its
+       kit, constraints, sources and partition views are the grade's. CI
+       runs the floorplan, spare, scan, flow gate, early sign-off,
+       equivalence and advance checks of the grade.
+     - ``make layout-checks`` in run rel-14, and CI
    * - G4
      - Synthesized against its constraints, the partition filled 62.2% of
        the core at the floorplan (limit 62%). The grade now synthesizes it
@@ -484,11 +485,14 @@ taken.
        repair), the grade's main risk, assumed synthesis with the
        constraints' clock in view.
      - serious
-     - The start is counted on a netlist synthesized against the
-       constraints. The missing 0.2 points (about 3,000 µm²) come from the
-       plan's first levers, flop count and carried fields, or the
-       partition's 62.2% stands in signoff/pending with its figure.
-     - open (the own floorplan check does not run on the grade, G3)
+     - Not taken. The start is counted on the netlist that the floorplan holds,
+       as the chapter Sizes defines it, and that netlist is synthesized for
+       area at the grade's period. Synthesized against the constraints' port
+       budgets the partition fills 62.2%, and the README lists that as a
+       weakness. The flop count and the carried fields are the RTL's, which
+       the grade does not change.
+     - own floorplan check on ``feedline_165`` (61.9%, run g165-2 on); the
+       register paths by sign-off's timing of ``feedline_165`` in run rel-14
    * - G5
      - The top picks each frame buffer SRAM's tap by the arrival at the
        tap's driver, 0.3 ns before the earliest read register, but the SRAM
@@ -499,10 +503,11 @@ taken.
        0.73 ns. The read keeps positive slack, but nothing reports the
        advance at the SRAM pin.
      - minor
-     - The aim takes in the buffer and its wire, moved by the error of each
-       try as in the partition, and the top's route stage reports each frame
-       buffer SRAM's advance at its pin.
-     - run g165 (setup of the frame buffer reads), the advance itself open
+     - Taken: the aim moves by the error at the SRAM pin over up to four
+       tries, and the top reports each frame buffer SRAM's advance on its
+       earliest read register after the tree and after routing.
+     - own check ``sram-advance-tracker_165`` (0.3 ± 0.1 ns) in run rel-14;
+       sign-off's timing of the frame buffer reads
    * - G6
      - The reach of the spare pool rests on 96% of the partition's register
        inputs keeping 1.25 ns of setup at 155 MHz (run rel-11). The period's
@@ -512,9 +517,6 @@ taken.
        misses by 0.23 ns, and one through a drive-2 spare 200 µm away
        (0.28 ns) by 0.03 ns.
      - minor
-     - None in the layout, because the grade takes no fix and a pitch of
-       100 µm, fine enough for the XOR, would add about 13,000 µm² of spares
-       (0.9 points), over the 62%.
-       The chapter states that at 165 MHz a fix of two stages reaches about
-       180 µm with a drive-2 spare and 100 µm with the XOR.
-     - open
+     - As proposed: no change to the pool, and the chapter Physical design,
+       165 MHz grade, gives the reach at 165 MHz.
+     - none; stated in the chapter

@@ -1385,6 +1385,17 @@ floorplan on, and its repair adds what the ports need after the count is
 taken. The top's east end holds its rows at 74% at placement against 71%
 at 155 MHz, under the placement density of 75%.
 
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the spare pool of the 155 MHz layout, 21 clusters in the
+partition and 13 at the top. The pitch of 200 um was derived from 1.25 ns of
+setup at 96% of the partition's register inputs, which the period and the
+kit's capacitance bring to about 0.75 ns at 165 MHz. A fix of two stages then
+reaches about 180 um with a drive-2 spare and about 100 um through the XOR,
+so a metal-only fix of the grade may find its nearest cluster out of reach.
+A pitch of 100 um would add about 13,000 um² of spares, over the 62% start.
+
 Settings of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
