@@ -63,7 +63,8 @@ foreach port [get_ports -quiet {clk ring_clk}] {
 # tree clocks them as late as their read registers. Where the level's
 # setting asks for it, each SRAM is clocked from the tree net whose arrival
 # lies SRAM_CLOCK_ADVANCE ahead of its earliest read register, through a
-# buffer beside that net's driver. Their write side has time to spare.
+# buffer beside that net's driver, at most SRAM_CLOCK_REACH from the SRAM.
+# Their write side has time to spare.
 if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
   set ::clock_tree_built 1
   read_constraints
@@ -112,11 +113,11 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
       set best_cost inf
       foreach tap $taps {
         lassign $tap net arrival x y
-        if {[llength [$net getITerms]] > 7} {
+        set distance [expr {hypot($x - $pin_x, $y - $pin_y) / [ord::microns_to_dbu 1]}]
+        if {[llength [$net getITerms]] > 7 || $distance > $::env(SRAM_CLOCK_REACH)} {
           continue
         }
         set error [expr {abs($arrival - $aim)}]
-        set distance [expr {hypot($x - $pin_x, $y - $pin_y) / [ord::microns_to_dbu 1]}]
         set cost [expr {$error > $::env(SRAM_CLOCK_TOLERANCE) / 2 ? 1e6 + $error : $distance}]
         if {$cost < $best_cost} {
           set best $tap
