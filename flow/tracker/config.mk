@@ -126,6 +126,7 @@ SRAM_CLOCK_BUFFER = sg13g2_buf_8
 # A buffer 886 um from its SRAM gave 188 ps at the clock pin, so the taps
 # stand within the partition's repeater distance of their SRAM.
 SRAM_CLOCK_REACH = 250
+SRAM_CLOCK_PADS = 4
 # The estimates at global route read hold into the frame buffer SRAMs about
 # 0.08 ns better than the routed layout does (0.110 against 0.027 ns at
 # A_DIN[1] of the third SRAM), so hold is repaired with that much more.
@@ -134,7 +135,7 @@ HOLD_SLACK_MARGIN = 0.18
 # flow within 0.05 ns of sign-off on the channel paths of run rel-1.
 SETUP_SLACK_MARGIN = 0.1
 CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_LOAD_SHARE CTS_BRANCH_REPEATER_DISTANCE CTS_GATE_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
-               SRAM_CLOCK_ADVANCE SRAM_CLOCK_TOLERANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_REACH HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+               SRAM_CLOCK_ADVANCE SRAM_CLOCK_TOLERANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_REACH SRAM_CLOCK_PADS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 # routing
 ANTENNA_CELL = sg13g2_antennanp

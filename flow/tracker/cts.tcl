@@ -158,8 +158,60 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
       $buffer setLocation $x $y
     }
     lappend moved_cells $buffer
-    puts [format "cts: %s clocked from %s, %.3f ns from its aim of %.3f ns" [$inst getName] [$best_net getName] \
-      $best_error $target]
+
+    # An SRAM that no tap within reach brings near its aim moves, if late,
+    # to a tap that makes it early, counting the buffer and wire behind the
+    # tap, and then takes one more buffer at a time, up to SRAM_CLOCK_PADS.
+    set half [expr {$::env(SRAM_CLOCK_TOLERANCE) / 2}]
+    if {$best_error > $half} {
+      set behind [expr {[clock_arrival $clock_pin] - [clock_arrival [$best_net getFirstOutput]]}]
+      set earlier {}
+      set earlier_distance inf
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {hypot($x - $pin_x, $y - $pin_y) / [ord::microns_to_dbu 1]}]
+        set error [expr {$arrival + $behind - $target}]
+        if {[llength [$net getITerms]] > 7 || $distance > $::env(SRAM_CLOCK_REACH) || $error > -$half
+            || $error < -4 * $half} {
+          continue
+        }
+        if {$distance < $earlier_distance} {
+          set earlier $tap
+          set earlier_distance $distance
+        }
+      }
+      if {$earlier ne ""} {
+        lassign $earlier net arrival x y
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        $buffer setLocation $x $y
+        estimate_parasitics -placement
+        set error [expr {[clock_arrival $clock_pin] - $target}]
+        if {$error > $half} {
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm A] connect $best_net
+          lassign [[$best_net getFirstOutput] getAvgXY] found x y
+          $buffer setLocation $x $y
+        } else {
+          set best_net $net
+          set best_error $error
+        }
+      }
+    }
+    set pads 0
+    while {$best_error < -$half && $pads < $::env(SRAM_CLOCK_PADS)} {
+      lassign [$buffer getLocation] x y
+      set name "[$buffer getName]_pad_[incr pads]"
+      set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -net [get_nets [[$clock_pin getNet] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]
+      set pad [$block findInst [get_full_name $pad]]
+      [$clock_pin getNet] setSigType CLOCK
+      lappend moved_cells $pad
+      estimate_parasitics -placement
+      set best_error [expr {[clock_arrival $clock_pin] - $target}]
+    }
+    puts [format "cts: %s clocked from %s through %d more buffers, %.3f ns from its aim of %.3f ns" [$inst getName] \
+      [$best_net getName] $pads $best_error $target]
   }
   # A leaf buffer that drove only an SRAM is left without a load, and goes.
   foreach net_name $left_nets {
