@@ -106,8 +106,8 @@ all:
 
 # every level from its sources to GDS, the kit update's ECO on each, the
 # metal-only PAUSE fix on each ECO database, the 165 MHz grade of both
-# levels, then the sign-off command at every level, partition first, and the
-# project's own checks on the layouts
+# levels, then the sign-off command at every level, the partitions first, and
+# the project's own checks on the layouts
 signoff:
 	$(MAKE) LEVEL=feedline finish views
 	$(MAKE) LEVEL=tracker finish views
@@ -119,12 +119,12 @@ signoff:
 	$(MAKE) GRADE=165 LEVEL=feedline finish views
 	$(MAKE) GRADE=165 LEVEL=tracker finish views
 	signoff run signoff/feedline.toml $(SIGNOFF_RECORD)
-	signoff run signoff/tracker.toml $(SIGNOFF_RECORD)
 	signoff run signoff/feedline_eco.toml $(SIGNOFF_RECORD)
-	signoff run signoff/tracker_eco.toml $(SIGNOFF_RECORD)
 	signoff run signoff/feedline_fix.toml $(SIGNOFF_RECORD)
-	signoff run signoff/tracker_fix.toml $(SIGNOFF_RECORD)
 	signoff run signoff/feedline_165.toml $(SIGNOFF_RECORD)
+	signoff run signoff/tracker.toml $(SIGNOFF_RECORD)
+	signoff run signoff/tracker_eco.toml $(SIGNOFF_RECORD)
+	signoff run signoff/tracker_fix.toml $(SIGNOFF_RECORD)
 	signoff run signoff/tracker_165.toml $(SIGNOFF_RECORD)
 	$(MAKE) layout-checks
 

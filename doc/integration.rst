@@ -623,3 +623,51 @@ at 1.
 ``scripts/check_spares.py`` counts the fixed databases as well: the pool less
 exactly the spares that the fix file takes, each taken spare connected as the
 fix file says with its other inputs still tied, and no other spare connected.
+
+165 MHz grade
+-------------
+
+The 165 MHz grade is a second layout of the block for a chip that runs clk at
+6.060 ns. It takes the same slot: the outline, every signal pin with its
+shape, layer and order, and the supply pins where the chip joins them are
+those of the 155 MHz block, and sign-off's frozen tables of ``feedline_165``
+and ``tracker_165`` hold the ports, pin shapes, pin order and outline to
+release 1.2's frozen databases. Its RTL holds PAUSE (chapter Interface,
+PAUSE), so it needs no metal fix, and its spare pool is whole. It is built
+on the updated kit from synthesis on and holds no banned cell.
+
+.. list-table:: The 165 MHz grade for chip integration
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - clk
+     - 6.060 ns, uncertainty 0.2 ns setup and 0.05 ns hold; ring_clk 50 ns,
+       scan shift 40 ns, as at 155 MHz
+   * - tone refresh
+     - 322.3 kHz (165 MHz / 512)
+   * - port budgets
+     - as at 155 MHz: 2.6 ns on IQ, retune and modulation, 3.2 ns on the
+       packetizer port, 22 ns on the ring
+   * - power on the workload, typical corner
+     - POWER_TOP mW for the block, each partition 70.0 mW (run rel-14)
+   * - static IR drop of the top, every strap fed at both ends
+     - IR_TOP of the supply (VDD and VSS), against its share of 1.0%
+   * - supply pins
+     - the TopMetal2 pairs of the 155 MHz block at both ends of the strip and
+       across the east end; over the partitions each strap is 14 um wide,
+       widened by 4 um away from its partner
+   * - build
+     - ``make GRADE=165 LEVEL=feedline finish views``, then
+       ``make GRADE=165 LEVEL=tracker finish views``
+   * - views
+     - ``build/tracker_165/views/`` (and ``build/feedline_165/views/``),
+       the same files as in Hand-off views, with the grade's constraints
+       ``constraints/tracker_165_func.sdc`` as ``tracker_func.sdc``
+
+The chip's grid joins the straps at the strip's west and east edges as for
+the 155 MHz block, and the straps' shapes there are unchanged. The wider
+straps lie over the partitions only, where the chip routes nothing on
+TopMetal2 over the block. The views are read with the updated technology
+LEF, and their SPEF comes from the updated extraction rules.

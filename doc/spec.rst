@@ -889,3 +889,41 @@ on Metal5 and TopMetal1, and the top routes to TopMetal1 with TopMetal2 for
 power. The clock enters at the east edge and runs west along the bus channel.
 The chapter Physical design gives the floorplan, the power grid, the clock
 tree, the track table of the bus channel and the pin order.
+
+165 MHz grade
+-------------
+
+The chip's next variant runs the tracker at 165 MHz in the same slot. The
+165 MHz grade is a second layout of the same block, with the same outline,
+the same top-level pins in the same order and the same supply pins at the
+strip's ends. Its RTL is the released RTL with the PAUSE patch applied, so
+PAUSE (see the tracker's partition registers) is part of its logic from
+synthesis on. It is built on the updated kit, with no banned cell.
+
+.. list-table:: What differs at the 165 MHz grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 155 MHz
+     - 165 MHz
+   * - clk period
+     - 6.451 ns
+     - 6.060 ns
+   * - tone refresh, 512 cycles a frame
+     - 302.7 kHz
+     - 322.3 kHz
+   * - retune latency without contention
+     - 18 cycles, 116 ns
+     - 18 cycles, 109 ns
+   * - PAUSE
+     - from the metal fix of release 1.3
+     - in the RTL
+
+Everything that this specification gives in cycles holds at both grades:
+the frame of 512 cycles, the schedule, the latency in cycles and the
+reset lengths. ring_clk stays at 50 ns and scan shift at 40 ns. The port
+budgets of the requirements (2.6 ns on IQ and retune, 3.2 ns on the
+packetizer port and 22 ns on the ring) stay in ns, and so do the partition's
+budgets derived from them. The chapter Physical design, section 165 MHz
+grade, derives the grade's layout.
