@@ -109,3 +109,81 @@ The router's check read 194.93 on the same wire. Sign-off adds the Metal2
 ratio to that of Metal3 where the router's check does not. The route stage of
 the grade now repairs the routed wires of both levels to 20% under the rule
 and routes them again.
+
+g165-5: routed antenna repair
+-----------------------------
+
+With the routed wires repaired to 20% under the rule, the partition's route
+stage found 113, then 60, then 0 violations at that margin and inserted its
+diodes, and the router's own check found none. The partition's whole sign-off
+passed every check but the record, which has no row for a new configuration
+before a run with ``--record``::
+
+   figures: ... power_mw=69.956 period_ns=6.06 setup_slack_ns=0.26245 hold_slack_ns=0.065445 ...
+   SIGNOFF FAIL feedline_165 (not signed off): 29 passed; failed: record
+
+Its own checks passed: starting utilization 61.9%, clock slew 94.7 ps at the
+slow corner, SRAM advances 0.935 to 1.008 ns, spares, pin order, scan shift
+through 80 chains, the four-state reset, no banned cell and equivalence with
+the patched sources.
+
+g165-6: top
+-----------
+
+A top built on g165-5's views left one frame buffer SRAM clocked through a
+buffer 886 um away, and the own slew check read
+``187.6 ps at u_frame_buffer.g_feedline\[0\].u_sram.u_macro/A_CLK``. The
+taps now stand within 250 um of their SRAM. One SRAM then came out 0.189 ns
+ahead, outside 0.3 ± 0.1 ns, because no tap within reach lay in its window.
+A late SRAM now moves to a tap that makes it early, counting its buffer and
+wire, and takes buffers until it lies within. The top then routed at
++0.144 ns and +0.068 ns, with its frame buffer SRAMs at 0.241 to 0.357 ns
+ahead of their earliest read registers, and its whole sign-off passed every
+check but two, the record and the levels check, which reads the partition's
+failed record::
+
+   figures: ... power_mw=308.41 period_ns=6.06 setup_slack_ns=0.11643 hold_slack_ns=0.063782 ...
+   SIGNOFF FAIL tracker_165 (not signed off): 30 passed; failed: levels, record
+
+The static drop read 0.89% on VDD and on VSS against the top's 1.0%, within
+the chapter's aim of 0.90%. The own checks passed: clock slew 93.1 ps,
+TopMetal2 spacing, the bus channel at 68.0% at ``u_feedline_3``, flat timing
+of the four partition copies with the top (func slow setup +0.199 ns, fast
+hold +0.056 ns), scan shift, the four-state reset, no banned cell in the top
+or its four partition copies, and equivalence.
+
+.. list-table:: The grade's runs, flow after routing unless sign-off is named
+   :header-rows: 1
+
+   * - run
+     - partition setup, hold
+     - top setup, hold
+     - what it decided
+   * - g165-1
+     - +0.259, +0.073; sign-off +0.282, +0.065
+     - +0.053, +0.097
+     - 62.2% start; the frame buffer read; the GDS merge's paths
+   * - g165-1b
+     - as g165-1
+     - +0.209
+     - frame buffer SRAM clocks; taps on the ungated tree
+   * - g165-2
+     - +0.131, +0.080
+     - not built
+     - area synthesis at the grade's period, 61.9%
+   * - g165-3
+     - +0.258, +0.070; sign-off +0.304, +0.063
+     - stopped at placement, 70.4% of the channel
+     - SRAM aim; the grid over the partitions only (G1)
+   * - g165-4
+     - +0.221, +0.070
+     - +0.220, +0.067
+     - repair of the routed antennas
+   * - g165-5
+     - +0.221, +0.070; sign-off +0.262, +0.065
+     - +0.198, +0.069
+     - the partition of record
+   * - g165-6
+     - as g165-5
+     - +0.144, +0.068; sign-off +0.116, +0.064
+     - the top of record: taps within reach, pads
