@@ -324,6 +324,76 @@ scan flops.
      - 0
      - partition 1,362.24 x 1,089.48 µm, 60.7% with scan flops and spares; strip 5,916 x 1,183 µm
      - `rel-13`_
+   * - rep-2
+     - every level of release 1.3, 1d9ce80, on a clean checkout at 8 threads
+     - release 1.2's four databases and release 1.3's two fixed ones; the fixed ones' digests recorded in ``runs/fix_digests.txt``
+     - as rel-13
+     - 0
+     - as rel-13
+     - 0
+     - 0
+     - as rel-13
+     - ``runs/fix_digests.txt``
+   * - g165-1
+     - feedline_165 and tracker_165, ab9e709 to c4fdf01
+     - both levels finished; partition whole sign-off (all but DRC, LVS and record)
+     - feedline +0.259 (sign-off +0.282), tracker +0.053
+     - 0
+     - feedline +0.073 (sign-off +0.065), tracker +0.097
+     - 0
+     - 0
+     - as rel-12, 62.2%
+     - ``runs/grade_165.rst``
+   * - g165-2
+     - feedline_165, 9e0e9e9
+     - routed
+     - +0.131
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 61.9%
+     - ``runs/grade_165.rst``
+   * - g165-3
+     - feedline_165, 73d9dcf; tracker_165 with 14 um straps
+     - partition routed, whole sign-off all but record; the top stopped at placement (bus channel 70.4%)
+     - feedline +0.258 (sign-off +0.304)
+     - 0
+     - feedline +0.070 (sign-off +0.063)
+     - 0
+     - 0
+     - 61.9%
+     - ``runs/grade_165.rst``
+   * - g165-4
+     - feedline_165 and tracker_165, 66971de
+     - both levels finished; partition sign-off failed one antenna check
+     - feedline +0.221, tracker +0.220
+     - 0
+     - feedline +0.070, tracker +0.067
+     - 0
+     - 0
+     - 61.9%
+     - ``runs/grade_165.rst``
+   * - g165-5
+     - feedline_165, a4f14e9
+     - finished, views, whole sign-off all but record
+     - +0.221 (sign-off +0.262)
+     - 0
+     - +0.070 (sign-off +0.065)
+     - 0
+     - 0
+     - 61.9%
+     - ``runs/grade_165.rst``
+   * - g165-6
+     - tracker_165, d35f52c
+     - finished, views, whole sign-off all but levels and record; own checks of both levels
+     - +0.144 (sign-off +0.116)
+     - 0
+     - +0.068 (sign-off +0.064)
+     - 0
+     - 0
+     - strip 5,916 x 1,183 µm, bus channel 68.0%
+     - ``runs/grade_165.rst``
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
