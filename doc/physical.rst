@@ -1385,6 +1385,49 @@ floorplan on, and its repair adds what the ports need after the count is
 taken. The top's east end holds its rows at 74% at placement against 71%
 at 155 MHz, under the placement density of 75%.
 
+The grade as built
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: The grade's layouts against the plan, sign-off and own checks of run rel-14
+   :header-rows: 1
+
+   * - figure
+     - plan (estimate)
+     - as built
+   * - partition setup, slow corner
+     - -0.26 to 0.00 ns before repair, repaired to the flow's margin
+     - +0.262 ns (reset recovery into lane 1's sums read register)
+   * - top setup, slow corner
+     - about 0.00 ns for the top's worst path, +0.47 ns for the frame buffer
+       read with its advance
+     - +0.116 ns
+   * - hold, fast corner
+     - repaired in the flow to 0.1 and 0.18 ns on its estimates
+     - +0.065 ns (partition), +0.064 ns (top)
+   * - partition SRAM advance, routed
+     - 0.93 to 1.07 ns
+     - 0.935 to 1.008 ns
+   * - frame buffer SRAM advance, routed
+     - 0.3 ± 0.1 ns
+     - 0.241 to 0.357 ns
+   * - top static drop
+     - 0.76% to 0.86%
+     - 0.89% (VDD), 0.89% (VSS)
+   * - power, typical corner
+     - 68.9 mW a partition, 304.6 mW the block
+     - 70.0 mW, 308.4 mW
+   * - starting utilization of the partition
+     - up to 63.3% at the ECO's cost of each banned cell
+     - 61.9% (62.2% against the constraints' port budgets)
+   * - bus channel at ``u_feedline_3``
+     - 66.8% as released
+     - 68.0%
+
+The drop came out above the estimate. The grade's power is 1.2% over the
+scaled figure, and the estimate for 14 um straps leaves out the east end's
+432 um, where the straps keep their released 10 um; neither was separated in
+a run.
+
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

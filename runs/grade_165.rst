@@ -122,7 +122,7 @@ before a run with ``--record``::
    figures: ... power_mw=69.956 period_ns=6.06 setup_slack_ns=0.26245 hold_slack_ns=0.065445 ...
    SIGNOFF FAIL feedline_165 (not signed off): 29 passed; failed: record
 
-Its own checks passed: starting utilization 61.9%, clock slew 94.7 ps at the
+Its own checks passed: starting utilization 61.9%, clock slew 96.0 ps at the
 slow corner, SRAM advances 0.935 to 1.008 ns, spares, pin order, scan shift
 through 80 chains, the four-state reset, no banned cell and equivalence with
 the patched sources.

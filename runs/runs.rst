@@ -394,6 +394,16 @@ scan flops.
      - 0
      - strip 5,916 x 1,183 µm, bus channel 68.0%
      - ``runs/grade_165.rst``
+   * - rel-14
+     - every level and both grades, e0abf9d, make signoff on a clean checkout beside the project's own
+     - release 1.2's and 1.3's databases to their recorded digests, the 165 MHz grade, whole sign-off at all eight configurations with the lock compared: SIGNOFF PASS each; own layout checks 91 passed, 0 failed; release bars PASS at all eight
+     - as rel-13 at 155 MHz; feedline_165 +0.262, tracker_165 +0.116 (sign-off)
+     - 0
+     - as rel-13 at 155 MHz; feedline_165 +0.065, tracker_165 +0.064 (sign-off)
+     - 0
+     - 0
+     - as rel-13; the grade's partition 61.9%
+     - `rel-14`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
@@ -410,6 +420,45 @@ clock trees on release 1.1's layout, and sp-1 is release 1.2's development
 build. Row rep-1 builds release 1.2 a second time and finds why its top had
 differed between builds, and fix-1 is release 1.3's development of the
 metal-only PAUSE fix.
+
+rel-14
+------
+
+Release 1.4 was cloned beside the project's checkout, and ``make signoff``
+ran once with ``build/`` empty at the default 8 threads, from 13:18 to 15:30
+(132 minutes), with the release bars of each configuration beside it once
+that configuration's whole run had written its report. It built release
+1.2's four databases and release 1.3's two fixed databases, and all twelve
+digests, DEF and GDS, equalled those in ``runs/start_digests.txt`` and
+``runs/fix_digests.txt``. The grade's two databases equalled those of runs
+g165-5 and g165-6 byte for byte. With ``--record``, so that
+``runs/signoff.csv`` gained the rows of the two grade configurations::
+
+   SIGNOFF PASS feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS feedline_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS feedline_fix: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS feedline_165: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS tracker_fix: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS tracker_165: 31 passed; not applicable: rebuilt, faults, record
+   91 passed, 0 failed
+
+The lock was compared and passed in all eight runs. The figures of the six
+earlier configurations equal those of rel-13. The release bars, each in a
+folder of its own::
+
+   SIGNOFF PASS feedline: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS feedline_eco: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS feedline_fix: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS feedline_165: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tracker_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tracker_fix: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tracker_165: 32 passed; not applicable: rebuilt, faults
+
+The memory in use, sampled every 10 s from 14:07 on, stayed under 17 GB
+with a top's whole run and a release bar side by side. Lines of each run are in ``runs/signoff_*.txt``.
 
 rel-13
 ------

@@ -14,6 +14,21 @@ feedline,setup_slack_ns,0.332429
 feedline,synth_cells,15859
 feedline,timed_endpoints,21556
 feedline,wire_length_um,1.81429e+06
+feedline_165,bench_retune_latency_contended_cycles,24
+feedline_165,bench_retune_latency_cycles,18
+feedline_165,bench_tone_refresh_khz,322.3
+feedline_165,cell_area_um2,453498
+feedline_165,core_area_um2,1.4768e+06
+feedline_165,die_area_um2,1.48413e+06
+feedline_165,excepted_endpoints,0
+feedline_165,exceptions,4
+feedline_165,hold_slack_ns,0.065445
+feedline_165,period_ns,6.06
+feedline_165,power_mw,69.9564
+feedline_165,setup_slack_ns,0.262446
+feedline_165,synth_cells,16073
+feedline_165,timed_endpoints,21562
+feedline_165,wire_length_um,1.82454e+06
 feedline_eco,bench_retune_latency_contended_cycles,24
 feedline_eco,bench_retune_latency_cycles,18
 feedline_eco,bench_tone_refresh_khz,302.8
@@ -60,6 +75,22 @@ tracker,setup_slack_ns,0.40417
 tracker,synth_cells,9330
 tracker,timed_endpoints,13779
 tracker,wire_length_um,1.35553e+06
+tracker_165,bench_retune_latency_contended_cycles,24
+tracker_165,bench_retune_latency_cycles,18
+tracker_165,bench_tone_refresh_khz,322.3
+tracker_165,cell_area_um2,299151
+tracker_165,core_area_um2,6.97709e+06
+tracker_165,die_area_um2,6.99863e+06
+tracker_165,excepted_endpoints,348
+tracker_165,exceptions,16
+tracker_165,hold_slack_ns,0.063782
+tracker_165,max_delays_ns,6
+tracker_165,period_ns,6.06
+tracker_165,power_mw,308.409
+tracker_165,setup_slack_ns,0.116429
+tracker_165,synth_cells,8948
+tracker_165,timed_endpoints,13779
+tracker_165,wire_length_um,1.35637e+06
 tracker_eco,bench_retune_latency_contended_cycles,24
 tracker_eco,bench_retune_latency_cycles,18
 tracker_eco,bench_tone_refresh_khz,302.8
