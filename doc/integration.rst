@@ -651,9 +651,9 @@ on the updated kit from synthesis on and holds no banned cell.
      - as at 155 MHz: 2.6 ns on IQ, retune and modulation, 3.2 ns on the
        packetizer port, 22 ns on the ring
    * - power on the workload, typical corner
-     - POWER_TOP mW for the block, each partition 70.0 mW (run rel-14)
+     - 308.4 mW for the block, each partition 70.0 mW (run rel-14)
    * - static IR drop of the top, every strap fed at both ends
-     - IR_TOP of the supply (VDD and VSS), against its share of 1.0%
+     - 0.89% of the supply (VDD and VSS), against its share of 1.0% (run rel-14)
    * - supply pins
      - the TopMetal2 pairs of the 155 MHz block at both ends of the strip and
        across the east end; over the partitions each strap is 14 um wide,
