@@ -1195,9 +1195,13 @@ read kept +0.05 ns at route (run g165-1), because the tree clocked each SRAM
 the SRAM's clock-to-output time with the late derate is 5.42 ns. After the
 tree is built, each SRAM's clock pin is fed through an ``sg13g2_buf_8`` beside
 the driver of the ungated tree net whose arrival brings the SRAM pin nearest
-its aim, within the library's fanout limit. The aim moves by the error of
-each try, so the buffer and its wire are counted, and the best of four tries
-stays. A leaf buffer left without a load is removed. The SRAMs' address and
+its aim, within the library's fanout limit and within 250 um of the SRAM
+(SRAM_CLOCK_REACH). The aim moves by the error of each try, so the buffer
+and its wire are counted, and the best of four tries stays. An SRAM still
+late then moves to a tap that makes it early and takes up to four more
+buffers, as in the partition. A buffer 886 um from its SRAM read 187.6 ps at
+the SRAM's clock pin in one layout (run g165-6), which the reach prevents.
+A leaf buffer left without a load is removed. The SRAMs' address and
 data inputs kept 2.3 to 2.8 ns of setup in run g165-1 and give up the
 advance, and their hold gains as much. The top reports each SRAM's advance
 after the tree and after routing, and the own advance check reads the routed
@@ -1472,7 +1476,8 @@ Settings of the grade
    * - SRAM_CLOCK_ADVANCE (frame buffer)
      - tracker
      - 0, on the register tree
-     - 0.3 ns ahead of the earliest read register, tolerance 0.1 ns
+     - 0.3 ns ahead of the earliest read register, tolerance 0.1 ns, taps
+       within 250 um, up to four more buffers
    * - TM2_STRAP_WIDEN
      - tracker
      - 0
