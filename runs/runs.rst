@@ -460,6 +460,11 @@ folder of its own::
 The memory in use, sampled every 10 s from 14:07 on, stayed under 17 GB
 with a top's whole run and a release bar side by side. Lines of each run are in ``runs/signoff_*.txt``.
 
+CI (``.ci/run`` with an empty HOME, on a clean clone) passed 47 steps and
+failed none at commit d35f52c in 14 min 28 s, beside other runs, and at
+commit e84ba3b in 14 min 2 s, with the 155 MHz and 165 MHz flows side by
+side.
+
 rel-13
 ------
 
