@@ -26,3 +26,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# workload power at the typical corner, within the partition's share of the
+# 260 mW that the chip allots the tracker at this grade (4 x 57.5 mW, and
+# 30 mW for the top's own logic)
+[[goal]]
+figure = "power_mw"
+max = 57.5

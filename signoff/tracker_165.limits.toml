@@ -94,3 +94,9 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
+
+# workload power at the typical corner, partitions included, within the
+# 260 mW that the chip allots the tracker at this grade
+[[goal]]
+figure = "power_mw"
+max = 260.0
