@@ -1365,6 +1365,19 @@ their vias where the released straps cross them. Sign-off feeds every strap
 at x 1 and 5,915 um at its released centre, as for the 155 MHz top. The own
 spacing check measures TM2.bR on the grade's top as on the others.
 
+Sign-off's frozen table compares signal pins only, so an own check
+(``scripts/check_supply_pins.py``) holds the supply pins of each grade level
+to those of the level's frozen database. It reads the PINS sections of both
+finished DEFs and compares every pin of use POWER or GROUND: its name, net,
+direction and use, and in each port its placement point, status and
+orientation and every LAYER shape, in database units. Any difference fails, and
+so does a UNITS or DIEAREA that differs, a DEF without a PINS section or a
+supply pin, and a line of a supply pin that the check cannot read. On the
+databases of run rel-14 it compares VDD and VSS with 36 shapes in the
+partition and 218 at the top, all equal. It runs at both levels in CI and
+with sign-off, and it refuses a copy of the grade's top in which one
+full-length VSS strap of the pins lies 3 um higher (supply-pins-refuses-moved).
+
 Area of the grade
 ~~~~~~~~~~~~~~~~~
 

@@ -212,6 +212,28 @@ check-pin-order-refuses-moved:
 	grep -E 'FAIL retune_data\[7\]: north Metal4 0.48, wanted north Metal4 [0-9.]+' $(CHECKS_OUT)/cases/pin_order.log
 	grep -F 'FAIL pkt_valid: east Metal5 28.56, wanted east Metal3 28.56' $(CHECKS_OUT)/cases/pin_order.log
 
+# Supply pins of a grade's finished layout against its level's frozen one,
+# which sign-off's frozen table leaves out because it compares signal pins
+# only.
+SUPPLY_PIN_DEF ?= build/$*/6_finish.def
+SUPPLY_PIN_FROZEN_DEF ?= build/$(call level_of,$*)/6_finish.def
+
+check-supply-pins-%:
+	python3 scripts/check_supply_pins.py --frozen $(SUPPLY_PIN_FROZEN_DEF) --grade $(SUPPLY_PIN_DEF)
+
+# the grade's top with one VSS strap of its pins 3 um higher
+check-supply-pins-refuses-moved:
+	mkdir -p $(CHECKS_OUT)/cases
+	sed -f tests/cases/supply_pin_moved.sed build/tracker_165/6_finish.def > $(CHECKS_OUT)/cases/supply_pin_moved.def
+	! $(call in_grade,tracker_165) SUPPLY_PIN_DEF=$(CHECKS_OUT)/cases/supply_pin_moved.def check-supply-pins-tracker_165 \
+	  > $(CHECKS_OUT)/cases/supply_pins.log 2>&1
+	grep -F 'FAIL VSS port 1: shape TopMetal2 (-5915.000, 1057.860) (1.000, 1067.860) not in the frozen layout' \
+	  $(CHECKS_OUT)/cases/supply_pins.log
+	grep -F "FAIL VSS port 1: shape TopMetal2 (-5915.000, 1054.860) (1.000, 1064.860) missing from the grade's layout" \
+	  $(CHECKS_OUT)/cases/supply_pins.log
+
+.PHONY: check-supply-pins-refuses-moved
+
 check-tm2-spacing-bad:
 	mkdir -p $(CHECKS_OUT)/cases
 	! openroad -python scripts/check_tm2_spacing.py --lef $(KIT_TECH_LEF) --def tests/cases/tm2_spacing_bad.def \
@@ -424,6 +446,9 @@ ci:
 	$(STEP) spares-feedline_165 $(call in_grade,feedline_165) check-spares-feedline_165
 	$(STEP) spares-tracker_165 $(call in_grade,tracker_165) check-spares-tracker_165
 	$(STEP) spares-check-refuses-bad-input $(MAKE) -f $(SELF) check-spares-refuses-bad-input
+	$(STEP) supply-pins-feedline_165 $(call in_grade,feedline_165) check-supply-pins-feedline_165
+	$(STEP) supply-pins-tracker_165 $(call in_grade,tracker_165) check-supply-pins-tracker_165
+	$(STEP) supply-pins-refuses-moved $(MAKE) -f $(SELF) check-supply-pins-refuses-moved
 	$(STEP) scan-shift-feedline $(MAKE) -f $(SELF) scan-shift-feedline
 	$(STEP) scan-shift-tracker $(MAKE) -f $(SELF) scan-shift-tracker
 	$(STEP) scan-shift-feedline_165 $(call in_grade,feedline_165) scan-shift-feedline_165
@@ -579,6 +604,9 @@ layout-checks:
 	$(LAYOUT_STEP) pin-order-feedline_165 $(call in_grade,feedline_165) check-pin-order-feedline_165
 	$(LAYOUT_STEP) pin-order-tracker_165 $(call in_grade,tracker_165) check-pin-order-tracker_165
 	$(LAYOUT_STEP) pin-order-refuses-moved $(MAKE) -f $(SELF) check-pin-order-refuses-moved
+	$(LAYOUT_STEP) supply-pins-feedline_165 $(call in_grade,feedline_165) check-supply-pins-feedline_165
+	$(LAYOUT_STEP) supply-pins-tracker_165 $(call in_grade,tracker_165) check-supply-pins-tracker_165
+	$(LAYOUT_STEP) supply-pins-refuses-moved $(MAKE) -f $(SELF) check-supply-pins-refuses-moved
 	$(LAYOUT_STEP) tm2-spacing $(MAKE) -f $(SELF) check-tm2-spacing-tracker
 	$(LAYOUT_STEP) tm2-spacing-tracker_eco $(MAKE) -f $(SELF) check-tm2-spacing-tracker_eco
 	$(LAYOUT_STEP) tm2-spacing-tracker_fix $(MAKE) -f $(SELF) check-tm2-spacing-tracker_fix
