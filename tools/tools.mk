@@ -3,9 +3,10 @@ PNR_EXE ?= laypnr
 SYNTH_SCRIPT = tools/synth.tcl
 
 # options of the layout tool's own, which the flow's OpenROAD commands take
-# from these variables: the tree builder's bound on skew, and repair of the
-# loads of ports under case analysis (the scan enable's buffer tree)
-CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+# from these variables: the tree builder's bound on skew and, where a level
+# sets CTS_LEAF_SLEW, its aim for the slew at register clock pins, and repair
+# of the loads of ports under case analysis (the scan enable's buffer tree)
+CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)$(if $(CTS_LEAF_SLEW), -max_slew $(CTS_LEAF_SLEW))
 REPAIR_TOOL_OPTIONS = -case_ports
 BASE_SETTINGS += CTS_TOOL_OPTIONS REPAIR_TOOL_OPTIONS
 export CTS_TOOL_OPTIONS REPAIR_TOOL_OPTIONS
