@@ -17,3 +17,14 @@ SYNTH_PERIOD = 6.060
 # an earlier tap and buffers on its clock wire.
 SRAM_CLOCK_AIM = 1.02
 SRAM_CLOCK_PADS = 4
+
+# The tree drew 11.8 mW of the grade's 70.0 mW in run rel-14, in 1,619 cells
+# for 3,314 sinks. Clusters of up to 100 um fill more leaves to the fanout
+# limit of 8, a load share of 0.06 lets each cell drive up to 72 fF (drive
+# 4) or 144 fF (drive 8), and the leaves aim at 110 ps at the register clock
+# pins. The tree then has 1,085 cells and 8.9 mW, and its worst slew is
+# 123.9 ps at the slow corner, within the 135 ps that the project holds it to
+# (run pw-1).
+CTS_CLUSTER_DIAMETER = 100
+CTS_LOAD_SHARE = 0.06
+CTS_LEAF_SLEW = 0.11
