@@ -1150,6 +1150,15 @@ the period does not enter them. The ECO databases of rel-12 read 108.2 ps
 (partition) and 98.5 ps (top) at the slow corner, and the grade's trees are
 expected near those figures, under the 135 ps that the slew check holds.
 
+The grade's partition then takes a leaner tree for power (section Power of
+the grade). Sink clusters of up to 100 um fill more leaves to the fanout limit
+of 8, the load share of 0.06 lets a cell drive up to 72 fF (drive 4) or
+144 fF (drive 8), and the leaves aim at 110 ps at the register clock pins in
+place of the library's 83.8 ps. On the released RTL with the PAUSE patch the
+tree then had 1,085 cells from the builder for 3,314 sinks in place of 1,619,
+and its worst slew was 123.9 ps at the slow corner, at an upper inverter of
+the ungated tree (run pw-1). The top keeps the 155 MHz settings.
+
 The SRAMs of the partition keep their clock advance of 1.0 ns with a tolerance
 of 0.1 ns, and the period does not change its derivation. A 256x64 SRAM drives
 its read data 5.15 ns after its clock at the slow corner, 5.41 ns with the late
@@ -1445,6 +1454,150 @@ scaled figure, and the estimate for 14 um straps leaves out the east end's
 432 um, where the straps keep their released 10 um; neither was separated in
 a run.
 
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The chip's next variant allots the tracker 260 mW on the workload at the
+typical corner at this grade: 57.5 mW for each partition and 30 mW for the
+top's own logic. Sign-off computes the figure with the timer, at the typical
+corner and on the routed parasitics, from the activity of the bench's workload
+run. The top counts each partition with the power of the partition's own
+sign-off run. ``scripts/power_groups.py`` splits a run's figure by group from
+sign-off's instance table and its lists of registers and clock cells.
+
+The timer takes an SRAM's energy per rising clock edge from the kit's Liberty
+for each state of A_MEN, A_WEN and A_REN (49.6 pJ for a read, 63.4 pJ for a
+write, 72.6 pJ with both enables high) and weights the states by the
+probabilities of the three pins over the workload, taken as independent. An
+SRAM that reads and writes in alternate cycles is thus charged 46.4 pJ a cycle
+where its accesses draw 56.6 pJ one by one, since the state with both enables
+high never occurs. Every estimate below uses the timer's rule, so that it can
+be compared with sign-off.
+
+.. list-table:: Power of a grade partition by group, mW, typical corner
+   :header-rows: 1
+
+   * - group
+     - rel-14
+     - pw-1
+     - pw-2
+   * - sums SRAMs (two)
+     - 16.62
+     - 16.62
+     - 16.62
+   * - history SRAMs (two)
+     - 15.54
+     - 15.54
+     - 5.02
+   * - gradient SRAMs (two)
+     - 4.83
+     - 4.83
+     - 4.83
+   * - registers
+     - 13.49
+     - 13.43
+     - 10.74
+   * - clock tree: buffers, inverters, gates
+     - 11.77
+     - 8.90
+     - 5.96
+   * - combinational
+     - 7.71
+     - 7.61
+     - 7.60
+   * - leakage, within the above
+     - 0.007
+     - 0.007
+     - 0.007
+   * - total
+     - 69.96
+     - 66.93
+     - 50.76
+
+In run rel-14 the SRAMs took 53% of the partition, the registers 19% and
+the clock tree 17%. The history SRAM was written in cycle 13 of every slot,
+and its A_MEN was high in every cycle. The read registers of the three SRAMs
+(384 flops, 2.96 mW) were loaded in every cycle, the mean was carried from
+cycle 4 to cycle 10 in every slot (256 flops, 0.83 mW) although only a period
+end writes it, and the 196 flops of the retune queues (1.19 mW) were clocked
+in every cycle. The tree had 1,619 cells from the tree builder for 3,314
+sinks.
+
+Changes
+^^^^^^^
+
+The changes are listed largest first, each with the estimate made before it,
+from the kit's figures and the workload's probabilities of run rel-14, and the
+figure measured after it.
+
+.. list-table:: Changes of the grade's partition, mW a partition
+   :header-rows: 1
+
+   * - change
+     - basis of the estimate
+     - estimate
+     - measured
+   * - history SRAM written only when its word changes (RTL, chapter
+       Specification, SRAM accesses at 165 MHz)
+     - A_WEN from 0.504 to about 0.035 (period ends 0.030, records and issues
+       about 0.005) and A_MEN from 1.0 to about 0.53, as at the gradient SRAM,
+       which draws 2.42 mW each at those probabilities
+     - -10.6
+     - -10.52 (pw-2)
+   * - clock tree of fuller clusters and a 110 ps leaf aim (layout)
+     - trial trees built on run rel-14's placement and timed with placement
+       estimates: 11.71 mW in the tree, 8.87 mW with the settings below
+     - -2.8
+     - -3.03 (pw-1), tree at 8.90
+   * - read registers loaded only in the cycle after a sample cycle (RTL)
+     - each flop's clock pin toggles half as often, about 40% of the 2.96 mW
+     - -1.2
+     - -1.10 (pw-2)
+   * - retune queue entries clocked only when written (RTL)
+     - most of the 1.19 mW, since a push comes in under 2% of the cycles
+     - -1.0
+     - -0.92 (pw-2)
+   * - mean carried only in period ends (RTL)
+     - 6% of the slots are period ends, so most of the 0.83 mW
+     - -0.8
+     - -0.73 (pw-2)
+   * - fewer ungated clock sinks in the tree (follows from the three RTL
+       changes above)
+     - not estimated
+     - 
+     - -2.94 (pw-2), tree at 5.96
+
+Together the estimates gave 69.96 - 16.4 = 53.6 mW a partition, 3.9 mW
+(7%) under the goal, and 4 x 53.6 + 28.6 = 243 mW for the block, where
+28.6 mW is the top's own logic in run rel-14 (its registers 14.1 mW, its
+clock tree 7.5 mW, the frame buffer's SRAMs 5.0 mW, combinational 2.0 mW). Run
+pw-2 measured 50.76 mW a partition. The layout changes take nothing from the
+SRAM clock advances (their aim and tolerance stay), and the tree's slew is
+given under Settings of the grade.
+
+Tried and not kept:
+
+- Power recovery by the timing repair after global routing, which sizes down
+  cells with spare slack. It gave nothing back on the grade's partition: every
+  step was taken back (run pw-1).
+- A larger skew bound for the tree builder (0.3 ns). The tree came out the
+  same (run pw-1).
+- Trees of inverters alone, which the builder could not close to its root,
+  and trees without the drive-8 buffer, which took 1,435 cells (run pw-1).
+
+Not taken:
+
+- The gradient SRAM's read in slots that are not period ends (2.2 mW of
+  each lane's 2.42 mW). It gives SEEDED and K for the issue test of a tone
+  that retries in another slot, and the ring's DF read takes the tone's slot.
+  Whether a tone may retry in a slot is known only from the history word read
+  in the same cycle, so leaving the read out needs a later read cycle or a
+  flag for each tone.
+- The sums SRAM's accesses, which every sample needs. A write in a slot
+  whose sample does not count (blanked or not valid) rewrites the same word,
+  but such slots are under 1% of the workload.
+- The top's own logic, which stays within its 30 mW.
+
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1469,7 +1622,7 @@ Settings of the grade
    * - sources, SDC_FILE
      - both
      - ``rtl/``, ``constraints/LEVEL_func.sdc``
-     - the patched copy, ``constraints/LEVEL_165_func.sdc``
+     - the patched copy with the grade's own patch (``build/grade_src``), ``constraints/LEVEL_165_func.sdc``
    * - technology LEF, extraction rules, KIT_CAP_SCALE, banned cells
      - both
      - the kit as first released, 1.0
@@ -1486,6 +1639,10 @@ Settings of the grade
      - feedline
      - 1.0 ns, none
      - 1.02 ns, up to four
+   * - CTS_CLUSTER_DIAMETER, CTS_LOAD_SHARE, CTS_LEAF_SLEW
+     - feedline
+     - 60 um, 0.04, the library's aim (83.8 ps)
+     - 100 um, 0.06, 110 ps
    * - SRAM_CLOCK_ADVANCE (frame buffer)
      - tracker
      - 0, on the register tree
@@ -1503,7 +1660,7 @@ Settings of the grade
 Every other setting stays: the partition's SRAM_CLOCK_ADVANCE (1.0) and
 SRAM_CLOCK_TOLERANCE (0.1), HOLD_SLACK_MARGIN (0.1 and 0.18), the top's
 SETUP_SLACK_MARGIN (0.1), TM2_STRAP_WIDTH (10.0), TM2_STRAP_SPACING (5.0),
-TM2_STRAP_PITCH (60.0), the tree settings, the partition's grid and every
+TM2_STRAP_PITCH (60.0), the top's tree settings, the partition's grid and every
 port budget. The grade's settings are stated once, in ``flow/grade_165.mk``
 and ``flow/LEVEL/grade_165.mk``, which make reads after the level's own
 settings when GRADE is 165. Every stage runs with an empty environment but
