@@ -114,6 +114,7 @@ signoff:
 	$(MAKE) LEVEL=feedline eco
 	$(MAKE) LEVEL=tracker eco
 	$(MAKE) fix-source
+	$(MAKE) grade-source
 	$(MAKE) LEVEL=feedline metal-fix
 	$(MAKE) LEVEL=tracker metal-fix
 	$(MAKE) GRADE=165 LEVEL=feedline finish views

@@ -165,3 +165,4 @@ metal-fix: $(FIX_DIR)/6_finish.gds $(FIX_DIR)/1_synth.v fix-views
 
 .PHONY: metal-fix fix-views
 -include eco/fix_source.mk
+-include eco/grade_source.mk

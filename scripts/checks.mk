@@ -392,6 +392,7 @@ ci:
 	$(STEP) function-feedline signoff run signoff/feedline.toml --only $(CI_ONLY) --out $(CI_OUT)/function-feedline
 	$(STEP) function-tracker signoff run signoff/tracker.toml --only $(CI_ONLY) --out $(CI_OUT)/function-tracker
 	$(STEP) fix-source $(MAKE) -f $(SELF) fix-source
+	$(STEP) grade-source $(MAKE) -f $(SELF) grade-source
 	$(STEP) kit-update $(MAKE) -f $(SELF) kit-update
 	$(STEP) function-feedline_fix signoff run signoff/feedline_fix.toml --only $(CI_FIX_ONLY) --out $(CI_OUT)/function-feedline_fix
 	$(STEP) function-tracker_fix signoff run signoff/tracker_fix.toml --only $(CI_FIX_ONLY) --out $(CI_OUT)/function-tracker_fix

@@ -1,0 +1,329 @@
+diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
+--- a/rtl/feedline/feedline.sv
++++ b/rtl/feedline/feedline.sv
+@@ -194,6 +194,7 @@
+   logic             track_cancel_13;
+   logic [2:0]       track_stamp_13;
+   logic             track_mean_write_13;
++  logic             track_end_13;
+   logic [1:0]       rq_valid;
+   logic [1:0]       rq_ready;
+   logic [1:0][7:0]  rq_tone;
+@@ -347,6 +348,7 @@
+         .track_cancel_13      (track_cancel_13),
+         .track_stamp_13       (track_stamp_13),
+         .track_mean_write_13  (track_mean_write_13),
++        .track_end_13         (track_end_13),
+         .rq_valid       (rq_valid[l]),
+         .rq_ready       (rq_ready[l]),
+         .rq_tone        (rq_tone[l]),
+@@ -569,7 +571,9 @@
+     .state_13      (track_state_13),
+     .cancel_13     (track_cancel_13),
+     .stamp_13      (track_stamp_13),
+-    .mean_write_13 (track_mean_write_13)
++    .mean_write_13 (track_mean_write_13),
++    .end_12        (up_valid),
++    .end_13        (track_end_13)
+   );
+ 
+   // cadence checks
+diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
+--- a/rtl/feedline/lane.sv
++++ b/rtl/feedline/lane.sv
+@@ -95,6 +95,7 @@
+   input  logic        track_cancel_13,
+   input  logic [2:0]  track_stamp_13,
+   input  logic        track_mean_write_13,
++  input  logic        track_end_13,
+ 
+   output logic        rq_valid,
+   input  logic        rq_ready,
+@@ -200,15 +201,19 @@
+   logic clk_slot3;
+   logic clk_end3;
+   logic clk_slot4;
++  logic clk_end4;
+   logic clk_slot5;
+   logic clk_end5;
+   logic clk_slot6;
++  logic clk_end6;
+   logic clk_slot7;
+   logic clk_end7;
+   logic clk_slot8;
++  logic clk_end8;
+   logic clk_slot9;
+   logic clk_end9;
+   logic clk_slot10;
++  logic clk_end10;
+   logic clk_slot11;
+   logic clk_end11;
+   logic clk_slot12;
+@@ -219,21 +224,31 @@
+   clock_gate u_gate_slot3 (.clk(clk), .enable(slot_valid[2]), .scan_en(scan_en), .gated_clk(clk_slot3));
+   clock_gate u_gate_end3 (.clk(clk), .enable(end_valid[2]), .scan_en(scan_en), .gated_clk(clk_end3));
+   clock_gate u_gate_slot4 (.clk(clk), .enable(slot_valid[3]), .scan_en(scan_en), .gated_clk(clk_slot4));
++  clock_gate u_gate_end4 (.clk(clk), .enable(end_valid[3]), .scan_en(scan_en), .gated_clk(clk_end4));
+   clock_gate u_gate_slot5 (.clk(clk), .enable(slot_valid[4]), .scan_en(scan_en), .gated_clk(clk_slot5));
+   clock_gate u_gate_end5 (.clk(clk), .enable(end_valid[4]), .scan_en(scan_en), .gated_clk(clk_end5));
+   clock_gate u_gate_slot6 (.clk(clk), .enable(slot_valid[5]), .scan_en(scan_en), .gated_clk(clk_slot6));
++  clock_gate u_gate_end6 (.clk(clk), .enable(end_valid[5]), .scan_en(scan_en), .gated_clk(clk_end6));
+   clock_gate u_gate_slot7 (.clk(clk), .enable(slot_valid[6]), .scan_en(scan_en), .gated_clk(clk_slot7));
+   clock_gate u_gate_end7 (.clk(clk), .enable(end_valid[6]), .scan_en(scan_en), .gated_clk(clk_end7));
+   clock_gate u_gate_slot8 (.clk(clk), .enable(slot_valid[7]), .scan_en(scan_en), .gated_clk(clk_slot8));
++  clock_gate u_gate_end8 (.clk(clk), .enable(end_valid[7]), .scan_en(scan_en), .gated_clk(clk_end8));
+   clock_gate u_gate_slot9 (.clk(clk), .enable(slot_valid[8]), .scan_en(scan_en), .gated_clk(clk_slot9));
+   clock_gate u_gate_end9 (.clk(clk), .enable(end_valid[8]), .scan_en(scan_en), .gated_clk(clk_end9));
+   clock_gate u_gate_slot10 (.clk(clk), .enable(slot_valid[9]), .scan_en(scan_en), .gated_clk(clk_slot10));
++  clock_gate u_gate_end10 (.clk(clk), .enable(end_valid[9]), .scan_en(scan_en), .gated_clk(clk_end10));
+   clock_gate u_gate_slot11 (.clk(clk), .enable(slot_valid[10]), .scan_en(scan_en), .gated_clk(clk_slot11));
+   clock_gate u_gate_end11 (.clk(clk), .enable(end_valid[10]), .scan_en(scan_en), .gated_clk(clk_end11));
+   clock_gate u_gate_slot12 (.clk(clk), .enable(slot_valid[11]), .scan_en(scan_en), .gated_clk(clk_slot12));
+   clock_gate u_gate_end12 (.clk(clk), .enable(end_valid[11]), .scan_en(scan_en), .gated_clk(clk_end12));
+ 
+-  // SRAM read registers, loaded every cycle; the macro holds its output between reads
++  // SRAM read registers, loaded in the cycle after a sample cycle
++  // Every read falls in a sample cycle and the macro holds its output in all other cycles,
++  // writes included, so these registers hold what a load in every cycle would give.
++  logic        sample_1;
++  logic        clk_sums_read;
++  logic        clk_grad_read;
++  logic        clk_hist_read;
+   logic [63:0] sums_ram;
+   logic [63:0] grad_ram;
+   logic [63:0] hist_ram;
+@@ -243,12 +258,36 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
++      sample_1 <= 1'b0;
++    end else begin
++      sample_1 <= sample_cycle;
++    end
++  end
++
++  clock_gate u_gate_sums_read (.clk(clk), .enable(sample_1), .scan_en(scan_en), .gated_clk(clk_sums_read));
++  clock_gate u_gate_grad_read (.clk(clk), .enable(sample_1), .scan_en(scan_en), .gated_clk(clk_grad_read));
++  clock_gate u_gate_hist_read (.clk(clk), .enable(sample_1), .scan_en(scan_en), .gated_clk(clk_hist_read));
++
++  always_ff @(posedge clk_sums_read or negedge rst_n) begin
++    if (!rst_n) begin
+       sums_read <= '0;
+-      grad_read <= '0;
+-      hist_read <= '0;
+     end else begin
+       sums_read <= sums_ram;
++    end
++  end
++
++  always_ff @(posedge clk_grad_read or negedge rst_n) begin
++    if (!rst_n) begin
++      grad_read <= '0;
++    end else begin
+       grad_read <= grad_ram;
++    end
++  end
++
++  always_ff @(posedge clk_hist_read or negedge rst_n) begin
++    if (!rst_n) begin
++      hist_read <= '0;
++    end else begin
+       hist_read <= hist_ram;
+     end
+   end
+@@ -463,39 +502,64 @@
+   always_ff @(posedge clk_slot4 or negedge rst_n) begin
+     if (!rst_n) begin
+       acc_4 <= '0;
+-      mean_4 <= '0;
+     end else begin
+       acc_4 <= hist_read[HIST_ACC +: 26];
+-      mean_4 <= {mean_q, mean_i};
+     end
+   end
+ 
+   always_ff @(posedge clk_slot6 or negedge rst_n) begin
+     if (!rst_n) begin
+       acc_6 <= '0;
+-      mean_6 <= '0;
+     end else begin
+       acc_6 <= acc_4;
+-      mean_6 <= mean_4;
+     end
+   end
+ 
+   always_ff @(posedge clk_slot8 or negedge rst_n) begin
+     if (!rst_n) begin
+       acc_8 <= '0;
+-      mean_8 <= '0;
+     end else begin
+       acc_8 <= acc_6;
+-      mean_8 <= mean_6;
+     end
+   end
+ 
+   always_ff @(posedge clk_slot10 or negedge rst_n) begin
+     if (!rst_n) begin
+       acc_10 <= '0;
+-      mean_10 <= '0;
+     end else begin
+       acc_10 <= acc_8;
++    end
++  end
++
++  // the mean is written back only at a period end
++  always_ff @(posedge clk_end4 or negedge rst_n) begin
++    if (!rst_n) begin
++      mean_4 <= '0;
++    end else begin
++      mean_4 <= {mean_q, mean_i};
++    end
++  end
++
++  always_ff @(posedge clk_end6 or negedge rst_n) begin
++    if (!rst_n) begin
++      mean_6 <= '0;
++    end else begin
++      mean_6 <= mean_4;
++    end
++  end
++
++  always_ff @(posedge clk_end8 or negedge rst_n) begin
++    if (!rst_n) begin
++      mean_8 <= '0;
++    end else begin
++      mean_8 <= mean_6;
++    end
++  end
++
++  always_ff @(posedge clk_end10 or negedge rst_n) begin
++    if (!rst_n) begin
++      mean_10 <= '0;
++    end else begin
+       mean_10 <= mean_8;
+     end
+   end
+@@ -577,6 +641,7 @@
+   lane_queue u_queue (
+     .clk        (clk),
+     .rst_n      (rst_n),
++    .scan_en    (scan_en),
+     .push       (issue),
+     .push_tone  (tone_11),
+     .push_delta (track_push_delta),
+@@ -722,16 +787,21 @@
+     .rdata  (sums_ram)
+   );
+ 
+-  // history SRAM: read in the sample cycle, written in cycle 13
++  // history SRAM: read in the sample cycle, written in cycle 13 when the word changes
++  logic        end_13;
+   logic        hist_write;
+   logic [7:0]  hist_address;
+   logic [63:0] hist_wdata;
+   logic [63:0] hist_mask;
+ 
+-  assign hist_write = sweeping || slot_valid[13];
++  // Outside a period end, only a recorded send or an issue changes the word. Otherwise
++  // the word written would equal the word read, because the accumulator and cancel pass
++  // unchanged and the mean is masked off.
++  assign end_13 = track_end_13;
++  assign hist_write = sweeping || (slot_valid[13] && (end_13 || mean_write_13 || rq_accepted));
+   assign hist_address = sweeping ? sweep_address : (slot_valid[13] ? tone_13 : tone_now);
+   assign hist_wdata = sweeping ? HIST_SWEEP : {cancel_13, stamp_13, state_13, acc_12, mean_12};
+-  assign hist_mask = (sweeping || mean_write_13) ? '1 : 64'hFFFF_FFFF_0000_0000;
++  assign hist_mask = (sweeping || (end_13 && mean_write_13)) ? '1 : 64'hFFFF_FFFF_0000_0000;
+ 
+   sram_256x64 u_hist_ram (
+     .clk    (clk),
+diff -ruN a/rtl/feedline/lane_queue.sv b/rtl/feedline/lane_queue.sv
+--- a/rtl/feedline/lane_queue.sv
++++ b/rtl/feedline/lane_queue.sv
+@@ -1,6 +1,7 @@
+ module lane_queue (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        scan_en,
+ 
+   input  logic        push,
+   input  logic [7:0]  push_tone,
+@@ -55,17 +56,32 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      for (int index = 0; index < 8; index++) begin
++  // entries, each clocked only when it is written
++  for (genvar index = 0; index < 8; index++) begin : g_tone
++    logic clk_entry;
++
++    clock_gate u_gate (.clk(clk), .enable(push && tail[2:0] == 3'(index)), .scan_en(scan_en), .gated_clk(clk_entry));
++
++    always_ff @(posedge clk_entry or negedge rst_n) begin
++      if (!rst_n) begin
+         entry_tone[index] <= '0;
++      end else begin
++        entry_tone[index] <= push_tone;
+       end
+-      for (int index = 0; index < 2; index++) begin
++    end
++  end
++
++  for (genvar index = 0; index < 2; index++) begin : g_delta
++    logic clk_entry;
++
++    clock_gate u_gate (.clk(clk), .enable(push && tail[0] == 1'(index)), .scan_en(scan_en), .gated_clk(clk_entry));
++
++    always_ff @(posedge clk_entry or negedge rst_n) begin
++      if (!rst_n) begin
+         entry_delta[index] <= '0;
++      end else begin
++        entry_delta[index] <= push_delta;
+       end
+-    end else if (push) begin
+-      entry_tone[tail[2:0]] <= push_tone;
+-      entry_delta[tail[0]] <= push_delta;
+     end
+   end
+ 
+diff -ruN a/rtl/feedline/tracker_datapath.sv b/rtl/feedline/tracker_datapath.sv
+--- a/rtl/feedline/tracker_datapath.sv
++++ b/rtl/feedline/tracker_datapath.sv
+@@ -49,7 +49,9 @@
+   output logic [1:0]             state_13,
+   output logic                   cancel_13,
+   output logic [2:0]             stamp_13,
+-  output logic                   mean_write_13
++  output logic                   mean_write_13,
++  input  logic [1:0]             end_12,
++  output logic                   end_13
+ );
+ 
+   import feedline_pkg::*;
+@@ -124,7 +126,9 @@
+   assign grad_update_next = rule_seed || rule_hold || rule_project;
+   assign grad_unseed_next = rule_straddle && fresh[pick_2];
+   assign minus_next = !cancel[pick_2] && ((rule_seed && accepted) || rule_straddle);
+-  assign mean_write_next = rule_seed || rule_project;
++  // Outside a period end the mean bit carries a recorded send instead, since the history word then changes and
++  // must be written. The mean itself is written only at a period end.
++  assign mean_write_next = period_end ? (rule_seed || rule_project) : recorded;
+   assign state_next = (rule_seed || (accepted && rule_project)) ? ST_IDLE : state_now;
+   assign cancel_next = rule_seed ? 1'b0 : (rule_straddle || cancel[pick_2]);
+   assign credit_next = rule_project && accepted;
+@@ -233,12 +237,14 @@
+       cancel_13 <= 1'b0;
+       stamp_13 <= '0;
+       mean_write_13 <= 1'b0;
++      end_13 <= 1'b0;
+     end else begin
+       tone_13 <= tone_11[pick_12];
+       state_13 <= issue_now ? ST_WAIT : state_11[pick_12];
+       cancel_13 <= cancel_11[pick_12];
+       stamp_13 <= stamp_11[pick_12];
+       mean_write_13 <= mean_write_11[pick_12];
++      end_13 <= end_12[pick_12];
+     end
+   end
+ 
