@@ -1,20 +1,20 @@
 {
   "top": "feedline",
   "files": [
-    "build/fix_src/rtl/feedline/feedline_pkg.sv",
-    "build/fix_src/rtl/common/clock_gate.sv",
-    "build/fix_src/rtl/common/sram_256x64.sv",
-    "build/fix_src/rtl/feedline/mult_pipe.sv",
-    "build/fix_src/rtl/feedline/lane_projector.sv",
-    "build/fix_src/rtl/feedline/projector_datapath.sv",
-    "build/fix_src/rtl/feedline/demodulator.sv",
-    "build/fix_src/rtl/feedline/tracker_datapath.sv",
-    "build/fix_src/rtl/feedline/lane_queue.sv",
-    "build/fix_src/rtl/feedline/lane.sv",
-    "build/fix_src/rtl/feedline/normalizer.sv",
-    "build/fix_src/rtl/feedline/link.sv",
-    "build/fix_src/rtl/feedline/ring_node.sv",
-    "build/fix_src/rtl/feedline/feedline.sv"
+    "build/grade_src/rtl/feedline/feedline_pkg.sv",
+    "build/grade_src/rtl/common/clock_gate.sv",
+    "build/grade_src/rtl/common/sram_256x64.sv",
+    "build/grade_src/rtl/feedline/mult_pipe.sv",
+    "build/grade_src/rtl/feedline/lane_projector.sv",
+    "build/grade_src/rtl/feedline/projector_datapath.sv",
+    "build/grade_src/rtl/feedline/demodulator.sv",
+    "build/grade_src/rtl/feedline/tracker_datapath.sv",
+    "build/grade_src/rtl/feedline/lane_queue.sv",
+    "build/grade_src/rtl/feedline/lane.sv",
+    "build/grade_src/rtl/feedline/normalizer.sv",
+    "build/grade_src/rtl/feedline/link.sv",
+    "build/grade_src/rtl/feedline/ring_node.sv",
+    "build/grade_src/rtl/feedline/feedline.sv"
   ],
   "inc": [],
   "clocks": [
@@ -25,20 +25,20 @@
     "top": "tracker_tb",
     "instance": "dut.u_feedline_0",
     "files": [
-      "build/fix_src/rtl/common/sync_2ff.sv",
-      "build/fix_src/rtl/common/sram_256x32.sv",
-      "build/fix_src/rtl/tracker/reset_sync.sv",
-      "build/fix_src/rtl/tracker/sequencer.sv",
-      "build/fix_src/rtl/tracker/retune_arbiter.sv",
-      "build/fix_src/rtl/tracker/frame_buffer.sv",
-      "build/fix_src/rtl/tracker/ring_host.sv",
-      "build/fix_src/rtl/tracker/ring_master.sv",
-      "build/fix_src/rtl/tracker/tracker.sv",
-      "build/fix_src/tb/tracker_model.sv",
-      "build/fix_src/tb/tracker_tb.sv"
+      "build/grade_src/rtl/common/sync_2ff.sv",
+      "build/grade_src/rtl/common/sram_256x32.sv",
+      "build/grade_src/rtl/tracker/reset_sync.sv",
+      "build/grade_src/rtl/tracker/sequencer.sv",
+      "build/grade_src/rtl/tracker/retune_arbiter.sv",
+      "build/grade_src/rtl/tracker/frame_buffer.sv",
+      "build/grade_src/rtl/tracker/ring_host.sv",
+      "build/grade_src/rtl/tracker/ring_master.sv",
+      "build/grade_src/rtl/tracker/tracker.sv",
+      "build/grade_src/tb/tracker_model.sv",
+      "build/grade_src/tb/tracker_tb.sv"
     ],
     "inc": [],
-    "data": ["build/fix_src/tests/cases/tones.hex"],
+    "data": ["build/grade_src/tests/cases/tones.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -57,7 +57,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/fix_src/tb/tracker_model.sv",
+  "model": "build/grade_src/tb/tracker_model.sv",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/feedline/config.mk", "sdc": ["constraints/feedline_165_func.sdc"]},

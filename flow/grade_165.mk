@@ -1,10 +1,11 @@
 # 165 MHz speed grade
 # A new layout of the same outline and top-level pins, built on the updated
-# kit from synthesis on, from the released RTL with the PAUSE patch applied.
+# kit from synthesis on, from the released RTL with the PAUSE patch and the
+# grade's own RTL patch applied.
 # Only the settings below differ from the level's own.
 
 # RTL of record
-GRADE_SOURCE_DIR = build/fix_src
+GRADE_SOURCE_DIR = build/grade_src
 VERILOG_FILES := $(addprefix $(GRADE_SOURCE_DIR)/,$(VERILOG_FILES))
 $(VERILOG_FILES): $(GRADE_SOURCE_DIR)/.applied ;
 
