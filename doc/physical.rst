@@ -928,7 +928,8 @@ cycles, and the refresh is therefore 165 MHz / 512 = 322.3 kHz, and the retune
 latency in cycles does not change. The layout takes the same slot in the chip:
 the outline, the top-level pins and their order, the routing layers of both
 levels and the strip budget of this chapter stay as they are. It is built from
-the released RTL with the PAUSE patch, on the updated kit from synthesis on.
+the released RTL with the PAUSE patch and the grade's own RTL patch (chapter
+Specification, SRAM accesses at 165 MHz), on the updated kit from synthesis on.
 Its estimates, extraction and sign-off all carry the 12% more capacitance of
 Metal1 to Metal5, and no banned cell enters either level. No ECO follows it.
 Hold is fixed at the fast corner in the flow, and the layout is signed off as

@@ -898,7 +898,9 @@ The chip's next variant runs the tracker at 165 MHz in the same slot. The
 the same top-level pins in the same order and the same supply pins at the
 strip's ends. Its RTL is the released RTL with the PAUSE patch applied, so
 PAUSE (see the tracker's partition registers) is part of its logic from
-synthesis on. It is built on the updated kit, with no banned cell.
+synthesis on, and with a second patch that leaves out the SRAM accesses and
+register loads whose result nothing uses (see `SRAM accesses at 165 MHz`_).
+It is built on the updated kit, with no banned cell.
 
 .. list-table:: What differs at the 165 MHz grade
    :header-rows: 1
@@ -927,3 +929,70 @@ budgets of the requirements (2.6 ns on IQ and retune, 3.2 ns on the
 packetizer port and 22 ns on the ring) stay in ns, and so do the partition's
 budgets derived from them. The chapter Physical design, section 165 MHz
 grade, derives the grade's layout.
+
+SRAM accesses at 165 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's lanes make only the SRAM accesses whose result is used. What is
+seen at the ports and in the registers of the ring is the same as at 155 MHz,
+cycle for cycle, and no pipeline stage moves. The history word is written
+only when it changes. Cycles follow lane 0's slot as in `Latency`_, and lane 1
+runs one cycle later.
+
+.. list-table:: SRAM accesses of a lane at the 165 MHz grade
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - SRAM
+     - Read
+     - Written
+   * - Sums
+     - In every sample cycle, for the next slot's tone (cycle -2 of that slot)
+     - In cycle 1 of every slot, by the demodulator
+   * - Gradient
+     - In every sample cycle, for the slot's tone (cycle 0)
+     - In cycle 11 of a period end that updates or unseeds the gradient, with
+       K from the normalizer. DF by the ring in an odd cycle that no
+       write-back takes.
+   * - History
+     - In every sample cycle, for the slot's tone (cycle 0)
+     - In cycle 13 of a period end. In cycle 13 of any other slot only when
+       the slot records a send in cycle 2 or issues a delta in cycle 12.
+
+The reset sweep writes every word of the three SRAMs as at 155 MHz. In a slot
+that is not a period end and neither records nor issues, the history word
+written at 155 MHz equals the word read in cycle 0, because ACC, CAN, ST and
+EP pass unchanged and MI and MQ are masked off, so the write is left out. No
+other write to that word falls between the read and cycle 13, because the
+tone's next read is one frame later and a sync out of step holds off new
+slots for eight slots. Outside period ends the control bit that marks the
+mean write carries the record instead, and the tracker datapath registers
+the period end for cycle 13 once for both lanes.
+
+Each SRAM's read register is loaded only at the edge after a sample cycle.
+Every read falls in a sample cycle, and the macro holds A_DOUT in every cycle
+without a read, writes included, because REN is low in every write. The
+registers therefore hold what a load in every cycle would give, from the
+first read after the reset sweep on. Before that they hold zero, and nothing
+reads them.
+
+.. list-table:: Read registers of a lane
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Holds
+   * - ``sums_read``
+     - The sums word of the slot's tone in cycles 0 and 1
+   * - ``grad_read``
+     - The gradient word of the slot's tone in cycles 2 and 3, which give
+       SEEDED and K for the period-end cases and the issue test, D̄ and K
+       for the projector, DF for the normalizer and for a ring read of DF
+   * - ``hist_read``
+     - The history word of the slot's tone in cycles 2 and 3, which give ST,
+       EP and CAN for the cases, MI and MQ for ΔM and ACC for the
+       accumulator
+
+The new mean is carried from cycle 4 to cycle 10 only in period ends, since
+only a period end writes it, and each entry of a lane's retune queue is
+clocked only when a request is pushed into it.
