@@ -76,3 +76,12 @@ scan-shift-swapped-%:
 	python3 scripts/swap_chains.py --top $(call level_of,$*) --first 0 --second 1 $(SCAN_NETLIST_$*) > $(CHECKS_OUT)/scan/$*_swapped.v
 	$(SIMULATE_NETLIST) $(SIM_MODELS) $(NETLIST_MODELS_$*) $(CHECKS_OUT)/scan/$*_swapped.v tb/scan_shift_tb.sv \
 	  $(XCHECK_DEFINE_$*) -DCHAINS=$(SCAN_CHAINS_$*) -DMAX_FLOPS=$(SCAN_LIMIT_$*) --top scan_shift_tb --seed 1
+
+# the top-level testbench on a source copy, with further tops beside it: $(call simulate_bench,FILE_LIST,TOPS,PLUSARGS)
+# Timing checks are off because the SRAM models' checks fire on the zero-delay
+# RTL. Assertions are dropped, because poppy evaluates the function in
+# lane_queue's one_entry_a_tone on the values after the edge, so the assertion
+# fires at every push; sign-off's bench runs the RTL's assertions.
+SIM_BENCH_THREADS ?= 1
+simulate_bench = poppy sim --threads $(SIM_BENCH_THREADS) --build-threads $(SIM_BENCH_THREADS) --no-assert -notimingchecks --timescale 1ns/1ps $(SIM_MODELS) \
+  -f $1 $(addprefix --top ,$2) $3
