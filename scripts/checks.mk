@@ -479,6 +479,55 @@ reset-xcheck-refuses-unreset-netlist:
 	grep 'unknown control output at cycle' $(CHECKS_OUT)/xcheck/unreset_netlist.log
 	grep 'cycles with an unknown control output after reset' $(CHECKS_OUT)/xcheck/unreset_netlist.log
 
+# The grade's RTL must show the same values at the top's ports in every
+# cycle as the PAUSE fix's, which the bench alone does not show because it
+# accepts some freedom of timing. Every bench run of the grade is simulated on
+# both copies with the port monitor, and the traces are compared edge by edge.
+PORT_TRACE_DESIGN ?= design_165.json
+PORT_TRACE_BENCH ?= tracker_tb
+PORT_TRACE_INSTANCE ?= $(PORT_TRACE_BENCH).dut
+PORT_TRACE_REFERENCE ?= $(FIX_SOURCE_DIR)
+PORT_TRACE_CANDIDATE ?= $(GRADE_SOURCE_DIR)
+PORT_TRACE_OUT ?= $(CHECKS_OUT)/port_trace
+PORT_TRACE_JOBS ?= 3
+PORT_TRACE_RUNS ?= $(shell python3 scripts/port_trace.py runs --design $(PORT_TRACE_DESIGN))
+port_trace_setup = python3 scripts/port_trace.py setup --design $(PORT_TRACE_DESIGN) --source-from $(GRADE_SOURCE_DIR) \
+  --instance $(PORT_TRACE_INSTANCE) --source $1 --out $2 tests/port_trace.sv $3
+
+# $(PORT_TRACE_OUT)/COPY/RUN.status holds the simulator's exit status, beside RUN.log and RUN.trace
+$(PORT_TRACE_OUT)/%.status:
+	plusargs=$$(python3 scripts/port_trace.py plusargs --design $(PORT_TRACE_DESIGN) --run $(*F)) || exit 1; \
+	$(call simulate_bench,$(@D)/files.f,$(PORT_TRACE_BENCH) port_trace,$$plusargs +port_trace=$(@D)/$(*F).trace) \
+	  > $(@D)/$(*F).log 2>&1; echo $$? > $@
+
+# The comparison runs whatever the simulations left, and fails on a missing
+# status, log or trace.
+check-port-trace: fix-source grade-source
+	rm -rf $(PORT_TRACE_OUT)
+	$(call port_trace_setup,$(PORT_TRACE_REFERENCE),$(PORT_TRACE_OUT)/reference)
+	$(call port_trace_setup,$(PORT_TRACE_CANDIDATE),$(PORT_TRACE_OUT)/candidate)
+	$(MAKE) -f $(SELF) -k -j $(PORT_TRACE_JOBS) \
+	  $(foreach run,$(PORT_TRACE_RUNS),$(PORT_TRACE_OUT)/reference/$(run).status $(PORT_TRACE_OUT)/candidate/$(run).status); \
+	python3 scripts/port_trace.py compare --design $(PORT_TRACE_DESIGN) --reference $(PORT_TRACE_OUT)/reference \
+	  --candidate $(PORT_TRACE_OUT)/candidate $(addprefix --run ,$(PORT_TRACE_RUNS))
+
+# The grade's copy with the retune arbiter's bypass taken out passes the
+# workload run, and every retune request leaves the port a cycle late.
+PORT_TRACE_BAD = $(CHECKS_OUT)/port_trace_bad
+PORT_TRACE_BAD_FILE = rtl/tracker/retune_arbiter.sv
+
+check-port-trace-refuses-bad: grade-source
+	rm -rf $(PORT_TRACE_BAD) && mkdir -p $(PORT_TRACE_BAD)
+	cp -r $(GRADE_SOURCE_DIR) $(PORT_TRACE_BAD)/src
+	sed -i -f tests/cases/port_trace_bad.sed $(PORT_TRACE_BAD)/src/$(PORT_TRACE_BAD_FILE)
+	! cmp -s $(GRADE_SOURCE_DIR)/$(PORT_TRACE_BAD_FILE) $(PORT_TRACE_BAD)/src/$(PORT_TRACE_BAD_FILE)
+	! $(MAKE) -f $(SELF) PORT_TRACE_OUT=$(PORT_TRACE_BAD)/runs PORT_TRACE_CANDIDATE=$(PORT_TRACE_BAD)/src \
+	  PORT_TRACE_RUNS=workload check-port-trace > $(PORT_TRACE_BAD)/check.log 2>&1
+	grep -E "^FAIL run workload: first difference at [0-9]+ ps \(edge [0-9]+\), port retune_valid: 'b1 against 'b0$$" \
+	  $(PORT_TRACE_BAD)/check.log
+
+.PHONY: check-port-trace check-port-trace-refuses-bad
+
 scan-shift-tracker scan-shift-swapped-tracker reset-xcheck-netlist-tracker: $(FLAT_NETLIST_tracker)
 scan-shift-tracker_eco scan-shift-swapped-tracker_eco reset-xcheck-netlist-tracker_eco: $(FLAT_NETLIST_tracker_eco)
 scan-shift-tracker_fix reset-xcheck-netlist-tracker_fix: $(FLAT_NETLIST_tracker_fix)
