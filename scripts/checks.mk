@@ -526,7 +526,45 @@ check-port-trace-refuses-bad: grade-source
 	grep -E "^FAIL run workload: first difference at [0-9]+ ps \(edge [0-9]+\), port retune_valid: 'b1 against 'b0$$" \
 	  $(PORT_TRACE_BAD)/check.log
 
-.PHONY: check-port-trace check-port-trace-refuses-bad
+# SRAM energy of the workload run on both copies, from the access state of
+# every SRAM at each clock edge and the kit's typical energy per edge
+SRAM_ENERGY_OUT ?= $(CHECKS_OUT)/sram_energy
+SRAM_ENERGY_RUN ?= workload
+SRAM_ENERGY_GROUPS ?= partition=$(PORT_TRACE_INSTANCE).u_feedline_0:6 frame_buffer=$(PORT_TRACE_INSTANCE).u_frame_buffer:4
+SRAM_LIBERTY_TYP ?= $(KIT)/sg13g2_sram/lib/{macro}_typ_1p20V_25C.lib
+sram_energy_table = python3 scripts/sram_energy.py --title "$2" --log $(SRAM_ENERGY_OUT)/$1/$(SRAM_ENERGY_RUN).log \
+  --status $(SRAM_ENERGY_OUT)/$1/$(SRAM_ENERGY_RUN).status --liberty '$(SRAM_LIBERTY_TYP)' --instance $(PORT_TRACE_INSTANCE) \
+  $(addprefix --group ,$(SRAM_ENERGY_GROUPS)) \
+  --period-ns $$(python3 scripts/port_trace.py plusargs --design $(PORT_TRACE_DESIGN) --run $(SRAM_ENERGY_RUN) | sed -n 's/.*+period_ns=\([0-9.]*\).*/\1/p')
+
+sram-energy: fix-source grade-source
+	rm -rf $(SRAM_ENERGY_OUT)
+	$(call port_trace_setup,$(GRADE_SOURCE_DIR),$(SRAM_ENERGY_OUT)/grade,tests/sram_access_count.sv)
+	$(call port_trace_setup,$(FIX_SOURCE_DIR),$(SRAM_ENERGY_OUT)/fix,tests/sram_access_count.sv)
+	$(MAKE) -f $(SELF) -k -j 2 PORT_TRACE_OUT=$(SRAM_ENERGY_OUT) \
+	  $(SRAM_ENERGY_OUT)/grade/$(SRAM_ENERGY_RUN).status $(SRAM_ENERGY_OUT)/fix/$(SRAM_ENERGY_RUN).status; \
+	$(call sram_energy_table,grade,grade RTL ($(GRADE_SOURCE_DIR))$(comma) $(SRAM_ENERGY_RUN) run) | tee $(SRAM_ENERGY_OUT)/grade.txt; \
+	grade=$${PIPESTATUS[0]}; echo; \
+	$(call sram_energy_table,fix,PAUSE fix RTL ($(FIX_SOURCE_DIR))$(comma) $(SRAM_ENERGY_RUN) run) | tee $(SRAM_ENERGY_OUT)/fix.txt; \
+	fix=$${PIPESTATUS[0]}; [ $$grade -eq 0 ] && [ $$fix -eq 0 ]
+
+# the kit's typical Liberty with the read state's A_CLK energy given to the write state
+SRAM_ENERGY_BAD = $(SRAM_ENERGY_OUT)/bad_liberty
+
+sram-energy-refuses-bad-liberty: sram-energy
+	rm -rf $(SRAM_ENERGY_BAD) && mkdir -p $(SRAM_ENERGY_BAD)
+	for size in 256x64 256x32; do \
+	  sed -f tests/cases/sram_energy_bad_liberty.sed $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$${size}_c2_bm_bist_typ_1p20V_25C.lib \
+	    > $(SRAM_ENERGY_BAD)/RM_IHPSG13_1P_$${size}_c2_bm_bist_typ_1p20V_25C.lib; done
+	! $(MAKE) -f $(SELF) -s SRAM_LIBERTY_TYP='$(SRAM_ENERGY_BAD)/{macro}_typ_1p20V_25C.lib' sram-energy-table-grade \
+	  > $(SRAM_ENERGY_BAD)/table.log 2>&1
+	grep -E '^FAIL .*RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib: state A_MEN & A_WEN & !A_REN has two A_CLK energies$$' \
+	  $(SRAM_ENERGY_BAD)/table.log
+
+sram-energy-table-%:
+	$(call sram_energy_table,$*,$*)
+
+.PHONY: check-port-trace check-port-trace-refuses-bad sram-energy sram-energy-refuses-bad-liberty
 
 scan-shift-tracker scan-shift-swapped-tracker reset-xcheck-netlist-tracker: $(FLAT_NETLIST_tracker)
 scan-shift-tracker_eco scan-shift-swapped-tracker_eco reset-xcheck-netlist-tracker_eco: $(FLAT_NETLIST_tracker_eco)
