@@ -420,6 +420,10 @@ ci:
 	$(STEP) function-tracker_fix signoff run signoff/tracker_fix.toml --only $(CI_FIX_ONLY) --out $(CI_OUT)/function-tracker_fix
 	$(STEP) function-feedline_165 signoff run signoff/feedline_165.toml --only lock,design,bench --out $(CI_OUT)/function-feedline_165
 	$(STEP) function-tracker_165 signoff run signoff/tracker_165.toml --only lock,design,bench --out $(CI_OUT)/function-tracker_165
+# twelve bench runs on each of two copies, three at a time, in about two
+# and a half minutes
+	$(STEP) port-trace-165 $(MAKE) -f $(SELF) check-port-trace
+	$(STEP) port-trace-refuses-bad $(MAKE) -f $(SELF) check-port-trace-refuses-bad
 	$(STEP) reset-xcheck-feedline $(MAKE) -f $(SELF) reset-xcheck-rtl-feedline
 	$(STEP) reset-xcheck-tracker $(MAKE) -f $(SELF) reset-xcheck-rtl-tracker
 	$(STEP) tm2-check-refuses-bad-input $(MAKE) -f $(SELF) check-tm2-spacing-bad
