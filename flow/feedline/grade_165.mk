@@ -20,11 +20,10 @@ SRAM_CLOCK_PADS = 4
 
 # The tree drew 11.8 mW of the grade's 70.0 mW in run rel-14, in 1,619 cells
 # for 3,314 sinks. Clusters of up to 100 um fill more leaves to the fanout
-# limit of 8, a load share of 0.06 lets each cell drive up to 72 fF (drive
-# 4) or 144 fF (drive 8), and the leaves aim at 110 ps at the register clock
-# pins. The tree then has 1,085 cells and 8.9 mW, and its worst slew is
-# 123.9 ps at the slow corner, within the 135 ps that the project holds it to
-# (run pw-1).
+# limit of 8, and the leaves aim at 110 ps at the register clock pins in
+# place of the library's 83.8 ps, which took the tree to 1,085 cells and
+# 8.9 mW with a worst slew of 123.9 ps (run pw-1). The load share of 0.06
+# tried with them made the tree shallower, and after routing one SRAM's
+# clock advance came out at 1.131 ns, so the share stays at 0.04 (run pw-3).
 CTS_CLUSTER_DIAMETER = 100
-CTS_LOAD_SHARE = 0.06
 CTS_LEAF_SLEW = 0.11
