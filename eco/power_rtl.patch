@@ -9,7 +9,15 @@ diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
    logic [1:0]       rq_valid;
    logic [1:0]       rq_ready;
    logic [1:0][7:0]  rq_tone;
-@@ -347,6 +348,7 @@
+@@ -286,6 +287,7 @@
+         .seq_rt_epoch   (lane_flags[l].rt_epoch),
+         .sent           ((l == 0) ? sent[0] : sent_late),
+         .cfg_avg_shift  (cfg_avg_shift),
++        .cfg_threshold  (cfg_threshold),
+         .demod_slot      (demod_slot[l]),
+         .demod_end       (demod_end[l]),
+         .demod_sums_read (demod_sums_read[l]),
+@@ -347,6 +349,7 @@
          .track_cancel_13      (track_cancel_13),
          .track_stamp_13       (track_stamp_13),
          .track_mean_write_13  (track_mean_write_13),
@@ -17,7 +25,7 @@ diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
          .rq_valid       (rq_valid[l]),
          .rq_ready       (rq_ready[l]),
          .rq_tone        (rq_tone[l]),
-@@ -569,7 +571,9 @@
+@@ -569,7 +572,9 @@
      .state_13      (track_state_13),
      .cancel_13     (track_cancel_13),
      .stamp_13      (track_stamp_13),
@@ -31,7 +39,15 @@ diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
 diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
 --- a/rtl/feedline/lane.sv
 +++ b/rtl/feedline/lane.sv
-@@ -95,6 +95,7 @@
+@@ -26,6 +26,7 @@
+   input  logic [2:0]  seq_rt_epoch,
+ 
+   input  logic [2:0]  cfg_avg_shift,
++  input  logic [15:0] cfg_threshold,
+ 
+   output logic        demod_slot,
+   output logic        demod_end,
+@@ -95,6 +96,7 @@
    input  logic        track_cancel_13,
    input  logic [2:0]  track_stamp_13,
    input  logic        track_mean_write_13,
@@ -39,7 +55,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
  
    output logic        rq_valid,
    input  logic        rq_ready,
-@@ -200,15 +201,19 @@
+@@ -200,15 +202,19 @@
    logic clk_slot3;
    logic clk_end3;
    logic clk_slot4;
@@ -59,7 +75,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
    logic clk_slot11;
    logic clk_end11;
    logic clk_slot12;
-@@ -219,21 +224,31 @@
+@@ -219,21 +225,34 @@
    clock_gate u_gate_slot3 (.clk(clk), .enable(slot_valid[2]), .scan_en(scan_en), .gated_clk(clk_slot3));
    clock_gate u_gate_end3 (.clk(clk), .enable(end_valid[2]), .scan_en(scan_en), .gated_clk(clk_end3));
    clock_gate u_gate_slot4 (.clk(clk), .enable(slot_valid[3]), .scan_en(scan_en), .gated_clk(clk_slot4));
@@ -82,17 +98,20 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
    clock_gate u_gate_end12 (.clk(clk), .enable(end_valid[11]), .scan_en(scan_en), .gated_clk(clk_end12));
  
 -  // SRAM read registers, loaded every cycle; the macro holds its output between reads
-+  // SRAM read registers, loaded in the cycle after a sample cycle
-+  // Every read falls in a sample cycle and the macro holds its output in all other cycles,
-+  // writes included, so these registers hold what a load in every cycle would give.
++  // SRAM read registers, loaded at the second edge after a sample cycle
++  // The macro holds its output in every cycle without a read, writes included, so these
++  // registers hold what a load in every cycle would give. The gradient register is loaded
++  // only after an early read, because a late read's word must not replace the word that a
++  // period end uses in its cycles 2 and 3.
 +  logic        sample_1;
++  logic        grad_early_1;
 +  logic        clk_sums_read;
 +  logic        clk_grad_read;
 +  logic        clk_hist_read;
    logic [63:0] sums_ram;
    logic [63:0] grad_ram;
    logic [63:0] hist_ram;
-@@ -243,12 +258,36 @@
+@@ -243,12 +262,36 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -103,7 +122,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
 +  end
 +
 +  clock_gate u_gate_sums_read (.clk(clk), .enable(sample_1), .scan_en(scan_en), .gated_clk(clk_sums_read));
-+  clock_gate u_gate_grad_read (.clk(clk), .enable(sample_1), .scan_en(scan_en), .gated_clk(clk_grad_read));
++  clock_gate u_gate_grad_read (.clk(clk), .enable(grad_early_1), .scan_en(scan_en), .gated_clk(clk_grad_read));
 +  clock_gate u_gate_hist_read (.clk(clk), .enable(sample_1), .scan_en(scan_en), .gated_clk(clk_hist_read));
 +
 +  always_ff @(posedge clk_sums_read or negedge rst_n) begin
@@ -131,7 +150,37 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
        hist_read <= hist_ram;
      end
    end
-@@ -463,39 +502,64 @@
+@@ -332,6 +375,11 @@
+   assign db_i_next = rule_seed ? d_i : db_i_old + step_i;
+   assign db_q_next = rule_seed ? d_q : db_q_old + step_q;
+ 
++  // issue permission from the gradient read, early or late
++  logic grad_early_2;
++  logic grad_late_4;
++  logic grad_issue_ok;
++
+   // control carried at slot rate: one register set per odd cycle
+   logic [7:0] tone_3;
+   logic [7:0] tone_5;
+@@ -350,7 +398,7 @@
+       control_3 <= '0;
+     end else begin
+       tone_3 <= tone_1;
+-      control_3 <= track_control;
++      control_3 <= {track_control[12:3], track_control[2] && grad_early_2, track_control[1:0]};
+     end
+   end
+ 
+@@ -360,7 +408,7 @@
+       control_5 <= '0;
+     end else begin
+       tone_5 <= tone_3;
+-      control_5 <= control_3;
++      control_5 <= {control_3[12:3], grad_late_4 ? grad_issue_ok : control_3[2], control_3[1:0]};
+     end
+   end
+ 
+@@ -463,39 +511,64 @@
    always_ff @(posedge clk_slot4 or negedge rst_n) begin
      if (!rst_n) begin
        acc_4 <= '0;
@@ -203,7 +252,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
        mean_10 <= mean_8;
      end
    end
-@@ -577,6 +641,7 @@
+@@ -577,6 +650,7 @@
    lane_queue u_queue (
      .clk        (clk),
      .rst_n      (rst_n),
@@ -211,7 +260,81 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
      .push       (issue),
      .push_tone  (tone_11),
      .push_delta (track_push_delta),
-@@ -722,16 +787,21 @@
+@@ -642,21 +716,60 @@
+     end
+   end
+ 
+-  // gradient SRAM: reads in sample cycles, write-back in cycle 11, ring writes in free write cycles
++  // gradient SRAM: early reads in sample cycles, late reads in cycle 3, write-back in cycle 11,
++  // ring writes in free write cycles
+   logic        grad_writeback;
++  logic        grad_early;
++  logic        grad_late_next;
++  logic        grad_late_3;
+   logic        grad_read_now;
+   logic        df_read_now;
+   logic        df_read_1;
+   logic        df_read_2;
++  logic        df_write_held;
+   logic        df_write_done;
+   logic [63:0] grad_wdata;
+   logic [63:0] grad_mask;
+   logic [7:0]  grad_address;
+ 
+   assign grad_writeback = end_valid[11] && (grad_update_11 || grad_unseed_11);
+-  assign grad_read_now = sample_cycle && !grad_writeback;
+-  assign df_write_now = df_valid && df_write && !sweeping && !sample_cycle && !grad_writeback && !df_done;
+-  assign df_read_now = df_valid && !df_write && grad_read_now && tone_now == df_tone && !df_read_1 && !df_read_2;
++  assign df_read_now = df_valid && !df_write && sample_cycle && !grad_writeback && tone_now == df_tone && !df_read_1 && !df_read_2;
++
++  // Read in cycle 0 for a period end, a ring access, and a slot whose cycle 3 may hold the
++  // write-back of the period end four slots earlier.
++  assign grad_early = sample_cycle && !grad_writeback &&
++                      (df_read_now || (slot_ok && ((seq_active && seq_last) || end_valid[8] || (df_valid && df_write))));
++
++  // Otherwise read in cycle 3 only for a tone that the issue test of cycle 12 may pass.
++  logic signed [25:0] acc_2;
++  logic [25:0]        magnitude_2;
++
++  assign acc_2 = hist_read[HIST_ACC +: 26];
++  assign magnitude_2 = acc_2[25] ? 26'(-acc_2) : acc_2;
++  assign grad_late_next = slot_valid[2] && !grad_early_2 && hist_read[HIST_ST +: 2] == ST_IDLE && acc_2 != '0 &&
++                          magnitude_2 >= {10'h000, cfg_threshold};
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      grad_early_1 <= 1'b0;
++      grad_early_2 <= 1'b0;
++      grad_late_3 <= 1'b0;
++      grad_late_4 <= 1'b0;
++    end else begin
++      grad_early_1 <= grad_early;
++      grad_early_2 <= grad_early_1;
++      grad_late_3 <= grad_late_next;
++      grad_late_4 <= grad_late_3;
++    end
++  end
++
++  assign grad_issue_ok = grad_ram[GRAD_SEEDED] && grad_ram[GRAD_KM +: 9] != 9'd0;
++  assign grad_read_now = grad_early || grad_late_3;
++
++  // A ring write of DF waits while a slot in cycle 1 of its tone may still read late, since
++  // the write clears SEEDED, which that slot's issue test takes as it stood in cycle 0.
++  assign df_write_held = grad_late_3 || (df_match[0] && !grad_early_1);
++  assign df_write_now = df_valid && df_write && !sweeping && !sample_cycle && !grad_writeback && !df_write_held && !df_done;
+ 
+   always_comb begin
+     if (sweeping) begin
+@@ -672,7 +785,7 @@
+       grad_wdata = {1'b0, 15'h0000, df_wdata, 32'h0000_0000};
+       grad_mask = GRAD_DF_MASK;
+     end else begin
+-      grad_address = tone_now;
++      grad_address = grad_late_3 ? tone_3 : tone_now;
+       grad_wdata = '0;
+       grad_mask = '0;
+     end
+@@ -722,16 +835,21 @@
      .rdata  (sums_ram)
    );
  
@@ -236,6 +359,15 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
  
    sram_256x64 u_hist_ram (
      .clk    (clk),
+@@ -755,6 +873,8 @@
+     (slot_valid & ~$past(slot_gate)) == '0);
+   end_stage_behind_open_gate: assert property (@(posedge clk) disable iff (!rst_n)
+     (end_valid & ~$past(end_gate)) == '0);
++  late_read_alone: assert property (@(posedge clk) disable iff (!rst_n)
++    grad_late_3 |-> !sample_cycle && !grad_writeback && !df_write_now);
+   one_request_a_slot: assert property (@(posedge clk) disable iff (!rst_n)
+     norm_req_valid |=> !norm_req_valid);
+   slot_tone_held: assert property (@(posedge clk) disable iff (!rst_n)
 diff -ruN a/rtl/feedline/lane_queue.sv b/rtl/feedline/lane_queue.sv
 --- a/rtl/feedline/lane_queue.sv
 +++ b/rtl/feedline/lane_queue.sv
