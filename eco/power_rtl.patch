@@ -288,7 +288,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
 +  assign df_read_now = df_valid && !df_write && sample_cycle && !grad_writeback && tone_now == df_tone && !df_read_1 && !df_read_2;
 +
 +  // Read in cycle 0 for a period end, a ring access, and a slot whose cycle 3 may hold the
-+  // write-back of the period end four slots earlier.
++  // write-back of a period end that started eight cycles earlier.
 +  assign grad_early = sample_cycle && !grad_writeback &&
 +                      (df_read_now || (slot_ok && ((seq_active && seq_last) || end_valid[8] || (df_valid && df_write))));
 +
