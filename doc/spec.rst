@@ -113,10 +113,10 @@ has not aligned yet takes its first sync only in one of its own slots.
 
 The channelizer must keep the frame cadence. If a frame sync comes out of
 step in one of the lane's slots, the lane takes its tone count from it and
-ignores the next eight sample slots, so that no SRAM write still in flight
-meets a read of the new count. The tones of those slots then miss a sample in
-their current period, and their results are not defined until their next
-whole period. A sample that arrives off the lane's slots is ignored together
+drops the slot of that sync and the seven after it, so that no SRAM write
+still in flight meets a read of the new count. The tones of those slots then
+miss a sample in their current period, and their results are not defined
+until their next whole period. A sample that arrives off the lane's slots is ignored together
 with its sync, and the slot beside it is a blanked sample if its valid is low.
 The results of that lane's tones are then not defined until their next whole
 period. The other lane of the partition is not affected, because no input can
@@ -933,11 +933,14 @@ grade, derives the grade's layout.
 SRAM accesses at 165 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's lanes make only the SRAM accesses whose result is used. What is
-seen at the ports and in the registers of the ring is the same as at 155 MHz,
-cycle for cycle, and no pipeline stage moves. The history word is written
-only when it changes. Cycles follow lane 0's slot as in `Latency`_, and lane 1
-runs one cycle later.
+The grade's lanes make only the SRAM accesses whose result is used. No
+pipeline stage moves, and what is seen at the ports and in the registers of
+the ring is the same as at 155 MHz, cycle for cycle, with two exceptions. A
+ring write of DF can be answered later, within the same bound, and a write
+that lowers THRESHOLD can defer one tone's issue by a frame (both are
+described below). The history word is written at every period end and
+otherwise only when a record or an issue changes it. Cycles follow lane 0's
+slot as in `Latency`_, and lane 1 runs one cycle later.
 
 .. list-table:: SRAM accesses of a lane at the 165 MHz grade
    :header-rows: 1
@@ -950,10 +953,13 @@ runs one cycle later.
      - In every sample cycle, for the next slot's tone (cycle -2 of that slot)
      - In cycle 1 of every slot, by the demodulator
    * - Gradient
-     - In every sample cycle, for the slot's tone (cycle 0)
+     - In cycle 0 (early) for a period end, for a ring read of DF, while a
+       ring write of DF waits, and for a slot whose cycle 3 may hold a
+       write-back. Otherwise in cycle 3 (late) only for a tone that may
+       issue in cycle 12. Never in a sample cycle without a slot.
      - In cycle 11 of a period end that updates or unseeds the gradient, with
-       K from the normalizer. DF by the ring in an odd cycle that no
-       write-back takes.
+       K from the normalizer. DF by the ring in an odd cycle that neither a
+       write-back nor a late read takes.
    * - History
      - In every sample cycle, for the slot's tone (cycle 0)
      - In cycle 13 of a period end. In cycle 13 of any other slot only when
@@ -964,17 +970,56 @@ that is not a period end and neither records nor issues, the history word
 written at 155 MHz equals the word read in cycle 0, because ACC, CAN, ST and
 EP pass unchanged and MI and MQ are masked off, so the write is left out. No
 other write to that word falls between the read and cycle 13, because the
-tone's next read is one frame later and a sync out of step holds off new
-slots for eight slots. Outside period ends the control bit that marks the
+tone's next read is one frame later and a sync out of step drops the slot
+of that sync and the seven after it. Outside period ends the control bit that marks the
 mean write carries the record instead, and the tracker datapath registers
 the period end for cycle 13 once for both lanes.
 
-Each SRAM's read register is loaded only at the edge after a sample cycle.
-Every read falls in a sample cycle, and the macro holds A_DOUT in every cycle
+Outside a period end the gradient word serves only the issue test (SEEDED
+and KM) and a ring read of DF. The early read is made when the slot is a
+period end, when a ring read of DF takes the slot, when a ring write of DF
+waits, or when a period end started eight cycles earlier, since its
+write-back can then fall in this slot's cycle 3. In any other slot, the
+lane decides in cycle 2 from the history word whether the issue test of
+cycle 12 can pass: ST = IDLE, ACC ≠ 0 and \|ACC\| ≥ THRESHOLD. If so, it
+reads the word in cycle 3 from registered inputs, and in cycle 4 it forms
+SEEDED = 1 and KM ≠ 0 from the macro's output directly and puts the result
+into the issue bit of the carried control at the cycle 5 register. The late
+word does not load ``grad_read``, because a period end in the next slot
+uses that register in its cycles 2 and 3. A slot that reads early keeps the
+issue bit formed in cycle 2, and a slot that reads neither way carries an
+issue bit of 0. PAUSE still gates only cycle 12, so a paused tone reads late
+in each of its slots and keeps ST = IDLE.
+
+A ring write of DF clears SEEDED, while the issue test takes SEEDED as it
+stood in cycle 0. A DF write therefore waits while the slot in cycle 1 is its
+tone's slot and has not read early, and it never takes a cycle 3 with a late
+read. Every slot that starts while the write waits reads early, so the write
+is held back only in the first three cycles of its wait, in at most two odd
+cycles. This adds at most 4 clk cycles to the longest wait for a free write
+cycle, and the response of the DF access stays within the 1,024 clk cycles
+that the chapter Interface allows. A single write can still be answered
+much later than at 155 MHz, when the cycles that it is held back in are
+followed by a run of write-backs.
+
+THRESHOLD is compared in cycle 2 of a slot that is not a period end, to
+decide the late read, and again in cycle 12 as at 155 MHz. A ring write
+that lowers THRESHOLD between the two compares finds a tone that was below
+the old value with no gradient word read, so that tone issues at its next
+slot, one frame later than at 155 MHz. This is the one difference in
+tracking between the grades. A write that raises THRESHOLD acts as at
+155 MHz, because the compare of cycle 12 still decides. Four runs of the
+testbench (resets, backpressure, review and ranges) lower THRESHOLD in
+mid-traffic, nine writes in all, and no tone then lies between the two
+values in the window, so the testbench does not show the difference.
+
+Each SRAM's read register is loaded only at the second edge after a sample
+cycle, and ``grad_read`` only after an early read. Every read that loads a
+register falls in a sample cycle, and the macro holds A_DOUT in every cycle
 without a read, writes included, because REN is low in every write. The
-registers therefore hold what a load in every cycle would give, from the
-first read after the reset sweep on. Before that they hold zero, and nothing
-reads them.
+registers therefore hold the word of the last read that loads them, from the
+first such read after the reset sweep on. Before that they hold zero, and
+nothing reads them.
 
 .. list-table:: Read registers of a lane
    :header-rows: 1
@@ -985,13 +1030,24 @@ reads them.
    * - ``sums_read``
      - The sums word of the slot's tone in cycles 0 and 1
    * - ``grad_read``
-     - The gradient word of the slot's tone in cycles 2 and 3, which give
-       SEEDED and K for the period-end cases and the issue test, D̄ and K
-       for the projector, DF for the normalizer and for a ring read of DF
+     - The gradient word of a slot that reads early, in cycles 2 and 3, which
+       give SEEDED and K for the period-end cases and the issue test, D̄ and
+       K for the projector, DF for the normalizer and for a ring read of DF
    * - ``hist_read``
      - The history word of the slot's tone in cycles 2 and 3, which give ST,
-       EP and CAN for the cases, MI and MQ for ΔM and ACC for the
-       accumulator
+       EP and CAN for the cases, MI and MQ for ΔM, ACC for the accumulator
+       and the decision on the late gradient read
+
+.. list-table:: Registers of the gradient read, in each lane
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Holds
+   * - ``grad_early_1``, ``grad_early_2``
+     - An early read was made in cycle 0, in cycles 1 and 2
+   * - ``grad_late_3``, ``grad_late_4``
+     - The slot reads late, in cycles 3 and 4
 
 The new mean is carried from cycle 4 to cycle 10 only in period ends, since
 only a period end writes it, and each entry of a lane's retune queue is
