@@ -1,7 +1,16 @@
 diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
 --- a/rtl/feedline/feedline.sv
 +++ b/rtl/feedline/feedline.sv
-@@ -194,6 +194,7 @@
+@@ -163,6 +163,8 @@
+   logic [1:0][2:0]  track_stamp;
+   logic [1:0]       track_cancel;
+   logic [1:0]       track_seeded;
++  logic [1:0][25:0] track_acc_2;
++  logic             track_may_issue;
+   logic [1:0]       track_k_zero;
+   logic [1:0]       track_fresh;
+   logic [1:0][2:0]  track_epoch;
+@@ -194,6 +196,7 @@
    logic             track_cancel_13;
    logic [2:0]       track_stamp_13;
    logic             track_mean_write_13;
@@ -9,15 +18,16 @@ diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
    logic [1:0]       rq_valid;
    logic [1:0]       rq_ready;
    logic [1:0][7:0]  rq_tone;
-@@ -286,6 +287,7 @@
-         .seq_rt_epoch   (lane_flags[l].rt_epoch),
-         .sent           ((l == 0) ? sent[0] : sent_late),
-         .cfg_avg_shift  (cfg_avg_shift),
-+        .cfg_threshold  (cfg_threshold),
-         .demod_slot      (demod_slot[l]),
-         .demod_end       (demod_end[l]),
-         .demod_sums_read (demod_sums_read[l]),
-@@ -347,6 +349,7 @@
+@@ -316,6 +319,8 @@
+         .track_stamp       (track_stamp[l]),
+         .track_cancel      (track_cancel[l]),
+         .track_seeded      (track_seeded[l]),
++        .track_acc_2       (track_acc_2[l]),
++        .track_may_issue   (track_may_issue),
+         .track_k_zero      (track_k_zero[l]),
+         .track_fresh       (track_fresh[l]),
+         .track_epoch       (track_epoch[l]),
+@@ -347,6 +352,7 @@
          .track_cancel_13      (track_cancel_13),
          .track_stamp_13       (track_stamp_13),
          .track_mean_write_13  (track_mean_write_13),
@@ -25,7 +35,24 @@ diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
          .rq_valid       (rq_valid[l]),
          .rq_ready       (rq_ready[l]),
          .rq_tone        (rq_tone[l]),
-@@ -569,7 +572,9 @@
+@@ -389,6 +395,7 @@
+       assign track_stamp[l] = '0;
+       assign track_cancel[l] = 1'b0;
+       assign track_seeded[l] = 1'b0;
++      assign track_acc_2[l] = '0;
+       assign track_k_zero[l] = 1'b0;
+       assign track_fresh[l] = 1'b0;
+       assign track_epoch[l] = '0;
+@@ -537,6 +544,8 @@
+     .stamp         (track_stamp),
+     .cancel        (track_cancel),
+     .seeded        (track_seeded),
++    .acc_2         (track_acc_2),
++    .may_issue     (track_may_issue),
+     .k_zero        (track_k_zero),
+     .fresh         (track_fresh),
+     .epoch         (track_epoch),
+@@ -569,7 +578,9 @@
      .state_13      (track_state_13),
      .cancel_13     (track_cancel_13),
      .stamp_13      (track_stamp_13),
@@ -39,15 +66,16 @@ diff -ruN a/rtl/feedline/feedline.sv b/rtl/feedline/feedline.sv
 diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
 --- a/rtl/feedline/lane.sv
 +++ b/rtl/feedline/lane.sv
-@@ -26,6 +26,7 @@
-   input  logic [2:0]  seq_rt_epoch,
- 
-   input  logic [2:0]  cfg_avg_shift,
-+  input  logic [15:0] cfg_threshold,
- 
-   output logic        demod_slot,
-   output logic        demod_end,
-@@ -95,6 +96,7 @@
+@@ -60,6 +60,8 @@
+   output logic [2:0]  track_stamp,
+   output logic        track_cancel,
+   output logic        track_seeded,
++  output logic [25:0] track_acc_2,
++  input  logic        track_may_issue,
+   output logic        track_k_zero,
+   output logic        track_fresh,
+   output logic [2:0]  track_epoch,
+@@ -95,6 +97,7 @@
    input  logic        track_cancel_13,
    input  logic [2:0]  track_stamp_13,
    input  logic        track_mean_write_13,
@@ -55,7 +83,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
  
    output logic        rq_valid,
    input  logic        rq_ready,
-@@ -200,15 +202,19 @@
+@@ -200,15 +203,19 @@
    logic clk_slot3;
    logic clk_end3;
    logic clk_slot4;
@@ -75,7 +103,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
    logic clk_slot11;
    logic clk_end11;
    logic clk_slot12;
-@@ -219,21 +225,34 @@
+@@ -219,21 +226,34 @@
    clock_gate u_gate_slot3 (.clk(clk), .enable(slot_valid[2]), .scan_en(scan_en), .gated_clk(clk_slot3));
    clock_gate u_gate_end3 (.clk(clk), .enable(end_valid[2]), .scan_en(scan_en), .gated_clk(clk_end3));
    clock_gate u_gate_slot4 (.clk(clk), .enable(slot_valid[3]), .scan_en(scan_en), .gated_clk(clk_slot4));
@@ -111,7 +139,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
    logic [63:0] sums_ram;
    logic [63:0] grad_ram;
    logic [63:0] hist_ram;
-@@ -243,12 +262,36 @@
+@@ -243,12 +263,36 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -150,7 +178,15 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
        hist_read <= hist_ram;
      end
    end
-@@ -332,6 +375,11 @@
+@@ -311,6 +355,7 @@
+   assign track_stamp = hist_read[HIST_EP +: 3];
+   assign track_cancel = hist_read[HIST_CAN];
+   assign track_seeded = grad_read[GRAD_SEEDED];
++  assign track_acc_2 = hist_read[HIST_ACC +: 26];
+   assign track_k_zero = grad_read[GRAD_KM +: 9] == 9'd0;
+   assign track_fresh = fresh_1;
+   assign track_epoch = epoch_1;
+@@ -332,6 +377,11 @@
    assign db_i_next = rule_seed ? d_i : db_i_old + step_i;
    assign db_q_next = rule_seed ? d_q : db_q_old + step_q;
  
@@ -162,7 +198,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
    // control carried at slot rate: one register set per odd cycle
    logic [7:0] tone_3;
    logic [7:0] tone_5;
-@@ -350,7 +398,7 @@
+@@ -350,7 +400,7 @@
        control_3 <= '0;
      end else begin
        tone_3 <= tone_1;
@@ -171,7 +207,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
      end
    end
  
-@@ -360,7 +408,7 @@
+@@ -360,7 +410,7 @@
        control_5 <= '0;
      end else begin
        tone_5 <= tone_3;
@@ -180,7 +216,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
      end
    end
  
-@@ -463,39 +511,64 @@
+@@ -463,39 +513,64 @@
    always_ff @(posedge clk_slot4 or negedge rst_n) begin
      if (!rst_n) begin
        acc_4 <= '0;
@@ -252,7 +288,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
        mean_10 <= mean_8;
      end
    end
-@@ -577,6 +650,7 @@
+@@ -577,6 +652,7 @@
    lane_queue u_queue (
      .clk        (clk),
      .rst_n      (rst_n),
@@ -260,7 +296,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
      .push       (issue),
      .push_tone  (tone_11),
      .push_delta (track_push_delta),
-@@ -642,21 +716,60 @@
+@@ -642,21 +718,54 @@
      end
    end
  
@@ -292,14 +328,8 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
 +  assign grad_early = sample_cycle && !grad_writeback &&
 +                      (df_read_now || (slot_ok && ((seq_active && seq_last) || end_valid[8] || (df_valid && df_write))));
 +
-+  // Otherwise read in cycle 3 only for a tone that the issue test of cycle 12 may pass.
-+  logic signed [25:0] acc_2;
-+  logic [25:0]        magnitude_2;
-+
-+  assign acc_2 = hist_read[HIST_ACC +: 26];
-+  assign magnitude_2 = acc_2[25] ? 26'(-acc_2) : acc_2;
-+  assign grad_late_next = slot_valid[2] && !grad_early_2 && hist_read[HIST_ST +: 2] == ST_IDLE && acc_2 != '0 &&
-+                          magnitude_2 >= {10'h000, cfg_threshold};
++  // otherwise read in cycle 3 for a tone that may issue
++  assign grad_late_next = slot_valid[2] && !grad_early_2 && track_may_issue;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -325,7 +355,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
  
    always_comb begin
      if (sweeping) begin
-@@ -672,7 +785,7 @@
+@@ -672,7 +781,7 @@
        grad_wdata = {1'b0, 15'h0000, df_wdata, 32'h0000_0000};
        grad_mask = GRAD_DF_MASK;
      end else begin
@@ -334,7 +364,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
        grad_wdata = '0;
        grad_mask = '0;
      end
-@@ -722,16 +835,21 @@
+@@ -722,16 +831,21 @@
      .rdata  (sums_ram)
    );
  
@@ -359,7 +389,7 @@ diff -ruN a/rtl/feedline/lane.sv b/rtl/feedline/lane.sv
  
    sram_256x64 u_hist_ram (
      .clk    (clk),
-@@ -755,6 +873,8 @@
+@@ -755,6 +869,8 @@
      (slot_valid & ~$past(slot_gate)) == '0);
    end_stage_behind_open_gate: assert property (@(posedge clk) disable iff (!rst_n)
      (end_valid & ~$past(end_gate)) == '0);
@@ -422,7 +452,16 @@ diff -ruN a/rtl/feedline/lane_queue.sv b/rtl/feedline/lane_queue.sv
 diff -ruN a/rtl/feedline/tracker_datapath.sv b/rtl/feedline/tracker_datapath.sv
 --- a/rtl/feedline/tracker_datapath.sv
 +++ b/rtl/feedline/tracker_datapath.sv
-@@ -49,7 +49,9 @@
+@@ -13,6 +13,8 @@
+   input  logic [1:0][2:0]        stamp,
+   input  logic [1:0]             cancel,
+   input  logic [1:0]             seeded,
++  input  logic [1:0][25:0]       acc_2,
++  output logic                   may_issue,
+   input  logic [1:0]             k_zero,
+   input  logic [1:0]             fresh,
+   input  logic [1:0][2:0]        epoch,
+@@ -49,7 +51,9 @@
    output logic [1:0]             state_13,
    output logic                   cancel_13,
    output logic [2:0]             stamp_13,
@@ -433,7 +472,7 @@ diff -ruN a/rtl/feedline/tracker_datapath.sv b/rtl/feedline/tracker_datapath.sv
  );
  
    import feedline_pkg::*;
-@@ -124,7 +126,9 @@
+@@ -124,7 +128,9 @@
    assign grad_update_next = rule_seed || rule_hold || rule_project;
    assign grad_unseed_next = rule_straddle && fresh[pick_2];
    assign minus_next = !cancel[pick_2] && ((rule_seed && accepted) || rule_straddle);
@@ -444,7 +483,26 @@ diff -ruN a/rtl/feedline/tracker_datapath.sv b/rtl/feedline/tracker_datapath.sv
    assign state_next = (rule_seed || (accepted && rule_project)) ? ST_IDLE : state_now;
    assign cancel_next = rule_seed ? 1'b0 : (rule_straddle || cancel[pick_2]);
    assign credit_next = rule_project && accepted;
-@@ -233,12 +237,14 @@
+@@ -136,6 +142,18 @@
+   assign control = {grad_update_next, grad_unseed_next, minus_next, mean_write_next, state_next,
+                     cancel_next, stamp_next, issue_ok_next, credit_next, rule_project};
+ 
++  // Outside a period end the lane reads the gradient word only for a tone that may pass the issue
++  // test of cycle 12. |ACC| is formed as the ones' complement plus the sign, which needs only a
++  // 16-bit increment, since any |ACC| of 2^16 or more passes.
++  logic signed [25:0] acc_now_2;
++  logic [25:0]        ones_2;
++  logic [16:0]        low_2;
++
++  assign acc_now_2 = acc_2[pick_2];
++  assign ones_2 = acc_now_2 ^ {26{acc_now_2[25]}};
++  assign low_2 = {1'b0, ones_2[15:0]} + 17'(acc_now_2[25]);
++  assign may_issue = state_now == ST_IDLE && acc_now_2 != '0 && (ones_2[25:16] != '0 || low_2 >= {1'b0, cfg_threshold});
++
+   // cycle 10: clamp of the old accumulator, projected shift and the flags of cycle 11
+   logic signed [25:0] shift;
+   logic signed [16:0] clamp_11;
+@@ -233,12 +251,14 @@
        cancel_13 <= 1'b0;
        stamp_13 <= '0;
        mean_write_13 <= 1'b0;
