@@ -1412,6 +1412,11 @@ floorplan on, and its repair adds what the ports need after the count is
 taken. The top's east end holds its rows at 74% at placement against 71%
 at 155 MHz, under the placement density of 75%.
 
+The late gradient read (run pw-3) adds eight registers and one THRESHOLD
+compare shared by the lanes. The partition then synthesizes to 861,025 um²,
+and the floorplan holds 61.96% of the core, under the limit of 62% by about
+580 um².
+
 The grade as built
 ~~~~~~~~~~~~~~~~~~
 
@@ -1482,7 +1487,9 @@ be compared with sign-off.
      - rel-14
      - pw-1
      - pw-2
+     - pw-3
    * - sums SRAMs (two)
+     - 16.62
      - 16.62
      - 16.62
      - 16.62
@@ -1490,23 +1497,29 @@ be compared with sign-off.
      - 15.54
      - 15.54
      - 5.02
+     - 5.02
    * - gradient SRAMs (two)
      - 4.83
      - 4.83
      - 4.83
+     - 0.28
    * - registers
      - 13.49
      - 13.43
      - 10.74
+     - 10.11
    * - clock tree: buffers, inverters, gates
      - 11.77
      - 8.90
      - 5.96
+     - 6.13
    * - combinational
      - 7.71
      - 7.61
      - 7.60
+     - 6.84
    * - leakage, within the above
+     - 0.007
      - 0.007
      - 0.007
      - 0.007
@@ -1514,6 +1527,7 @@ be compared with sign-off.
      - 69.96
      - 66.93
      - 50.76
+     - 44.99
 
 In run rel-14 the SRAMs took 53% of the partition, the registers 19% and
 the clock tree 17%. The history SRAM was written in cycle 13 of every slot,
@@ -1545,12 +1559,20 @@ figure measured after it.
        which draws 2.42 mW each at those probabilities
      - -10.6
      - -10.52 (pw-2)
+   * - gradient SRAM read outside period ends only for a tone that may
+       issue, late in cycle 3 (RTL, chapter Specification, SRAM accesses at
+       165 MHz)
+     - A_REN from 0.496 to about 0.03 and A_MEN from 0.53 to about 0.065 on
+       the workload, about 2.2 mW of each lane's 2.42 mW
+     - -4.4
+     - -4.55 (pw-3), -5.77 in all with fewer register loads of ``grad_read``
    * - clock tree of fuller clusters and a 110 ps leaf aim (layout)
      - trial trees built on run rel-14's placement and timed with placement
        estimates: 11.71 mW in the tree, 8.87 mW with the settings below
      - -2.8
      - -3.03 (pw-1), tree at 8.90
-   * - read registers loaded only in the cycle after a sample cycle (RTL)
+   * - read registers loaded only at the second edge after a sample cycle
+       (RTL)
      - each flop's clock pin toggles half as often, about 40% of the 2.96 mW
      - -1.2
      - -1.10 (pw-2)
@@ -1562,8 +1584,8 @@ figure measured after it.
      - 6% of the slots are period ends, so most of the 0.83 mW
      - -0.8
      - -0.73 (pw-2)
-   * - fewer ungated clock sinks in the tree (follows from the three RTL
-       changes above)
+   * - fewer ungated clock sinks in the tree (follows from the read
+       register, queue and mean changes)
      - not estimated
      - 
      - -2.94 (pw-2), tree at 5.96
@@ -1572,9 +1594,10 @@ Together the estimates gave 69.96 - 16.4 = 53.6 mW a partition, 3.9 mW
 (7%) under the goal, and 4 x 53.6 + 28.6 = 243 mW for the block, where
 28.6 mW is the top's own logic in run rel-14 (its registers 14.1 mW, its
 clock tree 7.5 mW, the frame buffer's SRAMs 5.0 mW, combinational 2.0 mW). Run
-pw-2 measured 50.76 mW a partition. The layout changes take nothing from the
-SRAM clock advances (their aim and tolerance stay), and the tree's slew is
-given under Settings of the grade.
+pw-2 measured 50.76 mW a partition, and run pw-3, with the late gradient
+read, 44.99 mW. The layout changes take nothing from the SRAM clock advances
+(their aim and tolerance stay), and the tree's slew is given under Settings
+of the grade.
 
 Tried and not kept:
 
@@ -1588,12 +1611,6 @@ Tried and not kept:
 
 Not taken:
 
-- The gradient SRAM's read in slots that are not period ends (2.2 mW of
-  each lane's 2.42 mW). It gives SEEDED and K for the issue test of a tone
-  that retries in another slot, and the ring's DF read takes the tone's slot.
-  Whether a tone may retry in a slot is known only from the history word read
-  in the same cycle, so leaving the read out needs a later read cycle or a
-  flag for each tone.
 - The sums SRAM's accesses, which every sample needs. A write in a slot
   whose sample does not count (blanked or not valid) rewrites the same word,
   but such slots are under 1% of the workload.

@@ -980,9 +980,10 @@ and KM) and a ring read of DF. The early read is made when the slot is a
 period end, when a ring read of DF takes the slot, when a ring write of DF
 waits, or when a period end started eight cycles earlier, since its
 write-back can then fall in this slot's cycle 3. In any other slot, the
-lane decides in cycle 2 from the history word whether the issue test of
-cycle 12 can pass: ST = IDLE, ACC ≠ 0 and \|ACC\| ≥ THRESHOLD. If so, it
-reads the word in cycle 3 from registered inputs, and in cycle 4 it forms
+tracker datapath decides in cycle 2, once for both lanes, from the history
+word whether the issue test of cycle 12 can pass: ST = IDLE, ACC ≠ 0 and
+\|ACC\| ≥ THRESHOLD. If so, the lane reads the word in cycle 3 from
+registered inputs, and in cycle 4 it forms
 SEEDED = 1 and KM ≠ 0 from the macro's output directly and puts the result
 into the issue bit of the carried control at the cycle 5 register. The late
 word does not load ``grad_read``, because a period end in the next slot
