@@ -24,6 +24,7 @@ SRAM_CLOCK_PADS = 4
 # place of the library's 83.8 ps, which took the tree to 1,085 cells and
 # 8.9 mW with a worst slew of 123.9 ps (run pw-1). The load share of 0.06
 # tried with them made the tree shallower, and after routing one SRAM's
-# clock advance came out at 1.131 ns, so the share stays at 0.04 (run pw-3).
+# clock advance came out at 1.131 ns (run pw-2) and another at 0.730 ns
+# (run pw-3), so the share stays at 0.04 (run pw-4).
 CTS_CLUSTER_DIAMETER = 100
 CTS_LEAF_SLEW = 0.11
