@@ -936,9 +936,10 @@ SRAM accesses at 165 MHz
 The grade's lanes make only the SRAM accesses whose result is used. No
 pipeline stage moves, and what is seen at the ports and in the registers of
 the ring is the same as at 155 MHz, cycle for cycle, with two exceptions. A
-ring write of DF can be answered later, within the same bound, and a write
-that lowers THRESHOLD can defer one tone's issue by a frame (both are
-described below). The history word is written at every period end and
+ring write of DF can land up to 4 cycles later, within the same bound, and
+can then fall after a period end's read of its tone instead of before it,
+and a write that lowers THRESHOLD can defer one tone's issue by a frame (both
+are described below). The history word is written at every period end and
 otherwise only when a record or an issue changes it. Cycles follow lane 0's
 slot as in `Latency`_, and lane 1 runs one cycle later.
 
@@ -1003,12 +1004,22 @@ that the chapter Interface allows. A single write can still be answered
 much later than at 155 MHz, when the cycles that it is held back in are
 followed by a run of write-backs.
 
+A held write can land after the early read of a period end of its own tone
+where at 155 MHz it landed before it. That period end then takes SEEDED as 1
+and projects with the old D̄ and K, and its write-back keeps the ring's DF
+and writes SEEDED = 0, where at 155 MHz it reseeded. Both orders are the
+outcomes that the chapter Interface gives for a DF write and a write-back of
+the same word, but the grade can give the second where the 155 MHz design
+gives the first. In a trial run made for the review of this change (grade
+review W7), a step of tone 38 written with its DF at a period's start left
+ACC 200 higher and changed the streamed value of that tone for 16 frames.
+None of the testbench's runs writes DF in that window.
+
 THRESHOLD is compared in cycle 2 of a slot that is not a period end, to
 decide the late read, and again in cycle 12 as at 155 MHz. A ring write
 that lowers THRESHOLD between the two compares finds a tone that was below
 the old value with no gradient word read, so that tone issues at its next
-slot, one frame later than at 155 MHz. This is the one difference in
-tracking between the grades. A write that raises THRESHOLD acts as at
+slot, one frame later than at 155 MHz. A write that raises THRESHOLD acts as at
 155 MHz, because the compare of cycle 12 still decides. Four runs of the
 testbench (resets, backpressure, review and ranges) lower THRESHOLD in
 mid-traffic, nine writes in all, and no tone then lies between the two
