@@ -21,6 +21,13 @@ plan of the 165 MHz grade (chapter Physical design, section 165 MHz grade)
 by a reader who had no part in it and had the specification's targets and
 the chapter. For them, the fix column gives the change that was made or,
 where the review's proposal was not taken, what stands instead and why.
+W1 to W6 come from an independent review of the grade's power recovery of
+release 1.5 (chapter Specification, SRAM accesses at 165 MHz, and chapter
+Physical design, Power of the grade), by a reader who had no part in it and
+had the specification, the interface chapter and the power chapter, and who
+simulated the bench's twelve runs on both sources with a port trace of his
+own. W7 to W9 come from a second such review of the late gradient read that
+followed it, which added a run of its own to a copy of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +527,87 @@ where the review's proposal was not taken, what stands instead and why.
      - As proposed: no change to the pool, and the chapter Physical design,
        165 MHz grade, gives the reach at 165 MHz.
      - none; stated in the chapter
+   * - W1
+     - Sign-off's power weights each SRAM state by the probabilities of
+       A_MEN, A_WEN and A_REN taken as independent. On the workload, lane 0's
+       SRAMs were never read and written in one cycle, so the timer charged
+       46.4, 13.9 and 14.5 pJ a cycle to the sums, gradient and history SRAMs
+       where their accesses draw 56.6, 26.7 and 27.5 pJ. The partition was
+       then 50.8 mW by sign-off and about 62.6 mW counted access by access,
+       over its 57.5 mW share.
+     - serious
+     - Both figures are given in the chapter Physical design, Power of the
+       grade, the per-access one from the workload's states counted at every
+       clock edge (own target ``sram-energy``), and the gradient SRAM's read
+       outside period ends was taken out (late read). The partition is
+       45.1 mW by sign-off and 53.9 mW counted access by access. The basis
+       of the chip's 260 mW share is the chip's to confirm.
+     - sign-off power of ``feedline_165`` and ``tracker_165`` and
+       ``sram-energy`` in run rel-15
+   * - W2
+     - Nothing checked the claim that the ports are the same as at 155 MHz
+       cycle for cycle. The testbench takes handshake edges from the ports
+       and accepts streamed values in a window, so a delta a frame late could
+       pass.
+     - serious
+     - Own check ``check-port-trace``: the twelve runs on the PAUSE-fixed
+       sources and on the grade's, every output and handshake input of the
+       top at every clk edge, compared edge by edge, in CI, with a bad copy
+       that delays the retune port by a cycle (``check-port-trace-refuses-bad``).
+     - ``check-port-trace`` in CI and run rel-15: identical in 12 of 12 runs
+   * - W3
+     - The specification said the read registers load at the edge after a
+       sample cycle, where they load at the second edge, which its own table
+       gives.
+     - minor
+     - Reworded.
+     - workload, latency
+   * - W4
+     - "Written only when it changes" was not exact: every period end writes
+       the history word, also where it does not change.
+     - minor
+     - Reworded: at every period end, and otherwise only when a record or an
+       issue changes it.
+     - review, epoch
+   * - W5
+     - The power chapter's figures: 56.6 pJ for 56.5 pJ, the history estimate
+       of 10.6 mW where its own basis gives 10.7 mW, a write rate that left
+       out the reset sweep (0.045 measured), a column that added up to 50.77.
+     - minor
+     - Corrected.
+     - none; figures of the chapter
+   * - W6
+     - The specification said a sync out of step ignores the next eight
+       sample slots, where the slot of the sync itself is dropped with the
+       seven after it.
+     - minor
+     - Reworded.
+     - review
+   * - W7
+     - A ring DF write that late reads hold back (tones 35 and 36 in cycle 3)
+       landed after the early read of its tone's period end (tone 38, edge
+       98701 against 98697 at 155 MHz). That period end projected with the
+       old D̄ and K instead of reseeding, ACC rose by 200 and the streamed
+       value of tone 38 differed for 16 frames. The interface chapter allows
+       both orders of a DF write and a write-back, so the bench's model
+       accepts either.
+     - serious
+     - Not removed: the specification states it as the second exception
+       to the grade's sameness with 155 MHz, with the outcome, which is one
+       of the two that the interface chapter gives. Feeding a waiting write
+       into any read of its tone, as proposed, was not done in this release.
+     - none of the testbench's runs; the review's own run showed it, and
+       ``check-port-trace`` does not reach it
+   * - W8
+     - The power chapter's sum of the estimates left out the gradient change
+       (20.8 mW in all, 49.2 mW a partition), and a column added up to 45.00.
+     - minor
+     - Corrected.
+     - none; figures of the chapter
+   * - W9
+     - The specification explained the DF write's hold only by the slot's own
+       SEEDED bit, not by the single port in the late read's cycle 3 or by
+       the order that results (W7).
+     - minor
+     - Reworded.
+     - none
