@@ -25,8 +25,7 @@ W1 to W6 come from an independent review of the grade's power recovery of
 release 1.5 (chapter Specification, SRAM accesses at 165 MHz, and chapter
 Physical design, Power of the grade), by a reader who had no part in it and
 had the specification, the interface chapter and the power chapter, and who
-simulated the bench's twelve runs on both sources with a port trace of his
-own. W7 to W9 come from a second such review of the late gradient read that
+ran the bench's twelve runs on both sources with a port trace. W7 to W9 come from a second such review of the late gradient read that
 followed it, which added a run of its own to a copy of the testbench.
 
 .. list-table::

@@ -17,18 +17,18 @@ feedline,wire_length_um,1.81429e+06
 feedline_165,bench_retune_latency_contended_cycles,24
 feedline_165,bench_retune_latency_cycles,18
 feedline_165,bench_tone_refresh_khz,322.3
-feedline_165,cell_area_um2,453498
+feedline_165,cell_area_um2,441721
 feedline_165,core_area_um2,1.4768e+06
 feedline_165,die_area_um2,1.48413e+06
 feedline_165,excepted_endpoints,0
 feedline_165,exceptions,4
-feedline_165,hold_slack_ns,0.065445
+feedline_165,hold_slack_ns,0.082665
 feedline_165,period_ns,6.06
-feedline_165,power_mw,69.9564
-feedline_165,setup_slack_ns,0.262446
-feedline_165,synth_cells,16073
-feedline_165,timed_endpoints,21562
-feedline_165,wire_length_um,1.82454e+06
+feedline_165,power_mw,45.099
+feedline_165,setup_slack_ns,0.042185
+feedline_165,synth_cells,16212
+feedline_165,timed_endpoints,21696
+feedline_165,wire_length_um,1.8199e+06
 feedline_eco,bench_retune_latency_contended_cycles,24
 feedline_eco,bench_retune_latency_cycles,18
 feedline_eco,bench_tone_refresh_khz,302.8
