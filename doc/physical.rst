@@ -1153,12 +1153,10 @@ expected near those figures, under the 135 ps that the slew check holds.
 
 The grade's partition then takes a leaner tree for power (section Power of
 the grade). Sink clusters of up to 100 um fill more leaves to the fanout limit
-of 8, the load share of 0.06 lets a cell drive up to 72 fF (drive 4) or
-144 fF (drive 8), and the leaves aim at 110 ps at the register clock pins in
-place of the library's 83.8 ps. On the released RTL with the PAUSE patch the
-tree then had 1,085 cells from the builder for 3,314 sinks in place of 1,619,
-and its worst slew was 123.9 ps at the slow corner, at an upper inverter of
-the ungated tree (run pw-1). The top keeps the 155 MHz settings.
+of 8, and the leaves aim at 110 ps at the register clock pins in place of the
+library's 83.8 ps, with the load share of 0.04 kept. On the grade's RTL the
+tree has 1,115 buffers and inverters in place of 1,648 (run pw-4), and its
+slew is given under The grade as built. The top keeps the 155 MHz settings.
 
 The SRAMs of the partition keep their clock advance of 1.0 ns with a tolerance
 of 0.1 ns, and the period does not change its derivation. A 256x64 SRAM drives
@@ -1476,11 +1474,16 @@ for each state of A_MEN, A_WEN and A_REN (49.6 pJ for a read, 63.4 pJ for a
 write, 72.6 pJ with both enables high) and weights the states by the
 probabilities of the three pins over the workload, taken as independent. An
 SRAM that reads and writes in alternate cycles is thus charged 46.4 pJ a cycle
-where its accesses draw 56.6 pJ one by one, since the state with both enables
-high never occurs. Every estimate below uses the timer's rule, so that it can
+where its accesses draw 56.5 pJ one by one, since the state with both enables
+high never occurs. The project therefore gives a second figure beside
+sign-off's: ``make sram-energy`` counts the state of every SRAM at every
+clock edge of the workload run and prices each edge with the Liberty's
+energy for its state. A level's power counted access by access is sign-off's
+figure with the SRAMs' clock-edge energy under the timer's rule replaced by
+the counted one. The estimates below use the timer's rule, so that they can
 be compared with sign-off.
 
-.. list-table:: Power of a grade partition by group, mW, typical corner
+.. list-table:: Power of a grade partition by group, mW, typical corner, sign-off
    :header-rows: 1
 
    * - group
@@ -1488,7 +1491,9 @@ be compared with sign-off.
      - pw-1
      - pw-2
      - pw-3
+     - pw-4
    * - sums SRAMs (two)
+     - 16.62
      - 16.62
      - 16.62
      - 16.62
@@ -1498,52 +1503,74 @@ be compared with sign-off.
      - 15.54
      - 5.02
      - 5.02
+     - 5.02
    * - gradient SRAMs (two)
      - 4.83
      - 4.83
      - 4.83
+     - 0.28
      - 0.28
    * - registers
      - 13.49
      - 13.43
      - 10.74
      - 10.11
+     - 10.11
    * - clock tree: buffers, inverters, gates
      - 11.77
      - 8.90
      - 5.96
      - 6.13
+     - 6.21
    * - combinational
      - 7.71
      - 7.61
      - 7.60
      - 6.84
-   * - leakage, within the above
-     - 0.007
-     - 0.007
-     - 0.007
-     - 0.007
+     - 6.85
    * - total
      - 69.96
      - 66.93
      - 50.76
      - 44.99
+     - 45.10
 
-In run rel-14 the SRAMs took 53% of the partition, the registers 19% and
-the clock tree 17%. The history SRAM was written in cycle 13 of every slot,
-and its A_MEN was high in every cycle. The read registers of the three SRAMs
+Leakage is 0.007 mW in every column. In run rel-14 the SRAMs took 53% of the
+partition, the registers 19% and the clock tree 17%. The history SRAM was
+written in cycle 13 of every slot, and its A_MEN was high in every cycle. The
+gradient SRAM was read in every sample cycle, where outside a period end only
+a tone that may issue needs its word. The read registers of the three SRAMs
 (384 flops, 2.96 mW) were loaded in every cycle, the mean was carried from
 cycle 4 to cycle 10 in every slot (256 flops, 0.83 mW) although only a period
 end writes it, and the 196 flops of the retune queues (1.19 mW) were clocked
 in every cycle. The tree had 1,619 cells from the tree builder for 3,314
 sinks.
 
+.. list-table:: The partition's SRAMs and the partition counted access by access, mW
+   :header-rows: 1
+
+   * - figure
+     - rel-14 (PAUSE-fixed RTL)
+     - pw-4
+   * - SRAM clock-edge energy, counted (``make sram-energy``)
+     - 46.16
+     - 28.95
+   * - the same under the timer's rule, from sign-off's activity
+     - 35.24
+     - 20.20
+   * - partition, sign-off
+     - 69.96
+     - 45.10
+   * - partition, counted access by access
+     - 80.88
+     - 53.85
+
 Changes
 ^^^^^^^
 
 The changes are listed largest first, each with the estimate made before it,
 from the kit's figures and the workload's probabilities of run rel-14, and the
-figure measured after it.
+figure measured after it, by sign-off.
 
 .. list-table:: Changes of the grade's partition, mW a partition
    :header-rows: 1
@@ -1552,25 +1579,26 @@ figure measured after it.
      - basis of the estimate
      - estimate
      - measured
-   * - history SRAM written only when its word changes (RTL, chapter
-       Specification, SRAM accesses at 165 MHz)
-     - A_WEN from 0.504 to about 0.035 (period ends 0.030, records and issues
-       about 0.005) and A_MEN from 1.0 to about 0.53, as at the gradient SRAM,
-       which draws 2.42 mW each at those probabilities
-     - -10.6
+   * - history SRAM written at period ends, and otherwise only when a record
+       or an issue changes its word (RTL, chapter Specification, SRAM
+       accesses at 165 MHz)
+     - A_WEN from 0.504 to about 0.045 (period ends 0.030, the reset sweep
+       0.0075, records and issues the rest) and A_MEN from 1.0 to about 0.54,
+       near the gradient SRAM's probabilities, at which it draws 2.42 mW
+     - -10.7
      - -10.52 (pw-2)
    * - gradient SRAM read outside period ends only for a tone that may
-       issue, late in cycle 3 (RTL, chapter Specification, SRAM accesses at
-       165 MHz)
-     - A_REN from 0.496 to about 0.03 and A_MEN from 0.53 to about 0.065 on
-       the workload, about 2.2 mW of each lane's 2.42 mW
+       issue, late in cycle 3 (RTL, the same section)
+     - A_REN from 0.496 to about 0.03 and A_MEN from 0.53 to about 0.065,
+       about 2.2 mW of each lane's 2.42 mW
      - -4.4
-     - -4.55 (pw-3), -5.77 in all with fewer register loads of ``grad_read``
+     - -4.55 (pw-3), -5.77 in all with fewer loads of ``grad_read``
    * - clock tree of fuller clusters and a 110 ps leaf aim (layout)
      - trial trees built on run rel-14's placement and timed with placement
-       estimates: 11.71 mW in the tree, 8.87 mW with the settings below
+       estimates: 11.71 mW in the tree, 8.87 mW with the settings of run
+       pw-1
      - -2.8
-     - -3.03 (pw-1), tree at 8.90
+     - -3.03 (pw-1)
    * - read registers loaded only at the second edge after a sample cycle
        (RTL)
      - each flop's clock pin toggles half as often, about 40% of the 2.96 mW
@@ -1588,16 +1616,34 @@ figure measured after it.
        register, queue and mean changes)
      - not estimated
      - 
-     - -2.94 (pw-2), tree at 5.96
+     - -2.94 (pw-2)
 
-Together the estimates gave 69.96 - 16.4 = 53.6 mW a partition, 3.9 mW
-(7%) under the goal, and 4 x 53.6 + 28.6 = 243 mW for the block, where
+Together the estimates gave 69.96 - 20.9 = 49.1 mW a partition, 8.4 mW
+(15%) under the goal, and 4 x 49.1 + 28.6 = 225 mW for the block, where
 28.6 mW is the top's own logic in run rel-14 (its registers 14.1 mW, its
-clock tree 7.5 mW, the frame buffer's SRAMs 5.0 mW, combinational 2.0 mW). Run
-pw-2 measured 50.76 mW a partition, and run pw-3, with the late gradient
-read, 44.99 mW. The layout changes take nothing from the SRAM clock advances
-(their aim and tolerance stay), and the tree's slew is given under Settings
-of the grade.
+clock tree 7.5 mW, the frame buffer's SRAMs 5.0 mW, combinational 2.0 mW).
+Counted access by access, the partition was 80.9 mW in run rel-14, and the
+two SRAM changes take 17.2 mW from it by the same count (history 9.6 mW,
+gradient 7.6 mW). Run pw-4 measured 45.10 mW a partition by sign-off and
+53.85 mW counted access by access, both within the 57.5 mW goal.
+
+The partition's tree keeps the load share of 0.04 of the 155 MHz layout.
+Runs pw-1 to pw-3 took 0.06 with the other tree settings. In runs pw-2 and
+pw-3 routing moved the SRAM clock advances by up to 0.15 ns from the tree's
+estimates, and one SRAM routed at 1.131 ns (pw-2) and one at 0.730 ns (pw-3,
+where no tap gave it its aim even on the estimates, 0.682 ns after the
+tree), outside 1.0 ± 0.1 ns. With 0.04 they routed at 0.955 to 1.061 ns in
+run pw-4, for 0.1 mW more in the tree. Why the share of 0.06 moved them
+further was not separated.
+
+The late gradient read's path from the SRAM's A_DOUT (5.35 ns after its
+clock at the slow corner) through the issue permission into the carried
+control of cycle 5 is the partition's worst setup path, at +0.042 ns in run
+pw-4. A register on the ungated clock in place of the cycle 5 register was
+tried and came out at -0.049 ns, because its logic had to leave the SRAM's
+channel, and at 62.0% it took the starting utilization over its limit. The
+grade's partition therefore has no setup margin on that path for a later
+change.
 
 Tried and not kept:
 
@@ -1608,6 +1654,7 @@ Tried and not kept:
   same (run pw-1).
 - Trees of inverters alone, which the builder could not close to its root,
   and trees without the drive-8 buffer, which took 1,435 cells (run pw-1).
+- The load share of 0.06 (above).
 
 Not taken:
 
@@ -1657,10 +1704,10 @@ Settings of the grade
      - feedline
      - 1.0 ns, none
      - 1.02 ns, up to four
-   * - CTS_CLUSTER_DIAMETER, CTS_LOAD_SHARE, CTS_LEAF_SLEW
+   * - CTS_CLUSTER_DIAMETER, CTS_LEAF_SLEW
      - feedline
-     - 60 um, 0.04, the library's aim (83.8 ps)
-     - 100 um, 0.06, 110 ps
+     - 60 um, the library's aim (83.8 ps)
+     - 100 um, 110 ps
    * - SRAM_CLOCK_ADVANCE (frame buffer)
      - tracker
      - 0, on the register tree
