@@ -78,19 +78,19 @@ tracker,wire_length_um,1.35553e+06
 tracker_165,bench_retune_latency_contended_cycles,24
 tracker_165,bench_retune_latency_cycles,18
 tracker_165,bench_tone_refresh_khz,322.3
-tracker_165,cell_area_um2,299151
+tracker_165,cell_area_um2,295183
 tracker_165,core_area_um2,6.97709e+06
 tracker_165,die_area_um2,6.99863e+06
 tracker_165,excepted_endpoints,348
 tracker_165,exceptions,16
-tracker_165,hold_slack_ns,0.063782
+tracker_165,hold_slack_ns,0.086768
 tracker_165,max_delays_ns,6
 tracker_165,period_ns,6.06
-tracker_165,power_mw,308.409
-tracker_165,setup_slack_ns,0.116429
-tracker_165,synth_cells,8948
+tracker_165,power_mw,209.129
+tracker_165,setup_slack_ns,0.28768
+tracker_165,synth_cells,8735
 tracker_165,timed_endpoints,13779
-tracker_165,wire_length_um,1.35637e+06
+tracker_165,wire_length_um,1.35468e+06
 tracker_eco,bench_retune_latency_contended_cycles,24
 tracker_eco,bench_retune_latency_cycles,18
 tracker_eco,bench_tone_refresh_khz,302.8
