@@ -404,6 +404,46 @@ scan flops.
      - 0
      - as rel-13; the grade's partition 61.9%
      - `rel-14`_
+   * - pw-1
+     - feedline_165, 7bfc278 with tree settings on the command line
+     - trial trees at the tree stage on rel-14's placement; one routed, sign-off power only
+     - +0.226 (flow)
+     - 0
+     - +0.066 (flow)
+     - 0
+     - 0
+     - 61.9%; power 66.93 mW
+     - ``runs/power.rst``
+   * - pw-2
+     - feedline_165 and tracker_165, history, read register, mean and queue changes with pw-1's tree
+     - finished, whole sign-off of both levels but frozen (no frozen DEF in the folder), levels and record
+     - +0.259 and +0.246 (sign-off)
+     - 0
+     - +0.087 and +0.082 (sign-off)
+     - 0
+     - 0
+     - 61.8%; power 50.76 and 231.34 mW
+     - ``runs/power.rst``
+   * - pw-3
+     - feedline_165, late gradient read
+     - finished; design, bench, coverage, mutants and power by sign-off at both levels
+     - +0.008 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 0
+     - 0
+     - 61.96%; power 44.99 mW
+     - ``runs/power.rst``
+   * - pw-4
+     - feedline_165 and tracker_165, 928732a's code
+     - finished, views, whole sign-off of both levels with the record written: SIGNOFF PASS; own checks of both levels
+     - +0.042 and +0.288 (sign-off)
+     - 0
+     - +0.083 and +0.087 (sign-off)
+     - 0
+     - 0
+     - 61.96%; bus channel 69.5%; power 45.10 and 209.13 mW
+     - ``runs/power.rst``
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
