@@ -634,7 +634,10 @@ those of the 155 MHz block, and sign-off's frozen tables of ``feedline_165``
 and ``tracker_165`` hold the ports, pin shapes, pin order and outline to
 release 1.2's frozen databases. Its RTL holds PAUSE (chapter Interface,
 PAUSE), so it needs no metal fix, and its spare pool is whole. It is built
-on the updated kit from synthesis on and holds no banned cell.
+on the updated kit from synthesis on and holds no banned cell. Its RTL
+leaves out SRAM accesses that nothing uses (chapter Specification, SRAM
+accesses at 165 MHz), with the same ports, registers and retune latency, and
+the two exceptions stated there.
 
 .. list-table:: The 165 MHz grade for chip integration
    :header-rows: 1
@@ -651,9 +654,13 @@ on the updated kit from synthesis on and holds no banned cell.
      - as at 155 MHz: 2.6 ns on IQ, retune and modulation, 3.2 ns on the
        packetizer port, 22 ns on the ring
    * - power on the workload, typical corner
-     - 308.4 mW for the block, each partition 70.0 mW (run rel-14)
-   * - static IR drop of the top, every strap fed at both ends
-     - 0.89% of the supply (VDD and VSS), against its share of 1.0% (run rel-14)
+     - 209.1 mW for the block, each partition 45.1 mW, the top's own logic
+       28.7 mW, by sign-off; counted access by access at every SRAM clock
+       edge, 248.6 mW, 53.9 mW and 33.2 mW (run rel-15, chapter Physical
+       design, Power of the grade)
+   * - static IR drop, every strap fed at both ends
+     - top 0.58% of the supply, against its share of 1.0%; partition 0.10%,
+       against 2.0% (run rel-15)
    * - supply pins
      - the TopMetal2 pairs of the 155 MHz block at both ends of the strip and
        across the east end; over the partitions each strap is 14 um wide,

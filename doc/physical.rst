@@ -1418,45 +1418,62 @@ and the floorplan holds 61.96% of the core, under the limit of 62% by about
 The grade as built
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: The grade's layouts against the plan, sign-off and own checks of run rel-14
+.. list-table:: The grade's layouts against the plan, sign-off and own checks of runs rel-14 and rel-15
    :header-rows: 1
 
    * - figure
      - plan (estimate)
-     - as built
+     - release 1.4 (rel-14)
+     - release 1.5 (rel-15)
    * - partition setup, slow corner
      - -0.26 to 0.00 ns before repair, repaired to the flow's margin
      - +0.262 ns (reset recovery into lane 1's sums read register)
+     - +0.042 ns (the late gradient read into the cycle 5 control register)
    * - top setup, slow corner
      - about 0.00 ns for the top's worst path, +0.47 ns for the frame buffer
        read with its advance
      - +0.116 ns
+     - +0.288 ns
    * - hold, fast corner
      - repaired in the flow to 0.1 and 0.18 ns on its estimates
      - +0.065 ns (partition), +0.064 ns (top)
+     - +0.083 ns (partition), +0.087 ns (top)
    * - partition SRAM advance, routed
      - 0.93 to 1.07 ns
      - 0.935 to 1.008 ns
+     - 0.955 to 1.061 ns
    * - frame buffer SRAM advance, routed
      - 0.3 ± 0.1 ns
      - 0.241 to 0.357 ns
+     - 0.272 to 0.331 ns
    * - top static drop
      - 0.76% to 0.86%
      - 0.89% (VDD), 0.89% (VSS)
+     - 0.58%
    * - power, typical corner
-     - 68.9 mW a partition, 304.6 mW the block
+     - 68.9 mW a partition, 304.6 mW the block; 49.1 mW and 225 mW after
+       the changes of Power of the grade
      - 70.0 mW, 308.4 mW
+     - 45.1 mW, 209.1 mW
+   * - clock slew at the slow corner
+     - under 135 ps
+     - 96.0 ps (partition), 93.1 ps (top)
+     - 114.0 ps (partition), 90.7 ps (top)
    * - starting utilization of the partition
      - up to 63.3% at the ECO's cost of each banned cell
      - 61.9% (62.2% against the constraints' port budgets)
+     - 61.96%
    * - bus channel at ``u_feedline_3``
      - 66.8% as released
      - 68.0%
+     - 69.5%
 
-The drop came out above the estimate. The grade's power is 1.2% over the
-scaled figure, and the estimate for 14 um straps leaves out the east end's
-432 um, where the straps keep their released 10 um; neither was separated in
-a run.
+In release 1.4 the drop came out above the estimate. The grade's power was
+1.2% over the scaled figure, and the estimate for 14 um straps leaves out the
+east end's 432 um, where the straps keep their released 10 um; neither was
+separated in a run. In release 1.5 the block draws 32% less, and the drop
+fell with it. The straps stay as in release 1.4, so the supply pins keep
+their released shapes.
 
 Power of the grade
 ~~~~~~~~~~~~~~~~~~

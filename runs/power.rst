@@ -136,7 +136,14 @@ cells synthesized   16,073      16,212
 
 The per-access figure replaces the timer's 20.20 mW for the SRAMs' clock
 edges (from sign-off's activity) by the 28.95 mW that ``make sram-energy``
-counts on the workload run. The top is in run rel-15.
+counts on the workload run.
+
+In run rel-15 the grade's databases equal pw-4's, and the top reads
+209.13 mW: the four partitions at 45.10 mW each and 28.73 mW of its own
+(registers 14.09, clock tree 7.68, the frame buffer's SRAMs 4.98,
+combinational 1.99 mW). Counted access by access, the frame buffer's SRAMs
+draw 9.35 mW where the timer's rule gives them 4.91 mW for their clock
+edges, so the top's own logic is 33.17 mW and the block 248.6 mW that way.
 
 Not checked in these runs: the top's sign-off of pw-3, and a run of the port
 trace check on pw-2's RTL (the first review compared traces by hand there).

@@ -444,6 +444,16 @@ scan flops.
      - 0
      - 61.96%; bus channel 69.5%; power 45.10 and 209.13 mW
      - ``runs/power.rst``
+   * - rel-15
+     - every level and both grades, 928732a, make signoff on a clean checkout beside the project's own
+     - release 1.2's and 1.3's databases to their recorded digests, the 165 MHz grade equal to pw-4's, whole sign-off at all eight configurations with the lock compared: SIGNOFF PASS each, power goals included; own layout checks 94 passed, 0 failed; release bars PASS at all eight
+     - as rel-13 at 155 MHz; feedline_165 +0.042, tracker_165 +0.288 (sign-off)
+     - 0
+     - as rel-13 at 155 MHz; feedline_165 +0.083, tracker_165 +0.087 (sign-off)
+     - 0
+     - 0
+     - as rel-13; the grade's partition 61.96%; power 45.10 and 209.13 mW
+     - `rel-15`_
 
 The four rows area-a to area-abc are the attempts at the partition's 62%
 starting utilization. Each of the first three alone missed it (65.7%, 63.2%
@@ -460,6 +470,54 @@ clock trees on release 1.1's layout, and sp-1 is release 1.2's development
 build. Row rep-1 builds release 1.2 a second time and finds why its top had
 differed between builds, and fix-1 is release 1.3's development of the
 metal-only PAUSE fix.
+
+rel-15
+------
+
+Release 1.5 was cloned beside the project's checkout, and ``make signoff``
+ran once with ``build/`` empty at the default 8 threads, from 18:10 to 20:04
+(113 minutes), with the release bars of each configuration beside it once
+that configuration's whole run had printed its verdict. It built release
+1.2's four databases and release 1.3's two fixed databases, and all twelve
+digests, DEF and GDS, equalled those in ``runs/start_digests.txt`` and
+``runs/fix_digests.txt``. The grade's two databases equalled those of run
+pw-4 byte for byte, and their digests are in ``runs/grade_digests.txt``.
+With ``--record``; ``runs/signoff.csv`` came out unchanged::
+
+   SIGNOFF PASS feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS feedline_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS feedline_fix: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS feedline_165: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS tracker_fix: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS tracker_165: 31 passed; not applicable: rebuilt, faults, record
+   94 passed, 0 failed
+
+The lock was compared and passed in all eight runs, and the goals check of
+the two grade configurations passed with their power goals (45.10 mW against
+57.5, 209.13 mW against 260.0). The figures of the six earlier
+configurations equal those of rel-14. The release bars, each in a folder of
+its own::
+
+   SIGNOFF PASS feedline: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS feedline_eco: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS feedline_fix: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS feedline_165: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tracker_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tracker_fix: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tracker_165: 32 passed; not applicable: rebuilt, faults
+
+Lines of each run are in ``runs/signoff_*.txt``. ``make sram-energy`` and
+``make check-port-trace`` were run on the same sources in run pw-4 (the
+grade's RTL did not change after it): the partition's SRAMs draw 28.95 mW
+counted access by access, and the port traces are identical in 12 of 12
+runs.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone) passed 53 steps and
+failed none at commit 928732a in 14 min 29 s, beside the first twenty
+minutes of the run above.
 
 rel-14
 ------
