@@ -517,7 +517,8 @@ runs.
 
 CI (``.ci/run`` with an empty HOME, on a clean clone) passed 53 steps and
 failed none at commit 928732a in 14 min 29 s, beside the first twenty
-minutes of the run above.
+minutes of the run above, and again at commit f795209, which changes only
+documents and run records, in 12 min 46 s.
 
 rel-14
 ------
