@@ -61,8 +61,8 @@ followed it, which added a run of its own to a copy of the testbench.
      - A tone that finds its queue full retries in its slot every frame, so
        tones are served in slot order and none starves. A queue entry is freed
        when its request leaves the lane, and the sent record waits in a sent
-       map for the tone's next slot (S10), so the retune port stays busy and
-       all 2,048 deltas leave within 4 frames.
+       map for the tone's next slot (S10), so the retune port is busy in all
+       but one cycle and the 2,048 deltas leave within 2,049 cycles.
      - tracking (common-mode shift at N = 8), backpressure
    * - R4
      - The gradient average restarted from zero, so the loop gain was 2^k for
@@ -220,7 +220,8 @@ followed it, which added a run of its own to a copy of the testbench.
      - serious
      - A request queue of two entries, an in-flight FIFO of eight tones and a
        sent map per lane.
-     - tracking (common-mode shift at N = 8 within 4 frames)
+     - tracking (common-mode shift at N = 8, each delta within 4 frames of
+       its first offer)
    * - S11
      - A DF read waits up to two frames for its slot. ring_rst_n alone during
        that wait let the host send a write, and the core answered the write
@@ -278,7 +279,8 @@ followed it, which added a run of its own to a copy of the testbench.
        multiply's pipeline and the outline arithmetic in ways that disagreed
        with each other.
      - minor
-     - Corrected: 800 cycles after the release, a one-cycle 16 by 9 multiply,
+     - Corrected: 800 cycles after the synchronizer's release (the 802nd clk
+       edge after ``rst_n`` rises at the port), a one-cycle 16 by 9 multiply,
        5,910 µm for the estimated strip.
      - documents
    * - S17
@@ -387,7 +389,7 @@ followed it, which added a run of its own to a copy of the testbench.
        patched bench
    * - P3
      - The host cannot tell when the paused partition's queued deltas have
-       left the retune port: about ten can leave after the write's response,
+       left the retune port: up to nine can leave after the write's response,
        and none while ``retune_ready`` is low.
      - minor
      - The chapter Interface states that requests taken before the write are

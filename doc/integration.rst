@@ -76,7 +76,8 @@ Clocks
 
 Both clocks enter at the east edge. The chip clock tree must deliver them with
 the port budgets below met at the slow corner (1.08 V, 125 °C), and hold at
-the fast corner.
+the fast corner. ring_clk may stop while no host request is outstanding and
+while ``ring_rst_n`` is held. The clk domain does not need it.
 
 .. list-table:: Port budgets, func mode
    :header-rows: 1

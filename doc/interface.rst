@@ -224,7 +224,7 @@ from a register at the boundary. All ports are on clk.
    * - seq_rt_epoch
      - in
      - 3
-     - Epoch of the first period that starts at least LATENCY after the
+     - Epoch of the first period whose step m(2j) is sampled at or after the
        capture edge of these samples
    * - rt_valid
      - out
@@ -277,6 +277,12 @@ one tone per slot of two cycles. A slot whose valid is low is taken as a
 blanked sample of its tone. Samples are ignored while the core is in reset and
 during the reset sweep.
 
+A lane takes a sync only with ``iq_valid`` high. Once the lane counts tones, a
+sync slot with ``iq_valid`` low is a blanked sample of tone 0. Before that,
+such a sync aligns nothing, so the first sync after the reset sweep must come
+with ``iq_valid`` high. If it does not, the lane aligns a frame later, after
+the first schedule has started, and its tones' first period is not defined.
+
 The cadence of both lanes of a partition is fixed by the first sync that
 either lane takes after the reset sweep, and it holds until the next core
 reset. The two lanes share the projector's arithmetic in alternate cycles, so
@@ -323,11 +329,13 @@ edge h, and the samples captured from edge h + LATENCY on see it.
 Packetizer stream
 -----------------
 
-After the reset sweep ``pkt_valid`` is high in every cycle. A frame is 512
-beats, and ``pkt_sof`` is high with beat 0. A new frame follows beat 511 with
-no gap, so one frame leaves every 512 cycles (302.7 kHz) while ``pkt_ready``
-stays high. Beat b carries four 16-bit values. The value in
-``pkt_data[16m+15:16m]`` (m = 0 to 3) belongs to the tone below.
+``pkt_valid`` is first sampled high at the 262nd clk edge after ``rst_n`` rises
+at the port (edges counted as under `Resets`_), after the reset sweep, and is
+high in every cycle from then on. A frame is 512 beats, and ``pkt_sof`` is high
+with beat 0. A new frame follows beat 511 with no gap, so one frame leaves
+every 512 cycles (302.7 kHz) while ``pkt_ready`` stays high. Beat b carries
+four 16-bit values. The value in ``pkt_data[16m+15:16m]`` (m = 0 to 3) belongs
+to the tone below.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +404,16 @@ channel, both on ring_clk. One request is outstanding at a time.
 ``ring_req_ready`` is low from the acceptance of a request until its response
 has been taken, while ``ring_rst_n`` is asserted and the crossing is not idle,
 and while the core is in reset and for 800 clk cycles after ``rst_n`` is
-released (STATUS.core_ready low). Every request gets one response. The response arrives a few ring_clk cycles after the request for a
-register, and within 1,024 clk cycles more for a DF access, which waits for
-the tone's slot or for a free write cycle of the gradient SRAM.
+released (STATUS.core_ready low, see `Resets`_). Every request gets one
+response.
+
+At the rated clocks (clk at 155 or 165 MHz, ring_clk at 20 MHz),
+``ring_rsp_valid`` is first sampled high at most 7 ring_clk edges after the
+edge that accepts a request for node 0 or for nodes 5 to 7, and at most 9 after
+it for an offset of nodes 1 to 4 other than DF. A DF access takes up to 1,024
+clk cycles more, since it waits for the tone's slot or for a free write cycle
+of the gradient SRAM. The first request after a ring reset that cut a DF access
+waits for that access, within the same bound (see `Resets`_).
 
 The crossing adds three ring_clk and three clk cycles in each direction, on top
 of the time a request takes in the core.
@@ -592,8 +607,10 @@ logic.
 
 Requests that a queue took before the write are sent and counted as before.
 RETUNES_L0 and RETUNES_L1 count them when they are taken, so they stop as soon
-as the write has taken effect. Up to about ten deltas of the partition can
-still leave the retune port after the write's response, and none leaves while
+as the write has taken effect. At most nine deltas of the partition can
+still leave the retune port after the write's response: the one in the
+arbiter's output register, the four that the credits allow into the top's
+receive buffer and two in each lane's queue. None leaves while
 ``retune_ready`` is low. Before the host relies on the pause, it must wait for
 RETUNES of node 0 to stop counting.
 
@@ -669,11 +686,18 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer. ``rst_n`` must be held low for at least 4 clk cycles and
 ``ring_rst_n`` for at least 4 ring_clk cycles, with the clock running.
 
-STATUS.core_ready rises 800 clk cycles after ``rst_n`` is released. By then
-every lane has ended its 256-cycle sweep and seen a frame sync, which can take
-up to one more frame because the channelizer's frame phase runs on through the
-reset. The first ``mod_`` step of the fresh schedule is sampled at the port 801
-edges after the release.
+Edges after a release are counted at the port: the first rising clk edge after
+``rst_n`` rises is edge 1. The synchronizer releases the core at edge 2, and
+the reset sweep and the sequencer's wait of 800 cycles count from there.
+STATUS.core_ready is set at edge 802, and the first ``mod_`` step of the fresh
+schedule is sampled at edge 803. By then every lane has ended its 256-cycle
+sweep and seen a frame sync, which can take up to one more frame because the
+channelizer's frame phase runs on through the reset, provided that the first
+sync after the sweep comes with ``iq_valid`` high (see `Sample input`_).
+
+ring_clk may stop while no host request is outstanding and while
+``ring_rst_n`` is held. The clk domain, tracking and the stream included, does
+not need it, and the host port works again once the clock returns.
 
 .. list-table::
    :header-rows: 1
@@ -691,18 +715,21 @@ edges after the release.
        an error, or normally if it completed before the reset. It is never
        executed after the reset. Registers return to their reset values and
        the SRAMs are swept after the release.
-       After the sweep, the stream restarts at beat 0. 800 clk cycles after
-       the release the sequencer starts a fresh schedule with a half-0 step
-       and STATUS.core_ready rises, and ``ring_req_ready`` rises a few
-       ring_clk cycles later.
+       After the sweep, the stream restarts at beat 0. At edge 802
+       STATUS.core_ready is set and the sequencer starts a fresh schedule,
+       whose half-0 step is sampled at edge 803, and ``ring_req_ready``
+       rises a few ring_clk cycles later.
    * - ring_rst_n alone
      - The host side is reset. ``ring_req_ready`` and ``ring_rsp_valid``
        fall, and a pending response is lost. The core side completes a request
        it has taken, so a write in flight may or may not take effect, but it
        does not answer it: the next request gets its own response.
        ``ring_req_ready`` rises at the earliest two ring_clk edges after
-       ``ring_rst_n`` rises, once the crossing is idle. Tracking, the stream
-       and every register are unaffected.
+       ``ring_rst_n`` rises, once the crossing is idle. If the reset cut a DF
+       access still waiting in the core, the first request after it, a
+       register access too, is answered only after that access has finished,
+       within the DF bound under `Host protocol`_. Tracking, the stream and
+       every register are unaffected.
    * - both
      - As for ``rst_n``, and the host side starts idle.
 
@@ -746,7 +773,9 @@ Where requests meet
      - Served in round robin. The order between the lanes is free.
    * - Frame buffer read and write of the same word
      - A read and a write never share a cycle. A beat carries each tone's last
-       value written before its read. An update reaches the SRAM within one
+       value written before its read. Reads run up to four beats ahead of the
+       beat offered on ``pkt_data``, so the five beats after a stall carry
+       values read before it. An update reaches the SRAM within one
        frame, so a beat read less than 512 cycles after an update left the
        partition may carry the old or the new value. The order in that window
        is free.

@@ -111,6 +111,14 @@ takes a sync only by setting the phase itself, so a sync that reaches lane 1
 in the cycle in which lane 0 sets the phase is ignored. After that, a lane that
 has not aligned yet takes its first sync only in one of its own slots.
 
+A lane takes a sync only with ``iq_valid`` high. Once the lane counts tones, a
+sync slot with ``iq_valid`` low is a blanked sample of tone 0. Before that,
+such a sync aligns nothing, so the first sync after the reset sweep must come
+with ``iq_valid`` high. If tone 0 is blanked in that frame, the lane aligns
+one frame later, after the first schedule has started, its tones miss the
+first sample of period 0, and their first projected period can give a
+spurious shift.
+
 The channelizer must keep the frame cadence. If a frame sync comes out of
 step in one of the lane's slots, the lane takes its tone count from it and
 drops the slot of that sync and the seven after it, so that no SRAM write
@@ -414,7 +422,10 @@ a period with a nonzero K measures the return step.
 queue when ST = IDLE, SEEDED = 1, KM ≠ 0, \|ACC\| ≥ THRESHOLD, ACC ≠ 0 (\|ACC\|
 is a 26-bit magnitude) and the partition is not paused. The check is made at a
 period end only after case 5, and in every other slot of the tone with the
-history and gradient words read in that slot. If the queue takes the request,
+history and gradient words read in that slot. At a period end the check takes
+SEEDED and KM as read in that slot, not the K that the period end writes back,
+so a tone can issue in a period end whose new K is zero, and case 4 then
+defers the acceptance. If the queue takes the request,
 ST := WAIT. If the queue is full, nothing changes and the tone tries again in
 its next slot, one frame later.
 
@@ -481,8 +492,8 @@ own write cycle in its slot, so records never compete with write-backs.
 An entry leaves the queue within a few cycles when the port is free, and the
 in-flight FIFO covers the requests held in the link, the top's receive FIFO and
 the output register. A common-mode shift of every tone at N = 8 therefore keeps
-the retune port busy in every cycle until all 2,048 deltas have left, which
-takes four frames.
+the retune port busy in all but one cycle, so the 2,048 deltas leave within
+2,049 cycles.
 
 Seeding
 ~~~~~~~
@@ -511,11 +522,12 @@ partition leave in their order.
 
 The synthesizer adds the delta to the tone's centre frequency. A command that
 the synthesizer samples at edge e reaches the samples captured at the partition
-input at edges c ≥ e + LATENCY. The ``seq_rt_epoch`` flag of the sample captured
-at edge c is the epoch of the first period j whose start b(2j) is at or after
-c + LATENCY (see `Sequencer`_). Because the record slot comes after the
-handshake, the accepted period always starts after the retune has reached the
-samples, and a restart only delays period starts.
+input at edges c ≥ e + LATENCY. The ``seq_rt_epoch`` flag of the sample
+captured at edge c is the epoch of the first period j whose step m(2j) is
+sampled at or after c, so that its start b(2j) is at least c plus the LATENCY
+of that period's own schedule (see `Sequencer`_). Because the record slot comes
+after the handshake, the accepted period always starts after the retune has
+reached the samples, and a restart only delays period starts.
 
 Frame buffer
 ------------
@@ -544,9 +556,11 @@ short queue for each feedline.
 The stream runs one 64-bit beat per cycle while ``pkt_ready`` is high, 512
 beats per frame. Beat 2w carries word w of FB0 and FB1, beat 2w+1 that of FB2
 and FB3 (beat order in the chapter Interface). FB0 and FB1 are read in even
-cycles and written in odd cycles, FB2 and FB3 the other way round. When
-``pkt_ready`` is low the reads pause and the writes go on. A tone's value reads
-0 until its first streamed period end.
+cycles and written in odd cycles, FB2 and FB3 the other way round. The reads
+run up to four beats ahead of the beat offered on ``pkt_data``. When
+``pkt_ready`` is low the reads pause once four are waiting and the writes go
+on, so the five beats after a stall carry values read before it. A tone's
+value reads 0 until its first streamed period end.
 
 Sequencer
 ---------
@@ -611,6 +625,8 @@ schedule's step 0 is sampled at m(2j) + max(0, LATENCY_old - LATENCY_new), so
 its b(0) is never before the end of the old period. Samples between the end of
 the old period and the new b(0) belong to no period. The first period of the
 new schedule is fresh, so every tone discards its partial period and reseeds.
+A valid write that lands before a new schedule's first step, which a lowered
+LATENCY delays, restarts that schedule at its m(2).
 A write to LATENCY or BLANK alone takes effect at the next restart.
 
 Latency
@@ -692,8 +708,14 @@ bounded as follows while ``retune_ready`` stays high:
 In the first case lane 1's request waits for lane 0's three beats on ``rt_``
 and reaches the port after edge 20. In the second the four lane-0 requests
 are complete at edge 16 and the lane-1 requests follow, the arbiter passes one
-delta a cycle, and the eighth is offered after edge 17 + 7 = 24. Each further
-delta ahead of a tone's own at the port adds one cycle.
+delta a cycle, and the eighth is offered after edge 17 + 7 = 24.
+
+In general, whatever the contention and ``retune_ready``, a request is taken
+at the port at most 24 edges after the capture edge of the sample in whose
+slot its lane's queue took it, plus one edge for each other delta taken at the
+port in between (four if it is of the same partition, whose requests take
+three cycles each on ``rt_``) and one for each edge in between at which
+``retune_ready`` is low.
 
 Memories and their timing
 -------------------------
@@ -752,7 +774,7 @@ segment 40 + i of ``u_feedline_1``, ``u_feedline_2`` and ``u_feedline_3`` to
 The partition's scan pins stand on its east edge (``scan_in[39:0]`` and
 ``scan_out[79:40]``) and on its west edge (``scan_out[39:0]`` and
 ``scan_in[79:40]``), each facing the neighbour's pin at the same height. The
-chains therefore cross the 20 µm plain channels between the partitions and
+chains therefore cross the 10.56 µm plain channels between the partitions and
 stay out of the bus channel. The scan pins were first planned on the north
 edge and were moved to relieve the bus channel (finding S6 in the chapter
 Design review).
@@ -767,13 +789,16 @@ top. The top hands the partitions its synchronized core reset. With
 lengths, and what a reset of one domain alone does at the ports, are given in
 the chapter Interface.
 
-After the core reset is released, every lane writes the sweep values into its
-three SRAMs and the frame buffer clears its four SRAMs, in 256 cycles. Until
-the sweep ends the lanes ignore samples, ``pkt_valid`` and ``retune_valid``
-stay low. A lane counts tones from the first frame sync after its sweep, which
-comes within one more frame. STATUS.core_ready stays 0 and the host port
-refuses requests for 800 cycles, which covers both. The sequencer then starts
-its first schedule, so every tone begins unseeded with ACC at zero.
+After the synchronizer releases the core reset, every lane writes the sweep
+values into its three SRAMs and the frame buffer clears its four SRAMs, in 256
+cycles. Until the sweep ends the lanes ignore samples, ``pkt_valid`` and
+``retune_valid`` stay low. A lane counts tones from the first frame sync after
+its sweep. That sync must come with ``iq_valid`` high (see `Lane datapath`_),
+and it comes within one more frame. STATUS.core_ready stays 0 and the host port
+refuses requests for 800 cycles from the synchronizer's release, which covers
+both (the edges at the port are given under Resets in the chapter Interface).
+The sequencer then starts its first schedule, so every tone begins unseeded
+with ACC at zero.
 
 Sizes
 -----
